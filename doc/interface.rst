@@ -1,0 +1,481 @@
+Elazig-EOC interface
+====================
+
+This document gives what is seen at the ports and at the ring-visible
+registers of ``eoc_top`` and of its partition ``eoc_partition``. A
+testbench can be written from it alone. The design behind it is described
+in the Elazig-EOC specification. ``C`` is the partition's ``COLUMNS``
+parameter (10 in this design), and column ``c`` of partition ``p`` is
+global column ``g = p*C + c``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk_tdc``
+     - in
+     - 155 MHz (6.45 ns) time reference, also the DLL reference
+   * - ``clk_ser``
+     - in
+     - 100 MHz (10 ns) readout clock, asynchronous to ``clk_tdc``
+   * - ``clk_ring``
+     - in
+     - 20 MHz (50 ns) configuration ring clock, asynchronous
+   * - ``clk_scan``
+     - in
+     - 25 MHz (40 ns) scan shift clock, used only when ``test_mode`` is 1
+   * - ``rst_tdc_n``, ``rst_ser_n``, ``rst_ring_n``
+     - in
+     - active-low asynchronous resets, one per functional clock domain
+   * - ``test_mode``
+     - in
+     - 1 selects ``clk_scan`` for every domain and bypasses the reset
+       synchronizers; 0 in functional operation
+   * - ``scan_en``
+     - in
+     - 1 shifts the scan chains; 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``[35:0]`` at the top (bits ``8p+7:8p`` are partition ``p``'s eight
+       chains, bits 35:32 the top's own four), ``[7:0]`` at the partition
+
+All clocks must run while any reset is low. A reset pin must stay low for
+at least 200 ns (four ``clk_ring`` periods), alone or together with the
+others, from any state. The resets can be asserted and released in any
+order. The top releases each domain on the second rising edge of its clock
+after the pin rises, and all four partitions leave reset on the same
+``clk_tdc`` edge.
+
+A reset of one domain alone clears that domain's state and leaves the other
+domains running. Its effect at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_tdc_n``
+     - Gray counts restart at 0. Pixel masks return to 0 (no pixel masked)
+       and the split taps to their defaults. Hit counters and drop counters
+       return to 0. Every FIFO is flushed, so words not yet read are lost
+       without a drop count. ``col_ack`` keeps its level. After release the
+       block ignores ``col_req`` for three ``clk_tdc`` edges, then
+       acknowledges and drops every hit whose request it sees before the
+       Gray count reaches 1024 (the post-reset window, 6.6 us), counting
+       each as a drop of its column.
+   * - ``rst_ser_n``
+     - ``lane_valid`` and ``rd_valid`` fall. Lane buffers, skid buffers and
+       the age limit are cleared (age limit back to 2048). Every FIFO is
+       flushed. The walk table is then written with zeros over 256
+       ``clk_ser`` cycles, during which no word is read.
+   * - ``rst_ring_n``
+     - ``ring_out_valid`` falls and frames in flight are lost. A frame that
+       was accepted before the reset has taken effect or is lost together
+       with the state that the destination's own reset would clear.
+
+No port accepts a transfer while the logic behind it is in reset:
+``col_ack`` does not toggle while ``clk_tdc`` is in reset, ``rd_ready`` and
+``lane_valid`` stay low while ``clk_ser`` is in reset, and a ring node in
+reset passes no frame on.
+
+Column interface (north)
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port (partition)
+     - width
+     - direction
+     - description
+   * - ``col_req``
+     - ``C``
+     - in
+     - request of column ``c`` (bit ``c``), a level that toggles once per hit
+   * - ``col_ack``
+     - ``C``
+     - out
+     - acknowledge, toggles once per accepted request; no reset
+   * - ``col_lead_phase``, ``col_trail_phase``
+     - ``32C``
+     - in
+     - 32-tap phase codes of the leading and trailing edge, bits ``32c+31:32c``
+   * - ``col_lead_gray_a``, ``col_lead_gray_b``, ``col_trail_gray_a``, ``col_trail_gray_b``
+     - ``12C``
+     - in
+     - Gray counts A and B latched with each edge, bits ``12c+11:12c``
+   * - ``col_pixel``
+     - ``6C``
+     - in
+     - pixel address 0 to 63 in the column, bits ``6c+5:6c``
+
+At the top every column port is the concatenation of the four partitions'
+ports, partition 0 in the low bits (for example ``col_req[4C-1:0]``).
+
+The handshake has two phases. A column is idle when ``col_req`` equals
+``col_ack``. The periphery presents a hit by setting all of its data stable
+at least 1 ns before it toggles ``col_req``, and holds the data until
+``col_ack`` toggles. The block toggles ``col_ack`` exactly once for every
+toggle of ``col_req``, whether the hit is kept, masked or dropped, and never
+otherwise. ``col_ack`` is cleared only while all three reset pins are low
+together, as at power-up, when the periphery must be reset as well; a reset
+of one or two domains leaves its level alone. ``col_ack`` toggles on the fourth rising edge of ``clk_tdc``
+after the request toggles at the pin, or on the fifth when the toggle comes
+too close to an edge to be sampled by it. A column can deliver one hit every four
+``clk_tdc`` cycles when the periphery toggles the next request within
+about 5 ns of seeing ``col_ack``.
+
+Phase code
+~~~~~~~~~~
+
+Tap ``i`` of a code is the DLL's clock delayed by ``i`` 32nds of a period
+and sampled at the hit. The phase ``k`` of a hit at time ``k*T/32`` after
+the ``clk_tdc`` rising edge at the block's flops gives a code with ones at
+taps ``k-15`` to ``k`` (modulo 32) and zeros elsewhere. The block decodes a
+code ``c`` as follows, bit-exact:
+
+1. ``m[i] = majority(c[i-1], c[i], c[i+1])`` for every ``i``, indices modulo 32.
+2. The phase is the lowest ``i`` with ``m[i] = 1`` and ``m[i+1] = 0``; if
+   there is none, the phase is 0.
+
+A single flipped tap away from the two edges of the run is corrected.
+
+Gray counts and count choice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition drives ``gray_a[11:0]`` and ``gray_b[11:0]`` at its north
+pins (the top concatenates them, partition 0 low). Count A is the binary
+count of ``clk_tdc`` rising edges since reset, modulo 4096, in Gray code,
+loaded on the rising edge. Count B loads A on the falling edge, so in the
+first half of a period it still holds the previous count.
+
+The periphery latches A and B with each edge of a hit. The counts reach its
+latches between 0.6 ns and 3.0 ns after their clock edge at the block's
+flops (the block drives its pins 0.3 ns to 1.4 ns after the edge, and the
+periphery must route them to its latches in 0.3 ns to 1.6 ns). The block
+then takes the count ``n`` of a hit at phase ``p`` as
+
+* ``B + 1`` (modulo 4096) when ``p < SPLIT_LOW``,
+* ``A`` when ``SPLIT_LOW <= p < SPLIT_HIGH``,
+* ``B`` when ``p >= SPLIT_HIGH``,
+
+after Gray-to-binary conversion. The defaults ``SPLIT_LOW = 17`` and
+``SPLIT_HIGH = 32`` leave at least 0.2 ns between every tap and the nearest
+change of the count that it uses, for any count arrival in the window
+above. The time of the edge is ``{n[11:0], p[4:0]}`` (17 bits, units of
+T/32 = 0.2016 ns).
+
+Hit results
+~~~~~~~~~~~
+
+* Leading time ``L`` and trailing time ``R`` as above.
+* ToT = ``min(255, ((R - L) mod 2^17) >> 5)``, in whole periods.
+* A hit whose pixel is masked is acknowledged and discarded, and counted
+  nowhere.
+* An unmasked hit is written to its column's four-entry hit buffer and
+  counted as a hit. If the buffer is full, or the hit falls in the
+  post-reset window, it is dropped and counted as a drop.
+
+Readout lanes (south)
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``lane_data``
+     - 80
+     - out
+     - two 40-bit words, lane 0 in bits 39:0
+   * - ``lane_valid``
+     - 2
+     - out
+     - a word is on lane ``l``
+   * - ``lane_ready``
+     - 2
+     - in
+     - the receiver takes lane ``l``'s word in this cycle
+
+Every lane port is synchronous to ``clk_ser``. A word moves when
+``lane_valid[l]`` and ``lane_ready[l]`` are both 1 at a rising edge of
+``clk_ser``. ``lane_data`` and ``lane_valid`` hold while ``lane_ready`` is 0.
+The receiver may change ``lane_ready`` in any cycle.
+
+.. list-table:: Lane word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 39
+     - even parity: bit 39 is the XOR of bits 38:0
+   * - 38:37
+     - partition
+   * - 36:33
+     - column in partition (0 to ``C-1``)
+   * - 32:27
+     - pixel
+   * - 26:25
+     - occupancy quarter of the source FIFO when the word was read
+   * - 24:17
+     - ToT
+   * - 16:0
+     - walk-corrected time, ``(L - walk[ToT]) mod 2^17``
+
+The occupancy quarter is ``min(3, occupancy >> 6)``, where occupancy is the
+number of words in the source FIFO as the read side sees it when it reads
+the word, this word included (1 to 256). The read side sees writes two to
+four ``clk_ser`` cycles late, so the quarter can lag the true occupancy by
+up to four words.
+
+Ordering. Words of one column leave in the order of their hits. Words of
+the two columns of a pair, of different pairs and of different partitions
+have no fixed order between them, and the two lanes have no order between
+them.
+
+Rate. Without walk-table writes, each partition delivers up to one word per
+``clk_ser`` cycle and the block up to two, when at least two partitions
+hold words and both lanes are ready.
+
+Lane arbitration. Each cycle the top offers each lane that has a free
+buffer entry to a different partition. Partitions that have waited four
+cycles or more with a word go first, then the highest ``rd_level``, then
+the lowest partition index. A partition that holds a word is granted within
+six ``clk_ser`` cycles while both lanes take a word every cycle.
+
+Partition readout port
+~~~~~~~~~~~~~~~~~~~~~~
+
+Between a partition and the top, on ``clk_ser``: ``rd_valid`` (out),
+``rd_ready`` (in, from a top register), ``rd_word[36:0]`` (out) and
+``rd_level[3:0]`` (out). ``rd_word`` is the lane word's bits 36:0. A word
+moves when ``rd_valid`` and ``rd_ready`` are 1 at an edge. ``rd_level`` is
+``min(15, occupancy >> 4)`` of the partition's fullest FIFO, as its read
+side sees it.
+
+Events (partition to top)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ev_hit[C-1:0]`` and ``ev_drop[C-1:0]`` are one-cycle strobes on
+``clk_tdc``. ``ev_hit[c]`` is 1 for one cycle for every hit written to
+column ``c``'s hit buffer. ``ev_drop[c]`` is 1 for one cycle for every hit
+of column ``c`` dropped at a full buffer or in the post-reset window, and
+for every word of column ``c`` discarded as stale by the read side. A
+stale discard reaches ``ev_drop`` within 16 ``clk_tdc`` cycles.
+
+Stale words
+~~~~~~~~~~~
+
+A word's age is ``(now - n) mod 4096`` periods, where ``n`` is the count of
+its leading time and ``now`` the Gray count as the read side sees it. The
+read side discards a word whose age is at least ``AGE_LIMIT`` (default
+2048). Because the age wraps at 4096, the read side also discards every
+word written to its FIFO before the third most recent 1024-period mark
+(the count's low ten bits returning to zero), which is at least 2048
+periods old. The read side judges a word when it reads it from the FIFO: a
+word younger than ``AGE_LIMIT - 8`` periods then is never discarded, and a
+word older than ``AGE_LIMIT + 8`` periods then is never delivered. Beyond
+that point up to four words per partition and two per lane wait in the
+output buffers, and are delivered whatever their age by then.
+
+Beam-monitor pass-through
+-------------------------
+
+``bm_in[127:0]`` (west) and ``bm_out[127:0]`` (east), on ``clk_tdc``.
+``bm_out`` equals ``bm_in`` five ``clk_tdc`` cycles earlier: one register
+at the west end of the spine and one in each partition. In a partition,
+``bm_out`` is ``bm_in`` one cycle earlier. A ``clk_tdc`` reset clears the
+registers.
+
+Configuration ring
+------------------
+
+``ring_in_valid`` and ``ring_in_data[7:0]`` (west), ``ring_out_valid`` and
+``ring_out_data[7:0]`` (east), on ``clk_ring``. The ring passes through
+partition 0, 1, 2, 3 and then the top's node, each adding one ``clk_ring``
+cycle, so a byte leaves five cycles after it enters.
+
+Frames
+~~~~~~
+
+A frame is exactly seven bytes with ``ring_in_valid`` high on seven
+consecutive cycles, followed by at least one cycle with it low. A run of
+valid bytes of another length is passed on unchanged and has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - hop count. Each node passes on hop - 1 (modulo 256). The node that
+       receives hop 0 is the target: partition ``p`` is hop ``p``, the top
+       is hop 4.
+   * - 1
+     - command: ``0x01`` write, ``0x02`` read, ``0x03`` snapshot
+   * - 2, 3
+     - register address, high byte first
+   * - 4, 5
+     - data, high byte first; a read replaces them with the register's value
+   * - 6
+     - status: sent as ``0x00``, set by the target
+
+.. list-table:: Status
+   :header-rows: 1
+
+   * - code
+     - meaning
+   * - ``0x00``
+     - no node took the frame (hop count above 4)
+   * - ``0x01``
+     - done: the write or snapshot was accepted, or the read data is valid
+   * - ``0x02``
+     - busy: the previous transfer to that clock domain is still in flight,
+       or the walk table is being cleared, or a snapshot is still being
+       taken; nothing was changed; send the frame again
+   * - ``0x03``
+     - in reset: the destination's clock domain is in reset; nothing was
+       changed; send the frame again after the reset
+   * - ``0x04``
+     - error: unknown command or address; nothing was changed
+
+The ring master reads the status of every frame when it comes out of
+``ring_out`` and repeats writes that came back busy or in reset. A write
+that came back done takes effect in its destination domain within 400 ns.
+Two frames to one register take effect in ring order. The second write to
+a domain is refused as busy while the first is still in flight, so a
+master that sends writes back to back must expect some to come back busy
+and repeat them.
+
+Partition registers (hop ``p``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - domain
+     - reset
+     - description
+   * - ``0x0000 + 4c + w``
+     - ``MASK[c][w]``
+     - write
+     - ``clk_tdc``
+     - 0
+     - pixel mask of column ``c`` (0 to ``C-1``), pixels ``16w`` to
+       ``16w+15`` (``w`` = 0 to 3); data bit ``i`` = 1 masks pixel ``16w+i``
+   * - ``0x1000 + e``
+     - ``WALK[e]``
+     - write
+     - ``clk_ser``
+     - 0 (cleared after each ``clk_ser`` reset)
+     - walk correction for ToT = ``e`` (0 to 255), 16 bits
+   * - ``0x2000``
+     - ``SPLIT_LOW``
+     - write
+     - ``clk_tdc``
+     - 17
+     - first tap that uses count A, 0 to 32 (data bits 5:0; larger values are stored as 32)
+   * - ``0x2001``
+     - ``SPLIT_HIGH``
+     - write
+     - ``clk_tdc``
+     - 32
+     - first tap that uses count B, 0 to 32 (as above)
+   * - ``0x2002``
+     - ``AGE_LIMIT``
+     - write
+     - ``clk_ser``
+     - 2048
+     - age in periods at which a word is stale, 0 to 2048 (data bits 11:0; larger values are stored as 2048)
+   * - ``0x2003``
+     - ``STATUS``
+     - read
+     - ``clk_ring``
+     - 
+     - bit 0 ``clk_tdc`` in reset, bit 1 ``clk_ser`` in reset, bit 2 a
+       ``clk_tdc`` transfer in flight, bit 3 a ``clk_ser`` transfer in
+       flight, bit 4 walk table being cleared; other bits 0
+
+A read of any other partition address, and a write to ``STATUS``, come back
+with status error. A snapshot command to a partition comes back as error.
+``MASK``, ``WALK``, ``SPLIT_*`` and ``AGE_LIMIT`` are write-only; a read of
+them comes back as error.
+
+Top registers (hop 4)
+~~~~~~~~~~~~~~~~~~~~~
+
+The counters are 24 bits wide, count on ``clk_tdc``, wrap at 2^24 and are
+cleared by a ``clk_tdc`` reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - address
+     - description
+   * - snapshot
+     - ``0x0000 + g``
+     - copy the hit counter of global column ``g`` (0 to ``4C-1``) into the
+       snapshot register
+   * - snapshot
+     - ``0x0040 + g``
+     - copy the drop counter of global column ``g``
+   * - read
+     - ``0x0100``
+     - data ``{8'h00, snapshot[23:16]}``
+   * - read
+     - ``0x0101``
+     - data ``snapshot[15:0]``
+
+A snapshot is refused as busy while the previous one is still being taken,
+and as in reset while ``clk_tdc`` is in reset. A read of the snapshot
+register comes back busy while a snapshot is being taken, which ends within
+400 ns of the done status of the snapshot frame, and done with the register's
+value otherwise. A ``clk_tdc`` reset clears the snapshot register. Other
+commands or addresses come back with status error.
+
+The snapshot copies the counter as it stands after one ``clk_tdc`` edge.
+An event strobe that reaches the counter on that edge is counted in the
+counter but is not in the copy; the next snapshot includes it.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - both columns of a pair have a word for the FIFO in one cycle
+     - the column not written last goes first, the other one cycle later;
+       a single waiting column is written at once
+   * - a ring mask write and a hit on the same pixel
+     - the write takes effect on one ``clk_tdc`` edge. A hit whose mask
+       check happens on that edge or earlier uses the old mask, a later one
+       the new mask. The order with respect to the request at the pin is
+       free.
+   * - a walk-table write and a read of the same entry
+     - the write takes a read slot in which no word waits, or the next slot
+       after it has waited 16 ``clk_ser`` cycles. Words read before that
+       slot use the old entry, words read after it the new one.
+   * - a counter increment and a snapshot on one edge
+     - the increment is counted in the counter, not in the snapshot
+   * - words from several partitions for two lanes
+     - lane arbitration above; the order between partitions and lanes is free
+   * - two ring frames to one register
+     - they take effect in ring order; the second can come back busy and
+       must then be repeated
+   * - FIFOs of one partition that all hold words
+     - the fullest non-empty FIFO (lowest pair index on a tie) is read,
+       except that a non-empty FIFO passed over by eight reads is read next
+       (lowest pair index first); every non-empty FIFO is read within 13 reads

@@ -1,0 +1,434 @@
+Elazig-EOC specification
+========================
+
+Elazig-EOC is the end-of-column time digitizer of the beam-tracker hybrid
+pixel readout chip, in IHP SG13G2. It sits under the pixel matrix. The
+DLL periphery above it latches both edges of every hit as 32-tap phase codes
+together with two 12-bit Gray counts that the block drives. The block turns
+each hit into a 17-bit time and an 8-bit time over threshold (ToT), buffers
+it per column pair in a two-clock SRAM FIFO, applies a walk correction per
+partition and streams 40-bit words out of two lanes on the south edge.
+
+The block is four identical hardened partitions (``eoc_partition``) in a
+row on the north and a top spine (``eoc_top``) on the south. Each partition
+serves ``COLUMNS`` columns (10; even, 4 to 12), with one FIFO SRAM per
+column pair and one walk table, so a partition holds six SRAMs and the
+block 24. The ports, word formats, ring registers and the outcome of
+requests that meet are given in the Elazig-EOC interface document; this
+document explains how the block produces them.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - domain
+   * - ``clk_tdc``
+     - 6.45 ns
+     - 0.2 ns
+     - column front ends, FIFO write sides, Gray counts, pass-through, counters
+   * - ``clk_ser``
+     - 10 ns
+     - 0.3 ns
+     - FIFO read sides, walk correction, lanes
+   * - ``clk_ring``
+     - 50 ns
+     - 1.5 ns
+     - configuration ring
+   * - ``clk_scan``
+     - 40 ns
+     - 1.0 ns
+     - every flop, shift mode only
+
+Hold uncertainty is 0.05 ns on every clock. The functional clocks are
+asynchronous to each other. Setup is timed at the slow corner
+(``slow_1p08V_125C``) and hold at the slow and fast corners, with 5% OCV.
+
+There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
+``shift`` both are 1 and only ``clk_scan`` runs. Each level has one clock
+mux per functional clock (``eoc_clock_mux``) that selects ``clk_scan`` when
+``test_mode`` is 1.
+
+Resets
+~~~~~~
+
+Each domain has its own active-low reset pin. The top asserts a domain's
+reset asynchronously and releases it through one two-flop reset
+synchronizer per domain (``eoc_reset_sync``), then distributes the
+synchronized reset to the four partitions, so they all leave reset on the
+same edge and their Gray counts agree. In test mode a mux in the reset
+synchronizer passes the pin straight through, so shifting through its two
+flops never resets a domain (DR-04).
+
+A reset of one domain clears every flop of that domain asynchronously. The
+other domains keep running. Every crossing between two domains must then be
+cleared on both sides without disturbing the running side, which sees the
+resetting side only through synchronizers. We use one rule for every
+crossing:
+
+* Each side is cleared by its own domain's reset asynchronously, and by the
+  other domain's reset synchronously: the other reset is brought into the
+  side's clock through a two-flop synchronizer (``eoc_sync``), and while it
+  reads low the side holds its crossing state (pointers, toggles, marks) at
+  the reset values and accepts no new transfer.
+* Data that crosses (Gray pointers, toggles, Gray counts) passes a
+  three-flop synchronizer. The receiving side therefore always sees the
+  other side's reset no later than the cleared values that the reset
+  produces, and never takes a cleared pointer or toggle for a transfer.
+
+This answers the case in which ``rst_ser_n`` alone falls while a FIFO is
+full and a hit waits in a column buffer (second review, case 2). The write
+pointer belongs to ``clk_tdc`` and is cleared only on a ``clk_tdc`` edge
+after the synchronized ``rst_ser_n`` reads low, so the pair arbiter and the
+hit buffer see a clean change of the full flag. A FIFO is thus flushed by
+either reset, and writes and reads start again only when both sides are out
+of reset, which avoids stale words after a one-sided reset (DR-01).
+
+Minimum reset length. A reset must reach every side of every crossing. The
+slowest receiving clock is ``clk_ring`` (50 ns): two edges of its
+synchronizer, one edge to clear, and one more for a synchronizer that
+resolves late make four periods, so every reset pin must stay low for at
+least 200 ns. All clocks must run during the reset.
+
+After ``rst_tdc_n``. ``col_ack`` keeps its level through a reset of one or
+two domains, so the periphery never sees a false acknowledge (DR-02). It is
+cleared only while all three resets are low, which gives it a known value at
+power-up, when the periphery is reset too. The request synchronizer
+is cleared, though, and would read 0 for two edges while ``col_ack`` may be
+1. The front end therefore ignores ``col_req`` for the first three edges
+after release, until the synchronizer has reloaded from the pin (second
+review, case 4). After that, every hit whose request is seen before count A
+reaches 1024 is acknowledged and dropped, and counted as a drop. This
+post-reset window (1024 periods, 6.6 us) covers a hit whose pulse spans the
+reset and whose leading count predates it (second review, case 5),
+provided the periphery toggles ``col_req`` within 1000 periods of the
+leading edge, as the column interface requires. A hit that was pending when
+the reset ended falls in the window too.
+
+Column front end
+----------------
+
+One ``eoc_column`` per column, on ``clk_tdc``. The periphery toggles
+``col_req`` with the data stable from 1 ns before, and holds the data until
+``col_ack`` toggles. The pipeline, counted from the first edge that samples
+the request:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - clock
+     - stage
+   * - E0, E1
+     - ungated
+     - two-flop request synchronizer; pending = synchronized request
+       differs from ``col_ack``
+   * - E2
+     - ungated
+     - pair enable register
+   * - E3
+     - pair gate
+     - capture of both phase codes, the four Gray counts and the pixel;
+       ``col_ack`` toggles
+   * - E4
+     - pair gate
+     - decode of both codes, count choice, Gray to binary, 17-bit leading
+       and trailing times
+   * - E5
+     - pair gate
+     - ToT, pixel mask, write into the hit buffer or drop; ``ev_hit`` or
+       ``ev_drop``
+   * - E6
+     - pair gate
+     - pair arbiter writes the FIFO SRAM
+
+Request to FIFO write is six periods from E0, and up to one more passes
+between the toggle at the pin and E0, so the limit of seven cycles is met
+with no spare cycle (DR-15). A stage can be added only if another is
+removed. The request synchronizer and ``col_ack`` are clocked at the same
+latency as the gated leaves (see Clock tree), which leaves the periphery
+about 5 ns from the ``col_ack`` toggle at the pin to its next request. The
+next request is then sampled at E4, which gives one hit every four cycles
+(DR-08).
+
+Decoding. Both codes are decoded by the majority-and-edge rule of the
+interface document. In parallel, the four Gray counts are converted to
+binary and ``B + 1`` is formed, and the phase then selects B + 1, A or B by
+the split taps. The split taps are ``clk_tdc`` registers written from the
+ring (defaults 17 and 32).
+
+The defaults follow from the count arrival at the periphery's latches,
+which spans 0.6 ns to 3.0 ns after the edge (second review, case 1). Count
+A is unsafe from 0.6 ns to 3.0 ns (taps 3 to 14) and count B from 3.8 ns to
+6.2 ns (taps 19 to 30). ``B + 1`` is valid up to 3.8 ns and A from 3.0 ns
+to 7.05 ns, so the split between them lies between taps 15 and 19, and
+tap 17 centres it: a hit at tap 16 ends 0.4 ns before B can change, and one
+at tap 17 starts 0.43 ns after A has settled. B itself is valid only from
+6.2 ns, which leaves tap 31 too little margin, so A serves up to tap 31 and
+``SPLIT_HIGH`` defaults to 32. The plan's first defaults (12 and 28)
+assumed counts that settle within 1.4 ns at the latches, and would fail for
+any periphery delay above about 1 ns.
+
+ToT, mask and buffer. ToT is the difference of the trailing and leading
+times in whole periods, saturated at 255. The pixel mask (64 bits per
+column, behind the pair gate) is read at E5. A masked hit is discarded
+without a count. Otherwise the hit enters the four-entry hit buffer, or is
+dropped if the buffer is full or the post-reset window is open.
+
+Column pair
+-----------
+
+Two columns share one ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (through
+``eoc_fifo_ram``) as a FIFO, written on port A from the pair's gated
+``clk_tdc`` and read on port B from ``clk_ser``. The FIFO word is
+``{column in pair, pixel[5:0], ToT[7:0], time[16:0]}``, exactly 32 bits.
+The pointers are nine bits wide (eight address bits and a wrap bit) and
+cross in Gray code through three-flop synchronizers.
+
+The pair arbiter alternates when both columns hold a word: the column not
+written last goes first. A single waiting column is written at once, on
+the edge after its hit enters the buffer (E6).
+
+The pair clock gate (``eoc_clock_gate``) is enabled by the pair enable
+register, which loads at E2 the OR of: either column's pending flag, any
+valid stage E3 to E5, a non-empty hit buffer, a synchronized mask write to
+one of the pair's columns, and an active FIFO flush. A mask write to an
+idle pair thus opens its gate for that cycle (DR-06); the write's
+acknowledge toggle is a flop on the gated clock, so it answers only after
+the write has been made.
+
+Marks. Every 1024 periods (count A's low ten bits at zero) each FIFO's
+write pointer is copied into a mark register on the ungated clock, also
+when the FIFO is stalled, and a mark toggle crosses to ``clk_ser``. The
+read side keeps, for each FIFO, the number of words ahead of each of the
+three most recent marks, decremented by every read. A word read while the
+count for the third most recent mark is above zero was written at least
+2048 periods ago and is stale, whatever its count says (second review,
+case 3). All other words are less than 4096 periods old, so the 12-bit
+count comparison is exact for them.
+
+Partition read side
+-------------------
+
+On ``clk_ser``. The occupancy arbiter reads the fullest non-empty FIFO as
+the read side sees it, lowest pair index on a tie. A non-empty FIFO passed
+over by eight reads goes first, so every FIFO is read within 13 reads.
+
+The read pipeline is three stages: R0 chooses a FIFO and reads its SRAM;
+R1 checks the age (12-bit count difference against ``AGE_LIMIT``, and the
+mark rule) and reads the walk table at address ToT; R2 subtracts the entry
+from the time modulo 2^17 and writes the word into the skid buffer. The
+arbiter counts the words in flight and the skid buffer's free entries, so
+it never issues a read that the skid buffer cannot take. The skid buffer
+holds four words, enough to stream at one word per cycle behind the top's
+registered ``rd_ready``.
+
+Stale words are discarded in R1 and reported to ``clk_tdc``: for each
+column a five-bit Gray counter of stale drops crosses through a three-flop
+synchronizer, and the ``clk_tdc`` side emits one ``ev_drop`` strobe per
+cycle until it has caught up, skipping cycles in which the front end
+reports a drop of the same column.
+
+The walk table (``RM_IHPSG13_1P_256x16_c2_bm_bist`` through
+``eoc_walk_ram``) is single-port. A ring write to it takes a cycle in which
+no read is issued, or steals the next slot after it has waited 16 cycles,
+so the rate of one word per cycle is stated for periods without table
+writes (DR-09). After a ``clk_ser`` reset the read side writes zero into
+all 256 entries before it reads any FIFO.
+
+``rd_level`` is the fullest FIFO's occupancy divided by 16, saturated at 15.
+
+Partition ring node, Gray counts and pass-through
+-------------------------------------------------
+
+The ring node registers each byte, decrements the hop count, and acts as
+the target for hop 0. Writes to ``clk_tdc`` registers (masks, split taps)
+and to ``clk_ser`` registers (walk table, age limit) each cross through
+their own toggle handshake, which holds address and data stable in
+``clk_ring`` until the destination's acknowledge toggle returns. A frame
+that finds its handshake busy or its destination in reset is refused with
+that status (second review, case 6).
+
+Each partition drives its own count A (rising edge) and B (falling edge)
+from registers at its north pins, on the ungated branch. The read side's
+running count is count A through a three-flop synchronizer into
+``clk_ser``.
+
+The pass-through register takes ``bm_in`` to ``bm_out`` on the ungated
+branch.
+
+Top
+---
+
+The top holds the reset synchronizers, the lane arbiter and its two-entry
+lane buffers, the 80 counters, the top ring node and the top pass-through
+register.
+
+Lane arbiter. ``rd_ready`` is a top register and ``lane_ready`` arrives
+5 ns into the cycle, so each lane has a two-entry output buffer and the
+arbiter grants only against free entries, counting the words already
+granted (DR-03). Each cycle it offers each lane with a free entry to a
+different partition: partitions that have waited four cycles or more with
+``rd_valid`` first, then the highest ``rd_level``, then the lowest index.
+It adds the partition index and the even parity bit. The block reaches two
+words a cycle only when two or more partitions hold data.
+
+Counters. Per global column a 24-bit hit counter and a 24-bit drop
+counter on ``clk_tdc``. The partitions' strobes are registered once on the
+ungated branch; each partition's group of 20 counters sits behind a top
+regional clock gate enabled by those registered strobes and by a snapshot
+request for that group (DR-13). The ring's snapshot command crosses into
+``clk_tdc`` by a toggle handshake, the counter is copied into the snapshot
+register, and the acknowledge toggle returns to ``clk_ring``.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - what
+     - scheme
+   * - pin
+     - ``clk_tdc``
+     - ``col_req``
+     - two-flop synchronizer
+   * - pin
+     - ``clk_tdc``
+     - column data
+     - held stable by the handshake, captured at E3
+   * - ``clk_tdc``
+     - ``clk_ser``
+     - FIFO write pointer, mark toggle, count A
+     - Gray code or toggle, three-flop synchronizer
+   * - ``clk_ser``
+     - ``clk_tdc``
+     - FIFO read pointer, stale-drop counters
+     - Gray code, three-flop synchronizer
+   * - ``clk_tdc``
+     - ``clk_ser``
+     - FIFO SRAM word
+     - read only behind the synchronized write pointer
+   * - ``clk_ring``
+     - ``clk_tdc``, ``clk_ser``
+     - register writes, snapshot requests
+     - toggle handshake, three-flop synchronizer; held data
+   * - ``clk_tdc``, ``clk_ser``
+     - ``clk_ring``
+     - acknowledges, snapshot data, status bits
+     - toggle or level, three-flop synchronizer; held data
+   * - every domain
+     - every other domain
+     - reset
+     - two-flop synchronizer, synchronous flush
+   * - reset pins
+     - their domain
+     - reset
+     - reset synchronizer at the top
+
+Floorplan
+---------
+
+The block is a 5:1 strip. Partitions sit in a row with channels of 25 um
+at most, and the spine runs under them. With partition width ``w``, height
+``h``, spine height ``s`` and 25 um channels between the partitions and
+between them and the spine, the strip gives ``4w + 75 = 5 (h + 25 + s)``,
+so ``w = 1.25 h + 12.5 + 1.25 s``.
+
+A 2P 256x32 SRAM is 702.83 x 136.97 um (0.096 mm2) and the 1P 256x16 is
+236.8 x 118.78 um, so a partition carries 0.51 mm2 of SRAM. Utilization is
+(standard cells + macros) / core, as the placer reports it, and is 58% in
+the partitions. Two stacks of 703 um SRAMs side by side need a partition at
+least about 1480 um wide. The outline is set from the first synthesis; the
+figures in the README come from the placed runs.
+
+The partition floorplan, north to south: column front ends under their
+pins, the pair clock control, then two SRAM stacks left and right of a
+central channel (pairs 0 to 2 left, pairs 3 and 4 and the walk table right,
+alternately mirrored so that every SRAM's pins face a channel), then the
+read band with the occupancy arbiter, the walk correction, the ``rd_``
+port, the pass-through register, the ring node and the clock entry. SRAMs
+stay R0 or MX, so that their Metal2 pins on the long edge are reached in
+the preferred direction and the Metal5 straps cross their upright Metal4
+supply pins. The pass-through and the ring enter and leave at the south
+corners and cross along the read band, away from the column buses.
+
+Signals use Metal1 to Metal5. Each partition's grid is the Metal1 rails,
+upright TopMetal1 straps with via stacks down to the rails, and Metal5
+straps over the SRAM stacks that join the TopMetal1 straps (DR-12). The
+top continues TopMetal1 on the same pitch and offset. The static IR limit
+of 3% per rail is split 1.5% to each level.
+
+Clock tree
+----------
+
+The ``clk_tdc`` trunk is a balanced H along the spine from the mid-south
+pin to the four partition clock pins and to the top's counter groups.
+Inside a partition the pin feeds the test mux, one partition gate, and one
+gate per column pair. Synchronizers, pending flags, enable registers, Gray
+registers and the pass-through register hang on an ungated branch that is
+delayed to the gated leaves' latency, so every sink of the block sees one
+leaf latency (DR-10, DR-11). The first estimate is 1.3 ns of trunk, 0.9 ns
+to the pair gates and 1.3 ns below them, about 3.5 ns at every leaf against
+the limit of 5.1 ns. A pair enable register at 3.5 ns then drives a gate
+clocked at 2.2 ns and keeps about 3.7 ns of slack. About 93% of the
+``clk_tdc`` flops are planned behind regional gates against the target of
+80%.
+
+Test
+----
+
+Scan flops with asynchronous reset (``sg13g2_sdfrbpq_1``), clock gates with
+a test enable (``sg13g2_slgcp_1``) and lockup latches (``sg13g2_dllrq_1``)
+where a chain changes clock root. Eight chains per partition and four in
+the top, stitched by location after the first global placement. No chain
+ends on a synchronizer's first stage. SRAM BIST pins are tied off and the
+SRAM delay pins tied to 1.
+
+Verification plan
+-----------------
+
+The top-level testbench checks every lane word against a scoreboard built
+from its own periphery model and the reference model's rules, and every
+counter against its own event count. Its runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - workload
+     - hot-spot traffic on at least two full-rate pairs on each side of the
+       boundary between partitions 1 and 2, plus background; prints
+       ``FIGURE hotspot_words_per_kcycle``; activity for power
+   * - resets
+     - each reset alone in mid-traffic, at 200 ns, with a request held and a
+       ring write in flight; an access in the first cycle after each reset;
+       all resets together; no word delivered twice, out of order or stale
+       (DR-01, DR-02, second review cases 2, 4 and 5)
+   * - rate
+     - one column at one hit every four cycles with the slowest allowed
+       periphery answer (DR-08); request-to-FIFO-write latency (DR-15)
+   * - taps
+     - hits at taps 0, 11, 12, 15, 16, 17, 27, 28 and 31 with the counts
+       arriving at 0.6 ns and at 3.0 ns (DR-05, second review case 1)
+   * - masks
+     - mask writes to idle pairs, then hits to masked and unmasked pixels
+       (DR-06)
+   * - overload
+     - the age limit, stale discards past 4096 periods, drop counts that
+       add up (DR-07, second review case 3)
+   * - walk
+     - walk-table writes during traffic (DR-09), busy and in-reset status
+       (second review case 6)
+   * - lanes
+     - ``lane_ready`` low on one lane for a stretch, no word lost (DR-03);
+       starvation bounds at both arbiters
+   * - counters
+     - snapshot reads of hit and drop counters
