@@ -1,0 +1,74 @@
+// Gray counts, post-reset sequence and FIFO marks on the ungated clk_tdc.
+// Count A counts rising edges since reset and drives gray_a from a register,
+// and gray_b takes gray_a on the falling edge. After release the columns
+// ignore requests for three edges and drop every hit until count A reaches
+// 1024. Every 1024 periods the FIFO write pointers are marked and the mark
+// toggle flips for the read side.
+module eoc_timebase (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        ser_running,
+  output logic [11:0] gray_a,
+  output logic [11:0] gray_b,
+  output logic        ignore_req,
+  output logic        drop_all,
+  output logic        mark_load,
+  output logic        mark_toggle
+);
+
+  logic [11:0] count;
+  logic [11:0] count_next;
+
+  // Count A
+  assign count_next = count + 12'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count  <= 12'd0;
+      gray_a <= 12'd0;
+    end else begin
+      count  <= count_next;
+      gray_a <= count_next ^ (count_next >> 1);
+    end
+  end
+
+  // Count B
+  always_ff @(negedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gray_b <= 12'd0;
+    end else begin
+      gray_b <= gray_a;
+    end
+  end
+
+  // Post-reset sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ignore_req <= 1'b1;
+      drop_all   <= 1'b1;
+    end else begin
+      if (count == 12'd2) begin
+        ignore_req <= 1'b0;
+      end
+      if (count == 12'd1023) begin
+        drop_all <= 1'b0;
+      end
+    end
+  end
+
+  // Marks
+  // mark_load is high in the cycle in which count A's low ten bits are zero.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_load   <= 1'b0;
+      mark_toggle <= 1'b0;
+    end else if (!ser_running) begin
+      mark_load   <= 1'b0;
+      mark_toggle <= 1'b0;
+    end else begin
+      mark_load   <= count[9:0] == 10'h3ff;
+      mark_toggle <= mark_toggle ^ mark_load;
+    end
+  end
+
+endmodule
