@@ -17,6 +17,10 @@ UNITS = {
         "files": ["tests/unit/eoc_pair_tb.sv"],
         "seeds": [1, 2, 3],
     },
+    "eoc_ring_chain_tb": {
+        "files": ["tests/unit/eoc_ring_chain_tb.sv"],
+        "seeds": [1, 2, 3],
+    },
 }
 
 
