@@ -74,9 +74,10 @@ domains running. Its effect at the ports:
        flushed. The walk table is then written with zeros over 256
        ``clk_ser`` cycles, during which no word is read.
    * - ``rst_ring_n``
-     - ``ring_out_valid`` falls and frames in flight are lost. A frame that
-       was accepted before the reset has taken effect or is lost together
-       with the state that the destination's own reset would clear.
+     - ``ring_out_valid`` falls and frames in flight are lost. A write or
+       snapshot whose frame came back done less than 100 ns before the
+       reset can be lost as well, so the master repeats its last write and
+       snapshot after a ring reset.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``col_ack`` does not toggle while ``clk_tdc`` is in reset, ``rd_ready`` and
@@ -307,7 +308,10 @@ Frames
 
 A frame is exactly seven bytes with ``ring_in_valid`` high on seven
 consecutive cycles, followed by at least one cycle with it low. A run of
-valid bytes of another length is passed on unchanged and has no effect.
+valid bytes of another length has no effect. It is still passed on with
+its first byte decremented, and the node that its first byte addresses may
+overwrite its bytes 4 to 6, because a node knows a run's length only at its
+end.
 
 .. list-table::
    :header-rows: 1
@@ -441,7 +445,9 @@ A snapshot is refused as busy while the previous one is still being taken,
 and as in reset while ``clk_tdc`` is in reset. A read of the snapshot
 register comes back busy while a snapshot is being taken, which ends within
 400 ns of the done status of the snapshot frame, and done with the register's
-value otherwise. A ``clk_tdc`` reset clears the snapshot register. Other
+value otherwise. A ``clk_tdc`` reset clears the snapshot register; a read
+that meets the start of that reset can return a mix of the old value and
+zero. Other
 commands or addresses come back with status error.
 
 The snapshot copies the counter as it stands after one ``clk_tdc`` edge.
