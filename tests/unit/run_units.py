@@ -13,6 +13,10 @@ LIBRARY = ["-y", "rtl", "+libext+.sv"]
 
 # Testbench top: its own files and the seeds to run it with
 UNITS = {
+    "eoc_column_tb": {
+        "files": ["tests/unit/eoc_column_tb.sv"],
+        "seeds": [1, 2, 3],
+    },
     "eoc_pair_tb": {
         "files": ["tests/unit/eoc_pair_tb.sv"],
         "seeds": [1, 2, 3],
