@@ -21,8 +21,16 @@ UNITS = {
         "files": ["tests/unit/eoc_pair_tb.sv"],
         "seeds": [1, 2, 3],
     },
+    "eoc_read_side_tb": {
+        "files": ["tests/unit/eoc_read_side_tb.sv"],
+        "seeds": [1, 2, 3],
+    },
     "eoc_ring_chain_tb": {
         "files": ["tests/unit/eoc_ring_chain_tb.sv"],
+        "seeds": [1, 2, 3],
+    },
+    "eoc_lane_arbiter_tb": {
+        "files": ["tests/unit/eoc_lane_arbiter_tb.sv"],
         "seeds": [1, 2, 3],
     },
 }
