@@ -33,6 +33,10 @@ UNITS = {
         "files": ["tests/unit/eoc_lane_arbiter_tb.sv"],
         "seeds": [1, 2, 3],
     },
+    "eoc_counters_tb": {
+        "files": ["tests/unit/eoc_counters_tb.sv"],
+        "seeds": [1],
+    },
 }
 
 
