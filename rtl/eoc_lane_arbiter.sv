@@ -1,10 +1,10 @@
 // Lane arbiter: grants the two readout lanes to the partitions on clk_ser.
 // Each cycle every lane with room for one more word is offered to a different
 // partition, ranked by age (four or more cycles waiting), then rd_level, then
-// index, and the grant goes out on the registered rd_ready. The word arrives
-// in the lane's two-entry buffer two edges after the grant, so a lane takes a
-// new grant when its buffer and the word in flight leave one entry free after
-// this cycle's pop; a lane popping every cycle then takes a grant every cycle.
+// index. The grant goes out on the registered rd_ready and the word lands in
+// the lane's two-entry buffer two edges later. A lane takes a new grant when
+// its buffer and the word in flight leave one entry free after this cycle's
+// pop, which lets a lane that pops every cycle take a grant every cycle.
 module eoc_lane_arbiter (
   input  logic         clk,
   input  logic         rst_n,
