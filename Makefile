@@ -1,0 +1,130 @@
+# Elazig-EOC implementation flow, one level at a time:
+#   make place LEVEL=eoc_partition      make place LEVEL=eoc_top
+# Each stage reruns only when the content of its inputs has changed.
+
+LEVEL ?= eoc_partition
+LEVELS := eoc_partition eoc_top
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+  $(error LEVEL must be one of $(LEVELS))
+endif
+
+include tools/flow.mk
+
+PYTHON ?= python3
+STAGE  := $(PYTHON) scripts/stage.py
+
+# Kit
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export SC_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export FAST_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+SRAM_SLOW_LIBS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+SRAM_FAST_LIBS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+
+# Cells kept out of repairs: clock gates and muxes come only from the RTL,
+# and flops with Q_N or double size have no scan twin of the same footprint
+export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 \
+  sg13g2_dfrbpq_2 sg13g2_sdfbbp_1 sg13g2_ebufn_* sg13g2_einvn_*
+export SYNTH_DONT_USE := $(DONT_USE_CELLS) sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_antennanp \
+  sg13g2_decap_* sg13g2_fill_* sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner
+
+# Level
+BUILD := build/$(LEVEL)
+PARTITION_BUILD := build/eoc_partition
+export DESIGN_NAME := $(LEVEL)
+export RESULTS_DIR := $(abspath $(BUILD))
+export REPORTS_DIR := $(RESULTS_DIR)/reports
+export FLOW_DIR := $(abspath flow)
+export CORNERS := slow fast
+RTL := $(sort $(wildcard rtl/*.sv))
+SYNTH_SDC := constraints/$(LEVEL).func.sdc
+FLOW_SDC := constraints/$(LEVEL).flow.sdc
+export SDC_FILE := $(abspath $(FLOW_SDC))
+LEVEL_SCRIPTS := $(wildcard flow/lib/*.tcl) flow/$(LEVEL)/setup.tcl
+
+ifeq ($(LEVEL),eoc_top)
+  PARTITION_VIEWS := $(PARTITION_BUILD)/eoc_partition.lef $(PARTITION_BUILD)/eoc_partition_slow.lib \
+    $(PARTITION_BUILD)/eoc_partition_fast.lib
+  export ADDITIONAL_LEFS := $(SRAM_LEFS) $(abspath $(PARTITION_BUILD)/eoc_partition.lef)
+  export SLOW_LIB_FILES := $(SLOW_LIB) $(SRAM_SLOW_LIBS) $(abspath $(PARTITION_BUILD)/eoc_partition_slow.lib)
+  export FAST_LIB_FILES := $(FAST_LIB) $(SRAM_FAST_LIBS) $(abspath $(PARTITION_BUILD)/eoc_partition_fast.lib)
+  export SYNTH_BLACKBOXES := eoc_partition
+  export PLACE_DENSITY ?= 0.60
+else
+  PARTITION_VIEWS :=
+  export ADDITIONAL_LEFS := $(SRAM_LEFS)
+  export SLOW_LIB_FILES := $(SLOW_LIB) $(SRAM_SLOW_LIBS)
+  export FAST_LIB_FILES := $(FAST_LIB) $(SRAM_FAST_LIBS)
+  export SYNTH_BLACKBOXES :=
+  export PLACE_DENSITY ?= 0.62
+endif
+export MACRO_SLOW_LIBS := $(SRAM_SLOW_LIBS)
+
+# Variables whose change reruns a stage
+STAGE_ENV := DESIGN_NAME CORNERS TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES \
+  DONT_USE_CELLS PLACE_DENSITY SYNTH_DONT_USE SYNTH_BLACKBOXES SYNTH_EFFORT
+# Failures that CI must see: a constraint that names nothing, a grid or macro fault
+FAIL_ON := "[ERROR" "matches nothing" "not found"
+
+.PHONY: all synth floorplan place def netlist abstract picture eqcheck record clean
+all: place
+
+synth:
+	@mkdir -p $(BUILD)
+	@SYNTH_TOP=$(LEVEL) SYNTH_DIR=$(RESULTS_DIR) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_RTL="$(abspath $(RTL))" SYNTH_SDC=$(abspath $(SYNTH_SDC)) \
+	$(STAGE) synth --dir $(BUILD) --env $(STAGE_ENV) \
+	  --inputs $(RTL) $(SYNTH_SDC) $(SYNTH_INPUTS) \
+	  --outputs $(BUILD)/1_synth.v -- $(SYNTH_CMD)
+
+floorplan: synth $(PARTITION_VIEWS)
+	@$(STAGE) floorplan --dir $(BUILD) --env $(STAGE_ENV) --fail-on $(FAIL_ON) \
+	  --inputs $(BUILD)/1_synth.v $(FLOW_SDC) $(LEVEL_SCRIPTS) $(PARTITION_VIEWS) \
+	    flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pdn.tcl \
+	  --outputs $(BUILD)/2_floorplan.odb -- $(PNR_CMD) flow/$(LEVEL)/floorplan.tcl
+
+place: floorplan
+	@$(STAGE) place --dir $(BUILD) --env $(STAGE_ENV) --fail-on $(FAIL_ON) \
+	  --inputs $(BUILD)/2_floorplan.odb $(FLOW_SDC) $(LEVEL_SCRIPTS) $(PARTITION_VIEWS) flow/$(LEVEL)/place.tcl \
+	  --outputs $(BUILD)/3_place.odb $(BUILD)/3_place.def -- $(PNR_CMD) flow/$(LEVEL)/place.tcl
+
+# The placed layout as DEF, for signoff run --early
+def: place
+
+# The last netlist, for the equivalence check
+netlist: place
+	@$(STAGE) netlist --dir $(BUILD) --inputs $(BUILD)/3_place.odb flow/write_netlist.tcl \
+	  --outputs $(BUILD)/3_place.v -- $(PNR_CMD) flow/write_netlist.tcl
+
+eqcheck: netlist
+	$(EQUIV_CMD) $(LEVEL) $(BUILD)/3_place.v
+
+# Views of the placed partition for the top: abstract LEF and one timing model per corner
+$(PARTITION_BUILD)/eoc_partition.lef $(PARTITION_BUILD)/eoc_partition_slow.lib $(PARTITION_BUILD)/eoc_partition_fast.lib: abstract-partition
+
+.PHONY: abstract-partition
+abstract-partition:
+	$(MAKE) --no-print-directory abstract LEVEL=eoc_partition
+
+abstract: place
+	@$(STAGE) abstract --dir $(BUILD) --env $(STAGE_ENV) --fail-on $(FAIL_ON) \
+	  --inputs $(BUILD)/3_place.odb constraints/$(LEVEL).func.sdc $(LEVEL_SCRIPTS) flow/$(LEVEL)/abstract.tcl \
+	  --outputs $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL)_fast.lib \
+	  -- $(PNR_CMD) flow/$(LEVEL)/abstract.tcl
+
+# Small picture of the placed level for the documents
+picture: place
+	@PICTURE_DEF=$(RESULTS_DIR)/3_place.def PICTURE_PNG=$(abspath doc/images/$(LEVEL)_placed.png) PICTURE_WIDTH=900 \
+	QT_QPA_PLATFORM=offscreen $(STAGE) picture --dir $(BUILD) --inputs $(BUILD)/3_place.def flow/picture.tcl \
+	  --outputs doc/images/$(LEVEL)_placed.png -- openroad -no_init -no_splash -exit flow/picture.tcl
+
+# One row of runs/runs.csv from the figures of the last stage: make record RUN=name
+record:
+	$(PYTHON) scripts/record_run.py --run $(RUN) --level $(LEVEL) --build $(BUILD) --table runs/runs.csv
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,26 @@
+# Layout picture from a DEF, drawn by OpenROAD's viewer (openroad -no_init -exit picture.tcl)
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# The viewer draws only from within its own event loop
+set draw {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Layers/Metal1" visible false
+  gui::set_display_controls "Layers/TopMetal2" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Shape Types/Pins" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/Power" visible true
+  gui::set_display_controls "Misc/Instances/Names" visible false
+  set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
+  save_image -resolution [expr {$width / $::env(PICTURE_WIDTH)}] $::env(PICTURE_PNG)
+}
+gui::show $draw false
