@@ -25,6 +25,10 @@ UNITS = {
         "files": ["tests/unit/eoc_read_side_tb.sv"],
         "seeds": [1, 2, 3],
     },
+    "eoc_partition_tb": {
+        "files": ["tests/unit/eoc_partition_tb.sv"],
+        "seeds": [1, 2],
+    },
     "eoc_ring_chain_tb": {
         "files": ["tests/unit/eoc_ring_chain_tb.sv"],
         "seeds": [1, 2, 3],
