@@ -236,10 +236,12 @@ the word, this word included (1 to 256). The read side sees writes two to
 four ``clk_ser`` cycles late, so the quarter can lag the true occupancy by
 up to four words.
 
-Ordering. Words of one column leave in the order of their hits. Words of
-the two columns of a pair, of different pairs and of different partitions
-have no fixed order between them, and the two lanes have no order between
-them.
+Ordering. Words of one column reach the top in the order of their hits,
+and leave each lane in that order. A column's words can be spread over both
+lanes, and the lanes have no order between them, so a stalled lane can let
+a later word of a column out on the other lane first; the receiver orders
+words by their time. Words of the two columns of a pair, of different pairs
+and of different partitions have no fixed order between them.
 
 Rate. Without walk-table writes, each partition delivers up to one word per
 ``clk_ser`` cycle and the block up to two, when at least two partitions
