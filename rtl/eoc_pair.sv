@@ -70,6 +70,10 @@ module eoc_pair (
     return difference;
   endfunction
 
+  function automatic logic [8:0] less_one(input logic [8:0] count);
+    return count == 9'd0 ? 9'd0 : count - 9'd1;
+  endfunction
+
   logic        enable;
   logic        gated_clk;
   logic [1:0]  pending;
@@ -95,6 +99,9 @@ module eoc_pair (
   logic [8:0]  write_gray_sync;
   logic [8:0]  write_seen;
   logic [8:0]  available;
+  logic [8:0]  occupancy_kept;
+  logic [8:0]  occupancy_taken;
+  logic        read_last;
   logic [8:0]  mark_pointer;
   logic [8:0]  ahead [3];
   logic [8:0]  mark_ahead;
@@ -234,27 +241,37 @@ module eoc_pair (
   assign write_seen = tdc_running ? gray_to_binary(write_gray_sync) : 9'd0;
 
   // Read pointer and occupancy
-  // The occupancy register already counts the read made on its edge, so
-  // the arbiter never reads a FIFO that it has just emptied.
+  // The occupancy must count the read made on the same edge, or the arbiter
+  // could read a FIFO that it has just emptied. Both outcomes are registered
+  // and the read is applied by a select after the edge, which keeps the late
+  // read strobe away from the subtraction.
   assign available = write_seen - read_pointer;
 
   always_ff @(posedge ser_clk or negedge ser_rst_n) begin
     if (!ser_rst_n) begin
-      read_pointer <= 9'd0;
-      read_gray    <= 9'd0;
-      occupancy    <= 9'd0;
+      read_pointer    <= 9'd0;
+      read_gray       <= 9'd0;
+      occupancy_kept  <= 9'd0;
+      occupancy_taken <= 9'd0;
+      read_last       <= 1'b0;
     end else if (!tdc_running) begin
-      read_pointer <= 9'd0;
-      read_gray    <= 9'd0;
-      occupancy    <= 9'd0;
+      read_pointer    <= 9'd0;
+      read_gray       <= 9'd0;
+      occupancy_kept  <= 9'd0;
+      occupancy_taken <= 9'd0;
+      read_last       <= 1'b0;
     end else begin
       if (read) begin
         read_pointer <= read_pointer + 9'd1;
         read_gray    <= binary_to_gray(read_pointer + 9'd1);
       end
-      occupancy <= available - {8'd0, read};
+      occupancy_kept  <= available;
+      occupancy_taken <= available - 9'd1;
+      read_last       <= read;
     end
   end
+
+  assign occupancy = read_last ? occupancy_taken : occupancy_kept;
 
   // Mark counts
   // ahead[i] is the number of words written before the (i+1)-th most recent
@@ -271,12 +288,12 @@ module eoc_pair (
         ahead[i] <= 9'd0;
       end
     end else if (mark_event) begin
-      ahead[0] <= mark_ahead - {8'd0, read && mark_ahead != 9'd0};
-      ahead[1] <= ahead[0] - {8'd0, read && ahead[0] != 9'd0};
-      ahead[2] <= ahead[1] - {8'd0, read && ahead[1] != 9'd0};
+      ahead[0] <= read ? less_one(mark_ahead) : mark_ahead;
+      ahead[1] <= read ? less_one(ahead[0]) : ahead[0];
+      ahead[2] <= read ? less_one(ahead[1]) : ahead[1];
     end else begin
       for (int i = 0; i < 3; i++) begin
-        ahead[i] <= ahead[i] - {8'd0, read && ahead[i] != 9'd0};
+        ahead[i] <= read ? less_one(ahead[i]) : ahead[i];
       end
     end
   end
