@@ -135,6 +135,7 @@ module eoc_partition #(
   eoc_timebase u_timebase (
     .clk         (tdc_clk),
     .rst_n       (rst_tdc_n),
+    .test_mode   (test_mode),
     .ser_running (ser_running),
     .gray_a      (gray_a),
     .gray_b      (gray_b),

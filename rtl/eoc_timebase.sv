@@ -7,6 +7,7 @@
 module eoc_timebase (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        ser_running,
   output logic [11:0] gray_a,
   output logic [11:0] gray_b,
@@ -18,6 +19,8 @@ module eoc_timebase (
 
   logic [11:0] count;
   logic [11:0] count_next;
+  logic        count_b_released;
+  logic        count_b_rst_n;
 
   // Count A
   assign count_next = count + 12'd1;
@@ -33,8 +36,23 @@ module eoc_timebase (
   end
 
   // Count B
-  always_ff @(negedge clk or negedge rst_n) begin
+  // Its reset is released on a rising edge, half a period ahead of the
+  // falling edge, since the reset pin arrives too late in the cycle for the
+  // falling edge's recovery time. Count A is still 0 then, so B loses
+  // nothing. In test mode the pin drives the reset, so that scan shift never
+  // clears these flops.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      count_b_released <= 1'b0;
+    end else begin
+      count_b_released <= 1'b1;
+    end
+  end
+
+  assign count_b_rst_n = test_mode ? rst_n : count_b_released;
+
+  always_ff @(negedge clk or negedge count_b_rst_n) begin
+    if (!count_b_rst_n) begin
       gray_b <= 12'd0;
     end else begin
       gray_b <= gray_a;

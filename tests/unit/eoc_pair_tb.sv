@@ -97,6 +97,7 @@ module eoc_pair_tb;
   eoc_timebase u_timebase (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (1'b0),
     .ser_running (ser_running),
     .gray_a      (gray_a),
     .gray_b      (gray_b),

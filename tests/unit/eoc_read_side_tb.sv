@@ -115,6 +115,7 @@ module eoc_read_side_tb;
   eoc_timebase u_timebase (
     .clk         (tdc_clk),
     .rst_n       (rst_tdc_n),
+    .test_mode   (1'b0),
     .ser_running (ser_running),
     .gray_a      (gray_a),
     .gray_b      (gray_b),
