@@ -2,9 +2,10 @@
 // correction and the skid buffer in front of rd_word.
 // R0 picks the fullest FIFO (or one passed over by eight reads) and reads its
 // SRAM, R1 discards stale words and reads the walk table at the word's ToT,
-// and R2 subtracts the walk entry and writes the skid buffer. A read is
-// issued only when the skid buffer can take it with every word in flight,
-// so the stream never stops while rd_ready stays high.
+// and R2 writes the word and its walk entry into the skid buffer. The walk
+// entry is subtracted on the way into the rd_word register. A read is issued
+// only when the four places (skid and rd_word) can take it with every word
+// in flight, so the stream never stops while rd_ready stays high.
 module eoc_read_side #(
   parameter int COLUMNS = 10
 ) (
@@ -34,7 +35,8 @@ module eoc_read_side #(
 );
 
   localparam int PAIRS = COLUMNS / 2;
-  localparam int SKID_DEPTH = 4;
+  localparam int SKID_DEPTH = 3;
+  localparam int PLACES = SKID_DEPTH + 1;
   localparam int STEAL_WAIT = 16;
   localparam logic [15:0] ADDRESS_AGE_LIMIT = 16'h2002;
   localparam logic [11:0] AGE_LIMIT_MAX = 12'd2048;
@@ -63,7 +65,14 @@ module eoc_read_side #(
   endfunction
 
   logic [11:0]      count_sync;
+  logic [11:0]      count_binary;
+  logic [12:0]      low_difference;
+  logic [12:0]      high_difference;
   logic [11:0]      now;
+  logic [11:0]      threshold_low;
+  logic             low_valid;
+  logic [11:0]      threshold_high;
+  logic             high_all;
   logic             mark_sync;
   logic             mark_seen;
 
@@ -86,7 +95,7 @@ module eoc_read_side #(
   logic [1:0]       r1_quarter;
   logic             r1_old;
   logic [31:0]      word;
-  logic [11:0]      age;
+  logic [11:0]      count;
   logic [11:0]      age_limit;
   logic             stale;
 
@@ -97,13 +106,15 @@ module eoc_read_side #(
   logic [1:0]       r2_quarter;
   logic [7:0]       r2_tot;
   logic [16:0]      r2_time;
-  logic [16:0]      corrected;
-
-  logic [36:0]      skid [SKID_DEPTH];
+  logic [52:0]      skid [SKID_DEPTH];
   logic [1:0]       skid_write;
   logic [1:0]       skid_read;
-  logic [2:0]       skid_count;
+  logic [1:0]       skid_count;
+  logic [52:0]      head;
+  logic [16:0]      corrected;
+  logic             load;
   logic             pop;
+  logic [2:0]       held;
 
   logic [4:0]       stale_count [COLUMNS];
 
@@ -121,6 +132,10 @@ module eoc_read_side #(
   // Running count and marks from clk_tdc
   // The count is held through a clk_tdc reset, so words already in flight
   // are judged against the count that they were written under.
+  // A word of count n is stale when (now - n) mod 4096 >= AGE_LIMIT. To keep
+  // the subtraction out of R1, which starts late behind the SRAM, we compare
+  // n with now - AGE_LIMIT (for n <= now) and with now + 4096 - AGE_LIMIT
+  // (for n > now), both formed here a cycle ahead.
   eoc_sync3 #(
     .WIDTH (12)
   ) u_count_sync (
@@ -141,15 +156,27 @@ module eoc_read_side #(
 
   assign mark_event = tdc_running && mark_sync != mark_seen;
 
+  assign count_binary = gray_to_binary12(count_sync);
+  assign low_difference = {1'b0, count_binary} - {1'b0, age_limit};
+  assign high_difference = {1'b0, count_binary} + 13'd4096 - {1'b0, age_limit};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      now       <= 12'd0;
-      mark_seen <= 1'b0;
+      now            <= 12'd0;
+      threshold_low  <= 12'd0;
+      low_valid      <= 1'b0;
+      threshold_high <= 12'd0;
+      high_all       <= 1'b0;
+      mark_seen      <= 1'b0;
     end else if (!tdc_running) begin
       mark_seen <= 1'b0;
     end else begin
-      now       <= gray_to_binary12(count_sync);
-      mark_seen <= mark_sync;
+      now            <= count_binary;
+      threshold_low  <= low_difference[11:0];
+      low_valid      <= !low_difference[12];
+      threshold_high <= high_difference[11:0];
+      high_all       <= high_difference[12] || high_difference[11:0] == 12'hfff;
+      mark_seen      <= mark_sync;
     end
   end
 
@@ -194,9 +221,11 @@ module eoc_read_side #(
     end
   end
 
-  // Credit counts the skid buffer and both pipeline stages, and ignores the
-  // pop of this edge so that rd_ready stays off the issue path.
-  assign credit = {1'b0, skid_count} + {3'd0, r1_valid} + {3'd0, r2_valid} < 4'(SKID_DEPTH);
+  // Credit counts the words in the skid buffer, in rd_word and in both
+  // pipeline stages, less the one that leaves on this edge. rd_ready comes
+  // from a top register, so it is early enough for the issue path.
+  assign held = {1'b0, skid_count} + {2'd0, rd_valid} + {2'd0, r1_valid} + {2'd0, r2_valid};
+  assign credit = held < 3'(PLACES) || (pop && held == 3'(PLACES));
   assign issue = tdc_running && !clearing && !steal && credit && |nonempty;
   assign read = issue ? choice : '0;
 
@@ -252,8 +281,15 @@ module eoc_read_side #(
     end
   end
 
-  assign age = now - word[16:5];
-  assign stale = r1_old || age >= age_limit;
+  assign count = word[16:5];
+
+  always_comb begin
+    if (count <= now) begin
+      stale = r1_old || (low_valid && count <= threshold_low);
+    end else begin
+      stale = r1_old || high_all || count <= threshold_high;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -360,32 +396,46 @@ module eoc_read_side #(
     end
   end
 
-  // R2: walk correction into the skid buffer
-  assign corrected = r2_time - {1'b0, walk_read_data};
-  assign pop = rd_valid && rd_ready;
-
+  // R2: word and walk entry into the skid buffer
+  // The walk entry arrives late from its SRAM, so the subtraction waits until
+  // the word moves on into rd_word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < SKID_DEPTH; i++) begin
-        skid[i] <= 37'd0;
+        skid[i] <= 53'd0;
       end
       skid_write <= 2'd0;
       skid_read  <= 2'd0;
-      skid_count <= 3'd0;
+      skid_count <= 2'd0;
     end else begin
       if (r2_valid) begin
-        skid[skid_write] <= {r2_column, r2_pixel, r2_quarter, r2_tot, corrected};
-        skid_write       <= skid_write + 2'd1;
+        skid[skid_write] <= {r2_column, r2_pixel, r2_quarter, r2_tot, r2_time, walk_read_data};
+        skid_write       <= skid_write == 2'(SKID_DEPTH - 1) ? 2'd0 : skid_write + 2'd1;
       end
-      if (pop) begin
-        skid_read <= skid_read + 2'd1;
+      if (load) begin
+        skid_read <= skid_read == 2'(SKID_DEPTH - 1) ? 2'd0 : skid_read + 2'd1;
       end
-      skid_count <= skid_count + {2'd0, r2_valid} - {2'd0, pop};
+      skid_count <= skid_count + {1'd0, r2_valid} - {1'd0, load};
     end
   end
 
-  assign rd_valid = skid_count != 3'd0;
-  assign rd_word = skid[skid_read];
+  // Walk correction into rd_word
+  assign head = skid[skid_read];
+  assign corrected = head[32:16] - {1'b0, head[15:0]};
+  assign pop = rd_valid && rd_ready;
+  assign load = skid_count != 2'd0 && (!rd_valid || pop);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_valid <= 1'b0;
+      rd_word  <= 37'd0;
+    end else if (load) begin
+      rd_valid <= 1'b1;
+      rd_word  <= {head[52:33], corrected};
+    end else if (pop) begin
+      rd_valid <= 1'b0;
+    end
+  end
 
   // Stale discards per column, in Gray code for clk_tdc
   always_ff @(posedge clk or negedge rst_n) begin
