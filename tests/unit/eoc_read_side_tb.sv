@@ -69,6 +69,7 @@ module eoc_read_side_tb;
   bit          port_busy;
   int          limit = 2048;
   int          limit_written;
+  int          limit_settle;
   logic [3:0]  level_expected;
   bit          level_known;
   int          errors;
@@ -209,6 +210,9 @@ module eoc_read_side_tb;
     bit any_nonempty;
 
     edge_count++;
+    if (limit_settle > 0) begin
+      limit_settle--;
+    end
 
     // Stale reports: one Gray step per discard, two edges after its R1
     settle = tdc_running ? settle + 1 : 0;
@@ -296,10 +300,11 @@ module eoc_read_side_tb;
       if (item.old && !dut.stale) begin
         fail("word ahead of the third mark delivered");
       end
-      if (!item.old && age < limit - 8 && dut.stale) begin
+      // A new limit holds from the second edge after its write
+      if (limit_settle == 0 && !item.old && age < limit - 8 && dut.stale) begin
         fail($sformatf("word of age %0d discarded with limit %0d", age, limit));
       end
-      if (!item.old && age >= limit + 8 && !dut.stale) begin
+      if (limit_settle == 0 && !item.old && age >= limit + 8 && !dut.stale) begin
         fail($sformatf("word of age %0d kept with limit %0d", age, limit));
       end
       if (dut.stale) begin
@@ -412,6 +417,7 @@ module eoc_read_side_tb;
     end
     if (address == 16'h2002) begin
       limit = limit_written;
+      limit_settle = 2;
     end
     if (address[15:8] == 8'h10) begin
       walk_history.push_back('{edge_count, address[7:0], data});
