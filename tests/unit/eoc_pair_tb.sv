@@ -50,6 +50,12 @@ module eoc_pair_tb;
   // Scoreboard
   logic [30:0] acked [2][$];
   logic [30:0] accepted [2][$];
+  int          acked_edge [2][$];
+  int          accepted_edge [2][$];
+  int          edge_count;
+  int          latency_min = 100;
+  int          latency_max;
+  bit          latency_phase = 1'b0;
   logic [31:0] model [$];
   int          write_count;
   int          mark_queue [$];
@@ -71,6 +77,10 @@ module eoc_pair_tb;
   bit          masked_phase = 1'b0;
 
   always #(TDC_HALF) clk = !clk;
+
+  always @(posedge clk) begin
+    edge_count++;
+  end
 
   initial begin
     #1.7;
@@ -190,6 +200,7 @@ module eoc_pair_tb;
     logic [16:0] delta;
     logic [7:0]  tot;
     logic [5:0]  pixel_number;
+    int          toggle_edge;
 
     lead = 17'($urandom);
     delta = 17'($urandom_range(0, 9000));
@@ -212,9 +223,11 @@ module eoc_pair_tb;
     trail_gray_b[12*k +: 12] = to_gray(trail[16:5] - 12'd1);
     #1.0;
     col_req[k] = !col_req[k];
+    toggle_edge = edge_count;
     wait (col_ack[k] == col_req[k]);
     if (!masked) begin
       acked[k].push_back({pixel_number, tot, lead});
+      acked_edge[k].push_back(toggle_edge);
     end
   endtask
 
@@ -222,7 +235,7 @@ module eoc_pair_tb;
     initial begin
       @(posedge rst_n);
       forever begin
-        if (!traffic) begin
+        if (!traffic || (latency_phase && k == 1)) begin
           @(posedge clk);
         end else begin
           send_hit(k, masked_phase && k == 0 && $urandom_range(0, 1) == 1);
@@ -251,9 +264,11 @@ module eoc_pair_tb;
           fail($sformatf("event on column %0d without a hit", k));
         end else if (ev_hit[k]) begin
           accepted[k].push_back(acked[k].pop_front());
+          accepted_edge[k].push_back(acked_edge[k].pop_front());
           hits++;
         end else begin
           void'(acked[k].pop_front());
+          void'(acked_edge[k].pop_front());
           drops++;
         end
       end
@@ -265,6 +280,8 @@ module eoc_pair_tb;
     for (int k = 0; k < 2; k++) begin
       acked[k].delete();
       accepted[k].delete();
+      acked_edge[k].delete();
+      accepted_edge[k].delete();
     end
     write_count = 0;
     mark_queue.delete();
@@ -285,6 +302,15 @@ module eoc_pair_tb;
       last_written = word[31];
       if (accepted[word[31]].size() == 0) begin
         fail("FIFO write without an accepted hit");
+      end else begin
+        int latency;
+        latency = edge_count - accepted_edge[word[31]].pop_front();
+        if (latency_phase) begin
+          latency_min = latency < latency_min ? latency : latency_min;
+          latency_max = latency > latency_max ? latency : latency_max;
+        end
+      end
+      if (accepted[word[31]].size() == 0) begin
       end else if (accepted[word[31]][0] != word[30:0]) begin
         fail($sformatf("column %0d wrote %h, expected %h", word[31], word[30:0], accepted[word[31]][0]));
         void'(accepted[word[31]].pop_front());
@@ -424,6 +450,19 @@ module eoc_pair_tb;
       fail($sformatf("post-reset window gave %0d hits and %0d drops", hits, drops));
     end
     repeat (40) @(posedge clk);
+
+    // Request to FIFO write of lone hits: seven edges from the toggle
+    latency_phase = 1'b1;
+    gap_max = 12;
+    repeat (1000) @(posedge clk);
+    traffic = 1'b0;
+    wait_drained();
+    latency_phase = 1'b0;
+    traffic = 1'b1;
+    $display("request to FIFO write: %0d to %0d edges", latency_min, latency_max);
+    if (latency_max > 7 || latency_max == 0) begin
+      fail($sformatf("request to FIFO write took up to %0d edges", latency_max));
+    end
 
     // Traffic at full column rate
     read_percent = 100;
