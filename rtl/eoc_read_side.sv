@@ -38,7 +38,6 @@ module eoc_read_side #(
   localparam int SKID_DEPTH = 3;
   localparam int PLACES = SKID_DEPTH + 1;
   localparam int STEAL_WAIT = 16;
-  localparam logic [15:0] ADDRESS_AGE_LIMIT = 16'h2002;
   localparam logic [11:0] AGE_LIMIT_MAX = 12'd2048;
 
   typedef enum logic [1:0] {
@@ -353,7 +352,9 @@ module eoc_read_side #(
   assign ser_clearing = clearing;
 
   // Ring writes into clk_ser
-  // A walk write that finds R1 busy for 16 cycles stops R0 for one cycle.
+  // The ring passes only valid addresses: WALK at 0x1000 + e and AGE_LIMIT
+  // at 0x2002. A walk write that finds R1 busy for 16 cycles stops R0 for
+  // one cycle.
   assign steal = state == WALK && wait_count == 5'(STEAL_WAIT);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -368,12 +369,10 @@ module eoc_read_side #(
         IDLE: begin
           wait_count <= 5'd0;
           if (ser_write_valid) begin
-            if (ser_write_address[15:8] == 8'h10) begin
+            if (ser_write_address[12]) begin
               state <= WALK;
             end else begin
-              if (ser_write_address == ADDRESS_AGE_LIMIT) begin
-                age_limit <= ser_write_data[11:0] > AGE_LIMIT_MAX ? AGE_LIMIT_MAX : ser_write_data[11:0];
-              end
+              age_limit      <= ser_write_data[11:0] > AGE_LIMIT_MAX ? AGE_LIMIT_MAX : ser_write_data[11:0];
               ser_write_done <= 1'b1;
               state          <= FINISH;
             end

@@ -21,9 +21,6 @@ module eoc_tdc_registers #(
   output logic [15:0]          mask_data
 );
 
-  localparam logic [15:0] ADDRESS_SPLIT_LOW = 16'h2000;
-  localparam logic [15:0] ADDRESS_SPLIT_HIGH = 16'h2001;
-
   typedef enum logic [1:0] {
     IDLE,
     MASK,
@@ -36,8 +33,9 @@ module eoc_tdc_registers #(
   logic [5:0] split_value;
 
   // Address decode
-  // The ring passes only valid addresses, so a mask address is 4c + w.
-  assign mask_target = write_address[15:6] == 10'd0 && write_address[5:2] < 4'(COLUMNS);
+  // The ring passes only valid addresses: masks at 4c + w below 0x0030,
+  // SPLIT_LOW at 0x2000 and SPLIT_HIGH at 0x2001.
+  assign mask_target = !write_address[13];
   assign mask_pair = write_address[5:3];
   assign mask_column = write_address[2];
   assign mask_word = write_address[1:0];
@@ -61,11 +59,10 @@ module eoc_tdc_registers #(
               mask_request[mask_pair] <= !mask_request[mask_pair];
               state                   <= MASK;
             end else begin
-              if (write_address == ADDRESS_SPLIT_LOW) begin
-                split_low <= split_value;
-              end
-              if (write_address == ADDRESS_SPLIT_HIGH) begin
+              if (write_address[0]) begin
                 split_high <= split_value;
+              end else begin
+                split_low <= split_value;
               end
               write_done <= 1'b1;
               state      <= FINISH;
