@@ -6,8 +6,6 @@ source [file join [file dirname [info script]] eoc_partition.func.sdc]
 # The flow leaves test_mode and scan_en free, so that the shift paths get their hold repair too.
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
-unset_path_exceptions -from [get_ports scan_in*]
-unset_path_exceptions -to [get_ports scan_out*]
 
 # clk_scan
 create_clock -name clk_scan -period 40.0 [get_ports clk_scan]
@@ -16,8 +14,14 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
 # clk_scan replaces the functional clocks at the muxes and never runs beside them.
 set_clock_groups -physically_exclusive -group clk_scan -group {clk_tdc clk_ser clk_ring}
 
+# Test pins on clk_scan
+# scan_in keeps its functional delay beside this one. The shift paths to scan_out replace its
+# functional bound, which would otherwise override them.
 set scan [at_mean_arrival clk_scan]
-set_input_delay {*}$scan -max 10.0 [get_ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$scan -min 0.0 [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$scan -max 10.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$scan -min 0.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$scan -add_delay -max 10.0 [get_ports scan_in*]
+set_input_delay {*}$scan -add_delay -min 0.0 [get_ports scan_in*]
+unset_path_exceptions -to [get_ports scan_out*]
 set_output_delay {*}$scan -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$scan -min 0.0 [get_ports scan_out*]

@@ -78,9 +78,13 @@ set_max_delay -ignore_clock_latency 0.8 -to [get_ports col_ack*]
 set_max_delay -ignore_clock_latency 12.9 -from [get_ports {col_lead_* col_trail_* col_pixel*}]
 
 # Scan ports
-# The chains carry nothing in this mode, because scan_en = 0 closes every scan input.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# The chains carry no data while scan_en is 0, but the timer still sees the flops' scan inputs. Time
+# scan_in against clk_tdc with a light budget; chains that start in another domain fall under the
+# crossing bounds below. scan_out shows the last flop of a chain, of any domain, so bound it like
+# col_ack instead of tying it to one clock.
+set_input_delay {*}$tdc -max 1.0 [get_ports scan_in*]
+set_input_delay {*}$tdc -min 0.0 [get_ports scan_in*]
+set_max_delay -ignore_clock_latency 6.45 -to [get_ports scan_out*]
 
 # Crossings between the functional clocks
 # Every crossing is a Gray pointer, a toggle or a level into a three-flop synchronizer, or a word that a
