@@ -46,7 +46,7 @@ module eoc_partition_tb;
   logic [7:0]            ring_out_data;
   logic [7:0]            scan_out;
 
-  logic [36:0]           expected [COLUMNS][$];
+  logic [36:0]           expected [$];
   logic [63:0]           mask [COLUMNS];
   logic [15:0]           walk [256];
   int                    split_low = 17;
@@ -208,7 +208,7 @@ module eoc_partition_tb;
     if (mask[c][pixel]) begin
       masked_hits[c]++;
     end else begin
-      expected[c].push_back({4'(c), pixel, 2'd0, tot, lead - {1'b0, walk[tot]}});
+      expected.push_back({4'(c), pixel, 2'd0, tot, lead - {1'b0, walk[tot]}});
       sent[c]++;
     end
     col_req[c] = !col_req[c];
@@ -232,29 +232,34 @@ module eoc_partition_tb;
   end
 
   // Readout behind a registered ready
+  // A word must be the oldest waiting hit of its column, or a later one when
+  // the hits before it were dropped.
   always @(posedge clk_ser) begin
     if (rd_valid && rd_ready) begin
       int c;
+      int index;
       bit found;
-      logic [36:0] head;
       c = int'(rd_word[36:33]);
-      head = expected[c].size() != 0 ? expected[c][0] : '0;
+      index = 0;
       found = 1'b0;
       if (c >= COLUMNS || $isunknown(rd_word)) begin
         fail($sformatf("bad word %h", rd_word));
       end else begin
-        while (expected[c].size() != 0 && !found) begin
-          logic [36:0] reference;
-          reference = expected[c].pop_front();
-          if ({rd_word[36:27], rd_word[24:0]} == {reference[36:27], reference[24:0]}) begin
-            found = 1'b1;
-            delivered[c]++;
+        while (index < expected.size() && !found) begin
+          if (expected[index][36:33] != rd_word[36:33]) begin
+            index++;
           end else begin
-            skipped[c]++;
+            if ({rd_word[36:27], rd_word[24:0]} == {expected[index][36:27], expected[index][24:0]}) begin
+              found = 1'b1;
+              delivered[c]++;
+            end else begin
+              skipped[c]++;
+            end
+            expected.delete(index);
           end
         end
         if (!found) begin
-          fail($sformatf("word %h of column %0d was never sent (oldest waiting %h)", rd_word, c, head));
+          fail($sformatf("word %h of column %0d was never sent", rd_word, c));
         end
       end
     end
@@ -467,7 +472,9 @@ module eoc_partition_tb;
 
     // Every unmasked hit is a word or a drop, and masked hits are neither
     for (int c = 0; c < COLUMNS; c++) begin
-      skipped[c] += expected[c].size();
+      foreach (expected[i]) begin
+        skipped[c] += int'(expected[i][36:33] == 4'(c));
+      end
       $display("column %0d: sent %0d masked %0d words %0d hits %0d drops %0d", c, sent[c], masked_hits[c],
                delivered[c], hit_events[c], drop_events[c]);
       if (delivered[c] + skipped[c] != sent[c] || skipped[c] != drop_events[c]) begin
