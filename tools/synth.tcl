@@ -38,3 +38,17 @@ report_cell_usage > $out_dir/synth_cells.rpt
 report_design_area > $out_dir/synth_area.rpt
 report_checks -path_count 20 > $out_dir/synth_paths.rpt
 write_netlist $out_dir/1_synth.v
+
+# The layout tools read a hardened block as a cell, which takes no parameters
+set boxes [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACKBOXES) : ""}]
+if {[llength $boxes] > 0} {
+  set channel [open $out_dir/1_synth.v]
+  set netlist [read $channel]
+  close $channel
+  foreach box $boxes {
+    regsub -all "(\\m$box)\\s+#\\((?:\[^()\]|\\(\[^()\]*\\))*\\)\\s+" $netlist {\1 } netlist
+  }
+  set channel [open $out_dir/1_synth.v w]
+  puts -nonewline $channel $netlist
+  close $channel
+}
