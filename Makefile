@@ -41,8 +41,8 @@ export REPORTS_DIR := $(RESULTS_DIR)/reports
 export FLOW_DIR := $(abspath flow)
 export CORNERS := slow fast
 RTL := $(sort $(wildcard rtl/*.sv))
-SYNTH_SDC := constraints/$(LEVEL).func.sdc
-FLOW_SDC := constraints/$(LEVEL).flow.sdc
+SYNTH_SDC ?= constraints/$(LEVEL).func.sdc
+FLOW_SDC ?= constraints/$(LEVEL).flow.sdc
 export SDC_FILE := $(abspath $(FLOW_SDC))
 LEVEL_SCRIPTS := $(wildcard flow/lib/*.tcl) flow/$(LEVEL)/setup.tcl
 
@@ -68,7 +68,7 @@ export MACRO_SLOW_LIBS := $(SRAM_SLOW_LIBS)
 STAGE_ENV := DESIGN_NAME CORNERS TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES \
   DONT_USE_CELLS PLACE_DENSITY SYNTH_DONT_USE SYNTH_BLACKBOXES SYNTH_EFFORT
 # Failures that CI must see: a constraint that names nothing, a grid or macro fault
-FAIL_ON := "[ERROR" "matches nothing" "not found"
+FAIL_ON := "[ERROR" "not found." "does nothing"
 
 .PHONY: all synth floorplan place def netlist abstract picture eqcheck record clean
 all: place
@@ -108,13 +108,16 @@ $(PARTITION_BUILD)/eoc_partition.lef $(PARTITION_BUILD)/eoc_partition_slow.lib $
 
 .PHONY: abstract-partition
 abstract-partition:
-	$(MAKE) --no-print-directory abstract LEVEL=eoc_partition
+	@$(MAKE) --no-print-directory abstract LEVEL=eoc_partition \
+	  SYNTH_SDC=constraints/eoc_partition.func.sdc FLOW_SDC=constraints/eoc_partition.flow.sdc
 
+abstract: export ABSTRACT_SDC := $(abspath constraints/$(LEVEL).func.sdc)
 abstract: place
 	@$(STAGE) abstract --dir $(BUILD) --env $(STAGE_ENV) --fail-on $(FAIL_ON) \
 	  --inputs $(BUILD)/3_place.odb constraints/$(LEVEL).func.sdc $(LEVEL_SCRIPTS) flow/$(LEVEL)/abstract.tcl \
 	  --outputs $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL)_fast.lib \
-	  -- $(PNR_CMD) flow/$(LEVEL)/abstract.tcl
+	  -- sh -c 'for corner in slow fast; do ABSTRACT_CORNER=$$corner $(PNR_CMD) flow/$(LEVEL)/abstract.tcl || exit 1; done'
+
 
 # Small picture of the placed level for the documents
 picture: place

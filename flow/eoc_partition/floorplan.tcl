@@ -99,3 +99,4 @@ source $::env(FLOW_DIR)/eoc_partition/pdn.tcl
 
 report_design_area
 save_stage 2_floorplan
+check_flow_rules 2_floorplan {R0 MX}

@@ -6,6 +6,7 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 
 # chains follow the first placement; the lockup latches then find their rows
 scan_stitch {sg13g2_sdfrbpq_*} {0 1 2 3 4 5 6 7} sg13g2_dllrq_1 sg13g2_tiehi $::env(REPORTS_DIR)/scan_chains.tsv
+global_connect
 global_placement -incremental -density $::env(PLACE_DENSITY)
 
 estimate_parasitics -placement
@@ -22,3 +23,4 @@ report_stage 3_place
 
 save_stage 3_place
 write_def $::env(RESULTS_DIR)/3_place.def
+check_flow_rules 3_place {R0 MX}

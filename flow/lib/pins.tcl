@@ -27,7 +27,8 @@ proc ports_of {names} {
   return $ports
 }
 
-# Spreads pins evenly over [from, to] microns of an edge (top, bottom, left, right)
+# Spreads pins evenly over [from, to] microns of an edge (top, bottom, left,
+# right); with several layers the pins take them in turn
 proc place_pin_row {pins edge from to layer} {
   set count [llength $pins]
   if {$count == 0} {
@@ -37,6 +38,7 @@ proc place_pin_row {pins edge from to layer} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set step [expr {($to - $from) / double($count)}]
   set position [expr {$from + $step / 2.0}]
+  set layers $layer
   foreach pin $pins {
     switch $edge {
       top    { set location [list $position [expr {[$die yMax] / double($dbu)}]] }
@@ -44,7 +46,8 @@ proc place_pin_row {pins edge from to layer} {
       left   { set location [list [expr {[$die xMin] / double($dbu)}] $position] }
       right  { set location [list [expr {[$die xMax] / double($dbu)}] $position] }
     }
-    place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary
+    place_pin -pin_name $pin -layer [lindex $layers 0] -location $location -force_to_die_boundary
+    set layers [concat [lrange $layers 1 end] [lindex $layers 0]]
     set position [expr {$position + $step}]
   }
 }
@@ -127,4 +130,35 @@ proc place_port_registers {ports row_index} {
     incr count
   }
   puts "placed $count port registers in row $row_index under the top edge"
+}
+
+# Ports wired straight to a pin on one edge (top or bottom) of a placed block,
+# and to nothing else, get a pin on the same edge of the die at the same x.
+# Returns the ports placed.
+proc align_ports_to_block_pins {block_edge die_edge layer} {
+  set block [ord::get_db_block]
+  set placed {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net == "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set outline [$inst getBBox]
+      set on_edge [expr {$block_edge == "top" ? [$box yMax] == [$outline yMax] : [$box yMin] == [$outline yMin]}]
+      if {!$on_edge} {
+        continue
+      }
+      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      place_pin_row [list [$bterm getName]] $die_edge $x $x $layer
+      lappend placed [$bterm getName]
+      break
+    }
+  }
+  return $placed
 }

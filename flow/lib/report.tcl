@@ -15,20 +15,32 @@ proc clock_slack {clock} {
   return [list $worst $total]
 }
 
+# Cells and macros over the core, as the placer reports it, and standard cells over the rows
 proc design_utilization {} {
   set block [ord::get_db_block]
   set area 0.0
+  set cell_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isFiller]} {
       continue
     }
-    set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+    set size [expr {[$master getWidth] * double([$master getHeight])}]
+    set area [expr {$area + $size}]
+    if {![$master isBlock]} {
+      set cell_area [expr {$cell_area + $size}]
+    }
+  }
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [$box dx] * double([$box dy])}]
   }
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set core_area [expr {[$core dx] * double([$core dy])}]
-  return [list [expr {$area / $dbu / $dbu}] [expr {100.0 * $area / $core_area}]]
+  return [list [expr {$area / $dbu / $dbu}] [expr {100.0 * $area / $core_area}] \
+    [expr {$cell_area / $dbu / $dbu}] [expr {100.0 * $cell_area / $row_area}]]
 }
 
 # Writes NAME.metrics (one figure a line) and prints the same figures
@@ -41,9 +53,11 @@ proc report_stage {name} {
   set dbu [$block getDbUnitsPerMicron]
   dict set figures die_width_um [format %.2f [expr {[$die dx] / double($dbu)}]]
   dict set figures die_height_um [format %.2f [expr {[$die dy] / double($dbu)}]]
-  lassign [design_utilization] area utilization
-  dict set figures cell_area_um2 [format %.0f $area]
+  lassign [design_utilization] area utilization cell_area row_utilization
+  dict set figures area_um2 [format %.0f $area]
   dict set figures utilization_pct [format %.1f $utilization]
+  dict set figures std_cell_area_um2 [format %.0f $cell_area]
+  dict set figures row_utilization_pct [format %.1f $row_utilization]
   dict set figures instances [llength [$block getInsts]]
 
   foreach clock [all_clocks] {
