@@ -18,7 +18,7 @@ detailed_placement
 check_placement -verbose -report_file_name $::env(REPORTS_DIR)/3_place.check_placement.rpt
 estimate_parasitics -placement
 
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/3_place.congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/3_place.congestion.rpt
 report_stage 3_place
 
 save_stage 3_place
