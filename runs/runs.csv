@@ -1,0 +1,7 @@
+run,date,level,stage,wns_ns,tns_ns,wns_clk_tdc_ns,wns_clk_ser_ns,hold_ns,overflow,drc,area_um2,utilization_pct,commit
+p01-first-rtl,2026-12-23,eoc_partition,place,,,-0.532,-0.851,,,,1752242,60.0,uncommitted
+p02-port-registers,2026-12-23,eoc_partition,place,-16.865,-202.122,0.380,0.012,-0.264,,,1752242,60.0,uncommitted
+p03-outline,2026-12-23,eoc_partition,place,-16.854,-198.509,0.063,-0.035,-0.268,,,1813103,58.0,9d01851
+t01-first-top,2026-12-23,eoc_top,place,-0.208,-8.623,-0.128,1.729,-0.181,,,8005042,93.8,uncommitted
+p04-rtl-c34ac57,2026-12-23,eoc_partition,place,-16.903,-208.265,0.355,0.715,-0.366,0,,1813103,58.6,01dd3ca
+t02-top-grid,2026-12-23,eoc_top,place,-0.208,-8.301,0.152,2.200,-0.181,0,,8005042,93.8,01dd3ca
