@@ -28,7 +28,7 @@ synthesis put in.
      - 201,447
 
 After placement (run p04 and t02) a partition holds 27,851 instances and the
-top 11,736, so the block comes to 123,140 cells with the scan flops, about
-3,000 tie cells per partition (one per tied pin, most of them flops without
-reset and SRAM pins) and the repair buffers. The first, uncommitted partition
+top 11,736, so the block comes to 123,140 cells with the scan flops, 1,341
+tie cells per partition (one per tied pin, mostly the SRAMs' BIST and mask
+pins) and the repair buffers. The first, uncommitted partition
 RTL gave 22,738 cells and 5,291 flops.
