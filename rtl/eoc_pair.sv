@@ -95,6 +95,7 @@ module eoc_pair (
   logic        last_column;
 
   logic [8:0]  read_pointer;
+  logic [8:0]  read_position;
   logic [8:0]  read_gray;
   logic [8:0]  write_gray_sync;
   logic [8:0]  write_seen;
@@ -104,6 +105,7 @@ module eoc_pair (
   logic        read_last;
   logic [8:0]  mark_pointer;
   logic [8:0]  ahead [3];
+  logic [8:0]  ahead_now [3];
   logic [8:0]  mark_ahead;
 
   // Pair enable and gate
@@ -212,7 +214,7 @@ module eoc_pair (
     .write_data    ({select, hit_data[select]}),
     .read_clk      (ser_clk),
     .read_enable   (read),
-    .read_address  (read_pointer[7:0]),
+    .read_address  (read_position[7:0]),
     .read_data     (read_data)
   );
 
@@ -240,12 +242,13 @@ module eoc_pair (
 
   assign write_seen = tdc_running ? gray_to_binary(write_gray_sync) : 9'd0;
 
-  // Read pointer and occupancy
-  // The occupancy must count the read made on the same edge, or the arbiter
-  // could read a FIFO that it has just emptied. Both outcomes are registered
-  // and the read is applied by a select after the edge, which keeps the late
-  // read strobe away from the subtraction.
-  assign available = write_seen - read_pointer;
+  // Read pointer, occupancy and mark counts
+  // The read strobe comes late in the cycle from the arbiter, so it reaches
+  // only the SRAM and read_last. The pointer and the mark counts take each
+  // read one edge later, and read_position, occupancy and ahead_now give
+  // their values with that read counted.
+  assign read_position = read_last ? read_pointer + 9'd1 : read_pointer;
+  assign available = write_seen - read_position;
 
   always_ff @(posedge ser_clk or negedge ser_rst_n) begin
     if (!ser_rst_n) begin
@@ -261,10 +264,8 @@ module eoc_pair (
       occupancy_taken <= 9'd0;
       read_last       <= 1'b0;
     end else begin
-      if (read) begin
-        read_pointer <= read_pointer + 9'd1;
-        read_gray    <= binary_to_gray(read_pointer + 9'd1);
-      end
+      read_pointer    <= read_position;
+      read_gray       <= binary_to_gray(read_position);
       occupancy_kept  <= available;
       occupancy_taken <= available - 9'd1;
       read_last       <= read;
@@ -273,10 +274,13 @@ module eoc_pair (
 
   assign occupancy = read_last ? occupancy_taken : occupancy_kept;
 
-  // Mark counts
-  // ahead[i] is the number of words written before the (i+1)-th most recent
-  // mark that are still in the FIFO.
-  assign mark_ahead = words_ahead(mark_pointer, read_pointer);
+  // ahead_now[i] is the number of words written before the (i+1)-th most
+  // recent mark that are still in the FIFO.
+  for (genvar i = 0; i < 3; i++) begin : g_ahead
+    assign ahead_now[i] = read_last ? less_one(ahead[i]) : ahead[i];
+  end
+
+  assign mark_ahead = words_ahead(mark_pointer, read_position);
 
   always_ff @(posedge ser_clk or negedge ser_rst_n) begin
     if (!ser_rst_n) begin
@@ -288,16 +292,16 @@ module eoc_pair (
         ahead[i] <= 9'd0;
       end
     end else if (mark_event) begin
-      ahead[0] <= read ? less_one(mark_ahead) : mark_ahead;
-      ahead[1] <= read ? less_one(ahead[0]) : ahead[0];
-      ahead[2] <= read ? less_one(ahead[1]) : ahead[1];
+      ahead[0] <= mark_ahead;
+      ahead[1] <= ahead_now[0];
+      ahead[2] <= ahead_now[1];
     end else begin
       for (int i = 0; i < 3; i++) begin
-        ahead[i] <= read ? less_one(ahead[i]) : ahead[i];
+        ahead[i] <= ahead_now[i];
       end
     end
   end
 
-  assign old_words = ahead[2] != 9'd0;
+  assign old_words = ahead_now[2] != 9'd0;
 
 endmodule
