@@ -65,12 +65,10 @@ module eoc_read_side #(
 
   logic [11:0]      count_sync;
   logic [11:0]      count_binary;
-  logic [12:0]      low_difference;
-  logic [12:0]      high_difference;
+  logic [12:0]      difference;
   logic [11:0]      now;
-  logic [11:0]      threshold_low;
+  logic [11:0]      threshold;
   logic             low_valid;
-  logic [11:0]      threshold_high;
   logic             high_all;
   logic             mark_sync;
   logic             mark_seen;
@@ -132,9 +130,11 @@ module eoc_read_side #(
   // The count is held through a clk_tdc reset, so words already in flight
   // are judged against the count that they were written under.
   // A word of count n is stale when (now - n) mod 4096 >= AGE_LIMIT. To keep
-  // the subtraction out of R1, which starts late behind the SRAM, we compare
-  // n with now - AGE_LIMIT (for n <= now) and with now + 4096 - AGE_LIMIT
-  // (for n > now), both formed here a cycle ahead.
+  // the subtraction out of R1, which starts late behind the SRAM, we form
+  // now - AGE_LIMIT here a cycle ahead. For n <= now the word is stale when
+  // that is not negative and n is at most its low twelve bits; for n > now
+  // it is stale when the difference is at least -1, or else when n is at
+  // most its low twelve bits, which are then now + 4096 - AGE_LIMIT.
   eoc_sync3 #(
     .WIDTH (12)
   ) u_count_sync (
@@ -156,26 +156,23 @@ module eoc_read_side #(
   assign mark_event = tdc_running && mark_sync != mark_seen;
 
   assign count_binary = gray_to_binary12(count_sync);
-  assign low_difference = {1'b0, count_binary} - {1'b0, age_limit};
-  assign high_difference = {1'b0, count_binary} + 13'd4096 - {1'b0, age_limit};
+  assign difference = {1'b0, count_binary} - {1'b0, age_limit};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      now            <= 12'd0;
-      threshold_low  <= 12'd0;
-      low_valid      <= 1'b0;
-      threshold_high <= 12'd0;
-      high_all       <= 1'b0;
-      mark_seen      <= 1'b0;
+      now       <= 12'd0;
+      threshold <= 12'd0;
+      low_valid <= 1'b0;
+      high_all  <= 1'b0;
+      mark_seen <= 1'b0;
     end else if (!tdc_running) begin
       mark_seen <= 1'b0;
     end else begin
-      now            <= count_binary;
-      threshold_low  <= low_difference[11:0];
-      low_valid      <= !low_difference[12];
-      threshold_high <= high_difference[11:0];
-      high_all       <= high_difference[12] || high_difference[11:0] == 12'hfff;
-      mark_seen      <= mark_sync;
+      now       <= count_binary;
+      threshold <= difference[11:0];
+      low_valid <= !difference[12];
+      high_all  <= !difference[12] || difference == 13'h1fff;
+      mark_seen <= mark_sync;
     end
   end
 
@@ -284,9 +281,9 @@ module eoc_read_side #(
 
   always_comb begin
     if (count <= now) begin
-      stale = r1_old || (low_valid && count <= threshold_low);
+      stale = r1_old || (low_valid && count <= threshold);
     end else begin
-      stale = r1_old || high_all || count <= threshold_high;
+      stale = r1_old || high_all || count <= threshold;
     end
   end
 
