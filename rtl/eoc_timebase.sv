@@ -2,8 +2,7 @@
 // Count A counts rising edges since reset and drives gray_a from a register,
 // and gray_b takes gray_a on the falling edge. After release the columns
 // ignore requests for three edges and drop every hit until count A reaches
-// 1024. Every 1024 periods the FIFO write pointers are marked and the mark
-// toggle flips for the read side.
+// 1024, and every 1024 periods the FIFO write pointers are marked.
 module eoc_timebase (
   input  logic        clk,
   input  logic        rst_n,
