@@ -192,3 +192,29 @@ Second reading
      - Seven-byte frames end with a status byte that the target sets to
        done, busy, in reset or error; the master repeats refused writes.
      - bench ``walk`` and ``resets``; ring unit test
+
+Found during implementation
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - A hit that waits in its column's hit buffer behind a FIFO that stays
+       full (for instance while ``lane_ready`` is held low) for more than
+       about 1000 periods is written to the FIFO late. The mark rule counts
+       from the FIFO write, so the word can then reach an age past 4096
+       periods that the 12-bit count shows as young, and it is delivered.
+     - medium
+     - Open. The hit buffer needs its own mark count per entry (an entry
+       that has seen three marks is stale when it reaches the FIFO), and the
+       age at the FIFO write must stay below 1000 periods for the mark rule
+       to hold; the rule is not settled yet.
+     - not covered; the bench's ``overload`` run stalls the lanes for longer
+       than 4096 periods and would show it once the rule is in
