@@ -243,16 +243,47 @@ def bus_index(name):
 # Rules
 
 class Report:
-    def __init__(self):
-        self.failed = 0
-        self.passed = 0
+    """Prints each rule's verdict. A failure listed in signoff/pending as floorplan/DESIGN/RULE is open, not failed."""
+
+    def __init__(self, pending=None):
+        self.failed = self.passed = self.open = 0
+        self.pending = pending or {}
+        self.results = {}
 
     def item(self, name, ok, detail):
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        self.results[name] = ok
         if ok:
             self.passed += 1
+            print(f"PASS {name}: {detail}")
+        elif name in self.pending:
+            self.open += 1
+            print(f"OPEN {name}: {detail} (listed: {self.pending[name]})")
         else:
             self.failed += 1
+            print(f"FAIL {name}: {detail}")
+
+    def stale_rows(self):
+        for name in sorted(self.pending):
+            if name not in self.results:
+                self.item(f"pending/{name}", False, "listed as open, but no rule of that name ran")
+            elif self.results[name]:
+                self.item(f"pending/{name}", False, "listed as open, but it passes: remove the row")
+
+
+def read_pending(path, design):
+    """The rows floorplan/DESIGN/RULE of the open-items list, as {rule: reason}."""
+    if not path:
+        return {}
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error}")
+    rows = {}
+    for line in lines:
+        words = line.split(None, 1)
+        if words and words[0].startswith(f"floorplan/{design}/"):
+            rows[words[0][len(f"floorplan/{design}/"):]] = words[1].strip() if len(words) > 1 else ""
+    return rows
 
 
 def signal_pins(design):
@@ -559,12 +590,14 @@ def main():
     parser.add_argument("def_file", metavar="DEF", help="placed (or routed) layout")
     parser.add_argument("--lef", action="append", default=[], help="LEF views beside the kit's (a hardened partition)")
     parser.add_argument("--settings", action="append", default=[], help="flow scripts that set the routing layers")
+    parser.add_argument("--pending", help="open-items list whose floorplan/DESIGN/RULE rows the run may leave open")
     args = parser.parse_args()
 
     report = Report()
     try:
         masters = read_lef(kit_lefs() + args.lef)
         design = read_def(args.def_file)
+        report.pending = read_pending(args.pending, design["name"])
         missing = sorted({component["master"] for component in design["components"].values()} - masters.keys())
         if missing:
             raise Unreadable(f"no LEF for {', '.join(missing[:5])}")
@@ -574,9 +607,10 @@ def main():
             check_top(report, design, masters, args.settings)
         else:
             raise Unreadable(f"design {design['name']} is neither eoc_partition nor eoc_top")
+        report.stale_rows()
     except (Unreadable, ValueError, IndexError, KeyError, ZeroDivisionError) as error:
         report.item("read", False, str(error) or type(error).__name__)
-    print(f"{report.passed} passed, {report.failed} failed")
+    print(f"{report.passed} passed, {report.failed} failed" + (f", {report.open} open" if report.open else ""))
     sys.exit(1 if report.failed else 0)
 
 
