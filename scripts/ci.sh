@@ -1,0 +1,86 @@
+#!/usr/bin/env bash
+# Landing checks, run by make ci
+set -u
+cd "$(dirname "$0")/.."
+
+cores=${CI_CORES:-4}
+half=$(( cores > 1 ? cores / 2 : 1 ))
+out=build/ci
+rm -rf "$out/logs" "$out/results"
+mkdir -p "$out/logs"
+: > "$out/results"
+
+# A step passes on exit 0 within its time limit. Its log stays under build/ci/logs.
+step() {
+  local name=$1 limit=$2
+  shift 2
+  local log=$out/logs/$name.log start=$SECONDS
+  timeout --kill-after=60 "$limit" "$@" < /dev/null > "$log" 2>&1
+  local status=$?
+  local took=$(( SECONDS - start ))
+  if [ $status -eq 0 ]; then
+    echo "PASS $name ($took s)" | tee -a "$out/results"
+  else
+    [ $status -eq 124 ] && echo "time-out after $limit" >> "$log"
+    echo "FAIL $name ($took s, exit $status)" | tee -a "$out/results"
+    tail -n 12 "$log" | sed 's/^/    /'
+  fi
+}
+
+# The bad layouts that the floorplan check must reject, each on its own rule, and the good ones it must pass
+floorplan_cases() {
+  local cases=tests/cases/floorplan bad=0
+  for good in partition_good.def top_good.def; do
+    python3 scripts/check_floorplan.py "$cases/$good" --lef "$cases/eoc_partition.lef" --settings "$cases/layers_good.tcl" \
+      || { echo "$good: rejected"; bad=1; }
+  done
+  while read -r def rule settings; do
+    case $def in '#'*|'') continue ;; esac
+    local text
+    text=$(python3 scripts/check_floorplan.py "$cases/$def" --lef "$cases/eoc_partition.lef" \
+      --settings "$cases/${settings:-layers_good.tcl}")
+    local status=$?
+    if [ $status -ne 1 ] || ! grep -q "^FAIL $rule:" <<< "$text"; then
+      echo "$def: exit $status, and no FAIL $rule"
+      bad=1
+    else
+      echo "$def: FAIL $rule as expected"
+    fi
+  done < "$cases/expected.txt"
+  return $bad
+}
+export -f floorplan_cases
+
+# Function checks of both levels
+function_lane() {
+  step lock 5m signoff lock
+  step partition-function 60m signoff run signoff/eoc_partition.toml --only lock,design,bench -j "$half" \
+    --out "$out/partition-function"
+  step top-function 60m signoff run signoff/eoc_top.toml --only lock,design,bench -j "$half" \
+    --out "$out/top-function"
+}
+
+# Both levels at full size to placement, each held to its constraints, floorplan and RTL
+layout_lane() {
+  step floorplan-cases 5m bash -c floorplan_cases
+  step partition-place 45m make place LEVEL=eoc_partition THREADS="$half"
+  step partition-early 30m signoff run signoff/eoc_partition.toml --early build/eoc_partition/3_place.def -j "$half" \
+    --out "$out/partition-early"
+  step partition-floorplan 5m python3 scripts/check_floorplan.py build/eoc_partition/3_place.def \
+    --settings flow/lib/design.tcl --pending signoff/pending
+  step partition-eqcheck 45m make eqcheck LEVEL=eoc_partition THREADS="$half"
+  step top-place 45m make place LEVEL=eoc_top THREADS="$half"
+  step top-early 30m signoff run signoff/eoc_top.toml --early build/eoc_top/3_place.def -j "$half" --out "$out/top-early"
+  step top-floorplan 5m python3 scripts/check_floorplan.py build/eoc_top/3_place.def \
+    --lef build/eoc_partition/eoc_partition.lef --settings flow/lib/design.tcl --pending signoff/pending
+  step top-eqcheck 45m make eqcheck LEVEL=eoc_top THREADS="$half"
+}
+
+function_lane &
+layout_lane
+wait
+
+passed=$(grep -c '^PASS' "$out/results")
+failed=$(grep -c '^FAIL' "$out/results")
+echo "$passed passed, $failed failed" | tee "$out/summary"
+[ "$failed" -eq 0 ]
