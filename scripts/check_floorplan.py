@@ -439,7 +439,7 @@ def chain_walk(design, masters, start_net, end_port, stops):
                     continue
                 if SCAN_FLOP.match(master) and pin == "SCD" or LOCKUP_LATCH.match(master) and pin == "D":
                     ahead.append(("cell", owner))
-                elif owner in stops:
+                elif owner in stops and bus_index(pin)[0] == "scan_in":
                     ahead.append(("stop", f"{owner}/{pin}"))
                 elif PASSING.match(master):
                     outputs = [name for name, way in masters[master]["pins"].items() if way == "OUTPUT"]

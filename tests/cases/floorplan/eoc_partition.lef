@@ -51,5 +51,8 @@ MACRO eoc_partition
   PIN scan_out[7]
     DIRECTION OUTPUT ;
   END scan_out[7]
+  PIN rd_ready
+    DIRECTION INPUT ;
+  END rd_ready
 END eoc_partition
 END LIBRARY

@@ -479,7 +479,7 @@ NETS 72 ;
     - scan_in[31] ( PIN scan_in[31] ) ( g_partition\[3\].u_partition scan_in[7] ) + USE SIGNAL ;
     - scan_out[31] ( PIN scan_out[31] ) ( g_partition\[3\].u_partition scan_out[7] ) + USE SIGNAL ;
     - scan_in[32] ( PIN scan_in[32] ) ( u_counters.hit_count_reg\[0\]$_DFF_PN0_ SCD ) + USE SIGNAL ;
-    - scan_out[32] ( PIN scan_out[32] ) ( u_counters.hit_count_reg\[0\]$_DFF_PN0_ Q ) + USE SIGNAL ;
+    - scan_out[32] ( PIN scan_out[32] ) ( u_counters.hit_count_reg\[0\]$_DFF_PN0_ Q ) ( g_partition\[0\].u_partition rd_ready ) + USE SIGNAL ;
     - scan_in[33] ( PIN scan_in[33] ) ( u_counters.hit_count_reg\[1\]$_DFF_PN0_ SCD ) + USE SIGNAL ;
     - scan_out[33] ( PIN scan_out[33] ) ( u_counters.hit_count_reg\[1\]$_DFF_PN0_ Q ) + USE SIGNAL ;
     - scan_in[34] ( PIN scan_in[34] ) ( u_counters.hit_count_reg\[2\]$_DFF_PN0_ SCD ) + USE SIGNAL ;
