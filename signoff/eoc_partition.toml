@@ -110,8 +110,8 @@ reason = "the periphery holds the column data from 1 ns before the request until
 [[crossing]]
 scheme = "synchroniser"
 stages = 3
-from = ["g_pair[*].u_pair.write_gray", "g_pair[*].u_pair.write_pointer", "g_pair[*].u_pair.read_gray", "u_timebase.mark_toggle", "u_timebase.gray_a", "u_read_side.stale_count", "u_read_side.clearing", "u_ring.u_tdc_source.request", "u_ring.u_ser_source.request", "u_ring.u_tdc_destination.acknowledge", "u_ring.u_ser_destination.acknowledge"]
-reason = "Gray pointers and counts, toggles and status levels, each through a three-flop synchronizer"
+from = ["g_pair[*].u_pair.write_gray", "g_pair[*].u_pair.write_pointer", "g_pair[*].u_pair.read_gray", "g_pair[*].u_pair.read_pointer", "u_timebase.mark_toggle", "u_timebase.gray_a", "u_read_side.stale_count", "u_read_side.clearing", "u_ring.u_tdc_source.request", "u_ring.u_ser_source.request", "u_ring.u_tdc_destination.acknowledge", "u_ring.u_ser_destination.acknowledge"]
+reason = "Gray pointers and counts, toggles and status levels, each through a three-flop synchronizer; synthesis shares a pointer's top bit between its binary and Gray forms"
 
 [[crossing]]
 scheme = "qualified"
@@ -138,6 +138,12 @@ modes = ["func"]
 from = ["rst_ring_n"]
 to = ["u_ring.u_tdc_destination.u_reset_sync.stage1", "u_ring.u_ser_destination.u_reset_sync.stage1"]
 reason = "the clk_ring reset reaches both handshake destinations through two-flop synchronizers and clears their side"
+
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["rst_tdc_n", "rst_ser_n", "rst_ring_n"]
+reason = "in shift the top passes its reset pins straight through, and they stay high while the chains shift"
 
 [[crossing]]
 scheme = "other"

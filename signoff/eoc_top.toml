@@ -73,3 +73,51 @@ modes = ["func"]
 from = ["rst_tdc_n", "rst_ser_n", "rst_ring_n"]
 to = ["u_tdc_reset_sync.stage*", "u_ser_reset_sync.stage*", "u_ring_reset_sync.stage*"]
 reason = "each reset pin is asserted asynchronously and released on the second edge of its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+stages = 3
+from = ["u_ring.u_source.request", "u_ring.u_destination.acknowledge"]
+reason = "the snapshot request and its acknowledge are toggles, each through a three-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_source.payload"]
+reason = "the snapshot index is held in clk_ring until the request toggle has crossed into clk_tdc"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring.snapshot"]
+to = ["u_ring.u_node.out_data", "u_ring.u_node.read_low"]
+reason = "the ring node reads the snapshot word only once the acknowledge toggle has crossed back, and answers busy before; the word holds until the next snapshot request"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_tdc_reset_sync.stage2", "u_ring_reset_sync.stage2"]
+to = ["u_ring.u_source.u_reset_sync.stage1", "u_ring.u_destination.u_reset_sync.stage1"]
+reason = "the synchronized clk_tdc and clk_ring resets reach the other side of the snapshot handshake through two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["u_tdc_reset_sync.stage2", "u_ser_reset_sync.stage2", "u_ring_reset_sync.stage2"]
+to = ["g_partition[*].u_partition.rst_*"]
+reason = "a partition takes each synchronized reset into its own domain directly and into the others through two-flop synchronizers, which the partition's sign-off checks"
+
+[[crossing]]
+scheme = "other"
+from = ["col_req", "col_lead_phase", "col_trail_phase", "col_lead_gray_a", "col_lead_gray_b", "col_trail_gray_a", "col_trail_gray_b", "col_pixel"]
+to = ["g_partition[*].u_partition.col_*"]
+reason = "the column ports pass straight to the partitions, which synchronize col_req and capture the held data behind it, as the partition's sign-off checks"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_partition[*].u_partition.scan_in"]
+reason = "the partitions' chains take scan_in only while scan_en is 1, so it carries nothing in functional mode"
+
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["rst_tdc_n", "rst_ser_n", "rst_ring_n"]
+reason = "in shift the reset synchronizers pass the pins straight through, and the pins stay high while the chains shift"
