@@ -97,11 +97,11 @@ def: place
 
 # The last netlist, for the equivalence check
 netlist: place
-	@$(STAGE) netlist --dir $(BUILD) --inputs $(BUILD)/3_place.odb flow/write_netlist.tcl \
+	@$(STAGE) netlist --dir $(BUILD) --inputs $(BUILD)/3_place.odb flow/write_netlist.tcl $(LEVEL_SCRIPTS) \
 	  --outputs $(BUILD)/3_place.v -- $(PNR_CMD) flow/write_netlist.tcl
 
 eqcheck: netlist
-	$(EQUIV_CMD) $(LEVEL) $(BUILD)/3_place.v
+	SYNTH_RTL="$(abspath $(RTL))" $(EQUIV_CMD) $(LEVEL) $(BUILD)/3_place.v
 
 # Views of the placed partition for the top: abstract LEF and one timing model per corner
 $(PARTITION_BUILD)/eoc_partition.lef $(PARTITION_BUILD)/eoc_partition_slow.lib $(PARTITION_BUILD)/eoc_partition_fast.lib: abstract-partition

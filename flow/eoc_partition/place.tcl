@@ -5,7 +5,7 @@ read_constraints
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # chains follow the first placement; the lockup latches then find their rows
-scan_stitch {sg13g2_sdfrbpq_*} {0 1 2 3 4 5 6 7} sg13g2_dllrq_1 sg13g2_tiehi $::env(REPORTS_DIR)/scan_chains.tsv
+scan_stitch {sg13g2_sdf*} {0 1 2 3 4 5 6 7} sg13g2_dllrq_1 sg13g2_tiehi $::env(REPORTS_DIR)/scan_chains.tsv
 global_connect
 global_placement -incremental -density $::env(PLACE_DENSITY)
 
