@@ -119,11 +119,13 @@ abstract: place
 	  -- sh -c 'for corner in slow fast; do ABSTRACT_CORNER=$$corner $(PNR_CMD) flow/$(LEVEL)/abstract.tcl || exit 1; done'
 
 
-# Small picture of the placed level for the documents
+# Small picture of the placed level for the documents, cut down to 32 colours
 picture: place
-	@PICTURE_DEF=$(RESULTS_DIR)/3_place.def PICTURE_PNG=$(abspath doc/images/$(LEVEL)_placed.png) PICTURE_WIDTH=900 \
-	QT_QPA_PLATFORM=offscreen $(STAGE) picture --dir $(BUILD) --inputs $(BUILD)/3_place.def flow/picture.tcl \
-	  --outputs doc/images/$(LEVEL)_placed.png -- openroad -no_init -no_splash -exit flow/picture.tcl
+	@PICTURE_DEF=$(RESULTS_DIR)/3_place.def PICTURE_PNG=$(abspath doc/images/$(LEVEL)_placed.png) PICTURE_WIDTH=640 \
+	QT_QPA_PLATFORM=offscreen $(STAGE) picture --dir $(BUILD) --env PICTURE_WIDTH --inputs $(BUILD)/3_place.def flow/picture.tcl \
+	  --outputs doc/images/$(LEVEL)_placed.png -- sh -c 'openroad -no_init -no_splash -exit flow/picture.tcl \
+	  && convert $$PICTURE_PNG -colors 32 $$PICTURE_PNG'
+
 
 # One row of runs/runs.csv from the figures of the last stage: make record RUN=name
 record:
