@@ -6,22 +6,30 @@ cd "$(dirname "$0")/.."
 cores=${CI_CORES:-4}
 half=$(( cores > 1 ? cores / 2 : 1 ))
 out=build/ci
-rm -rf "$out/logs" "$out/results"
+rm -rf "$out/logs" "$out/results" "$out/partition-placed"
 mkdir -p "$out/logs"
 : > "$out/results"
 
-# A step passes on exit 0 within its time limit. Its log stays under build/ci/logs.
+# A step passes on exit 0 within its limit in minutes, and no step runs past the run's deadline.
+# Its log stays under build/ci/logs.
+deadline=$(( SECONDS + 170 * 60 ))
 step() {
-  local name=$1 limit=$2
+  local name=$1 limit=$(( $2 * 60 ))
   shift 2
   local log=$out/logs/$name.log start=$SECONDS
+  local left=$(( deadline - SECONDS ))
+  [ $left -lt $limit ] && limit=$left
+  if [ $limit -le 0 ]; then
+    echo "FAIL $name (not run: the run's 170 minutes are spent)" | tee -a "$out/results"
+    return
+  fi
   timeout --kill-after=60 "$limit" "$@" < /dev/null > "$log" 2>&1
   local status=$?
   local took=$(( SECONDS - start ))
   if [ $status -eq 0 ]; then
     echo "PASS $name ($took s)" | tee -a "$out/results"
   else
-    [ $status -eq 124 ] && echo "time-out after $limit" >> "$log"
+    [ $status -eq 124 ] && echo "time-out after $limit s" >> "$log"
     echo "FAIL $name ($took s, exit $status)" | tee -a "$out/results"
     tail -n 12 "$log" | sed 's/^/    /'
   fi
@@ -51,29 +59,31 @@ floorplan_cases() {
 }
 export -f floorplan_cases
 
-# Function checks of both levels
+# Two lanes share the cores. The first takes the function checks and then the partition's placed
+# layout, once the second has placed it; the second places both levels and checks the top.
 function_lane() {
-  step lock 5m signoff lock
-  step partition-function 60m signoff run signoff/eoc_partition.toml --only lock,design,bench -j "$half" \
+  step lock 5 signoff lock
+  step partition-function 60 signoff run signoff/eoc_partition.toml --only lock,design,bench -j "$half" \
     --out "$out/partition-function"
-  step top-function 60m signoff run signoff/eoc_top.toml --only lock,design,bench -j "$half" \
+  step top-function 60 signoff run signoff/eoc_top.toml --only lock,design,bench -j "$half" \
     --out "$out/top-function"
+  until [ -e "$out/partition-placed" ] || [ $SECONDS -ge $deadline ]; do sleep 5; done
+  step partition-early 30 signoff run signoff/eoc_partition.toml --early build/eoc_partition/3_place.def -j "$half" \
+    --out "$out/partition-early"
+  step partition-floorplan 5 python3 scripts/check_floorplan.py build/eoc_partition/3_place.def \
+    --settings flow/lib/design.tcl --pending signoff/pending
+  step partition-eqcheck 45 make eqcheck LEVEL=eoc_partition THREADS="$half"
 }
 
-# Both levels at full size to placement, each held to its constraints, floorplan and RTL
 layout_lane() {
-  step floorplan-cases 5m bash -c floorplan_cases
-  step partition-place 45m make place LEVEL=eoc_partition THREADS="$half"
-  step partition-early 30m signoff run signoff/eoc_partition.toml --early build/eoc_partition/3_place.def -j "$half" \
-    --out "$out/partition-early"
-  step partition-floorplan 5m python3 scripts/check_floorplan.py build/eoc_partition/3_place.def \
-    --settings flow/lib/design.tcl --pending signoff/pending
-  step partition-eqcheck 45m make eqcheck LEVEL=eoc_partition THREADS="$half"
-  step top-place 45m make place LEVEL=eoc_top THREADS="$half"
-  step top-early 30m signoff run signoff/eoc_top.toml --early build/eoc_top/3_place.def -j "$half" --out "$out/top-early"
-  step top-floorplan 5m python3 scripts/check_floorplan.py build/eoc_top/3_place.def \
+  step floorplan-cases 5 bash -c floorplan_cases
+  step partition-place 45 make place LEVEL=eoc_partition THREADS="$half"
+  touch "$out/partition-placed"
+  step top-place 45 make place LEVEL=eoc_top THREADS="$half"
+  step top-early 30 signoff run signoff/eoc_top.toml --early build/eoc_top/3_place.def -j "$half" --out "$out/top-early"
+  step top-floorplan 5 python3 scripts/check_floorplan.py build/eoc_top/3_place.def \
     --lef build/eoc_partition/eoc_partition.lef --settings flow/lib/design.tcl --pending signoff/pending
-  step top-eqcheck 45m make eqcheck LEVEL=eoc_top THREADS="$half"
+  step top-eqcheck 45 make eqcheck LEVEL=eoc_top THREADS="$half"
 }
 
 function_lane &
