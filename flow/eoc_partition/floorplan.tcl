@@ -73,17 +73,12 @@ stack_macros [lrange $srams 0 [expr {$left_count - 1}]] $left_x $stack_top $pin_
 stack_macros [lrange $srams $left_count end] $right_x $stack_top $pin_channel $back_gap
 puts [format "central channel %.2f um" [expr {$right_x - $left_x - $sram_width}]]
 
-# keep-outs: a hard halo round each SRAM, and the slivers between back-to-back
-# SRAMs and beside the die edge only for repair buffers
+# keep-outs: a hard halo round each SRAM, which also fills the gap between
+# back-to-back SRAMs; row pieces under 20 um beside the stacks go
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 20
 foreach sram $srams {
   lassign [macro_box $sram] x0 y0 x1 y1
   create_blockage -region [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
-  if {$x0 < $centre} {
-    create_blockage -soft -region [list $margin_x $y0 [expr {$x0 - $halo}] $y1]
-  } else {
-    create_blockage -soft -region [list [expr {$x1 + $halo}] $y0 [expr {$width - $margin_x}] $y1]
-  }
 }
 
 # column handshake registers under their pins: col_req has 0.6 ns into its
