@@ -66,9 +66,10 @@ set_output_delay {*}$ring -max 22.0 [get_ports {ring_out_valid ring_out_data*}]
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_valid ring_out_data*}]
 
 # Column interface
-# The periphery answers col_ack within about 5 ns, so the acknowledge and the next request share the
-# remaining 1.45 ns of the cycle. Each bound here leaves 0.15 ns to the top's port buffers.
-# col_req is asynchronous, so bound its path into the first synchronizer stage (setup included).
+# The periphery answers each col_ack toggle with its next request, which must meet the first synchronizer
+# stage on the following edge. With 0.8 ns for the acknowledge, 0.6 ns for the request (setup included)
+# and 0.15 ns each way for the top's port buffers, the periphery keeps 4.75 ns of the 6.45 ns cycle.
+# col_req is asynchronous, so bound its path into the first synchronizer stage.
 set_max_delay -ignore_clock_latency 0.6 -from [get_ports col_req*]
 # col_ack is launched by a flop and read asynchronously by the periphery.
 set_max_delay -ignore_clock_latency 0.8 -to [get_ports col_ack*]
