@@ -36,6 +36,7 @@ module eoc_ring_master
   logic [15:0] result_data[RESULTS];
 
   longint ring_edge;
+  longint ring_rise_edge;
   logic [8*MAXIMUM_LENGTH-1:0] run_bytes;
   int run_length;
   longint run_edge;
@@ -76,6 +77,7 @@ module eoc_ring_master
     next_tag = 0;
     checking = 0;
     ring_edge = 0;
+    ring_rise_edge = 0;
     run_length = 0;
     run_bytes = '0;
     run_edge = 0;
@@ -94,6 +96,9 @@ module eoc_ring_master
   always @(posedge clk_ring)
     ring_edge++;
 
+  always @(posedge rst_ring_n)
+    ring_rise_edge = ring_edge;
+
   // Sending side
   initial begin
     frame_t frame;
@@ -102,7 +107,9 @@ module eoc_ring_master
       wait (send_count > 0 && rst_ring_n === 1'b1);
       @(posedge clk_ring);
       #20.0;
-      if (rst_ring_n !== 1'b1)
+
+      // The domain leaves reset on the second edge after the pin rises
+      if (rst_ring_n !== 1'b1 || ring_edge + 1 < ring_rise_edge + 3)
         continue;
       frame = send_queue.pop_front();
       send_count--;

@@ -162,7 +162,7 @@ package eoc_scoreboard_pkg;
     function void mark_flushable();
       flush_time = $realtime;
       for (int g = 0; g < GLOBAL_COLUMNS; g++)
-        foreach (expected[g][i])
+        for (int i = 0; i < expected[g].size(); i++)
           expected[g][i].flushable = 1;
     endfunction
 
@@ -333,8 +333,8 @@ package eoc_scoreboard_pkg;
         return;
 
       found = -1;
-      foreach (expected[g][i])
-        if (found < 0 && expected[g][i].hit.pixel == word[32:27] && expected[g][i].tot == word[24:17]
+      for (int i = 0; i < expected[g].size() && found < 0; i++)
+        if (expected[g][i].hit.pixel == word[32:27] && expected[g][i].tot == word[24:17]
             && walk_allows(p, word[24:17], expected[g][i].lead, word[16:0]))
           found = i;
       if (found < 0) begin
@@ -379,7 +379,7 @@ package eoc_scoreboard_pkg;
         void'(expected[g].pop_front());
       end else begin
         entry_t kept[$];
-        foreach (expected[g][i]) begin
+        for (int i = 0; i < expected[g].size(); i++) begin
           entry_t earlier;
           earlier = expected[g][i];
           if (i < found) begin

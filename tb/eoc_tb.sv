@@ -511,7 +511,6 @@ module eoc_tb;
     logic [15:0] values[$];
     logic [GLOBAL_COLUMNS-1:0] hot;
     longint words_before;
-    longint cycle_before;
     longint quarter_before[PAIRS][4];
     int figure;
     longint hot_words;
@@ -537,13 +536,14 @@ module eoc_tb;
         background_columns[g] = 1'b1;
     background_interval = 60.0;
 
-    // Fill, then measure
+    // Fill, then count the words taken at the next 2000 edges
     #14000.0;
+    @(posedge clk_ser);
     words_before = lanes.taken_total;
-    cycle_before = lanes.cycle;
     quarter_before = scoreboard.quarter_count;
     wait_ser(2000);
-    figure = int'((lanes.taken_total - words_before) * 1000 / (lanes.cycle - cycle_before));
+    figure = int'((lanes.taken_total - words_before) / 2);
+    $display("hot spot: %0d words in 2000 cycles", lanes.taken_total - words_before);
     $display("FIGURE hotspot_words_per_kcycle %0d", figure);
     if (figure < 2000)
       fail($sformatf("hot spot gave %0d words per 1000 cycles", figure));
