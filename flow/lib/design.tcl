@@ -57,7 +57,8 @@ proc make_kit_tracks {} {
   make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
 
-# Signals stay on Metal1 to Metal5: TopMetal1 carries the supply and TopMetal2 is the chip's
+# Signals route on Metal2 to Metal5 over the cells' Metal1 pins: TopMetal1 carries the
+# supply and TopMetal2 is the chip's
 proc set_signal_layers {} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 }
