@@ -49,7 +49,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": 40.0,
+      "period_ns": null,
       "target_ns": 40.0
     }
   ],
@@ -74,10 +74,10 @@
     "top": "eoc_tb",
     "files": [
       "tb/eoc_tb_pkg.sv",
+      "tb/eoc_scoreboard_pkg.sv",
       "tb/eoc_periphery.sv",
       "tb/eoc_lane_receiver.sv",
       "tb/eoc_ring_master.sv",
-      "tb/eoc_scoreboard.sv",
       "tb/eoc_tb.sv"
     ],
     "inc": [],
