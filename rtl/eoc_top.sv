@@ -127,9 +127,8 @@ module eoc_top (
   assign ring_data_chain[0] = ring_in_data;
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition
-    eoc_partition #(
-      .COLUMNS (COLUMNS)
-    ) u_partition (
+    // The hardened partition takes no parameter; its default COLUMNS matches ours
+    eoc_partition u_partition (
       .clk_tdc          (tdc_clk),
       .clk_ser          (ser_clk),
       .clk_ring         (ring_clk),
