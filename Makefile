@@ -53,16 +53,20 @@ ifeq ($(LEVEL),eoc_top)
   export SLOW_LIB_FILES := $(SLOW_LIB) $(SRAM_SLOW_LIBS) $(abspath $(PARTITION_BUILD)/eoc_partition_slow.lib)
   export FAST_LIB_FILES := $(FAST_LIB) $(SRAM_FAST_LIBS) $(abspath $(PARTITION_BUILD)/eoc_partition_fast.lib)
   export SYNTH_BLACKBOXES := eoc_partition
-  export PLACE_DENSITY ?= 0.60
 else
   PARTITION_VIEWS :=
   export ADDITIONAL_LEFS := $(SRAM_LEFS)
   export SLOW_LIB_FILES := $(SLOW_LIB) $(SRAM_SLOW_LIBS)
   export FAST_LIB_FILES := $(FAST_LIB) $(SRAM_FAST_LIBS)
   export SYNTH_BLACKBOXES :=
-  export PLACE_DENSITY ?= 0.62
 endif
 export MACRO_SLOW_LIBS := $(SRAM_SLOW_LIBS)
+
+# Target density of global placement, per level so that the partition built
+# for the top gets its own
+PLACE_DENSITY_eoc_partition ?= 0.62
+PLACE_DENSITY_eoc_top ?= 0.60
+export PLACE_DENSITY := $(PLACE_DENSITY_$(LEVEL))
 
 # Variables whose change reruns a stage
 STAGE_ENV := DESIGN_NAME CORNERS TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES \

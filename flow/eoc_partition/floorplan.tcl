@@ -81,14 +81,18 @@ foreach sram $srams {
   create_blockage -region [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
 }
 
+# scan flops, ties near their loads
+scan_replace sg13g2_sdfrbpq_1 {sg13g2_dfrbpq_*} scan_en
+repair_tie_fanout -separation 2
+
 # column handshake registers under their pins: col_req has 0.6 ns into its
 # first synchronizer stage and col_ack 0.8 ns from its flop to the pin
 place_port_registers [ports_of col_req] 0
 place_port_registers [ports_of col_ack] 1
 
-# scan flops, ties near their loads
-scan_replace sg13g2_sdfrbpq_1 {sg13g2_dfrbpq_*} scan_en
-repair_tie_fanout -separation 2
+# Gray count registers in a block under their pins, since the counts have
+# 1.1 ns from the clock edge to the pin at the slow corner
+place_port_register_block [ports_of {gray_a gray_b}] $centre 2 4
 
 source $::env(FLOW_DIR)/eoc_partition/pdn.tcl
 

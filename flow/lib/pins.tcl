@@ -52,22 +52,6 @@ proc place_pin_row {pins edge from to layer} {
   }
 }
 
-# Pin centres of a placed block, as {port x y} in microns of its own die
-proc pin_centres {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set centres {}
-  foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      set box [lindex [$bpin getBoxes] 0]
-      lappend centres [list [$bterm getName] \
-        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    }
-  }
-  return $centres
-}
-
 # The flop behind an input port or in front of an output port, through
 # buffers and inverters that serve that port alone
 proc port_register {port} {
@@ -99,22 +83,33 @@ proc port_register {port} {
   return ""
 }
 
+# Bottom edge and orientation of the row row_index rows below the core's top edge
+proc row_under_top_edge {row_index} {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set y [expr {[[$block getCoreArea] yMax] - ($row_index + 1) * $row_height}]
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      return [list $y [$row getOrient]]
+    }
+  }
+  error "no row $row_index rows under the top edge"
+}
+
+proc fix_register {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
 # Fixes the registers of ports on the top edge right under their pins,
 # row_index rows below the edge, so that the tight bounds on these ports
 # do not depend on where global placement would take them
 proc place_port_registers {ports row_index} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set y [expr {[$core yMax] - ($row_index + 1) * $row_height}]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-  set orient ""
-  foreach row [$block getRows] {
-    if {[[$row getBBox] yMin] == $y} {
-      set orient [$row getOrient]
-    }
-  }
-  set count 0
+  lassign [row_under_top_edge $row_index] y orient
   foreach port $ports {
     set inst [port_register $port]
     if {$inst == ""} {
@@ -124,12 +119,36 @@ proc place_port_registers {ports row_index} {
     set width [[$inst getMaster] getWidth]
     set x [expr {(([$box xMin] + [$box xMax]) / 2 - $width / 2) / $site_width * $site_width}]
     set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-    incr count
+    fix_register $inst $x $y $orient
   }
-  puts "placed $count port registers in row $row_index under the top edge"
+  puts "placed [llength $ports] port registers in row $row_index under the top edge"
+}
+
+# Fixes the registers of ports whose pins stand too close for one row: they
+# fill rows first_row onwards under the top edge, centred on centre microns,
+# in port order. Two sites between them leave room for the next drive
+# strength (sdfrbpq_2 is one site wider), which repair may choose.
+proc place_port_register_block {ports centre first_row rows} {
+  set block [ord::get_db_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set registers {}
+  foreach port $ports {
+    set inst [port_register $port]
+    if {$inst == ""} {
+      error "no register found at port $port"
+    }
+    lappend registers $inst
+  }
+  set per_row [expr {([llength $registers] + $rows - 1) / $rows}]
+  set pitch [expr {[[[lindex $registers 0] getMaster] getWidth] + 2 * $site_width}]
+  set left [expr {([micron $centre] - $per_row * $pitch / 2) / $site_width * $site_width}]
+  set index 0
+  foreach inst $registers {
+    lassign [row_under_top_edge [expr {$first_row + $index / $per_row}]] y orient
+    fix_register $inst [expr {$left + ($index % $per_row) * $pitch}] $y $orient
+    incr index
+  }
+  puts "placed [llength $registers] port registers in $rows rows from row $first_row"
 }
 
 # Ports wired straight to a pin on one edge (top or bottom) of a placed block,
