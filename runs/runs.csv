@@ -5,3 +5,5 @@ p03-outline,2026-12-23,eoc_partition,place,-16.854,-198.509,0.063,-0.035,-0.268,
 t01-first-top,2026-12-23,eoc_top,place,-0.208,-8.623,-0.128,1.729,-0.181,,,8005042,93.8,uncommitted
 p04-rtl-c34ac57,2026-12-23,eoc_partition,place,-16.903,-208.265,0.355,0.715,-0.366,0,,1813103,58.6,01dd3ca
 t02-top-grid,2026-12-23,eoc_top,place,-0.208,-8.301,0.152,2.200,-0.181,0,,8005042,93.8,01dd3ca
+p05-gray-registers,2026-12-23,eoc_partition,place,-16.857,-204.070,0.548,0.735,-0.430,0,,1813103,58.4,9d2adc9
+t03-top,2026-12-23,eoc_top,place,-0.208,-8.341,0.071,1.542,-0.211,0,,8005042,93.8,9d2adc9
