@@ -63,9 +63,9 @@ export -f floorplan_cases
 # layout, once the second has placed it; the second places both levels and checks the top.
 function_lane() {
   step lock 5 signoff lock
-  step partition-function 60 signoff run signoff/eoc_partition.toml --only lock,design,bench -j "$half" \
+  step partition-function 60 signoff run signoff/eoc_partition.toml --only lock,design,bench,mutants -j "$half" \
     --out "$out/partition-function"
-  step top-function 60 signoff run signoff/eoc_top.toml --only lock,design,bench -j "$half" \
+  step top-function 60 signoff run signoff/eoc_top.toml --only lock,design,bench,mutants -j "$half" \
     --out "$out/top-function"
   until [ -e "$out/partition-placed" ] || [ $SECONDS -ge $deadline ]; do sleep 5; done
   step partition-early 30 signoff run signoff/eoc_partition.toml --early build/eoc_partition/3_place.def -j "$half" \
