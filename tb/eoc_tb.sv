@@ -160,15 +160,6 @@ module eoc_tb;
     end
   end
 
-  // clk_scan runs only into the clock muxes while test_mode is 0
-  initial begin
-    clk_scan = 1'b0;
-    wait (started);
-    #3.1;
-    forever
-      #20.0 clk_scan = ~clk_scan;
-  end
-
   initial begin
     clk_ser = 1'b0;
     ser_sample = 1'b0;
@@ -236,6 +227,7 @@ module eoc_tb;
     end
     $finish;
   endtask
+
   // Count and pass-through checks, just before each clk_tdc edge
   longint tdc_cycle;
   longint tdc_rise_cycle;
@@ -1021,7 +1013,7 @@ module eoc_tb;
     #(phase);
   endtask
 
-  // One reset alone in mid-traffic, released at a phase of another clock
+  // One reset alone in mid-traffic, released after exactly 200 ns or at a phase of another clock
   task automatic lone_reset(input int which, input int phase_clock, input realtime phase, input int held_column,
                             input int frame_hop, input logic [15:0] frame_address, input logic [15:0] frame_data,
                             output logic [7:0] frame_status);
@@ -1029,12 +1021,15 @@ module eoc_tb;
     int write_tag;
     logic [7:0] status;
     logic [15:0] ignored;
-    realtime fall;
 
+    // A ring reset needs the frame taken for sure, so it waits for the done status; the handshake that the
+    // frame started is still on its way back then
     ring.send(8'(frame_hop), COMMAND_WRITE, frame_address, frame_data, write_tag);
-    wait_frame_past(write_tag, frame_hop);
+    if (which == 2)
+      ring.wait_result(write_tag, frame_status, ignored);
+    else
+      wait_frame_past(write_tag, frame_hop);
     hold_request(held_column);
-    fall = $realtime;
     case (which)
       0: rst_tdc_n = 1'b0;
       1: rst_ser_n = 1'b0;
@@ -1043,10 +1038,9 @@ module eoc_tb;
         ring.abort();
       end
     endcase
-    #(RESET_LENGTH - 2.0 * RING_PERIOD);
-    release_after(phase_clock, phase);
-    if ($realtime - fall < RESET_LENGTH)
-      #(RESET_LENGTH - ($realtime - fall));
+    #(RESET_LENGTH);
+    if (phase_clock >= 0)
+      release_after(phase_clock, phase);
     case (which)
       0: rst_tdc_n = 1'b1;
       1: rst_ser_n = 1'b1;
@@ -1074,7 +1068,8 @@ module eoc_tb;
           fail($sformatf("first frame after a clk_ring reset: status %h", status));
       end
     endcase
-    ring.wait_result(write_tag, frame_status, ignored);
+    if (which != 2)
+      ring.wait_result(write_tag, frame_status, ignored);
   endtask
 
   task automatic test_resets();
@@ -1082,7 +1077,6 @@ module eoc_tb;
     logic [15:0] values[$];
     logic [7:0] status;
     logic [GLOBAL_COLUMNS-1:0] checked;
-    int quiet_column;
 
     wait_window();
     periphery.random_answer = 1;
@@ -1096,7 +1090,7 @@ module eoc_tb;
     #3000.0;
 
     // clk_tdc alone, a mask write in flight: the reset clears it, so it must not land afterwards
-    lone_reset(0, 1, 3.0, global_column(2, 3), 2, ADDRESS_MASK + 16'(4 * 5), 16'hffff, status);
+    lone_reset(0, -1, 0.0, global_column(2, 3), 2, ADDRESS_MASK + 16'(4 * 5), 16'hffff, status);
     $display("clk_tdc reset: mask write in flight came back %h", status);
     wait_window();
     for (int pixel = 0; pixel < 16; pixel++)
@@ -1105,17 +1099,19 @@ module eoc_tb;
     #2000.0;
 
     // clk_ser alone, a walk write in flight: the table is cleared afterwards
-    lone_reset(1, 0, 1.1, global_column(1, 1), 1, ADDRESS_WALK + 16'd9, 16'h0999, status);
+    lone_reset(1, -1, 0.0, global_column(1, 1), 1, ADDRESS_WALK + 16'd9, 16'h0999, status);
     $display("clk_ser reset: walk write in flight came back %h", status);
     #4000.0;
     load_walk(entries, values, 1);
 
     // clk_ring alone, a mask write accepted before it: it must take effect and nothing else may
-    lone_reset(2, 0, 2.2, global_column(3, 7), 0, ADDRESS_MASK + 16'(4 * 7 + 1), 16'h0003, status);
+    lone_reset(2, -1, 0.0, global_column(3, 5), 3, ADDRESS_MASK + 16'(4 * 7 + 1), 16'h0003, status);
+    if (status != STATUS_DONE)
+      fail($sformatf("mask write before the clk_ring reset came back %h", status));
     #400.0;
-    scoreboard.set_mask(global_column(0, 7), 1, 16'h0003);
+    scoreboard.set_mask(global_column(3, 7), 1, 16'h0003);
     for (int pixel = 14; pixel < 20; pixel++)
-      periphery.push(global_column(0, 7), source.make(pixel, $urandom % 32, $urandom % 32, 0));
+      periphery.push(global_column(3, 7), source.make(pixel, $urandom % 32, $urandom % 32, 0));
     #2000.0;
 
     // Releases at other phases of the other clocks
@@ -1362,6 +1358,7 @@ module eoc_tb;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
+    clk_scan = 1'b0;
     bm_in = '0;
     periphery.clear();
     lanes.clear();
