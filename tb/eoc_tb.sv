@@ -160,6 +160,15 @@ module eoc_tb;
     end
   end
 
+  // clk_scan reaches only the clock muxes while test_mode is 0
+  initial begin
+    clk_scan = 1'b0;
+    wait (started);
+    #3.1;
+    forever
+      #20.0 clk_scan = ~clk_scan;
+  end
+
   initial begin
     clk_ser = 1'b0;
     ser_sample = 1'b0;
@@ -1358,7 +1367,6 @@ module eoc_tb;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
-    clk_scan = 1'b0;
     bm_in = '0;
     periphery.clear();
     lanes.clear();
