@@ -21,9 +21,11 @@ export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 export SC_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 export SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export FAST_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export TYP_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
 SRAM_SLOW_LIBS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 SRAM_FAST_LIBS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+SRAM_TYP_LIBS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
 
 # Cells kept out of repairs: clock gates and muxes come only from the RTL,
 # and flops with Q_N or double size have no scan twin of the same footprint
@@ -48,16 +50,18 @@ LEVEL_SCRIPTS := $(wildcard flow/lib/*.tcl) flow/$(LEVEL)/setup.tcl
 
 ifeq ($(LEVEL),eoc_top)
   PARTITION_VIEWS := $(PARTITION_BUILD)/eoc_partition.lef $(PARTITION_BUILD)/eoc_partition_slow.lib \
-    $(PARTITION_BUILD)/eoc_partition_fast.lib
+    $(PARTITION_BUILD)/eoc_partition_typ.lib $(PARTITION_BUILD)/eoc_partition_fast.lib
   export ADDITIONAL_LEFS := $(SRAM_LEFS) $(abspath $(PARTITION_BUILD)/eoc_partition.lef)
   export SLOW_LIB_FILES := $(SLOW_LIB) $(SRAM_SLOW_LIBS) $(abspath $(PARTITION_BUILD)/eoc_partition_slow.lib)
   export FAST_LIB_FILES := $(FAST_LIB) $(SRAM_FAST_LIBS) $(abspath $(PARTITION_BUILD)/eoc_partition_fast.lib)
+  export TYP_LIB_FILES := $(TYP_LIB) $(SRAM_TYP_LIBS) $(abspath $(PARTITION_BUILD)/eoc_partition_typ.lib)
   export SYNTH_BLACKBOXES := eoc_partition
 else
   PARTITION_VIEWS :=
   export ADDITIONAL_LEFS := $(SRAM_LEFS)
   export SLOW_LIB_FILES := $(SLOW_LIB) $(SRAM_SLOW_LIBS)
   export FAST_LIB_FILES := $(FAST_LIB) $(SRAM_FAST_LIBS)
+  export TYP_LIB_FILES := $(TYP_LIB) $(SRAM_TYP_LIBS)
   export SYNTH_BLACKBOXES :=
 endif
 export MACRO_SLOW_LIBS := $(SRAM_SLOW_LIBS)
@@ -69,7 +73,7 @@ PLACE_DENSITY_eoc_top ?= 0.60
 export PLACE_DENSITY := $(PLACE_DENSITY_$(LEVEL))
 
 # Variables whose change reruns a stage
-STAGE_ENV := DESIGN_NAME CORNERS TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES \
+STAGE_ENV := DESIGN_NAME CORNERS TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES TYP_LIB_FILES \
   DONT_USE_CELLS PLACE_DENSITY SYNTH_DONT_USE SYNTH_BLACKBOXES SYNTH_EFFORT
 # Failures that CI must see: a constraint that names nothing, a grid or macro fault
 FAIL_ON := "[ERROR" "not found." "does nothing"
@@ -107,8 +111,8 @@ netlist: place
 eqcheck: netlist
 	SYNTH_RTL="$(abspath $(RTL))" $(EQUIV_CMD) $(LEVEL) $(BUILD)/3_place.v
 
-# Views of the placed partition for the top: abstract LEF and one timing model per corner
-$(PARTITION_BUILD)/eoc_partition.lef $(PARTITION_BUILD)/eoc_partition_slow.lib $(PARTITION_BUILD)/eoc_partition_fast.lib: abstract-partition
+# Views of the placed partition for the top and for sign-off: abstract LEF and one timing model per corner
+$(PARTITION_VIEWS): abstract-partition
 
 .PHONY: abstract-partition
 abstract-partition:
@@ -119,8 +123,8 @@ abstract: export ABSTRACT_SDC := $(abspath constraints/$(LEVEL).func.sdc)
 abstract: place
 	@$(STAGE) abstract --dir $(BUILD) --env $(STAGE_ENV) --fail-on $(FAIL_ON) \
 	  --inputs $(BUILD)/3_place.odb constraints/$(LEVEL).func.sdc $(LEVEL_SCRIPTS) flow/$(LEVEL)/abstract.tcl \
-	  --outputs $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL)_fast.lib \
-	  -- sh -c 'for corner in slow fast; do ABSTRACT_CORNER=$$corner $(PNR_CMD) flow/$(LEVEL)/abstract.tcl || exit 1; done'
+	  --outputs $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL)_typ.lib $(BUILD)/$(LEVEL)_fast.lib \
+	  -- sh -c 'for corner in slow typ fast; do ABSTRACT_CORNER=$$corner $(PNR_CMD) flow/$(LEVEL)/abstract.tcl || exit 1; done'
 
 
 # Small picture of the placed level for the documents, cut down to 32 colours
