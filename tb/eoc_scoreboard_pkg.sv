@@ -257,6 +257,10 @@ package eoc_scoreboard_pkg;
         fail($sformatf("column %0d hit %0d decodes to %h/%h, the edges were at %h/%h", g, h.id, entry.lead, trail,
                        h.true_lead_time, h.true_trail_time));
 
+      // Acknowledged just before a clk_tdc reset that came before this call: still in the pipeline, so cleared
+      if (h.ack_time <= tdc_fall_time)
+        return;
+
       if (mask[g][h.pixel]) begin
         masked[g]++;
         return;

@@ -1039,6 +1039,9 @@ module eoc_tb;
     else
       wait_frame_past(write_tag, frame_hop);
     hold_request(held_column);
+
+    // Away from the ring edge that returned the status, so that the reset meets no clock edge
+    #7.3;
     case (which)
       0: rst_tdc_n = 1'b0;
       1: rst_ser_n = 1'b0;
