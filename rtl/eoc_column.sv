@@ -172,7 +172,11 @@ module eoc_column (
     if (!rst_n) begin
       mask <= '0;
     end else if (mask_write) begin
-      mask[16*mask_word +: 16] <= mask_data;
+      for (int word = 0; word < 4; word++) begin
+        if (mask_word == 2'(word)) begin
+          mask[16*word +: 16] <= mask_data;
+        end
+      end
     end
   end
 
