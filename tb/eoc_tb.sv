@@ -1386,8 +1386,12 @@ module eoc_tb;
     watchdog_limit = 2.0e6;
     started = 1;
 
-    // Power-up: all three resets together from whatever state
-    #1.0;
+    // Power-up: all three resets together from whatever state. The pins stay
+    // high for four ring periods first, so that every reset synchronizer has
+    // loaded 1 and the falling pin reaches each domain as an edge; from a
+    // random start a synchronizer that already holds 0 would never clear its
+    // domain in simulation.
+    #(4 * RING_PERIOD);
     reset_all(RESET_LENGTH + 50.0);
     ring.checking = 1;
     lanes.checking = 1;
