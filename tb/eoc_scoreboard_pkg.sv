@@ -13,6 +13,7 @@ package eoc_scoreboard_pkg;
       logic [7:0] tot;
       int epoch;
       bit window_maybe;
+      bit mask_maybe;
       bit front_drop_ok;
       bit flushable;
       bit [1:0] passed;
@@ -27,6 +28,8 @@ package eoc_scoreboard_pkg;
 
     // Bench copies of the ring registers
     logic [63:0] mask[GLOBAL_COLUMNS];
+    logic [63:0] mask_old[GLOBAL_COLUMNS];
+    realtime mask_change_end[GLOBAL_COLUMNS];
     int split_low[PARTITIONS];
     int split_high[PARTITIONS];
     int age_limit[PARTITIONS];
@@ -43,6 +46,7 @@ package eoc_scoreboard_pkg;
     int epoch;
     int offered[GLOBAL_COLUMNS];
     int masked[GLOBAL_COLUMNS];
+    int mask_unsure[GLOBAL_COLUMNS];
     int window_must[GLOBAL_COLUMNS];
     int delivered[GLOBAL_COLUMNS];
     int lost_counted[GLOBAL_COLUMNS];
@@ -89,8 +93,11 @@ package eoc_scoreboard_pkg;
     endfunction
 
     function void clear_tdc_registers();
-      for (int g = 0; g < GLOBAL_COLUMNS; g++)
+      for (int g = 0; g < GLOBAL_COLUMNS; g++) begin
         mask[g] = '0;
+        mask_old[g] = '0;
+        mask_change_end[g] = 0;
+      end
       for (int p = 0; p < PARTITIONS; p++) begin
         split_low[p] = DEFAULT_SPLIT_LOW;
         split_high[p] = DEFAULT_SPLIT_HIGH;
@@ -119,6 +126,7 @@ package eoc_scoreboard_pkg;
       for (int g = 0; g < GLOBAL_COLUMNS; g++) begin
         offered[g] = 0;
         masked[g] = 0;
+        mask_unsure[g] = 0;
         window_must[g] = 0;
         delivered[g] = 0;
         lost_counted[g] = 0;
@@ -169,6 +177,18 @@ package eoc_scoreboard_pkg;
     // Register writes, called once they have taken effect
     function void set_mask(input int g, input int word, input logic [15:0] data);
       mask[g][16*word +: 16] = data;
+      mask_old[g] = mask[g];
+    endfunction
+
+    // A mask write in flight: a hit may meet either mask until some time after it is done
+    function void mask_begin(input int g, input int word, input logic [15:0] data);
+      mask_old[g] = mask[g];
+      mask[g][16*word +: 16] = data;
+      mask_change_end[g] = 1.0e12;
+    endfunction
+
+    function void mask_done(input int g);
+      mask_change_end[g] = $realtime + 400.0 + 10.0 * period;
     endfunction
 
     function void set_split(input int p, input bit high, input logic [15:0] data);
@@ -237,6 +257,7 @@ package eoc_scoreboard_pkg;
       int p;
       logic [16:0] trail;
       realtime since;
+      bit mask_changing;
 
       g = h.column;
       p = g / COLUMNS;
@@ -261,11 +282,16 @@ package eoc_scoreboard_pkg;
       if (h.ack_time <= tdc_fall_time)
         return;
 
-      if (mask[g][h.pixel]) begin
+      mask_changing = h.ack_time <= mask_change_end[g] && mask[g][h.pixel] != mask_old[g][h.pixel];
+      if (mask[g][h.pixel] && !mask_changing) begin
         masked[g]++;
         return;
       end
-      offered[g]++;
+      entry.mask_maybe = mask_changing;
+      if (mask_changing)
+        mask_unsure[g]++;
+      else
+        offered[g]++;
 
       // Post-reset window: the count reaches 1024 about 1026 edges after the pin rises
       since = (h.ack_time - tdc_rise_time) / period;
@@ -283,7 +309,9 @@ package eoc_scoreboard_pkg;
       realtime age;
       age = ((entry.passed != 2'b00 ? entry.passed_time : $realtime) - entry.hit.lead_moment) / period;
       reason = "";
-      if (entry.window_maybe)
+      if (entry.mask_maybe)
+        reason = "masked";
+      else if (entry.window_maybe)
         reason = "window";
       else if (entry.flushable)
         reason = "flushed";
@@ -301,7 +329,7 @@ package eoc_scoreboard_pkg;
         fail($sformatf("column %0d lost hit %0d (pixel %0d, time %h, acknowledged at %0.3f ns, %0d words waiting)",
                        entry.hit.column, entry.hit.id, entry.hit.pixel, entry.lead, entry.hit.ack_time,
                        outstanding_pair(entry.hit.column)));
-      if (entry.epoch == epoch) begin
+      if (entry.epoch == epoch && reason != "masked") begin
         if (reason == "flushed")
           lost_flushable[entry.hit.column]++;
         else
@@ -433,12 +461,13 @@ package eoc_scoreboard_pkg;
       if (drop_count < drops_least || drop_count > drops_most)
         fail($sformatf("column %0d drop counter %0d, expected %0d to %0d (window %0d, lost %0d, flushed %0d)", g,
                        drop_count, drops_least, drops_most, window_must[g], lost_counted[g], lost_flushable[g]));
-      if (hit_count < delivered[g] % span || hit_count > (offered[g] - window_must[g]) % span)
+      if (hit_count < delivered[g] % span || hit_count > (offered[g] + mask_unsure[g] - window_must[g]) % span)
         fail($sformatf("column %0d hit counter %0d, expected %0d to %0d", g, hit_count, delivered[g],
-                       offered[g] - window_must[g]));
-      if (!stale_possible && (hit_count + drop_count) % span != offered[g] % span)
-        fail($sformatf("column %0d counters %0d hits and %0d drops for %0d unmasked hits", g, hit_count,
-                       drop_count, offered[g]));
+                       offered[g] + mask_unsure[g] - window_must[g]));
+      if (!stale_possible && ((hit_count + drop_count) % span < offered[g] % span
+                              || (hit_count + drop_count) % span > (offered[g] + mask_unsure[g]) % span))
+        fail($sformatf("column %0d counters %0d hits and %0d drops for %0d unmasked hits and %0d met by a mask write",
+                       g, hit_count, drop_count, offered[g], mask_unsure[g]));
       if (stale_possible && hit_count + drop_count < offered[g] % span)
         fail($sformatf("column %0d counters %0d hits and %0d drops, fewer than %0d unmasked hits", g, hit_count,
                        drop_count, offered[g]));

@@ -438,7 +438,9 @@ module eoc_tb;
   endtask
 
   task automatic write_mask(input int g, input int word, input logic [15:0] data);
+    scoreboard.mask_begin(g, word, data);
     ring.write(g / COLUMNS, ADDRESS_MASK + 16'(4 * (g % COLUMNS) + word), data);
+    scoreboard.mask_done(g);
     #400.0;
     scoreboard.set_mask(g, word, data);
   endtask
