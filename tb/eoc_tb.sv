@@ -669,6 +669,29 @@ module eoc_tb;
     for (int p = 0; p < PARTITIONS; p++)
       for (int i = 0; i < 9; i++)
         periphery.push(global_column(p, 9 - i), source.make($urandom % 64, taps[i], taps[8 - i], $urandom % 20));
+
+    // Every column, each tap clean and each correctable zero inside a run, on either code. The leading
+    // tap equals the trailing one, so a trailing edge decoded early lowers the ToT.
+    for (int round = 0; round < 96; round++) begin
+      int tap;
+      int run_end;
+      tap = round % 32;
+      run_end = tap + 8 > 31 ? 31 : tap + 8;
+      for (int g = 0; g < GLOBAL_COLUMNS; g++) begin
+        stimulus_t stimulus;
+        if (round >= 64 || tap >= 30) begin
+          stimulus = source.make($urandom % 64, tap, tap, 1 + $urandom % 20);
+        end else begin
+          stimulus = source.make($urandom % 64, run_end, run_end, 1 + $urandom % 20);
+          if (round < 32)
+            stimulus.trail_bubble = tap;
+          else
+            stimulus.lead_bubble = tap;
+        end
+        periphery.push(g, stimulus);
+      end
+      #250.0;
+    end
     settle(used_columns(), 0);
   endtask
 
