@@ -976,6 +976,10 @@ module eoc_tb;
     background_interval = 40.0;
     lanes.set_ready(0, 0, 0);
     lanes.set_ready(1, 0, 0);
+    for (int g = 0; g < 2 * COLUMNS; g++) begin
+      checked[g] = 1'b1;
+      push_hits(g, 4);
+    end
     #(1500.0 * tdc_period);
     release_lanes();
     #3000.0;
@@ -992,6 +996,9 @@ module eoc_tb;
       fail("no word was discarded at an age limit of 300");
     if (lost_young != 0)
       fail("partition 2 lost words below its age limit");
+    for (int g = 0; g < 2 * COLUMNS; g++)
+      if (scoreboard.lost_counted[g] == 0)
+        fail($sformatf("column %0d discarded no word at an age limit of 300", g));
     #500.0;
     check_counters(checked, 0);
 
