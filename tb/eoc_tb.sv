@@ -804,6 +804,34 @@ module eoc_tb;
     checked = pair_columns(0, 0) | pair_columns(2, 3) | pair_columns(1, 0) | pair_columns(3, 2);
     settle(checked, 0);
 
+    // Partition 1 alone at one word a cycle, so that every walk write must steal a read slot
+    source.tot_choices = '{4, 9, 13};
+    hot_columns = pair_columns(1, 1) | pair_columns(1, 3);
+    #2000.0;
+    for (int round = 0; round < 4; round++) begin
+      int entry;
+      logic [15:0] walk_value;
+      entry = source.tot_choices[round % 3];
+      walk_value = 16'($urandom);
+      scoreboard.walk_begin(1, entry, walk_value);
+      ring.write(1, ADDRESS_WALK + 16'(entry), walk_value);
+      scoreboard.walk_done(1, entry);
+      #2500.0;
+    end
+    stop_traffic();
+    settle(pair_columns(1, 1) | pair_columns(1, 3), 0);
+
+    // Writes to an idle partition finish at once, so the second one is taken too
+    ring.write(1, ADDRESS_WALK + 16'd4, 16'h0b0b);
+    ring.write(1, ADDRESS_WALK + 16'd9, 16'h0c0c);
+    #400.0;
+    scoreboard.walk_set(1, 4, 16'h0b0b);
+    scoreboard.walk_set(1, 9, 16'h0c0c);
+    source.tot_choices = '{4, 9};
+    push_hits(global_column(1, 2), 10);
+    push_hits(global_column(1, 6), 10);
+    wait_quiet();
+
     // clk_ser in reset, then the walk table being cleared
     rst_ser_n = 1'b0;
     #100.0;
