@@ -735,6 +735,10 @@ module eoc_tb;
     ring.wait_result(tag, status, data);
   endtask
 
+  function automatic logic [15:0] mask_pattern(input int g);
+    return 16'h8001 | 16'(1 << (g % COLUMNS + 3 * (g / COLUMNS)) % 14 + 1);
+  endfunction
+
   // Masks written to idle pairs, then hits on masked and unmasked pixels
   task automatic test_masks();
     int columns[4];
@@ -772,6 +776,58 @@ module eoc_tb;
     for (int i = 0; i < 4; i++)
       if (scoreboard.masked[columns[i]] == 0)
         fail($sformatf("no hit of column %0d was masked", columns[i]));
+
+    // Masks of several words and columns and both split taps of partition 1, sent back to back
+    begin
+      int targets[4];
+      int masked_before[4];
+      targets[0] = global_column(1, 0);
+      targets[1] = global_column(1, 5);
+      targets[2] = global_column(1, 9);
+      targets[3] = global_column(1, 7);
+      foreach (targets[i])
+        masked_before[i] = scoreboard.masked[targets[i]];
+      ring.batch_hops = '{1, 1, 1, 1, 1, 1, 1};
+      ring.batch_addresses = '{ADDRESS_MASK + 16'(4 * 0 + 0), ADDRESS_MASK + 16'(4 * 0 + 3), ADDRESS_SPLIT_LOW,
+                               ADDRESS_MASK + 16'(4 * 5 + 1), ADDRESS_SPLIT_HIGH, ADDRESS_MASK + 16'(4 * 9 + 2),
+                               ADDRESS_MASK + 16'(4 * 7 + 2)};
+      ring.batch_values = '{16'h00ff, 16'hf000, 16'd16, 16'h0ff0, 16'd31, 16'h3c3c, 16'h0000};
+      ring.write_batch();
+      #400.0;
+      scoreboard.set_mask(targets[0], 0, 16'h00ff);
+      scoreboard.set_mask(targets[0], 3, 16'hf000);
+      scoreboard.set_split(1, 0, 16'd16);
+      scoreboard.set_mask(targets[1], 1, 16'h0ff0);
+      scoreboard.set_split(1, 1, 16'd31);
+      scoreboard.set_mask(targets[2], 2, 16'h3c3c);
+      scoreboard.set_mask(targets[3], 2, 16'h0000);
+      for (int pixel = 0; pixel < 64; pixel++)
+        foreach (targets[i])
+          periphery.push(targets[i], source.make(pixel, $urandom % 32, $urandom % 32, $urandom % 20));
+      settle(used_columns(), 0);
+      for (int i = 0; i < 3; i++)
+        if (scoreboard.masked[targets[i]] == masked_before[i])
+          fail($sformatf("no hit of column %0d was masked after the writes back to back", targets[i]));
+    end
+
+    // One mask word on every column, then every pixel of every column
+    for (int c = 0; c < COLUMNS; c++) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        ring.batch_hops.push_back(p);
+        ring.batch_addresses.push_back(ADDRESS_MASK + 16'(4 * c + (c + p) % 4));
+        ring.batch_values.push_back(mask_pattern(global_column(p, c)));
+      end
+      ring.write_batch();
+    end
+    #400.0;
+    for (int g = 0; g < GLOBAL_COLUMNS; g++)
+      scoreboard.set_mask(g, (g % COLUMNS + g / COLUMNS) % 4, mask_pattern(g));
+    for (int pixel = 0; pixel < 64; pixel++) begin
+      for (int g = 0; g < GLOBAL_COLUMNS; g++)
+        periphery.push(g, source.make(pixel, $urandom % 32, $urandom % 32, $urandom % 20));
+      #250.0;
+    end
+    settle(used_columns(), 0);
   endtask
 
   // Walk-table writes during traffic, and the refusals around resets
@@ -1182,7 +1238,7 @@ module eoc_tb;
       fail($sformatf("mask write before the clk_ring reset came back %h", status));
     #400.0;
     scoreboard.set_mask(global_column(3, 7), 1, 16'h0003);
-    for (int pixel = 14; pixel < 20; pixel++)
+    for (int pixel = 0; pixel < 64; pixel++)
       periphery.push(global_column(3, 7), source.make(pixel, $urandom % 32, $urandom % 32, 0));
     #2000.0;
 
