@@ -201,12 +201,21 @@ module eoc_tb;
     end
   end
 
+  // Partitions of lane 0's words, in order, while a test asks for them
+  bit record_lane = 1'b0;
+  int lane_partitions[$];
+
   // Hits to the scoreboard first, then the words of this cycle
   always @(posedge clk_ser) begin
     while (periphery.accepted.size() > 0)
       scoreboard.add_hit(periphery.accepted.pop_front());
-    while (lanes.words.size() > 0)
-      scoreboard.check_word(lanes.words.pop_front());
+    while (lanes.words.size() > 0) begin
+      lane_word_t taken;
+      taken = lanes.words.pop_front();
+      if (record_lane && taken.lane == 0)
+        lane_partitions.push_back(int'(taken.word[38:37]));
+      scoreboard.check_word(taken);
+    end
   end
 
   // Watchdog and error limit
@@ -946,12 +955,22 @@ module eoc_tb;
     check_counters(checked, 1);
   endtask
 
+  function automatic longint partition_words(input int p);
+    longint total;
+    total = 0;
+    for (int pair = p * COLUMNS / 2; pair < (p + 1) * COLUMNS / 2; pair++)
+      for (int q = 0; q < 4; q++)
+        total += scoreboard.quarter_count[pair][q];
+    return total;
+  endfunction
+
   // One lane stalled, then the starvation bounds of both arbiters
   task automatic test_lanes();
     logic [GLOBAL_COLUMNS-1:0] hot;
     realtime baseline[GLOBAL_COLUMNS];
     int sparse[$];
     logic [GLOBAL_COLUMNS-1:0] checked;
+    longint level_words[2];
 
     wait_window();
     periphery.random_answer = 1;
@@ -987,6 +1006,41 @@ module eoc_tb;
     release_lanes();
     stop_traffic();
     wait_quiet();
+
+    // Lane 0 alone between partition 2, whose full FIFO gives the highest rd_level, and partition 0 with
+    // fewer words. Partition 0 goes first only after waiting four cycles, so it takes about one word in five.
+    hot_columns = pair_columns(2, 4);
+    hot_columns[global_column(0, 0)] = 1'b1;
+    lanes.set_ready(0, 0, 0);
+    lanes.set_ready(1, 0, 0);
+    #4000.0;
+    lane_partitions.delete();
+    record_lane = 1;
+    lanes.set_ready(0, 1, 100);
+    wait_ser(30);
+    record_lane = 0;
+
+    // Both partitions have waited all through the stall, so the first grant, the third word out of the
+    // two-entry lane buffer, goes by rd_level alone
+    if (lane_partitions.size() < 3)
+      fail($sformatf("lane 0 gave %0d words in 30 cycles after its stall", lane_partitions.size()));
+    else if (lane_partitions[2] != 2)
+      fail($sformatf("lane 0's first grant after its stall went to partition %0d, not to partition 2 with a full FIFO",
+                     lane_partitions[2]));
+    level_words[0] = partition_words(0);
+    level_words[1] = partition_words(2);
+    wait_ser(200);
+    level_words[0] = partition_words(0) - level_words[0];
+    level_words[1] = partition_words(2) - level_words[1];
+    $display("lane 0 alone: %0d words of partition 2 with a full FIFO, %0d of partition 0", level_words[1],
+             level_words[0]);
+    if (level_words[0] + level_words[1] < 150 || level_words[0] * 10 > (level_words[0] + level_words[1]) * 3)
+      fail($sformatf("lane 0 gave %0d words to partition 2 at the highest rd_level and %0d to partition 0",
+                     level_words[1], level_words[0]));
+    release_lanes();
+    stop_traffic();
+    wait_quiet();
+    check_exempt_words();
 
     // Three partitions saturated, partition 3 waits at most six cycles for a lane
     hot = '0;
