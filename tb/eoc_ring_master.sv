@@ -469,6 +469,12 @@ module eoc_ring_master
     run(RING_WRITES, 0, 8'h00, 16'h0000, 16'h0000, status, ignored);
   endtask
 
+  task automatic snapshot(input logic [15:0] address);
+    logic [7:0] status;
+    logic [15:0] ignored;
+    run(RING_INSIST, TOP_HOP, COMMAND_SNAPSHOT, address, 16'h0000, status, ignored);
+  endtask
+
   task automatic read_counters(input logic [GLOBAL_COLUMNS-1:0] columns, input bit wide);
     logic [7:0] status;
     logic [15:0] ignored;

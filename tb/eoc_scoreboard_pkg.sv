@@ -56,6 +56,8 @@ package eoc_scoreboard_pkg;
     longint words_checked;
     longint words_lost;
     longint quarter_count[PAIRS][4];
+    bit record_quarters;
+    logic [1:0] quarter_log[int][$];
     realtime tdc_fall_time;
     realtime tdc_rise_time;
     realtime ser_fall_time;
@@ -80,6 +82,7 @@ package eoc_scoreboard_pkg;
       ser_rise_time = 0;
       flush_time = -1.0e9;
       oldest_delivered_age = 0;
+      record_quarters = 0;
       for (int q = 0; q < PAIRS; q++)
         for (int i = 0; i < 4; i++)
           quarter_count[q][i] = 0;
@@ -386,6 +389,8 @@ package eoc_scoreboard_pkg;
         fail($sformatf("word %h gives quarter %0d with at most %0d words of its pair in the block", word, quarter,
                        outstanding_pair(g)));
       quarter_count[g / 2][quarter]++;
+      if (record_quarters)
+        quarter_log[g / 2].push_back(quarter);
 
       if (entry.hit.word_given && word !== entry.hit.given_word)
         fail($sformatf("case %0d: word %h, expected %h", entry.hit.id, word, entry.hit.given_word));

@@ -1330,6 +1330,16 @@ module eoc_tb;
     settle(checked, 0);
   endtask
 
+  task automatic read_snapshot(output logic [23:0] copy);
+    logic [15:0] high;
+    logic [15:0] low;
+    ring.read(TOP_HOP, ADDRESS_SNAPSHOT_HIGH, high);
+    ring.read(TOP_HOP, ADDRESS_SNAPSHOT_LOW, low);
+    if (high[15:8] !== 8'h00)
+      fail($sformatf("snapshot high word %h has upper bits set", high));
+    copy = {high[7:0], low};
+  endtask
+
   // Every counter, hits and drops, against our own counts
   task automatic test_counters();
     logic [GLOBAL_COLUMNS-1:0] all_columns;
@@ -1339,7 +1349,12 @@ module eoc_tb;
     logic [15:0] value;
     int first_tag;
     int second_tag;
+    int full_pair;
+    int held[4];
+    int dropped_column;
 
+    for (int p = 0; p < PARTITIONS; p++)
+      held[p] = global_column(p, (3 + 3 * p) % COLUMNS);
     wait_window();
     periphery.random_answer = 1;
     write_mask(global_column(1, 2), 0, 16'hffff);
@@ -1364,6 +1379,32 @@ module eoc_tb;
     if (ring.counter_drops[global_column(3, 4)] == 0 || ring.counter_drops[global_column(3, 5)] == 0)
       fail("a full FIFO gave no drops");
 
+    // One FIFO of partition 2 filled alone. It is read from 256 words down, so its first 64 reads are in
+    // the top quarter. Up to eight words read before it filled wait in the skid and lane buffers and come
+    // out first.
+    lanes.set_ready(0, 0, 0);
+    lanes.set_ready(1, 0, 0);
+    push_hits(global_column(2, 8), 270);
+    while (periphery.pending_total() > 0)
+      @(posedge clk_tdc);
+    scoreboard.record_quarters = 1;
+    release_lanes();
+    wait_quiet();
+    scoreboard.record_quarters = 0;
+    full_pair = global_column(2, 8) / 2;
+    if (scoreboard.quarter_log[full_pair].size() < 64)
+      fail($sformatf("%0d words came from the full FIFO", scoreboard.quarter_log[full_pair].size()));
+    else
+      for (int i = 8; i < 64; i++)
+        if (scoreboard.quarter_log[full_pair][i] != 2'd3)
+          fail($sformatf("word %0d after a full FIFO's stall gives quarter %0d", i,
+                         scoreboard.quarter_log[full_pair][i]));
+    scoreboard.drain();
+    #500.0;
+    check_counters(pair_columns(2, 4), 1);
+    if (ring.counter_drops[global_column(2, 8)] == 0)
+      fail("the full FIFO of partition 2 gave no drops");
+
     // A second snapshot right behind the first
     ring.send(8'(TOP_HOP), COMMAND_SNAPSHOT, 16'd5, 16'h0000, first_tag);
     ring.send(8'(TOP_HOP), COMMAND_SNAPSHOT, 16'(64 + 34), 16'h0000, second_tag);
@@ -1374,6 +1415,24 @@ module eoc_tb;
     ring.read(TOP_HOP, ADDRESS_SNAPSHOT_LOW, value);
     if (value !== (second_status == STATUS_DONE ? ring.counter_drops[34][15:0] : ring.counter_hits[5][15:0]))
       fail($sformatf("snapshot after two snapshot frames reads %h", value));
+
+    // A snapshot keeps its copy while the counter moves on
+    foreach (held[i]) begin
+      logic [23:0] previous;
+      logic [23:0] copy;
+      previous = ring.counter_hits[held[i]];
+      ring.snapshot(16'(held[i]));
+      push_hits(held[i], 3 + i);
+      wait_quiet();
+      read_snapshot(copy);
+      if (copy !== previous)
+        fail($sformatf("snapshot of column %0d moved from %0d to %0d with its counter", held[i], previous, copy));
+      ring.snapshot(16'(held[i]));
+      read_snapshot(copy);
+      if (copy !== previous + 24'(3 + i))
+        fail($sformatf("hit counter of column %0d reads %0d after %0d more hits, %0d before", held[i], copy, 3 + i,
+                       previous));
+    end
 
     // A clk_tdc reset clears the counters and the snapshot
     rst_tdc_n = 1'b0;
@@ -1387,6 +1446,18 @@ module eoc_tb;
       fail($sformatf("snapshot register %h after a clk_tdc reset", value));
     few = pair_columns(0, 2) | pair_columns(3, 2);
     check_counters(few, 1);
+
+    // A clk_tdc reset asserted while a dropped hit's strobe is high, two edges after its acknowledge
+    reset_pin(0, RESET_LENGTH);
+    wait_tdc(10);
+    dropped_column = global_column(3, 6);
+    periphery.push(dropped_column, source.random_hit());
+    @(col_ack[dropped_column]);
+    wait_tdc(2);
+    #1.0;
+    reset_pin(0, RESET_LENGTH);
+    #2000.0;
+    check_counters(pair_columns(3, 3), 1);
   endtask
 
   // Directed cases from the reference model, presented as they are on the column pins
