@@ -7,6 +7,11 @@ source [file join [file dirname [info script]] eoc_partition.func.sdc]
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 
+# Count B reset bypass
+# With test_mode free, the timer also sees the reset pin reach the falling-edge count B flops through the
+# test-mode bypass of their reset. Shift holds the reset pins high, so that path never releases a reset.
+set_false_path -from [get_ports rst_tdc_n] -to [get_cells {u_timebase.gray_b*}]
+
 # clk_scan
 create_clock -name clk_scan -period 40.0 [get_ports clk_scan]
 set_clock_uncertainty -setup 1.0 [get_clocks clk_scan]

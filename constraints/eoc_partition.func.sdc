@@ -60,8 +60,12 @@ set_output_delay {*}$ser -max 6.0 [get_ports {rd_valid rd_word* rd_level*}]
 set_output_delay {*}$ser -min 0.0 [get_ports {rd_valid rd_word* rd_level*}]
 
 # clk_ring: configuration ring and reset
-set_input_delay {*}$ring -max 22.0 [get_ports {ring_in_valid ring_in_data* rst_ring_n}]
-set_input_delay {*}$ring -min 0.0 [get_ports {ring_in_valid ring_in_data* rst_ring_n}]
+# rst_ring_n comes from the top's reset synchronizer, a register beside the partition, not from the ring's
+# neighbour, so it gets a register-to-register budget rather than the ring's 22 ns.
+set_input_delay {*}$ring -max 22.0 [get_ports {ring_in_valid ring_in_data*}]
+set_input_delay {*}$ring -min 0.0 [get_ports {ring_in_valid ring_in_data*}]
+set_input_delay {*}$ring -max 5.0 [get_ports rst_ring_n]
+set_input_delay {*}$ring -min 0.0 [get_ports rst_ring_n]
 set_output_delay {*}$ring -max 22.0 [get_ports {ring_out_valid ring_out_data*}]
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_valid ring_out_data*}]
 
@@ -97,6 +101,12 @@ set_max_delay -ignore_clock_latency 6.45 -from [get_clocks clk_tdc] -to [get_clo
 set_max_delay -ignore_clock_latency 6.45 -from [get_clocks clk_ring] -to [get_clocks clk_tdc]
 set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_ser] -to [get_clocks clk_ring]
 set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_ring] -to [get_clocks clk_ser]
+# The other domains' resets reach clk_tdc flops only at the peer reset synchronizers and at the clear of
+# col_ack (all three resets low). That clear releases while clk_tdc is still in reset, when the pair gates
+# pass no edge to col_ack, so neither endpoint needs the release within one clk_tdc period; two periods
+# of the receiving clock keep the release ahead of the synchronizer's second stage.
+set_max_delay -ignore_clock_latency 12.9 -from [get_ports {rst_ser_n rst_ring_n}] -to [get_clocks clk_tdc]
+set_max_delay -ignore_clock_latency 20.0 -from [get_ports {rst_tdc_n rst_ring_n}] -to [get_clocks clk_ser]
 # The clocks have no phase relation, so hold between them means nothing.
 set_false_path -hold -from [get_clocks clk_tdc] -to [get_clocks {clk_ser clk_ring}]
 set_false_path -hold -from [get_clocks clk_ser] -to [get_clocks {clk_tdc clk_ring}]

@@ -65,13 +65,23 @@ set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_valid ring_out_data*}]
 set_max_delay -ignore_clock_latency 6.45 -from [get_ports rst_tdc_n]
 set_max_delay -ignore_clock_latency 10.0 -from [get_ports rst_ser_n]
 set_max_delay -ignore_clock_latency 50.0 -from [get_ports rst_ring_n]
+# Each synchronized reset also enters the partitions' other domains, at their peer reset synchronizers and
+# at the clear of col_ack. The partitions bound those paths from their pins to two clk_tdc periods, since
+# nothing there needs the release within one period. A partition's view checks the pin against its clock,
+# so the bound goes to the pin: two clk_tdc periods for rst_ring_n, and one clk_ser period for rst_ser_n,
+# which also keeps its own domain's check at that pin no easier than before.
+set resets_in {g_partition[*].u_partition}
+set_max_delay -ignore_clock_latency 12.9 -from [get_clocks clk_ring] -to [get_pins $resets_in/rst_ring_n]
+set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_ser] -to [get_pins $resets_in/rst_ser_n]
 
 # Column interface
 # The column pins sit right above the partitions' own, and the partitions bound the asynchronous request,
 # data and acknowledge paths from their pins. Here we bound our port buffers and wires. A partition's view
 # checks col_req and the data against its clock pin, so those two bounds also take in its insertion delay.
+# Its view also folds its own path from col_req to the first synchronizer stage into the setup at the pin,
+# so the request's bound is the whole way to that stage: the partition's 0.6 ns and our 0.15 ns.
 set partitions {g_partition[*].u_partition}
-set_max_delay -ignore_clock_latency 0.15 -from [get_ports col_req*] -to [get_pins $partitions/col_req*]
+set_max_delay -ignore_clock_latency 0.75 -from [get_ports col_req*] -to [get_pins $partitions/col_req*]
 set_max_delay -ignore_clock_latency 0.5 -from [get_ports {col_lead_* col_trail_* col_pixel*}] \
   -to [get_pins [list $partitions/col_lead_* $partitions/col_trail_* $partitions/col_pixel*]]
 set_max_delay -ignore_clock_latency 0.15 -from [get_pins $partitions/col_ack*] -to [get_ports col_ack*]

@@ -44,10 +44,15 @@ input_ns = [0.0, 3.2]
 output_ns = [0.0, 2.9]
 
 [[timing.port]]
-name = ["ring_*", "rst_ring_n"]
+name = ["ring_*"]
 modes = ["func"]
 input_ns = [0.0, 22.0]
 output_ns = [0.0, 22.0]
+
+[[timing.port]]
+name = ["rst_ring_n"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["ev_*"]
