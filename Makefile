@@ -78,7 +78,7 @@ STAGE_ENV := DESIGN_NAME CORNERS TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES 
 # Failures that CI must see: a constraint that names nothing, a grid or macro fault
 FAIL_ON := "[ERROR" "not found." "does nothing"
 
-.PHONY: all synth floorplan place def netlist abstract picture eqcheck record clean
+.PHONY: all synth floorplan place def netlist abstract picture eqcheck record clean ci
 all: place
 
 synth:
@@ -141,3 +141,7 @@ record:
 
 clean:
 	rm -rf $(BUILD)
+
+# Landing checks: sign-off's function checks, the flow to placement at both levels and the placed checks
+ci:
+	@scripts/ci.sh
