@@ -1,0 +1,84 @@
+# Elazig-EOC
+
+Elazig-EOC is the end-of-column time digitizer of a hybrid pixel readout chip
+in IHP SG13G2. Under the pixel matrix it turns every hit of the DLL
+periphery into a 17-bit time and an 8-bit time over threshold, buffers the
+hits of each column pair in a two-clock SRAM FIFO, subtracts a walk
+correction per partition and streams 40-bit words out of two lanes. It is
+four identical hardened partitions (`eoc_partition`, ten columns and six
+SRAMs each) in a row on the north and a top spine (`eoc_top`) on the south.
+
+![Placed partition](doc/images/eoc_partition_placed.png)
+
+The design is **not signed off**. Both levels are synthesized and placed at
+full size; the clock trees, routing, GDS and the full sign-off run are the
+next work.
+
+## Targets
+
+Figures come from the runs in `runs/runs.csv` (run p06 for the partition,
+t04 for the top, commit 39bc84a) and from the sign-off command's checks at
+the commit named.
+
+| requirement | target | measured | from |
+|---|---|---|---|
+| cells, block as placed | about 122,000 | 121,788 (4 x 27,476 + 11,884) | p06, t04 |
+| cells, partition / top | about 26,000 / 18,000 | 27,476 / 11,884 | p06, t04 |
+| SRAMs | 24 | 24 (6 per partition) | p06 |
+| COLUMNS | 4 to 12, planned 10 | 10 | `runs/sizing.rst` |
+| area, partition | about 1.3 mm2 | 1.813 mm2 (1562.4 x 1160.46 um) | p06 |
+| area, block | about 5.8 mm2 | 8.005 mm2 (6321.6 x 1266.3 um); larger SRAMs and scan cells, see the design review (DR-14) | t04 |
+| outline | 5:1 strip | 4.99:1 | t04 |
+| channels | at most 25 um | 24 um | t04 |
+| utilization, partition | 58% | 58.3% | p06 |
+| placed WNS clk_tdc (6.45 ns) | at least -0.32 ns | +0.598 partition, +0.725 top | p06, t04 |
+| placed WNS clk_ser (10 ns) | at least -0.50 ns | +0.825 partition, +2.346 top | p06, t04 |
+| placed WNS, all groups | | +0.242 partition, +0.080 top; hold not yet repaired (-0.336, -0.212) | p06, t04 |
+| request to FIFO write | at most 7 clk_tdc cycles | 7 edges, 6.99 cycles worst over 640 requests | `tests/latency`, cb8869a |
+| column rate | one hit per 4 clk_tdc cycles | 4.00 cycles per hit | bench `rate` |
+| hot-spot readout | 2000 lane words per 1000 clk_ser cycles | 2000 | bench `workload` |
+| pass-through | at most 6 cycles | 5 | bench |
+| bench, mutants | sign-off bars | bench 10 of 10 runs; mutants top 27/30 and 14/20, partition 27/30 and 18/20 | `signoff --only design,bench,mutants`, 94cd98f |
+| constraints | sign-off's sdc, constrained, exceptions | pass at both levels (early run on the placed DEF) | 39bc84a |
+| equivalence | placed netlist equal to RTL | proved at both levels | `make eqcheck` |
+| insertion delay, skew, region latency | 5.1 ns; 0.8 / 0.5 ns; 0.3 ns | not built yet (no clock tree) | |
+| regional gating | at least 80% of clk_tdc flops | 84.9% of the partition's clk_tdc flops at synthesis; block not measured | |
+| static IR drop | 3% per rail (1.5% a level) | not run | |
+| coverage, gate simulation, timing and layout sign-off | SIGNOFF PASS | not run | |
+
+## Using it
+
+The flow needs the installed tools: the `signoff` command (the project's
+sign-off), the synthesis, place-and-route, simulation and equivalence tools
+listed in [tools/README.rst](tools/README.rst), OpenROAD for the pictures,
+Verilator, Yosys, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
+
+    make place LEVEL=eoc_partition     # synthesis, floorplan, scan, grid, placement
+    make place LEVEL=eoc_top           # builds the partition's views first
+    make eqcheck LEVEL=eoc_top
+    python3 tests/unit/run_units.py    # unit testbenches
+    make ci                            # the landing checks
+
+The test command is `make ci`. It runs `signoff lock`, the sign-off
+command's design, bench and mutant checks at both levels, the flow to
+placement at both levels, the early sign-off run on each placed DEF, the
+equivalence check and `scripts/check_floorplan.py`, and ends with a
+`N passed, N failed` line.
+
+Open items stand in `signoff/pending`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | specification, interface, design review |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | self-checking top-level testbench |
+| `model/` | Python reference model and the generator of `tests/cases/` |
+| `tests/` | directed cases, unit testbenches, the latency test, the floorplan check's bad layouts |
+| `constraints/` | SDC by level and mode |
+| `flow/` | floorplan, grid, placement and view scripts per level |
+| `scripts/` | stage runner, checks, CI |
+| `signoff/` | sign-off configurations, locked limits, open items |
+| `runs/` | table of runs and their records |
+| `tools/` | tool-specific make include, synthesis script and hooks |
