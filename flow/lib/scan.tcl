@@ -156,7 +156,8 @@ proc chain_tail_ok {inst} {
 }
 
 # Stitches the scan flops into chains from scan_in[i] to scan_out[i], one for each bit index.
-# Domains follow each other in the order of their root, rising edge before falling edge.
+# Domains follow each other in the order of their root, falling edge before rising edge: a step from a
+# rising to a falling flop would shift two places in one cycle and shorten the chain by one.
 proc scan_stitch {scan_pattern bits latch_master tie_master report} {
   set block [ord::get_db_block]
 
@@ -167,7 +168,7 @@ proc scan_stitch {scan_pattern bits latch_master tie_master report} {
     }
   }
   set order {}
-  foreach key [lsort -index 1 -decreasing [lsort -index 0 [dict keys $domains]]] {
+  foreach key [lsort -index 1 -increasing [lsort -index 0 [dict keys $domains]]] {
     foreach inst [serpentine [dict get $domains $key] 40] {
       lappend order [list $inst $key]
     }
