@@ -9,3 +9,5 @@ p05-gray-registers,2026-12-23,eoc_partition,place,-16.857,-204.070,0.548,0.735,-
 t03-top,2026-12-23,eoc_top,place,-0.208,-8.341,0.071,1.542,-0.211,0,,8005042,93.8,9d2adc9
 p06-reset-bounds,2026-12-24,eoc_partition,place,0.242,0.000,0.598,0.825,-0.336,0,,1813103,58.3,39bc84a
 t04-reset-bounds,2026-12-24,eoc_top,place,0.080,0.000,0.725,2.346,-0.212,0,,8005042,93.8,39bc84a
+p07-scan-order,2026-12-24,eoc_partition,place,0.207,0.000,0.431,0.629,-0.335,0,,1813103,58.3,beb948e
+t05-scan-order,2026-12-24,eoc_top,place,0.076,0.000,0.189,2.202,-0.212,0,,8005042,93.8,beb948e
