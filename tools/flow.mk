@@ -15,5 +15,9 @@ SYNTH_INPUTS  = tools/synth.tcl
 # Place and route: one session for each stage script
 PNR_CMD       = $(PNR_TOOL) -threads $(THREADS) -exit
 
+# Clock trees: laypnr's tree builder spends skew on data paths unless
+# -max_skew bounds it, and its routing reserve counts into that bound
+export CTS_SKEW_ARGS ?= -max_skew 0.3
+
 # Equivalence of the last netlist with the RTL
 EQUIV_CMD     = tools/eqcheck.sh
