@@ -78,7 +78,7 @@ STAGE_ENV := DESIGN_NAME CORNERS TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES 
 # Failures that CI must see: a constraint that names nothing, a grid or macro fault
 FAIL_ON := "[ERROR" "not found." "does nothing"
 
-.PHONY: all synth floorplan place def netlist abstract picture eqcheck record clean ci
+.PHONY: all synth floorplan place cts grt def netlist abstract picture eqcheck record clean ci
 all: place
 
 synth:
@@ -99,6 +99,17 @@ place: floorplan
 	@$(STAGE) place --dir $(BUILD) --env $(STAGE_ENV) --fail-on $(FAIL_ON) \
 	  --inputs $(BUILD)/2_floorplan.odb $(FLOW_SDC) $(LEVEL_SCRIPTS) $(PARTITION_VIEWS) flow/$(LEVEL)/place.tcl \
 	  --outputs $(BUILD)/3_place.odb $(BUILD)/3_place.def -- $(PNR_CMD) flow/$(LEVEL)/place.tcl
+
+# Clock trees with timing repair, then global routing with repair on the routed wires
+cts: place
+	@$(STAGE) cts --dir $(BUILD) --env $(STAGE_ENV) CTS_SKEW_ARGS --fail-on $(FAIL_ON) \
+	  --inputs $(BUILD)/3_place.odb $(FLOW_SDC) $(LEVEL_SCRIPTS) flow/tree_reports.tcl flow/$(LEVEL)/cts.tcl \
+	  --outputs $(BUILD)/4_cts.odb -- $(PNR_CMD) flow/$(LEVEL)/cts.tcl
+
+grt: cts
+	@$(STAGE) grt --dir $(BUILD) --env $(STAGE_ENV) --fail-on $(FAIL_ON) \
+	  --inputs $(BUILD)/4_cts.odb $(FLOW_SDC) $(LEVEL_SCRIPTS) flow/tree_reports.tcl flow/$(LEVEL)/grt.tcl \
+	  --outputs $(BUILD)/5_1_grt.odb -- $(PNR_CMD) flow/$(LEVEL)/grt.tcl
 
 # The placed layout as DEF, for signoff run --early
 def: place
