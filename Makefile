@@ -146,9 +146,10 @@ picture: place
 	  && convert $$PICTURE_PNG -colors 32 $$PICTURE_PNG'
 
 
-# One row of runs/runs.csv from the figures of the last stage: make record RUN=name
+# One row of runs/runs.csv from the figures of a stage: make record RUN=name [RECORD_STAGE=cts]
+RECORD_STAGE ?= place
 record:
-	$(PYTHON) scripts/record_run.py --run $(RUN) --level $(LEVEL) --build $(BUILD) --table runs/runs.csv
+	$(PYTHON) scripts/record_run.py --run $(RUN) --level $(LEVEL) --build $(BUILD) --stage $(RECORD_STAGE) --table runs/runs.csv
 
 clean:
 	rm -rf $(BUILD)

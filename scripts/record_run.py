@@ -1,11 +1,18 @@
 #!/usr/bin/env python3
-"""Append one row to runs/runs.csv from the figures of a level's last placed run."""
+"""Append one row to runs/runs.csv from the figures of a level's last run of a stage."""
 import argparse
 import csv
 import datetime
 import pathlib
 import re
 import subprocess
+
+# Figures and log of each stage; the clock tree stage routes nothing
+STAGES = {
+    "place": ("3_place.metrics", "place.log"),
+    "cts": ("4_cts.metrics", None),
+    "grt": ("5_1_grt.metrics", "grt.log"),
+}
 
 COLUMNS = ["run", "date", "level", "stage", "wns_ns", "tns_ns", "wns_clk_tdc_ns", "wns_clk_ser_ns",
            "hold_ns", "overflow", "drc", "area_um2", "utilization_pct", "commit"]
@@ -34,13 +41,15 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--level", required=True)
     parser.add_argument("--build", required=True)
+    parser.add_argument("--stage", default="place", choices=sorted(STAGES))
     parser.add_argument("--table", required=True)
     args = parser.parse_args()
 
     build = pathlib.Path(args.build)
-    metrics = build / "reports" / "3_place.metrics"
+    metrics_name, log_name = STAGES[args.stage]
+    metrics = build / "reports" / metrics_name
     if not metrics.exists():
-        raise SystemExit(f"record: {metrics} is missing; run make place first")
+        raise SystemExit(f"record: {metrics} is missing; run make {args.stage} first")
     figures = read_metrics(metrics)
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
     dirty = subprocess.run(["git", "status", "--porcelain", "--", "flow", "rtl", "constraints", "tools", "Makefile"],
@@ -50,13 +59,13 @@ def main():
         "run": args.run,
         "date": datetime.date.today().isoformat(),
         "level": args.level,
-        "stage": "place",
+        "stage": args.stage,
         "wns_ns": figures["wns_ns"],
         "tns_ns": figures["tns_ns"],
         "wns_clk_tdc_ns": figures.get("wns_clk_tdc_ns", ""),
         "wns_clk_ser_ns": figures.get("wns_clk_ser_ns", ""),
         "hold_ns": figures["hold_ns"],
-        "overflow": overflow(build / "logs" / "place.log"),
+        "overflow": overflow(build / "logs" / log_name) if log_name else "",
         "drc": "",
         "area_um2": f"{area:.0f}",
         "utilization_pct": figures["utilization_pct"],
