@@ -33,7 +33,7 @@ the commit named.
 | utilization, partition | 58% | 58.3% | p07 |
 | placed WNS clk_tdc (6.45 ns) | at least -0.32 ns | +0.431 partition, +0.189 top | p07, t05 |
 | placed WNS clk_ser (10 ns) | at least -0.50 ns | +0.629 partition, +2.202 top | p07, t05 |
-| placed WNS, all groups | | +0.207 partition, +0.076 top; hold not yet repaired (-0.335, -0.212) | p07, t05 |
+| placed WNS, all groups | | +0.207 partition, +0.076 top; TNS 0 on every clock at both levels; hold not yet repaired (-0.335, -0.212) | p07, t05 |
 | request to FIFO write | at most 7 clk_tdc cycles | 7 edges, 6.99 cycles worst over 640 requests | `tests/latency`, cb8869a |
 | column rate | one hit per 4 clk_tdc cycles | 4.00 cycles per hit | bench `rate` |
 | hot-spot readout | 2000 lane words per 1000 clk_ser cycles | 2000 | bench `workload` |
