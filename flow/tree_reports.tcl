@@ -84,8 +84,9 @@ proc central_channel {} {
     [tcl::mathfunc::min {*}$right] [tcl::mathfunc::max {*}$top]] {microns $value}]
 }
 
-# Global route usage of each signal layer in a box: {layer capacity usage full},
-# where full counts the gcells whose usage reaches their capacity
+# Global route usage of each signal layer in a box: {layer capacity usage full over},
+# where full counts the gcells whose usage reaches their capacity and over the
+# tracks used beyond it
 proc route_usage {box} {
   set block [ord::get_db_block]
   set grid [$block getGCellGrid]
@@ -110,6 +111,7 @@ proc route_usage {box} {
     set capacity 0.0
     set usage 0.0
     set full 0
+    set over 0.0
     foreach i $columns {
       foreach j $rows {
         set cell_capacity [$grid getCapacity $layer $i $j]
@@ -119,18 +121,29 @@ proc route_usage {box} {
         if {$cell_capacity > 0 && $cell_usage >= $cell_capacity} {
           incr full
         }
+        set over [expr {$over + max(0.0, $cell_usage - $cell_capacity)}]
       }
     }
-    lappend result [list $name $capacity $usage $full]
+    lappend result [list $name $capacity $usage $full $over]
   }
   return $result
 }
 
-# Usage of the central channel after global routing, in NAME.channel.rpt and the metrics
+# Overflow of the whole die and usage of the central channel after global
+# routing, in NAME.channel.rpt and the metrics
 proc report_channel_usage {name} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set overflow 0.0
+  foreach entry [route_usage [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {microns $value}]] {
+    set overflow [expr {$overflow + [lindex $entry 4]}]
+  }
   set box [central_channel]
   set channel [open $::env(REPORTS_DIR)/$name.channel.rpt w]
   set metrics [open $::env(REPORTS_DIR)/$name.metrics a]
+  puts $metrics [format "overflow %.0f" $overflow]
+  puts "channel: overflow [format %.0f $overflow] tracks on the die"
+  puts $channel [format "overflow %.0f tracks on the die" $overflow]
   puts $channel [format "central channel %.1f %.1f %.1f %.1f um" {*}$box]
   foreach entry [route_usage $box] {
     lassign $entry layer capacity usage full

@@ -65,7 +65,7 @@ def main():
         "wns_clk_tdc_ns": figures.get("wns_clk_tdc_ns", ""),
         "wns_clk_ser_ns": figures.get("wns_clk_ser_ns", ""),
         "hold_ns": figures["hold_ns"],
-        "overflow": overflow(build / "logs" / log_name) if log_name else "",
+        "overflow": figures.get("overflow") or (overflow(build / "logs" / log_name) if log_name else ""),
         "drc": "",
         "area_um2": f"{area:.0f}",
         "utilization_pct": figures["utilization_pct"],
