@@ -11,3 +11,5 @@ p06-reset-bounds,2026-12-24,eoc_partition,place,0.242,0.000,0.598,0.825,-0.336,0
 t04-reset-bounds,2026-12-24,eoc_top,place,0.080,0.000,0.725,2.346,-0.212,0,,8005042,93.8,39bc84a
 p07-scan-order,2026-12-24,eoc_partition,place,0.207,0.000,0.431,0.629,-0.335,0,,1813103,58.3,beb948e
 t05-scan-order,2026-12-24,eoc_top,place,0.076,0.000,0.189,2.202,-0.212,0,,8005042,93.8,beb948e
+p07-clock-tree,2026-12-24,eoc_partition,cts,0.011,0.000,0.011,0.645,-0.136,,,1813103,59.4,2560895
+p07-global-route,2026-12-24,eoc_partition,grt,0.015,0.000,0.015,0.481,-0.141,1067,,1813103,59.5,b1c43ce
