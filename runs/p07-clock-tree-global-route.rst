@@ -95,7 +95,10 @@ route.
      -
 
 Both clocks stay inside 0.5 ns of skew and far below the 5.1 ns of
-insertion delay. The tree has 756 buffers on ``clk_tdc``, 163 on
+insertion delay. The ungated branch lands where the gated leaves do: after
+the tree stage its 660 registers average 2.117 ns at the slow corner and
+0.983 ns at the fast one, against 2.109 ns and 0.953 ns for the 3,675
+registers behind the gates (85 % of the ``clk_tdc`` registers). The tree has 756 buffers on ``clk_tdc``, 163 on
 ``clk_ser`` and 26 on ``clk_ring``. The electrical report is empty at both
 stages.
 
