@@ -6,8 +6,8 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # routing resources
-# Signal tracks lie on the cell grid (0.48 um by 0.42 um), on which a reserve
-# of 0.3 on every signal layer kept detailed routing short on this kit.
+# The signal tracks lie on the cell grid (0.48 um by 0.42 um). A reserve of
+# 0.3 on every signal layer keeps room near the pins for detailed routing.
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/5_1_grt.congestion.rpt
 estimate_parasitics -global_routing
