@@ -78,7 +78,7 @@ STAGE_ENV := DESIGN_NAME CORNERS TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES 
 # Failures that CI must see: a constraint that names nothing, a grid or macro fault
 FAIL_ON := "[ERROR" "not found." "does nothing"
 
-.PHONY: all synth floorplan place cts grt def netlist abstract picture eqcheck record clean ci
+.PHONY: all synth floorplan place cts grt def netlist abstract picture equivalence record clean ci
 all: place
 
 synth:
@@ -119,7 +119,7 @@ netlist: place
 	@$(STAGE) netlist --dir $(BUILD) --inputs $(BUILD)/3_place.odb flow/write_netlist.tcl $(LEVEL_SCRIPTS) \
 	  --outputs $(BUILD)/3_place.v -- $(PNR_CMD) flow/write_netlist.tcl
 
-eqcheck: netlist
+equivalence: netlist
 	SYNTH_RTL="$(abspath $(RTL))" $(EQUIV_CMD) $(LEVEL) $(BUILD)/3_place.v
 
 # Views of the placed partition for the top and for sign-off: abstract LEF and one timing model per corner

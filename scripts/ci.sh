@@ -72,7 +72,7 @@ function_lane() {
     --out "$out/partition-early"
   step partition-floorplan 5 python3 scripts/check_floorplan.py build/eoc_partition/3_place.def \
     --settings flow/lib/design.tcl --pending signoff/pending
-  step partition-eqcheck 45 make eqcheck LEVEL=eoc_partition THREADS="$half"
+  step partition-equivalence 45 make equivalence LEVEL=eoc_partition THREADS="$half"
 }
 
 layout_lane() {
@@ -83,7 +83,7 @@ layout_lane() {
   step top-early 30 signoff run signoff/eoc_top.toml --early build/eoc_top/3_place.def -j "$half" --out "$out/top-early"
   step top-floorplan 5 python3 scripts/check_floorplan.py build/eoc_top/3_place.def \
     --lef build/eoc_partition/eoc_partition.lef --settings flow/lib/design.tcl --pending signoff/pending
-  step top-eqcheck 45 make eqcheck LEVEL=eoc_top THREADS="$half"
+  step top-equivalence 45 make equivalence LEVEL=eoc_top THREADS="$half"
 }
 
 function_lane &

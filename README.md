@@ -40,7 +40,7 @@ the commit named.
 | pass-through | at most 6 cycles | 5 | bench |
 | bench, mutants | sign-off bars | bench 10 of 10 runs; mutants top 27/30 and 14/20, partition 27/30 and 18/20 | `signoff --only design,bench,mutants`, 94cd98f |
 | constraints | sign-off's sdc, constrained, exceptions | pass at both levels (early run on the placed DEF) | 39bc84a |
-| equivalence | placed netlist equal to RTL | proved at both levels | `make eqcheck` |
+| equivalence | placed netlist equal to RTL | proved at both levels | `make equivalence` |
 | scan shift | every chain shifts its length with the resets inactive (DR-04) | 8 of 8 partition chains, 36 of 36 top chains | `make scan-check`, beb948e |
 | control outputs after reset | none unknown in four-state simulation | none at either level | `make reset-check`, beb948e |
 | insertion delay, skew, region latency | 5.1 ns; 0.8 / 0.5 ns; 0.3 ns | not built yet (no clock tree) | |
@@ -57,7 +57,7 @@ Verilator, Yosys, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
     make place LEVEL=eoc_partition     # synthesis, floorplan, scan, grid, placement
     make place LEVEL=eoc_top           # builds the partition's views first
-    make eqcheck LEVEL=eoc_top
+    make equivalence LEVEL=eoc_top
     python3 tests/unit/run_units.py    # unit testbenches
     make ci                            # the landing checks
 
