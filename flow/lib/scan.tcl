@@ -169,7 +169,14 @@ proc scan_stitch {scan_pattern bits latch_master tie_master report} {
   }
   set order {}
   foreach key [lsort -index 1 -increasing [lsort -index 0 [dict keys $domains]]] {
-    foreach inst [serpentine [dict get $domains $key] 40] {
+    # a domain's last flop may hand the chain to another domain, so it must not be a synchronizer's first stage
+    set members [serpentine [dict get $domains $key] 40]
+    set tail [expr {[llength $members] - 1}]
+    while {$tail > 0 && ![chain_tail_ok [lindex $members $tail]]} {
+      incr tail -1
+    }
+    set members [concat [lreplace $members $tail $tail] [list [lindex $members $tail]]]
+    foreach inst $members {
       lappend order [list $inst $key]
     }
   }
