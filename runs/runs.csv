@@ -13,3 +13,5 @@ p07-scan-order,2026-12-24,eoc_partition,place,0.207,0.000,0.431,0.629,-0.335,0,,
 t05-scan-order,2026-12-24,eoc_top,place,0.076,0.000,0.189,2.202,-0.212,0,,8005042,93.8,beb948e
 p07-clock-tree,2026-12-24,eoc_partition,cts,0.011,0.000,0.011,0.645,-0.136,,,1813103,59.4,2560895
 p07-global-route,2026-12-24,eoc_partition,grt,0.015,0.000,0.015,0.481,-0.141,1067,,1813103,59.5,b1c43ce
+p08-domain-tails,2026-12-24,eoc_partition,place,0.231,0.000,0.428,0.847,-0.339,0,,1813103,58.2,c45c2dd
+t06-domain-tails,2026-12-24,eoc_top,place,0.078,0.000,0.205,1.912,-0.212,0,,8005042,93.8,c45c2dd
