@@ -40,9 +40,9 @@ the commit named.
 | column rate | one hit per 4 clk_tdc cycles | 4.00 cycles per hit | bench `rate` |
 | hot-spot readout | 2000 lane words per 1000 clk_ser cycles | 2000 | bench `workload` |
 | pass-through | at most 6 cycles | 5 | bench |
-| bench, mutants | sign-off bars | bench 10 of 10 runs; mutants top 27/30 and 14/20, partition 27/30 and 18/20 | `signoff --only design,bench,mutants`, 94cd98f |
-| constraints | sign-off's sdc, constrained, exceptions | pass at both levels (early run on the placed DEF) | 39bc84a |
-| equivalence | placed netlist equal to RTL | proved at both levels | `make equivalence` |
+| bench, mutants | sign-off bars | bench 10 of 10 runs at both levels; mutants top 30/30 and 18/20, partition 28/30 and 19/20 | `make ci`, c45c2dd |
+| constraints | sign-off's sdc, constrained, exceptions | pass at both levels (early run on the placed DEF) | `make ci`, c45c2dd |
+| equivalence | placed netlist equal to RTL | proved at both levels | `make equivalence`, c45c2dd |
 | scan shift | every chain shifts its length with the resets inactive (DR-04) | 8 of 8 partition chains, 36 of 36 top chains | `make scan-check`, c45c2dd |
 | control outputs after reset | none unknown in four-state simulation | none at either level | `make reset-check`, c45c2dd |
 | insertion delay, skew, region latency | 5.1 ns; 0.8 / 0.5 ns; 0.3 ns | partition alone at global route: clk_tdc sinks 1.89 to 2.22 ns (slow), 0.33 ns spread; top tree and region latencies not built; not yet on a routed design | p07-global-route |
@@ -63,7 +63,8 @@ Verilator, Yosys, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
     python3 tests/unit/run_units.py    # unit testbenches
     make ci                            # the landing checks
 
-The test command is `make ci`. It runs `signoff lock`, the sign-off
+The test command is `make ci` (22 minutes on four cores at c45c2dd, 12 of 12
+steps passed). It runs `signoff lock`, the sign-off
 command's design, bench and mutant checks at both levels, the flow to
 placement at both levels, the early sign-off run on each placed DEF, the
 equivalence check and `scripts/check_floorplan.py`, and ends with a
