@@ -16,6 +16,12 @@ foreach lib $::env(MACRO_SLOW_LIBS) {
 # no pads, tristate drivers, latches or two-output flops, so that every flop has a scan twin
 set_dont_use -quiet $::env(SYNTH_DONT_USE)
 
+# Registers pair by name with the RTL: none is dropped or joined for being
+# constant or equal to another from reset on, so that sign-off's register
+# mapping and the equivalence check see every register of the source
+set_register_policy keep
+set_keep_registers
+
 read_rtl -top $top -language 1800-2017 {*}$::env(SYNTH_RTL)
 foreach box [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACKBOXES) : ""}] {
   read_rtl -blackbox $box
