@@ -35,8 +35,8 @@ export SYNTH_DONT_USE := $(DONT_USE_CELLS) sg13g2_sdf* sg13g2_dlh* sg13g2_dll* s
   sg13g2_decap_* sg13g2_fill_* sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner
 
 # Level
-BUILD := build/$(LEVEL)
-PARTITION_BUILD := build/eoc_partition
+BUILD ?= build/$(LEVEL)
+PARTITION_BUILD ?= build/eoc_partition
 export DESIGN_NAME := $(LEVEL)
 export RESULTS_DIR := $(abspath $(BUILD))
 export REPORTS_DIR := $(RESULTS_DIR)/reports
@@ -78,7 +78,7 @@ STAGE_ENV := DESIGN_NAME CORNERS TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES 
 # Failures that CI must see: a constraint that names nothing, a grid or macro fault
 FAIL_ON := "[ERROR" "not found." "does nothing"
 
-.PHONY: all synth floorplan place cts grt def netlist abstract picture equivalence record clean ci
+.PHONY: all synth floorplan place cts grt route eco finish gds def netlist abstract picture equivalence record clean ci
 all: place
 
 synth:
@@ -111,6 +111,38 @@ grt: cts
 	  --inputs $(BUILD)/4_cts.odb $(FLOW_SDC) $(LEVEL_SCRIPTS) flow/tree_reports.tcl flow/$(LEVEL)/grt.tcl \
 	  --outputs $(BUILD)/5_1_grt.odb -- $(PNR_CMD) flow/$(LEVEL)/grt.tcl
 
+# Detailed routing with fill and antenna repair
+route: grt
+	@$(STAGE) route --dir $(BUILD) --env $(STAGE_ENV) --fail-on $(FAIL_ON) \
+	  --inputs $(BUILD)/5_1_grt.odb $(FLOW_SDC) $(LEVEL_SCRIPTS) flow/tree_reports.tcl flow/$(LEVEL)/route.tcl \
+	  --outputs $(BUILD)/5_2_route.odb -- $(PNR_CMD) flow/$(LEVEL)/route.tcl
+
+# Timing repair on the extracted routed wires, and the touched nets routed again
+eco: route
+	@$(STAGE) eco --dir $(BUILD) --env $(STAGE_ENV) --fail-on $(FAIL_ON) \
+	  --inputs $(BUILD)/5_2_route.odb $(FLOW_SDC) $(LEVEL_SCRIPTS) flow/tree_reports.tcl flow/$(LEVEL)/eco.tcl \
+	  --outputs $(BUILD)/5_3_eco.odb -- $(PNR_CMD) flow/$(LEVEL)/eco.tcl
+
+# Final DEF and netlist, and the GDS with the cells' and macros' own layouts
+STD_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
+ifeq ($(LEVEL),eoc_top)
+  LEVEL_GDS := $(STD_GDS) $(SRAM_GDS) $(PARTITION_BUILD)/eoc_partition.gds
+else
+  LEVEL_GDS := $(STD_GDS) $(SRAM_GDS)
+endif
+finish: eco
+	@$(STAGE) finish --dir $(BUILD) --env $(STAGE_ENV) --fail-on $(FAIL_ON) \
+	  --inputs $(BUILD)/5_3_eco.odb $(LEVEL_SCRIPTS) flow/finish.tcl \
+	  --outputs $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v -- $(PNR_CMD) flow/finish.tcl
+
+gds: finish
+	@$(STAGE) gds --dir $(BUILD) --inputs $(BUILD)/6_final.def scripts/def_to_gds.py $(LEVEL_GDS) \
+	  --outputs $(BUILD)/$(LEVEL).gds -- klayout -b -r scripts/def_to_gds.py \
+	  -rd def=$(BUILD)/6_final.def -rd gds=$(BUILD)/$(LEVEL).gds -rd top=$(LEVEL) \
+	  -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd layouts="$(LEVEL_GDS)"
+
 # The placed layout as DEF, for signoff run --early
 def: place
 
@@ -122,7 +154,7 @@ netlist: place
 equivalence: netlist
 	SYNTH_RTL="$(abspath $(RTL))" $(EQUIV_CMD) $(LEVEL) $(BUILD)/3_place.v
 
-# Views of the placed partition for the top and for sign-off: abstract LEF and one timing model per corner
+# Views of the routed partition for the top and for sign-off: abstract LEF and one timing model per corner
 $(PARTITION_VIEWS): abstract-partition
 
 .PHONY: abstract-partition
@@ -131,9 +163,9 @@ abstract-partition:
 	  SYNTH_SDC=constraints/eoc_partition.func.sdc FLOW_SDC=constraints/eoc_partition.flow.sdc
 
 abstract: export ABSTRACT_SDC := $(abspath constraints/$(LEVEL).func.sdc)
-abstract: place
+abstract: finish
 	@$(STAGE) abstract --dir $(BUILD) --env $(STAGE_ENV) --fail-on $(FAIL_ON) \
-	  --inputs $(BUILD)/3_place.odb constraints/$(LEVEL).func.sdc $(LEVEL_SCRIPTS) flow/$(LEVEL)/abstract.tcl \
+	  --inputs $(BUILD)/6_final.odb $(BUILD)/5_3_eco.spef constraints/$(LEVEL).func.sdc $(LEVEL_SCRIPTS) flow/$(LEVEL)/abstract.tcl \
 	  --outputs $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL)_typ.lib $(BUILD)/$(LEVEL)_fast.lib \
 	  -- sh -c 'for corner in slow typ fast; do ABSTRACT_CORNER=$$corner $(PNR_CMD) flow/$(LEVEL)/abstract.tcl || exit 1; done'
 

@@ -3,7 +3,8 @@ design = "designs/eoc_partition.json"
 
 [files]
 synth = "build/eoc_partition/1_synth.v"
-def = "build/eoc_partition/3_place.def"
+def = "build/eoc_partition/6_final.def"
+gds = "build/eoc_partition/eoc_partition.gds"
 
 # The flow builds on the kit's own technology and cell LEFs, not the platform's copies
 [platform]

@@ -22,6 +22,13 @@ check_placement -verbose -report_file_name $::env(REPORTS_DIR)/5_1_grt.check_pla
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_1_grt.congestion.rpt
 estimate_parasitics -global_routing
 
+# antennas
+# Diodes go in on the global route, with margin, so that detailed routing
+# seldom needs a second round.
+repair_antennas -ratio_margin 30 -iterations 5
+check_placement -verbose -report_file_name $::env(REPORTS_DIR)/5_1_grt.antenna_placement.rpt
+estimate_parasitics -global_routing
+
 global_connect
 report_stage 5_1_grt
 report_clock_trees 5_1_grt
