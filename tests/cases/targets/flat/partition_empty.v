@@ -1,0 +1,3 @@
+module eoc_partition (clk_tdc);
+  input clk_tdc;
+endmodule

@@ -1,0 +1,5 @@
+# Slew limits on data pins only
+create_clock -name clk_tdc -period 6.45 [get_ports clk_tdc]
+set_max_transition 0.5 [current_design]
+# set_max_transition 0.15 -clock_path [all_clocks]
+set_max_fanout 8 [current_design]
