@@ -1,0 +1,85 @@
+# Targets that sign-off does not measure, over both levels: make targets (or any one of them)
+
+PARTITION_SIGNOFF ?= build/signoff-runs/partition-full
+TOP_SIGNOFF ?= build/signoff-runs/top-full
+TARGETS_DIR ?= build/targets
+TARGET_THREADS ?= 4
+CLOCK_PLAN ?= flow/clock_plan.csv
+PARTITION_LEF ?= build/eoc_partition/eoc_partition.lef
+
+# Views of the final layouts as sign-off writes them. A SPEF variable set to none times without those
+# wires, which the checks then fail.
+PARTITION_NETLIST ?= $(PARTITION_SIGNOFF)/layout/final.v
+TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+PARTITION_DEF ?= $(PARTITION_SIGNOFF)/layout/final.def
+TOP_DEF ?= $(TOP_SIGNOFF)/layout/final.def
+PARTITION_SPEF_slow ?= $(PARTITION_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+PARTITION_SPEF_fast ?= $(PARTITION_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+TOP_SPEF_slow ?= $(TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+TOP_SPEF_fast ?= $(TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+
+# Kit cells and SRAMs alone: the partitions are timed from their netlists, not from their Liberty views
+FLAT_LIBS_slow = $(SLOW_LIB) $(SRAM_SLOW_LIBS)
+FLAT_LIBS_fast = $(FAST_LIB) $(SRAM_FAST_LIBS)
+
+FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+FLAT_SCRIPTS := scripts/flat_timing.tcl scripts/clock_targets.tcl
+
+.PHONY: targets flat-timing clock-targets gray-targets ir-sum clock-slew floorplan-targets latency-targets targets-cases
+
+# Every target, each judged even where an earlier one fails
+TARGET_CHECKS := flat-timing clock-targets gray-targets ir-sum clock-slew floorplan-targets latency-targets
+targets:
+	@failed=""; for check in $(TARGET_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "targets failed:$$failed"; exit 1; fi; echo "targets: all passed"
+
+# One timer run for each mode and corner, rerun when a view or script changes
+define flat_run
+$(TARGETS_DIR)/$(1)_$(2)/timer.log: $(PARTITION_NETLIST) $(TOP_NETLIST) constraints/eoc_top.$(1).sdc $(FLAT_SCRIPTS) \
+    $(filter-out none,$(PARTITION_SPEF_$(2)) $(TOP_SPEF_$(2)))
+	@mkdir -p $$(@D)
+	@echo "flat timing: $(1) at $(2)"
+	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$$(FLAT_LIBS_$(2))" FLAT_SDC=constraints/eoc_top.$(1).sdc \
+	FLAT_PARTITION_NETLIST=$(PARTITION_NETLIST) FLAT_TOP_NETLIST=$(TOP_NETLIST) \
+	FLAT_PARTITION_SPEF=$(PARTITION_SPEF_$(2)) FLAT_TOP_SPEF=$(TOP_SPEF_$(2)) FLAT_REPORTS=$$(@D) \
+	$$(PNR_CMD) scripts/flat_timing.tcl > $$@.part 2>&1 || { tail -n 5 $$@.part; exit 1; }
+	@mv $$@.part $$@
+endef
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call flat_run,$(mode),$(corner)))))
+
+flat-timing clock-targets gray-targets: THREADS = $(TARGET_THREADS)
+
+flat-timing: $(foreach run,$(FLAT_RUNS),$(TARGETS_DIR)/$(run)/timer.log)
+	$(PYTHON) scripts/check_targets.py timing --reports $(TARGETS_DIR)
+
+clock-targets: $(TARGETS_DIR)/func_slow/timer.log $(TARGETS_DIR)/func_fast/timer.log
+	$(PYTHON) scripts/check_targets.py clocks --reports $(TARGETS_DIR) --plan $(CLOCK_PLAN)
+
+gray-targets: $(TARGETS_DIR)/func_slow/timer.log $(TARGETS_DIR)/func_fast/timer.log
+	$(PYTHON) scripts/check_targets.py gray --reports $(TARGETS_DIR)
+
+ir-sum:
+	$(PYTHON) scripts/check_targets.py ir --partition $(PARTITION_SIGNOFF)/report.json --top $(TOP_SIGNOFF)/report.json
+
+clock-slew:
+	$(PYTHON) scripts/check_targets.py slew $(wildcard constraints/*.sdc)
+
+# Utilization, channels, outline and the rest of the floorplan rules on the final layouts
+floorplan-targets:
+	@status=0; \
+	$(PYTHON) scripts/check_floorplan.py $(PARTITION_DEF) --settings flow/lib/design.tcl --pending signoff/pending || status=1; \
+	$(PYTHON) scripts/check_floorplan.py $(TOP_DEF) --lef $(PARTITION_LEF) --settings flow/lib/design.tcl \
+	  --pending signoff/pending || status=1; \
+	exit $$status
+
+# Pass-through and request-to-FIFO-write latency, each in clk_tdc cycles
+latency-targets:
+	@status=0; \
+	$(PYTHON) tests/latency/run_passthrough.py || status=1; \
+	$(PYTHON) tests/latency/run_latency.py || status=1; \
+	exit $$status
+
+# Bad inputs that each check must fail, and good ones that it must pass
+targets-cases:
+	$(PYTHON) tests/targets/run_cases.py
