@@ -46,6 +46,8 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SYNTH_SDC ?= constraints/$(LEVEL).func.sdc
 FLOW_SDC ?= constraints/$(LEVEL).flow.sdc
 export SDC_FILE := $(abspath $(FLOW_SDC))
+# The flow's constraints source the functional ones
+FLOW_SDCS := $(FLOW_SDC) constraints/$(LEVEL).func.sdc
 LEVEL_SCRIPTS := $(wildcard flow/lib/*.tcl) flow/$(LEVEL)/setup.tcl
 
 ifeq ($(LEVEL),eoc_top)
@@ -91,36 +93,36 @@ synth:
 
 floorplan: synth $(PARTITION_VIEWS)
 	@$(STAGE) floorplan --dir $(BUILD) --env $(STAGE_ENV) --fail-on $(FAIL_ON) \
-	  --inputs $(BUILD)/1_synth.v $(FLOW_SDC) $(LEVEL_SCRIPTS) $(PARTITION_VIEWS) \
+	  --inputs $(BUILD)/1_synth.v $(FLOW_SDCS) $(LEVEL_SCRIPTS) $(PARTITION_VIEWS) \
 	    flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pdn.tcl \
 	  --outputs $(BUILD)/2_floorplan.odb -- $(PNR_CMD) flow/$(LEVEL)/floorplan.tcl
 
 place: floorplan
 	@$(STAGE) place --dir $(BUILD) --env $(STAGE_ENV) --fail-on $(FAIL_ON) \
-	  --inputs $(BUILD)/2_floorplan.odb $(FLOW_SDC) $(LEVEL_SCRIPTS) $(PARTITION_VIEWS) flow/$(LEVEL)/place.tcl \
+	  --inputs $(BUILD)/2_floorplan.odb $(FLOW_SDCS) $(LEVEL_SCRIPTS) $(PARTITION_VIEWS) flow/$(LEVEL)/place.tcl \
 	  --outputs $(BUILD)/3_place.odb $(BUILD)/3_place.def -- $(PNR_CMD) flow/$(LEVEL)/place.tcl
 
 # Clock trees with timing repair, then global routing with repair on the routed wires
 cts: place
 	@$(STAGE) cts --dir $(BUILD) --env $(STAGE_ENV) CTS_SKEW_ARGS --fail-on $(FAIL_ON) \
-	  --inputs $(BUILD)/3_place.odb $(FLOW_SDC) $(LEVEL_SCRIPTS) flow/tree_reports.tcl flow/$(LEVEL)/cts.tcl \
+	  --inputs $(BUILD)/3_place.odb $(FLOW_SDCS) $(LEVEL_SCRIPTS) flow/tree_reports.tcl flow/$(LEVEL)/cts.tcl \
 	  --outputs $(BUILD)/4_cts.odb -- $(PNR_CMD) flow/$(LEVEL)/cts.tcl
 
 grt: cts
 	@$(STAGE) grt --dir $(BUILD) --env $(STAGE_ENV) --fail-on $(FAIL_ON) \
-	  --inputs $(BUILD)/4_cts.odb $(FLOW_SDC) $(LEVEL_SCRIPTS) flow/tree_reports.tcl flow/$(LEVEL)/grt.tcl \
+	  --inputs $(BUILD)/4_cts.odb $(FLOW_SDCS) $(LEVEL_SCRIPTS) flow/tree_reports.tcl flow/$(LEVEL)/grt.tcl \
 	  --outputs $(BUILD)/5_1_grt.odb -- $(PNR_CMD) flow/$(LEVEL)/grt.tcl
 
 # Detailed routing with fill and antenna repair
 route: grt
 	@$(STAGE) route --dir $(BUILD) --env $(STAGE_ENV) --fail-on $(FAIL_ON) \
-	  --inputs $(BUILD)/5_1_grt.odb $(FLOW_SDC) $(LEVEL_SCRIPTS) flow/tree_reports.tcl flow/$(LEVEL)/route.tcl \
+	  --inputs $(BUILD)/5_1_grt.odb $(FLOW_SDCS) $(LEVEL_SCRIPTS) flow/tree_reports.tcl flow/$(LEVEL)/route.tcl \
 	  --outputs $(BUILD)/5_2_route.odb -- $(PNR_CMD) flow/$(LEVEL)/route.tcl
 
 # Timing repair on the extracted routed wires, and the touched nets routed again
 eco: route
 	@$(STAGE) eco --dir $(BUILD) --env $(STAGE_ENV) --fail-on $(FAIL_ON) \
-	  --inputs $(BUILD)/5_2_route.odb $(FLOW_SDC) $(LEVEL_SCRIPTS) flow/tree_reports.tcl flow/$(LEVEL)/eco.tcl \
+	  --inputs $(BUILD)/5_2_route.odb $(FLOW_SDCS) $(LEVEL_SCRIPTS) flow/tree_reports.tcl flow/$(LEVEL)/eco.tcl \
 	  --outputs $(BUILD)/5_3_eco.odb -- $(PNR_CMD) flow/$(LEVEL)/eco.tcl
 
 # Final DEF and netlist, and the GDS with the cells' and macros' own layouts

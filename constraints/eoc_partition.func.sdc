@@ -35,12 +35,12 @@ set_input_delay {*}$tdc -max 2.5 [get_ports rst_tdc_n]
 set_input_delay {*}$tdc -min 0.0 [get_ports rst_tdc_n]
 
 # clk_tdc: Gray counts
-# The periphery needs the counts at the top's pins 0.3 ns to 1.4 ns after the edge at our flops.
+# The periphery needs the counts at the top's pins 0.1 ns to 1.4 ns after the edge at our flops.
 # We keep 1.3 ns here and leave 0.1 ns to the top's port buffers. Count B leaves on the falling edge.
 set_output_delay {*}$tdc -max 5.15 [get_ports gray_a*]
-set_output_delay {*}$tdc -min -0.3 [get_ports gray_a*]
+set_output_delay {*}$tdc -min -0.1 [get_ports gray_a*]
 set_output_delay {*}$tdc -clock_fall -max 5.15 [get_ports gray_b*]
-set_output_delay {*}$tdc -clock_fall -min -0.3 [get_ports gray_b*]
+set_output_delay {*}$tdc -clock_fall -min -0.1 [get_ports gray_b*]
 
 # clk_tdc: event strobes to the top's counter registers
 set_output_delay {*}$tdc -max 3.0 [get_ports {ev_hit* ev_drop*}]

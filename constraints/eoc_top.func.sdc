@@ -34,12 +34,12 @@ set ser [at_mean_arrival clk_ser]
 set ring [at_mean_arrival clk_ring]
 
 # clk_tdc: Gray counts from the partitions' registers
-# The periphery needs the counts at our pins 0.3 ns to 1.4 ns after the edge at our flops. Count B leaves
+# The periphery needs the counts at our pins 0.1 ns to 1.4 ns after the edge at our flops. Count B leaves
 # on the falling edge.
 set_output_delay {*}$tdc -max 5.05 [get_ports gray_a*]
-set_output_delay {*}$tdc -min -0.3 [get_ports gray_a*]
+set_output_delay {*}$tdc -min -0.1 [get_ports gray_a*]
 set_output_delay {*}$tdc -clock_fall -max 5.05 [get_ports gray_b*]
-set_output_delay {*}$tdc -clock_fall -min -0.3 [get_ports gray_b*]
+set_output_delay {*}$tdc -clock_fall -min -0.1 [get_ports gray_b*]
 
 # clk_tdc: pass-through
 set_input_delay {*}$tdc -max 3.2 [get_ports bm_in*]

@@ -149,7 +149,7 @@ Second reading
        but the periphery adds its own delay. With counts arriving up to
        4.4 ns after the edge, a hit at tap 15 takes the old count A.
      - high
-     - The periphery's delay is bounded (counts at its latches 0.6 ns to
+     - The periphery's delay is bounded (counts at its latches 0.5 ns to
        3.0 ns after the edge), and the split-tap defaults become 17 and 32.
      - bench ``taps`` at both arrival times; directed ``cases``
    * - R2-2

@@ -156,9 +156,9 @@ loaded on the rising edge. Count B loads A on the falling edge, so in the
 first half of a period it still holds the previous count.
 
 The periphery latches A and B with each edge of a hit. The counts reach its
-latches between 0.6 ns and 3.0 ns after their clock edge at the block's
-flops (the block drives its pins 0.3 ns to 1.4 ns after the edge, and the
-periphery must route them to its latches in 0.3 ns to 1.6 ns). The block
+latches between 0.5 ns and 3.0 ns after their clock edge at the block's
+flops (the block drives its pins 0.1 ns to 1.4 ns after the edge, and the
+periphery must route them to its latches in 0.4 ns to 1.6 ns). The block
 then takes the count ``n`` of a hit at phase ``p`` as
 
 * ``B + 1`` (modulo 4096) when ``p < SPLIT_LOW``,

@@ -162,12 +162,14 @@ the split taps. The split taps are ``clk_tdc`` registers written from the
 ring (defaults 17 and 32).
 
 The defaults follow from the count arrival at the periphery's latches,
-which spans 0.6 ns to 3.0 ns after the edge (second review, case 1). Count
-A is unsafe from 0.6 ns to 3.0 ns (taps 3 to 14) and count B from 3.8 ns to
-6.2 ns (taps 19 to 30). ``B + 1`` is valid up to 3.8 ns and A from 3.0 ns
-to 7.05 ns, so the split between them lies between taps 15 and 19, and
-tap 17 centres it: a hit at tap 16 ends 0.4 ns before B can change, and one
-at tap 17 starts 0.43 ns after A has settled. B itself is valid only from
+which spans 0.5 ns to 3.0 ns after the edge (second review, case 1). Count
+A is unsafe from 0.5 ns to 3.0 ns (taps 2 to 14) and count B from 3.7 ns to
+6.2 ns (taps 18 to 30). ``B + 1`` is valid up to 3.7 ns and A from 3.0 ns
+to 6.95 ns, so the split between them lies between taps 15 and 18, and
+tap 17 serves: a hit at tap 16 ends 0.3 ns before B can change, and one
+at tap 17 starts 0.43 ns after A has settled. The closest margin of the
+count choice is 0.225 ns, at tap 0, where B last changed 3.0 ns after the
+previous falling edge. B itself is valid only from
 6.2 ns, which leaves tap 31 too little margin, so A serves up to tap 31 and
 ``SPLIT_HIGH`` defaults to 32. The plan's first defaults (12 and 28)
 assumed counts that settle within 1.4 ns at the latches, and would fail for
@@ -374,7 +376,13 @@ Inside a partition the pin feeds the test mux, one partition gate, and one
 gate per column pair. Synchronizers, pending flags, enable registers, Gray
 registers and the pass-through register hang on an ungated branch that is
 delayed to the gated leaves' latency, so every sink of the block sees one
-leaf latency (DR-10, DR-11). The first estimate is 1.3 ns of trunk, 0.9 ns
+leaf latency (DR-10, DR-11). The ungated branch starts with two gates that
+never close (``u_balance_gate`` and ``u_balance_pair_gate``), built of the
+same cell as the partition and pair gates. With buffers alone the branch
+matched the gated leaves at one corner only, since a buffer slows down more
+than a gate does at the slow corner, and the Gray registers then came
+0.12 ns early at the fast corner and 0.33 ns late at the slow one. The
+balance gates are no regional gates and are not counted as such. The first estimate is 1.3 ns of trunk, 0.9 ns
 to the pair gates and 1.3 ns below them, about 3.5 ns at every leaf against
 the limit of 5.1 ns. A pair enable register at 3.5 ns then drives a gate
 clocked at 2.2 ns and keeps about 3.7 ns of slack. About 93% of the
@@ -417,7 +425,7 @@ counter against its own event count. Its runs:
        periphery answer (DR-08); request-to-FIFO-write latency (DR-15)
    * - taps
      - hits at taps 0, 11, 12, 15, 16, 17, 27, 28 and 31 with the counts
-       arriving at 0.6 ns and at 3.0 ns (DR-05, second review case 1)
+       arriving at 0.5 ns and at 3.0 ns (DR-05, second review case 1)
    * - masks
      - mask writes to idle pairs, then hits to masked and unmasked pixels
        (DR-06)

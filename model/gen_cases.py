@@ -13,7 +13,7 @@ HITS_FILE = ROOT / "tests" / "cases" / "directed_hits.txt"
 WALK_FILE = ROOT / "tests" / "cases" / "walk_entries.txt"
 
 SPLIT_TAPS = (0, 11, 12, 15, 16, 17, 27, 28, 31)
-ARRIVALS_NS = (0.6, 3.0)
+ARRIVALS_NS = (0.5, 3.0)
 
 # Every leading count lies between 3950 and 1000, wrapping at 4095, so that a
 # hit presented while count A runs from 1024 to 1800 is read long before it
@@ -46,7 +46,7 @@ def time_of(count: int, phase: int) -> int:
     return (count % model.COUNT_MODULO) << 5 | phase
 
 
-def clean(time: int, arrival: float = 0.6, code: int | None = None) -> tuple[int, int, int]:
+def clean(time: int, arrival: float = 0.5, code: int | None = None) -> tuple[int, int, int]:
     count, phase = time >> 5, time & 31
     gray_a, gray_b = model.latched_counts(count, phase, arrival)
     return (model.phase_code(phase) if code is None else code), gray_a, gray_b
@@ -82,7 +82,7 @@ def split_tap_cases():
         lead_count = 40 + 53 * index
         cases.append((clean(time_of(lead_count, tap), arrival),
                       clean(time_of(lead_count + 3 + index, trail_tap), trail_arrival)))
-    return "split taps, counts arriving at 0.6 ns and 3.0 ns", cases
+    return "split taps, counts arriving at 0.5 ns and 3.0 ns", cases
 
 
 def unrelated_count_cases():

@@ -46,6 +46,8 @@ module eoc_partition #(
 
   localparam int PAIRS = COLUMNS / 2;
 
+  logic                   tdc_root_clk;
+  logic                   tdc_balance_clk;
   logic                   tdc_clk;
   logic                   ser_clk;
   logic                   ring_clk;
@@ -94,7 +96,7 @@ module eoc_partition #(
     .functional_clk (clk_tdc),
     .scan_clk       (clk_scan),
     .test_mode      (test_mode),
-    .clk            (tdc_clk)
+    .clk            (tdc_root_clk)
   );
 
   eoc_clock_mux u_ser_clock_mux (
@@ -109,6 +111,24 @@ module eoc_partition #(
     .scan_clk       (clk_scan),
     .test_mode      (test_mode),
     .clk            (ring_clk)
+  );
+
+  // Ungated clk_tdc branch
+  // Two gates that never close stand where the partition gate and a pair gate
+  // stand on the gated branch, so that both branches are built of the same
+  // cells and keep one latency at the slow and the fast corner alike.
+  eoc_clock_gate u_balance_gate (
+    .clk         (tdc_root_clk),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gated_clk   (tdc_balance_clk)
+  );
+
+  eoc_clock_gate u_balance_pair_gate (
+    .clk         (tdc_balance_clk),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gated_clk   (tdc_clk)
   );
 
   assign scan_out = 8'd0;
@@ -157,7 +177,7 @@ module eoc_partition #(
   end
 
   eoc_clock_gate u_clock_gate (
-    .clk         (tdc_clk),
+    .clk         (tdc_root_clk),
     .enable      (partition_enable),
     .test_enable (scan_en),
     .gated_clk   (partition_clk)

@@ -116,8 +116,8 @@ reason = "the periphery holds the column data from 1 ns before the request until
 [[crossing]]
 scheme = "synchroniser"
 stages = 3
-from = ["g_pair[*].u_pair.write_gray", "g_pair[*].u_pair.write_pointer", "g_pair[*].u_pair.read_gray", "g_pair[*].u_pair.read_pointer", "u_timebase.mark_toggle", "u_timebase.gray_a", "u_read_side.stale_count", "u_read_side.clearing", "u_ring.u_tdc_source.request", "u_ring.u_ser_source.request", "u_ring.u_tdc_destination.acknowledge", "u_ring.u_ser_destination.acknowledge"]
-reason = "Gray pointers and counts, toggles and status levels, each through a three-flop synchronizer; synthesis shares a pointer's top bit between its binary and Gray forms"
+from = ["g_pair[*].u_pair.write_gray", "g_pair[*].u_pair.read_gray", "u_timebase.mark_toggle", "u_timebase.gray_a", "u_read_side.stale_count", "u_read_side.clearing", "u_ring.u_tdc_source.request", "u_ring.u_ser_source.request", "u_ring.u_tdc_destination.acknowledge", "u_ring.u_ser_destination.acknowledge"]
+reason = "Gray pointers and counts, toggles and status levels, each through a three-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

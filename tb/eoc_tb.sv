@@ -636,7 +636,7 @@ module eoc_tb;
   // Every split tap with the counts at both ends of their window
   task automatic test_taps();
     int taps[9] = '{0, 11, 12, 15, 16, 17, 27, 28, 31};
-    realtime arrivals[2] = '{0.6, 3.0};
+    realtime arrivals[2] = '{0.5, 3.0};
 
     wait_window();
     periphery.random_answer = 1;
