@@ -18,7 +18,9 @@ set_clock_groups -physically_exclusive -group clk_scan -group {clk_tdc clk_ser c
 # Test pins on clk_scan
 # scan_in keeps its functional delay beside this one. The shift paths to scan_out replace its
 # functional bound, which would otherwise override them.
-set scan [at_mean_arrival clk_scan]
+# With test_mode free the mean arrival of clk_scan is not found, and the delays below would count from an
+# ideal clock. They take the register that clk_tdc's budgets count from, whose clock pin also carries clk_scan.
+set scan [list -clock clk_scan {*}[lrange $tdc 2 end]]
 set_input_delay {*}$scan -max 10.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$scan -min 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$scan -add_delay -max 10.0 [get_ports scan_in*]
@@ -26,3 +28,13 @@ set_input_delay {*}$scan -add_delay -min 0.0 [get_ports scan_in*]
 unset_path_exceptions -to [get_ports scan_out*]
 set_output_delay {*}$scan -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$scan -min 0.0 [get_ports scan_out*]
+
+# Functional pins in shift
+# The tester drives every pin on clk_scan in shift, and a functional input still reaches the flops' data
+# pins, so those paths get their hold repair here too. Only the early arrival is given, since the late
+# one would fall under the functional bounds on these pins. The delays are added once the tree is built,
+# because a second reading of this file adds to the first one's delays instead of replacing them.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set functional_inputs [get_ports {rst_* lane_ready* bm_in* ring_in_* col_req* col_lead_* col_trail_* col_pixel*}]
+  set_input_delay {*}$scan -add_delay -min 0.0 $functional_inputs
+}
