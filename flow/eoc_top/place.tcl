@@ -6,9 +6,6 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 
 # chains follow the first placement; the lockup latches then find their rows
 scan_stitch {sg13g2_sdf*} {32 33 34 35} sg13g2_dllrq_1 sg13g2_tiehi $::env(REPORTS_DIR)/scan_chains.tsv
-
-# a buffer at every signal port, so that the neighbours see one known pin load and drive
-buffer_ports -inputs -outputs
 global_connect
 global_placement -incremental -density $::env(PLACE_DENSITY)
 
