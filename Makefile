@@ -9,6 +9,7 @@ ifeq ($(filter $(LEVEL),$(LEVELS)),)
 endif
 
 include tools/flow.mk
+include scripts/targets.mk
 
 PYTHON ?= python3
 STAGE  := $(PYTHON) scripts/stage.py

@@ -29,7 +29,7 @@ GATED_PCT = 80.0
 
 # Gray counts: spread among the bits of one count, and the window from the edge at the register to the pin
 GRAY_SPREAD_NS = 0.5
-GRAY_WINDOW_NS = (0.3, 1.4)
+GRAY_WINDOW_NS = (0.1, 1.4)
 
 # Static IR drop of both levels together, per rail
 IR_DROP_PCT = 3.0
