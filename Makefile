@@ -81,7 +81,7 @@ STAGE_ENV := DESIGN_NAME CORNERS TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES 
 # Failures that CI must see: a constraint that names nothing, a grid or macro fault
 FAIL_ON := "[ERROR" "not found." "does nothing"
 
-.PHONY: all synth floorplan place cts grt route eco finish gds def netlist abstract picture equivalence record clean ci
+.PHONY: all synth floorplan place cts grt route eco finish gds picture-routed def netlist abstract picture equivalence record clean ci
 all: place
 
 synth:
@@ -180,6 +180,13 @@ picture: place
 	  --outputs doc/images/$(LEVEL)_placed.png -- sh -c 'openroad -no_init -no_splash -exit flow/picture.tcl \
 	  && convert $$PICTURE_PNG -colors 32 $$PICTURE_PNG'
 
+
+# The same of the routed level, with its signal wires
+picture-routed: finish
+	@PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_PNG=$(abspath doc/images/$(LEVEL)_routed.png) PICTURE_WIDTH=640 \
+	PICTURE_NETS=1 QT_QPA_PLATFORM=offscreen $(STAGE) picture-routed --dir $(BUILD) --env PICTURE_WIDTH PICTURE_NETS \
+	  --inputs $(BUILD)/6_final.def flow/picture.tcl --outputs doc/images/$(LEVEL)_routed.png \
+	  -- sh -c 'openroad -no_init -no_splash -exit flow/picture.tcl && convert $$PICTURE_PNG -colors 32 $$PICTURE_PNG'
 
 # One row of runs/runs.csv from the figures of a stage: make record RUN=name [RECORD_STAGE=cts]
 RECORD_STAGE ?= place

@@ -17,8 +17,12 @@ set draw {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Shape Types/Pins" visible false
-  gui::set_display_controls "Nets/*" visible false
-  gui::set_display_controls "Nets/Power" visible true
+  if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS)} {
+    gui::set_display_controls "Nets/*" visible true
+  } else {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Nets/Power" visible true
+  }
   gui::set_display_controls "Misc/Instances/Names" visible false
   set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
   save_image -resolution [expr {$width / $::env(PICTURE_WIDTH)}] $::env(PICTURE_PNG)
