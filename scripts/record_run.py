@@ -7,11 +7,13 @@ import pathlib
 import re
 import subprocess
 
-# Figures and log of each stage; the clock tree stage routes nothing
+# Figures and log of each stage; the clock tree and detailed routing stages have no global route table
 STAGES = {
     "place": ("3_place.metrics", "place.log"),
     "cts": ("4_cts.metrics", None),
     "grt": ("5_1_grt.metrics", "grt.log"),
+    "route": ("5_2_route.metrics", None),
+    "eco": ("5_3_eco.metrics", None),
 }
 
 COLUMNS = ["run", "date", "level", "stage", "wns_ns", "tns_ns", "wns_clk_tdc_ns", "wns_clk_ser_ns",
@@ -52,7 +54,7 @@ def main():
         raise SystemExit(f"record: {metrics} is missing; run make {args.stage} first")
     figures = read_metrics(metrics)
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
-    dirty = subprocess.run(["git", "status", "--porcelain", "--", "flow", "rtl", "constraints", "tools", "Makefile"],
+    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", "flow", "rtl", "constraints", "tools", "Makefile"],
                            capture_output=True, text=True).stdout.strip()
     area = float(figures["die_width_um"]) * float(figures["die_height_um"])
     row = {
@@ -66,7 +68,7 @@ def main():
         "wns_clk_ser_ns": figures.get("wns_clk_ser_ns", ""),
         "hold_ns": figures["hold_ns"],
         "overflow": figures.get("overflow") or (overflow(build / "logs" / log_name) if log_name else ""),
-        "drc": "",
+        "drc": figures.get("router_violations", ""),
         "area_um2": f"{area:.0f}",
         "utilization_pct": figures["utilization_pct"],
         "commit": commit + ("+" if dirty else ""),
