@@ -168,9 +168,9 @@ abstract-partition:
 abstract: export ABSTRACT_SDC := $(abspath constraints/$(LEVEL).func.sdc)
 abstract: finish
 	@$(STAGE) abstract --dir $(BUILD) --env $(STAGE_ENV) --fail-on $(FAIL_ON) \
-	  --inputs $(BUILD)/6_final.odb $(BUILD)/5_3_eco.spef constraints/$(LEVEL).func.sdc $(LEVEL_SCRIPTS) flow/$(LEVEL)/abstract.tcl \
+	  --inputs $(BUILD)/6_final.odb $(BUILD)/5_3_eco.spef constraints/$(LEVEL).func.sdc $(LEVEL_SCRIPTS) flow/abstract.tcl \
 	  --outputs $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL)_typ.lib $(BUILD)/$(LEVEL)_fast.lib \
-	  -- sh -c 'for corner in slow typ fast; do ABSTRACT_CORNER=$$corner $(PNR_CMD) flow/$(LEVEL)/abstract.tcl || exit 1; done'
+	  -- sh -c 'for corner in slow typ fast; do ABSTRACT_CORNER=$$corner $(PNR_CMD) flow/abstract.tcl || exit 1; done'
 
 
 # Small picture of the placed level for the documents, cut down to 32 colours

@@ -1,9 +1,10 @@
-# Views of the routed partition for the top: abstract LEF and a timing model of one corner.
+# Views of a routed level: abstract LEF and a timing model of one corner.
 # Each corner needs its own session, or every model takes the slow corner's delays.
 
 set corner $::env(ABSTRACT_CORNER)
 set ::env(CORNERS) $corner
-source $::env(FLOW_DIR)/eoc_partition/setup.tcl
+set design $::env(DESIGN_NAME)
+source $::env(FLOW_DIR)/$design/setup.tcl
 load_design $::env(RESULTS_DIR)/6_final.odb
 
 # The model is timed from the functional constraints without the driving cell,
@@ -18,10 +19,14 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $target
+# The clocks are propagated through the built tree, so that every arc of the
+# model takes in the level's own insertion delay
+set ::clock_tree_built 1
 read_sdc $sdc
+set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/5_3_eco.spef
 
-write_timing_model -library_name eoc_partition_$corner $::env(RESULTS_DIR)/eoc_partition_$corner.lib
+write_timing_model -library_name ${design}_$corner $::env(RESULTS_DIR)/${design}_$corner.lib
 if {$corner == "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/eoc_partition.lef
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
 }
