@@ -215,11 +215,11 @@ record:
 clean:
 	rm -rf $(BUILD)
 
-# Landing checks: sign-off's function checks, the flow to placement at both levels and the placed checks
+# Landing checks: sign-off's function checks, the flow through detailed routing at both levels and its checks
 ci:
 	@scripts/ci.sh
 
-# Gate-level checks on the placed netlists of both levels (after make netlist at each level):
+# Gate-level checks on the routed netlists of both levels (after make finish at each level):
 # scan shift through every chain, and reset from all-X state
 .PHONY: scan-check reset-check
 scan-check:

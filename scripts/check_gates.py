@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift and reset checks on the placed netlists of both levels."""
+"""Scan shift and reset checks on the routed netlists of both levels."""
 import argparse
 import os
 import re
@@ -22,9 +22,9 @@ class CheckError(Exception):
 
 
 def netlist(build_root, level):
-    path = os.path.join(build_root, level, "3_place.v")
+    path = os.path.join(build_root, level, "6_final.v")
     if not os.path.isfile(path):
-        raise CheckError(f"no netlist {path} (make netlist LEVEL={level})")
+        raise CheckError(f"no netlist {path} (make finish LEVEL={level})")
     return path
 
 
@@ -33,7 +33,7 @@ def chain_report(build_root, level, chains):
     if not os.path.isfile(path):
         raise CheckError(f"no chain report {path} (make place LEVEL={level})")
     if os.path.getmtime(path) > os.path.getmtime(netlist(build_root, level)):
-        raise CheckError(f"{path} is newer than the netlist (make netlist LEVEL={level})")
+        raise CheckError(f"{path} is newer than the netlist (make finish LEVEL={level})")
 
     lengths = {}
     with open(path) as handle:
