@@ -1,0 +1,247 @@
+# clk_tdc trunk and the delay lines below its taps
+
+set block [ord::get_db_block]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_ys [lsort -integer -unique [lmap row [$block getRows] {[$row getBBox] yMin}]]
+
+proc row_orient {y} {
+  foreach row [[ord::get_db_block] getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      return [$row getOrient]
+    }
+  }
+  error "no row at $y"
+}
+
+# A buffer centred on x in the row at y (database units), driving a new net of
+# its own name unless an output net is given; returns the net it drives
+proc clock_buffer {name master x y input {output ""}} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$output == ""} {
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+  }
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  set left [expr {$x - [[$inst getMaster] getWidth] / 2}]
+  $inst setOrient [row_orient $y]
+  $inst setLocation [expr {max(0, $left / $::site_width * $::site_width)}] $y
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+proc clock_pin_x {iterm} {
+  set box [$iterm getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# Sinks of the test mux as synthesis left them
+set clock_mux [$block findInst u_tdc_clock_mux.u_cell]
+set mux_net [[$clock_mux findITerm X] getNet]
+set sinks [lmap iterm [$mux_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+
+# H
+# The H runs along the spine's top row from the test mux to the partitions'
+# clock pins. Each level is cut into equal segments of at most 400 um, so that
+# the four paths from the root to the partition pins have the same cells and
+# the same wire.
+set partitions [macros_of eoc_partition]
+set pin_x [lmap partition $partitions {clock_pin_x [$partition findITerm clk_tdc]}]
+set trunk_y [lindex $row_ys end]
+set segment [micron 400]
+set centre [expr {([lindex $pin_x 1] + [lindex $pin_x 2]) / 2}]
+set root [clock_buffer clk_tdc_trunk_root sg13g2_buf_16 $centre $trunk_y $mux_net]
+set taps {}
+foreach side {west east} first {0 2} {
+  set middle [expr {([lindex $pin_x $first] + [lindex $pin_x [expr {$first + 1}]]) / 2}]
+  set count [expr {int(ceil(abs($middle - $centre) / double($segment)))}]
+  set net $root
+  for {set step 1} {$step <= $count} {incr step} {
+    set x [expr {$centre + ($middle - $centre) * $step / $count}]
+    set master [expr {$step == $count ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+    set net [clock_buffer clk_tdc_trunk_${side}_$step $master $x $trunk_y $net]
+  }
+  foreach index [list $first [expr {$first + 1}]] {
+    set target [lindex $pin_x $index]
+    set count [expr {int(ceil(abs($target - $middle) / double($segment)))}]
+    set tap $net
+    for {set step 1} {$step <= $count} {incr step} {
+      set x [expr {$middle + ($target - $middle) * $step / $count}]
+      set tap [clock_buffer clk_tdc_tap_${index}_$step sg13g2_buf_8 $x $trunk_y $tap]
+    }
+    lappend taps $tap
+  }
+}
+
+# Each partition pin hangs on its tap
+foreach partition $partitions tap $taps {
+  set iterm [$partition findITerm clk_tdc]
+  $iterm disconnect
+  $iterm connect $tap
+}
+
+# Delay lines
+# Every other sink of the mux goes to its nearest tap through a line of
+# buffers: the counter groups' clock gates on one line, the top's ungated
+# registers on another. The lines bring the top's registers to the
+# partitions' leaf latency. They start at a first estimate and are set to the
+# plan once the trees below them are built.
+set line_master sg13g2_buf_2
+set line_pitch [expr {[[[ord::get_db] findMaster $line_master] getWidth] + $site_width}]
+set line_lengths {gated 9 local 11}
+set delay_lines [dict create]
+
+proc delay_line {name} {
+  set block [ord::get_db_block]
+  dict with ::delay_lines $name {
+    for {set step 1} {[set inst [$block findInst ${name}_$step]] != "NULL"} {incr step} {
+      set net [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      if {$net != $end} {
+        odb::dbNet_destroy $net
+      }
+    }
+    set net $tap
+    for {set step 1} {$step <= $count} {incr step} {
+      set x [expr {$start + $direction * $step * $::line_pitch}]
+      set net [clock_buffer ${name}_$step $::line_master $x $y $net [expr {$step == $count ? $end : ""}]]
+    }
+    foreach iterm [$end getITerms] {
+      set gate [$iterm getInst]
+      if {[string match *lgcp* [[$gate getMaster] getName]]} {
+        set x [expr {$start + $direction * ($count + 1) * $::line_pitch}]
+        $gate setOrient [row_orient $y]
+        $gate setLocation [expr {max(0, $x / $::site_width * $::site_width)}] $y
+      }
+    }
+  }
+}
+
+set tap_sinks [lmap tap $taps {dict create gated {} local {}}]
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set x [lindex [$inst getLocation] 0]
+  set distances [lmap tap_x $pin_x {expr {abs($tap_x - $x)}}]
+  set nearest [lsearch $distances [tcl::mathfunc::min {*}$distances]]
+  set kind [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "gated" : "local"}]
+  set entry [lindex $tap_sinks $nearest]
+  dict lappend entry $kind $iterm
+  lset tap_sinks $nearest $entry
+}
+
+# Lines run along the rows under the trunk, from the tap towards their sinks.
+# A clock gate stands right after the end of its line.
+set index 0
+foreach tap $taps tap_x $pin_x entry $tap_sinks {
+  foreach kind {gated local} y [list [lindex $row_ys end-1] [lindex $row_ys end-2]] {
+    set members [dict get $entry $kind]
+    if {[llength $members] == 0} {
+      continue
+    }
+    set centroid [expr {[tcl::mathop::+ {*}[lmap iterm $members {lindex [[$iterm getInst] getLocation] 0}]] / [llength $members]}]
+    set direction [expr {$centroid < $tap_x ? -1 : 1}]
+    set name clk_tdc_${kind}_$index
+    set end [odb::dbNet_create $block $name]
+    $end setSigType CLOCK
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $end
+    }
+    set count [dict get $line_lengths $kind]
+    dict set delay_lines $name [dict create tap $tap end $end count $count start $tap_x y $y direction $direction]
+    delay_line $name
+  }
+  incr index
+}
+
+# Registers behind a clock net, through buffers, inverters and clock gates
+proc clock_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set output [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
+      lappend leaves {*}[clock_leaves [$output getNet]]
+    } elseif {[string match *lgcp* $master]} {
+      lappend leaves {*}[clock_leaves [[$inst findITerm GCLK] getNet]]
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend leaves $inst
+    }
+  }
+  return $leaves
+}
+
+# Plan rows {region pins slow fast}; pins is a glob over flat register names
+# in which brackets stand for themselves
+proc read_clock_plan {file} {
+  set channel [open $file]
+  set lines [lrange [split [string trim [read $channel]] "\n"] 1 end]
+  close $channel
+  return [lmap line $lines {split $line ","}]
+}
+
+proc planned_latency {plan inst corner} {
+  set name [string map {\\ ""} [$inst getName]]
+  foreach row $plan {
+    lassign $row region pins slow fast
+    if {[string match [string map {[ \\[ ] \\]} $pins] $name]} {
+      return [expr {$corner == "slow" ? $slow : $fast}]
+    }
+  }
+  error "$name is in no region of the clock plan"
+}
+
+proc clock_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 4 [get_pins $pin]}
+  if {![regexp {\(clk_tdc \^\) r \S+:(\S+)} $text -> late]} {
+    error "no clk_tdc arrival at $pin"
+  }
+  return $late
+}
+
+# Sets each line's length so that the mean latency of its registers at the
+# slow corner meets the plan; returns the number of lines changed
+proc balance_delay_lines {plan_file} {
+  set block [ord::get_db_block]
+  set plan [read_clock_plan $plan_file]
+  set latencies [dict get [clock_sink_latencies clk_tdc slow] register]
+  set changed 0
+  dict for {name line} $::delay_lines {
+    set count [dict get $line count]
+    set registers 0
+    set total 0.0
+    set target 0.0
+    foreach inst [clock_leaves [dict get $line end]] {
+      set pin "[string map {\\ ""} [$inst getName]]/CLK"
+      if {![dict exists $latencies $pin]} {
+        continue
+      }
+      incr registers
+      set total [expr {$total + [dict get $latencies $pin]}]
+      set target [expr {$target + [planned_latency $plan $inst slow]}]
+    }
+    if {$registers == 0} {
+      error "no registers behind $name"
+    }
+    set mean [expr {$total / $registers}]
+    set target [expr {$target / $registers}]
+    set stage [expr {([clock_arrival ${name}_$count/X slow] - [clock_arrival ${name}_1/A slow]) / $count}]
+    set steps [expr {round(($target - $mean) / $stage)}]
+    puts [format "line %-16s %4d registers  mean %.3f ns  plan %.3f ns  %2d stages of %.3f ns  %+d" \
+      $name $registers $mean $target $count $stage $steps]
+    if {$steps != 0} {
+      dict set ::delay_lines $name count [expr {max(1, $count + $steps)}]
+      delay_line $name
+      incr changed
+    }
+  }
+  return $changed
+}
