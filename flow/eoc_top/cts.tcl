@@ -42,8 +42,17 @@ for {set round 0} {$round < 4} {incr round} {
   detailed_placement
   global_connect
 }
-set_dont_touch [get_cells clk_tdc_*]
-set_dont_touch [get_nets clk_tdc_*]
+add_scan_lines
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  if {[balance_scan_lines] == 0} {
+    break
+  }
+  detailed_placement
+  global_connect
+}
+set_dont_touch [get_cells {clk_tdc_* clk_scan_line_*}]
+set_dont_touch [get_nets {clk_tdc_* clk_scan_line_*}]
 
 # ports on the partitions' own pins
 # The column and Gray ports lie on the partitions' pins and have no wire of

@@ -152,7 +152,8 @@ foreach tap $taps tap_x $pin_x entry $tap_sinks {
       $iterm connect $end
     }
     set count [dict get $line_lengths $kind]
-    dict set delay_lines $name [dict create tap $tap end $end count $count start $tap_x y $y direction $direction]
+    dict set delay_lines $name [dict create kind $kind tap $tap end $end count $count start $tap_x y $y \
+      direction $direction]
     delay_line $name
   }
   incr index
@@ -199,12 +200,26 @@ proc planned_latency {plan inst corner} {
   error "$name is in no region of the clock plan"
 }
 
-proc clock_arrival {pin corner} {
+proc clock_arrival {pin corner {clock clk_tdc}} {
   with_output_to_variable text {report_arrival -scene $corner -digits 4 [get_pins $pin]}
-  if {![regexp {\(clk_tdc \^\) r \S+:(\S+)} $text -> late]} {
-    error "no clk_tdc arrival at $pin"
+  if {![regexp "\\($clock \\^\\) r \\S+:(\\S+)" $text -> late]} {
+    error "no $clock arrival at $pin"
   }
   return $late
+}
+
+proc line_stage {name corner clock} {
+  set count [dict get $::delay_lines $name count]
+  return [expr {([clock_arrival ${name}_$count/X $corner $clock] - [clock_arrival ${name}_1/A $corner $clock]) / $count}]
+}
+
+proc set_line_length {name steps} {
+  if {$steps == 0} {
+    return 0
+  }
+  dict set ::delay_lines $name count [expr {max(1, [dict get $::delay_lines $name count] + $steps)}]
+  delay_line $name
+  return 1
 }
 
 # Sets each line's length so that the mean latency of its registers at the
@@ -215,6 +230,9 @@ proc balance_delay_lines {plan_file} {
   set latencies [dict get [clock_sink_latencies clk_tdc slow] register]
   set changed 0
   dict for {name line} $::delay_lines {
+    if {[dict get $line kind] == "scan"} {
+      continue
+    }
     set count [dict get $line count]
     set registers 0
     set total 0.0
@@ -233,15 +251,77 @@ proc balance_delay_lines {plan_file} {
     }
     set mean [expr {$total / $registers}]
     set target [expr {$target / $registers}]
-    set stage [expr {([clock_arrival ${name}_$count/X slow] - [clock_arrival ${name}_1/A slow]) / $count}]
+    set stage [line_stage $name slow clk_tdc]
     set steps [expr {round(($target - $mean) / $stage)}]
     puts [format "line %-16s %4d registers  mean %.3f ns  plan %.3f ns  %2d stages of %.3f ns  %+d" \
       $name $registers $mean $target $count $stage $steps]
-    if {$steps != 0} {
-      dict set ::delay_lines $name count [expr {max(1, $count + $steps)}]
-      delay_line $name
-      incr changed
+    incr changed [set_line_length $name $steps]
+  }
+  return $changed
+}
+
+# clk_scan lines
+# In shift mode clk_scan reaches the top's clk_tdc registers through the test
+# mux, the trunk and the lines, but the partitions' registers through their own
+# clk_scan pins and the top's other registers through their own muxes. Once the
+# clk_scan tree is built, a line goes in front of each of these pins, and
+# balance_scan_lines sets it so that every register sees clk_scan as late
+# after the edge as the top's clk_tdc registers do.
+proc add_scan_lines {} {
+  set pins {}
+  foreach partition [macros_of eoc_partition] {
+    lappend pins [$partition findITerm clk_scan] partition
+  }
+  foreach mux {u_ser_clock_mux.u_cell u_ring_clock_mux.u_cell} clock {clk_ser clk_ring} {
+    lappend pins [[[ord::get_db_block] findInst $mux] findITerm A1] $clock
+  }
+  set index 0
+  foreach {iterm kind} $pins {
+    set tap [$iterm getNet]
+    set name clk_scan_line_$index
+    set end [odb::dbNet_create [ord::get_db_block] $name]
+    $end setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $end
+    set y [lindex $::row_ys [expr {$kind == "partition" ? "end-3" : 0}]]
+    dict set ::delay_lines $name [dict create kind scan clock $kind tap $tap end $end count 12 \
+      start [clock_pin_x $iterm] y $y direction 1 \
+      pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    delay_line $name
+    incr index
+  }
+}
+
+proc mean_register_latency {clock} {
+  set latencies [dict values [dict get [clock_sink_latencies $clock slow] register]]
+  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+
+# The mux inputs are timed rather than its output, whose late arrival also
+# counts test_mode's path through the select
+proc balance_scan_lines {} {
+  set scan_lead [expr {[clock_arrival u_tdc_clock_mux.u_cell/A1 slow clk_scan] \
+    - [clock_arrival u_tdc_clock_mux.u_cell/A0 slow clk_tdc]}]
+  set shift_latency [expr {$scan_lead + [mean_register_latency clk_tdc]}]
+  set changed 0
+  dict for {name line} $::delay_lines {
+    if {[dict get $line kind] != "scan"} {
+      continue
     }
+    set pin [dict get $line pin]
+    if {[dict get $line clock] == "partition"} {
+      set target [expr {$scan_lead + [clock_arrival [regsub {clk_scan$} $pin clk_tdc] slow]}]
+    } else {
+      set clock [dict get $line clock]
+      set below [expr {[mean_register_latency $clock] - [clock_arrival [regsub {A1$} $pin A0] slow $clock]}]
+      set target [expr {$shift_latency - $below}]
+    }
+    set arrival [clock_arrival $pin slow clk_scan]
+    set stage [line_stage $name slow clk_scan]
+    set steps [expr {round(($target - $arrival) / $stage)}]
+    puts [format "line %-16s clk_scan at %s %.3f ns  aim %.3f ns  %2d stages of %.3f ns  %+d" \
+      $name $pin $arrival $target [dict get $line count] $stage $steps]
+    incr changed [set_line_length $name $steps]
   }
   return $changed
 }
