@@ -300,9 +300,9 @@ proc mean_register_latency {clock} {
 # The mux inputs are timed rather than its output, whose late arrival also
 # counts test_mode's path through the select
 proc balance_scan_lines {} {
-  set scan_lead [expr {[clock_arrival u_tdc_clock_mux.u_cell/A1 slow clk_scan] \
+  set scan_offset [expr {[clock_arrival u_tdc_clock_mux.u_cell/A1 slow clk_scan] \
     - [clock_arrival u_tdc_clock_mux.u_cell/A0 slow clk_tdc]}]
-  set shift_latency [expr {$scan_lead + [mean_register_latency clk_tdc]}]
+  set shift_latency [expr {$scan_offset + [mean_register_latency clk_tdc]}]
   set changed 0
   dict for {name line} $::delay_lines {
     if {[dict get $line kind] != "scan"} {
@@ -310,7 +310,7 @@ proc balance_scan_lines {} {
     }
     set pin [dict get $line pin]
     if {[dict get $line clock] == "partition"} {
-      set target [expr {$scan_lead + [clock_arrival [regsub {clk_scan$} $pin clk_tdc] slow]}]
+      set target [expr {$scan_offset + [clock_arrival [regsub {clk_scan$} $pin clk_tdc] slow]}]
     } else {
       set clock [dict get $line clock]
       set below [expr {[mean_register_latency $clock] - [clock_arrival [regsub {A1$} $pin A0] slow $clock]}]
