@@ -52,6 +52,7 @@ FLOW_SDCS := $(FLOW_SDC) constraints/$(LEVEL).func.sdc
 LEVEL_SCRIPTS := $(wildcard flow/lib/*.tcl) flow/$(LEVEL)/setup.tcl
 
 ifeq ($(LEVEL),eoc_top)
+  CTS_INPUTS := flow/eoc_top/trunk.tcl flow/clock_plan.csv
   PARTITION_VIEWS := $(PARTITION_BUILD)/eoc_partition.lef $(PARTITION_BUILD)/eoc_partition_slow.lib \
     $(PARTITION_BUILD)/eoc_partition_typ.lib $(PARTITION_BUILD)/eoc_partition_fast.lib
   export ADDITIONAL_LEFS := $(SRAM_LEFS) $(abspath $(PARTITION_BUILD)/eoc_partition.lef)
@@ -106,7 +107,7 @@ place: floorplan
 # Clock trees with timing repair, then global routing with repair on the routed wires
 cts: place
 	@$(STAGE) cts --dir $(BUILD) --env $(STAGE_ENV) CTS_SKEW_ARGS --fail-on $(FAIL_ON) \
-	  --inputs $(BUILD)/3_place.odb $(FLOW_SDCS) $(LEVEL_SCRIPTS) flow/tree_reports.tcl flow/$(LEVEL)/cts.tcl \
+	  --inputs $(BUILD)/3_place.odb $(FLOW_SDCS) $(LEVEL_SCRIPTS) flow/tree_reports.tcl flow/$(LEVEL)/cts.tcl $(CTS_INPUTS) \
 	  --outputs $(BUILD)/4_cts.odb -- $(PNR_CMD) flow/$(LEVEL)/cts.tcl
 
 grt: cts
@@ -162,7 +163,7 @@ $(PARTITION_VIEWS): abstract-partition
 
 .PHONY: abstract-partition
 abstract-partition:
-	@$(MAKE) --no-print-directory abstract LEVEL=eoc_partition \
+	@$(MAKE) --no-print-directory abstract LEVEL=eoc_partition BUILD=$(PARTITION_BUILD) \
 	  SYNTH_SDC=constraints/eoc_partition.func.sdc FLOW_SDC=constraints/eoc_partition.flow.sdc
 
 abstract: export ABSTRACT_SDC := $(abspath constraints/$(LEVEL).func.sdc)

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/eoc_top/1_synth.v"
-def = "build/eoc_top/3_place.def"
+def = "build/eoc_top/6_final.def"
+gds = "build/eoc_top/eoc_top.gds"
 
 # The flow builds on the kit's own technology and cell LEFs, not the platform's copies
 [platform]
@@ -27,6 +28,7 @@ name = "eoc_partition"
 lef = "build/eoc_partition/eoc_partition.lef"
 gds = "build/eoc_partition/eoc_partition.gds"
 lib = { slow = "build/eoc_partition/eoc_partition_slow.lib", typical = "build/eoc_partition/eoc_partition_typ.lib", fast = "build/eoc_partition/eoc_partition_fast.lib" }
+report = "build/signoff-runs/partition-full/report.json"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

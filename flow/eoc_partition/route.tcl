@@ -17,7 +17,7 @@ route_in_detail 5_2_route
 repair_route_antennas 5_2_route
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+extract_routed 5_2_route
 report_stage 5_2_route
 report_clock_trees 5_2_route
 save_stage 5_2_route

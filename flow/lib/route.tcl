@@ -19,6 +19,26 @@ proc repair_route_antennas {stage} {
   check_antennas -report_file $::env(REPORTS_DIR)/$stage.antenna.rpt
 }
 
+# A net without wire is still connected where all its pin shapes overlap, as
+# where a port lies on a partition's pin of the same net
+proc pins_meet {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  set first [lindex $boxes 0]
+  foreach box [lrange $boxes 1 end] {
+    if {[$box xMax] < [$first xMin] || [$first xMax] < [$box xMin]
+        || [$box yMax] < [$first yMin] || [$first yMax] < [$box yMin]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Router violations, nets without wires and antenna violations, written to
 # STAGE.routed.rpt; any of them stops the flow
 proc check_routed {stage} {
@@ -38,7 +58,7 @@ proc check_routed {stage} {
     if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
       continue
     }
-    if {[$net getWire] == "NULL"} {
+    if {[$net getWire] == "NULL" && ![pins_meet $net]} {
       incr unrouted
       lappend faults "unrouted: [$net getName]"
     }
