@@ -150,13 +150,13 @@ gds: finish
 # The placed layout as DEF, for signoff run --early
 def: place
 
-# The last netlist, for the equivalence check
+# The placed netlist
 netlist: place
 	@$(STAGE) netlist --dir $(BUILD) --inputs $(BUILD)/3_place.odb flow/write_netlist.tcl $(LEVEL_SCRIPTS) \
 	  --outputs $(BUILD)/3_place.v -- $(PNR_CMD) flow/write_netlist.tcl
 
-equivalence: netlist
-	SYNTH_RTL="$(abspath $(RTL))" $(EQUIV_CMD) $(LEVEL) $(BUILD)/3_place.v
+equivalence: finish
+	SYNTH_RTL="$(abspath $(RTL))" $(EQUIV_CMD) $(LEVEL) $(BUILD)/6_final.v
 
 # Views of the routed partition for the top and for sign-off: abstract LEF and one timing model per corner
 $(PARTITION_VIEWS): abstract-partition
