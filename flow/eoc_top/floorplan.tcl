@@ -4,25 +4,29 @@ read_constraints
 
 # outline
 # A 5:1 strip: four partitions with three 24 um channels make 6321.6 um, so
-# the height is 1266.3 um (335 rows). Partitions take 1160.46 um at the north
-# edge, a 25 um channel and an 80.84 um spine of standard cells the rest.
+# the height is 1270.08 um (336 rows). Partitions take 1160.46 um one row below
+# the north edge, a 25 um channel and an 80.84 um spine of standard cells the rest.
 set partitions [macros_of eoc_partition]
 lassign [macro_size [lindex $partitions 0]] partition_width partition_height
 set channel 24.0
 set width [expr {[llength $partitions] * ($partition_width + $channel) - $channel}]
-set height 1266.3
+set height 1270.08
 initialize_floorplan -site CoreSite -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 make_kit_tracks
 set_signal_layers
 report_outline
 
 # partitions in a row along the north edge, in index order from the west
+# They stand one row below the edge, so that each north port joins its
+# partition pin by a short wire rather than by overlapping shapes, which
+# leave the net without parasitics.
+set north_gap 3.78
 set x 0.0
 foreach partition $partitions {
-  place_macro $partition $x [expr {$height - $partition_height}] R0
+  place_macro $partition $x [expr {$height - $north_gap - $partition_height}] R0
   set x [expr {$x + $partition_width + $channel}]
 }
-set spine_top [expr {$height - $partition_height - 25.0}]
+set spine_top [expr {$height - $north_gap - $partition_height - 25.0}]
 puts [format "spine %.2f um high" $spine_top]
 
 # no cells in the channels between partitions, nor in the row that touches them
@@ -54,7 +58,7 @@ place_pin_row [list clk_tdc] bottom [expr {$centre - $pitch / 2}] [expr {$centre
 place_pin_row $right_of_clock bottom [expr {$centre + $pitch / 2}] [expr {$centre + $pitch * ([llength $right_of_clock] + 0.5)}] Metal2
 
 # west and east: pass-through and ring beside the spine, on two layers to fit its height
-set side_top [expr {$height - $partition_height - 2.0}]
+set side_top [expr {$height - $north_gap - $partition_height - 2.0}]
 place_pin_row [ports_of {clk_ring ring_in_valid ring_in_data bm_in}] left 2.0 $side_top {Metal3 Metal5}
 place_pin_row [ports_of {ring_out_valid ring_out_data bm_out}] right 2.0 $side_top {Metal3 Metal5}
 
