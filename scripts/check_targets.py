@@ -35,7 +35,12 @@ GRAY_WINDOW_NS = (0.1, 1.4)
 IR_DROP_PCT = 3.0
 RAILS = ["VDD", "VSS"]
 
-FACT_KEYS = ["corner", "mode", "sdc", "partitions", "parasitics", "unannotated_drivers", "partial_drivers"]
+FACT_KEYS = ["corner", "mode", "sdc", "partition_sdc", "partitions", "parasitics", "unannotated_drivers",
+             "unloaded_drivers", "partial_drivers"]
+
+# What the flat session did with each command of either level's SDC: all but "refused" pass, and "listed"
+# stands for an exception that the flat script names, with its reason, as one it cannot apply
+EXCEPTION_STATUSES = ["applied", "skipped", "listed", "refused"]
 
 
 class Unreadable(Exception):
@@ -126,6 +131,28 @@ def check_log(report, name, folder, mode, corner):
                 f"no error, {len(warnings)} warnings" + (": " + "; ".join(line[:100] for line in warnings[:3]) if warnings else ""))
 
 
+def check_exceptions(report, name, folder, facts):
+    """Every partition instance must have had its SDC read, and no command of either SDC may be refused."""
+    rows = read_table(folder / "exceptions.tsv", {"exception": 5})["exception"]
+    statuses = {status: [] for status in EXCEPTION_STATUSES}
+    for level, where, status, command, detail in rows:
+        if status not in statuses:
+            raise Unreadable(f"{folder / 'exceptions.tsv'}: unknown status '{status}' at {where}")
+        statuses[status].append((level, where, command, detail))
+    for level, where, command, detail in statuses["listed"]:
+        report.info(f"{name}/exceptions", f"not applied, listed: {level} {where} {command[:80]}: {detail[:160]}")
+    read = {row[0] for row in rows}
+    unread = [instance for instance in facts["partitions"].split() if instance not in read]
+    refused = statuses["refused"]
+    problems = [f"no command of the partition's SDC for {instance}" for instance in unread[:2]] + \
+        [f"{level} {where} refused: {detail[:160]}" for level, where, command, detail in refused[:2]]
+    if len(refused) > 2:
+        problems.append(f"{len(refused) - 2} more refused")
+    report.item(f"{name}/exceptions", not problems, "; ".join(problems) if problems else
+                f"{len(statuses['applied'])} applied, {len(statuses['skipped'])} skipped, "
+                f"{len(statuses['listed'])} listed, over the top and {len(read - {'top'})} partition instances")
+
+
 def timing(args, report):
     for mode in MODES:
         for corner in CORNERS:
@@ -135,11 +162,14 @@ def timing(args, report):
                 slacks = read_table(folder / "slack.tsv", {"setup": 3, "hold": 3})
                 read = facts["parasitics"].split()
                 unannotated = int(number(facts["unannotated_drivers"], "unannotated drivers"))
+                unloaded = int(number(facts["unloaded_drivers"], "unloaded drivers"))
                 partial = int(number(facts["partial_drivers"], "partly annotated drivers"))
                 report.item(f"{name}/parasitics", read == ["top", "partitions"] and unannotated == 0 and partial == 0,
                             f"SPEF of {' and '.join(read) if read != ['none'] else 'neither level'}; "
-                            f"{unannotated} drivers without parasitics, {partial} with part")
+                            f"{unannotated} loaded drivers without parasitics, {partial} with part "
+                            f"({unloaded} drivers without a load need none)")
                 check_log(report, name, folder, mode, corner)
+                check_exceptions(report, name, folder, facts)
                 for check in ("setup", "hold"):
                     groups = {}
                     for group, slack, endpoint in slacks[check]:

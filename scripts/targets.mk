@@ -18,6 +18,12 @@ PARTITION_SPEF_fast ?= $(PARTITION_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 TOP_SPEF_slow ?= $(TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 TOP_SPEF_fast ?= $(TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 
+# Each level's own SDC of a mode; the flat session applies the partition's path exceptions to every instance
+TOP_SDC_func ?= constraints/eoc_top.func.sdc
+TOP_SDC_shift ?= constraints/eoc_top.shift.sdc
+PARTITION_SDC_func ?= constraints/eoc_partition.func.sdc
+PARTITION_SDC_shift ?= constraints/eoc_partition.shift.sdc
+
 # Kit cells and SRAMs alone: the partitions are timed from their netlists, not from their Liberty views
 FLAT_LIBS_slow = $(SLOW_LIB) $(SRAM_SLOW_LIBS)
 FLAT_LIBS_fast = $(FAST_LIB) $(SRAM_FAST_LIBS)
@@ -36,12 +42,13 @@ targets:
 
 # One timer run for each mode and corner, rerun when a view or script changes
 define flat_run
-$(TARGETS_DIR)/$(1)_$(2)/timer.log: $(PARTITION_NETLIST) $(TOP_NETLIST) constraints/eoc_top.$(1).sdc $(FLAT_SCRIPTS) \
-    $(filter-out none,$(PARTITION_SPEF_$(2)) $(TOP_SPEF_$(2)))
+$(TARGETS_DIR)/$(1)_$(2)/timer.log: THREADS = $(TARGET_THREADS)
+$(TARGETS_DIR)/$(1)_$(2)/timer.log: $(PARTITION_NETLIST) $(TOP_NETLIST) $(TOP_SDC_$(1)) $(PARTITION_SDC_$(1)) \
+    $(FLAT_SCRIPTS) $(filter-out none,$(PARTITION_SPEF_$(2)) $(TOP_SPEF_$(2)))
 	@mkdir -p $$(@D)
 	@echo "flat timing: $(1) at $(2)"
-	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$$(FLAT_LIBS_$(2))" FLAT_SDC=constraints/eoc_top.$(1).sdc \
-	FLAT_PARTITION_NETLIST=$(PARTITION_NETLIST) FLAT_TOP_NETLIST=$(TOP_NETLIST) \
+	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$$(FLAT_LIBS_$(2))" FLAT_SDC=$(TOP_SDC_$(1)) \
+	FLAT_PARTITION_SDC=$(PARTITION_SDC_$(1)) FLAT_PARTITION_NETLIST=$(PARTITION_NETLIST) FLAT_TOP_NETLIST=$(TOP_NETLIST) \
 	FLAT_PARTITION_SPEF=$(PARTITION_SPEF_$(2)) FLAT_TOP_SPEF=$(TOP_SPEF_$(2)) FLAT_REPORTS=$$(@D) \
 	$$(PNR_CMD) scripts/flat_timing.tcl > $$@.part 2>&1 || { tail -n 5 $$@.part; exit 1; }
 	@mv $$@.part $$@
