@@ -100,6 +100,50 @@ def main():
               + ("stopped on the partition count" if ok else output.strip()[-300:]))
         good, bad = good + ok, bad + (not ok)
 
+        # The small flat design: four partitions of seven cells, timed with each level's SDC and SPEF. Each
+        # run's files take the place of shift_slow in a copy of the good reports, and one rule is judged.
+        small = CASES / "flat"
+        for name, top_sdc, partition_sdc, partition_spef, line, words in [
+                ("small_good", "tiny_top.sdc", "tiny_partition.sdc", "tiny_partition.spef",
+                 "PASS flat/shift/slow/exceptions", "applied"),
+                ("small_good_parasitics", "tiny_top.sdc", "tiny_partition.sdc", "tiny_partition.spef",
+                 "PASS flat/shift/slow/parasitics", "4 drivers without a load"),
+                ("small_refused", "tiny_top.sdc", "tiny_partition_refused.sdc", "tiny_partition.spef",
+                 "FAIL flat/shift/slow/exceptions", "u_toggle/A"),
+                ("small_port_case", "tiny_top.sdc", "tiny_partition_mode.sdc", "tiny_partition.spef",
+                 "FAIL flat/shift/slow/exceptions", "test_mode"),
+                ("small_unbounded", "tiny_top_unbounded.sdc", "tiny_partition.sdc", "tiny_partition.spef",
+                 "FAIL flat/shift/slow/exceptions", "sets no bound"),
+                ("small_loaded_unannotated", "tiny_top.sdc", "tiny_partition.sdc", "tiny_partition_no_ack_d.spef",
+                 "FAIL flat/shift/slow/parasitics", "4 loaded drivers")]:
+            folder = work / name
+            command = ["make", "--no-print-directory", *makefiles, f"TARGETS_DIR={folder}",
+                       f"PARTITION_NETLIST={small / 'tiny_partition.v'}", f"TOP_NETLIST={small / 'tiny_top.v'}",
+                       f"PARTITION_SPEF_slow={small / partition_spef}", f"TOP_SPEF_slow={small / 'tiny_top.spef'}",
+                       f"TOP_SDC_shift={small / top_sdc}", f"PARTITION_SDC_shift={small / partition_sdc}",
+                       "TARGET_THREADS=1", f"{folder}/shift_slow/timer.log"]
+            status, output = run(command)
+            if status != 0:
+                print(f"BAD {name}: the flat run stopped: " + output.strip()[-300:])
+                bad += 1
+                continue
+            reports = work / f"{name}_reports"
+            shutil.copytree(CASES / "reports_good", reports)
+            for file in ("facts.tsv", "exceptions.tsv", "slack.tsv", "timer.log"):
+                shutil.copy(folder / "shift_slow" / file, reports / "shift_slow" / file)
+            status, output = run([sys.executable, "scripts/check_targets.py", "timing", "--reports", str(reports)])
+            found = [row for row in output.splitlines() if row.startswith(line + ":")]
+            ok = bool(found) and words in found[0]
+            print(f"{'ok ' if ok else 'BAD'} {name}: " + (found[0] if found else f"no line {line}"))
+            good, bad = good + ok, bad + (not ok)
+
+        # The top's bound from the col_ack pins adds the partition's bound before them
+        exceptions = (work / "small_good" / "shift_slow" / "exceptions.tsv").read_text() \
+            if (work / "small_good" / "shift_slow" / "exceptions.tsv").exists() else ""
+        ok = "with the partition's 1.0 ns before the pin: 1.3 ns" in exceptions
+        print(f"{'ok ' if ok else 'BAD'} small_sum: " + ("the col_ack bound is 1.3 ns" if ok else "no summed col_ack bound"))
+        good, bad = good + ok, bad + (not ok)
+
     print(f"{good} cases as expected, {bad} not")
     sys.exit(1 if bad or not good else 0)
 
