@@ -117,8 +117,8 @@ def partition_of(instance):
 # Flat timing
 
 def check_log(report, name, folder, mode, corner):
-    """Errors fail the run. Warnings are listed, since the figures come from the run's own files
-    and the SDC is judged at each level; a bound on a partition pin, for one, has no end point here."""
+    """Errors fail the run. Warnings are listed, since the figures come from the run's own files and
+    what the timer said about each exception is judged from exceptions.tsv."""
     try:
         log = (folder / "timer.log").read_text().splitlines()
     except OSError as error:
@@ -150,7 +150,7 @@ def check_exceptions(report, name, folder, facts):
         problems.append(f"{len(refused) - 2} more refused")
     report.item(f"{name}/exceptions", not problems, "; ".join(problems) if problems else
                 f"{len(statuses['applied'])} applied, {len(statuses['skipped'])} skipped, "
-                f"{len(statuses['listed'])} listed, over the top and {len(read - {'top'})} partition instances")
+                f"{len(statuses['listed'])} listed, with the partition's SDC read for {len(read - {'top'})} instances")
 
 
 def timing(args, report):
