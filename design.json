@@ -95,7 +95,8 @@
       "+test=walk",
       "+test=lanes",
       "+test=counters",
-      "+test=cases"
+      "+test=cases",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -418,7 +418,9 @@ counter against its own event count. Its runs:
    * - resets
      - each reset alone in mid-traffic, at 200 ns, with a request held and a
        ring write in flight; an access in the first cycle after each reset;
-       all resets together; no word delivered twice, out of order or stale
+       ``clk_ring`` resets half a ring period after each edge around the end
+       of a walk-table write, after which no word may be discarded; all
+       resets together; no word delivered twice, out of order or stale
        (DR-01, DR-02, second review cases 2, 4 and 5)
    * - rate
      - one column at one hit every four cycles with the slowest allowed
@@ -440,3 +442,8 @@ counter against its own event count. Its runs:
        starvation bounds at both arbiters
    * - counters
      - snapshot reads of hit and drop counters
+   * - scan
+     - ``test_mode`` at 1 and ``scan_en`` at 0 with the functional clocks
+       stopped. Count A steps on every ``clk_scan`` edge, and ring frames
+       reach every partition and take a counter snapshot at the top, five
+       ``clk_scan`` cycles through the ring

@@ -7,6 +7,7 @@ module eoc_tb;
 
   localparam realtime SER_PERIOD = 10.0;
   localparam realtime RING_PERIOD = 50.0;
+  localparam realtime SCAN_PERIOD = 40.0;
   localparam realtime RESET_LENGTH = 200.0;
   localparam int ERROR_LIMIT = 20;
 
@@ -18,6 +19,10 @@ module eoc_tb;
   logic tdc_sample;
   logic ser_sample;
   logic ring_sample;
+  logic scan_sample;
+  logic master_clk;
+  logic master_sample;
+  bit functional_clocks = 1'b1;
   logic rst_tdc_n;
   logic rst_ser_n;
   logic rst_ring_n;
@@ -109,9 +114,13 @@ module eoc_tb;
     .lane_ready (lane_ready)
   );
 
+  // The ring master follows clk_scan while test_mode selects it
+  assign master_clk = test_mode ? clk_scan : clk_ring;
+  assign master_sample = test_mode ? scan_sample : ring_sample;
+
   eoc_ring_master ring (
-    .clk_ring       (clk_ring),
-    .ring_sample    (ring_sample),
+    .clk_ring       (master_clk),
+    .ring_sample    (master_sample),
     .rst_ring_n     (rst_ring_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
@@ -144,6 +153,7 @@ module eoc_tb;
       scoreboard.ser_reset_rose();
 
   // Clocks, each with a strobe just before its rising edge
+  // The functional clocks stop low while functional_clocks is 0
   initial begin
     clk_tdc = 1'b0;
     tdc_sample = 1'b0;
@@ -151,9 +161,9 @@ module eoc_tb;
     #0.37;
     forever begin
       #(tdc_period / 2.0 - 0.1);
-      tdc_sample = 1'b1;
+      tdc_sample = functional_clocks;
       #0.1;
-      clk_tdc = 1'b1;
+      clk_tdc = functional_clocks;
       tdc_sample = 1'b0;
       #(tdc_period / 2.0);
       clk_tdc = 1'b0;
@@ -163,10 +173,18 @@ module eoc_tb;
   // clk_scan reaches only the clock muxes while test_mode is 0
   initial begin
     clk_scan = 1'b0;
+    scan_sample = 1'b0;
     wait (started);
     #3.1;
-    forever
-      #20.0 clk_scan = ~clk_scan;
+    forever begin
+      #(SCAN_PERIOD / 2.0 - 0.1);
+      scan_sample = 1'b1;
+      #0.1;
+      clk_scan = 1'b1;
+      scan_sample = 1'b0;
+      #(SCAN_PERIOD / 2.0);
+      clk_scan = 1'b0;
+    end
   end
 
   initial begin
@@ -176,9 +194,9 @@ module eoc_tb;
     #(real'($urandom % 9000) / 1000.0 + 0.5);
     forever begin
       #(SER_PERIOD / 2.0 - 0.1);
-      ser_sample = 1'b1;
+      ser_sample = functional_clocks;
       #0.1;
-      clk_ser = 1'b1;
+      clk_ser = functional_clocks;
       ser_sample = 1'b0;
       #(SER_PERIOD / 2.0);
       clk_ser = 1'b0;
@@ -192,9 +210,9 @@ module eoc_tb;
     #(real'($urandom % 45000) / 1000.0 + 1.0);
     forever begin
       #(RING_PERIOD / 2.0 - 0.1);
-      ring_sample = 1'b1;
+      ring_sample = functional_clocks;
       #0.1;
-      clk_ring = 1'b1;
+      clk_ring = functional_clocks;
       ring_sample = 1'b0;
       #(RING_PERIOD / 2.0);
       clk_ring = 1'b0;
@@ -1254,6 +1272,37 @@ module eoc_tb;
       ring.wait_result(write_tag, frame_status, ignored);
   endtask
 
+  // clk_ring resets half a ring period after each edge around the end of a walk write to partition 0, so
+  // that one of them falls between the second and fourth clk_ser edges that sample the write's request,
+  // at any phase. The write puts back the zero that the entry holds since the clk_ser reset, and no hit
+  // uses that entry, so whether the write lands or is lost, every later word of partition 0 must come out.
+  task automatic ring_reset_sweep();
+    int g;
+    int delivered_before;
+    realtime limit;
+
+    for (int offset = 5; offset < 13; offset++) begin
+      int tag;
+      longint sent;
+      ring.send(8'd0, COMMAND_WRITE, ADDRESS_WALK + 16'd100, 16'h0000, tag);
+      wait (ring.in_flight.size() > 0 && ring.in_flight[ring.in_flight.size() - 1].tag == tag);
+      sent = ring.in_flight[ring.in_flight.size() - 1].sent_edge;
+      wait (ring.ring_edge >= sent + offset);
+      @(negedge clk_ring);
+      reset_pin(2, RESET_LENGTH);
+    end
+
+    g = global_column(0, 3);
+    delivered_before = scoreboard.delivered[g];
+    push_hits(g, 8);
+    limit = $realtime + 3000.0;
+    while (scoreboard.delivered[g] < delivered_before + 8 && $realtime < limit)
+      @(posedge clk_ser);
+    if (scoreboard.delivered[g] != delivered_before + 8)
+      fail($sformatf("column %0d delivered %0d of 8 words after clk_ring resets across a walk write", g,
+                     scoreboard.delivered[g] - delivered_before));
+  endtask
+
   task automatic test_resets();
     int entries[$];
     logic [15:0] values[$];
@@ -1295,6 +1344,7 @@ module eoc_tb;
     for (int pixel = 0; pixel < 64; pixel++)
       periphery.push(global_column(3, 7), source.make(pixel, $urandom % 32, $urandom % 32, 0));
     #2000.0;
+    ring_reset_sweep();
 
     // Releases at other phases of the other clocks
     $display("resets: releases at other phases from %0.0f ns", $realtime);
@@ -1591,6 +1641,64 @@ module eoc_tb;
       fail($sformatf("%0d of %0d cases came out", checked, cases.size()));
   endtask
 
+  // Test mode with scan_en at 0, where clk_scan clocks every domain and the functional clocks stand still
+  task automatic test_scan();
+    logic [11:0] count;
+    logic [11:0] previous;
+    logic [7:0] status;
+    logic [15:0] value;
+    int wrong;
+    int tries;
+
+    #1000.0;
+    functional_clocks = 1'b0;
+    #(2.0 * RING_PERIOD);
+    @(negedge clk_scan);
+    test_mode = 1'b1;
+
+    // Count A steps on every clk_scan edge
+    repeat (2)
+      @(posedge clk_scan);
+    @(posedge scan_sample);
+    previous = gray_to_binary(gray_a[11:0]);
+    wrong = 0;
+    repeat (32) begin
+      @(posedge scan_sample);
+      count = gray_to_binary(gray_a[11:0]);
+      if (count != previous + 12'd1 || gray_b[11:0] !== gray_a[11:0])
+        wrong++;
+      for (int p = 1; p < PARTITIONS; p++)
+        if (gray_a[12*p +: 12] !== gray_a[11:0] || gray_b[12*p +: 12] !== gray_b[11:0])
+          wrong++;
+      previous = count;
+    end
+    if (wrong > 0)
+      fail($sformatf("%0d wrong counts over 32 clk_scan edges in test mode", wrong));
+
+    // A frame through every node; a lost frame stops the test
+    for (int p = 0; p < PARTITIONS; p++) begin
+      ring.exchange(p, COMMAND_READ, ADDRESS_STATUS, 16'h0000, status, value);
+      if (status != STATUS_DONE) begin
+        fail($sformatf("STATUS read of partition %0d in test mode came back %h", p, status));
+        return;
+      end
+      if (value[3:0] !== 4'h0)
+        fail($sformatf("STATUS of partition %0d reads %h in test mode", p, value));
+    end
+
+    // A snapshot through the top's handshake into clk_tdc; no hit has been counted since reset
+    ring.exchange(TOP_HOP, COMMAND_SNAPSHOT, 16'h0040 + 16'(global_column(2, 5)), 16'h0000, status, value);
+    if (status != STATUS_DONE)
+      fail($sformatf("snapshot in test mode came back %h", status));
+    tries = 0;
+    do begin
+      ring.exchange(TOP_HOP, COMMAND_READ, ADDRESS_SNAPSHOT_LOW, 16'h0000, status, value);
+      tries++;
+    end while (status == STATUS_BUSY && tries < 8);
+    if (status != STATUS_DONE || value !== 16'h0000)
+      fail($sformatf("snapshot read in test mode: status %h, data %h after %0d tries", status, value, tries));
+  endtask
+
   // Run
   initial begin
     error_count = 0;
@@ -1652,6 +1760,7 @@ module eoc_tb;
       "resets": test_resets();
       "counters": test_counters();
       "cases": test_cases();
+      "scan": test_scan();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_bench();
