@@ -3,10 +3,10 @@
 set -u
 cd "$(dirname "$0")/.."
 
-cores=${CI_CORES:-4}
+cores=${CI_CORES:-$(( $(nproc) < 8 ? $(nproc) : 8 ))}
 half=$(( cores > 1 ? cores / 2 : 1 ))
 out=build/ci
-rm -rf "$out/logs" "$out/results" "$out/partition-placed"
+rm -rf "$out/logs" "$out/results" "$out/partition-routed"
 mkdir -p "$out/logs"
 : > "$out/results"
 
@@ -59,29 +59,38 @@ floorplan_cases() {
 }
 export -f floorplan_cases
 
-# Two lanes share the cores. The first takes the function checks and then the partition's placed
-# layout, once the second has placed it; the second places both levels and checks the top.
+# Two lanes share the cores. The first takes the function checks and then the partition's routed
+# layout, once the second has routed it; the second routes both levels and checks the top.
 function_lane() {
   step lock 5 signoff lock
-  step partition-function 60 signoff run signoff/eoc_partition.toml --only lock,design,bench,mutants -j "$half" \
+  step partition-function 60 signoff run signoff/eoc_partition.toml --only lock,design,bench,coverage,mutants -j "$half" \
     --out "$out/partition-function"
-  step top-function 60 signoff run signoff/eoc_top.toml --only lock,design,bench,mutants -j "$half" \
+  step top-function 60 signoff run signoff/eoc_top.toml --only lock,design,bench,coverage,mutants -j "$half" \
     --out "$out/top-function"
-  until [ -e "$out/partition-placed" ] || [ $SECONDS -ge $deadline ]; do sleep 5; done
+  step target-cases 15 python3 tests/targets/run_cases.py
+  step stage-cases 5 bash tests/cases/stage/run_cases.sh
+  step port-buffer-cases 5 bash tests/cases/port_buffers/run_cases.sh
+  until [ -e "$out/partition-routed" ] || [ $SECONDS -ge $deadline ]; do sleep 5; done
   step partition-early 30 signoff run signoff/eoc_partition.toml --early build/eoc_partition/3_place.def -j "$half" \
     --out "$out/partition-early"
-  step partition-floorplan 5 python3 scripts/check_floorplan.py build/eoc_partition/3_place.def \
+  step partition-floorplan 5 python3 scripts/check_floorplan.py build/eoc_partition/6_final.def \
     --settings flow/lib/design.tcl --pending signoff/pending
   step partition-equivalence 45 make equivalence LEVEL=eoc_partition THREADS="$half"
 }
 
 layout_lane() {
   step floorplan-cases 5 bash -c floorplan_cases
-  step partition-place 45 make place LEVEL=eoc_partition THREADS="$half"
-  touch "$out/partition-placed"
-  step top-place 45 make place LEVEL=eoc_top THREADS="$half"
+  step partition-route 60 make gds abstract LEVEL=eoc_partition THREADS="$half"
+  step partition-stage 5 python3 scripts/check_stage.py build/eoc_partition/reports/5_3_eco.metrics \
+    --design eoc_partition --pending signoff/pending
+  touch "$out/partition-routed"
+  step top-route 60 make gds LEVEL=eoc_top THREADS="$half"
+  step top-stage 5 python3 scripts/check_stage.py build/eoc_top/reports/5_3_eco.metrics \
+    --design eoc_top --pending signoff/pending
+  step top-port-buffers 5 python3 scripts/check_port_buffers.py --top-def build/eoc_top/6_final.def \
+    --partition-def build/eoc_partition/6_final.def
   step top-early 30 signoff run signoff/eoc_top.toml --early build/eoc_top/3_place.def -j "$half" --out "$out/top-early"
-  step top-floorplan 5 python3 scripts/check_floorplan.py build/eoc_top/3_place.def \
+  step top-floorplan 5 python3 scripts/check_floorplan.py build/eoc_top/6_final.def \
     --lef build/eoc_partition/eoc_partition.lef --settings flow/lib/design.tcl --pending signoff/pending
   step top-equivalence 45 make equivalence LEVEL=eoc_top THREADS="$half"
 }
