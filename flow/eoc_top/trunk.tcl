@@ -13,13 +13,15 @@ proc row_orient {y} {
   error "no row at $y"
 }
 
-# A buffer centred on x in the row at y (database units), driving a new net of
-# its own name unless an output net is given; returns the net it drives
+# A buffer centred on x in the row at y (database units), driving a new net
+# unless an output net is given; returns the net it drives. The net must not
+# take the buffer's own name: a netlist reader that keeps nets and cells in one
+# scope rejects it, and sign-off then finds no wires for the net.
 proc clock_buffer {name master x y input {output ""}} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   if {$output == ""} {
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_clock]
     $output setSigType CLOCK
   }
   [$inst findITerm A] connect $input
