@@ -8,11 +8,32 @@ source $::env(FLOW_DIR)/eoc_top/trunk.tcl
 detailed_placement
 global_connect
 
+# clk_scan at the test mux
+# clk_scan enters beside the test mux. The mux takes it through one buffer next
+# to the pin, and a second buffer there starts the tree to the other muxes and
+# the partitions' clk_scan pins. In shift mode the path in front of the mux is
+# timed early at the top's registers and late at the partitions' clk_tdc pins,
+# so it is kept as short as the pin allows.
+set block [ord::get_db_block]
+set scan_net [[$block findBTerm clk_scan] getNet]
+set mux_input [[$block findInst u_tdc_clock_mux.u_cell] findITerm A1]
+set scan_x [clock_pin_x $mux_input]
+set scan_tree [clock_buffer clk_scan_spread sg13g2_buf_8 $scan_x [lindex $row_ys 1] $scan_net]
+foreach iterm [$scan_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] != [$block findInst clk_scan_spread]} {
+    $iterm disconnect
+    $iterm connect $scan_tree
+  }
+}
+$mux_input disconnect
+$mux_input connect [clock_buffer clk_scan_mux sg13g2_buf_4 $scan_x [lindex $row_ys 0] $scan_net]
+detailed_placement
+
 # trees below the taps
 # The tree builder works only on the nets listed, so the trunk and the lines
 # stay as placed. Each counter group's gate and each tap's ungated registers
 # get a tree of fanout 8, as do the other clocks from their muxes and
-# clk_scan from its port.
+# clk_scan from its second buffer.
 set tree_nets {}
 dict for {name line} $delay_lines {
   set end [dict get $line end]
@@ -26,17 +47,21 @@ dict for {name line} $delay_lines {
 foreach mux {u_ser_clock_mux.u_cell u_ring_clock_mux.u_cell} {
   lappend tree_nets [[[[[ord::get_db_block] findInst $mux] findITerm X] getNet] getName]
 }
-lappend tree_nets [[[[ord::get_db_block] findBTerm clk_scan] getNet] getName]
+lappend tree_nets [$scan_tree getName]
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 {*}$::env(CTS_SKEW_ARGS)
 report_cts -out_file $::env(REPORTS_DIR)/4_cts.cts.rpt
 
-# lines to the plan
-# Each line gains or loses buffers until the mean latency of its registers at
-# the slow corner lies within half a buffer of the plan.
+# lines against the partitions
+# The lines are set at the fast corner, where the ports on the partitions' own
+# pins leave the top's registers the narrowest window. The column request and
+# the ring inputs in shift want the registers late against the partitions'
+# clk_tdc pins, col_ack in shift and the Gray counts want them early. The
+# offset of 0.902 ns from the pins is read at this stage's estimate, and put
+# every one of these holds 0.005 ns to 0.021 ns clear at sign-off once routed.
 set_propagated_clock [all_clocks]
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
-  if {[balance_delay_lines $::env(FLOW_DIR)/clock_plan.csv] == 0} {
+  if {[balance_delay_lines 0.902] == 0} {
     break
   }
   detailed_placement
@@ -51,8 +76,8 @@ for {set round 0} {$round < 4} {incr round} {
   detailed_placement
   global_connect
 }
-set_dont_touch [get_cells {clk_tdc_* clk_scan_line_*}]
-set_dont_touch [get_nets {clk_tdc_* clk_scan_line_*}]
+set_dont_touch [get_cells {clk_tdc_* clk_scan_*}]
+set_dont_touch [get_nets {clk_tdc_* clk_scan_*}]
 
 # ports on the partitions' own pins
 # The column and Gray ports lie on the partitions' pins and have no wire of

@@ -86,11 +86,15 @@ foreach partition $partitions tap $taps {
 # Delay lines
 # Every other sink of the mux goes to its nearest tap through a line of
 # buffers: the counter groups' clock gates on one line, the top's ungated
-# registers on another. The lines bring the top's registers to the
-# partitions' leaf latency. They start at a first estimate and are set to the
-# plan once the trees below them are built.
+# registers on another. The lines place the top's registers against the
+# partitions' leaves. They start at a first estimate and are set once the
+# trees below them are built. The first stages of a line can be sg13g2_buf_4
+# instead of sg13g2_buf_2, which delays the rising edge by about a quarter of
+# a stage and the falling edge not at all, so a line can be set in quarter
+# steps without moving the falling edge that count B leaves on.
 set line_master sg13g2_buf_2
-set line_pitch [expr {[[[ord::get_db] findMaster $line_master] getWidth] + $site_width}]
+set trim_master sg13g2_buf_4
+set line_pitch [expr {[[[ord::get_db] findMaster $trim_master] getWidth] + $site_width}]
 set line_lengths {gated 9 local 11}
 set delay_lines [dict create]
 
@@ -107,7 +111,8 @@ proc delay_line {name} {
     set net $tap
     for {set step 1} {$step <= $count} {incr step} {
       set x [expr {$start + $direction * $step * $::line_pitch}]
-      set net [clock_buffer ${name}_$step $::line_master $x $y $net [expr {$step == $count ? $end : ""}]]
+      set master [expr {$step <= $trim ? $::trim_master : $::line_master}]
+      set net [clock_buffer ${name}_$step $master $x $y $net [expr {$step == $count ? $end : ""}]]
     }
     foreach iterm [$end getITerms] {
       set gate [$iterm getInst]
@@ -154,8 +159,8 @@ foreach tap $taps tap_x $pin_x entry $tap_sinks {
       $iterm connect $end
     }
     set count [dict get $line_lengths $kind]
-    dict set delay_lines $name [dict create kind $kind tap $tap end $end count $count start $tap_x y $y \
-      direction $direction]
+    dict set delay_lines $name [dict create kind $kind tap $tap end $end count $count trim 0 start $tap_x \
+      y $y direction $direction]
     delay_line $name
   }
   incr index
@@ -182,26 +187,6 @@ proc clock_leaves {net} {
   return $leaves
 }
 
-# Plan rows {region pins slow fast}; pins is a glob over flat register names
-# in which brackets stand for themselves
-proc read_clock_plan {file} {
-  set channel [open $file]
-  set lines [lrange [split [string trim [read $channel]] "\n"] 1 end]
-  close $channel
-  return [lmap line $lines {split $line ","}]
-}
-
-proc planned_latency {plan inst corner} {
-  set name [string map {\\ ""} [$inst getName]]
-  foreach row $plan {
-    lassign $row region pins slow fast
-    if {[string match [string map {[ \\[ ] \\]} $pins] $name]} {
-      return [expr {$corner == "slow" ? $slow : $fast}]
-    }
-  }
-  error "$name is in no region of the clock plan"
-}
-
 proc clock_arrival {pin corner {clock clk_tdc}} {
   with_output_to_variable text {report_arrival -scene $corner -digits 4 [get_pins $pin]}
   if {![regexp "\\($clock \\^\\) r \\S+:(\\S+)" $text -> late]} {
@@ -224,40 +209,46 @@ proc set_line_length {name steps} {
   return 1
 }
 
-# Sets each line's length so that the mean latency of its registers at the
-# slow corner meets the plan; returns the number of lines changed
-proc balance_delay_lines {plan_file} {
-  set block [ord::get_db_block]
-  set plan [read_clock_plan $plan_file]
-  set latencies [dict get [clock_sink_latencies clk_tdc slow] register]
+# Lengthens or shortens a line by quarter stages: a line of count stages with
+# trim of them sg13g2_buf_4 counts 4 * count + trim quarters
+proc set_line_quarters {name quarters} {
+  if {$quarters == 0} {
+    return 0
+  }
+  dict with ::delay_lines $name {
+    set total [expr {max(4, 4 * $count + $trim + $quarters)}]
+    set count [expr {$total / 4}]
+    set trim [expr {$total % 4}]
+  }
+  delay_line $name
+  return 1
+}
+
+# Sets each line so that the mean latency of its registers at the fast corner
+# lies offset after the mean of the partitions' clock pins, to the nearest
+# quarter stage; returns the number of lines changed
+proc balance_delay_lines {offset} {
+  set pins [lmap partition [macros_of eoc_partition] {clock_arrival [$partition getName]/clk_tdc fast}]
+  set target [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $offset}]
+  set latencies [dict get [clock_sink_latencies clk_tdc fast] register]
   set changed 0
   dict for {name line} $::delay_lines {
     if {[dict get $line kind] == "scan"} {
       continue
     }
-    set count [dict get $line count]
-    set registers 0
-    set total 0.0
-    set target 0.0
-    foreach inst [clock_leaves [dict get $line end]] {
+    set found [lmap inst [clock_leaves [dict get $line end]] {
       set pin "[string map {\\ ""} [$inst getName]]/CLK"
-      if {![dict exists $latencies $pin]} {
-        continue
-      }
-      incr registers
-      set total [expr {$total + [dict get $latencies $pin]}]
-      set target [expr {$target + [planned_latency $plan $inst slow]}]
-    }
-    if {$registers == 0} {
+      expr {[dict exists $latencies $pin] ? [dict get $latencies $pin] : [continue]}
+    }]
+    if {[llength $found] == 0} {
       error "no registers behind $name"
     }
-    set mean [expr {$total / $registers}]
-    set target [expr {$target / $registers}]
-    set stage [line_stage $name slow clk_tdc]
-    set steps [expr {round(($target - $mean) / $stage)}]
-    puts [format "line %-16s %4d registers  mean %.3f ns  plan %.3f ns  %2d stages of %.3f ns  %+d" \
-      $name $registers $mean $target $count $stage $steps]
-    incr changed [set_line_length $name $steps]
+    set mean [expr {[tcl::mathop::+ {*}$found] / [llength $found]}]
+    set stage [line_stage $name fast clk_tdc]
+    set quarters [expr {round(4 * ($target - $mean) / $stage)}]
+    puts [format "line %-16s %4d registers  mean %.3f ns  aim %.3f ns  %2d stages of %.3f ns, %d of buf_4  %+d/4" \
+      $name [llength $found] $mean $target [dict get $line count] $stage [dict get $line trim] $quarters]
+    incr changed [set_line_quarters $name $quarters]
   }
   return $changed
 }
@@ -286,7 +277,7 @@ proc add_scan_lines {} {
     $iterm disconnect
     $iterm connect $end
     set y [lindex $::row_ys [expr {$kind == "partition" ? "end-3" : 0}]]
-    dict set ::delay_lines $name [dict create kind scan clock $kind tap $tap end $end count 12 \
+    dict set ::delay_lines $name [dict create kind scan clock $kind tap $tap end $end count 12 trim 0 \
       start [clock_pin_x $iterm] y $y direction 1 \
       pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     delay_line $name
