@@ -106,6 +106,14 @@ detailed_placement
 check_placement -verbose -report_file_name $::env(REPORTS_DIR)/4_cts.check_placement.rpt
 estimate_parasitics -placement
 
+# net names
+# A net named like a cell stops sign-off's netlist reader.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] != "NULL"} {
+    error "net [$net getName] has the name of a cell"
+  }
+}
+
 global_connect
 report_stage 4_cts
 report_clock_trees 4_cts
