@@ -8,14 +8,14 @@ partitions. Inside each partition the pin feeds the partition's own test mux,
 the partition gate and the five pair gates, and an ungated branch. The top's
 own ``clk_tdc`` registers (the counter groups, the pass-through register, the
 snapshot and ring logic and the reset synchronizer) hang on delay lines below
-the H's taps. Every register of the block is balanced to one leaf latency, so
-that the skew limits and the port-register rule hold for gated and ungated
-registers alike, at both levels.
+the H's taps. The registers of the partitions are balanced to one leaf
+latency, and the top's registers are set a few tens of picoseconds after
+them, where the ports on the partitions' pins meet hold in both modes.
 
 The trunk and the lines are built by ``flow/eoc_top/trunk.tcl`` in the tree
-stage of the top (``make cts LEVEL=eoc_top``). The planned latency of every
-region is listed in ``flow/clock_plan.csv``, which the tree stage reads to set
-the lines and against which the routed block is checked.
+stage of the top (``make cts LEVEL=eoc_top``). The latency of every region of
+the routed block is listed in ``flow/clock_plan.csv``, against which the
+target check holds it.
 
 The H
 -----
@@ -95,24 +95,49 @@ of each group, the pass-through register at the west end (on tap 0), and the
 snapshot, ring and reset logic near the middle (on tap 2).
 
 A line is a row of ``sg13g2_buf_2`` cells next to its tap, 0.10 ns apiece at
-the slow corner. The tree builder then works only on the nets below the lines
-(``clock_tree_synthesis -clk_nets``), so it neither rebuffers the H nor
-balances the branches against each other. Once the trees stand, the stage
-compares the mean latency of each line's registers at the slow corner with the
-plan and adds or removes buffers until it lies within half a buffer
-(0.05 ns). The lines came out at 10 or 11 buffers in front of the gates, where
-the counter trees take 0.65 to 0.9 ns, and at 13 to 17 buffers in front of the
-ungated registers. Because lines and trees are made of buffers like the
-partitions' trees, the fast corner follows: the top's registers land within
-0.04 ns of the fast plan without being set to it.
+the slow corner and 0.044 ns at the fast one. Up to three of them can be
+``sg13g2_buf_4`` instead, which delays the rising edge by about a quarter of
+a stage and leaves the falling edge where it was. The tree builder then works
+only on the nets below the lines (``clock_tree_synthesis -clk_nets``), so it
+neither rebuffers the H nor balances the branches against each other.
+
+Once the trees stand, the tree stage sets each line at the fast corner, in
+quarter steps, until the mean latency of its registers lies 0.902 ns after
+the mean of the four partitions' clock pins (placement estimate). The lines
+came out at 11 or 12 stages in front of the gates and at 14 to 18 in front of
+the ungated registers, with up to three of them ``sg13g2_buf_4``. The slow
+corner follows from the cells.
+
+The offset is set by the ports that lie on the partitions' own pins, where
+the top has no wire to add delay to. Their budgets count from the top's
+registers, so these registers must sit in a narrow window against the
+partitions:
+
+* the column request and the ring inputs in shift mode must reach the
+  partition after its hold time at its clock pin (0.68 ns at the fast corner
+  for ``col_req``), which wants the top's registers late;
+* ``col_ack`` in shift mode must not change before the top's registers are
+  clocked, and the Gray counts not before 0.1 ns after, which wants them
+  early.
+
+At the fast corner the window is about 0.02 ns wide. Its width depends
+little on the lines. It is set by the partition's views and by the
+``clk_scan`` path in front of the test mux, which sign-off times early at the
+top's registers and late at the partitions' pins.
+
+We tried setting the lines at both corners with pairs of ``sg13g2_inv_8``,
+whose delay falls less from the slow to the fast corner than that of
+``sg13g2_buf_2`` (to 0.46 of it against 0.43, in place). Moving the slow
+corner by 0.07 ns alone took about ten pairs in place of buffers in every
+line, and the lines then settled only within 0.02 ns at the fast corner,
+outside the window. The lines are therefore set at the fast corner only.
 
 Plan
 ----
 
-A region's planned latency counts from the ``clk_tdc`` port of the top. For
-the partitions it is the trunk's 1.40 ns (slow) and 0.63 ns (fast) at tree
-synthesis plus the partition's own latency above. The top's registers are
-planned at the partitions' register mean. In short:
+A region's planned latency counts from the ``clk_tdc`` port of the top. The
+figures are those of the routed block in flat timing with sign-off's
+extraction (slow with maximum and fast with minimum capacitance):
 
 .. list-table::
    :header-rows: 1
@@ -121,37 +146,48 @@ planned at the partitions' register mean. In short:
      - slow (ns)
      - fast (ns)
    * - partition gates
-     - 1.88
-     - 0.83
+     - 2.02
+     - 0.84
    * - pair gates
-     - 2.40
-     - 1.07
+     - 2.57
+     - 1.08
    * - partitions' gated leaves
-     - 3.33
-     - 1.47
+     - 3.53
+     - 1.50
    * - partitions' FIFO SRAMs
-     - 3.20
-     - 1.42
-   * - partitions' ungated branch
-     - 3.38
-     - 1.49
+     - 3.40
+     - 1.44
+   * - partitions' ungated branch gates
+     - 2.36 and 2.52
+     - 0.98 and 1.05
+   * - partitions' ungated leaves
+     - 3.58
+     - 1.51
    * - top's counter group gates
-     - 2.45
-     - 1.06
-   * - top's counter groups
-     - 3.34
-     - 1.47
-   * - top's ungated registers, pass-through register among them
-     - 3.34
-     - 1.47
+     - 2.75
+     - 1.16
+   * - top's counters and strobes
+     - 3.64
+     - 1.54
+   * - top's pass-through register
+     - 3.56
+     - 1.52
+   * - top's snapshot, ring and reset registers
+     - 3.67
+     - 1.54
+
+The top's registers thus lie 0.03 ns to 0.05 ns after the mean of the
+partitions' leaves at the fast corner, and 0.02 ns (pass-through register)
+to 0.14 ns after it at the slow corner.
 
 ``flow/clock_plan.csv`` gives each region as a glob over flat instance names
 (brackets stand for themselves, ``*`` and ``?`` are wildcards), one glob a
 row, with no instance in two rows. Every ``clk_tdc`` register, SRAM clock pin
 and clock gate of the block falls in exactly one row. Every sink of a region
-must lie within 0.3 ns of the region's plan at both corners. When the
-partition is rebuilt with a different tree, its rows and the top's rows must
-be planned again from its new figures, and the top's tree stage rerun.
+must lie within 0.3 ns of the region's plan at both corners. The tree stage
+does not read the plan. When the partition is rebuilt with a different tree,
+the offset of the lines must be found again against the port windows, and the
+plan rewritten from the routed block.
 
 Shift mode
 ----------
@@ -159,20 +195,30 @@ Shift mode
 In shift mode ``clk_scan`` reaches the top's ``clk_tdc`` registers through the
 test mux, the trunk and the lines, but reaches the partitions through their
 own ``clk_scan`` pins and the top's ``clk_ser`` and ``clk_ring`` registers
-through their own muxes. Left alone, the top's ``clk_tdc`` registers would
-shift 1.3 ns after all others. The tree stage therefore puts a line in front
-of each partition's ``clk_scan`` pin, set to the trunk's delay from the mux to
-that partition's ``clk_tdc`` pin (9 or 10 buffers), and one in front of the
-``clk_scan`` input of the top's ``clk_ser`` and ``clk_ring`` muxes, set so
-that their registers shift with the top's ``clk_tdc`` registers (7 and 6
-buffers). These lines do nothing in functional mode.
+through their own muxes.
+
+``clk_scan`` enters beside the test mux. The mux takes it through one
+``sg13g2_buf_4`` next to the pin, and an ``sg13g2_buf_8`` there starts the
+tree to the other muxes and the partitions' ``clk_scan`` pins. Sign-off times
+the path in front of the mux early at the top's registers and late at the
+partitions' ``clk_tdc`` pins, so every buffer there narrows the column
+request's window. Taken off the tree, this path lost 0.1 ns. The column
+request's and ``col_ack``'s hold slacks at the fast corner now add up to
+0.020 ns, against -0.009 ns and 0.004 ns in two builds without it.
+
+Left alone, the top's ``clk_tdc`` registers would shift well after all
+others. The tree stage therefore puts a line in front of each partition's
+``clk_scan`` pin, set to the trunk's delay from the mux to that partition's
+``clk_tdc`` pin (5 to 7 buffers), and one in front of the ``clk_scan`` input
+of the top's ``clk_ser`` and ``clk_ring`` muxes, set so that their registers
+shift with the top's ``clk_tdc`` registers (6 and 2 buffers). These lines are
+set at the slow corner and do nothing in functional mode.
 
 As built
 --------
 
 These figures are from the flat timing of the routed top with the four routed
-partitions (both netlists, both extractions). The top was built against
-partition views written from the routed partition with its tree propagated.
+partitions (both netlists, sign-off's extraction of both).
 
 .. list-table::
    :header-rows: 1
@@ -183,34 +229,75 @@ partition views written from the routed partition with its tree propagated.
      - fast
    * - insertion delay
      - 5.1 ns
-     - 3.47 ns
-     - 1.50 ns
+     - 3.68 ns
+     - 1.56 ns
    * - skew over the block
      - 0.8 ns
-     - 0.38 ns
+     - 0.37 ns
      - 0.17 ns
    * - skew within a partition
      - 0.5 ns
-     - 0.33 ns
-     - 0.15 ns
+     - 0.32 ns
+     - 0.16 ns
    * - worst sink off its region's plan
      - 0.3 ns
-     - 0.13 ns (top's counters)
-     - 0.09 ns (FIFO SRAMs)
+     - 0.13 ns (FIFO SRAMs)
+     - 0.08 ns (FIFO SRAMs)
    * - registers behind regional gates
      - 80 %
-     - 85.2 %
+     - 98.6 %
      -
 
-The gated share counts the registers behind the pair gates and the counter
-groups' gates (16,776 of 19,687). A count that also takes the ungated
-branch's two gates as regional gives 98.6 %.
+The gated share counts the registers behind any of the 36 regional gates
+(the partition gates, pair gates and counter groups' gates, and the ungated
+branch's two gates in each partition), out of 19,687 registers.
 
-The partition pins see 1.44 to 1.46 ns (slow) once routed, against 1.40 ns at
-tree synthesis, and the top's counters 3.39 to 3.47 ns against the 3.34 ns
-they were set to. Routing thus moves the whole tree by about 0.1 ns. The
-estimate on global routes reads the trunk up to 0.25 ns slower than extraction does,
-so the tree is set at tree synthesis and not after global routing.
+Sign-off's hold slack on the ports at the partitions' pins, with the lines
+set as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - mode
+     - slow
+     - typical
+     - fast
+   * - ``gray_b``
+     - functional
+     - over 0.15 ns
+     - 0.111 ns
+     - 0.021 ns
+   * - ``gray_a``
+     - functional
+     - over 0.15 ns
+     - 0.147 ns
+     - 0.034 ns
+   * - ``ring_in_data``
+     - shift
+     - over 0.15 ns
+     - over 0.15 ns
+     - 0.005 ns
+   * - ``col_req``
+     - shift
+     - 0.090 ns
+     - 0.023 ns
+     - 0.009 ns
+   * - ``col_ack``
+     - shift
+     - 0.116 ns
+     - 0.061 ns
+     - 0.011 ns
+
+The flow's own reading of the Gray counts' hold is about 0.14 ns worse
+(-0.123 ns on ``gray_b`` at the fast corner), because its timer takes the
+latest arrival of the budgets' reference register against the partition's
+earliest output, where sign-off takes the same side for both. On sign-off's
+wires the flow's timer read -0.118 ns on ``gray_b[36]`` where sign-off read
+0.037 ns. Its reading of the column request in shift (-0.034 ns) counts from
+the ``clk_tdc`` reference register instead of the mean of all registers in
+shift. The holds above are therefore judged by sign-off, not by the flow's
+stage reports.
 
 Timing across the boundary between the levels depends on the partition's
 timing views. The top sees a partition only through them, so they must carry
