@@ -90,10 +90,11 @@ set_max_delay -ignore_clock_latency 0.15 -from [get_pins $partitions/col_ack*] -
 
 # Scan ports
 # The chains carry no data while scan_en is 0, but the timer still sees the flops' scan inputs. Time
-# scan_in against clk_tdc with a light budget; chains that start in another domain fall under the
+# scan_in against clk_tdc with a light budget of 0.5 ns, since the partitions' chains start on
+# falling-edge flops and so get half a period; chains that start in another domain fall under the
 # crossing bounds below. scan_out shows the last flop of a chain, of any domain, so bound it like
 # col_ack instead of tying it to one clock.
-set_input_delay {*}$tdc -max 1.0 [get_ports scan_in*]
+set_input_delay {*}$tdc -max 0.5 [get_ports scan_in*]
 set_input_delay {*}$tdc -min 0.0 [get_ports scan_in*]
 set_max_delay -ignore_clock_latency 6.45 -to [get_ports scan_out*]
 
