@@ -82,7 +82,7 @@ STAGE_ENV := DESIGN_NAME CORNERS TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES 
 # Failures that CI must see: a constraint that names nothing, a grid or macro fault
 FAIL_ON := "[ERROR" "not found." "does nothing"
 
-.PHONY: all synth floorplan place cts grt route eco finish gds picture-routed views def netlist abstract picture equivalence record clean ci
+.PHONY: all synth floorplan place cts grt route eco finish gds picture-routed picture-gds views def netlist abstract picture equivalence record clean ci
 all: place
 
 synth:
@@ -207,6 +207,13 @@ picture-routed: finish
 	PICTURE_NETS=1 QT_QPA_PLATFORM=offscreen $(STAGE) picture-routed --dir $(BUILD) --env PICTURE_WIDTH PICTURE_NETS \
 	  --inputs $(BUILD)/6_final.def flow/picture.tcl --outputs doc/images/$(LEVEL)_routed.png \
 	  -- sh -c 'openroad -no_init -no_splash -exit flow/picture.tcl && convert $$PICTURE_PNG -colors 32 $$PICTURE_PNG'
+
+# The level's GDS as drawn, partitions' contents included, for the README
+picture-gds: gds
+	@$(STAGE) picture-gds --dir $(BUILD) --inputs $(BUILD)/$(LEVEL).gds scripts/gds_picture.py \
+	  --outputs doc/images/$(LEVEL)_gds.png -- sh -c 'klayout -zz -r scripts/gds_picture.py \
+	  -rd gds=$(BUILD)/$(LEVEL).gds -rd png=doc/images/$(LEVEL)_gds.png -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp \
+	  -rd width=1280 && convert doc/images/$(LEVEL)_gds.png -colors 32 doc/images/$(LEVEL)_gds.png'
 
 # One row of runs/runs.csv from the figures of a stage: make record RUN=name [RECORD_STAGE=cts]
 RECORD_STAGE ?= place
