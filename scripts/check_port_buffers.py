@@ -64,7 +64,7 @@ def main():
         print(f"FAIL read: {error}")
         return 1
 
-    # partition pins that a top port reaches with nothing else on the net
+    # partition pins that a top port reaches with nothing else on the net but antenna diodes
     reached = set()
     ports = 0
     for name, connections in top_nets.items():
@@ -72,10 +72,11 @@ def main():
         others = [(owner, pin) for owner, pin in connections if owner != "PIN"]
         if len(pins) != 1 or not others:
             continue
-        if all(top_masters.get(unescape(owner), top_masters.get(owner)) == args.partition_master
-               for owner, _ in others):
+        kinds = [top_masters.get(unescape(owner), top_masters.get(owner, "?")) for owner, _ in others]
+        blocks = [pin for (owner, pin), kind in zip(others, kinds) if kind == args.partition_master]
+        if blocks and all(kind == args.partition_master or DIODE.match(kind) for kind in kinds):
             ports += 1
-            reached.update(pin for _, pin in others)
+            reached.update(blocks)
     if ports == 0:
         print("FAIL ports: no top port reaches a partition pin alone")
         return 1
