@@ -65,10 +65,17 @@ proc gated_pins {gates} {
 }
 
 # Sinks
+# The ungated branch's balance gates never close, so they are no regional gates
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
-set gated [gated_pins $gates]
+set regional {}
+foreach gate $gates {
+  if {![string match *u_balance_* [get_full_name $gate]]} {
+    lappend regional $gate
+  }
+}
+set gated [gated_pins $regional]
 set channel [open $flat_reports/sinks.tsv w]
-puts $channel "gates\t[llength $gates]"
+puts $channel "gates\t[llength $regional]"
 set registers [dict create]
 foreach clock {clk_tdc clk_ser} {
   dict for {pin sink} [clock_sinks $clock] {
