@@ -16,3 +16,4 @@ p07-global-route,2026-12-24,eoc_partition,grt,0.015,0.000,0.015,0.481,-0.141,106
 p08-domain-tails,2026-12-24,eoc_partition,place,0.231,0.000,0.428,0.847,-0.339,0,,1813103,58.2,c45c2dd
 t06-domain-tails,2026-12-24,eoc_top,place,0.078,0.000,0.205,1.912,-0.212,0,,8005042,93.8,c45c2dd
 p09-routed,2026-12-24,eoc_partition,eco,0.036,0.000,0.151,0.893,-0.019,,0,1813103,61.0,b41447a
+t07-routed,2026-12-24,eoc_top,eco,0.110,0.000,0.110,0.233,-0.125,,0,8028938,93.9,433428a

@@ -14,3 +14,18 @@ eoc_partition,setup_slack_ns,0.038703
 eoc_partition,synth_cells,23148
 eoc_partition,timed_endpoints,33491
 eoc_partition,wire_length_um,1.82846e+06
+eoc_top,bench_cycles,12695
+eoc_top,bench_hotspot_words_per_kcycle,2000
+eoc_top,cell_area_um2,283090
+eoc_top,core_area_um2,621287
+eoc_top,die_area_um2,8.02894e+06
+eoc_top,excepted_endpoints,4957
+eoc_top,exceptions,24
+eoc_top,hold_slack_ns,0.005758
+eoc_top,max_delays_ns,82.25
+eoc_top,period_ns,6.45
+eoc_top,power_mw,71.4503
+eoc_top,setup_slack_ns,0.135884
+eoc_top,synth_cells,9867
+eoc_top,timed_endpoints,26815
+eoc_top,wire_length_um,1.3679e+06
