@@ -218,3 +218,45 @@ Found during implementation
        to hold; the rule is not settled yet.
      - not covered; the bench's ``overload`` run stalls the lanes for longer
        than 4096 periods and would show it once the rule is in
+
+Runs on the routed layouts
+--------------------------
+
+The rows whose cover is a run on the layout were taken there with the
+routed partition of run p09 and the routed top of run t07:
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - run
+     - result
+   * - DR-04
+     - ``make scan-check`` on both routed netlists
+     - 8 of 8 partition chains and 36 of 36 top chains shift
+   * - DR-05
+     - ``make gray-targets`` on the flat block
+     - bits within 0.169 ns; 0.247 ns to 0.881 ns from the register's edge
+       to the pin; the flat Gray window itself is still missed (README)
+   * - DR-08
+     - ``make flat-timing``, the ``col_req`` and ``col_ack`` bounds of
+       both levels applied to every partition
+     - ``col_req`` into its first stage +0.185 ns (slow)
+   * - DR-10
+     - ``make clock-targets`` at the slow and fast corners
+     - skew 0.402 ns over the block, 0.318 ns in a partition
+   * - DR-11
+     - ``make clock-targets`` against ``flow/clock_plan.csv``
+     - every region within 0.158 ns of plan
+   * - DR-12
+     - sign-off ``grid`` and ``ir`` at both levels, ``make ir-sum``
+     - VDD 0.496 %, VSS 0.301 % summed
+   * - DR-13
+     - ``make clock-targets`` over the flat block
+     - 85.2 % of the ``clk_tdc`` registers behind regional gates
+   * - DR-14
+     - README table
+     - 8.029 mm2 routed
+   * - DR-15
+     - ``make latency-targets``
+     - 7 edges worst over 640 requests
