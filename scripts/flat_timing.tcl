@@ -191,7 +191,7 @@ proc partition_ports {instance direction} {
   get_pins -of_objects [get_cells $instance] -filter "direction == $direction"
 }
 
-# The top's SDC has already brought the budget helpers into this session, and they serve skipped commands only
+# The top's SDC has already brought the budget procedures into this session, and they serve skipped commands only
 set budget_helpers /opt/signoff/sdc.tcl
 proc partition_source {path} {
   if {$path ne $::budget_helpers} {

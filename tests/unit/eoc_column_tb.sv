@@ -194,7 +194,7 @@ module eoc_column_tb;
     return (periods > 255) ? 255 : periods;
   endfunction
 
-  // Stimulus helpers
+  // Stimulus tasks
   function automatic logic [11:0] to_gray(input int value);
     logic [11:0] binary;
     binary = 12'(value);

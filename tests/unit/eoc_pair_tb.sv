@@ -388,7 +388,7 @@ module eoc_pair_tb;
     end
   end
 
-  // Reset helpers: assert between edges, release just after an edge of the
+  // Reset tasks: assert between edges, release just after an edge of the
   // own clock as the top's reset synchronizer does
   task automatic reset_tdc(input realtime length);
     @(negedge clk);
