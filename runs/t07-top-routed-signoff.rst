@@ -8,7 +8,9 @@ delay lines, the tree below them, global route with antenna diodes beside
 the partitions' inputs, detailed route, the ECO round and the GDS with the
 four partitions' layouts merged in. The full sign-off run (17 minutes at ten
 jobs) passes 29 checks and fails one item, ``electrical:port_buffers``,
-which stands open as a ``tool:`` row (below).
+which stands open as a ``tool:`` row (below). A second whole run on the
+same layout with that row in ``signoff/pending`` ends SIGNOFF OPEN, with 30
+checks passed and the recorded figures matched.
 
 What the first runs found
 -------------------------
