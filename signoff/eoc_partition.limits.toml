@@ -33,3 +33,8 @@ name = "clk_scan"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.0]
+
+[[goal]]
+figure = "die_area_um2"   # the outline at 58% utilization of the frozen netlist's routed cells and SRAMs (1.914 mm2), within 1.5 points
+min = 1860000
+max = 1960000

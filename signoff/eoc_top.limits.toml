@@ -60,3 +60,8 @@ output_ns = [0.0, 3.0]
 [[goal]]
 figure = "bench_hotspot_words_per_kcycle"   # FIGURE hotspot_words_per_kcycle: lane words per 1000 clk_ser cycles
 min = 2000
+
+[[goal]]
+figure = "die_area_um2"   # four partitions at 58% utilization in a 5:1 strip, with channels and the spine
+min = 8200000
+max = 8800000
