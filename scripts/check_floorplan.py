@@ -13,7 +13,7 @@ from pathlib import Path
 
 # Targets and the tolerances we allow on them
 UTILIZATION_PCT = 58.0
-UTILIZATION_TOLERANCE_PCT = 3.0   # placement repair moves the placed figure a little off the floorplan's
+UTILIZATION_TOLERANCE_PCT = 1.5   # of the routed cells and SRAMs, read on the final DEF
 ASPECT_RATIO = 5.0
 ASPECT_TOLERANCE = 0.05           # relative, so 4.75 to 5.25
 CHANNEL_UM = 25.0

@@ -3,15 +3,30 @@ load_design $::env(RESULTS_DIR)/1_synth.v
 read_constraints
 
 # outline
-# The first synthesis gave 1.04 mm2 of cells (with scan and repair) and SRAMs
-# at placement, so 58 % needs a core of 1.79 mm2. The top's 5:1 strip ties the
-# width to the height (w = 1.25 h + 12.5 + 1.25 s, with a spine of s = 80 um),
-# which gives 1562.4 x 1160.46 um: 3235 sites by 305 rows inside the margins.
-# One partition and one 24 um channel of the top are 24 supply strap pitches.
-set width 1562.4
-set height 1160.46
+# Utilization counts the routed cells and SRAMs against the core, and must be
+# 58 %. Routing grows the synthesized netlist by the tree, repair, port buffers
+# and diodes: run p09 routed 1,091,551 um2 from 935,140 um2 synthesized, a
+# factor of 1.167. The block's 5:1 strip ties the width to the height: four
+# partitions and three 24 um channels against the partition height, the top's
+# band of port buffers (six rows), a 25 um channel and an 80.84 um spine, so
+# w = 1.25 h + 142.65 um.
+set growth 1.167
+set utilization 0.58
 set margin_x 4.8
 set margin_y 3.78
+set site_width 0.48
+set row_height 3.78
+set synthesized 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set synthesized [expr {$synthesized + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set core_area [expr {$synthesized * $growth / $utilization}]
+set offset [expr {142.65 + 1.25 * 2 * $margin_y - 2 * $margin_x}]
+set core_height [expr {(-$offset + sqrt($offset * $offset + 5.0 * $core_area)) / 2.5}]
+set height [expr {ceil(($core_height + 2 * $margin_y) / $row_height) * $row_height}]
+set width [expr {round((1.25 * $height + 142.65) / $site_width) * $site_width}]
+puts [format "outline: %.0f um2 synthesized, core of %.0f um2 wanted" $synthesized $core_area]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $width $height] \
   -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]

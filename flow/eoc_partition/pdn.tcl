@@ -13,8 +13,9 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-set strap_pitch 66.1
-set strap_offset 33.05
+# One partition and its 24 um channel at the top make 24 pitches
+set strap_pitch [expr {([microns [[[ord::get_db_block] getDieArea] dx]] + 24.0) / 24}]
+set strap_offset [expr {$strap_pitch / 2}]
 set strap_width 2.2
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
