@@ -3,31 +3,42 @@ load_design $::env(RESULTS_DIR)/1_synth.v
 read_constraints
 
 # outline
-# A 5:1 strip: four partitions with three 24 um channels make 6321.6 um, so
-# the height is 1270.08 um (336 rows). Partitions take 1160.46 um one row below
-# the north edge, a 25 um channel and an 80.84 um spine of standard cells the rest.
+# A 5:1 strip. From the south: an 80.84 um spine of standard cells, a 25 um
+# channel, the partitions in a row with 24 um channels between them, and a
+# band of six rows along the north edge for the buffers of the north ports.
+# The partition's floorplan sizes it so that the strip comes out 5:1.
 set partitions [macros_of eoc_partition]
 lassign [macro_size [lindex $partitions 0]] partition_width partition_height
 set channel 24.0
+set row_height 3.78
+set spine_top 80.84
+set partition_bottom [expr {$spine_top + 25.0}]
+set band_rows 6
 set width [expr {[llength $partitions] * ($partition_width + $channel) - $channel}]
-set height 1270.08
+set height [expr {$partition_bottom + $partition_height + $band_rows * $row_height}]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 make_kit_tracks
 set_signal_layers
 report_outline
 
-# partitions in a row along the north edge, in index order from the west
-# They stand one row below the edge, so that each north port joins its
-# partition pin by a short wire rather than by overlapping shapes, which
-# leave the net without parasitics.
-set north_gap 3.78
+# partitions in a row under the band, in index order from the west
 set x 0.0
 foreach partition $partitions {
-  place_macro $partition $x [expr {$height - $north_gap - $partition_height}] R0
+  place_macro $partition $x $partition_bottom R0
   set x [expr {$x + $partition_width + $channel}]
 }
-set spine_top [expr {$height - $north_gap - $partition_height - 25.0}]
 puts [format "spine %.2f um high" $spine_top]
+
+# band of port buffers
+# The row that touches the partitions is cut with the keep-out below, so the
+# band holds five rows. It is a fence: only the buffers of the north ports and
+# their diodes are placed in it, each beside its own port.
+set block [ord::get_db_block]
+set band_bottom [expr {$partition_bottom + $partition_height + $row_height}]
+set band [odb::dbRegion_create $block port_band]
+$band setRegionType EXCLUSIVE
+odb::dbBox_create $band 0 [micron $band_bottom] [micron $width] [micron $height]
+odb::dbGroup_create $band port_band
 
 # no cells in the channels between partitions, nor in the row that touches them
 cut_rows -halo_width_x 0 -halo_width_y 4 -row_min_width 30
@@ -58,7 +69,7 @@ place_pin_row [list clk_tdc] bottom [expr {$centre - $pitch / 2}] [expr {$centre
 place_pin_row $right_of_clock bottom [expr {$centre + $pitch / 2}] [expr {$centre + $pitch * ([llength $right_of_clock] + 0.5)}] Metal2
 
 # west and east: pass-through and ring beside the spine, on two layers to fit its height
-set side_top [expr {$height - $north_gap - $partition_height - 2.0}]
+set side_top [expr {$partition_bottom - 2.0}]
 place_pin_row [ports_of {clk_ring ring_in_valid ring_in_data bm_in}] left 2.0 $side_top {Metal3 Metal5}
 place_pin_row [ports_of {ring_out_valid ring_out_data bm_out}] right 2.0 $side_top {Metal3 Metal5}
 

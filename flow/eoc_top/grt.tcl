@@ -9,13 +9,14 @@ set_propagated_clock [all_clocks]
 # The partition's abstract carries no antenna values, so check_antennas cannot
 # see the gates behind its inputs, nor count its outputs as drivers. Every
 # partition input on the south edge and every cell input that a partition
-# drives gets a diode beside it. The north inputs come straight from the die
-# edge above them and have no wire of ours to speak of.
+# drives gets a diode beside it, in the band with its buffer where that is
+# a port buffer. The north inputs come from their port buffers right above
+# them and have no wire of ours to speak of.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set top_row [lindex [lsort -integer -unique [lmap row [$block getRows] {[$row getBBox] yMin}]] end]
 set diodes 0
-proc add_diode {net x y} {
+proc add_diode {net x y {group NULL}} {
   set inst [odb::dbInst_create [ord::get_db_block] $::diode antenna_partition_$::diodes]
   set kept [$net isDoNotTouch]
   $net setDoNotTouch 0
@@ -23,6 +24,9 @@ proc add_diode {net x y} {
   $net setDoNotTouch $kept
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  if {$group != "NULL"} {
+    $group addInst $inst
+  }
   incr ::diodes
 }
 foreach partition [macros_of eoc_partition] {
@@ -38,7 +42,7 @@ foreach partition [macros_of eoc_partition] {
       foreach load [$net getITerms] {
         set cell [$load getInst]
         if {[$load isInputSignal] && ![[$cell getMaster] isBlock]} {
-          add_diode $net {*}[$cell getLocation]
+          add_diode $net {*}[$cell getLocation] [$cell getGroup]
         }
       }
     }
@@ -55,12 +59,13 @@ check_placement -verbose -report_file_name $::env(REPORTS_DIR)/5_1_grt.diode_pla
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/5_1_grt.congestion.rpt
 estimate_parasitics -global_routing
+budgets_follow_wires
 
 # repair on routed wires
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose -report_file_name $::env(REPORTS_DIR)/5_1_grt.check_placement.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_1_grt.congestion.rpt

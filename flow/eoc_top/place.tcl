@@ -8,10 +8,20 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 scan_stitch {sg13g2_sdf*} {32 33 34 35} sg13g2_dllrq_1 sg13g2_tiehi $::env(REPORTS_DIR)/scan_chains.tsv
 
 # port buffers
-# A buffer at every port that meets the top's own logic. Ports wired to a
-# partition pin alone are buffered inside the partition, and the clock ports
-# start their trees at the test muxes.
-foreach bterm [[ord::get_db_block] getBTerms] {
+# A buffer at every switching port, the clock ports aside, whose trees start
+# at the test muxes. The buffers of the north ports fill the band, each beside
+# its own port; the rest sit at their ports and are legalized with the spine.
+set block [ord::get_db_block]
+set band [$block findGroup port_band]
+set band_box [lindex [[$block findRegion port_band] getBoundaries] 0]
+set band_rows [lsort -integer -decreasing -index 0 [lmap row [$block getRows] {
+  set box [$row getBBox]
+  expr {[$box yMin] >= [$band_box yMin] ? [list [$box yMin] [$row getOrient]] : [continue]}
+}]]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set north {}
+set others {}
+foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] == 0} {
     continue
@@ -19,18 +29,65 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   if {[string match clk_* [$bterm getName]]} {
     continue
   }
-  set on_block 0
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set on_block 1
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_1 -buffer_name port_buffer -net_name port_net
+  set inst ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match port_buffer* [[$iterm getInst] getName]]} {
+      set inst [$iterm getInst]
     }
   }
-  if {!$on_block} {
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_2 -buffer_name port_buffer -net_name port_net
+  if {$inst == ""} {
+    error "no buffer found at port [$bterm getName]"
+  }
+  if {$y >= [$band_box yMin]} {
+    lappend north [list $x $inst]
+  } else {
+    lappend others [list $x $y $inst]
+  }
+  $inst setPlacementStatus PLACED
+}
+
+# North buffers in port order: each takes the band row where it lands
+# nearest its port, rows nearer the edge first on a tie
+set next_free [lrepeat [llength $band_rows] [$band_box xMin]]
+foreach item [lsort -integer -index 0 $north] {
+  lassign $item x inst
+  set width [[$inst getMaster] getWidth]
+  set wanted [expr {($x - $width / 2) / $site_width * $site_width}]
+  set best ""
+  for {set row 0} {$row < [llength $band_rows]} {incr row} {
+    set at [expr {max($wanted, [lindex $next_free $row])}]
+    set cost [expr {$at - $wanted + $row * $site_width}]
+    if {$best == "" || $cost < [lindex $best 0]} {
+      set best [list $cost $row $at]
+    }
+  }
+  lassign $best cost row at
+  lassign [lindex $band_rows $row] y orient
+  $inst setOrient $orient
+  $inst setLocation $at $y
+  lset next_free $row [expr {$at + $width}]
+  $band addInst $inst
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net getSigType] == "SIGNAL"} {
+      $net setDoNotTouch 1
+    }
   }
 }
+foreach item $others {
+  lassign $item x y inst
+  set core [$block getCoreArea]
+  $inst setLocation [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}] \
+    [expr {max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight]))}]
+}
+puts "port buffers: [llength $north] in the band, [llength $others] at the other edges"
 global_connect
-global_placement -incremental -density $::env(PLACE_DENSITY)
+detailed_placement
 
 estimate_parasitics -placement
 repair_design
