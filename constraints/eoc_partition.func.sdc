@@ -31,7 +31,9 @@ set ser [at_mean_arrival clk_ser]
 set ring [at_mean_arrival clk_ring]
 
 # clk_tdc: synchronized reset from the top
-set_input_delay {*}$tdc -max 2.5 [get_ports rst_tdc_n]
+# The top's synchronizer sits at the middle of the spine, up to 3.3 mm of buffered wire away, so it takes
+# 2.7 ns and leaves the rest of the cycle to our own reset tree.
+set_input_delay {*}$tdc -max 2.7 [get_ports rst_tdc_n]
 set_input_delay {*}$tdc -min 0.0 [get_ports rst_tdc_n]
 
 # clk_tdc: Gray counts
@@ -71,12 +73,14 @@ set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_valid ring_out_data*}]
 
 # Column interface
 # The periphery answers each col_ack toggle with its next request, which must meet the first synchronizer
-# stage on the following edge. With 0.8 ns for the acknowledge, 0.6 ns for the request (setup included)
-# and 0.15 ns each way for the top's port buffers, the periphery keeps 4.75 ns of the 6.45 ns cycle.
+# stage on the following edge. With 0.65 ns for the acknowledge, 0.75 ns for the request (the scan flop's
+# 0.34 ns of setup included) and 0.15 ns each way for the top's port buffers, the periphery keeps 4.75 ns
+# of the 6.45 ns cycle. The request takes the larger share because shift mode needs about 0.1 ns of hold
+# delay on it at the fast corner.
 # col_req is asynchronous, so bound its path into the first synchronizer stage.
-set_max_delay -ignore_clock_latency 0.6 -from [get_ports col_req*]
+set_max_delay -ignore_clock_latency 0.75 -from [get_ports col_req*]
 # col_ack is launched by a flop and read asynchronously by the periphery.
-set_max_delay -ignore_clock_latency 0.8 -to [get_ports col_ack*]
+set_max_delay -ignore_clock_latency 0.65 -to [get_ports col_ack*]
 # Column data is stable from 1 ns before the request toggles and is captured three edges after the
 # request's first sampling edge, so any path under 3T + 1 ns works. Two periods leave one for setup,
 # uncertainty, the skew between the synchronizer and the capture flops, and the top's wire.

@@ -63,7 +63,7 @@ output_ns = [0.0, 3.0]
 [[timing.port]]
 name = ["rst_tdc_n"]
 modes = ["func"]
-input_ns = [0.0, 2.5]
+input_ns = [0.0, 2.7]
 
 [[timing.port]]
 name = ["rd_*", "rst_ser_n"]

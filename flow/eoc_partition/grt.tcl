@@ -11,12 +11,13 @@ set_propagated_clock [all_clocks]
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/5_1_grt.congestion.rpt
 estimate_parasitics -global_routing
+budgets_follow_wires
 
 # repair on routed wires
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose -report_file_name $::env(REPORTS_DIR)/5_1_grt.check_placement.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_1_grt.congestion.rpt
