@@ -48,7 +48,7 @@ SYNTH_SDC ?= constraints/$(LEVEL).func.sdc
 FLOW_SDC ?= constraints/$(LEVEL).flow.sdc
 export SDC_FILE := $(abspath $(FLOW_SDC))
 # The flow's constraints source the functional ones
-FLOW_SDCS := $(FLOW_SDC) constraints/$(LEVEL).func.sdc
+FLOW_SDCS := $(FLOW_SDC) constraints/$(LEVEL).func.sdc constraints/flow_output_budgets.tcl
 LEVEL_SCRIPTS := $(wildcard flow/lib/*.tcl) flow/$(LEVEL)/setup.tcl
 
 ifeq ($(LEVEL),eoc_top)

@@ -1,5 +1,6 @@
 # eoc_partition, placement and repair: both modes at once
 
+source [file join [file dirname [info script]] flow_output_budgets.tcl]
 source [file join [file dirname [info script]] eoc_partition.func.sdc]
 
 # Free the test pins

@@ -1,5 +1,6 @@
 # eoc_top, placement and repair: both modes at once
 
+source [file join [file dirname [info script]] flow_output_budgets.tcl]
 source [file join [file dirname [info script]] eoc_top.func.sdc]
 
 # Free the test pins

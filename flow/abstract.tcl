@@ -24,7 +24,13 @@ close $target
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/5_3_eco.spef
+# The slow and fast corners take their scaled copies of the extraction, the
+# typical corner the extraction itself
+if {$corner eq "typ"} {
+  read_spef $::env(RESULTS_DIR)/5_3_eco.spef
+} else {
+  read_spef $::env(RESULTS_DIR)/5_3_eco_$corner.spef
+}
 
 write_timing_model -library_name ${design}_$corner $::env(RESULTS_DIR)/${design}_$corner.lib
 if {$corner == "slow"} {

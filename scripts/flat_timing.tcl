@@ -113,6 +113,8 @@ foreach command $exception_commands {
   rename $command timer_$command
   proc $command args "collect_top_exception $command \[info frame -1\] \$args"
 }
+# Output budgets are timed as sign-off times them: see constraints/flow_output_budgets.tcl
+source [file join [file dirname [info script]] .. constraints flow_output_budgets.tcl]
 try {
   read_sdc $top_sdc
 } finally {
@@ -469,6 +471,10 @@ foreach row $exception_rows {
 }
 puts $channel "# end"
 close $channel
+
+# Output budgets against the clock's edge, with the reference register's arrival at this corner
+set scene [[lindex [sta::scenes] 0] name]
+restate_output_budgets $scene $scene
 
 # Parasitics of the drivers
 # A driver whose net has no load, such as an SRAM's unused A_DOUT bit, needs none and is counted apart.

@@ -29,7 +29,7 @@ FLAT_LIBS_slow = $(SLOW_LIB) $(SRAM_SLOW_LIBS)
 FLAT_LIBS_fast = $(FAST_LIB) $(SRAM_FAST_LIBS)
 
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast
-FLAT_SCRIPTS := scripts/flat_timing.tcl scripts/clock_targets.tcl
+FLAT_SCRIPTS := scripts/flat_timing.tcl scripts/clock_targets.tcl constraints/flow_output_budgets.tcl
 
 .PHONY: targets flat-timing clock-targets gray-targets ir-sum clock-slew floorplan-targets latency-targets targets-cases
 

@@ -2,6 +2,7 @@
 
 proc read_libraries {corners} {
   read_lef $::env(TECH_LEF)
+  kit_cut_resistances
   read_lef $::env(SC_LEF)
   foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
@@ -17,6 +18,17 @@ proc read_libraries {corners} {
   foreach corner $corners {
     foreach lib [corner_libraries $corner] {
       read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# The kit's resistance of each cut layer, before the platform's RC settings
+# replace them; the extraction of the routed wires takes these, as sign-off does
+proc kit_cut_resistances {} {
+  set ::kit_cut_resistance {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] == "CUT"} {
+      dict set ::kit_cut_resistance [$layer getName] [$layer getResistance]
     }
   }
 }
@@ -40,6 +52,15 @@ proc read_constraints {} {
   set_dont_use $::env(DONT_USE_CELLS)
   if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
     set_signal_layers
+  }
+}
+
+# Output budgets count from their reference register's arrival as a number
+# (constraints/flow_output_budgets.tcl), so they are given again whenever the
+# wires change that arrival
+proc budgets_follow_wires {} {
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    restate_output_budgets
   }
 }
 

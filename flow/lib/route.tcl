@@ -81,15 +81,35 @@ proc check_routed {stage} {
   }
 }
 
-# Parasitics of the routed wires at every corner. The extraction rules have one
-# set, so each corner reads the same file and differs by its libraries only.
+# Parasitics of the routed wires at every corner. The extraction rules are
+# nominal, so the slow corner takes their capacitance times 1.12 and the fast
+# one times 0.88, as sign-off does, by the capacitance unit of its SPEF.
+# Vias take the kit's resistance (20 ohm a cut on Via1 to Via4), not the
+# platform's setting for estimates, which is a tenth of that.
 proc extract_routed {stage} {
+  dict for {name ohms} $::kit_cut_resistance {
+    [[ord::get_db_tech] findLayer $name] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
   set spef $::env(RESULTS_DIR)/$stage.spef
   write_spef $spef
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    set scale [dict get {slow 1.12 fast 0.88 typ 1} $corner]
+    set scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    if {$scaled eq $text && $scale != 1} {
+      error "$spef has no capacitance unit of 1 PF to scale"
+    }
+    set corner_spef $::env(RESULTS_DIR)/${stage}_$corner.spef
+    set channel [open $corner_spef w]
+    puts -nonewline $channel $scaled
+    close $channel
+    read_spef -corner $corner $corner_spef
   }
+  budgets_follow_wires
 }
 
 # Where each instance stands and which pins each net has, to find the nets that
