@@ -1,4 +1,5 @@
-# Clock sinks and Gray count arrivals of the flat timing run, for scripts/check_targets.py
+# Clock sinks, the clk_tdc tree and Gray count arrivals of the flat timing run, for scripts/check_targets.py
+# and scripts/clock_tables.py
 
 # Early and late arrival at a pin of the clock edge given by mark, in ns from the start of the period;
 # empty where that edge does not reach the pin
@@ -38,6 +39,9 @@ proc clock_sinks {clock} {
 # Pins reached from a regional clock gate's output through the tree's buffers, inverters and nested gates
 proc gated_pins {gates} {
   set reached [dict create]
+  if {![llength $gates]} {
+    return $reached
+  }
   set frontier [get_pins -of_objects $gates -filter "direction == output"]
   while {[llength $frontier]} {
     set next {}
@@ -64,8 +68,49 @@ proc gated_pins {gates} {
   return $reached
 }
 
+# Clock network of one clock from its port: each cell that passes the clock on, with the cell that drives
+# its clock input, and each sink pin with the cell in front of it. Antenna diodes are neither.
+proc clock_network {clock} {
+  set nodes [dict create]
+  set leaves [dict create]
+  set frontier [list [list [sta::get_port_pin [get_ports $clock]] $clock]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach item $frontier {
+      lassign $item driver parent
+      set pins [$driver connected_pin_iterator]
+      while {[$pins has_next]} {
+        set pin [$pins next]
+        if {![$pin is_leaf] || ![$pin is_load] || ![sta::is_clock $pin]} {
+          continue
+        }
+        set instance [$pin instance]
+        set name [get_full_name $instance]
+        set cell [get_property $instance ref_name]
+        if {[regexp {^sg13g2_(buf|inv|mux2|dlygate|slgcp|lgcp)} $cell]} {
+          if {[dict exists $nodes $name]} {
+            continue
+          }
+          set outputs [get_pins -of_objects $instance -filter "direction == output"]
+          dict set nodes $name [list $cell $parent [lindex $outputs 0]]
+          foreach output $outputs {
+            lappend next [list $output $name]
+          }
+        } elseif {![string match sg13g2_antenna* $cell]} {
+          dict set leaves [get_full_name $pin] $parent
+        }
+      }
+      $pins finish
+    }
+    set frontier $next
+  }
+  return [list $nodes $leaves]
+}
+
 # Sinks
 # The ungated branch's balance gates never close, so they are no regional gates
+set clock_mode $::env(FLAT_MODE)
+set sink_clocks [expr {$clock_mode eq "func" ? {clk_tdc clk_ser clk_ring} : {clk_scan}}]
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 set regional {}
 foreach gate $gates {
@@ -77,7 +122,7 @@ set gated [gated_pins $regional]
 set channel [open $flat_reports/sinks.tsv w]
 puts $channel "gates\t[llength $regional]"
 set registers [dict create]
-foreach clock {clk_tdc clk_ser} {
+foreach clock $sink_clocks {
   dict for {pin sink} [clock_sinks $clock] {
     lassign $sink kind instance early late edge_time
     puts $channel [format "sink\t%s\t%s\t%s\t%s\t%.4f\t%.4f\t%d" $clock $kind $instance $pin $early $late \
@@ -89,7 +134,7 @@ foreach clock {clk_tdc clk_ser} {
 }
 
 # The plan also gives the latency at the gates' clock pins
-foreach gate $gates {
+foreach gate [expr {$clock_mode eq "func" ? $gates : {}}] {
   set pin [get_pins -of_objects $gate -filter "name == CLK"]
   set found {}
   foreach clock {clk_tdc clk_ser} {
@@ -105,6 +150,36 @@ foreach gate $gates {
   lassign $arrival early late
   puts $channel [format "sink\t%s\tgate\t%s\t%s\t%.4f\t%.4f\t%d" $clock [get_full_name $gate] [get_full_name $pin] \
     $early $late [dict exists $gated [get_full_name $pin]]]
+}
+puts $channel "# end"
+close $channel
+
+if {$clock_mode ne "func"} {
+  return
+}
+
+# clk_tdc tree
+# Every cell of the tree with its driver and the arrival at its output, the latency at each partition's
+# clock pin, and the cell in front of every sink
+lassign [clock_network clk_tdc] nodes leaves
+set channel [open $flat_reports/tree.tsv w]
+dict for {name node} $nodes {
+  lassign $node cell parent output
+  set arrival [edge_arrival $output clk_tdc {\^}]
+  if {$arrival eq ""} {
+    error "clock targets: no rising clk_tdc edge at [get_full_name $output]"
+  }
+  puts $channel [format "node\t%s\t%s\t%s\t%.4f\t%.4f" $name $cell $parent {*}$arrival]
+}
+foreach instance $partition_instances {
+  set arrival [edge_arrival [get_pins $instance/clk_tdc] clk_tdc {\^}]
+  if {$arrival eq ""} {
+    error "clock targets: no rising clk_tdc edge at $instance/clk_tdc"
+  }
+  puts $channel [format "pin\t%s\t%.4f\t%.4f" $instance/clk_tdc {*}$arrival]
+}
+dict for {pin parent} $leaves {
+  puts $channel "leaf\t$pin\t$parent"
 }
 puts $channel "# end"
 close $channel

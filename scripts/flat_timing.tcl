@@ -549,8 +549,6 @@ report_checks -path_delay max -group_path_count 1 -digits 3 -format full_clock_e
 report_checks -path_delay min -group_path_count 1 -digits 3 -format full_clock_expanded > $flat_reports/hold.rpt
 
 # Clock tree and Gray count figures
-if {$::env(FLAT_MODE) eq "func"} {
-  source [file join [file dirname [info script]] clock_targets.tcl]
-}
+source [file join [file dirname [info script]] clock_targets.tcl]
 
 puts "flat timing: $::env(FLAT_MODE) at $::env(FLAT_CORNER) done"
