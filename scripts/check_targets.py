@@ -212,10 +212,10 @@ def glob_pattern(text):
 
 
 def read_plan(path):
-    """[(region, pattern, {corner: ns})] from the clock plan."""
+    """[(region, pattern, {corner: ns})] from the clock plan. Lines that start with '#' are comments."""
     try:
         with open(path, newline="") as stream:
-            rows = list(csv.reader(stream))
+            rows = list(csv.reader(line for line in stream if not line.startswith("#")))
     except OSError as error:
         raise Unreadable(f"cannot read the clock plan {path}: {error.strerror}")
     header = ["region", "pins", "planned_slow_ns", "planned_fast_ns"]
@@ -240,7 +240,6 @@ def spread(values):
 
 
 def clocks(args, report):
-    gated_counted = False
     try:
         plan = read_plan(args.plan)
     except Unreadable as error:
@@ -271,8 +270,10 @@ def clocks(args, report):
                 report.item(f"{name}/{clock}/skew/partition{index}", spread(own) <= PARTITION_SKEW_NS,
                             f"{spread(own):.3f} ns over {len(own)} sinks, {min(own):.3f} .. {max(own):.3f} ns "
                             f"(limit {PARTITION_SKEW_NS:g})")
-        ser = [sink[3] for sink in sinks["clk_ser"] if sink[0] != "gate"]
-        report.info(f"{name}/clk_ser/insertion", f"{max(ser):.3f} ns at most, mean {sum(ser) / len(ser):.3f} ns")
+        for clock in ("clk_ser", "clk_ring"):
+            late = [sink[3] for sink in sinks.get(clock, []) if sink[0] != "gate"]
+            if late:
+                report.info(f"{name}/{clock}/insertion", f"{max(late):.3f} ns at most, mean {sum(late) / len(late):.3f} ns")
 
         # Regions against the plan, every sink of a region within the tolerance
         if plan is not None:
@@ -293,20 +294,18 @@ def clocks(args, report):
                             f"(limit {PLAN_TOLERANCE_NS:g})")
             report.info(f"{name}/region", f"{len(names) - len(planned)} of {len(names)} clk_tdc sinks in no planned region")
 
-        # Regional gating, the same netlist at both corners
-        if not gated_counted:
-            registers = [sink for sink in tdc if sink[0] == "register"]
-            gated = sum(1 for sink in registers if sink[4])
-            share = 100.0 * gated / len(registers)
-            report.item("clocks/gated", gates > 0 and share >= GATED_PCT,
-                        f"{share:.1f}% of {len(registers)} clk_tdc registers behind the {gates} regional gates "
-                        f"(at least {GATED_PCT:g}%)")
-            for index in list(range(PARTITIONS)) + [None]:
-                own = [sink for sink in registers if partition_of(sink[1]) == index]
-                if own:
-                    report.info(f"clocks/gated/{'top' if index is None else f'partition{index}'}",
-                                f"{100.0 * sum(1 for sink in own if sink[4]) / len(own):.1f}% of {len(own)} registers")
-            gated_counted = True
+        # Regional gating, counted in each run
+        registers = [sink for sink in tdc if sink[0] == "register"]
+        gated = sum(1 for sink in registers if sink[4])
+        share = 100.0 * gated / len(registers)
+        report.item(f"{name}/gated", gates > 0 and share >= GATED_PCT,
+                    f"{share:.1f}% of {len(registers)} clk_tdc registers behind the {gates} regional gates "
+                    f"(at least {GATED_PCT:g}%)")
+        for index in list(range(PARTITIONS)) + [None]:
+            own = [sink for sink in registers if partition_of(sink[1]) == index]
+            if own:
+                report.info(f"{name}/gated/{'top' if index is None else f'partition{index}'}",
+                            f"{100.0 * sum(1 for sink in own if sink[4]) / len(own):.1f}% of {len(own)} registers")
 
 
 # Gray counts

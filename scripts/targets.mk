@@ -31,7 +31,8 @@ FLAT_LIBS_fast = $(FAST_LIB) $(SRAM_FAST_LIBS)
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast
 FLAT_SCRIPTS := scripts/flat_timing.tcl scripts/clock_targets.tcl
 
-.PHONY: targets flat-timing clock-targets gray-targets ir-sum clock-slew floorplan-targets latency-targets targets-cases
+.PHONY: targets flat-timing clock-targets clock-plan gray-targets ir-sum clock-slew floorplan-targets \
+  latency-targets targets-cases
 
 # Every target, each judged even where an earlier one fails
 TARGET_CHECKS := flat-timing clock-targets gray-targets ir-sum clock-slew floorplan-targets latency-targets
@@ -62,6 +63,12 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(TARGETS_DIR)/$(run)/timer.log)
 
 clock-targets: $(TARGETS_DIR)/func_slow/timer.log $(TARGETS_DIR)/func_fast/timer.log
 	$(PYTHON) scripts/check_targets.py clocks --reports $(TARGETS_DIR) --plan $(CLOCK_PLAN)
+
+# The fast corner's plan follows from the slow one through the cells of each region's clock path, and the
+# plan is rewritten in place
+clock-plan: $(TARGETS_DIR)/func_slow/timer.log
+	$(PYTHON) scripts/clock_plan.py --plan $(CLOCK_PLAN) --tree $(TARGETS_DIR)/func_slow/tree.tsv \
+	  --slow-lib $(SLOW_LIB) --fast-lib $(FAST_LIB)
 
 gray-targets: $(TARGETS_DIR)/func_slow/timer.log $(TARGETS_DIR)/func_fast/timer.log
 	$(PYTHON) scripts/check_targets.py gray --reports $(TARGETS_DIR)
