@@ -13,9 +13,9 @@ latency, and the top's registers are set a few tens of picoseconds after
 them, where the ports on the partitions' pins meet hold in both modes.
 
 The trunk and the lines are built by ``flow/eoc_top/trunk.tcl`` in the tree
-stage of the top (``make cts LEVEL=eoc_top``). The latency of every region of
-the routed block is listed in ``flow/clock_plan.csv``, against which the
-target check holds it.
+stage of the top (``make cts LEVEL=eoc_top``). Every region of the block has a
+planned latency at the slow and the fast corner in ``flow/clock_plan.csv``,
+and ``make clock-targets`` holds the routed block to it at both corners.
 
 The H
 -----
@@ -42,7 +42,8 @@ from the mux to the root. Each level is cut into equal segments of at most
 400 um (four and two segments of 396.6 um). The root and the two branch points
 are ``sg13g2_buf_16``, the other five buffers of a path ``sg13g2_buf_8``. All
 four paths have the same cells and the same wire, and the four pins see the
-edge within 2 ps of each other at tree synthesis and within 17 ps once routed.
+edge within 2 ps of each other at tree synthesis. The routed arrivals are
+listed under As built.
 
 The last buffer of each path is the partition's tap. Besides the partition
 pin it drives the two delay lines of the top's registers under that partition.
@@ -104,9 +105,9 @@ neither rebuffers the H nor balances the branches against each other.
 Once the trees stand, the tree stage sets each line at the fast corner, in
 quarter steps, until the mean latency of its registers lies 0.902 ns after
 the mean of the four partitions' clock pins (placement estimate). The lines
-came out at 11 or 12 stages in front of the gates and at 14 to 18 in front of
-the ungated registers, with up to three of them ``sg13g2_buf_4``. The slow
-corner follows from the cells.
+came out at 11 or 12 stages in front of the gates and at 14 to 17 in front of
+the ungated registers, with up to three of them ``sg13g2_buf_4`` (see the
+table of lines under As built). The slow corner follows from the cells.
 
 The offset is set by the ports that lie on the partitions' own pins, where
 the top has no wire to add delay to. Their budgets count from the top's
@@ -136,58 +137,36 @@ Plan
 ----
 
 A region's planned latency counts from the ``clk_tdc`` port of the top. The
-figures are those of the routed block in flat timing with sign-off's
-extraction (slow with maximum and fast with minimum capacitance):
+slow figures are set by hand from the routed block's flat timing with
+sign-off's extraction (maximum capacitance), and are rewritten when the tree
+changes.
 
-.. list-table::
-   :header-rows: 1
+The fast figures are derived from the slow ones by ``make clock-plan``
+(``scripts/clock_plan.py``), so that the fast corner is checked against a
+figure of its own rather than against its own measurement. For each sink of
+a region we take the cells on its clock path from the port, and for each cell
+its delay at fan-out of four in the kit's Liberty of either corner: the mean
+of the rising and falling delay of its clock arc, driving four times the
+capacitance of its own clock input, at the input slew that it gives itself
+there. The region's ratio is the mean over its sinks of the summed fast
+delays over the summed slow ones, and its fast figure is its slow figure
+times that ratio. Wire delay is left out of the ratio.
 
-   * - region
-     - slow (ns)
-     - fast (ns)
-   * - partition gates
-     - 2.02
-     - 0.84
-   * - pair gates
-     - 2.57
-     - 1.08
-   * - partitions' gated leaves
-     - 3.53
-     - 1.50
-   * - partitions' FIFO SRAMs
-     - 3.40
-     - 1.44
-   * - partitions' ungated branch gates
-     - 2.36 and 2.52
-     - 0.98 and 1.05
-   * - partitions' ungated leaves
-     - 3.58
-     - 1.51
-   * - top's counter group gates
-     - 2.75
-     - 1.16
-   * - top's counters and strobes
-     - 3.64
-     - 1.54
-   * - top's pass-through register
-     - 3.56
-     - 1.52
-   * - top's snapshot, ring and reset registers
-     - 3.67
-     - 1.54
-
-The top's registers thus lie 0.03 ns to 0.05 ns after the mean of the
-partitions' leaves at the fast corner, and 0.02 ns (pass-through register)
-to 0.14 ns after it at the slow corner.
+The cells of the tree come to 0.416 (``sg13g2_mux2_2``) to 0.456
+(``sg13g2_inv_16``) of their slow delay at the fast corner, and the paths to
+0.428 to 0.431. The partitions' gated leaves, for example, are planned at
+3.53 ns slow and 3.53 x 0.430 = 1.52 ns fast. The routed block comes out
+about 0.02 ns faster than this at the fast corner.
 
 ``flow/clock_plan.csv`` gives each region as a glob over flat instance names
 (brackets stand for themselves, ``*`` and ``?`` are wildcards), one glob a
 row, with no instance in two rows. Every ``clk_tdc`` register, SRAM clock pin
 and clock gate of the block falls in exactly one row. Every sink of a region
-must lie within 0.3 ns of the region's plan at both corners. The tree stage
+must lie within 0.3 ns of the region's plan at each corner. The tree stage
 does not read the plan. When the partition is rebuilt with a different tree,
-the offset of the lines must be found again against the port windows, and the
-plan rewritten from the routed block.
+the offset of the lines must be found again against the port windows, the
+slow figures rewritten from the routed block and ``make clock-plan`` run
+again.
 
 Shift mode
 ----------
@@ -217,40 +196,16 @@ set at the slow corner and do nothing in functional mode.
 As built
 --------
 
-These figures are from the flat timing of the routed top with the four routed
-partitions (both netlists, sign-off's extraction of both).
+The tables below are written by ``make clock-tables`` from the flat timing of
+the routed top with the four routed partitions (both netlists, sign-off's
+extraction of both, slow with maximum and fast with minimum capacitance).
+Every latency is the latest arrival of the edge that clocks the pin, with
+the flat session's derates. The gated share counts the registers behind any
+of the 28 regional gates (the partition gates, the pair gates and the counter
+groups' gates). The ungated branch's two balance gates in each partition
+never close, so they are not counted.
 
-.. list-table::
-   :header-rows: 1
-
-   * - target
-     - limit
-     - slow
-     - fast
-   * - insertion delay
-     - 5.1 ns
-     - 3.68 ns
-     - 1.56 ns
-   * - skew over the block
-     - 0.8 ns
-     - 0.37 ns
-     - 0.17 ns
-   * - skew within a partition
-     - 0.5 ns
-     - 0.32 ns
-     - 0.16 ns
-   * - worst sink off its region's plan
-     - 0.3 ns
-     - 0.13 ns (FIFO SRAMs)
-     - 0.08 ns (FIFO SRAMs)
-   * - registers behind regional gates
-     - 80 %
-     - 98.6 %
-     -
-
-The gated share counts the registers behind any of the 36 regional gates
-(the partition gates, pair gates and counter groups' gates, and the ungated
-branch's two gates in each partition), out of 19,687 registers.
+.. include:: clock_tree_asbuilt.rst
 
 Sign-off's hold slack on the ports at the partitions' pins, with the lines
 set as above:

@@ -31,7 +31,7 @@ FLAT_LIBS_fast = $(FAST_LIB) $(SRAM_FAST_LIBS)
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast
 FLAT_SCRIPTS := scripts/flat_timing.tcl scripts/clock_targets.tcl
 
-.PHONY: targets flat-timing clock-targets clock-plan gray-targets ir-sum clock-slew floorplan-targets \
+.PHONY: targets flat-timing clock-targets clock-plan clock-tables gray-targets ir-sum clock-slew floorplan-targets \
   latency-targets targets-cases
 
 # Every target, each judged even where an earlier one fails
@@ -69,6 +69,10 @@ clock-targets: $(TARGETS_DIR)/func_slow/timer.log $(TARGETS_DIR)/func_fast/timer
 clock-plan: $(TARGETS_DIR)/func_slow/timer.log
 	$(PYTHON) scripts/clock_plan.py --plan $(CLOCK_PLAN) --tree $(TARGETS_DIR)/func_slow/tree.tsv \
 	  --slow-lib $(SLOW_LIB) --fast-lib $(FAST_LIB)
+
+# As-built tables of doc/clock_tree.rst
+clock-tables: $(foreach run,$(FLAT_RUNS),$(TARGETS_DIR)/$(run)/timer.log)
+	$(PYTHON) scripts/clock_tables.py --reports $(TARGETS_DIR) --plan $(CLOCK_PLAN) --output doc/clock_tree_asbuilt.rst
 
 gray-targets: $(TARGETS_DIR)/func_slow/timer.log $(TARGETS_DIR)/func_fast/timer.log
 	$(PYTHON) scripts/check_targets.py gray --reports $(TARGETS_DIR)

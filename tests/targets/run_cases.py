@@ -74,6 +74,13 @@ def main():
             else:
                 bad += 1
 
+        # The clock tables stop where a run has no tree facts, as the good reports have none
+        status, output = run([sys.executable, "scripts/clock_tables.py", "--reports", str(CASES / "reports_good"),
+                              "--plan", str(CASES / "clock_plan.csv"), "--output", str(work / "tables.rst")])
+        ok = status != 0 and "tree.tsv" in output and not (work / "tables.rst").exists()
+        print(f"{'ok ' if ok else 'BAD'} tables_without_tree: exit {status}, " + (output.strip().splitlines() or ["no output"])[-1])
+        good, bad = good + ok, bad + (not ok)
+
         # Latency benches: the measured latency against the limit, and against a limit below it
         for name, script, limit, rule in [("passthrough_good", "run_passthrough.py", None, "-"),
                                           ("passthrough_limit", "run_passthrough.py", 4, "BENCH FAIL"),
