@@ -73,14 +73,14 @@ set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_valid ring_out_data*}]
 
 # Column interface
 # The periphery answers each col_ack toggle with its next request, which must meet the first synchronizer
-# stage on the following edge. With 0.65 ns for the acknowledge, 0.75 ns for the request (the scan flop's
+# stage on the following edge. With 0.6 ns for the acknowledge, 0.8 ns for the request (the scan flop's
 # 0.34 ns of setup included) and 0.15 ns each way for the top's port buffers, the periphery keeps 4.75 ns
-# of the 6.45 ns cycle. The request takes the larger share because shift mode needs about 0.1 ns of hold
-# delay on it at the fast corner.
+# of the 6.45 ns cycle. The request takes the larger share because shift mode needs hold delay on it at
+# the fast corner.
 # col_req is asynchronous, so bound its path into the first synchronizer stage.
-set_max_delay -ignore_clock_latency 0.75 -from [get_ports col_req*]
+set_max_delay -ignore_clock_latency 0.8 -from [get_ports col_req*]
 # col_ack is launched by a flop and read asynchronously by the periphery.
-set_max_delay -ignore_clock_latency 0.65 -to [get_ports col_ack*]
+set_max_delay -ignore_clock_latency 0.6 -to [get_ports col_ack*]
 # Column data is stable from 1 ns before the request toggles and is captured three edges after the
 # request's first sampling edge, so any path under 3T + 1 ns works. Two periods leave one for setup,
 # uncertainty, the skew between the synchronizer and the capture flops, and the top's wire.
@@ -94,6 +94,10 @@ set_max_delay -ignore_clock_latency 12.9 -from [get_ports {col_lead_* col_trail_
 set_input_delay {*}$tdc -max 1.0 [get_ports scan_in*]
 set_input_delay {*}$tdc -min 0.0 [get_ports scan_in*]
 set_max_delay -ignore_clock_latency 6.45 -to [get_ports scan_out*]
+# scan_in holds still while scan_en is 0, so its crossing into the chains that start on clk_ser and clk_ring
+# flops needs a bound only to stay timed. It gets one clk_ser period rather than the clk_tdc period of the
+# real crossings, because in the assembled block the top's budget and wire to the pin come first.
+set_max_delay -ignore_clock_latency 10.0 -from [get_ports scan_in*] -to [get_clocks {clk_ser clk_ring}]
 
 # Crossings between the functional clocks
 # Every crossing is a Gray pointer, a toggle or a level into a three-flop synchronizer, or a word that a

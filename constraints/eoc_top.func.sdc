@@ -79,11 +79,11 @@ set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_ser] -to [get_pin
 # data and acknowledge paths from their pins. Here we bound our port buffers and wires. A partition's view
 # checks col_req and the data against its clock pin, so those two bounds also take in its insertion delay.
 # Its view also folds its own path from col_req to the first synchronizer stage into the setup at the pin,
-# so the request's bound is the whole way to that stage: the partition's 0.75 ns and our 0.15 ns. The data's
+# so the request's bound is the whole way to that stage: the partition's 0.8 ns and our 0.15 ns. The data's
 # view takes in the partition's input buffers and the hold delay of shift mode (1.1 ns at the slow corner),
 # and the data have the partition's 12.9 ns in all, so their bound is 2.0 ns here.
 set partitions {g_partition[*].u_partition}
-set_max_delay -ignore_clock_latency 0.9 -from [get_ports col_req*] -to [get_pins $partitions/col_req*]
+set_max_delay -ignore_clock_latency 0.95 -from [get_ports col_req*] -to [get_pins $partitions/col_req*]
 set_max_delay -ignore_clock_latency 2.0 -from [get_ports {col_lead_* col_trail_* col_pixel*}] \
   -to [get_pins [list $partitions/col_lead_* $partitions/col_trail_* $partitions/col_pixel*]]
 set_max_delay -ignore_clock_latency 0.15 -from [get_pins $partitions/col_ack*] -to [get_ports col_ack*]

@@ -19,23 +19,23 @@ proc set_output_delay {args} {
   timer_set_output_delay {*}$args
 }
 
-# Arrival of a clock edge at a register pin, early or late at one corner, after the edge. clk_scan is read
-# through clk_tdc, whose path it shares from the test muxes on; with test_mode free its own late arrival
-# also counts the mux select.
+# Arrival of a clock edge at a register pin, early or late at one corner, after the edge. In the flow,
+# where test_mode is free, clk_scan is read through clk_tdc, whose path it shares from the test muxes on,
+# since its own late arrival there also counts the mux select. In shift mode clk_tdc is held and clk_scan
+# is read itself.
 proc reference_arrival {pin clock fall corner side} {
-  if {$clock eq "clk_scan"} {
-    set clock clk_tdc
-  }
   set mark [expr {$fall ? "v" : "^"}]
   set transition [expr {$fall ? "f" : "r"}]
   with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-  set head "($clock $mark) "
-  set at [string first $head $text]
-  if {$at < 0 || ![regexp "$transition (\\S+):(\\S+)" [string range $text $at end] -> early late]} {
-    error "no $clock arrival at [get_full_name $pin] at the $corner corner"
+  set names [expr {$clock eq "clk_scan" ? {clk_tdc clk_scan} : [list $clock]}]
+  foreach name $names {
+    set at [string first "($name $mark) " $text]
+    if {$at >= 0 && [regexp "$transition (\\d\\S*):(\\d\\S*)" [string range $text $at end] -> early late]} {
+      set edge [lindex [[lindex [get_clocks $name] 0] waveform] [expr {$fall ? 1 : 0}]]
+      return [expr {[set $side] - $edge}]
+    }
   }
-  set edge [lindex [[lindex [get_clocks $clock] 0] waveform] [expr {$fall ? 1 : 0}]]
-  return [expr {[set $side] - $edge}]
+  error "no $clock arrival at [get_full_name $pin] at the $corner corner"
 }
 
 # The flow's sessions hold both corners; a session of one corner names it twice

@@ -306,6 +306,9 @@ proc timer_output {command words} {
 # The partitions' bounds to their output ports, by hierarchical pin: {command flags value}
 set port_bounds [dict create]
 
+# The partitions' bounds from their input ports, by hierarchical pin: a list of {command flags value to}
+set input_bounds [dict create]
+
 proc apply_exception {level where text command arguments} {
   set exception [convert_exception $level $arguments]
   set moved_from [dict get $exception moved_from]
@@ -322,6 +325,34 @@ proc apply_exception {level where text command arguments} {
     if {$level ne "top"} {
       foreach pin $moved_to {
         dict set ::port_bounds [get_full_name $pin] $bound
+      }
+      if {[llength $moved_from] && ![llength $moved_to] && ![llength [dict get $exception through]]} {
+        foreach pin $moved_from {
+          dict lappend ::input_bounds [get_full_name $pin] [concat $bound [list [dict get $exception to]]]
+        }
+      }
+    } elseif {[llength $moved_to] && ![llength $moved_from]} {
+      # A top bound that ends at a partition's input pin covers the top's wires up to it, and the partition
+      # bounds its own paths from that pin on. Where both bound a flat path, its bound is their sum.
+      foreach pin $moved_to {
+        set name [get_full_name $pin]
+        if {![dict exists $::input_bounds $name]} {
+          continue
+        }
+        foreach inner [dict get $::input_bounds $name] {
+          lassign $inner inner_command inner_flags inner_value inner_to
+          if {$inner_command ne $command || $inner_flags ne [dict get $exception flags]} {
+            error "the partition's bound from $name is '$inner_command $inner_flags', which does not add to this one"
+          }
+          set total [format %.6g [expr {[dict get $exception value] + $inner_value}]]
+          set words [concat [dict get $exception flags] [dict get $exception from] [dict get $exception first] \
+            -through [list $pin] $inner_to $total]
+          set output [timer_output $command $words]
+          if {$output ne ""} {
+            error $output
+          }
+          append detail ", and $total ns on through $name where the partition bounds $inner_value ns from it"
+        }
       }
     } elseif {[llength $moved_from]} {
       # The partition's view reaches its output pins through clocked arcs, so no path of the top's own run

@@ -52,16 +52,17 @@ clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 {*}$::env(CTS_
 report_cts -out_file $::env(REPORTS_DIR)/4_cts.cts.rpt
 
 # lines against the partitions
-# The lines are set at the fast corner, where the ports on the partitions' own
-# pins leave the top's registers the narrowest window. The column request and
-# the ring inputs in shift want the registers late against the partitions'
-# clk_tdc pins, col_ack in shift and the Gray counts want them early. The
-# offset of 0.902 ns from the pins is read at this stage's estimate, and put
-# every one of these holds 0.005 ns to 0.021 ns clear at sign-off once routed.
+# The top's registers are the reference of every budget at the top, and the
+# block's windows count from the mean of all its registers, nearly all of
+# them in the partitions. The lines therefore put the top's registers at the
+# partitions' own mean, 2.02 ns after their clock pin at the slow corner
+# (run p11), where the late edges of the windows and the reset to the
+# partitions bind. At the fast corner the lines then come out 0.1 ns or so
+# early, which the early edges, checked there, can take.
 set_propagated_clock [all_clocks]
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
-  if {[balance_delay_lines 0.902] == 0} {
+  if {[balance_delay_lines slow 2.02] == 0} {
     break
   }
   detailed_placement

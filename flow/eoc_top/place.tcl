@@ -10,7 +10,9 @@ scan_stitch {sg13g2_sdf*} {32 33 34 35} sg13g2_dllrq_1 sg13g2_tiehi $::env(REPOR
 # port buffers
 # A buffer at every switching port, the clock ports aside, whose trees start
 # at the test muxes. The buffers of the north ports fill the band, each beside
-# its own port; the rest sit at their ports and are legalized with the spine.
+# its own port and the partition pin right under it. The rest sit at their
+# ports and are legalized with the spine; they drive wires up to 2 mm long, so
+# they start at sg13g2_buf_4.
 set block [ord::get_db_block]
 set band [$block findGroup port_band]
 set band_box [lindex [[$block findRegion port_band] getBoundaries] 0]
@@ -32,7 +34,9 @@ foreach bterm [$block getBTerms] {
   set pin [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_1 -buffer_name port_buffer -net_name port_net
+  set north_port [expr {$y >= [$band_box yMin]}]
+  set cell [expr {$north_port ? "sg13g2_buf_1" : "sg13g2_buf_4"}]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell -buffer_name port_buffer -net_name port_net
   set inst ""
   foreach iterm [[$bterm getNet] getITerms] {
     if {[string match port_buffer* [[$iterm getInst] getName]]} {
@@ -42,7 +46,7 @@ foreach bterm [$block getBTerms] {
   if {$inst == ""} {
     error "no buffer found at port [$bterm getName]"
   }
-  if {$y >= [$band_box yMin]} {
+  if {$north_port} {
     lappend north [list $x $inst]
   } else {
     lappend others [list $x $y $inst]

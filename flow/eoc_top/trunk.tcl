@@ -224,13 +224,13 @@ proc set_line_quarters {name quarters} {
   return 1
 }
 
-# Sets each line so that the mean latency of its registers at the fast corner
-# lies offset after the mean of the partitions' clock pins, to the nearest
-# quarter stage; returns the number of lines changed
-proc balance_delay_lines {offset} {
-  set pins [lmap partition [macros_of eoc_partition] {clock_arrival [$partition getName]/clk_tdc fast}]
+# Sets each line so that the mean latency of its registers at one corner lies
+# offset after the mean of the partitions' clock pins, to the nearest quarter
+# stage; returns the number of lines changed
+proc balance_delay_lines {corner offset} {
+  set pins [lmap partition [macros_of eoc_partition] {clock_arrival [$partition getName]/clk_tdc $corner}]
   set target [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $offset}]
-  set latencies [dict get [clock_sink_latencies clk_tdc fast] register]
+  set latencies [dict get [clock_sink_latencies clk_tdc $corner] register]
   set changed 0
   dict for {name line} $::delay_lines {
     if {[dict get $line kind] == "scan"} {
@@ -244,7 +244,7 @@ proc balance_delay_lines {offset} {
       error "no registers behind $name"
     }
     set mean [expr {[tcl::mathop::+ {*}$found] / [llength $found]}]
-    set stage [line_stage $name fast clk_tdc]
+    set stage [line_stage $name $corner clk_tdc]
     set quarters [expr {round(4 * ($target - $mean) / $stage)}]
     puts [format "line %-16s %4d registers  mean %.3f ns  aim %.3f ns  %2d stages of %.3f ns, %d of buf_4  %+d/4" \
       $name [llength $found] $mean $target [dict get $line count] $stage [dict get $line trim] $quarters]
@@ -285,17 +285,19 @@ proc add_scan_lines {} {
   }
 }
 
-proc mean_register_latency {clock} {
-  set latencies [dict values [dict get [clock_sink_latencies $clock slow] register]]
+proc mean_register_latency {clock corner} {
+  set latencies [dict values [dict get [clock_sink_latencies $clock $corner] register]]
   return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 }
 
 # The mux inputs are timed rather than its output, whose late arrival also
-# counts test_mode's path through the select
+# counts test_mode's path through the select. Shift runs at 40 ns, so only
+# hold binds there, and the lines are set at the fast corner where it does.
 proc balance_scan_lines {} {
-  set scan_offset [expr {[clock_arrival u_tdc_clock_mux.u_cell/A1 slow clk_scan] \
-    - [clock_arrival u_tdc_clock_mux.u_cell/A0 slow clk_tdc]}]
-  set shift_latency [expr {$scan_offset + [mean_register_latency clk_tdc]}]
+  set corner fast
+  set scan_offset [expr {[clock_arrival u_tdc_clock_mux.u_cell/A1 $corner clk_scan] \
+    - [clock_arrival u_tdc_clock_mux.u_cell/A0 $corner clk_tdc]}]
+  set shift_latency [expr {$scan_offset + [mean_register_latency clk_tdc $corner]}]
   set changed 0
   dict for {name line} $::delay_lines {
     if {[dict get $line kind] != "scan"} {
@@ -303,14 +305,14 @@ proc balance_scan_lines {} {
     }
     set pin [dict get $line pin]
     if {[dict get $line clock] == "partition"} {
-      set target [expr {$scan_offset + [clock_arrival [regsub {clk_scan$} $pin clk_tdc] slow]}]
+      set target [expr {$scan_offset + [clock_arrival [regsub {clk_scan$} $pin clk_tdc] $corner]}]
     } else {
       set clock [dict get $line clock]
-      set below [expr {[mean_register_latency $clock] - [clock_arrival [regsub {A1$} $pin A0] slow $clock]}]
+      set below [expr {[mean_register_latency $clock $corner] - [clock_arrival [regsub {A1$} $pin A0] $corner $clock]}]
       set target [expr {$shift_latency - $below}]
     }
-    set arrival [clock_arrival $pin slow clk_scan]
-    set stage [line_stage $name slow clk_scan]
+    set arrival [clock_arrival $pin $corner clk_scan]
+    set stage [line_stage $name $corner clk_scan]
     set steps [expr {round(($target - $arrival) / $stage)}]
     puts [format "line %-16s clk_scan at %s %.3f ns  aim %.3f ns  %2d stages of %.3f ns  %+d" \
       $name $pin $arrival $target [dict get $line count] $stage $steps]
