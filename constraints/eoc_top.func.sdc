@@ -89,12 +89,13 @@ set_max_delay -ignore_clock_latency 2.0 -from [get_ports {col_lead_* col_trail_*
 set_max_delay -ignore_clock_latency 0.15 -from [get_pins $partitions/col_ack*] -to [get_ports col_ack*]
 
 # Scan ports
-# The chains carry no data while scan_en is 0, but the timer still sees the flops' scan inputs. Time
-# scan_in against clk_tdc with a light budget of 0.3 ns, which leaves the port buffer and the wire to
-# the top's own chains their time; the partitions' chains start on falling-edge flops and so get half a
-# period, and chains that start in another domain fall under the crossing bounds below. scan_out shows the last flop of a chain, of any domain, so bound it like
+# The chains carry no data while scan_en is 0, but the timer still sees the flops' scan inputs. scan_in
+# holds still in this mode, so it is timed as if it changed right at the mean clock edge, which leaves the
+# port buffer and the wire of up to 2 mm to a partition's first flop their time. The partitions' chains
+# start on falling-edge flops and so get half a period, and chains that start in another domain fall under
+# the crossing bounds below. scan_out shows the last flop of a chain, of any domain, so bound it like
 # col_ack instead of tying it to one clock.
-set_input_delay {*}$tdc -max 0.3 [get_ports scan_in*]
+set_input_delay {*}$tdc -max 0.0 [get_ports scan_in*]
 set_input_delay {*}$tdc -min 0.0 [get_ports scan_in*]
 set_max_delay -ignore_clock_latency 6.45 -to [get_ports scan_out*]
 
