@@ -1641,6 +1641,44 @@ module eoc_tb;
       fail($sformatf("%0d of %0d cases came out", checked, cases.size()));
   endtask
 
+  // Gap in ring cycles between a write frame and the first STATUS read behind it that finds the
+  // clk_tdc handshake idle, found by growing the gap one cycle per try. Run it in test mode only,
+  // where one clock drives every domain and the count is exact. -1 means that even the closest
+  // read found the handshake idle.
+  task automatic handshake_cycles(input int p, input logic [15:0] address, input logic [15:0] data,
+                                  output int cycles);
+    int write_tag;
+    int read_tag;
+    logic [7:0] write_status;
+    logic [7:0] read_status;
+    logic [15:0] value;
+
+    cycles = -1;
+    for (int gap = 0; gap < 40; gap++) begin
+      ring.send(8'(p), COMMAND_WRITE, address, data, write_tag);
+      ring.send_gap(gap);
+      ring.send(8'(p), COMMAND_READ, ADDRESS_STATUS, 16'h0000, read_tag);
+      ring.wait_result(write_tag, write_status, value);
+      ring.wait_result(read_tag, read_status, value);
+      if (write_status != STATUS_DONE || read_status != STATUS_DONE) begin
+        fail($sformatf("partition %0d, write to %h with gap %0d: status %h, STATUS read %h", p, address, gap,
+                       write_status, read_status));
+        return;
+      end
+      if (!value[2]) begin
+        if (gap > 0)
+          cycles = gap;
+        return;
+      end
+
+      // Let the handshake finish before the next try
+      do
+        ring.exchange(p, COMMAND_READ, ADDRESS_STATUS, 16'h0000, read_status, value);
+      while (read_status == STATUS_DONE && value[2]);
+    end
+    fail($sformatf("partition %0d: write to %h still busy after 40 cycles", p, address));
+  endtask
+
   // Test mode with scan_en at 0, where clk_scan clocks every domain and the functional clocks stand still
   task automatic test_scan();
     logic [11:0] count;
@@ -1697,6 +1735,25 @@ module eoc_tb;
     end while (status == STATUS_BUSY && tries < 8);
     if (status != STATUS_DONE || value !== 16'h0000)
       fail($sformatf("snapshot read in test mode: status %h, data %h after %0d tries", status, value, tries));
+
+    // Mask write against split-tap write
+    // A split-tap write is done on the first clk_tdc edge that sees it. A mask write waits for the
+    // pair's enable register to open the gate and for the acknowledge flop behind that gate, and
+    // only the next edge may report it done, so its handshake must last at least two cycles longer.
+    // Both writes keep the reset values.
+    for (int p = 0; p < PARTITIONS; p++) begin
+      int split_cycles;
+      int mask_cycles;
+      handshake_cycles(p, ADDRESS_SPLIT_LOW, 16'd17, split_cycles);
+      handshake_cycles(p, ADDRESS_MASK + 16'(4 * (2 * p + 1)), 16'h0000, mask_cycles);
+      $display("partition %0d: clk_tdc handshake of a split-tap write %0d cycles, of a mask write %0d", p,
+               split_cycles, mask_cycles);
+      if (split_cycles < 0 || mask_cycles < 0)
+        fail($sformatf("partition %0d: the STATUS read came too late to time the handshake", p));
+      else if (mask_cycles < split_cycles + 2)
+        fail($sformatf("partition %0d: mask write done %0d cycles after a split-tap write, expected 2 or more", p,
+                       mask_cycles - split_cycles));
+    end
   endtask
 
   // Run
