@@ -446,4 +446,7 @@ counter against its own event count. Its runs:
      - ``test_mode`` at 1 and ``scan_en`` at 0 with the functional clocks
        stopped. Count A steps on every ``clk_scan`` edge, and ring frames
        reach every partition and take a counter snapshot at the top, five
-       ``clk_scan`` cycles through the ring
+       ``clk_scan`` cycles through the ring. A mask write's ``clk_tdc``
+       handshake, timed by STATUS reads, lasts at least two cycles longer
+       than a split-tap write's (the pair's enable register and gated
+       acknowledge)
