@@ -1,0 +1,234 @@
+Mutant survivors at the frozen RTL
+==================================
+
+The sign-off mutants check draws 30 mutants over all modules and 20 more in
+control logic, runs every bench run on each, and counts a mutant caught when
+a run fails or hangs. At the frozen RTL (``07ef508``) four mutants survived
+the present bench: 8 and 91 in the partition's draw, 94 and 105 in the top's.
+Two more partition mutants that an older full run listed (16, ``scan_clk``
+of the ring clock mux stuck at 0, and 95, a constant of the ``clk_ser``
+handshake destination's state) are caught by the present bench, in the
+``scan`` and ``resets`` runs.
+
+Of the four, 94 changes a port under a legal stimulus and is now caught by
+the ``scan`` run. The other three cannot change any port, and ``make formal``
+proves that on the whole level under the specification's input rules. The
+sign-off check still lists them as survivors: its own proof knows no input
+rules, such as the minimum reset length, and did not show them equivalent.
+
+Outcome
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - mutant
+     - outcome
+   * - partition, all
+     - 8: ``u_ring.u_tdc_destination.u_request_sync.stage1`` never reset
+     - proved unable to change a port (``request_sync``), still a survivor
+       in the check
+   * - partition, control
+     - 91: ``!clearing`` stuck at 1 in ``walk_write_now``
+     - proved unable to change a port (``walk_write``), still a survivor in
+       the check
+   * - top, control
+     - 94: ``mask_request == mask_done`` inverted in the logic of
+       ``g_partition[1]...u_tdc_registers.write_done``
+     - caught by ``test=scan``
+   * - top, control
+     - 105: ``accept`` inverted as the load condition of
+       ``u_counters.column``
+     - proved unable to change a port (``snapshot_column``), still a
+       survivor in the check
+
+Mutant 94: the mask write's done
+--------------------------------
+
+In the mutant, ``eoc_tdc_registers`` reports a mask write done while the
+pair's acknowledge still differs from its request, and not when it arrives.
+The write is then acknowledged two ``clk_tdc`` cycles early, on the same
+edge as the pair writes the mask word, so the ring sees its handshake idle
+earlier. Nothing is lost or corrupted, which is why no run noticed. With
+asynchronous clocks the difference is seen only now and then, as a STATUS
+read that finds ``tdc_busy`` clear one ring edge early.
+
+In test mode every domain runs on ``clk_scan``, so the handshake's length is
+exact. The ``scan`` run now sends a write frame and, after a gap that grows
+by one cycle per try, a STATUS read to the same partition, and takes the
+smallest gap at which the read finds the ``clk_tdc`` handshake idle. It does
+this for a split-tap write and a mask write in each partition, both with the
+reset values. A split-tap write is done on the first edge that sees it. A
+mask write must also wait for the pair enable register to open the gate and
+for the gated acknowledge flop, and may be reported done only after that
+(Elazig-EOC specification, section Column pair), so its gap must be at least
+two cycles longer. The original reads 7 and 10 cycles in every partition.
+
+The check's run of mutant 94 (``build/signoff-mut-top/mutants/runs/94.log``)::
+
+   partition 0: clk_tdc handshake of a split-tap write 7 cycles, of a mask write 10
+   partition 1: clk_tdc handshake of a split-tap write 7 cycles, of a mask write 8
+   ERROR at 63823.100 ns: partition 1: mask write done 1 cycles after a split-tap write, expected 2 or more
+   BENCH FAIL: 1 errors
+
+and its row in ``mutants.csv``::
+
+   94,control,caught,test=scan,"rtl/eoc_tdc_registers.sv:73: 'mask_request == mask_done' inverted, ..."
+
+The ``scan`` run now ends at about 124 us of simulated time, and the bench
+check of the top still passes (17 of 17 items, 41 s for all runs).
+
+The proofs
+----------
+
+Each proof reads the whole level with Yosys's SystemVerilog front end and
+checks it with SymbiYosys (``abc pdr``, multiclock, so every clock and reset
+is a free input that may change in any step). A tap module brings out the
+nodes around the mutant. The checker keeps a copy of the mutated node as the
+mutant has it, beside the original, and asserts that every reader of the node
+gets the same value from both. As long as that holds, the rest of the mutated
+level runs exactly as the original, so no port can differ.
+
+Every level input that is not constrained below is free. The SRAMs are empty
+shells whose read data is free, which covers any content. The kit's clock
+mux and clock gate are modelled by their function (``formal/cells.sv``), and
+the RTL's own assertions are not read. Every proof starts from the power-up
+reset, all three reset pins low in the first step, with every flop that has
+no reset at an arbitrary value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - level
+     - assertion
+     - environment beyond power-up
+     - control that must fail
+   * - ``walk_write``
+     - ``eoc_partition``
+     - ``walk_write_now`` equals ``state == WALK && !r1_valid`` in every step
+     - none
+     - no power-up reset
+   * - ``request_sync``
+     - ``eoc_partition``
+     - on every edge of the synchronizer's clock outside reset, the mutant's
+       stage 1 (a flop that is never reset) held the same value as the
+       original's
+     - ``test_mode`` constant (one task for each mode); at least four edges
+       of the selected ring clock while ``rst_tdc_n`` is low; in func mode a
+       ``clk_tdc`` edge between two ``clk_ring`` edges
+     - two ring edges per reset
+   * - ``snapshot_column``
+     - ``eoc_top``
+     - whenever a bit of ``u_counters.request`` is set, the mutant's column
+       register equals the original's
+     - none
+     - a column register that never loads
+
+Mutant 91. A walk write (state ``WALK``) starts only from ``ser_write_valid``,
+and the ``clk_ser`` handshake destination starts a transfer only while
+``hold`` (the read side's ``clearing``) is low. ``clearing`` rises only with
+``rst_ser_n``, which also returns both state machines to idle. The mutated
+term therefore equals the original in every reachable state. The control
+leaves out the power-up reset: any divergence needs a walk write, which
+first waits for the 256 cycles of clearing, too deep for a quick
+counterexample, while without the reset the read side may start in ``WALK``
+with ``clearing`` set.
+
+Mutant 8. The specification asks every reset pin to stay low for at least
+200 ns with all clocks running (Elazig-EOC specification, section Resets),
+which is four ``clk_ring`` periods. Within three ring edges of ``rst_tdc_n``
+falling, the ring side has seen the destination in reset and cleared its
+request toggle, and the next ``clk_tdc`` edge loads that 0 into the mutant's
+stage 1. The proof states the rule in edges: a ring edge in the same step
+as the reset's fall does not count, and a ``clk_tdc`` edge in the same step
+as a ring edge does not count as lying between two of them. A reset of only
+two ring edges (the control) lets a stage 1 that was set before the reset,
+or at power-up, reach stage 2.
+
+Mutant 105. The counter groups read ``column`` only while their snapshot
+request is out. The request follows the accepting cycle, in which the
+mutant's register holds the column it loaded one cycle before. The snapshot
+index is the handshake destination's payload, which holds for the three
+settle cycles before ``snap_valid`` rises, so the two columns agree.
+
+``make formal`` runs the three proofs one task at a time and fails unless
+every proof task ends PASS and every control task ends FAIL, so a failed,
+undecided or timed-out proof (600 s limit per task) fails the target. Its
+output on ``2fa793b``::
+
+   walk_write proof: PASS as expected
+   walk_write control: FAIL as expected
+   request_sync func: PASS as expected
+   request_sync test: PASS as expected
+   request_sync control: FAIL as expected
+   snapshot_column proof: PASS as expected
+   snapshot_column control: FAIL as expected
+   formal: PASS
+
+It takes 95 s. The solver's lines, from ``build/formal/*.log``::
+
+   [walk_write_proof] summary: engine_0 (abc pdr) returned PASS
+   [walk_write_control] summary:   failed assertion walk_write._witness_.check_assert_walk_write_v_47_1877 at walk_write.v:47.13-47.47
+   [request_sync_func] summary: engine_0 (abc pdr) returned PASS
+   [request_sync_test] summary: engine_0 (abc pdr) returned PASS
+   [request_sync_control] summary:   failed assertion request_sync._witness_.check_assert_request_sync_v_95_1934 at request_sync.v:95.7-95.66 step 3
+   [snapshot_column_proof] summary: engine_0 (abc pdr) returned PASS
+   [snapshot_column_control] summary:   failed assertion snapshot_column._witness_.check_assert_snapshot_column_v_58_8613 at snapshot_column.v:58.7-58.39 step 39
+
+The target was seen to fail once on a bad input: with the column register of
+``snapshot_column.v`` never loaded in the proof task too, the proof failed at
+step 40 and ``make formal`` ended with ``formal: FAIL: snapshot_column
+snapshot_column/proof``. A first version of ``request_sync`` counted a ring
+edge in the step of the reset's fall, which the design's flops do not see
+in reset, and failed at step 20 on a reset that had only three effective
+edges. The edge rules above come from that trace.
+
+Figures
+-------
+
+Mutants-only runs of the check (``--only mutants -j 3``). The figures before
+come from runs on the bench before ``b476aa2``, the ones after from runs on
+``b476aa2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all, before
+     - control, before
+     - all, after
+     - control, after
+     - survivors after
+   * - partition
+     - 96.7% (29 of 30)
+     - 95% (19 of 20)
+     - 96.7% (29 of 30)
+     - 95% (19 of 20)
+     - 8, 91 (proved)
+   * - top
+     - 100% (30 of 30)
+     - 90% (18 of 20)
+     - 100% (30 of 30)
+     - 95% (19 of 20)
+     - 105 (proved)
+
+The partition's figures before are from ``build/signoff-mut-partition-before``
+(at ``148074f``), after from ``build/signoff-mut-partition``. The top's
+before are from the earlier run ``/var/cache/eoc-build/mutants-dev/top-after``
+on the same RTL and bench, after from ``build/signoff-mut-top``. The bars are
+85% and 70%, so both levels passed before as well.
+
+What was not run or not covered
+-------------------------------
+
+- The full sign-off, coverage and gate-level simulation were not run with the
+  new ``scan`` run. Only the design and bench checks (top) and the two
+  mutants-only runs were.
+- The proofs hold ``test_mode`` constant. A change of mode while
+  ``rst_tdc_n`` is low is not covered for mutant 8.
+- The proofs take the SRAMs as free outputs and the clock cells as their
+  functions, not the kit's models.
+- The sign-off check cannot take these proofs into account, so mutants 8, 91
+  and 105 stay listed as survivors in its report.
