@@ -223,9 +223,10 @@ on the same RTL and bench, after from ``build/signoff-mut-top``. The bars are
 What was not run or not covered
 -------------------------------
 
-- The full sign-off, coverage and gate-level simulation were not run with the
-  new ``scan`` run. Only the design and bench checks (top) and the two
-  mutants-only runs were.
+- The full sign-off and gate-level simulation were not run with the new
+  ``scan`` run, nor the partition's coverage. The top's design, bench and
+  coverage checks were (coverage unchanged at 99.5% of lines and 99.4% of
+  branches), besides the two mutants-only runs.
 - The proofs hold ``test_mode`` constant. A change of mode while
   ``rst_tdc_n`` is low is not covered for mutant 8.
 - The proofs take the SRAMs as free outputs and the clock cells as their
