@@ -10,6 +10,7 @@ endif
 
 include tools/flow.mk
 include scripts/targets.mk
+include scripts/antenna.mk
 
 PYTHON ?= python3
 STAGE  := $(PYTHON) scripts/stage.py

@@ -70,6 +70,7 @@ function_lane() {
   step target-cases 15 python3 tests/targets/run_cases.py
   step stage-cases 5 bash tests/cases/stage/run_cases.sh
   step port-buffer-cases 5 bash tests/cases/port_buffers/run_cases.sh
+  step antenna-cases 5 bash tests/cases/antenna/run_cases.sh
   until [ -e "$out/partition-routed" ] || [ $SECONDS -ge $deadline ]; do sleep 5; done
   step partition-early 30 signoff run signoff/eoc_partition.toml --early build/eoc_partition/3_place.def -j "$half" \
     --out "$out/partition-early"
