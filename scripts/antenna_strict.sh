@@ -8,6 +8,7 @@ decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$gds" ] || { echo "antenna: no GDS at $gds" >&2; exit 1; }
 [ -f "$decks/antenna.drc" ] || { echo "antenna: no antenna.drc under $decks" >&2; exit 1; }
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
 
 # Stricter copy of the deck, made fresh for each run. The kit deck treats a net as protected
 # once a diode joins it at any layer, so a gate whose diode only a higher metal reaches passes.
@@ -31,4 +32,5 @@ klayout -b -r "$deck" -rd input="$gds" -rd topcell="$top" -rd report="$report" \
   -rd threads="$threads" > "$log" 2>&1 || status=$?
 took=$(( $(date +%s) - start ))
 echo "antenna: $top took $took s, klayout exit $status" | tee -a "$log"
-[ $status -eq 0 ] || { tail -n 5 "$log" >&2; exit 1; }
+# klayout exits 0 even when it cannot write the report
+[ $status -eq 0 ] && [ -s "$report" ] || { tail -n 5 "$log" >&2; exit 1; }
