@@ -24,6 +24,6 @@ antenna-strict-top:
 	@scripts/antenna_strict.sh $(ANTENNA_TOP_GDS) $(ANTENNA_TOP_CELL) $(ANTENNA_DIR) $(ANTENNA_THREADS); \
 	status=$$?; $(PYTHON) scripts/check_antenna.py $(ANTENNA_DIR)/$(ANTENNA_TOP_CELL).lyrdb || status=1; exit $$status
 
-# Hand-written reports that the check must pass or fail
+# Hand-written reports that the check must pass or fail, and the strict deck on two small layouts
 antenna-cases:
 	bash tests/cases/antenna/run_cases.sh

@@ -131,7 +131,10 @@ def main():
         over = [entry for entry in entries if judge(entry) == "FAIL"]
         worst = max((entry["ratio"] for entry in entries if entry["ratio"] is not None), default=None)
         worst_text = f", worst ratio {worst:.1f}" if worst is not None else ""
-        summary = f"{path.name}: {len(entries)} entries, {len(over)} over the allowance{worst_text}"
+        places = len({(entry["cell"], entry["at"]) for entry in entries})
+        places_over = len({(entry["cell"], entry["at"]) for entry in over})
+        summary = f"{path.name}: {len(entries)} entries at {places} gates, {len(over)} over the allowance " \
+            f"at {places_over} gates{worst_text}"
         if over:
             print(f"FAIL antenna: {summary}")
             failed = True
