@@ -6,6 +6,7 @@ gds=$1 top=$2 out=$3 threads=${4:-4}
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
 [ -f "$gds" ] || { echo "antenna: no GDS at $gds" >&2; exit 1; }
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 [ -f "$decks/antenna.drc" ] || { echo "antenna: no antenna.drc under $decks" >&2; exit 1; }
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
@@ -13,7 +14,8 @@ out=$(cd "$out" && pwd)
 # Stricter copy of the deck, made fresh for each run. The kit deck treats a net as protected
 # once a diode joins it at any layer, so a gate whose diode only a higher metal reaches passes.
 # Here every ratio is zeroed only where the diode is already on the net at that layer, and the
-# limit without diode applies throughout.
+# limit without diode applies throughout. The copy lives outside the kit, so its script_dir is
+# pointed back at the kit for the rule values.
 deck=$out/$top.strict.drc
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
     -e "s|^ *script_dir = .*|script_dir = '$decks'|" "$decks/antenna.drc" > "$deck"
