@@ -6,14 +6,14 @@ import sys
 import xml.etree.ElementTree as ElementTree
 from pathlib import Path
 
-# A metal ratio up to 220, against the rule's 200, may stand on the strict reading: the sign-off
-# notes for this kit allow it there, because the kit's own deck passes every one of these nets
-# and the strict copy only stops crediting a diode that a higher metal joins.
+# A metal ratio up to 220, against the rule's 200, may stand on this stricter reading, as the
+# sign-off notes for this kit allow. The reading goes beyond the kit's own deck, which credits a
+# diode joined at any layer, so a small excess is tolerated there and nowhere else.
 METAL_RULE = "Ant.b"
 METAL_LIMIT = 200.0
 METAL_ALLOWED = 220.0
 
-# The deck's last rule. Its category is written only when the deck ran to the end.
+# The deck's last rule, whose category is missing from a report that stops part-way
 LAST_RULE = "Ant.i"
 
 # Cumulative ratio that each rule of the deck compares, by the layer in its name
@@ -101,7 +101,8 @@ def read_report(path):
 def judge(entry):
     """FAIL, or OPEN for a metal ratio within the allowance."""
     family = entry["rule"].partition("_")[0]
-    if family == METAL_RULE and entry["limit"] == METAL_LIMIT and entry["ratio"] <= METAL_ALLOWED:
+    ratio = entry["ratio"]
+    if family == METAL_RULE and entry["limit"] == METAL_LIMIT and ratio is not None and ratio <= METAL_ALLOWED:
         return "OPEN"
     return "FAIL"
 
