@@ -11,6 +11,7 @@ endif
 include tools/flow.mk
 include scripts/targets.mk
 include scripts/formal.mk
+include scripts/antenna.mk
 
 PYTHON ?= python3
 STAGE  := $(PYTHON) scripts/stage.py
