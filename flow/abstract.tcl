@@ -28,5 +28,45 @@ read_spef $::env(RESULTS_DIR)/5_3_eco.spef
 
 write_timing_model -library_name ${design}_$corner $::env(RESULTS_DIR)/${design}_$corner.lib
 if {$corner == "slow"} {
+  # Supply pins on TopMetal1 alone
+  # The chip joins the block from TopMetal2, so the rail ends on Metal1 at the outline
+  # are left out of the pins. At the top the partitions' TopMetal1 straps are taken in,
+  # since the chip drops its vias onto them as well as onto the spine's.
+  set block [ord::get_db_block]
+  set top_metal [[ord::get_db_tech] findLayer TopMetal1]
+  foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] == $top_metal} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      odb::dbBPin_destroy $bpin
+    }
+    foreach inst [$block getInsts] {
+      set iterm [$inst findITerm $name]
+      if {![[$inst getMaster] isBlock] || $iterm == "NULL"} {
+        continue
+      }
+      foreach shape [$iterm getGeometries] {
+        lassign $shape layer rect
+        if {$layer == $top_metal} {
+          lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+      }
+    }
+    if {[llength $boxes] == 0} {
+      error "abstract: $name has no shape on TopMetal1"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box [lsort -unique $boxes] {
+      odb::dbBox_create $bpin $top_metal {*}$box
+    }
+    $bpin setPlacementStatus FIRM
+    puts "abstract: $name pin with [llength [lsort -unique $boxes]] shapes on TopMetal1"
+  }
+
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
 }
