@@ -82,7 +82,7 @@ STAGE_ENV := DESIGN_NAME CORNERS TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES 
 # Failures that CI must see: a constraint that names nothing, a grid or macro fault
 FAIL_ON := "[ERROR" "not found." "does nothing"
 
-.PHONY: all synth floorplan place cts grt route eco finish gds picture-routed picture-gds views def netlist abstract picture equivalence record clean ci
+.PHONY: all synth floorplan place cts grt route eco finish gds picture-routed picture-gds def netlist abstract picture equivalence record clean ci
 all: place
 
 synth:
@@ -174,15 +174,7 @@ abstract: finish
 	  -- sh -c 'for corner in slow typ fast; do ABSTRACT_CORNER=$$corner $(PNR_CMD) flow/abstract.tcl || exit 1; done'
 
 
-# Hand-off views of a level: GDS, abstract LEF, Liberty per corner, netlist, parasitics and constraints
-VIEWS := build/views/$(LEVEL)
-views: gds abstract
-	@mkdir -p $(VIEWS)
-	cp $(BUILD)/$(LEVEL).gds $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL)_typ.lib \
-	  $(BUILD)/$(LEVEL)_fast.lib $(VIEWS)/
-	cp $(BUILD)/6_final.v $(VIEWS)/$(LEVEL).v
-	cp $(BUILD)/5_3_eco.spef $(VIEWS)/$(LEVEL).spef
-	cp constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc $(VIEWS)/
+include scripts/views.mk
 
 # Both levels from a clean checkout to GDS, their full sign-off runs, and the project's own target scripts
 .PHONY: signoff
@@ -191,6 +183,7 @@ signoff:
 	signoff run signoff/eoc_partition.toml --out build/signoff-runs/partition-full
 	$(MAKE) views LEVEL=eoc_top
 	signoff run signoff/eoc_top.toml --out build/signoff-runs/top-full
+	$(MAKE) views-block
 	$(MAKE) targets
 
 # Small picture of the placed level for the documents, cut down to 32 colours
