@@ -21,3 +21,10 @@ export CTS_SKEW_ARGS ?= -max_skew 0.3
 
 # Equivalence of the last netlist with the RTL
 EQUIV_CMD     = tools/eqcheck.sh
+
+# Hand-off constraints: each budget's reference arrival is read in OpenROAD, the timer that
+# sign-off runs. laypnr's own clock arrivals at the top's reference registers lie up to 5 ps from
+# OpenROAD's at the slow corner, and its helper can pick another register.
+TIMER_CMD     = openroad -no_splash -no_init -threads $(THREADS) -exit
+# The fresh sessions that check them against sign-off
+CHECK_CMD     = $(PNR_CMD)
