@@ -176,13 +176,16 @@ abstract: finish
 
 include scripts/views.mk
 
-# Both levels from a clean checkout to GDS, their full sign-off runs, and the project's own target scripts
+# Both levels from a clean checkout to GDS, their full sign-off runs, the standalone constraints checked
+# against them, and the project's own target scripts
 .PHONY: signoff
 signoff:
 	$(MAKE) views LEVEL=eoc_partition
 	signoff run signoff/eoc_partition.toml --out build/signoff-runs/partition-full
 	$(MAKE) views LEVEL=eoc_top
 	signoff run signoff/eoc_top.toml --out build/signoff-runs/top-full
+	$(MAKE) handoff LEVEL=eoc_partition
+	$(MAKE) handoff LEVEL=eoc_top
 	$(MAKE) views-block
 	$(MAKE) targets
 
