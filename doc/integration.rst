@@ -1,0 +1,470 @@
+Elazig-EOC integration
+======================
+
+Elazig-EOC sits under the pixel matrix as one hard block, ``eoc_top``, with its
+four ``eoc_partition`` instances already merged into its GDS. The DLL periphery
+and the columns meet it on the north edge, the readout receiver on the south
+edge, and the beam monitor and the configuration ring pass through it from west
+to east. This document gives what the chip needs to place the block, connect it
+and time it. The ports' behaviour is in the Elazig-EOC interface document and
+the design behind it in the Elazig-EOC specification.
+
+Figures marked t07 come from the present top run and those marked p09 from the
+present partition run. They are refreshed from the release run.
+
+Views
+-----
+
+``make views`` at each level, ``make handoff`` at each level after its sign-off
+run, and ``make views-block`` gather the views in ``build/views/block``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``eoc_top.gds``
+     - the block's layout, partitions included
+   * - ``eoc_top.lef``
+     - abstract with signal pins, obstructions and the supply pins on TopMetal1
+   * - ``eoc_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of each corner (see Timing model)
+   * - ``eoc_top.v``
+     - routed netlists of the top and of the partition, for flat timing
+   * - ``eoc_top_CORNER.spef``, ``eoc_partition_CORNER.spef``
+     - parasitics of both levels at slow, typical and fast. The partition's are
+       read once for each instance (``read_spef -path g_partition[N].u_partition``).
+   * - ``eoc_top.MODE.CORNER.sdc``
+     - standalone constraints for ``func`` and ``shift`` at each corner
+
+The same views of each level alone are in ``build/views/eoc_top`` and
+``build/views/eoc_partition``. All of them are generated and none is committed.
+
+Outline and placement
+---------------------
+
+The block is 6321.60 x 1270.08 um (8.029 mm2, t07) and is placed unrotated,
+with the north edge towards the matrix. The four partitions, 1562.40 x 1160.46
+um each (p09), stand in a row at y = 105.84 um and x = 0, 1586.40, 3172.80 and
+4759.20 um, with 24 um channels. The spine under them holds the top's logic,
+and a row of 3.78 um above them carries the top's column pins.
+
+Signals are routed on Metal2 to Metal5 and the supply grid ends on TopMetal1.
+The abstract obstructs Metal1 to TopMetal1 over the whole outline, so the chip
+may cross the block on TopMetal2 only. The obstructions reach 0.63 um below the
+south edge (t07), a margin the chip should keep clear.
+
+Pins
+----
+
+``scripts/pin_table.py build/views/eoc_top/eoc_top.lef`` lists every group. The
+positions below are pin centres along the edge (t07).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - pins
+     - side
+     - layer
+     - from (um)
+     - to (um)
+   * - column ports (``col_req``, ``col_ack``, ``col_pixel``, ``col_*_phase``, ``col_*_gray_*``)
+     - 4800
+     - north
+     - Metal2
+     - 5.28
+     - 6316.32
+   * - ``gray_a``, ``gray_b`` (outputs)
+     - 96
+     - north
+     - Metal2
+     - 767.04
+     - 5554.56
+   * - ``lane_data``, ``lane_valid`` (outputs), ``lane_ready``
+     - 84
+     - south
+     - Metal2
+     - 3039.84
+     - 3159.36
+   * - ``clk_tdc``, ``clk_ser``, ``clk_scan``
+     - 3
+     - south
+     - Metal2
+     - 3160.80
+     - 3163.68
+   * - ``rst_tdc_n``, ``rst_ser_n``, ``rst_ring_n``, ``test_mode``, ``scan_en``
+     - 5
+     - south
+     - Metal2
+     - 3165.12
+     - 3170.88
+   * - ``scan_in``, ``scan_out``
+     - 72
+     - south
+     - Metal2
+     - 3172.32
+     - 3274.56
+   * - ``clk_ring``, ``ring_in_valid``, ``ring_in_data``
+     - 10
+     - west
+     - Metal3, Metal5
+     - 2.52
+     - 8.82
+   * - ``bm_in``
+     - 128
+     - west
+     - Metal3, Metal5
+     - 9.66
+     - 103.32
+   * - ``ring_out_valid``, ``ring_out_data``
+     - 9
+     - east
+     - Metal3, Metal5
+     - 2.52
+     - 8.40
+   * - ``bm_out``
+     - 128
+     - east
+     - Metal3, Metal5
+     - 9.24
+     - 103.32
+
+Each partition's column pins lie in the 1562.40 um above it, in the order of
+the partition's own pins, so the periphery of column ``g`` meets the block over
+partition ``g / 10``.
+
+Power
+-----
+
+Each level's grid is the Metal1 rails, joined by via stacks to upright
+TopMetal1 straps, and the top continues the partitions' straps on the same
+pitch. The straps are 2.2 um wide at a pitch of 66.1 um, with VDD at
+x = 69.8 + 66.1 k um and VSS at x = 36.75 + 66.1 k um (t07). Over the partitions
+they run from y = 105.84 to 1266.30 um and in the spine from 0 to 102.56 um,
+joined across the gap by short TopMetal1 pieces. The LEF's VDD and VSS pins are
+all of these shapes (466 and 468, t07). The chip connects the block from its own
+TopMetal2 straps, which cross the block's TopMetal1 straps at right angles, with
+TopVia2 at each crossing. The block has no TopMetal2 of its own.
+
+Sign-off finds the static drop with every TopMetal1 pin held at the supply, at
+the typical corner and the testbench's workload, where the block takes 71.5 mW
+(t07):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - partition (p09)
+     - top (t07)
+     - block
+     - left of 3%
+   * - VDD
+     - 0.206%
+     - 0.291%
+     - 0.496%
+     - 2.504%
+   * - VSS
+     - 0.152%
+     - 0.150%
+     - 0.301%
+     - 2.699%
+
+The specification allows 3% per rail, split 1.5% to each level, and each level
+passes its own 1.5%. If the chip holds the block to the same 3% per rail, the
+remainder in the last column is what the chip's grid may drop between its
+supply and the block's TopMetal1 pins, including the stretches of TopMetal1
+between its vias, which the block's figures do not see.
+
+Clocks
+------
+
+All clocks enter on the south edge near its middle, except ``clk_ring`` on the
+west edge with the ring. ``clk_tdc`` is also the DLL's reference. Its test mux
+stands next to the pin, and an H trunk along the spine carries it to the four
+partitions (see the ``clk_tdc`` clock tree document).
+
+The block's port budgets count from the clock's arrival at its registers, not
+from the pin. The standalone SDC gives that arrival at the start of each file,
+early and late, for the register nearest the mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``clk_tdc``
+     - 6.45 ns
+     - 3.297 to 3.647
+     - 2.067 to 2.286
+     - 1.390 to 1.537
+   * - ``clk_ser``
+     - 10 ns
+     - 2.237 to 2.476
+     - 1.444 to 1.598
+     - 0.993 to 1.098
+   * - ``clk_ring``
+     - 50 ns
+     - 2.237 to 2.478
+     - 1.497 to 1.658
+     - 1.065 to 1.179
+   * - ``clk_scan`` (shift)
+     - 40 ns
+     - 3.443 to 3.807
+     - 2.160 to 2.390
+     - 1.458 to 1.612
+
+These are t07 figures. Note that the periphery's phase code counts from the
+``clk_tdc`` edge at the block's flops (Elazig-EOC interface, Phase code), which
+is the arrival above and not the edge at the pin, so the DLL's taps must count
+from that edge.
+
+Neighbours
+----------
+
+Every window below counts from the clock's edge at the block's registers, as
+above. The standalone SDC already adds the arrival into its delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - neighbour
+     - ports
+     - what the neighbour must do
+     - what the block does
+   * - periphery, Gray counts
+     - ``gray_a``, ``gray_b`` (``clk_tdc``, count B on the falling edge)
+     - route each count from the block's pin to its latches in 0.4 to 1.6 ns
+     - drives its pins 0.1 to 1.4 ns after the edge, so the counts reach the
+       latches 0.5 to 3.0 ns after it
+   * - columns, handshake
+     - ``col_req``, column data, ``col_ack``
+     - set the data stable at least 1 ns before toggling ``col_req``, and hold
+       it until ``col_ack`` toggles. Answer ``col_ack`` within about 5 ns for
+       one hit every four cycles.
+     - toggles ``col_ack`` on the fourth ``clk_tdc`` edge after the request (the
+       fifth when the toggle comes too close to an edge), at most 0.95 ns after
+       its flop's edge
+   * - readout receiver
+     - ``lane_data``, ``lane_valid``, ``lane_ready`` (``clk_ser``)
+     - deliver ``lane_ready`` 0 to 5.0 ns after the edge, and capture the lanes
+       with 4.5 ns before the next edge
+     - drives ``lane_data`` and ``lane_valid`` after the edge, settled 5.5 ns
+       after it
+   * - beam monitor, west
+     - ``bm_in`` (``clk_tdc``)
+     - deliver 0 to 3.2 ns after the edge
+     - registers it at the next edge
+   * - beam monitor, east
+     - ``bm_out`` (``clk_tdc``)
+     - capture with 2.9 ns before the next edge
+     - drives it after the edge, settled 3.55 ns after it
+   * - configuration ring, west
+     - ``ring_in_valid``, ``ring_in_data`` (``clk_ring``)
+     - deliver 0 to 22 ns after the edge
+     - registers it at the next edge
+   * - configuration ring, east
+     - ``ring_out_valid``, ``ring_out_data`` (``clk_ring``)
+     - capture with 22 ns before the next edge
+     - drives it after the edge, settled 28 ns after it
+
+The column paths inside the block have fixed bounds: 0.75 ns from the
+``col_req`` pin to the first synchronizer stage, 0.8 ns plus 0.15 ns of the
+top's port buffers from the ``col_ack`` flop to the pin, and 12.9 ns for the
+column data. With these the periphery keeps 4.75 ns of the 6.45 ns cycle
+between a ``col_ack`` toggle and its next request.
+
+The reset pins are asynchronous. Each has a wire bound to its synchronizer of
+one period of its clock (6.45, 10 and 50 ns). In functional mode ``scan_in``
+carries nothing, but it is timed on ``clk_tdc`` with 0.5 ns.
+
+Reset
+-----
+
+Every reset pin must stay low for at least 200 ns (four ``clk_ring`` periods),
+alone or with the others, and all clocks must run while any reset is low. The
+resets may be released in any order. The block releases each domain on the
+second rising edge of its clock after the pin rises.
+
+At power-up all three resets must be low together, because only then is
+``col_ack`` cleared, and the periphery must be in reset at the same time. A reset
+of one or two domains leaves ``col_ack`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - shortest
+     - after release
+   * - ``rst_tdc_n``
+     - 200 ns
+     - ``col_req`` is ignored for three ``clk_tdc`` edges, then every hit seen
+       before the Gray count reaches 1024 (6.6 us) is acknowledged and dropped
+   * - ``rst_ser_n``
+     - 200 ns
+     - the walk table is cleared over 256 ``clk_ser`` cycles (2.56 us), and no
+       word is read before that
+   * - ``rst_ring_n``
+     - 200 ns
+     - the ring master repeats its last write and snapshot
+
+In test mode the reset pins pass straight to the registers, so they must be
+held high while the chains shift.
+
+Scan
+----
+
+``test_mode`` = 1 puts every register on ``clk_scan`` and bypasses the reset
+synchronizers, and ``scan_en`` = 1 shifts the chains. Both are 0 in functional
+operation. The block has 36 chains. Bits ``8p+7:8p`` of ``scan_in`` and
+``scan_out`` are partition ``p``'s eight chains and bits 35:32 the top's own
+four. Lockup latches stand where a chain changes clock root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` bits
+     - registers per chain
+     - lockup latches
+   * - ``8p``
+     - 673
+     - 1
+   * - ``8p+1``
+     - 674
+     - 1
+   * - ``8p+2`` to ``8p+7``
+     - 674
+     - 0
+   * - 32
+     - 638
+     - 2
+   * - 33 to 35
+     - 638
+     - 0
+
+The lengths are from the chain reports of p09 and t07
+(``reports/scan_chains.tsv`` in each level's build). The tester drives and
+strobes every pin on ``clk_scan`` with 10 ns each way, which is what the shift
+SDC states. A load of the longest chain takes 674 cycles, 27 us at 40 ns.
+Capture (``test_mode`` = 1, ``scan_en`` = 0) is not one of the timed modes.
+
+Timing model and constraints
+----------------------------
+
+The Liberty files model the block in functional mode. Each corner's file is
+written in a session with only that corner's libraries loaded and the clocks
+propagated, so every arc includes the block's own insertion delay, from the
+functional SDC without its ``set_driving_cell`` lines. The model leaves out:
+
+* Shift mode, since ``test_mode`` is held at 0 in the SDC it is written from.
+* Path exceptions with ``-through`` or ``-to``, which the writer drops, so the
+  ``col_ack`` bound and the bounds between clocks are not in the model.
+* The partitions' inside, which the top's model sees only through the
+  partition's own model.
+
+For the chip's own timing the block should be read flat, with both netlists,
+each level's SPEF and the standalone SDC of the mode and corner. Each SDC file is
+complete on its own. It sources nothing, names no path, and has every reference
+arrival written out as a number (``scripts/handoff_sdc.tcl``). Read in a fresh
+session on sign-off's netlists and parasitics, the files give sign-off's worst
+slack within 5 ps at every mode and corner (``make handoff``, p09 and t07):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode, corner
+     - setup, sign-off (ns)
+     - setup, standalone (ns)
+     - hold, sign-off (ns)
+     - hold, standalone (ns)
+   * - partition, func, slow
+     - 0.0387
+     - 0.0387
+     - 0.2865
+     - 0.2864
+   * - partition, func, typical
+     - 0.2494
+     - 0.2494
+     - 0.1556
+     - 0.1555
+   * - partition, func, fast
+     - 0.3760
+     - 0.3760
+     - 0.0813
+     - 0.0812
+   * - partition, shift, slow
+     - 5.3306
+     - 5.3341
+     - 0.1135
+     - 0.1134
+   * - partition, shift, typical
+     - 6.7196
+     - 6.7216
+     - 0.0628
+     - 0.0626
+   * - partition, shift, fast
+     - 7.5116
+     - 7.5125
+     - 0.0316
+     - 0.0316
+   * - top, func, slow
+     - 0.1359
+     - 0.1358
+     - 0.2636
+     - 0.2677
+   * - top, func, typical
+     - 0.1500
+     - 0.1500
+     - 0.1137
+     - 0.1166
+   * - top, func, fast
+     - 0.1500
+     - 0.1500
+     - 0.0197
+     - 0.0210
+   * - top, shift, slow
+     - 6.6251
+     - 6.6289
+     - 0.0926
+     - 0.0924
+   * - top, shift, typical
+     - 7.5123
+     - 7.5150
+     - 0.0269
+     - 0.0270
+   * - top, shift, fast
+     - 7.9724
+     - 7.9738
+     - 0.0058
+     - 0.0066
+
+The largest difference is 4.2 ps, per clock group as well as overall. The
+check itself is ``scripts/check_handoff.tcl`` with ``scripts/compare_handoff.py``,
+and ``tests/cases/handoff/run_cases.py`` shows it failing on a changed budget, a
+sourced helper, an unknown port, a broken line and a lost report.
+
+Each level passes its own sign-off timing, but flat timing across both levels
+does not yet. The Gray window misses by 0.102 ns at the slow corner and
+0.079 ns at the fast one, and shift-mode hold at the north ``col_ack`` ports by
+0.257 ns (t07, ``make flat-timing``). These misses stand open.
+
+The slack figures rest on sign-off's extraction, which scales the nominal
+capacitance by 1.12 at the slow corner and 0.88 at the fast one. The views'
+own SPEF files come from the platform's single, nominal rule set, so the three
+corners' files are the same and slow and fast are not bracketed by them.
+
+The SRAMs enter every figure through the kit's Liberty and abstract LEF, not
+through their layout. Their fast view is at -55 °C, where the cells' is at
+-40 °C. Figures that end at an SRAM pin are therefore estimates. At present
+these are the partition's worst functional hold at all three corners (0.2865,
+0.1556 and 0.0813 ns, each into ``A_DIN`` of the walk table, p09).
+
+Metal fill
+----------
+
+The block carries no metal fill, so the DRC deck's density rules were not run
+at block level. Fill inside the block's outline and the density check over it
+are left to the chip.
