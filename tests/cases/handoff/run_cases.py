@@ -14,7 +14,7 @@ LEVEL = "eoc_partition"
 SDC = f"{LEVEL}.func.fast.sdc"
 
 
-def edit(sdc, check, action, words):
+def edit(sdc, action, words):
     text = sdc.read_text()
     if action == "raise":
         pattern, side, amount = words
@@ -53,7 +53,7 @@ def main():
             views = Path(work)
             sdc = views / SDC
             shutil.copy(good, sdc)
-            edit(sdc, views, action, words)
+            edit(sdc, action, words)
             make = ["make", "-s", "-k", f"LEVEL={LEVEL}", f"VIEWS={views}", f"PARTITION_SIGNOFF={args.signoff}",
                     "HANDOFF_MODES=func", "VIEW_CORNERS=fast", f"{views}/check/func_fast/hold.rpt"]
             subprocess.run(make, cwd=ROOT, capture_output=True, text=True, timeout=900)
