@@ -98,6 +98,10 @@ set_max_delay -ignore_clock_latency 0.15 -from [get_pins $partitions/col_ack*] -
 set_input_delay {*}$tdc -max 0.0 [get_ports scan_in*]
 set_input_delay {*}$tdc -min 0.0 [get_ports scan_in*]
 set_max_delay -ignore_clock_latency 6.45 -to [get_ports scan_out*]
+# scan_in holds still while scan_en is 0, so its crossing into the chains that start on clk_ser and clk_ring
+# flops needs a bound only to stay timed. It gets one clk_ser period, as in the partitions, since shift
+# mode pads these inputs for hold.
+set_max_delay -ignore_clock_latency 10.0 -from [get_ports scan_in*] -to [get_clocks {clk_ser clk_ring}]
 
 # Crossings between the functional clocks
 # The top's own crossings are the snapshot handshake and the reset flushes between clk_tdc and clk_ring.

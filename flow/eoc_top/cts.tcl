@@ -55,14 +55,14 @@ report_cts -out_file $::env(REPORTS_DIR)/4_cts.cts.rpt
 # The top's registers are the reference of every budget at the top, and the
 # block's windows count from the mean of all its registers, nearly all of
 # them in the partitions. The lines therefore put the top's registers at the
-# partitions' own mean, 2.02 ns after their clock pin at the slow corner
-# (run p11), where the late edges of the windows and the reset to the
-# partitions bind. At the fast corner the lines then come out 0.1 ns or so
-# early, which the early edges, checked there, can take.
+# partitions' own mean, 1.89 ns after their clock pin at the slow corner (flat
+# timing of the layouts at 4a97c2c), where the late edges of the windows and
+# the reset to the partitions bind. The lines and the partitions' trees
+# scale alike, so the fast corner then comes within about 0.02 ns as well.
 set_propagated_clock [all_clocks]
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
-  if {[balance_delay_lines slow 2.02] == 0} {
+  if {[balance_delay_lines slow 1.89] == 0} {
     break
   }
   detailed_placement
