@@ -147,8 +147,10 @@ proc serpentine {insts strip} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
+# A chain may leave a domain only from a flop whose Q feeds no other flop of
+# its own: never from a synchronizer stage ahead of the last one
 proc chain_tail_ok {inst} {
-  if {[string match *stage1* [$inst getName]]} {
+  if {[regexp {sync\.stage[12]} [$inst getName]]} {
     return 0
   }
   set net [[$inst findITerm Q] getNet]
