@@ -389,6 +389,56 @@ clocked at 2.2 ns and keeps about 3.7 ns of slack. About 93% of the
 ``clk_tdc`` flops are planned behind regional gates against the target of
 80%.
 
+Windows across the levels
+-------------------------
+
+The windows at the north ports count from the mean clock arrival at the
+block's registers. Each level is signed off alone against the mean of its
+own registers, and flat timing times the assembled block against the mean
+of all of them. Sign-off's timer takes a budget's reference register with
+the derate of the launching path, late for setup and early for hold, and
+the flow and the flat session time the output budgets the same way. A 5%
+derate on a clock path therefore counts only where the launching path and
+the reference path differ.
+
+For the late edge of the Gray counts at the slow corner the flat check is
+
+``1.05 (Ti + L + dp + dt) <= 1.05 (Tj + R) + 1.4 ns - 0.2 ns``
+
+where ``Ti`` is the top's latency to the launching partition's clock pin,
+``L`` the partition's latency to its Gray register, ``dp`` and ``dt`` the
+partition's and the top's data paths, and ``Tj + R`` the latency of the
+block's mean register (``Tj`` to its partition's pin). The partition checks
+``1.05 (L + dp) <= 1.05 Rp + 1.3 ns - 0.2 ns`` against its own mean ``Rp``,
+and keeps 0.1 ns for the top's port buffer and wire. The top checks the same
+path through the partition's model against the mean of its own registers
+``Rt`` with the whole 1.4 ns. The flat result thus follows from the levels'
+when three terms stay small:
+
+* ``1.05 (Ti - Tj)``, which is 5% of the other level's latency where it
+  differs between the launch and the reference: the four partition pins lie
+  within 14 ps of each other at the slow corner and 11 ps at the fast one,
+  so the term is below 1 ps;
+* ``Rp - R``: the partitions are identical, so the block's mean register has
+  its partition's mean latency within the pins' spread;
+* ``Rt - (Tj + R)``: the top's delay lines put its registers at the
+  partitions' mean, 1.89 ns after their clock pin at the slow corner. Flat
+  timing of the layouts at ``0f2cf7f`` measured them 0.017 ns late at the slow
+  corner and 0.016 ns late at the fast one. A late ``Rt`` eases the top's
+  late-edge check by that much and tightens its early-edge check.
+
+The early edge at the fast corner follows alike with the early derate and
+the 0.1 ns lower bound. The column handshake's bounds carry no clock: the
+request's 0.8 ns in the partition and 0.15 ns in the top, the
+acknowledge's 0.6 ns and 0.15 ns, and the data's 12.9 ns and 2.0 ns simply
+add across the levels.
+
+In shift mode the tester drives the column request against the mean of
+the block's ``clk_scan`` registers, which in the assembled block stands
+about 0.1 ns later against the request synchronizers than the partition's
+own mean at the fast corner. The partition's flow therefore repairs that
+hold with 0.05 ns more in hand than its other paths.
+
 Test
 ----
 

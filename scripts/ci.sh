@@ -69,7 +69,6 @@ function_lane() {
     --out "$out/top-function"
   step target-cases 15 python3 tests/targets/run_cases.py
   step stage-cases 5 bash tests/cases/stage/run_cases.sh
-  step port-buffer-cases 5 bash tests/cases/port_buffers/run_cases.sh
   step antenna-cases 5 bash tests/cases/antenna/run_cases.sh
   until [ -e "$out/partition-routed" ] || [ $SECONDS -ge $deadline ]; do sleep 5; done
   step partition-early 30 signoff run signoff/eoc_partition.toml --early build/eoc_partition/3_place.def -j "$half" \
@@ -88,8 +87,7 @@ layout_lane() {
   step top-route 60 make gds LEVEL=eoc_top THREADS="$half"
   step top-stage 5 python3 scripts/check_stage.py build/eoc_top/reports/5_3_eco.metrics \
     --design eoc_top --pending signoff/pending
-  step top-port-buffers 5 python3 scripts/check_port_buffers.py --top-def build/eoc_top/6_final.def \
-    --partition-def build/eoc_partition/6_final.def
+  step top-electrical 10 signoff run signoff/eoc_top.toml --only electrical -j "$half" --out "$out/top-electrical"
   step top-early 30 signoff run signoff/eoc_top.toml --early build/eoc_top/3_place.def -j "$half" --out "$out/top-early"
   step top-floorplan 5 python3 scripts/check_floorplan.py build/eoc_top/6_final.def \
     --lef build/eoc_partition/eoc_partition.lef --settings flow/lib/design.tcl --pending signoff/pending

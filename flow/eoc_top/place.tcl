@@ -83,8 +83,11 @@ foreach item [lsort -integer -index 0 $north] {
     }
   }
 }
+# The others stay too: setup repair would otherwise take a buffer out where
+# the port's budget is tight, as it did at lane_ready[0]
 foreach item $others {
   lassign $item x y inst
+  $inst setDoNotTouch 1
   set core [$block getCoreArea]
   $inst setLocation [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}] \
     [expr {max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight]))}]
