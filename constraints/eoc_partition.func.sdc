@@ -49,9 +49,12 @@ set_output_delay {*}$tdc -max 3.0 [get_ports {ev_hit* ev_drop*}]
 set_output_delay {*}$tdc -min 0.0 [get_ports {ev_hit* ev_drop*}]
 
 # clk_tdc: pass-through
-set_input_delay {*}$tdc -max 3.2 [get_ports bm_in*]
+# The block's pass-through budgets are 3.2 ns in and 2.9 ns out at its west and east edges. The first and
+# last partitions' pins lie up to 0.3 mm from those edges, so 0.5 ns of each goes to the top's port buffer
+# and wire.
+set_input_delay {*}$tdc -max 3.7 [get_ports bm_in*]
 set_input_delay {*}$tdc -min 0.0 [get_ports bm_in*]
-set_output_delay {*}$tdc -max 2.9 [get_ports bm_out*]
+set_output_delay {*}$tdc -max 3.4 [get_ports bm_out*]
 set_output_delay {*}$tdc -min 0.0 [get_ports bm_out*]
 
 # clk_ser: readout port and reset

@@ -5,7 +5,7 @@
 # clock: early for setup, late for hold, with pessimism removal on the shared clock path. On the Gray counts
 # that made the flow read hold 0.13 ns worse than sign-off and pad paths that sign-off passes. Once the tree
 # is built, each output budget given against a reference register is given again against the clock's edge,
-# with the register's arrival added as a number: late at the slow corner for setup and early at the fast
+# with the register's arrival taken into it as a number: late at the slow corner for setup and early at the fast
 # corner for hold, the corners where each check binds.
 
 set flow_output_budgets {}
@@ -31,7 +31,7 @@ proc reference_arrival {pin clock fall corner side} {
   foreach name $names {
     set at [string first "($name $mark) " $text]
     if {$at >= 0 && [regexp "$transition (\\d\\S*):(\\d\\S*)" [string range $text $at end] -> early late]} {
-      set edge [lindex [[lindex [get_clocks $name] 0] waveform] [expr {$fall ? 1 : 0}]]
+      set edge [sta::time_sta_ui [lindex [[lindex [get_clocks $name] 0] waveform] [expr {$fall ? 1 : 0}]]]
       return [expr {[set $side] - $edge}]
     }
   }
@@ -66,7 +66,7 @@ proc restate_output_budgets {{setup_corner slow} {hold_corner fast}} {
     if {"-max" in $options} {
       set delay [expr {$delay - [reference_arrival $reference $name $fall $setup_corner late]}]
     } else {
-      set delay [expr {$delay + [reference_arrival $reference $name $fall $hold_corner early]}]
+      set delay [expr {$delay - [reference_arrival $reference $name $fall $hold_corner early]}]
     }
     timer_set_output_delay -clock $clock {*}$options $delay $ports
   }

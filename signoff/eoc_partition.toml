@@ -30,7 +30,8 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 # Port budgets
-# The column, Gray, pass-through and ring budgets are the top's, since those pins face the same neighbours.
+# The column, Gray and ring budgets are the top's, since those pins face the same neighbours, and the
+# pass-through's are the top's with 0.5 ns kept for the top's buffer and wire to its edges.
 # The readout and event budgets split the cycle with the top's registers.
 
 [[timing.port]]
@@ -41,8 +42,8 @@ output_ns = [0.0, 3.0]
 [[timing.port]]
 name = ["bm_*"]
 modes = ["func"]
-input_ns = [0.0, 3.2]
-output_ns = [0.0, 2.9]
+input_ns = [0.0, 3.7]
+output_ns = [0.0, 3.4]
 
 [[timing.port]]
 name = ["ring_*"]

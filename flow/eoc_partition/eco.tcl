@@ -13,7 +13,7 @@ set before [layout_snapshot]
 remove_fillers
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose -report_file_name $::env(REPORTS_DIR)/5_3_eco.check_placement.rpt
 unroute_touched $before

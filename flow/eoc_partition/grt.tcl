@@ -17,7 +17,7 @@ budgets_follow_wires
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose -report_file_name $::env(REPORTS_DIR)/5_1_grt.check_placement.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_1_grt.congestion.rpt
