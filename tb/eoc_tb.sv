@@ -1114,6 +1114,11 @@ module eoc_tb;
   task automatic test_overload();
     logic [GLOBAL_COLUMNS-1:0] checked;
     logic [GLOBAL_COLUMNS-1:0] young;
+    logic [GLOBAL_COLUMNS-1:0] held;
+    int offered_before[GLOBAL_COLUMNS];
+    int delivered_before[GLOBAL_COLUMNS];
+    int counted_before[GLOBAL_COLUMNS];
+    int held_delivered;
     int lost_before;
     int lost_young;
 
@@ -1186,6 +1191,46 @@ module eoc_tb;
       fail("young words lost after the long stall");
     if (scoreboard.lost_counted[global_column(0, 1)] + scoreboard.lost_counted[global_column(3, 3)] < 28)
       fail("words older than 4096 periods were not discarded");
+
+    // Hits held in full hit buffers behind full FIFOs for about 4700 periods. The FIFO words go by the
+    // marks; the buffered hits reach their FIFOs with a 12-bit age of a few hundred periods, and must be
+    // dropped there rather than delivered. Only the words that the output buffers held at the start of the
+    // stall come out, the scoreboard's age check aside.
+    held = pair_columns(1, 1) | pair_columns(3, 3);
+    foreach (held[g]) begin
+      offered_before[g] = scoreboard.offered[g];
+      delivered_before[g] = scoreboard.delivered[g];
+      counted_before[g] = scoreboard.lost_counted[g];
+    end
+    lanes.set_ready(0, 0, 0);
+    lanes.set_ready(1, 0, 0);
+    foreach (held[g])
+      if (held[g])
+        push_hits(g, 136);
+    #(4700.0 * tdc_period);
+    release_lanes();
+    wait_quiet();
+    check_exempt_words();
+    settle(held, 0);
+    held_delivered = 0;
+    foreach (held[g])
+      if (held[g]) begin
+        int offered;
+        int delivered;
+        int counted;
+        offered = scoreboard.offered[g] - offered_before[g];
+        delivered = scoreboard.delivered[g] - delivered_before[g];
+        counted = scoreboard.lost_counted[g] - counted_before[g];
+        $display("held column %0d: %0d offered, %0d delivered, %0d lost and counted", g, offered, delivered,
+                 counted);
+        if (counted + delivered != offered)
+          fail($sformatf("column %0d: %0d held hits delivered and %0d counted as drops of %0d", g, delivered,
+                         counted, offered));
+        held_delivered += delivered;
+      end
+    if (held_delivered > 2 * 4 + 4)
+      fail($sformatf("%0d held words delivered, more than two partitions' and the lanes' buffers hold",
+                     held_delivered));
   endtask
 
   // A frame has passed its target node once its last byte has gone through it
