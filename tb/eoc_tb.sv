@@ -1655,7 +1655,8 @@ module eoc_tb;
     wait_window();
     periphery.random_answer = 1;
 
-    // Each case goes in once the count has passed its own, so that its age stays small
+    // Each case goes in once the count has passed its own, and within the 1000 periods that the column
+    // interface allows from the leading edge to the request, so that its age stays small
     begin
       int start;
       int keys[$];
@@ -1672,7 +1673,7 @@ module eoc_tb;
         int count;
         count = (keys[order[k]] + start) % 4096;
         while ((int'(gray_to_binary(gray_a[11:0])) - count + 4096) % 4096 < 8
-               || (int'(gray_to_binary(gray_a[11:0])) - count + 4096) % 4096 > 2000)
+               || (int'(gray_to_binary(gray_a[11:0])) - count + 4096) % 4096 > 900)
           @(posedge clk_tdc);
         periphery.push(cases[order[k]].column, source.make_raw(cases[order[k]]));
       end

@@ -14,6 +14,7 @@ module eoc_pair_tb;
 
   logic        ser_running;
   logic        tdc_running;
+  logic [11:0] count_a;
   logic [11:0] gray_a;
   logic [11:0] gray_b;
   logic        ignore_req;
@@ -120,6 +121,7 @@ module eoc_pair_tb;
     .rst_n       (rst_n),
     .test_mode   (1'b0),
     .ser_running (ser_running),
+    .count       (count_a),
     .gray_a      (gray_a),
     .gray_b      (gray_b),
     .ignore_req  (ignore_req),
@@ -172,6 +174,7 @@ module eoc_pair_tb;
     .mask_done     (mask_done),
     .enable_next   (enable_next),
     .mark_load     (mark_load),
+    .count_a       (count_a),
     .ev_hit        (ev_hit),
     .ev_drop       (ev_drop),
     .ser_clk       (ser_clk),
@@ -295,12 +298,16 @@ module eoc_pair_tb;
       end
     end
     for (int k = 0; k < 2; k++) begin
-      if (ev_hit[k] && ev_drop[k]) begin
-        fail("ev_hit and ev_drop together");
-      end
+      bit front_drop;
+      front_drop = ev_drop[k];
       if (ev_drop[k] && stale_pending[k] > 0) begin
         stale_pending[k]--;
-      end else if (ev_hit[k] || ev_drop[k]) begin
+        front_drop = 1'b0;
+      end
+      if (ev_hit[k] && front_drop) begin
+        fail("ev_hit and a front-end drop together");
+      end
+      if (ev_hit[k] || front_drop) begin
         if (acked[k].size() == 0) begin
           fail($sformatf("event on column %0d without a hit", k));
         end else if (ev_hit[k]) begin
@@ -358,7 +365,7 @@ module eoc_pair_tb;
         bit  by_age;
         bit  by_marks;
         bit  written;
-        age = int'(to_binary(gray_a) - accepted[k][0][16:5]);
+        age = int'(12'(to_binary(gray_a) - accepted[k][0][16:5]));
         by_age = age >= STALE_AGE;
         by_marks = accepted_marks[k][0] >= 2;
         written = dut.write && dut.u_fifo_ram.write_data[31] == 1'(k);
@@ -549,9 +556,14 @@ module eoc_pair_tb;
     repeat (40) @(posedge clk);
 
     // Request to FIFO write of lone hits: seven edges from the toggle
+    // Column 1 stops first, and a hit of its own still in flight can hold
+    // column 0 back by one cycle, so the count starts 20 cycles later
     latency_phase = 1'b1;
     gap_max = 12;
-    repeat (1000) @(posedge clk);
+    repeat (20) @(posedge clk);
+    latency_min = 100;
+    latency_max = 0;
+    repeat (980) @(posedge clk);
     traffic = 1'b0;
     wait_drained();
     latency_phase = 1'b0;
