@@ -1115,6 +1115,7 @@ module eoc_tb;
     logic [GLOBAL_COLUMNS-1:0] checked;
     logic [GLOBAL_COLUMNS-1:0] young;
     logic [GLOBAL_COLUMNS-1:0] held;
+    logic [GLOBAL_COLUMNS-1:0] late;
     int offered_before[GLOBAL_COLUMNS];
     int delivered_before[GLOBAL_COLUMNS];
     int counted_before[GLOBAL_COLUMNS];
@@ -1231,6 +1232,22 @@ module eoc_tb;
     if (held_delivered > 2 * 4 + 4)
       fail($sformatf("%0d held words delivered, more than two partitions' and the lanes' buffers hold",
                      held_delivered));
+
+    // Pulses of 940 to 989 periods, asked for as soon as they end and so within the 1000 periods that the
+    // column interface allows: the FIFOs are free, so every hit is written and delivered
+    late = '1;
+    foreach (late[g]) begin
+      offered_before[g] = scoreboard.offered[g];
+      delivered_before[g] = scoreboard.delivered[g];
+    end
+    foreach (late[g])
+      for (int i = 0; i < 6; i++)
+        periphery.push(g, source.make($urandom % 64, $urandom % 32, $urandom % 32, 940 + $urandom % 50));
+    settle(late, 0);
+    foreach (late[g])
+      if (scoreboard.delivered[g] - delivered_before[g] != scoreboard.offered[g] - offered_before[g])
+        fail($sformatf("column %0d delivered %0d of %0d hits asked for just inside 1000 periods", g,
+                       scoreboard.delivered[g] - delivered_before[g], scoreboard.offered[g] - offered_before[g]));
   endtask
 
   // A frame has passed its target node once its last byte has gone through it
