@@ -1103,6 +1103,38 @@ module eoc_tb;
                        scoreboard.latency_high[sparse[s]], baseline[sparse[s]]));
     end
     stop_traffic();
+
+    // Both columns of a pair at full rate behind a full FIFO: the pair arbiter alternates, so each column
+    // gets about half of the pair's words. One pair index at a time in every partition keeps the reads of
+    // each pair fast enough that no word grows stale.
+    for (int pair = 0; pair < 5; pair++) begin
+      longint words_before[GLOBAL_COLUMNS];
+      hot = '0;
+      for (int p = 0; p < PARTITIONS; p++)
+        hot |= pair_columns(p, pair);
+      hot_columns = hot;
+      lanes.set_ready(0, 0, 0);
+      lanes.set_ready(1, 0, 0);
+      #(520.0 * tdc_period);
+      release_lanes();
+      #(300.0 * tdc_period);
+      foreach (hot[g])
+        words_before[g] = scoreboard.delivered[g];
+      #(1200.0 * tdc_period);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        longint first;
+        longint second;
+        first = scoreboard.delivered[global_column(p, 2 * pair)] - words_before[global_column(p, 2 * pair)];
+        second = scoreboard.delivered[global_column(p, 2 * pair + 1)] - words_before[global_column(p, 2 * pair + 1)];
+        if (first + second < 100 || first * 100 < (first + second) * 35 || second * 100 < (first + second) * 35)
+          fail($sformatf("pair %0d of partition %0d behind a full FIFO gave %0d and %0d words", pair, p, first,
+                         second));
+      end
+      stop_traffic();
+    end
+    wait_quiet();
+    check_exempt_words();
+
     checked = '0;
     foreach (sparse[s])
       checked[sparse[s]] = 1'b1;
