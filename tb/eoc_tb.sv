@@ -1104,34 +1104,39 @@ module eoc_tb;
     end
     stop_traffic();
 
-    // Both columns of a pair at full rate behind a full FIFO: the pair arbiter alternates, so each column
-    // gets about half of the pair's words. One pair index at a time in every partition keeps the reads of
-    // each pair fast enough that no word grows stale.
+    // Both columns of a pair at full rate behind a full FIFO: the pair arbiter alternates, so the two columns
+    // get the same number of words into the FIFO, to within 6% of the pair's. The lanes stall until the
+    // FIFOs are full and then take a word 70% of the time, which keeps them full with their words young.
     for (int pair = 0; pair < 5; pair++) begin
       longint words_before[GLOBAL_COLUMNS];
       hot = '0;
       for (int p = 0; p < PARTITIONS; p++)
         hot |= pair_columns(p, pair);
+      foreach (hot[g])
+        words_before[g] = scoreboard.delivered[g];
       hot_columns = hot;
       lanes.set_ready(0, 0, 0);
       lanes.set_ready(1, 0, 0);
       #(520.0 * tdc_period);
       release_lanes();
-      #(300.0 * tdc_period);
-      foreach (hot[g])
-        words_before[g] = scoreboard.delivered[g];
-      #(1200.0 * tdc_period);
+      lanes.set_ready(0, 2, 70);
+      lanes.set_ready(1, 2, 70);
+      #(1500.0 * tdc_period);
+      stop_traffic();
+      release_lanes();
+      wait_quiet();
+      check_exempt_words();
       for (int p = 0; p < PARTITIONS; p++) begin
         longint first;
         longint second;
         first = scoreboard.delivered[global_column(p, 2 * pair)] - words_before[global_column(p, 2 * pair)];
         second = scoreboard.delivered[global_column(p, 2 * pair + 1)] - words_before[global_column(p, 2 * pair + 1)];
-        if (first + second < 100 || first * 100 < (first + second) * 35 || second * 100 < (first + second) * 35)
+        if (first + second < 100 || (first > second ? first - second : second - first) * 100 > (first + second) * 6)
           fail($sformatf("pair %0d of partition %0d behind a full FIFO gave %0d and %0d words", pair, p, first,
                          second));
       end
-      stop_traffic();
     end
+    release_lanes();
     wait_quiet();
     check_exempt_words();
 
