@@ -5,8 +5,8 @@
 # clock: early for setup, late for hold, with pessimism removal on the shared clock path. On the Gray counts
 # that made the flow read hold 0.13 ns worse than sign-off and pad paths that sign-off passes. Once the tree
 # is built, each output budget given against a reference register is given again against the clock's edge,
-# with the register's arrival taken into it as a number: late at the slow corner for setup and early at the fast
-# corner for hold, the corners where each check binds.
+# with the registers' mean arrival taken into it as a number, derated late at the slow corner for setup and
+# early at the fast corner for hold, the corners where each check binds.
 
 set flow_output_budgets {}
 if {[info commands timer_set_output_delay] eq ""} {
@@ -19,23 +19,15 @@ proc set_output_delay {args} {
   timer_set_output_delay {*}$args
 }
 
-# Arrival of a clock edge at a register pin, early or late at one corner, after the edge. In the flow,
-# where test_mode is free, clk_scan is read through clk_tdc, whose path it shares from the test muxes on,
-# since its own late arrival there also counts the mux select. In shift mode clk_tdc is held and clk_scan
-# is read itself.
-proc reference_arrival {pin clock fall corner side} {
-  set mark [expr {$fall ? "v" : "^"}]
-  set transition [expr {$fall ? "f" : "r"}]
-  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-  set names [expr {$clock eq "clk_scan" ? {clk_tdc clk_scan} : [list $clock]}]
-  foreach name $names {
-    set at [string first "($name $mark) " $text]
-    if {$at >= 0 && [regexp "$transition (\\d\\S*):(\\d\\S*)" [string range $text $at end] -> early late]} {
-      set edge [sta::time_sta_ui [lindex [[lindex [get_clocks $name] 0] waveform] [expr {$fall ? 1 : 0}]]]
-      return [expr {[set $side] - $edge}]
-    }
+# Mean latency of a clock's registers at one corner, derated like the launching path. The reference
+# register that the SDC named was picked before the wires were known, so the mean is taken afresh. In
+# the flow, where test_mode is free, clk_scan is read through clk_tdc, whose path it shares from the test
+# muxes on, since its own late arrival there also counts the mux select.
+proc reference_arrival {clock corner derate} {
+  if {$clock eq "clk_scan" && [llength [get_clocks -quiet clk_tdc]]} {
+    set clock clk_tdc
   }
-  error "no $clock arrival at [get_full_name $pin] at the $corner corner"
+  return [expr {$derate * [mean_clock_arrival $clock $corner]}]
 }
 
 # The flow's sessions hold both corners; a session of one corner names it twice
@@ -62,11 +54,10 @@ proc restate_output_budgets {{setup_corner slow} {hold_corner fast}} {
       }
     }
     set name [get_full_name [lindex [get_clocks $clock] 0]]
-    set fall [expr {"-clock_fall" in $options}]
     if {"-max" in $options} {
-      set delay [expr {$delay - [reference_arrival $reference $name $fall $setup_corner late]}]
+      set delay [expr {$delay - [reference_arrival $name $setup_corner 1.05]}]
     } else {
-      set delay [expr {$delay - [reference_arrival $reference $name $fall $hold_corner early]}]
+      set delay [expr {$delay - [reference_arrival $name $hold_corner 0.95]}]
     }
     timer_set_output_delay -clock $clock {*}$options $delay $ports
   }

@@ -17,3 +17,5 @@ p08-domain-tails,2026-12-24,eoc_partition,place,0.231,0.000,0.428,0.847,-0.339,0
 t06-domain-tails,2026-12-24,eoc_top,place,0.078,0.000,0.205,1.912,-0.212,0,,8005042,93.8,c45c2dd
 p09-routed,2026-12-24,eoc_partition,eco,0.036,0.000,0.151,0.893,-0.019,,0,1813103,61.0,b41447a
 t07-routed,2026-12-24,eoc_top,eco,0.110,0.000,0.110,0.233,-0.125,,0,8028938,93.9,433428a
+p10-outline-58,2026-12-24,eoc_partition,eco,0.006,0.000,0.006,0.988,0.004,,0,1930217,58.6,d489b71
+t08-port-band,2026-12-24,eoc_top,eco,0.007,0.000,0.007,0.081,0.046,,0,8651596,93.1,d489b71
