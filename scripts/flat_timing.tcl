@@ -324,7 +324,7 @@ proc apply_exception {level where text command arguments} {
     set bound [list $command [dict get $exception flags] [dict get $exception value]]
     if {$level ne "top"} {
       foreach pin $moved_to {
-        dict set ::port_bounds [get_full_name $pin] $bound
+        dict set ::port_bounds [get_full_name $pin] $command $bound
       }
       if {[llength $moved_from] && ![llength $moved_to] && ![llength [dict get $exception through]]} {
         foreach pin $moved_from {
@@ -341,7 +341,11 @@ proc apply_exception {level where text command arguments} {
         }
         foreach inner [dict get $::input_bounds $name] {
           lassign $inner inner_command inner_flags inner_value inner_to
-          if {$inner_command ne $command || $inner_flags ne [dict get $exception flags]} {
+          # A minimum bound of the partition's does not add to a maximum one of the top's, nor the reverse
+          if {$inner_command ne $command} {
+            continue
+          }
+          if {$inner_flags ne [dict get $exception flags]} {
             error "the partition's bound from $name is '$inner_command $inner_flags', which does not add to this one"
           }
           set total [format %.6g [expr {[dict get $exception value] + $inner_value}]]
@@ -361,10 +365,10 @@ proc apply_exception {level where text command arguments} {
       set inner {}
       foreach pin $moved_from {
         set name [get_full_name $pin]
-        if {![dict exists $::port_bounds $name]} {
+        if {![dict exists $::port_bounds $name $command]} {
           error "the partition sets no bound to $name to add this one to"
         }
-        lappend inner [dict get $::port_bounds $name]
+        lappend inner [dict get $::port_bounds $name $command]
       }
       set inner [lsort -unique $inner]
       if {[llength $inner] != 1} {
