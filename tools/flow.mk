@@ -6,6 +6,9 @@ SIM_TOOL     := poppy
 EQUIV_TOOL   := eqcheck
 
 THREADS      ?= 6
+# Synthesis and place and route repeat exactly only at one thread count, so
+# their sessions keep theirs whatever THREADS the rest of a run takes
+FLOW_THREADS := 6
 
 # Synthesis: tools/synth.tcl reads its settings from these variables
 SYNTH_EFFORT ?= medium
@@ -13,7 +16,7 @@ SYNTH_CMD     = $(SYNTH_TOOL) tools/synth.tcl
 SYNTH_INPUTS  = tools/synth.tcl
 
 # Place and route: one session for each stage script
-PNR_CMD       = $(PNR_TOOL) -threads $(THREADS) -exit
+PNR_CMD       = $(PNR_TOOL) -threads $(FLOW_THREADS) -exit
 
 # Clock trees: laypnr's tree builder spends skew on data paths unless
 # -max_skew bounds it, and its routing reserve counts into that bound
