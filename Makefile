@@ -56,7 +56,9 @@ LEVEL_SCRIPTS := $(wildcard flow/lib/*.tcl) flow/$(LEVEL)/setup.tcl
 ifeq ($(LEVEL),eoc_top)
   CTS_INPUTS := flow/eoc_top/trunk.tcl flow/clock_plan.csv
   PARTITION_VIEWS := $(PARTITION_BUILD)/eoc_partition.lef $(PARTITION_BUILD)/eoc_partition_slow.lib \
-    $(PARTITION_BUILD)/eoc_partition_typ.lib $(PARTITION_BUILD)/eoc_partition_fast.lib
+    $(PARTITION_BUILD)/eoc_partition_typ.lib $(PARTITION_BUILD)/eoc_partition_fast.lib \
+    $(PARTITION_BUILD)/eoc_partition_means_slow.txt
+  export PARTITION_MEANS := $(abspath $(PARTITION_BUILD)/eoc_partition_means_slow.txt)
   export ADDITIONAL_LEFS := $(SRAM_LEFS) $(abspath $(PARTITION_BUILD)/eoc_partition.lef)
   export SLOW_LIB_FILES := $(SLOW_LIB) $(SRAM_SLOW_LIBS) $(abspath $(PARTITION_BUILD)/eoc_partition_slow.lib)
   export FAST_LIB_FILES := $(FAST_LIB) $(SRAM_FAST_LIBS) $(abspath $(PARTITION_BUILD)/eoc_partition_fast.lib)
@@ -89,7 +91,7 @@ all: place
 
 synth:
 	@mkdir -p $(BUILD)
-	@SYNTH_TOP=$(LEVEL) SYNTH_DIR=$(RESULTS_DIR) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	@SYNTH_TOP=$(LEVEL) SYNTH_DIR=$(RESULTS_DIR) SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_RTL="$(abspath $(RTL))" SYNTH_SDC=$(abspath $(SYNTH_SDC)) \
 	$(STAGE) synth --dir $(BUILD) --env $(STAGE_ENV) \
 	  --inputs $(RTL) $(SYNTH_SDC) $(SYNTH_INPUTS) \
@@ -110,6 +112,7 @@ place: floorplan
 cts: place
 	@$(STAGE) cts --dir $(BUILD) --env $(STAGE_ENV) CTS_SKEW_ARGS --fail-on $(FAIL_ON) \
 	  --inputs $(BUILD)/3_place.odb $(FLOW_SDCS) $(LEVEL_SCRIPTS) flow/tree_reports.tcl flow/$(LEVEL)/cts.tcl $(CTS_INPUTS) \
+	    $(PARTITION_VIEWS) \
 	  --outputs $(BUILD)/4_cts.odb -- $(PNR_CMD) flow/$(LEVEL)/cts.tcl
 
 grt: cts
@@ -173,6 +176,7 @@ abstract: finish
 	@$(STAGE) abstract --dir $(BUILD) --env $(STAGE_ENV) --fail-on $(FAIL_ON) \
 	  --inputs $(BUILD)/6_final.odb $(BUILD)/5_3_eco.spef constraints/$(LEVEL).func.sdc $(LEVEL_SCRIPTS) flow/abstract.tcl \
 	  --outputs $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL)_typ.lib $(BUILD)/$(LEVEL)_fast.lib \
+    $(BUILD)/$(LEVEL)_means_slow.txt $(BUILD)/$(LEVEL)_means_typ.txt $(BUILD)/$(LEVEL)_means_fast.txt \
 	  -- sh -c 'for corner in slow typ fast; do ABSTRACT_CORNER=$$corner $(PNR_CMD) flow/abstract.tcl || exit 1; done'
 
 

@@ -40,9 +40,10 @@ unset_path_exceptions -to [get_ports scan_out*]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set functional_inputs [get_ports {rst_* rd_ready bm_in* ring_in_* col_req* col_lead_* col_trail_* col_pixel*}]
   set_input_delay {*}$scan -add_delay -min 0.0 $functional_inputs
-  # In the assembled block the shift reference stands up to 0.1 ns later against the column's first
-  # registers at the fast corner (flat timing), so the column inputs' hold is repaired with 0.05 ns more
-  # in hand than the other paths.
+  # In the assembled block the top's clock path to our pin, about 0.7 ns at the fast corner, is derated
+  # early for the tester's reference and late for the capturing flop, which takes 0.07 ns off these holds
+  # (flat timing); the top's port buffer gives some of it back. The column inputs' hold is therefore
+  # repaired with 0.05 ns more in hand than the other paths.
   set_input_delay {*}$scan -add_delay -min -0.05 [get_ports {col_req* col_lead_* col_trail_* col_pixel*}]
 }
 set_output_delay {*}$scan -max 10.0 [get_ports scan_out*]

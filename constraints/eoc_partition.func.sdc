@@ -38,10 +38,11 @@ set_input_delay {*}$tdc -min 0.0 [get_ports rst_tdc_n]
 
 # clk_tdc: Gray counts
 # The periphery needs the counts at the top's pins 0.1 ns to 1.4 ns after the edge at our flops.
-# We keep 1.3 ns here and leave 0.1 ns to the top's port buffers. Count B leaves on the falling edge.
-set_output_delay {*}$tdc -max 5.15 [get_ports gray_a*]
+# We keep 1.15 ns here and leave 0.25 ns to the top's port buffer and wire: the smallest buffer alone takes
+# 0.17 ns at the slow corner. Count B leaves on the falling edge.
+set_output_delay {*}$tdc -max 5.3 [get_ports gray_a*]
 set_output_delay {*}$tdc -min -0.1 [get_ports gray_a*]
-set_output_delay {*}$tdc -clock_fall -max 5.15 [get_ports gray_b*]
+set_output_delay {*}$tdc -clock_fall -max 5.3 [get_ports gray_b*]
 set_output_delay {*}$tdc -clock_fall -min -0.1 [get_ports gray_b*]
 
 # clk_tdc: event strobes to the top's counter registers
@@ -76,12 +77,12 @@ set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_valid ring_out_data*}]
 
 # Column interface
 # The periphery answers each col_ack toggle with its next request, which must meet the first synchronizer
-# stage on the following edge. With 0.6 ns for the acknowledge, 0.8 ns for the request (the scan flop's
-# 0.34 ns of setup included) and 0.15 ns each way for the top's port buffers, the periphery keeps 4.75 ns
+# stage on the following edge. With 0.6 ns for the acknowledge, 0.9 ns for the request (the scan flop's
+# 0.35 ns of setup included) and 0.15 ns each way for the top's port buffers, the periphery keeps 4.65 ns
 # of the 6.45 ns cycle. The request takes the larger share because shift mode needs hold delay on it at
-# the fast corner.
+# the fast corner, which costs about 2.5 times as much at the slow one.
 # col_req is asynchronous, so bound its path into the first synchronizer stage.
-set_max_delay -ignore_clock_latency 0.8 -from [get_ports col_req*]
+set_max_delay -ignore_clock_latency 0.9 -from [get_ports col_req*]
 # col_ack is launched by a flop and read asynchronously by the periphery.
 set_max_delay -ignore_clock_latency 0.6 -to [get_ports col_ack*]
 # Column data is stable from 1 ns before the request toggles and is captured three edges after the

@@ -79,23 +79,23 @@ set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_ser] -to [get_pin
 # data and acknowledge paths from their pins. Here we bound our port buffers and wires. A partition's view
 # checks col_req and the data against its clock pin, so those two bounds also take in its insertion delay.
 # Its view also folds its own path from col_req to the first synchronizer stage into the setup at the pin,
-# so the request's bound is the whole way to that stage: the partition's 0.8 ns and our 0.15 ns. The data's
+# so the request's bound is the whole way to that stage: the partition's 0.9 ns and our 0.15 ns. The data's
 # view takes in the partition's input buffers and the hold delay of shift mode (1.1 ns at the slow corner),
 # and the data have the partition's 12.9 ns in all, so their bound is 2.0 ns here.
 set partitions {g_partition[*].u_partition}
-set_max_delay -ignore_clock_latency 0.95 -from [get_ports col_req*] -to [get_pins $partitions/col_req*]
+set_max_delay -ignore_clock_latency 1.05 -from [get_ports col_req*] -to [get_pins $partitions/col_req*]
 set_max_delay -ignore_clock_latency 2.0 -from [get_ports {col_lead_* col_trail_* col_pixel*}] \
   -to [get_pins [list $partitions/col_lead_* $partitions/col_trail_* $partitions/col_pixel*]]
 set_max_delay -ignore_clock_latency 0.15 -from [get_pins $partitions/col_ack*] -to [get_ports col_ack*]
 
 # Scan ports
 # The chains carry no data while scan_en is 0, but the timer still sees the flops' scan inputs. scan_in
-# holds still in this mode, so it is timed as if it changed right at the mean clock edge, which leaves the
-# port buffer and the wire of up to 2 mm to a partition's first flop their time. The partitions' chains
+# holds still in this mode, so it is timed as if it changed 0.1 ns after the mean clock edge, which leaves
+# the port buffer and the wire of up to 2 mm to a partition's first flop most of the partition's 1.0 ns. The partitions' chains
 # start on falling-edge flops and so get half a period, and chains that start in another domain fall under
 # the crossing bounds below. scan_out shows the last flop of a chain, of any domain, so bound it like
 # col_ack instead of tying it to one clock.
-set_input_delay {*}$tdc -max 0.0 [get_ports scan_in*]
+set_input_delay {*}$tdc -max 0.1 [get_ports scan_in*]
 set_input_delay {*}$tdc -min 0.0 [get_ports scan_in*]
 set_max_delay -ignore_clock_latency 6.45 -to [get_ports scan_out*]
 # scan_in holds still while scan_en is 0, so its crossing into the chains that start on clk_ser and clk_ring

@@ -271,15 +271,16 @@ above. The standalone SDC already adds the arrival into its delays.
      - capture with 22 ns before the next edge
      - drives it after the edge, settled 28 ns after it
 
-The column paths inside the block have fixed bounds: 0.75 ns from the
-``col_req`` pin to the first synchronizer stage, 0.8 ns plus 0.15 ns of the
-top's port buffers from the ``col_ack`` flop to the pin, and 12.9 ns for the
-column data. With these the periphery keeps 4.75 ns of the 6.45 ns cycle
+The column paths inside the block have fixed bounds: 1.05 ns from the
+``col_req`` pin to the first synchronizer stage (0.9 ns in the partition and
+0.15 ns for the top's port buffer), 0.75 ns from the ``col_ack`` flop to the
+pin (0.6 ns and 0.15 ns), and 14.9 ns for the column data (12.9 ns and
+2.0 ns). With these the periphery keeps 4.65 ns of the 6.45 ns cycle
 between a ``col_ack`` toggle and its next request.
 
 The reset pins are asynchronous. Each has a wire bound to its synchronizer of
 one period of its clock (6.45, 10 and 50 ns). In functional mode ``scan_in``
-carries nothing, but it is timed on ``clk_tdc`` with 0.5 ns.
+carries nothing, but it is timed on ``clk_tdc`` with 0.1 ns.
 
 Reset
 -----

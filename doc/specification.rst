@@ -409,8 +409,10 @@ where ``Ti`` is the top's latency to the launching partition's clock pin,
 ``L`` the partition's latency to its Gray register, ``dp`` and ``dt`` the
 partition's and the top's data paths, and ``Tj + R`` the latency of the
 block's mean register (``Tj`` to its partition's pin). The partition checks
-``1.05 (L + dp) <= 1.05 Rp + 1.3 ns - 0.2 ns`` against its own mean ``Rp``,
-and keeps 0.1 ns for the top's port buffer and wire. The top checks the same
+``1.05 (L + dp) <= 1.05 Rp + 1.15 ns - 0.2 ns`` against its own mean ``Rp``,
+and keeps 0.25 ns for the top's port buffer and wire (the smallest buffer
+alone takes 0.17 ns at the slow corner; the 0.1 ns first kept here left the
+top 0.31 ns short in its flow at ``d35e2ac``). The top checks the same
 path through the partition's model against the mean of its own registers
 ``Rt`` with the whole 1.4 ns. The flat result thus follows from the levels'
 when three terms stay small:
@@ -422,14 +424,15 @@ when three terms stay small:
 * ``Rp - R``: the partitions are identical, so the block's mean register has
   its partition's mean latency within the pins' spread;
 * ``Rt - (Tj + R)``: the top's delay lines put its registers at the
-  partitions' mean, 1.89 ns after their clock pin at the slow corner. Flat
-  timing of the layouts at ``0f2cf7f`` measured them 0.017 ns late at the slow
-  corner and 0.016 ns late at the fast one. A late ``Rt`` eases the top's
-  late-edge check by that much and tightens its early-edge check.
+  partitions' mean behind their clock pin at the slow corner, which the
+  partition's views write out with its timing models (2.01 ns at ``d35e2ac``,
+  where a fixed 1.89 ns had left the top's registers 0.14 ns early). A late
+  ``Rt`` eases the top's late-edge check by that much and tightens its
+  early-edge check.
 
 The early edge at the fast corner follows alike with the early derate and
 the 0.1 ns lower bound. The column handshake's bounds carry no clock: the
-request's 0.8 ns in the partition and 0.15 ns in the top, the
+request's 0.9 ns in the partition and 0.15 ns in the top, the
 acknowledge's 0.6 ns and 0.15 ns, and the data's 12.9 ns and 2.0 ns simply
 add across the levels.
 

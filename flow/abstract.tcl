@@ -33,6 +33,13 @@ if {$corner eq "typ"} {
 }
 
 write_timing_model -library_name ${design}_$corner $::env(RESULTS_DIR)/${design}_$corner.lib
+# The mean latency of each clock's registers behind the clock pin, without derates, as sign-off's budgets
+# take it. The top puts its own registers at this mean behind the partitions' pins.
+set means [open $::env(RESULTS_DIR)/${design}_means_$corner.txt w]
+foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
+  puts $means [format "%s %.4f" $clock [mean_clock_arrival $clock]]
+}
+close $means
 if {$corner == "slow"} {
   # Supply pins on TopMetal1 alone
   # The chip joins the block from TopMetal2, so the rail ends on Metal1 at the outline

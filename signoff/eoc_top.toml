@@ -41,7 +41,7 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["*"]

@@ -55,14 +55,27 @@ report_cts -out_file $::env(REPORTS_DIR)/4_cts.cts.rpt
 # The top's registers are the reference of every budget at the top, and the
 # block's windows count from the mean of all its registers, nearly all of
 # them in the partitions. The lines therefore put the top's registers at the
-# partitions' own mean, 1.89 ns after their clock pin at the slow corner (flat
-# timing of the layouts at 4a97c2c), where the late edges of the windows and
-# the reset to the partitions bind. The lines and the partitions' trees
-# scale alike, so the fast corner then comes within about 0.02 ns as well.
+# partitions' own mean behind their clock pin at the slow corner, as the
+# partition's views give it, where the late edges of the windows and the reset
+# to the partitions bind. The arrivals here are derated late, the mean is not.
+# The lines and the partitions' trees scale alike, so the fast corner then
+# comes within about 0.02 ns as well.
+set partition_mean {}
+foreach line [split [string trim [read [set channel [open $::env(PARTITION_MEANS)]]]] "\n"] {
+  lassign $line clock mean
+  if {$clock eq "clk_tdc"} {
+    set partition_mean $mean
+  }
+}
+close $channel
+if {$partition_mean eq ""} {
+  error "no clk_tdc mean in $::env(PARTITION_MEANS)"
+}
+puts "partition register mean: $partition_mean ns behind the clock pin at the slow corner"
 set_propagated_clock [all_clocks]
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
-  if {[balance_delay_lines slow 1.89] == 0} {
+  if {[balance_delay_lines slow [expr {1.05 * $partition_mean}]] == 0} {
     break
   }
   detailed_placement

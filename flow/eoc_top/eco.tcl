@@ -11,8 +11,14 @@ extract_routed 5_2_route
 # clock wires are extracted, so hold is repaired again here with a margin.
 set before [layout_snapshot]
 remove_fillers
+# The Gray and pass-through outputs take hold delay at the tree and global
+# route that the extracted wires no longer need
+trim_hold_buffers 0.05 0.3
 repair_design
 repair_timing -setup
+if {[trim_hold_buffers 0.05 0.3] > 0} {
+  repair_timing -setup
+}
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose -report_file_name $::env(REPORTS_DIR)/5_3_eco.check_placement.rpt

@@ -36,6 +36,10 @@ foreach bterm [$block getBTerms] {
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set north_port [expr {$y >= [$band_box yMin]}]
   set cell [expr {$north_port ? "sg13g2_buf_1" : "sg13g2_buf_4"}]
+  # buf_1 takes 0.157 ns of col_ack's 0.15 ns at the slow corner
+  if {[string match col_ack* [$bterm getName]]} {
+    set cell sg13g2_buf_2
+  }
   insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell -buffer_name port_buffer -net_name port_net
   set inst ""
   foreach iterm [[$bterm getNet] getITerms] {

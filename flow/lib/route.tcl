@@ -160,3 +160,43 @@ proc unroute_touched {before} {
   puts "eco: [llength $touched] nets to route again"
   return $touched
 }
+
+# Hold buffers on late paths
+# Hold repair at the tree and at global routing pads paths by estimates that
+# the extracted wires later undo, and a delay cell costs about 2.5 times as much
+# at the slow corner as it gives at the fast one. On each path that misses
+# setup or meets it by less than the window, a hold buffer goes again where the
+# path's hold slack keeps the margin without it. Returns the number taken out.
+proc trim_hold_buffers {margin window} {
+  set removed 0
+  while {$removed < 200} {
+    set found ""
+    foreach end [find_timing_paths -path_delay max -group_path_count 200 -slack_max $window] {
+      set before ""
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        set name [get_full_name $pin]
+        if {[regexp {^(hold\d+)/X$} $name -> inst] && $before eq "$inst/A"} {
+          set gain [expr {min([get_property $pin arrival_min_rise] - [get_property [get_pins $inst/A] arrival_min_rise],
+                              [get_property $pin arrival_min_fall] - [get_property [get_pins $inst/A] arrival_min_fall])}]
+          set hold [get_property $pin slack_min]
+          if {$hold - $gain >= $margin} {
+            set found $inst
+            break
+          }
+        }
+        set before $name
+      }
+      if {$found ne ""} {
+        break
+      }
+    }
+    if {$found eq ""} {
+      break
+    }
+    puts [format "hold buffer %s out: hold slack %.3f ns, %.3f ns of it its own" $found $hold $gain]
+    remove_buffers [get_cells $found]
+    incr removed
+  }
+  return $removed
+}
