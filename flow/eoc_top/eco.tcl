@@ -16,10 +16,12 @@ remove_fillers
 trim_hold_buffers 0.05 0.3
 repair_design
 repair_timing -setup
+repair_timing -hold -hold_margin 0.05
+# The hold repair pads some of these outputs again, against a hold slack of
+# about 1 ns once it is done
 if {[trim_hold_buffers 0.05 0.3] > 0} {
   repair_timing -setup
 }
-repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose -report_file_name $::env(REPORTS_DIR)/5_3_eco.check_placement.rpt
 unroute_touched $before

@@ -169,14 +169,15 @@ proc unroute_touched {before} {
 # path's hold slack keeps the margin without it. Returns the number taken out.
 proc trim_hold_buffers {margin window} {
   set removed 0
-  while {$removed < 200} {
+  set kept {}
+  while {$removed < 500} {
     set found ""
     foreach end [find_timing_paths -path_delay max -group_path_count 200 -slack_max $window] {
       set before ""
       foreach point [get_property $end points] {
         set pin [get_property $point pin]
         set name [get_full_name $pin]
-        if {[regexp {^(hold\d+)/X$} $name -> inst] && $before eq "$inst/A"} {
+        if {[regexp {^(hold\d+)/X$} $name -> inst] && $before eq "$inst/A" && $inst ni $kept} {
           set gain [expr {min([get_property $pin arrival_min_rise] - [get_property [get_pins $inst/A] arrival_min_rise],
                               [get_property $pin arrival_min_fall] - [get_property [get_pins $inst/A] arrival_min_fall])}]
           set hold [get_property $pin slack_min]
@@ -194,8 +195,13 @@ proc trim_hold_buffers {margin window} {
     if {$found eq ""} {
       break
     }
-    puts [format "hold buffer %s out: hold slack %.3f ns, %.3f ns of it its own" $found $hold $gain]
     remove_buffers [get_cells $found]
+    # The repair keeps a buffer that it counts as a port's own
+    if {[llength [get_cells -quiet $found]]} {
+      lappend kept $found
+      continue
+    }
+    puts [format "hold buffer %s out: hold slack %.3f ns, %.3f ns of it its own" $found $hold $gain]
     incr removed
   }
   return $removed
