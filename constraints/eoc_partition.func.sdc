@@ -31,7 +31,9 @@ set ser [at_mean_arrival clk_ser]
 set ring [at_mean_arrival clk_ring]
 
 # clk_tdc: synchronized reset from the top
-set_input_delay {*}$tdc -max 2.5 [get_ports rst_tdc_n]
+# The top's synchronizer sits at the middle of the spine, up to 3.3 mm of buffered wire away, so it takes
+# 2.7 ns and leaves the rest of the cycle to our own reset tree.
+set_input_delay {*}$tdc -max 2.7 [get_ports rst_tdc_n]
 set_input_delay {*}$tdc -min 0.0 [get_ports rst_tdc_n]
 
 # clk_tdc: Gray counts
@@ -47,9 +49,12 @@ set_output_delay {*}$tdc -max 3.0 [get_ports {ev_hit* ev_drop*}]
 set_output_delay {*}$tdc -min 0.0 [get_ports {ev_hit* ev_drop*}]
 
 # clk_tdc: pass-through
-set_input_delay {*}$tdc -max 3.2 [get_ports bm_in*]
+# The block's pass-through budgets are 3.2 ns in and 2.9 ns out at its west and east edges. The first and
+# last partitions' pins lie up to 0.3 mm from those edges, so 0.5 ns of each goes to the top's port buffer
+# and wire.
+set_input_delay {*}$tdc -max 3.7 [get_ports bm_in*]
 set_input_delay {*}$tdc -min 0.0 [get_ports bm_in*]
-set_output_delay {*}$tdc -max 2.9 [get_ports bm_out*]
+set_output_delay {*}$tdc -max 3.4 [get_ports bm_out*]
 set_output_delay {*}$tdc -min 0.0 [get_ports bm_out*]
 
 # clk_ser: readout port and reset
@@ -71,12 +76,14 @@ set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_valid ring_out_data*}]
 
 # Column interface
 # The periphery answers each col_ack toggle with its next request, which must meet the first synchronizer
-# stage on the following edge. With 0.8 ns for the acknowledge, 0.6 ns for the request (setup included)
-# and 0.15 ns each way for the top's port buffers, the periphery keeps 4.75 ns of the 6.45 ns cycle.
+# stage on the following edge. With 0.6 ns for the acknowledge, 0.8 ns for the request (the scan flop's
+# 0.34 ns of setup included) and 0.15 ns each way for the top's port buffers, the periphery keeps 4.75 ns
+# of the 6.45 ns cycle. The request takes the larger share because shift mode needs hold delay on it at
+# the fast corner.
 # col_req is asynchronous, so bound its path into the first synchronizer stage.
-set_max_delay -ignore_clock_latency 0.6 -from [get_ports col_req*]
+set_max_delay -ignore_clock_latency 0.8 -from [get_ports col_req*]
 # col_ack is launched by a flop and read asynchronously by the periphery.
-set_max_delay -ignore_clock_latency 0.8 -to [get_ports col_ack*]
+set_max_delay -ignore_clock_latency 0.6 -to [get_ports col_ack*]
 # Column data is stable from 1 ns before the request toggles and is captured three edges after the
 # request's first sampling edge, so any path under 3T + 1 ns works. Two periods leave one for setup,
 # uncertainty, the skew between the synchronizer and the capture flops, and the top's wire.
@@ -90,6 +97,10 @@ set_max_delay -ignore_clock_latency 12.9 -from [get_ports {col_lead_* col_trail_
 set_input_delay {*}$tdc -max 1.0 [get_ports scan_in*]
 set_input_delay {*}$tdc -min 0.0 [get_ports scan_in*]
 set_max_delay -ignore_clock_latency 6.45 -to [get_ports scan_out*]
+# scan_in holds still while scan_en is 0, so its crossing into the chains that start on clk_ser and clk_ring
+# flops needs a bound only to stay timed. It gets one clk_ser period rather than the clk_tdc period of the
+# real crossings, because in the assembled block the top's budget and wire to the pin come first.
+set_max_delay -ignore_clock_latency 10.0 -from [get_ports scan_in*] -to [get_clocks {clk_ser clk_ring}]
 
 # Crossings between the functional clocks
 # Every crossing is a Gray pointer, a toggle or a level into a three-flop synchronizer, or a word that a

@@ -79,24 +79,29 @@ set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_ser] -to [get_pin
 # data and acknowledge paths from their pins. Here we bound our port buffers and wires. A partition's view
 # checks col_req and the data against its clock pin, so those two bounds also take in its insertion delay.
 # Its view also folds its own path from col_req to the first synchronizer stage into the setup at the pin,
-# so the request's bound is the whole way to that stage: the partition's 0.6 ns and our 0.15 ns. The data's
+# so the request's bound is the whole way to that stage: the partition's 0.8 ns and our 0.15 ns. The data's
 # view takes in the partition's input buffers and the hold delay of shift mode (1.1 ns at the slow corner),
 # and the data have the partition's 12.9 ns in all, so their bound is 2.0 ns here.
 set partitions {g_partition[*].u_partition}
-set_max_delay -ignore_clock_latency 0.75 -from [get_ports col_req*] -to [get_pins $partitions/col_req*]
+set_max_delay -ignore_clock_latency 0.95 -from [get_ports col_req*] -to [get_pins $partitions/col_req*]
 set_max_delay -ignore_clock_latency 2.0 -from [get_ports {col_lead_* col_trail_* col_pixel*}] \
   -to [get_pins [list $partitions/col_lead_* $partitions/col_trail_* $partitions/col_pixel*]]
 set_max_delay -ignore_clock_latency 0.15 -from [get_pins $partitions/col_ack*] -to [get_ports col_ack*]
 
 # Scan ports
-# The chains carry no data while scan_en is 0, but the timer still sees the flops' scan inputs. Time
-# scan_in against clk_tdc with a light budget of 0.5 ns, since the partitions' chains start on
-# falling-edge flops and so get half a period; chains that start in another domain fall under the
-# crossing bounds below. scan_out shows the last flop of a chain, of any domain, so bound it like
+# The chains carry no data while scan_en is 0, but the timer still sees the flops' scan inputs. scan_in
+# holds still in this mode, so it is timed as if it changed right at the mean clock edge, which leaves the
+# port buffer and the wire of up to 2 mm to a partition's first flop their time. The partitions' chains
+# start on falling-edge flops and so get half a period, and chains that start in another domain fall under
+# the crossing bounds below. scan_out shows the last flop of a chain, of any domain, so bound it like
 # col_ack instead of tying it to one clock.
-set_input_delay {*}$tdc -max 0.5 [get_ports scan_in*]
+set_input_delay {*}$tdc -max 0.0 [get_ports scan_in*]
 set_input_delay {*}$tdc -min 0.0 [get_ports scan_in*]
 set_max_delay -ignore_clock_latency 6.45 -to [get_ports scan_out*]
+# scan_in holds still while scan_en is 0, so its crossing into the chains that start on clk_ser and clk_ring
+# flops needs a bound only to stay timed. It gets one clk_ser period, as in the partitions, since shift
+# mode pads these inputs for hold.
+set_max_delay -ignore_clock_latency 10.0 -from [get_ports scan_in*] -to [get_clocks {clk_ser clk_ring}]
 
 # Crossings between the functional clocks
 # The top's own crossings are the snapshot handshake and the reset flushes between clk_tdc and clk_ring.

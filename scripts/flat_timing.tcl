@@ -113,6 +113,8 @@ foreach command $exception_commands {
   rename $command timer_$command
   proc $command args "collect_top_exception $command \[info frame -1\] \$args"
 }
+# Output budgets are timed as sign-off times them: see constraints/flow_output_budgets.tcl
+source [file join [file dirname [info script]] .. constraints flow_output_budgets.tcl]
 try {
   read_sdc $top_sdc
 } finally {
@@ -304,6 +306,9 @@ proc timer_output {command words} {
 # The partitions' bounds to their output ports, by hierarchical pin: {command flags value}
 set port_bounds [dict create]
 
+# The partitions' bounds from their input ports, by hierarchical pin: a list of {command flags value to}
+set input_bounds [dict create]
+
 proc apply_exception {level where text command arguments} {
   set exception [convert_exception $level $arguments]
   set moved_from [dict get $exception moved_from]
@@ -319,7 +324,39 @@ proc apply_exception {level where text command arguments} {
     set bound [list $command [dict get $exception flags] [dict get $exception value]]
     if {$level ne "top"} {
       foreach pin $moved_to {
-        dict set ::port_bounds [get_full_name $pin] $bound
+        dict set ::port_bounds [get_full_name $pin] $command $bound
+      }
+      if {[llength $moved_from] && ![llength $moved_to] && ![llength [dict get $exception through]]} {
+        foreach pin $moved_from {
+          dict lappend ::input_bounds [get_full_name $pin] [concat $bound [list [dict get $exception to]]]
+        }
+      }
+    } elseif {[llength $moved_to] && ![llength $moved_from]} {
+      # A top bound that ends at a partition's input pin covers the top's wires up to it, and the partition
+      # bounds its own paths from that pin on. Where both bound a flat path, its bound is their sum.
+      foreach pin $moved_to {
+        set name [get_full_name $pin]
+        if {![dict exists $::input_bounds $name]} {
+          continue
+        }
+        foreach inner [dict get $::input_bounds $name] {
+          lassign $inner inner_command inner_flags inner_value inner_to
+          # A minimum bound of the partition's does not add to a maximum one of the top's, nor the reverse
+          if {$inner_command ne $command} {
+            continue
+          }
+          if {$inner_flags ne [dict get $exception flags]} {
+            error "the partition's bound from $name is '$inner_command $inner_flags', which does not add to this one"
+          }
+          set total [format %.6g [expr {[dict get $exception value] + $inner_value}]]
+          set words [concat [dict get $exception flags] [dict get $exception from] [dict get $exception first] \
+            -through [list $pin] $inner_to $total]
+          set output [timer_output $command $words]
+          if {$output ne ""} {
+            error $output
+          }
+          append detail ", and $total ns on through $name where the partition bounds $inner_value ns from it"
+        }
       }
     } elseif {[llength $moved_from]} {
       # The partition's view reaches its output pins through clocked arcs, so no path of the top's own run
@@ -328,10 +365,10 @@ proc apply_exception {level where text command arguments} {
       set inner {}
       foreach pin $moved_from {
         set name [get_full_name $pin]
-        if {![dict exists $::port_bounds $name]} {
+        if {![dict exists $::port_bounds $name $command]} {
           error "the partition sets no bound to $name to add this one to"
         }
-        lappend inner [dict get $::port_bounds $name]
+        lappend inner [dict get $::port_bounds $name $command]
       }
       set inner [lsort -unique $inner]
       if {[llength $inner] != 1} {
@@ -470,6 +507,10 @@ foreach row $exception_rows {
 puts $channel "# end"
 close $channel
 
+# Output budgets against the clock's edge, with the reference register's arrival at this corner
+set scene [[lindex [sta::scenes] 0] name]
+restate_output_budgets $scene $scene
+
 # Parasitics of the drivers
 # A driver whose net has no load, such as an SRAM's unused A_DOUT bit, needs none and is counted apart.
 proc has_load {name} {
@@ -549,8 +590,6 @@ report_checks -path_delay max -group_path_count 1 -digits 3 -format full_clock_e
 report_checks -path_delay min -group_path_count 1 -digits 3 -format full_clock_expanded > $flat_reports/hold.rpt
 
 # Clock tree and Gray count figures
-if {$::env(FLAT_MODE) eq "func"} {
-  source [file join [file dirname [info script]] clock_targets.tcl]
-}
+source [file join [file dirname [info script]] clock_targets.tcl]
 
 puts "flat timing: $::env(FLAT_MODE) at $::env(FLAT_CORNER) done"

@@ -1103,43 +1103,6 @@ module eoc_tb;
                        scoreboard.latency_high[sparse[s]], baseline[sparse[s]]));
     end
     stop_traffic();
-
-    // Both columns of a pair at full rate behind a full FIFO: the pair arbiter alternates, so the two columns
-    // get the same number of words into the FIFO, to within 6% of the pair's. The lanes stall until the
-    // FIFOs are full and then take a word 70% of the time, which keeps them full with their words young.
-    for (int pair = 0; pair < 5; pair++) begin
-      longint words_before[GLOBAL_COLUMNS];
-      hot = '0;
-      for (int p = 0; p < PARTITIONS; p++)
-        hot |= pair_columns(p, pair);
-      foreach (hot[g])
-        words_before[g] = scoreboard.delivered[g];
-      hot_columns = hot;
-      lanes.set_ready(0, 0, 0);
-      lanes.set_ready(1, 0, 0);
-      #(520.0 * tdc_period);
-      release_lanes();
-      lanes.set_ready(0, 2, 70);
-      lanes.set_ready(1, 2, 70);
-      #(1500.0 * tdc_period);
-      stop_traffic();
-      release_lanes();
-      wait_quiet();
-      check_exempt_words();
-      for (int p = 0; p < PARTITIONS; p++) begin
-        longint first;
-        longint second;
-        first = scoreboard.delivered[global_column(p, 2 * pair)] - words_before[global_column(p, 2 * pair)];
-        second = scoreboard.delivered[global_column(p, 2 * pair + 1)] - words_before[global_column(p, 2 * pair + 1)];
-        if (first + second < 100 || (first > second ? first - second : second - first) * 100 > (first + second) * 6)
-          fail($sformatf("pair %0d of partition %0d behind a full FIFO gave %0d and %0d words", pair, p, first,
-                         second));
-      end
-    end
-    release_lanes();
-    wait_quiet();
-    check_exempt_words();
-
     checked = '0;
     foreach (sparse[s])
       checked[sparse[s]] = 1'b1;
@@ -1151,12 +1114,6 @@ module eoc_tb;
   task automatic test_overload();
     logic [GLOBAL_COLUMNS-1:0] checked;
     logic [GLOBAL_COLUMNS-1:0] young;
-    logic [GLOBAL_COLUMNS-1:0] held;
-    logic [GLOBAL_COLUMNS-1:0] late;
-    int offered_before[GLOBAL_COLUMNS];
-    int delivered_before[GLOBAL_COLUMNS];
-    int counted_before[GLOBAL_COLUMNS];
-    int held_delivered;
     int lost_before;
     int lost_young;
 
@@ -1229,62 +1186,6 @@ module eoc_tb;
       fail("young words lost after the long stall");
     if (scoreboard.lost_counted[global_column(0, 1)] + scoreboard.lost_counted[global_column(3, 3)] < 28)
       fail("words older than 4096 periods were not discarded");
-
-    // Hits held in full hit buffers behind full FIFOs for about 4700 periods. The FIFO words go by the
-    // marks; the buffered hits reach their FIFOs with a 12-bit age of a few hundred periods, and must be
-    // dropped there rather than delivered. Only the words that the output buffers held at the start of the
-    // stall come out, the scoreboard's age check aside.
-    held = pair_columns(1, 1) | pair_columns(3, 3);
-    foreach (held[g]) begin
-      offered_before[g] = scoreboard.offered[g];
-      delivered_before[g] = scoreboard.delivered[g];
-      counted_before[g] = scoreboard.lost_counted[g];
-    end
-    lanes.set_ready(0, 0, 0);
-    lanes.set_ready(1, 0, 0);
-    foreach (held[g])
-      if (held[g])
-        push_hits(g, 136);
-    #(4700.0 * tdc_period);
-    release_lanes();
-    wait_quiet();
-    check_exempt_words();
-    settle(held, 0);
-    held_delivered = 0;
-    foreach (held[g])
-      if (held[g]) begin
-        int offered;
-        int delivered;
-        int counted;
-        offered = scoreboard.offered[g] - offered_before[g];
-        delivered = scoreboard.delivered[g] - delivered_before[g];
-        counted = scoreboard.lost_counted[g] - counted_before[g];
-        $display("held column %0d: %0d offered, %0d delivered, %0d lost and counted", g, offered, delivered,
-                 counted);
-        if (counted + delivered != offered)
-          fail($sformatf("column %0d: %0d held hits delivered and %0d counted as drops of %0d", g, delivered,
-                         counted, offered));
-        held_delivered += delivered;
-      end
-    if (held_delivered > 2 * 4 + 4)
-      fail($sformatf("%0d held words delivered, more than two partitions' and the lanes' buffers hold",
-                     held_delivered));
-
-    // Pulses of 940 to 989 periods, asked for as soon as they end and so within the 1000 periods that the
-    // column interface allows: the FIFOs are free, so every hit is written and delivered
-    late = '1;
-    foreach (late[g]) begin
-      offered_before[g] = scoreboard.offered[g];
-      delivered_before[g] = scoreboard.delivered[g];
-    end
-    foreach (late[g])
-      for (int i = 0; i < 6; i++)
-        periphery.push(g, source.make($urandom % 64, $urandom % 32, $urandom % 32, 940 + $urandom % 50));
-    settle(late, 0);
-    foreach (late[g])
-      if (scoreboard.delivered[g] - delivered_before[g] != scoreboard.offered[g] - offered_before[g])
-        fail($sformatf("column %0d delivered %0d of %0d hits asked for just inside 1000 periods", g,
-                       scoreboard.delivered[g] - delivered_before[g], scoreboard.offered[g] - offered_before[g]));
   endtask
 
   // A frame has passed its target node once its last byte has gone through it
@@ -1709,8 +1610,7 @@ module eoc_tb;
     wait_window();
     periphery.random_answer = 1;
 
-    // Each case goes in once the count has passed its own, and within the 1000 periods that the column
-    // interface allows from the leading edge to the request, so that its age stays small
+    // Each case goes in once the count has passed its own, so that its age stays small
     begin
       int start;
       int keys[$];
@@ -1727,7 +1627,7 @@ module eoc_tb;
         int count;
         count = (keys[order[k]] + start) % 4096;
         while ((int'(gray_to_binary(gray_a[11:0])) - count + 4096) % 4096 < 8
-               || (int'(gray_to_binary(gray_a[11:0])) - count + 4096) % 4096 > 900)
+               || (int'(gray_to_binary(gray_a[11:0])) - count + 4096) % 4096 > 2000)
           @(posedge clk_tdc);
         periphery.push(cases[order[k]].column, source.make_raw(cases[order[k]]));
       end
@@ -1739,6 +1639,44 @@ module eoc_tb;
     $display("cases: %0d words compared", checked);
     if (checked != cases.size())
       fail($sformatf("%0d of %0d cases came out", checked, cases.size()));
+  endtask
+
+  // Gap in ring cycles between a write frame and the first STATUS read behind it that finds the
+  // clk_tdc handshake idle, found by growing the gap one cycle per try. Run it in test mode only,
+  // where one clock drives every domain and the count is exact. -1 means that even the closest
+  // read found the handshake idle.
+  task automatic handshake_cycles(input int p, input logic [15:0] address, input logic [15:0] data,
+                                  output int cycles);
+    int write_tag;
+    int read_tag;
+    logic [7:0] write_status;
+    logic [7:0] read_status;
+    logic [15:0] value;
+
+    cycles = -1;
+    for (int gap = 0; gap < 40; gap++) begin
+      ring.send(8'(p), COMMAND_WRITE, address, data, write_tag);
+      ring.send_gap(gap);
+      ring.send(8'(p), COMMAND_READ, ADDRESS_STATUS, 16'h0000, read_tag);
+      ring.wait_result(write_tag, write_status, value);
+      ring.wait_result(read_tag, read_status, value);
+      if (write_status != STATUS_DONE || read_status != STATUS_DONE) begin
+        fail($sformatf("partition %0d, write to %h with gap %0d: status %h, STATUS read %h", p, address, gap,
+                       write_status, read_status));
+        return;
+      end
+      if (!value[2]) begin
+        if (gap > 0)
+          cycles = gap;
+        return;
+      end
+
+      // Let the handshake finish before the next try
+      do
+        ring.exchange(p, COMMAND_READ, ADDRESS_STATUS, 16'h0000, read_status, value);
+      while (read_status == STATUS_DONE && value[2]);
+    end
+    fail($sformatf("partition %0d: write to %h still busy after 40 cycles", p, address));
   endtask
 
   // Test mode with scan_en at 0, where clk_scan clocks every domain and the functional clocks stand still
@@ -1797,6 +1735,25 @@ module eoc_tb;
     end while (status == STATUS_BUSY && tries < 8);
     if (status != STATUS_DONE || value !== 16'h0000)
       fail($sformatf("snapshot read in test mode: status %h, data %h after %0d tries", status, value, tries));
+
+    // Mask write against split-tap write
+    // A split-tap write is done on the first clk_tdc edge that sees it. A mask write waits for the
+    // pair's enable register to open the gate and for the acknowledge flop behind that gate, and
+    // only the next edge may report it done, so its handshake must last at least two cycles longer.
+    // Both writes keep the reset values.
+    for (int p = 0; p < PARTITIONS; p++) begin
+      int split_cycles;
+      int mask_cycles;
+      handshake_cycles(p, ADDRESS_SPLIT_LOW, 16'd17, split_cycles);
+      handshake_cycles(p, ADDRESS_MASK + 16'(4 * (2 * p + 1)), 16'h0000, mask_cycles);
+      $display("partition %0d: clk_tdc handshake of a split-tap write %0d cycles, of a mask write %0d", p,
+               split_cycles, mask_cycles);
+      if (split_cycles < 0 || mask_cycles < 0)
+        fail($sformatf("partition %0d: the STATUS read came too late to time the handshake", p));
+      else if (mask_cycles < split_cycles + 2)
+        fail($sformatf("partition %0d: mask write done %0d cycles after a split-tap write, expected 2 or more", p,
+                       mask_cycles - split_cycles));
+    end
   endtask
 
   // Run

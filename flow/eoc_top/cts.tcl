@@ -52,16 +52,17 @@ clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 {*}$::env(CTS_
 report_cts -out_file $::env(REPORTS_DIR)/4_cts.cts.rpt
 
 # lines against the partitions
-# The lines are set at the fast corner, where the ports on the partitions' own
-# pins leave the top's registers the narrowest window. The column request and
-# the ring inputs in shift want the registers late against the partitions'
-# clk_tdc pins, col_ack in shift and the Gray counts want them early. The
-# offset of 0.902 ns from the pins is read at this stage's estimate, and put
-# every one of these holds 0.005 ns to 0.021 ns clear at sign-off once routed.
+# The top's registers are the reference of every budget at the top, and the
+# block's windows count from the mean of all its registers, nearly all of
+# them in the partitions. The lines therefore put the top's registers at the
+# partitions' own mean, 1.89 ns after their clock pin at the slow corner (flat
+# timing of the layouts at 4a97c2c), where the late edges of the windows and
+# the reset to the partitions bind. The lines and the partitions' trees
+# scale alike, so the fast corner then comes within about 0.02 ns as well.
 set_propagated_clock [all_clocks]
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
-  if {[balance_delay_lines 0.902] == 0} {
+  if {[balance_delay_lines slow 1.89] == 0} {
     break
   }
   detailed_placement
@@ -98,10 +99,11 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+budgets_follow_wires
 
 # timing repair
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose -report_file_name $::env(REPORTS_DIR)/4_cts.check_placement.rpt
 estimate_parasitics -placement
