@@ -212,12 +212,14 @@ Found during implementation
        from the FIFO write, so the word can then reach an age past 4096
        periods that the 12-bit count shows as young, and it is delivered.
      - medium
-     - Open. The hit buffer needs its own mark count per entry (an entry
-       that has seen three marks is stale when it reaches the FIFO), and the
-       age at the FIFO write must stay below 1000 periods for the mark rule
-       to hold; the rule is not settled yet.
-     - not covered; the bench's ``overload`` run stalls the lanes for longer
-       than 4096 periods and would show it once the rule is in
+     - A hit whose age at the FIFO write is 1016 periods or more, or whose
+       hit-buffer entry has seen two marks, is dropped there and counted as
+       a drop. The mark rule keeps a word in the FIFO at most 3076 periods,
+       so every written word is judged below an age of 4096. A hit requested
+       within the interface's 1000 periods is written at an age of 1007 at
+       most and is dropped only after waiting behind a full FIFO.
+     - bench ``overload``: hits held in full hit buffers behind full FIFOs
+       for about 4700 periods; pair unit test at the bound
 
 Runs on the routed layouts
 --------------------------

@@ -131,6 +131,10 @@ too close to an edge to be sampled by it. A column can deliver one hit every fou
 ``clk_tdc`` cycles when the periphery toggles the next request within
 about 5 ns of seeing ``col_ack``.
 
+The periphery must toggle ``col_req`` for a hit within 1000 ``clk_tdc``
+periods of the hit's leading edge. The block relies on this for the
+post-reset window and for the age of its words (see Stale words).
+
 Phase code
 ~~~~~~~~~~
 
@@ -181,6 +185,8 @@ Hit results
 * An unmasked hit is written to its column's four-entry hit buffer and
   counted as a hit. If the buffer is full, or the hit falls in the
   post-reset window, it is dropped and counted as a drop.
+* A hit that leaves the hit buffer stale (see Stale words) is counted as a
+  drop as well, and gives no word.
 
 Readout lanes (south)
 ---------------------
@@ -269,9 +275,10 @@ Events (partition to top)
 ``ev_hit[C-1:0]`` and ``ev_drop[C-1:0]`` are one-cycle strobes on
 ``clk_tdc``. ``ev_hit[c]`` is 1 for one cycle for every hit written to
 column ``c``'s hit buffer. ``ev_drop[c]`` is 1 for one cycle for every hit
-of column ``c`` dropped at a full buffer or in the post-reset window, and
-for every word of column ``c`` discarded as stale by the read side. A
-stale discard reaches ``ev_drop`` within 16 ``clk_tdc`` cycles.
+of column ``c`` dropped at a full buffer, in the post-reset window or as
+stale at the FIFO write, and for every word of column ``c`` discarded as
+stale by the read side. A stale discard of the read side reaches
+``ev_drop`` within 16 ``clk_tdc`` cycles.
 
 Stale words
 ~~~~~~~~~~~
@@ -287,6 +294,16 @@ word younger than ``AGE_LIMIT - 8`` periods then is never discarded, and a
 word older than ``AGE_LIMIT + 8`` periods then is never delivered. Beyond
 that point up to four words per partition and two per lane wait in the
 output buffers, and are delivered whatever their age by then.
+
+A hit can also wait in its column's hit buffer while its FIFO is full, for
+instance while ``lane_ready`` is low. It is dropped as stale instead of
+being written to the FIFO when, at that write, the count is 1016 or more
+periods past its leading count, or when it has waited there across two
+1024-period marks. Without this the read side could take a word that
+waited past 4096 periods for a young one. A hit requested within the 1000
+periods above and taken by its FIFO without waiting is never dropped this
+way. With both rules, no word older than ``AGE_LIMIT + 8`` periods when
+the read side judges it is delivered, however long the lanes stall.
 
 Beam-monitor pass-through
 -------------------------

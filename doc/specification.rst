@@ -144,7 +144,7 @@ the request:
        ``ev_drop``
    * - E6
      - pair gate
-     - pair arbiter writes the FIFO SRAM
+     - pair arbiter writes the FIFO SRAM, or drops a stale hit; ``ev_drop``
 
 Request to FIFO write is six periods from E0, and up to one more passes
 between the toggle at the pin and E0, so the limit of seven cycles is met
@@ -181,6 +181,13 @@ column, behind the pair gate) is read at E5. A masked hit is discarded
 without a count. Otherwise the hit enters the four-entry hit buffer, or is
 dropped if the buffer is full or the post-reset window is open.
 
+Each buffer entry also holds a two-bit count of the marks (see Marks) that
+it has seen while waiting, cleared when the entry is written and saturating
+at two. It counts in every cycle with count A's low ten bits at zero, also
+while ``clk_ser`` is in reset, because a hit can wait in the buffer then as
+well. The pair gate stays open while the buffer holds an entry, so no mark
+is missed.
+
 Column pair
 -----------
 
@@ -194,6 +201,34 @@ cross in Gray code through three-flop synchronizers.
 The pair arbiter alternates when both columns hold a word: the column not
 written last goes first. A single waiting column is written at once, on
 the edge after its hit enters the buffer (E6).
+
+Stale hits. At the FIFO write the arbiter checks the hit that it has
+chosen. The hit is stale when its age, count A minus its leading count
+modulo 4096, is 1016 periods or more, or when its buffer entry has seen two
+marks. A stale hit leaves the buffer in the write slot without a FIFO
+write and is counted as a drop of its column (``ev_drop``), on top of the
+``ev_hit`` that it gave when it entered the buffer. The alternation goes on
+as if it had been written. The bound of 1016 follows from the mark rule
+below.
+
+The mark count keeps the 12-bit age exact however long the FIFO stays full.
+Two marks lie 1024 periods apart, so an entry that has seen two has waited
+at least 1025 periods and is past the bound in any case. An entry that has
+seen fewer has waited at most 2049 periods, and it entered the buffer at
+most 1005 periods after its leading count when the periphery keeps to the
+interface's 1000 periods, so its true age is below 3055 and the difference
+modulo 4096 is its age.
+
+The rule drops only hits that waited. A hit whose request comes within 1000
+periods of its leading edge is ready for the FIFO after E5, in a cycle whose
+count A is at most 1006 past its leading count (E0 follows the toggle
+within one period). Behind the other column of its pair it waits at most
+one more cycle, so its age at the write is at most 1007. A hit that finds
+its FIFO able to take it is thus never dropped as stale, and a stale drop
+means that the hit waited at least 9 periods behind a full FIFO or a
+``clk_ser`` reset. A hit requested later than the interface allows can be
+dropped as soon as it is chosen, and one requested more than about 2000
+periods late can be written with a wrong age.
 
 The pair clock gate (``eoc_clock_gate``) is enabled by the pair enable
 register, which loads at E2 the OR of: either column's pending flag, any
@@ -210,8 +245,39 @@ read side keeps, for each FIFO, the number of words ahead of each of the
 three most recent marks, decremented by every read. A word read while the
 count for the third most recent mark is above zero was written at least
 2048 periods ago and is stale, whatever its count says (second review,
-case 3). All other words are less than 4096 periods old, so the 12-bit
-count comparison is exact for them.
+case 3).
+
+Every other word was written in a cycle with count A at or after the third
+most recent mark that the read side has applied. The mark toggle flips on
+the edge that ends the marked cycle and crosses through three flops, as
+count A does, and the read side applies a mark one ``clk_ser`` cycle after
+the count taken on the same edge. With one more ``clk_ser`` cycle for a
+toggle that resolves late, the count against which the read side judges a
+word runs at most 4 periods past the next mark before that mark is applied.
+Such a word has therefore been in the FIFO for at most 3 x 1024 + 4 = 3076
+periods. For example, with the marks at 2048, 3072 and 4096 applied, the
+word was written at count 2048 or later and is judged at count 5124 at the
+latest.
+
+The 12-bit comparison is exact while a word's age from its leading count is
+below 4096 when it is judged, so the age at the FIFO write must stay below
+4096 - 3076 = 1020 periods. We drop at 1016 (see Column pair), which keeps
+4 periods for the tolerance of the two clocks and leaves 9 above the latest
+write of a hit that meets the interface's request limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - periods
+   * - leading count to the latest FIFO write of a hit requested in time
+     - 1007
+   * - stale at the FIFO write from
+     - 1016
+   * - longest stay in the FIFO of a word that the marks do not discard
+     - 3076
+   * - largest age that the 12-bit count shows correctly
+     - 4095
 
 Partition read side
 -------------------
@@ -482,8 +548,10 @@ counter against its own event count. Its runs:
      - mask writes to idle pairs, then hits to masked and unmasked pixels
        (DR-06)
    * - overload
-     - the age limit, stale discards past 4096 periods, drop counts that
-       add up (DR-07, second review case 3)
+     - the age limit, stale discards past 4096 periods, hits held in their
+       hit buffers behind full FIFOs for over 4096 periods and dropped at
+       the FIFO write, drop counts that add up (DR-07, second review case
+       3, R3-1)
    * - walk
      - walk-table writes during traffic (DR-09), busy and in-reset status
        (second review case 6)

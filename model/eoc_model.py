@@ -17,8 +17,23 @@ TOT_MAX = 255
 WALK_ENTRIES = 256
 HIT_BUFFER_DEPTH = 4
 POST_RESET_WINDOW = 1024
+MARK_PERIOD = 1024
 STALE_MARKS = 3
 AGE_MARGIN = 8
+REQUEST_LIMIT = 1000
+
+# Age bound at the FIFO write. A word that the marks leave alone has been in
+# the FIFO for at most three mark periods and the mark's crossing, and it
+# must still be judged below the 12-bit count's range.
+MARK_CROSSING = 4
+FIFO_STAY_MAX = STALE_MARKS * MARK_PERIOD + MARK_CROSSING
+CLOCK_TOLERANCE = 4
+STALE_WRITE_AGE = COUNT_MODULO - FIFO_STAY_MAX - CLOCK_TOLERANCE
+STALE_BUFFER_MARKS = 2
+
+# Leading count to FIFO write of a hit requested in time with its FIFO free:
+# the request limit, one period to E0, E0 to E5, one cycle behind the other column
+LATEST_FREE_WRITE = REQUEST_LIMIT + 1 + 5 + 1
 COUNTER_MODULO = 1 << 24
 
 DEFAULT_SPLIT_LOW = 17
@@ -207,9 +222,14 @@ def in_post_reset_window(count_a: int) -> bool:
     return count_a < POST_RESET_WINDOW
 
 
+def is_mark(count_a: int) -> bool:
+    return count_a % MARK_PERIOD == 0
+
+
 @dataclass
 class HitBuffer:
     words: deque = field(default_factory=deque)
+    marks: deque = field(default_factory=deque)
 
     @property
     def full(self) -> bool:
@@ -219,10 +239,18 @@ class HitBuffer:
         if self.full:
             return False
         self.words.append(word)
+        self.marks.append(0)
         return True
 
+    def mark(self) -> None:
+        self.marks = deque(min(STALE_BUFFER_MARKS, marks + 1) for marks in self.marks)
+
     def take(self) -> int:
+        self.marks.popleft()
         return self.words.popleft()
+
+    def head_marks(self) -> int:
+        return self.marks[0]
 
 
 def front_end_outcome(masked: bool, buffer_full: bool, window_open: bool) -> Acceptance:
@@ -242,6 +270,11 @@ def word_age(lead_count: int, now: int) -> int:
 def is_stale(age: int, age_limit: int, marks_passed: int = 0) -> bool:
     """Read-side verdict for the count that the read side sees and the marks since the FIFO write."""
     return age >= age_limit or marks_passed >= STALE_MARKS
+
+
+def stale_at_write(lead_count: int, count_a: int, marks_seen: int) -> bool:
+    """Pair arbiter's verdict on the hit that it has chosen in a cycle of this count A."""
+    return word_age(lead_count, count_a) >= STALE_WRITE_AGE or marks_seen >= STALE_BUFFER_MARKS
 
 
 def age_verdict(age: int, age_limit: int) -> str:
@@ -328,7 +361,8 @@ def expected_readout(hits: list[Hit], settings: list[PartitionSettings] | None =
             readout.drops[column] = (readout.drops[column] + 1) % COUNTER_MODULO
             continue
 
-        # A stale word and a flushed word were written to the hit buffer first.
+        # A stale word, dropped at the FIFO write or by the read side, and a
+        # flushed word were written to the hit buffer first.
         readout.hits[column] = (readout.hits[column] + 1) % COUNTER_MODULO
         if hit.acceptance is Acceptance.STALE:
             readout.drops[column] = (readout.drops[column] + 1) % COUNTER_MODULO

@@ -15,11 +15,15 @@ WALK_FILE = ROOT / "tests" / "cases" / "walk_entries.txt"
 SPLIT_TAPS = (0, 11, 12, 15, 16, 17, 27, 28, 31)
 ARRIVALS_NS = (0.5, 3.0)
 
-# Every leading count lies between 3950 and 1000, wrapping at 4095, so that a
-# hit presented while count A runs from 1024 to 1800 is read long before it
-# reaches the default age limit. We allow 64 periods from the pins to the read.
-PRESENT_FROM = 1024
-PRESENT_UNTIL = 1800
+# Every leading count lies between 3950 and 1000, wrapping at 4095. The
+# testbench presents each hit within 900 periods of its leading count, inside
+# the column interface's 1000, so that it reaches the FIFO below the stale
+# bound of the write and is read long before the default age limit. We allow
+# 7 periods from the request to the FIFO write and 64 to the read.
+LEAD_FROM = 3950
+LEAD_UNTIL = 1000
+PRESENT_WITHIN = 900
+WRITE_LATENCY = 7
 READ_LATENCY = 64
 
 WALK = {
@@ -246,10 +250,8 @@ def coverage_problems(hits: list[model.Hit], walk: dict[int, int]) -> list[str]:
         lead, trail = model.hit_times(hit, partitions[hit.partition])
         tot = model.time_over_threshold(lead, trail)
         word = model.hit_lane_word(hit, partitions)
-        for now in (PRESENT_FROM, PRESENT_UNTIL + READ_LATENCY):
-            age = model.word_age(lead >> 5, now)
-            if model.age_verdict(age, model.DEFAULT_AGE_LIMIT) != "fresh":
-                problems.append(f"leading count {lead >> 5} is {age} periods old at count {now}: {hit}")
+        if LEAD_UNTIL < lead >> 5 < LEAD_FROM:
+            problems.append(f"leading count {lead >> 5} lies outside {LEAD_FROM} to {LEAD_UNTIL}: {hit}")
         lead_phase = model.decode_phase(hit.lead_phase)
         seen |= {("partition", hit.partition), ("column", hit.column), ("pixel", hit.pixel),
                  ("parity", word >> 39), ("tot", tot)}
@@ -259,6 +261,11 @@ def coverage_problems(hits: list[model.Hit], walk: dict[int, int]) -> list[str]:
             seen.add(("walk wraps", True))
         if hit.lead_phase not in (0, model.phase_code(lead_phase)):
             seen.add(("lead bubble", True))
+
+    if model.stale_at_write(0, PRESENT_WITHIN + WRITE_LATENCY, 0):
+        problems.append(f"a hit presented {PRESENT_WITHIN} periods late is stale at the FIFO write")
+    if model.age_verdict(PRESENT_WITHIN + READ_LATENCY, model.DEFAULT_AGE_LIMIT) != "fresh":
+        problems.append(f"a hit presented {PRESENT_WITHIN} periods late is not fresh when read")
 
     wanted = ({("partition", p) for p in range(model.PARTITIONS)}
               | {("column", c) for c in range(model.COLUMNS)}
@@ -277,9 +284,8 @@ def render_hits(groups) -> str:
         "# id partition column pixel lead_phase lead_gray_a lead_gray_b"
         " trail_phase trail_gray_a trail_gray_b expected_lane_word, every field hex.",
         "# Expected words hold for split taps 17 and 32, the walk entries of walk_entries.txt,",
-        "# no masked pixel and occupancy quarter 0. Leading counts lie in 3950 to 4095 or 0 to 1000,",
-        f"# so that no word is stale when the hits are presented while count A runs from {PRESENT_FROM}",
-        f"# to {PRESENT_UNTIL}, which also keeps them out of the post-reset window.",
+        f"# no masked pixel and occupancy quarter 0. Leading counts lie in {LEAD_FROM} to 4095 or 0 to {LEAD_UNTIL}.",
+        f"# No word is stale when each hit is presented within {PRESENT_WITHIN} periods of its leading count.",
     ]
     partitions = settings()
     for title, rows in groups:

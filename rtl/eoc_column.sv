@@ -2,7 +2,9 @@
 // and the hit is captured on the gated edge after the pair enable register
 // has loaded the pending flag (E3), where col_ack toggles. E4 turns both phase
 // codes and Gray counts into 17-bit times, and E5 forms the ToT, checks the
-// pixel mask and writes the four-entry hit buffer or drops the hit.
+// pixel mask and writes the four-entry hit buffer or drops the hit. A hit that
+// the pair arbiter finds stale leaves the buffer without a FIFO write and is
+// counted as a drop.
 module eoc_column (
   input  logic        clk,
   input  logic        gated_clk,
@@ -24,11 +26,14 @@ module eoc_column (
   input  logic        mask_write,
   input  logic [1:0]  mask_word,
   input  logic [15:0] mask_data,
+  input  logic        mark,
   output logic        pending,
   output logic        busy,
   output logic        hit_valid,
   output logic [30:0] hit_data,
+  output logic        hit_old,
   input  logic        hit_pop,
+  input  logic        hit_stale,
   output logic        ev_hit,
   output logic        ev_drop
 );
@@ -198,21 +203,27 @@ module eoc_column (
     .push       (buffer_push),
     .push_data  ({e4_pixel, tot, e4_lead_time}),
     .pop        (hit_pop),
+    .mark       (mark),
     .full       (buffer_full),
     .head_valid (hit_valid),
-    .head_data  (hit_data)
+    .head_data  (hit_data),
+    .head_old   (hit_old)
   );
 
   // Events
+  // A stale pop and a front-end drop never meet: a pop lets a full buffer take
+  // the new hit, and the buffer stays empty through the post-reset window.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_hit <= 1'b0;
       ev_drop <= 1'b0;
     end else begin
       ev_hit <= buffer_push;
-      ev_drop <= hit_drop;
+      ev_drop <= hit_drop | (hit_pop & hit_stale);
     end
   end
+
+  stale_pop_alone: assert property (@(posedge gated_clk) hit_pop && hit_stale |-> !hit_drop);
 
   // Gate request
   // The events need no term here: the edge that clears them was already

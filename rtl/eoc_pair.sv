@@ -3,7 +3,8 @@
 // column has work, a mask write waits or the FIFO is being flushed. The read
 // side keeps the read pointer, the occupancy and the mark counts on clk_ser.
 // Pointers cross in Gray code through three flops, and either domain's reset
-// flushes the FIFO on both sides.
+// flushes the FIFO on both sides. The arbiter drops a hit that has grown too
+// old in its hit buffer instead of writing it.
 module eoc_pair (
   input  logic        clk,
   input  logic        partition_clk,
@@ -34,6 +35,7 @@ module eoc_pair (
 
   output logic        enable_next,
   input  logic        mark_load,
+  input  logic [11:0] count_a,
   output logic [1:0]  ev_hit,
   output logic [1:0]  ev_drop,
 
@@ -46,6 +48,10 @@ module eoc_pair (
   output logic        old_words,
   output logic [31:0] read_data
 );
+
+  // Stale from this age at the FIFO write. The read side's marks let a word
+  // stay 3076 periods in the FIFO, and its age must stay below 4096 there.
+  localparam logic [11:0] STALE_AGE = 12'd1016;
 
   function automatic logic [8:0] binary_to_gray(input logic [8:0] binary);
     return binary ^ (binary >> 1);
@@ -83,6 +89,7 @@ module eoc_pair (
 
   logic [1:0]  hit_valid;
   logic [30:0] hit_data [2];
+  logic [1:0]  hit_old;
   logic [1:0]  hit_pop;
 
   logic [8:0]  write_pointer;
@@ -90,6 +97,9 @@ module eoc_pair (
   logic [8:0]  read_gray_sync;
   logic [8:0]  read_gray_seen;
   logic        full;
+  logic        take;
+  logic        stale;
+  logic [11:0] write_age;
   logic        write;
   logic        select;
   logic        last_column;
@@ -162,11 +172,14 @@ module eoc_pair (
       .mask_write   (mask_write[k]),
       .mask_word    (mask_word),
       .mask_data    (mask_data),
+      .mark         (mark_load),
       .pending      (pending[k]),
       .busy         (busy[k]),
       .hit_valid    (hit_valid[k]),
       .hit_data     (hit_data[k]),
+      .hit_old      (hit_old[k]),
       .hit_pop      (hit_pop[k]),
+      .hit_stale    (stale),
       .ev_hit       (ev_hit[k]),
       .ev_drop      (ev_drop[k])
     );
@@ -185,12 +198,17 @@ module eoc_pair (
   assign read_gray_seen = ser_running ? read_gray_sync : 9'd0;
 
   // Pair arbiter
-  // The column not written last goes first when both hold a word.
+  // The column not written last goes first when both hold a word. A stale hit
+  // takes its slot and leaves the buffer without a write.
   assign full = write_gray == {~read_gray_seen[8:7], read_gray_seen[6:0]};
-  assign write = ser_running && !full && |hit_valid;
+  assign take = ser_running && !full && |hit_valid;
   assign select = &hit_valid ? !last_column : hit_valid[1];
-  assign hit_pop[0] = write && !select;
-  assign hit_pop[1] = write && select;
+  assign hit_pop[0] = take && !select;
+  assign hit_pop[1] = take && select;
+
+  assign write_age = count_a - hit_data[select][16:5];
+  assign stale = hit_old[select] || write_age >= STALE_AGE;
+  assign write = take && !stale;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -200,10 +218,12 @@ module eoc_pair (
     end else if (!ser_running) begin
       write_pointer <= 9'd0;
       write_gray    <= 9'd0;
-    end else if (write) begin
-      write_pointer <= write_pointer + 9'd1;
-      write_gray    <= binary_to_gray(write_pointer + 9'd1);
-      last_column   <= select;
+    end else if (take) begin
+      if (!stale) begin
+        write_pointer <= write_pointer + 9'd1;
+        write_gray    <= binary_to_gray(write_pointer + 9'd1);
+      end
+      last_column <= select;
     end
   end
 

@@ -60,6 +60,7 @@ module eoc_partition #(
   logic                   drop_all;
   logic                   mark_load;
   logic                   mark_toggle;
+  logic [11:0]            count_a;
   logic                   mark_event;
   logic [5:0]             split_low;
   logic [5:0]             split_high;
@@ -157,6 +158,7 @@ module eoc_partition #(
     .rst_n       (rst_tdc_n),
     .test_mode   (test_mode),
     .ser_running (ser_running),
+    .count       (count_a),
     .gray_a      (gray_a),
     .gray_b      (gray_b),
     .ignore_req  (ignore_req),
@@ -212,6 +214,7 @@ module eoc_partition #(
       .mask_done     (mask_done[n]),
       .enable_next   (enable_next[n]),
       .mark_load     (mark_load),
+      .count_a       (count_a),
       .ev_hit        (front_hit[2*n +: 2]),
       .ev_drop       (front_drop[2*n +: 2]),
       .ser_clk       (ser_clk),

@@ -2,12 +2,14 @@
 // Count A counts rising edges since reset and drives gray_a from a register,
 // and gray_b takes gray_a on the falling edge. After release the columns
 // ignore requests for three edges and drop every hit until count A reaches
-// 1024, and every 1024 periods the FIFO write pointers are marked.
+// 1024, and every 1024 periods the FIFO write pointers and the hit buffers
+// are marked.
 module eoc_timebase (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        ser_running,
+  output logic [11:0] count,
   output logic [11:0] gray_a,
   output logic [11:0] gray_b,
   output logic        ignore_req,
@@ -16,7 +18,6 @@ module eoc_timebase (
   output logic        mark_toggle
 );
 
-  logic [11:0] count;
   logic [11:0] count_next;
   logic        count_b_released;
   logic        count_b_rst_n;
@@ -75,16 +76,19 @@ module eoc_timebase (
 
   // Marks
   // mark_load is high in the cycle in which count A's low ten bits are zero.
+  // It runs on through a clk_ser reset, because hits still wait in the hit
+  // buffers then. The FIFO marks and the toggle hold at zero.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mark_load   <= 1'b0;
       mark_toggle <= 1'b0;
-    end else if (!ser_running) begin
-      mark_load   <= 1'b0;
-      mark_toggle <= 1'b0;
     end else begin
-      mark_load   <= count[9:0] == 10'h3ff;
-      mark_toggle <= mark_toggle ^ mark_load;
+      mark_load <= count[9:0] == 10'h3ff;
+      if (!ser_running) begin
+        mark_toggle <= 1'b0;
+      end else begin
+        mark_toggle <= mark_toggle ^ mark_load;
+      end
     end
   end
 

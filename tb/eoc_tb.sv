@@ -1103,6 +1103,43 @@ module eoc_tb;
                        scoreboard.latency_high[sparse[s]], baseline[sparse[s]]));
     end
     stop_traffic();
+
+    // Both columns of a pair at full rate behind a full FIFO: the pair arbiter alternates, so the two columns
+    // get the same number of words into the FIFO, to within 6% of the pair's. The lanes stall until the
+    // FIFOs are full and then take a word 70% of the time, which keeps them full with their words young.
+    for (int pair = 0; pair < 5; pair++) begin
+      longint words_before[GLOBAL_COLUMNS];
+      hot = '0;
+      for (int p = 0; p < PARTITIONS; p++)
+        hot |= pair_columns(p, pair);
+      foreach (hot[g])
+        words_before[g] = scoreboard.delivered[g];
+      hot_columns = hot;
+      lanes.set_ready(0, 0, 0);
+      lanes.set_ready(1, 0, 0);
+      #(520.0 * tdc_period);
+      release_lanes();
+      lanes.set_ready(0, 2, 70);
+      lanes.set_ready(1, 2, 70);
+      #(1500.0 * tdc_period);
+      stop_traffic();
+      release_lanes();
+      wait_quiet();
+      check_exempt_words();
+      for (int p = 0; p < PARTITIONS; p++) begin
+        longint first;
+        longint second;
+        first = scoreboard.delivered[global_column(p, 2 * pair)] - words_before[global_column(p, 2 * pair)];
+        second = scoreboard.delivered[global_column(p, 2 * pair + 1)] - words_before[global_column(p, 2 * pair + 1)];
+        if (first + second < 100 || (first > second ? first - second : second - first) * 100 > (first + second) * 6)
+          fail($sformatf("pair %0d of partition %0d behind a full FIFO gave %0d and %0d words", pair, p, first,
+                         second));
+      end
+    end
+    release_lanes();
+    wait_quiet();
+    check_exempt_words();
+
     checked = '0;
     foreach (sparse[s])
       checked[sparse[s]] = 1'b1;
@@ -1114,6 +1151,12 @@ module eoc_tb;
   task automatic test_overload();
     logic [GLOBAL_COLUMNS-1:0] checked;
     logic [GLOBAL_COLUMNS-1:0] young;
+    logic [GLOBAL_COLUMNS-1:0] held;
+    logic [GLOBAL_COLUMNS-1:0] late;
+    int offered_before[GLOBAL_COLUMNS];
+    int delivered_before[GLOBAL_COLUMNS];
+    int counted_before[GLOBAL_COLUMNS];
+    int held_delivered;
     int lost_before;
     int lost_young;
 
@@ -1186,6 +1229,62 @@ module eoc_tb;
       fail("young words lost after the long stall");
     if (scoreboard.lost_counted[global_column(0, 1)] + scoreboard.lost_counted[global_column(3, 3)] < 28)
       fail("words older than 4096 periods were not discarded");
+
+    // Hits held in full hit buffers behind full FIFOs for about 4700 periods. The FIFO words go by the
+    // marks; the buffered hits reach their FIFOs with a 12-bit age of a few hundred periods, and must be
+    // dropped there rather than delivered. Only the words that the output buffers held at the start of the
+    // stall come out, the scoreboard's age check aside.
+    held = pair_columns(1, 1) | pair_columns(3, 3);
+    foreach (held[g]) begin
+      offered_before[g] = scoreboard.offered[g];
+      delivered_before[g] = scoreboard.delivered[g];
+      counted_before[g] = scoreboard.lost_counted[g];
+    end
+    lanes.set_ready(0, 0, 0);
+    lanes.set_ready(1, 0, 0);
+    foreach (held[g])
+      if (held[g])
+        push_hits(g, 136);
+    #(4700.0 * tdc_period);
+    release_lanes();
+    wait_quiet();
+    check_exempt_words();
+    settle(held, 0);
+    held_delivered = 0;
+    foreach (held[g])
+      if (held[g]) begin
+        int offered;
+        int delivered;
+        int counted;
+        offered = scoreboard.offered[g] - offered_before[g];
+        delivered = scoreboard.delivered[g] - delivered_before[g];
+        counted = scoreboard.lost_counted[g] - counted_before[g];
+        $display("held column %0d: %0d offered, %0d delivered, %0d lost and counted", g, offered, delivered,
+                 counted);
+        if (counted + delivered != offered)
+          fail($sformatf("column %0d: %0d held hits delivered and %0d counted as drops of %0d", g, delivered,
+                         counted, offered));
+        held_delivered += delivered;
+      end
+    if (held_delivered > 2 * 4 + 4)
+      fail($sformatf("%0d held words delivered, more than two partitions' and the lanes' buffers hold",
+                     held_delivered));
+
+    // Pulses of 940 to 989 periods, asked for as soon as they end and so within the 1000 periods that the
+    // column interface allows: the FIFOs are free, so every hit is written and delivered
+    late = '1;
+    foreach (late[g]) begin
+      offered_before[g] = scoreboard.offered[g];
+      delivered_before[g] = scoreboard.delivered[g];
+    end
+    foreach (late[g])
+      for (int i = 0; i < 6; i++)
+        periphery.push(g, source.make($urandom % 64, $urandom % 32, $urandom % 32, 940 + $urandom % 50));
+    settle(late, 0);
+    foreach (late[g])
+      if (scoreboard.delivered[g] - delivered_before[g] != scoreboard.offered[g] - offered_before[g])
+        fail($sformatf("column %0d delivered %0d of %0d hits asked for just inside 1000 periods", g,
+                       scoreboard.delivered[g] - delivered_before[g], scoreboard.offered[g] - offered_before[g]));
   endtask
 
   // A frame has passed its target node once its last byte has gone through it
@@ -1610,7 +1709,8 @@ module eoc_tb;
     wait_window();
     periphery.random_answer = 1;
 
-    // Each case goes in once the count has passed its own, so that its age stays small
+    // Each case goes in once the count has passed its own, and within the 1000 periods that the column
+    // interface allows from the leading edge to the request, so that its age stays small
     begin
       int start;
       int keys[$];
@@ -1627,7 +1727,7 @@ module eoc_tb;
         int count;
         count = (keys[order[k]] + start) % 4096;
         while ((int'(gray_to_binary(gray_a[11:0])) - count + 4096) % 4096 < 8
-               || (int'(gray_to_binary(gray_a[11:0])) - count + 4096) % 4096 > 2000)
+               || (int'(gray_to_binary(gray_a[11:0])) - count + 4096) % 4096 > 900)
           @(posedge clk_tdc);
         periphery.push(cases[order[k]].column, source.make_raw(cases[order[k]]));
       end

@@ -182,6 +182,25 @@ class ColumnBehaviour(unittest.TestCase):
         self.assertTrue(buffer.offer(6))
         self.assertEqual(list(buffer.words), [2, 3, 4, 6])
 
+    def test_hit_buffer_marks(self):
+        buffer = model.HitBuffer()
+        buffer.offer(1)
+        buffer.mark()
+        buffer.offer(2)
+        buffer.mark()
+        buffer.mark()
+        buffer.offer(3)
+        self.assertEqual(list(buffer.marks), [2, 2, 0])
+        self.assertEqual(buffer.take(), 1)
+        self.assertEqual(buffer.head_marks(), 2)
+        buffer.take()
+        self.assertEqual(buffer.head_marks(), 0)
+
+    def test_marks(self):
+        self.assertTrue(model.is_mark(0))
+        self.assertTrue(model.is_mark(3072))
+        self.assertFalse(model.is_mark(1023))
+
     def test_front_end_outcome(self):
         self.assertIs(model.front_end_outcome(True, True, True), Acceptance.MASKED)
         self.assertIs(model.front_end_outcome(False, False, True), Acceptance.WINDOW)
@@ -200,6 +219,24 @@ class ColumnBehaviour(unittest.TestCase):
         self.assertFalse(model.is_stale(10, 2048, 2))
         self.assertTrue(model.is_stale(10, 2048, 3))
         self.assertTrue(model.is_stale(0, 0))
+
+    def test_write_bound(self):
+        self.assertEqual(model.FIFO_STAY_MAX, 3076)
+        self.assertEqual(model.STALE_WRITE_AGE, 1016)
+        self.assertEqual(model.LATEST_FREE_WRITE, 1007)
+        self.assertLess(model.LATEST_FREE_WRITE, model.STALE_WRITE_AGE)
+        self.assertLess(model.STALE_WRITE_AGE - 1 + model.FIFO_STAY_MAX, model.COUNT_MODULO)
+
+    def test_stale_at_write(self):
+        self.assertFalse(model.stale_at_write(100, 100 + 1007, 0))
+        self.assertFalse(model.stale_at_write(100, 100 + 1015, 1))
+        self.assertTrue(model.stale_at_write(100, 100 + 1016, 0))
+        self.assertTrue(model.stale_at_write(4000, 920, 0))
+        self.assertFalse(model.stale_at_write(4000, 919, 0))
+        self.assertTrue(model.stale_at_write(100, 110, 2))
+        # An entry that waited 4200 periods shows an age of 104, and only its marks tell
+        self.assertFalse(model.stale_at_write(100, (100 + 4200) % 4096, 0))
+        self.assertTrue(model.stale_at_write(100, (100 + 4200) % 4096, 2))
 
     def test_age_verdict(self):
         for age, limit, verdict in ((2039, 2048, "fresh"), (2040, 2048, "either"),

@@ -46,6 +46,7 @@ module eoc_column_tb;
   typedef struct {
     logic [30:0] data;
     int          index;
+    int          marks;
   } entry_t;
 
   // Clock and resets
@@ -76,7 +77,10 @@ module eoc_column_tb;
   logic        busy;
   logic        hit_valid;
   logic [30:0] hit_data;
+  logic        hit_old;
   logic        hit_pop;
+  logic        hit_stale = 1'b0;
+  logic        mark = 1'b0;
   logic        ev_hit;
   logic        ev_drop;
 
@@ -125,11 +129,14 @@ module eoc_column_tb;
     .mask_write   (mask_write),
     .mask_word    (mask_word),
     .mask_data    (mask_data),
+    .mark         (mark),
     .pending      (pending),
     .busy         (busy),
     .hit_valid    (hit_valid),
     .hit_data     (hit_data),
+    .hit_old      (hit_old),
     .hit_pop      (hit_pop),
+    .hit_stale    (hit_stale),
     .ev_hit       (ev_hit),
     .ev_drop      (ev_drop)
   );
@@ -357,14 +364,20 @@ module eoc_column_tb;
     end
   end
 
-  // Arbiter pops and the other column's use of the gate
+  // Arbiter pops and the other column's use of the gate, marks, and the
+  // arbiter's stale verdict. A stale pop must not meet a drop by drop_all, so
+  // stale_percent is set only while drop_all stays 0.
   int pop_percent = 100;
   int open_percent = 0;
+  int mark_percent = 0;
+  int stale_percent = 0;
 
   always @(posedge clk) begin
     #1.5;
     pop_enable = $urandom_range(99) < pop_percent;
     other_column = $urandom_range(99) < open_percent;
+    mark = $urandom_range(99) < mark_percent;
+    hit_stale = $urandom_range(99) < stale_percent;
   end
 
   // Reference model
@@ -389,6 +402,8 @@ module eoc_column_tb;
   // Coverage of the cases
   int pushed = 0;
   int popped = 0;
+  int stale_pops = 0;
+  int old_pops = 0;
   int dropped_full = 0;
   int dropped_all = 0;
   int masked_hits = 0;
@@ -434,7 +449,7 @@ module eoc_column_tb;
 
   task automatic check_outputs();
     bit needed;
-    if ($isunknown({col_ack, pending, busy, hit_valid, ev_hit, ev_drop})) begin
+    if ($isunknown({col_ack, pending, busy, hit_valid, hit_old, ev_hit, ev_drop})) begin
       fail("a control output is unknown");
       return;
     end
@@ -451,6 +466,9 @@ module eoc_column_tb;
       fail($sformatf("hit_valid %b with %0d entries expected", hit_valid, buffer_model.size()));
     end else if (hit_valid && hit_data !== buffer_model[0].data) begin
       fail($sformatf("hit %0d: head %h, expected %h", buffer_model[0].index, hit_data, buffer_model[0].data));
+    end else if (hit_valid && hit_old !== (buffer_model[0].marks >= 2)) begin
+      fail($sformatf("hit %0d: hit_old %b after %0d marks", buffer_model[0].index, hit_old,
+                     buffer_model[0].marks));
     end
     needed = e3.valid | e4.valid | (buffer_model.size() > 0);
     if (needed && !busy) begin
@@ -495,6 +513,13 @@ module eoc_column_tb;
       if (gated) begin
         pop_now = hit_pop === 1'b1;
 
+        // Marks reach the entries already in the buffer, not the one written now
+        if (mark === 1'b1) begin
+          foreach (buffer_model[i]) begin
+            buffer_model[i].marks++;
+          end
+        end
+
         // E5 outcome, against the buffer before this edge's pop
         expect_hit = 1'b0;
         expect_drop = 1'b0;
@@ -513,6 +538,7 @@ module eoc_column_tb;
             tot = rule_tot(e4.lead_time, e4.trail_time);
             entry.data = {e4.pixel, 8'(tot), 17'(e4.lead_time)};
             entry.index = e4.index;
+            entry.marks = 0;
             expect_hit = 1'b1;
             if (buffer_model.size() == DEPTH) begin
               full_with_pop++;
@@ -539,11 +565,21 @@ module eoc_column_tb;
           end
         end
 
-        // Pair arbiter pop
+        // Pair arbiter pop, a drop when the arbiter finds the hit stale
         if (pop_now) begin
           if (buffer_model.size() == 0) begin
             fail("pop with the buffer empty");
           end else begin
+            if (hit_stale === 1'b1) begin
+              if (expect_drop) begin
+                fail("a stale pop met a drop at E5");
+              end
+              expect_drop = 1'b1;
+              stale_pops++;
+              if (buffer_model[0].marks >= 2) begin
+                old_pops++;
+              end
+            end
             pop_time[buffer_model[0].index] = $realtime;
             popped++;
             void'(buffer_model.pop_front());
@@ -808,6 +844,20 @@ module eoc_column_tb;
     pop_percent = 100;
   endtask
 
+  // Hits wait through marks while the arbiter pops slowly, some of them stale
+  task automatic phase_marks();
+    pop_percent = 15;
+    mark_percent = 20;
+    stale_percent = 40;
+    for (int i = 0; i < 300; i++) begin
+      send(plain_hit(300 * 32));
+    end
+    drain();
+    pop_percent = 100;
+    mark_percent = 0;
+    stale_percent = 0;
+  endtask
+
   task automatic phase_drop_all();
     drop_all = 1'b1;
     write_mask(1, 16'hffff);
@@ -1057,6 +1107,7 @@ module eoc_column_tb;
     phase_tot();
     phase_masks();
     phase_buffer_full();
+    phase_marks();
     phase_drop_all();
     phase_ignore();
     phase_rate();
@@ -1073,6 +1124,8 @@ module eoc_column_tb;
     need("drop by drop_all", dropped_all);
     need("masked hit", masked_hits);
     need("write into a full buffer with a pop", full_with_pop);
+    need("stale pop", stale_pops);
+    need("pop of an entry that saw two marks", old_pops);
     need("mask write on the check edge", mask_same_edge);
     need("mask write one edge before the check", mask_edge_before);
     need("time checked against the true time", true_checks);

@@ -1,8 +1,9 @@
-// Column pair: FIFO across clk_tdc and clk_ser, one-sided resets, marks
+// Column pair: FIFO across clk_tdc and clk_ser, one-sided resets, marks, stale hits at the FIFO write
 module eoc_pair_tb;
 
   localparam real TDC_HALF = 3.225;
   localparam real SER_HALF = 5.0;
+  localparam int  STALE_AGE = 1016;
 
   logic        clk = 1'b0;
   logic        ser_clk = 1'b0;
@@ -13,6 +14,7 @@ module eoc_pair_tb;
 
   logic        ser_running;
   logic        tdc_running;
+  logic [11:0] count_a;
   logic [11:0] gray_a;
   logic [11:0] gray_b;
   logic        ignore_req;
@@ -50,6 +52,11 @@ module eoc_pair_tb;
   // Scoreboard
   logic [30:0] acked [2][$];
   logic [30:0] accepted [2][$];
+  int          accepted_marks [2][$];
+  int          acked_offset [2][$];
+  int          accepted_offset [2][$];
+  int          stale_pending [2];
+  bit          mark_pending;
   int          acked_edge [2][$];
   int          accepted_edge [2][$];
   int          edge_count;
@@ -69,12 +76,17 @@ module eoc_pair_tb;
   int          old_checked;
   int          hits;
   int          drops;
+  int          stale_by_age;
+  int          stale_by_marks;
+  int          written_near_bound;
+  int          timely_written;
   int          max_occupancy;
   int          errors;
   int          gap_max = 2;
   int          read_percent = 80;
   bit          traffic = 1'b1;
   bit          masked_phase = 1'b0;
+  int          late_percent = 0;
 
   always #(TDC_HALF) clk = !clk;
 
@@ -109,6 +121,7 @@ module eoc_pair_tb;
     .rst_n       (rst_n),
     .test_mode   (1'b0),
     .ser_running (ser_running),
+    .count       (count_a),
     .gray_a      (gray_a),
     .gray_b      (gray_b),
     .ignore_req  (ignore_req),
@@ -161,6 +174,7 @@ module eoc_pair_tb;
     .mask_done     (mask_done),
     .enable_next   (enable_next),
     .mark_load     (mark_load),
+    .count_a       (count_a),
     .ev_hit        (ev_hit),
     .ev_drop       (ev_drop),
     .ser_clk       (ser_clk),
@@ -191,9 +205,19 @@ module eoc_pair_tb;
     $error("%0t: %s", $time, message);
   endtask
 
+  function automatic logic [11:0] to_binary(input logic [11:0] gray);
+    logic [11:0] binary;
+    for (int i = 0; i < 12; i++) begin
+      binary[i] = ^(gray >> i);
+    end
+    return binary;
+  endfunction
+
   // Periphery
   // Counts are given as A = n and B = n - 1, so that every tap decodes to n
-  // with the default split taps.
+  // with the default split taps. The leading count lies a few periods back,
+  // or while late_percent is set, close to the request limit of 1000 periods
+  // and past it, so that some hits reach the FIFO on either side of the bound.
   task automatic send_hit(input int k, input bit masked);
     logic [16:0] lead;
     logic [16:0] trail;
@@ -201,8 +225,16 @@ module eoc_pair_tb;
     logic [7:0]  tot;
     logic [5:0]  pixel_number;
     int          toggle_edge;
+    int          offset;
 
-    lead = 17'($urandom);
+    if ($urandom_range(1, 100) > late_percent) begin
+      offset = $urandom_range(0, 40);
+    end else if ($urandom_range(0, 1) == 1) begin
+      offset = $urandom_range(985, 998);
+    end else begin
+      offset = $urandom_range(1000, 1020);
+    end
+    lead = {to_binary(gray_a) - 12'(offset), 5'($urandom)};
     delta = 17'($urandom_range(0, 9000));
     trail = lead + delta;
     tot = delta[16:5] > 12'd255 ? 8'd255 : delta[12:5];
@@ -228,6 +260,7 @@ module eoc_pair_tb;
     if (!masked) begin
       acked[k].push_back({pixel_number, tot, lead});
       acked_edge[k].push_back(toggle_edge);
+      acked_offset[k].push_back(offset);
     end
   endtask
 
@@ -253,26 +286,45 @@ module eoc_pair_tb;
     end
   end
 
-  // Events in order of acknowledge
+  // Events in order of acknowledge, and the marks that buffered hits see
+  // The mark of the last cycle reaches the hits that were buffered in it,
+  // before this cycle's new hits join them.
   always @(negedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      if (ev_hit[k] && ev_drop[k]) begin
-        fail("ev_hit and ev_drop together");
+    if (mark_pending) begin
+      for (int k = 0; k < 2; k++) begin
+        for (int i = 0; i < accepted_marks[k].size(); i++) begin
+          accepted_marks[k][i]++;
+        end
       end
-      if (ev_hit[k] || ev_drop[k]) begin
+    end
+    for (int k = 0; k < 2; k++) begin
+      bit front_drop;
+      front_drop = ev_drop[k];
+      if (ev_drop[k] && stale_pending[k] > 0) begin
+        stale_pending[k]--;
+        front_drop = 1'b0;
+      end
+      if (ev_hit[k] && front_drop) begin
+        fail("ev_hit and a front-end drop together");
+      end
+      if (ev_hit[k] || front_drop) begin
         if (acked[k].size() == 0) begin
           fail($sformatf("event on column %0d without a hit", k));
         end else if (ev_hit[k]) begin
           accepted[k].push_back(acked[k].pop_front());
           accepted_edge[k].push_back(acked_edge[k].pop_front());
+          accepted_offset[k].push_back(acked_offset[k].pop_front());
+          accepted_marks[k].push_back(0);
           hits++;
         end else begin
           void'(acked[k].pop_front());
           void'(acked_edge[k].pop_front());
+          void'(acked_offset[k].pop_front());
           drops++;
         end
       end
     end
+    mark_pending = rst_n && to_binary(gray_a) % 1024 == 0;
   end
 
   // A clk_tdc reset loses the hits in the front ends
@@ -282,14 +334,64 @@ module eoc_pair_tb;
       accepted[k].delete();
       acked_edge[k].delete();
       accepted_edge[k].delete();
+      accepted_marks[k].delete();
+      acked_offset[k].delete();
+      accepted_offset[k].delete();
+      stale_pending[k] = 0;
     end
     write_count = 0;
     mark_queue.delete();
     last_written = 1'b0;
   end
 
-  // FIFO writes in per-column order, alternating when both columns wait
+  // FIFO writes in per-column order, alternating when both columns wait.
+  // A hit asked for in time that finds the FIFO free is written. Stale hits
+  // leave the buffer without a write: an age of STALE_AGE or more against
+  // count A in the cycle of the write, or two marks seen.
   always @(posedge dut.gated_clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (dut.hit_pop[k] && !dut.write && accepted[k].size() > 0 && accepted_offset[k][0] <= 998
+          && edge_count - accepted_edge[k][0] <= 8) begin
+        fail($sformatf("column %0d dropped a hit asked for %0d periods after its leading edge",
+                       k, accepted_offset[k][0]));
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (dut.hit_pop[k] && !dut.write && accepted[k].size() == 0) begin
+        fail($sformatf("column %0d dropped a hit at the FIFO without an accepted hit", k));
+      end
+      if (dut.hit_pop[k] && accepted[k].size() > 0) begin
+        int  age;
+        bit  by_age;
+        bit  by_marks;
+        bit  written;
+        age = int'(12'(to_binary(gray_a) - accepted[k][0][16:5]));
+        by_age = age >= STALE_AGE;
+        by_marks = accepted_marks[k][0] >= 2;
+        written = dut.write && dut.u_fifo_ram.write_data[31] == 1'(k);
+        if (written && (by_age || by_marks)) begin
+          fail($sformatf("column %0d wrote a stale hit: age %0d, %0d marks", k, age, accepted_marks[k][0]));
+        end else if (!written && !by_age && !by_marks) begin
+          fail($sformatf("column %0d dropped a hit of age %0d with %0d marks", k, age, accepted_marks[k][0]));
+        end
+        if (written && accepted_offset[k][0] <= 998) begin
+          timely_written++;
+        end
+        if (written && age >= STALE_AGE - 12) begin
+          written_near_bound++;
+        end
+        if (!written) begin
+          last_written = 1'(k);
+          stale_by_age += int'(by_age);
+          stale_by_marks += int'(by_marks && !by_age);
+          stale_pending[k]++;
+          void'(accepted[k].pop_front());
+          void'(accepted_edge[k].pop_front());
+          void'(accepted_offset[k].pop_front());
+          void'(accepted_marks[k].pop_front());
+        end
+      end
+    end
     if (dut.write) begin
       logic [31:0] word;
       word = dut.u_fifo_ram.write_data;
@@ -311,11 +413,13 @@ module eoc_pair_tb;
         end
       end
       if (accepted[word[31]].size() == 0) begin
-      end else if (accepted[word[31]][0] != word[30:0]) begin
-        fail($sformatf("column %0d wrote %h, expected %h", word[31], word[30:0], accepted[word[31]][0]));
-        void'(accepted[word[31]].pop_front());
       end else begin
+        if (accepted[word[31]][0] != word[30:0]) begin
+          fail($sformatf("column %0d wrote %h, expected %h", word[31], word[30:0], accepted[word[31]][0]));
+        end
         void'(accepted[word[31]].pop_front());
+        void'(accepted_offset[word[31]].pop_front());
+        void'(accepted_marks[word[31]].pop_front());
       end
       model.push_back(word);
       write_count++;
@@ -452,9 +556,14 @@ module eoc_pair_tb;
     repeat (40) @(posedge clk);
 
     // Request to FIFO write of lone hits: seven edges from the toggle
+    // Column 1 stops first, and a hit of its own still in flight can hold
+    // column 0 back by one cycle, so the count starts 20 cycles later
     latency_phase = 1'b1;
     gap_max = 12;
-    repeat (1000) @(posedge clk);
+    repeat (20) @(posedge clk);
+    latency_min = 100;
+    latency_max = 0;
+    repeat (980) @(posedge clk);
     traffic = 1'b0;
     wait_drained();
     latency_phase = 1'b0;
@@ -464,15 +573,21 @@ module eoc_pair_tb;
       fail($sformatf("request to FIFO write took up to %0d edges", latency_max));
     end
 
-    // Traffic at full column rate
+    // Traffic at full column rate, some hits asked for close to 1000 periods
+    // after their leading edge or later, which the FIFO takes either side of
+    // the bound
     read_percent = 100;
     gap_max = 0;
+    late_percent = 30;
     repeat (3000) @(posedge clk);
+    late_percent = 0;
 
-    // Stall the reads until the FIFO is full and its words pass three marks
+    // Stall the reads until the FIFO is full and its words pass three marks.
+    // The buffered hits wait over 4096 periods, so only their marks show them
+    // stale.
     read_percent = 0;
     gap_max = 3;
-    repeat (3600) @(posedge clk);
+    repeat (4400) @(posedge clk);
     if (occupancy != 9'd256) begin
       fail($sformatf("FIFO not full after the stall: %0d", occupancy));
     end
@@ -482,7 +597,9 @@ module eoc_pair_tb;
     // Slow reads: words stay about 2600 periods, so they fall between marks
     read_percent = 15;
     gap_max = 1;
+    late_percent = 20;
     repeat (9000) @(posedge clk);
+    late_percent = 0;
     read_percent = 100;
     repeat (1000) @(posedge clk);
 
@@ -541,13 +658,22 @@ module eoc_pair_tb;
     join
     repeat (1500) @(posedge clk);
 
+    // A clk_ser reset of 4300 periods with hits waiting in the buffers: the
+    // marks count on through the reset
+    read_percent = 100;
+    reset_ser(4300 * 2 * TDC_HALF);
+    repeat (2000) @(posedge clk);
+
     traffic = 1'b0;
     read_percent = 100;
     wait_drained();
 
     $display("words %0d hits %0d drops %0d old %0d both waiting %0d max occupancy %0d", words_checked,
              hits, drops, old_checked, both_waiting, max_occupancy);
-    if (words_checked < 2000 || old_checked == 0 || both_waiting == 0 || max_occupancy != 256) begin
+    $display("stale at the write: %0d by age, %0d by marks alone; %0d written within 12 of the bound, %0d asked for in time",
+             stale_by_age, stale_by_marks, written_near_bound, timely_written);
+    if (words_checked < 2000 || old_checked == 0 || both_waiting == 0 || max_occupancy != 256
+        || stale_by_age == 0 || stale_by_marks == 0 || written_near_bound == 0 || timely_written == 0) begin
       fail("too little coverage");
     end
     if (errors == 0) begin
