@@ -51,6 +51,7 @@ package eoc_scoreboard_pkg;
     int delivered[GLOBAL_COLUMNS];
     int lost_counted[GLOBAL_COLUMNS];
     int lost_flushable[GLOBAL_COLUMNS];
+    int lost_old[GLOBAL_COLUMNS];
 
     // Run totals
     longint words_checked;
@@ -134,6 +135,7 @@ package eoc_scoreboard_pkg;
         delivered[g] = 0;
         lost_counted[g] = 0;
         lost_flushable[g] = 0;
+        lost_old[g] = 0;
       end
     endfunction
 
@@ -307,10 +309,15 @@ package eoc_scoreboard_pkg;
       expected[g].push_back(entry);
     endfunction
 
-    // A word discarded as stale was judged before the first later word of its column was read
+    // A word discarded as stale was judged before the first later word of its column was read, so its age
+    // then is at least its age when it was judged
+    function realtime loss_age(input entry_t entry);
+      return ((entry.passed != 2'b00 ? entry.passed_time : $realtime) - entry.hit.lead_moment) / period;
+    endfunction
+
     function bit loss_explained(input entry_t entry, output string reason);
       realtime age;
-      age = ((entry.passed != 2'b00 ? entry.passed_time : $realtime) - entry.hit.lead_moment) / period;
+      age = loss_age(entry);
       reason = "";
       if (entry.mask_maybe)
         reason = "masked";
@@ -337,6 +344,10 @@ package eoc_scoreboard_pkg;
           lost_flushable[entry.hit.column]++;
         else
           lost_counted[entry.hit.column]++;
+        // A hit that went stale in its buffer or the FIFO was counted as a hit and then as a drop. The count
+        // of A can lag the lead moment by up to two periods.
+        if (loss_age(entry) >= STALE_AGE - 2)
+          lost_old[entry.hit.column]++;
       end
     endfunction
 
@@ -458,6 +469,7 @@ package eoc_scoreboard_pkg;
       int drops_least;
       int drops_most;
       int span;
+      int sum;
       span = wide ? (1 << 24) : (1 << 16);
       hit_count = int'(hits) % span;
       drop_count = int'(drops) % span;
@@ -469,10 +481,11 @@ package eoc_scoreboard_pkg;
       if (hit_count < delivered[g] % span || hit_count > (offered[g] + mask_unsure[g] - window_must[g]) % span)
         fail($sformatf("column %0d hit counter %0d, expected %0d to %0d", g, hit_count, delivered[g],
                        offered[g] + mask_unsure[g] - window_must[g]));
-      if (!stale_possible && ((hit_count + drop_count) % span < offered[g] % span
-                              || (hit_count + drop_count) % span > (offered[g] + mask_unsure[g]) % span))
-        fail($sformatf("column %0d counters %0d hits and %0d drops for %0d unmasked hits and %0d met by a mask write",
-                       g, hit_count, drop_count, offered[g], mask_unsure[g]));
+      sum = (hit_count + drop_count) % span;
+      if (!stale_possible && (sum < offered[g] % span || sum > (offered[g] + mask_unsure[g] + lost_old[g]) % span))
+        fail($sformatf(
+          "column %0d counters %0d hits and %0d drops for %0d unmasked hits, %0d met by a mask write, %0d lost old",
+          g, hit_count, drop_count, offered[g], mask_unsure[g], lost_old[g]));
       if (stale_possible && hit_count + drop_count < offered[g] % span)
         fail($sformatf("column %0d counters %0d hits and %0d drops, fewer than %0d unmasked hits", g, hit_count,
                        drop_count, offered[g]));

@@ -1513,9 +1513,13 @@ module eoc_tb;
       periphery.push(global_column(1, 2), source.make(pixel, $urandom % 32, $urandom % 32, $urandom % 9));
 
     // Drops at a full FIFO
+    // Column 34 gets pulses of 340 periods alone. The hits that its buffer holds until the lanes are released
+    // then pass the write bound, so that stale drops are counted in every run.
     lanes.set_ready(0, 0, 0);
     lanes.set_ready(1, 0, 0);
+    source.tot_choices = '{340};
     push_hits(global_column(3, 4), 300);
+    source.tot_choices.delete();
     push_hits(global_column(3, 5), 300);
     while (periphery.pending_total() > 0)
       @(posedge clk_tdc);
@@ -1527,6 +1531,9 @@ module eoc_tb;
     check_counters(all_columns, 1);
     if (ring.counter_drops[global_column(3, 4)] == 0 || ring.counter_drops[global_column(3, 5)] == 0)
       fail("a full FIFO gave no drops");
+    if (int'(ring.counter_hits[global_column(3, 4)] + ring.counter_drops[global_column(3, 4)])
+        <= scoreboard.offered[global_column(3, 4)])
+      fail($sformatf("column %0d counted no stale drop behind its full FIFO", global_column(3, 4)));
 
     // One FIFO of partition 2 filled alone. It is read from 256 words down, so its first 64 reads are in
     // the top quarter. Up to eight words read before it filled wait in the skid and lane buffers and come

@@ -33,6 +33,7 @@ package eoc_tb_pkg;
   localparam int DEFAULT_SPLIT_LOW = 17;
   localparam int DEFAULT_SPLIT_HIGH = 32;
   localparam int DEFAULT_AGE_LIMIT = 2048;
+  localparam int STALE_AGE = 1016;
   localparam int WINDOW_COUNT = 1024;
 
   // One hit as the periphery presents it
