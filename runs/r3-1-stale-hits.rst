@@ -114,11 +114,122 @@ counter index's accept) are the ones the README already names. The
 partition's draw was run before the last change to the ``lanes`` run, and
 the top's after it, where the frozen ``last_column`` mutant is caught.
 
+Gate-level counters run
+-----------------------
+
+After main was merged, the partition was routed again and sign-off's
+gate-level simulation was run on it. That item runs every bench run on the
+synthesized and on the routed netlist from three random starts and from all
+ones, and each start also reseeds the bench's random stimulus. The
+``counters`` run failed:
+
+.. code-block:: text
+
+   FAIL  gatesim      20 of 22 items passed, 209 s
+     fail synth/test=counters: fails from seed2, seed3: ... column 34 counters 132 hits and 174 drops for 305 unmasked hits and 0 met by a mask write
+     fail final/test=counters: fails from seed1: ... column 35 counters 133 hits and 180 drops for 312 unmasked hits and 0 met by a mask write
+
+The netlists behave as the RTL does. We built the RTL bench in the same
+simulator and ran the ``counters`` run from random starts with seeds 2 to
+40. It failed with the same error at seeds 18, 20, 21, 24, 25, 27 and 34
+(column 34 at five of them, column 35 at two), passed at 13 and stopped
+before reset at the other 19 (see Not run). From a zero start it failed at
+12 of the seeds 1 to 40. In the netlist all 80 mark flops are present and
+reset by ``rst_tdc_n``, and their next-state logic is the thermometer of
+the RTL. The synthesis removed 32 registers, all unread ring payload bits,
+and the equivalence check proves the routed netlist equal to the RTL.
+
+The extra count is a stale drop that the bench did not expect. In the
+full-FIFO phase of the run the lanes are stopped, both columns of pair 2 in
+partition 3 fill their FIFO, and the four hits left in each hit buffer wait
+about 750 periods. One hit in sixteen is a pulse of 200 to 349 periods, so
+its leading count is already that old when it is requested. At seed 2 on
+the synthesized netlist, entry 2 of column 34 held a hit with leading count
+1437, which reached the write at count A 2495. At an age of 1058 it was
+dropped, as the rule requires, and counted once as a hit and once as a drop
+(132 + 174 = 305 + 1). The scoreboard took hits plus drops to equal the
+offered hits in every run that does not expect stale drops, which held only
+while no long pulse happened to wait in those buffers.
+
+We fixed the bench. The scoreboard now counts, per column, the lost hits
+whose age at the evidence of their loss is 1014 periods or more (the bound
+less two periods for the lag of count A), and hits plus drops may exceed the
+offered hits by that many at most. Column 34 now takes pulses of 340 periods
+in the full-FIFO phase, so its four buffered hits go stale in every run (at
+ages of 1080 to 1085 in the run as sign-off starts it), and the run fails if
+no stale drop is counted. Each of these bad inputs fails the ``counters`` run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - first error
+   * - the previous scoreboard with the new stimulus
+     - ``column 34 counters 132 hits and 177 drops for 305 unmasked hits and 0 met by a mask write``
+   * - RTL that counts every pop as a drop
+     - ``column 0 counters 1 hits and 1 drops for 1 unmasked hits, 0 met by a mask write, 0 lost old``
+   * - RTL with the write bound at 2000
+     - ``column 34 counted no stale drop behind its full FIFO``
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before the bench fix
+     - after
+   * - gate-level simulation, partition
+     - 20 of 22 items, ``counters`` fails on the synthesized netlist from
+       seeds 2 and 3 and on the routed one from seed 1
+     - 22 of 22 items, 44 of 44 runs on each netlist
+   * - ``counters`` run, RTL, random starts with seeds 2 to 40
+     - 7 fail, 13 pass, 19 stop before reset
+     - 20 pass, 19 stop before reset
+   * - ``counters`` run, RTL, zero start with seeds 1 to 40
+     - 12 fail at column 34 or 35, 28 pass
+     - 40 pass
+   * - bench runs, partition and top
+     - 11 of 11 pass at each level
+     - 11 of 11 pass at each level
+   * - coverage, partition, lines / branches
+     - 99.66 % / 99.61 %
+     - 99.66 % / 99.61 %
+   * - mutants, partition, all / control
+     - 96.7 % (29 of 30) / 100 % (20 of 20)
+     - 96.7 % (29 of 30) / 100 % (20 of 20)
+   * - coverage, top, lines / branches
+     - 99.50 % / 99.41 %
+     - 99.50 % / 99.41 %
+   * - mutants, top, all / control
+     - 100 % (30 of 30) / 90 % (18 of 20)
+     - 100 % (30 of 30) / 95 % (19 of 20)
+   * - equivalence, routed partition against RTL
+     - EQUIVALENT, exit 0
+     - EQUIVALENT, exit 0 (the netlist did not change)
+   * - unit tests
+     - 18 of 18 runs pass
+     - 18 of 18 runs pass
+
+Before the fix, the figures of the bench, coverage, mutants, equivalence and
+unit tests are those of Results above, taken before the merge. The top's
+control draw now also catches the mask write's done compare, in the
+``scan`` run that came with main.
+
+After the merge the synthesized partition has 23,900 cells (5,471 of them
+registers) and 945,035.9 um2, against 23,932 cells and 944,744.3 um2 before
+it. The RTL did not change, so the difference comes from main's changes to
+the functional constraints, which the synthesis reads.
+
 Not run
 -------
 
-No full sign-off run, gate-level simulation, top-level layout or top
-equivalence was made. The partition was routed and proved with this
-RTL, but its DRC, LVS and sign-off timing were not run. The README still
-lists R3-1 as open and gives the RTL freeze and the coverage and mutant
-figures of the frozen RTL. It was not edited here.
+No full sign-off run, top-level layout, top gate-level simulation or top
+equivalence was made. The partition was routed, simulated at gate level and
+proved with this RTL, but its DRC, LVS and sign-off timing were not run.
+The README still lists R3-1 as open and gives the RTL freeze and the
+coverage and mutant figures of the frozen RTL. It was not edited here.
+
+The column's assertion ``stale_pop_alone`` has no reset term. From a random
+start it fires a few nanoseconds in, before the bench asserts reset, and
+stops the RTL run, which is why 19 of the random starts above ended early.
+Sign-off's bench starts the RTL from zeros and passes, and the netlists
+carry no assertions, so no sign-off item meets it. It was left as it is.
