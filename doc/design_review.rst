@@ -221,6 +221,230 @@ Found during implementation
      - bench ``overload``: hits held in full hit buffers behind full FIFOs
        for about 4700 periods; pair unit test at the bound
 
+Review of the stale-hit rule
+----------------------------
+
+The stale-hit rule of R3-1 was read in the same way: the Column pair and
+Marks sections and the hit buffer's mark count in the Elazig-EOC
+specification, and Stale words, Events and Requests that meet in the
+Elazig-EOC interface. A row whose fix begins with "none needed" was checked
+and holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - A hit at tap 31 of the cycle with count n has its leading edge 0.2 ns
+       before edge n+1, and ``col_req`` toggles 1000 periods later, 0.2 ns
+       before the edge that starts count n+1001. That edge cannot sample the
+       request (the fifth-edge case of the interface's column handshake), so
+       E0 is the next edge, the hit enters the buffer at count n+1007 and,
+       behind the other column, is written at age 1008, not 1007. The rule
+       holds, since 1008 is below 1016. The mark-count paragraph's "at most
+       1005 periods" does not match the 1006 of the next paragraph either.
+     - low
+     - The specification should say that E0 follows the toggle within one
+       period plus the sampling window, and give 1007 for a hit ready after
+       E5, 1008 at the write and 8 periods to spare. The entry then comes at
+       most 1007 counts after the leading count and its last check with one
+       mark 2047 cycles later, so its true age is at most 3054 and the
+       conclusion stands.
+     - open
+   * - R4-2
+     - After a ``clk_ser`` reset the FIFO is empty and the pair drains eight
+       buffered hits, one per cycle. Two cycles in, column 1 holds three
+       entries and column 0 four when hit X of column 1, requested at the
+       limit, enters. Alternation writes seven words before X, so X is
+       written at age 1014 (1013 with the early sample). The rule holds, but
+       "behind the other column of its pair it waits at most one more cycle"
+       leaves out the entries of its own column.
+     - low
+     - The Column pair section should say that a hit waits behind at most
+       three earlier entries of its column and four of the other, so a hit
+       requested in time whose FIFO takes a word every cycle is written at
+       age 1014 at most. A stale drop of such a hit then means that its FIFO
+       could not take a word in at least two cycles while it waited, not
+       nine.
+     - open
+   * - R4-3
+     - Column 4 holds a hit with leading count 95, entered at count 100,
+       and ``rst_ser_n`` stays low for 30 us (4650 periods). After the
+       release the 12-bit age reads (4750 - 95) mod 4096 = 559, but the
+       entry has counted the marks at 1024 and 2048 and is dropped. The rule
+       holds because the mark count runs on ``clk_tdc`` during the reset.
+       The crossing rule in the specification's section Resets, however,
+       holds the "marks" of the ``clk_tdc`` side at their reset values while
+       the synchronized ``rst_ser_n`` reads low. Applied to the buffer's
+       mark counts, that would keep them at zero and write a hit whose true
+       age is 4655.
+     - low
+     - The crossing rule's list should read "pointers, toggles, mark
+       registers and mark toggles", and the specification should say that
+       the hit buffers and their mark counts are no crossing state and keep
+       running through a ``clk_ser`` reset.
+     - open
+   * - R4-4
+     - Pair 1's FIFO is full from count 100 to count 5000 while the lanes
+       stall, and column 2's buffer holds four hits with leading counts near
+       95. The specification drops a stale hit "in the write slot" and the
+       interface "at that write", but neither says whether a cycle with a
+       full FIFO, a flush or a ``clk_ser`` reset is a write slot. If it is,
+       the four hits leave near count 1111 and later hits enter and go stale
+       in turn, each with ``ev_hit`` and ``ev_drop``. If not, they stay until
+       count 5000 and every later hit is dropped at E5 with ``ev_drop``
+       alone. The counters and the words after the stall differ.
+     - low
+     - The specification should say that the arbiter checks and drops a
+       hit only in a cycle in which its FIFO can take a word, so that a full
+       FIFO, a flush or a ``clk_ser`` reset keeps stale hits in the buffer,
+       as the overload run assumes. The interface's section Stale words
+       should say the same.
+     - bench ``overload``: hits held behind full FIFOs for over 4096
+       periods
+   * - R4-5
+     - Column 0 holds three entries behind a full FIFO when ``rst_tdc_n``
+       falls alone. The reset clears the entries, their mark counts, count A
+       and the counters, so no count goes wrong. Count A restarts at 0, the
+       marks at 0 and 1024 fall in the post-reset window while the buffers
+       stay empty, and every later hit that keeps to the request limit has a
+       leading count from after the release. The rule holds. The interface's
+       row for ``rst_tdc_n`` names only the flushed FIFOs as losing words.
+     - low
+     - None needed for the rule. The interface's row for ``rst_tdc_n``
+       should add that hits in the hit buffers and in stages E3 to E5 are
+       lost as well, without a count.
+     - open
+   * - R4-6
+     - After a ``clk_tdc`` reset a hit seen at count 1023 is dropped at E5
+       with ``ev_drop`` and no ``ev_hit``. It never enters the buffer and
+       cannot be dropped again at the FIFO write. A hit seen at count 1024
+       enters at 1029 with an age of a few periods.
+     - none
+     - None needed: the rule holds because the window drops at E5 and the
+       buffers stay empty until it closes.
+     - bench ``resets`` (second review case 5)
+   * - R4-7
+     - A hit enters the buffer on the edge that ends a cycle with count 2048.
+       The mark count is "cleared when the entry is written" and counts "in
+       every cycle" with the low ten bits at zero, and the specification
+       does not say which wins. If the mark counts, the entry starts at one
+       and is dropped on two marks after 1024 periods in the buffer instead
+       of 1025, at an age of at least 1029. A hit with one mark chosen in the
+       cycle with count 3072 is checked against one mark and written. Its
+       word is behind or ahead of the FIFO's mark taken on that edge; if
+       ahead, it is discarded only after 2048 periods in the FIFO. The rule
+       holds in every reading.
+     - low
+     - The specification should say that the clear wins, so that an entry
+       counts only the marks of cycles in which it waited, and that the
+       FIFO's mark taken on the edge of a write does not include that word,
+       as the Marks section assumes.
+     - open
+   * - R4-8
+     - A hit with leading count 3100 enters the buffer at count 10 (4106
+       modulo 4096) behind a full FIFO. At count 19 its age reads
+       (19 - 3100) mod 4096 = 1015 and it can be written; at count 20 it
+       reads 1016 and it is dropped. An entry with fewer than two marks has a
+       true age of at most 3054, so the modulo difference is its age.
+     - none
+     - None needed: the rule holds because the mark count keeps the true
+       age below 4096 at every check.
+     - open
+   * - R4-9
+     - After a long stall pair 2's FIFO frees one word per read. Column 4
+       was written last, and both columns hold four stale entries. The
+       arbiter drops column 5's head, then column 4's, and so on, one drop
+       per free slot with one ``ev_drop`` on its own column, and a fresh hit
+       of either column waits one slot per stale drop ahead of it, as behind
+       a written word. The rule holds. The interface's section Requests that
+       meet says "the column not written last goes first". Read literally,
+       after column 5's stale drop column 4 is still the column written
+       last, so column 5 would go first again, against the specification's
+       "as if it had been written".
+     - low
+     - The interface's row should read "the column not written or dropped
+       as stale last goes first" and "a single waiting column is written or
+       dropped at once".
+     - open
+   * - R4-10
+     - Column 2's buffer holds four entries behind a full FIFO. At count
+       1300 the FIFO takes a word and the arbiter drops column 2's head
+       (leading count 190, age 1110). On the same edge a new hit of column 2
+       at E5 finds four entries and is dropped. Both drops need
+       ``ev_drop[2]`` in the same cycle, one strobe counts one, and the drop
+       counter ends one short of the interface's section Events. The
+       documents do not say whether an entry that leaves on that edge frees
+       its place.
+     - medium
+     - The specification should say that an entry leaving the buffer on an
+       edge frees its place for the hit at E5 on the same edge. The new hit
+       then enters with ``ev_hit``, and the edge carries one drop.
+     - open
+   * - R4-11
+     - Column 5's read-side stale counter is one ahead, and the ``clk_tdc``
+       side would emit ``ev_drop[5]`` in the cycle in which the arbiter
+       drops a stale hit of column 5. The section Partition read side skips
+       cycles "in which the front end reports a drop", but the stale drop
+       comes from the pair arbiter, not from the column front end. Read that
+       way, the two strobes merge and one drop is lost.
+     - medium
+     - The specification should say that the catch-up skips every cycle
+       with a drop of the same column, at E5 or at the FIFO write.
+     - open
+   * - R4-12
+     - A hit enters with ``ev_hit`` at count 100 and is dropped stale with
+       ``ev_drop`` at count 1200, so each counter counts it once, as for a
+       word that the read side discards. Every unmasked hit gives one
+       ``ev_hit`` or one ``ev_drop`` at E5, and every ``ev_hit`` ends in one
+       word, one stale drop, one read-side discard or a reset. The
+       interface's sections Hit results and Events say the same.
+     - none
+     - None needed: the rule holds because a stale drop at the FIFO write is
+       counted like a read-side discard, apart from the collisions of R4-10
+       and R4-11.
+     - bench ``overload``: drop counts that add up
+   * - R4-13
+     - The interface promises that a read-side discard reaches ``ev_drop``
+       within 16 ``clk_tdc`` cycles. After a stall, column 3's four stale
+       entries are dropped at the FIFO write in the same stretch as the
+       read side's discards of column 3, and each such drop takes a cycle
+       from the catch-up, up to four in a row when column 3 is the only
+       waiting column. The documents give no derivation of the 16 cycles to
+       which these can be added, so the bound is not shown.
+     - low
+     - The specification should derive the 16 cycles with up to four stale
+       drops of the column at the FIFO write and its drops at E5, or the
+       interface should state a longer bound.
+     - open
+   * - R4-14
+     - With ``AGE_LIMIT`` at 2048 and the lanes stalled for 1100 periods,
+       words in the FIFO are delivered up to an age of about 2040, while
+       hits in the hit buffers are dropped from 1016. With ``AGE_LIMIT`` at
+       500, a hit at age 900 is written and then discarded by the read side.
+       Both follow the interface's section Stale words, whose bounds of
+       ``AGE_LIMIT - 8`` and ``AGE_LIMIT + 8`` apply to words that the read
+       side judges.
+     - none
+     - None needed: the rule holds because a word written at age 1015 or
+       less stays at most 3076 periods and is judged at 4091 at most, below
+       4096 for every ``AGE_LIMIT`` up to 2048.
+     - open
+   * - R4-15
+     - In the Marks derivation 4096 - 3076 = 1020 and 1020 - 1016 = 4, and a
+       word written at age 1015 is judged at 4091 at most. The 3076 already
+       holds the crossing of the mark toggle and the count, so the 4 periods
+       kept "for the tolerance of the two clocks" stand for no further term.
+       The rule holds.
+     - low
+     - The Marks section should call the 4 periods a margin.
+     - pair unit test at the bound (R3-1)
+
 Runs on the routed layouts
 --------------------------
 
