@@ -29,6 +29,10 @@ UNITS = {
         "files": ["tests/unit/eoc_partition_tb.sv"],
         "seeds": [1, 2],
     },
+    "eoc_drop_collisions_tb": {
+        "files": ["tests/unit/eoc_drop_collisions_tb.sv"],
+        "seeds": [1, 2, 3],
+    },
     "eoc_ring_chain_tb": {
         "files": ["tests/unit/eoc_ring_chain_tb.sv"],
         "seeds": [1, 2, 3],
