@@ -277,8 +277,12 @@ Events (partition to top)
 column ``c``'s hit buffer. ``ev_drop[c]`` is 1 for one cycle for every hit
 of column ``c`` dropped at a full buffer, in the post-reset window or as
 stale at the FIFO write, and for every word of column ``c`` discarded as
-stale by the read side. A stale discard of the read side reaches
-``ev_drop`` within 16 ``clk_tdc`` cycles.
+stale by the read side. Every drop has a strobe of its own, also when drops
+of one column come close together. A hit that finds its column's buffer full
+still enters it when an entry leaves on the same edge, written or dropped as
+stale. A stale discard of the read side reaches ``ev_drop`` within 16
+``clk_tdc`` cycles of the ``clk_ser`` edge that ends the discarding read
+stage.
 
 Stale words
 ~~~~~~~~~~~

@@ -181,6 +181,16 @@ column, behind the pair gate) is read at E5. A masked hit is discarded
 without a count. Otherwise the hit enters the four-entry hit buffer, or is
 dropped if the buffer is full or the post-reset window is open.
 
+An entry that leaves the buffer on an edge, written to the FIFO or dropped as
+stale (see Column pair), frees its place for the hit at E5 on the same edge.
+A full buffer therefore drops the hit only when no entry leaves. For example,
+with four entries waiting behind a full FIFO, the edge on which the FIFO
+takes a word and the arbiter drops a stale head is also the edge on which a
+new hit enters with ``ev_hit``, and the edge carries one drop. The
+post-reset window never meets a stale drop either, because the buffer stays
+empty while the window is open. A column thus reports at most one drop per
+edge, and each drop has its own ``ev_drop`` strobe (design review R4-10).
+
 Each buffer entry also holds a two-bit count of the marks (see Marks) that
 it has seen while waiting, cleared when the entry is written and saturating
 at two. It counts in every cycle with count A's low ten bits at zero, also
@@ -207,7 +217,8 @@ chosen. The hit is stale when its age, count A minus its leading count
 modulo 4096, is 1016 periods or more, or when its buffer entry has seen two
 marks. A stale hit leaves the buffer in the write slot without a FIFO
 write and is counted as a drop of its column (``ev_drop``), on top of the
-``ev_hit`` that it gave when it entered the buffer. The alternation goes on
+``ev_hit`` that it gave when it entered the buffer. Like a written entry, it
+frees its place for a hit at E5 on the same edge. The alternation goes on
 as if it had been written. The bound of 1016 follows from the mark rule
 below.
 
@@ -295,11 +306,48 @@ it never issues a read that the skid buffer cannot take. The skid buffer
 holds four words, enough to stream at one word per cycle behind the top's
 registered ``rd_ready``.
 
-Stale words are discarded in R1 and reported to ``clk_tdc``: for each
+Stale words are discarded in R1 and reported to ``clk_tdc``. For each
 column a five-bit Gray counter of stale drops crosses through a three-flop
 synchronizer, and the ``clk_tdc`` side emits one ``ev_drop`` strobe per
-cycle until it has caught up, skipping cycles in which the front end
-reports a drop of the same column.
+cycle until it has caught up. It skips every cycle in which the column
+itself reports a drop, at E5 or as stale at the FIFO write, because both
+leave the column on the same strobe register. The catch-up and a drop of the
+same column never share a cycle, so no two drops merge into one strobe
+(design review R4-11).
+
+The interface promises that a discard reaches ``ev_drop`` within 16
+``clk_tdc`` cycles, counted from the ``clk_ser`` edge that registers the
+discard at the end of R1. Without other drops of the column the report takes
+at most 6.55 periods:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``clk_tdc`` periods
+   * - the Gray counter takes the discard one ``clk_ser`` cycle later
+     - 1.55
+   * - first synchronizer flop, with one more edge for a late resolution
+     - 2
+   * - second and third flop
+     - 2
+   * - strobe into the ``ev_drop`` register
+     - 1
+
+Two things can then hold the strobe back. Earlier discards of the same
+column come at most one per ``clk_ser`` cycle, 0.65 per ``clk_tdc`` cycle,
+while the catch-up emits one per cycle. The column's own drops take cycles
+from it. Each hit gives at most one such drop, and a column's hits reach E5
+at most once every four cycles, so any n cycles hold at most 4 + n/4
+(rounded up) of them: the four buffer entries that can be stale together,
+and the hits that arrive. The worst pattern blocks six cycles in a row (four
+stale entries and two new hits) and then every fourth cycle. Worked through
+cycle by cycle against discards at the full read rate, with one of them held
+a cycle by the synchronizer, it delays a discard by at most 7 cycles, and the
+backlog stays at five discards or fewer, well inside the five-bit counter. A discard
+is thus reported within 14 cycles, 2 within the bound, and the stale drops
+at the FIFO write do not lengthen it past 16 (design review R4-13). The unit
+test of drop collisions measures each report and saw at most 10 cycles.
 
 The walk table (``RM_IHPSG13_1P_256x16_c2_bm_bist`` through
 ``eoc_walk_ram``) is single-port. A ring write to it takes a cycle in which

@@ -253,12 +253,15 @@ class HitBuffer:
         return self.marks[0]
 
 
-def front_end_outcome(masked: bool, buffer_full: bool, window_open: bool) -> Acceptance:
+def front_end_outcome(masked: bool, buffer_full: bool, window_open: bool,
+                      head_leaving: bool = False) -> Acceptance:
+    """Outcome of a hit at E5. An entry that leaves the buffer on the same edge,
+    written or dropped as stale, frees its place for the hit."""
     if masked:
         return Acceptance.MASKED
     if window_open:
         return Acceptance.WINDOW
-    if buffer_full:
+    if buffer_full and not head_leaving:
         return Acceptance.FULL
     return Acceptance.KEPT
 

@@ -26,8 +26,9 @@ module eoc_stale_drops (
   end
 
   // Catch up one strobe a cycle
-  // A cycle in which the front end drops a hit of this column is skipped,
-  // so the two sources never meet on one strobe.
+  // front_drop is the column's own drop strobe, which carries both its drops
+  // at E5 and its stale drops at the FIFO write. Every such cycle is skipped,
+  // so a discard never merges with either on one strobe.
   assign strobe = ser_running && emitted != received && !front_drop;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -207,6 +207,20 @@ class ColumnBehaviour(unittest.TestCase):
         self.assertIs(model.front_end_outcome(False, True, False), Acceptance.FULL)
         self.assertIs(model.front_end_outcome(False, False, False), Acceptance.KEPT)
 
+    def test_place_freed_on_the_same_edge(self):
+        self.assertIs(model.front_end_outcome(False, True, False, head_leaving=True), Acceptance.KEPT)
+        self.assertIs(model.front_end_outcome(True, True, False, head_leaving=True), Acceptance.MASKED)
+        self.assertIs(model.front_end_outcome(False, False, True, head_leaving=True), Acceptance.WINDOW)
+        buffer = model.HitBuffer()
+        for word in (1, 2, 3, 4):
+            buffer.offer(word)
+        leaving = buffer.full
+        outcome = model.front_end_outcome(False, buffer.full, False, head_leaving=leaving)
+        buffer.take()
+        self.assertIs(outcome, Acceptance.KEPT)
+        self.assertTrue(buffer.offer(5))
+        self.assertEqual(list(buffer.words), [2, 3, 4, 5])
+
     def test_age(self):
         self.assertEqual(model.word_age(4000, 100), 196)
         self.assertEqual(model.word_age(100, 100), 0)
