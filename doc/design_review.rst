@@ -382,10 +382,15 @@ and holds.
        documents do not say whether an entry that leaves on that edge frees
        its place.
      - medium
-     - The specification should say that an entry leaving the buffer on an
-       edge frees its place for the hit at E5 on the same edge. The new hit
-       then enters with ``ev_hit``, and the edge carries one drop.
-     - open
+     - The RTL already frees the place: a full buffer takes the hit at E5
+       when the arbiter pops its head on the same edge, written or stale, so
+       the edge carries one drop and the new hit enters with ``ev_hit``. The
+       documents lacked the rule. The specification's Column front end and
+       Column pair sections and the interface's section Events now state it,
+       and the model's front-end outcome takes the leaving entry.
+     - closed. Unit test of drop collisions: hits at E5 on full buffers
+       beside stale pops, with exact hit and drop counts. The same test fails
+       on a buffer that drops such a hit.
    * - R4-11
      - Column 5's read-side stale counter is one ahead, and the ``clk_tdc``
        side would emit ``ev_drop[5]`` in the cycle in which the arbiter
@@ -394,9 +399,13 @@ and holds.
        comes from the pair arbiter, not from the column front end. Read that
        way, the two strobes merge and one drop is lost.
      - medium
-     - The specification should say that the catch-up skips every cycle
-       with a drop of the same column, at E5 or at the FIFO write.
-     - open
+     - The RTL already skips both: the catch-up reads the column's own drop
+       strobe, which carries the drops at E5 and the stale drops at the FIFO
+       write. The specification's section Partition read side now says that
+       every cycle with a drop of the same column is skipped.
+     - closed. Unit test of drop collisions: read-side discards caught up
+       beside stale pops, with exact drop counts. The same test fails on a
+       catch-up that skips only the drops at E5.
    * - R4-12
      - A hit enters with ``ev_hit`` at count 100 and is dropped stale with
        ``ev_drop`` at count 1200, so each counter counts it once, as for a
@@ -418,10 +427,15 @@ and holds.
        waiting column. The documents give no derivation of the 16 cycles to
        which these can be added, so the bound is not shown.
      - low
-     - The specification should derive the 16 cycles with up to four stale
-       drops of the column at the FIFO write and its drops at E5, or the
-       interface should state a longer bound.
-     - open
+     - The specification's section Partition read side derives the bound. An
+       unhindered report takes at most 6.55 periods. The column's own drops,
+       at most 4 + n/4 in any n cycles, and earlier discards at the full read
+       rate delay it by at most 7 more, so a discard is reported within 14
+       cycles and the 16 stand. The interface now says that the cycles count
+       from the ``clk_ser`` edge that ends the discarding read stage.
+     - closed. Unit test of drop collisions: every discard's report timed,
+       at most 10.0 cycles over three seeds. The same test fails on a
+       catch-up slowed to one strobe in eight cycles.
    * - R4-14
      - With ``AGE_LIMIT`` at 2048 and the lanes stalled for 1100 periods,
        words in the FIFO are delivered up to an age of about 2040, while
