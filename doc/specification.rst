@@ -343,11 +343,12 @@ at most once every four cycles, so any n cycles hold at most 4 + n/4
 and the hits that arrive. The worst pattern blocks six cycles in a row (four
 stale entries and two new hits) and then every fourth cycle. Worked through
 cycle by cycle against discards at the full read rate, with one of them held
-a cycle by the synchronizer, it delays a discard by at most 7 cycles, and the
-backlog stays at five discards or fewer, well inside the five-bit counter. A discard
-is thus reported within 14 cycles, 2 within the bound, and the stale drops
-at the FIFO write do not lengthen it past 16 (design review R4-13). The unit
-test of drop collisions measures each report and saw at most 10 cycles.
+a cycle by the synchronizer, it delays a discard by at most 7 cycles. The
+backlog stays at five discards or fewer, well inside the five-bit counter.
+A discard is thus reported within 14 cycles, two inside the bound, and the
+stale drops at the FIFO write do not lengthen it past 16 (design review
+R4-13). The unit test of drop collisions times each report and saw at most
+10 cycles.
 
 The walk table (``RM_IHPSG13_1P_256x16_c2_bm_bist`` through
 ``eoc_walk_ram``) is single-port. A ring write to it takes a cycle in which
