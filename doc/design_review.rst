@@ -415,7 +415,7 @@ and holds.
        interface's sections Hit results and Events say the same.
      - none
      - None needed: the rule holds because a stale drop at the FIFO write is
-       counted like a read-side discard, apart from the collisions of R4-10
+       counted like a read-side discard, also in the collisions of R4-10
        and R4-11.
      - bench ``overload``: drop counts that add up
    * - R4-13
