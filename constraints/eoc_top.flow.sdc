@@ -26,9 +26,14 @@ set_input_delay {*}$scan -max 10.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$scan -min 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$scan -add_delay -max 10.0 [get_ports scan_in*]
 set_input_delay {*}$scan -add_delay -min 0.0 [get_ports scan_in*]
+# The functional bound stays for chains that end in a functional domain: without it a partition's
+# scan_out reached its port 0.74 ns late at sign-off behind two small repair buffers. The timer subtracts
+# the port's late output delay from that bound, so the late one of clk_scan is given as 0 against the
+# clock's edge, which leaves shift its 39 ns.
 unset_path_exceptions -to [get_ports scan_out*]
-set_output_delay {*}$scan -max 10.0 [get_ports scan_out*]
+set_output_delay -clock clk_scan -max 0.0 [get_ports scan_out*]
 set_output_delay {*}$scan -min 0.0 [get_ports scan_out*]
+set_max_delay -ignore_clock_latency 6.45 -from [get_clocks {clk_tdc clk_ser clk_ring}] -to [get_ports scan_out*]
 
 # Functional pins in shift
 # The tester drives every pin on clk_scan in shift, and a functional input still reaches the flops' data

@@ -33,6 +33,12 @@ global_route -allow_congestion
 route_in_detail 5_3_eco
 repair_route_antennas 5_3_eco
 
+# The band's fence only steers placement. OpenROAD's check_placement stops
+# with a range error on a layout that still holds it.
+set block [ord::get_db_block]
+odb::dbGroup_destroy [$block findGroup port_band]
+odb::dbRegion_destroy [$block findRegion port_band]
+
 extract_routed 5_3_eco
 report_stage 5_3_eco
 report_clock_trees 5_3_eco

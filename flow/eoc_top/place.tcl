@@ -2,6 +2,14 @@ source $::env(FLOW_DIR)/eoc_top/setup.tcl
 load_design $::env(RESULTS_DIR)/2_floorplan.odb
 read_constraints
 
+# reset to the partitions
+# rst_tdc_n has 2.7 ns of the cycle to reach the partitions' pins, up to 3.3 mm
+# from the synchronizer. On the top's own reset tree these pins hung at the far
+# ends of the counters' branches, behind 25 loaded buffers, so they get a net of
+# their own from the synchronizer.
+insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins {g_partition[*].u_partition/rst_tdc_n}] \
+  -buffer_name partition_reset -net_name partition_reset
+
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # chains follow the first placement; the lockup latches then find their rows
@@ -97,6 +105,7 @@ foreach item $others {
     [expr {max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight]))}]
 }
 puts "port buffers: [llength $north] in the band, [llength $others] at the other edges"
+
 global_connect
 detailed_placement
 
