@@ -12,7 +12,7 @@ extract_routed 5_2_route
 set before [layout_snapshot]
 remove_fillers
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin 0.03
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose -report_file_name $::env(REPORTS_DIR)/5_3_eco.check_placement.rpt
