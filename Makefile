@@ -184,16 +184,21 @@ include scripts/views.mk
 
 # Both levels from a clean checkout to GDS, their full sign-off runs, the standalone constraints checked
 # against them, and the project's own target scripts
-.PHONY: signoff
+# SIGNOFF_FLAGS=--release judges both levels by the release bars (make release)
+SIGNOFF_FLAGS ?=
+.PHONY: signoff release
 signoff:
 	$(MAKE) views LEVEL=eoc_partition
-	signoff run signoff/eoc_partition.toml --out build/signoff-runs/partition-full
+	signoff run signoff/eoc_partition.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/partition-full
 	$(MAKE) views LEVEL=eoc_top
-	signoff run signoff/eoc_top.toml --out build/signoff-runs/top-full
+	signoff run signoff/eoc_top.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/top-full
 	$(MAKE) handoff LEVEL=eoc_partition
 	$(MAKE) handoff LEVEL=eoc_top
 	$(MAKE) views-block
 	$(MAKE) targets
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # Small picture of the placed level for the documents, cut down to 32 colours
 picture: place

@@ -19,3 +19,13 @@ p09-routed,2026-12-24,eoc_partition,eco,0.036,0.000,0.151,0.893,-0.019,,0,181310
 t07-routed,2026-12-24,eoc_top,eco,0.110,0.000,0.110,0.233,-0.125,,0,8028938,93.9,433428a
 p10-outline-58,2026-12-24,eoc_partition,eco,0.006,0.000,0.006,0.988,0.004,,0,1930217,58.6,d489b71
 t08-port-band,2026-12-24,eoc_top,eco,0.007,0.000,0.007,0.081,0.046,,0,8651596,93.1,d489b71
+p11-gray-share,2026-12-24,eoc_partition,eco,0.008,0.000,,,-0.017,,0,1906601,58.3,uncommitted
+t09-gray-share,2026-12-24,eoc_top,eco,-0.007,-0.103,0.019,0.022,-0.008,,0,8551672,93.0,uncommitted
+p11-request-bound,2026-12-24,eoc_partition,eco,0.014,0.000,0.014,0.189,0.088,,0,1906601,58.3,87bb023
+t09-request-bound,2026-12-24,eoc_top,eco,-0.040,-0.063,,,0.085,,0,8551672,93.0,uncommitted
+t09-trim-failing,2026-12-24,eoc_top,eco,-0.005,-0.005,,,0.085,,0,8551672,93.0,uncommitted
+p11-trim,2026-12-24,eoc_partition,eco,0.052,0.000,,,0.074,,0,1906601,58.3,uncommitted
+t09-trim-partition,2026-12-24,eoc_top,eco,-0.998,-0.998,,,0.081,,0,8551672,93.0,uncommitted
+t09-trim-window,2026-12-24,eoc_top,eco,0.002,0.000,,,0.085,,0,8551672,93.0,87bb023
+t09-trim-after-hold,2026-12-24,eoc_top,eco,0.016,0.000,0.050,0.670,0.085,,0,8551672,93.0,715dd67
+t09-partition-reset,2026-12-24,eoc_top,eco,0.016,0.000,,,0.095,,0,8551672,93.0,6578bb5
