@@ -11,9 +11,15 @@ extract_routed 5_2_route
 # clock wires are extracted, so hold is repaired again here with a margin.
 set before [layout_snapshot]
 remove_fillers
+# Hold delay that the extracted wires no longer need, on late paths such as
+# the Gray outputs
+trim_hold_buffers 0.05 0.05
 repair_design
 repair_timing -setup -setup_margin 0.03
 repair_timing -hold -hold_margin 0.05
+if {[trim_hold_buffers 0.05 0.05] > 0} {
+  repair_timing -setup -setup_margin 0.03
+}
 detailed_placement
 check_placement -verbose -report_file_name $::env(REPORTS_DIR)/5_3_eco.check_placement.rpt
 unroute_touched $before
