@@ -113,6 +113,9 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
+# The reset to the partitions crosses up to 3.3 mm in one cycle, and a repair
+# that weighs area against slack left it 0.55 ns short; the spine has room
+set_opt_config -area_per_period 20
 repair_timing -setup
 detailed_placement
 check_placement -verbose -report_file_name $::env(REPORTS_DIR)/3_place.check_placement.rpt
