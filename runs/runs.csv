@@ -29,3 +29,6 @@ t09-trim-partition,2026-12-24,eoc_top,eco,-0.998,-0.998,,,0.081,,0,8551672,93.0,
 t09-trim-window,2026-12-24,eoc_top,eco,0.002,0.000,,,0.085,,0,8551672,93.0,87bb023
 t09-trim-after-hold,2026-12-24,eoc_top,eco,0.016,0.000,0.050,0.670,0.085,,0,8551672,93.0,715dd67
 t09-partition-reset,2026-12-24,eoc_top,eco,0.016,0.000,,,0.095,,0,8551672,93.0,6578bb5
+p12-stale-hit,2026-12-24,eoc_partition,eco,0.003,0.000,,,0.050,,0,1930217,58.5,uncommitted
+t10-stale-hit,2026-12-24,eoc_top,eco,-0.552,,,,0.043,,0,8651596,93.1,uncommitted
+t10-area-per-period,2026-12-24,eoc_top,eco,0.002,0.000,,,0.084,,0,8651596,93.1,uncommitted

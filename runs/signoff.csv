@@ -1,19 +1,19 @@
 name,figure,value
 eoc_partition,bench_cycles,12695
 eoc_partition,bench_hotspot_words_per_kcycle,2000
-eoc_partition,cell_area_um2,588825
-eoc_partition,core_area_um2,1.88313e+06
-eoc_partition,die_area_um2,1.9066e+06
-eoc_partition,excepted_endpoints,1810
+eoc_partition,cell_area_um2,605202
+eoc_partition,core_area_um2,1.9066e+06
+eoc_partition,die_area_um2,1.93022e+06
+eoc_partition,excepted_endpoints,1798
 eoc_partition,exceptions,20
-eoc_partition,hold_slack_ns,0.104123
+eoc_partition,hold_slack_ns,0.094427
 eoc_partition,max_delays_ns,50.85
 eoc_partition,period_ns,6.45
-eoc_partition,power_mw,16.0148
-eoc_partition,setup_slack_ns,0.014193
-eoc_partition,synth_cells,23116
-eoc_partition,timed_endpoints,33441
-eoc_partition,wire_length_um,1.80593e+06
+eoc_partition,power_mw,15.2871
+eoc_partition,setup_slack_ns,0.010083
+eoc_partition,synth_cells,23895
+eoc_partition,timed_endpoints,33909
+eoc_partition,wire_length_um,1.90465e+06
 eoc_top,bench_cycles,12695
 eoc_top,bench_hotspot_words_per_kcycle,2000
 eoc_top,cell_area_um2,328403

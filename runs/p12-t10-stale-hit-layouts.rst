@@ -1,0 +1,78 @@
+Both levels on the stale-hit RTL (p12, t10)
+===========================================
+
+Runs p12 and t10 take the RTL of ``2caf95d``, which adds the stale-hit rule
+of design-review case R3-1, through the whole flow and both sign-off runs.
+The rule adds 779 synthesized cells to the partition (23,895 against
+23,116), and the floorplan script derives a slightly larger outline from
+the synthesized area: partitions of 1626.24 x 1186.92 um (1.930 mm2) and a
+block of 6576.96 x 1315.44 um.
+
+What the rebuilds found
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - rebuild
+     - finding
+     - fix
+   * - partition, first
+     - the pair arbiter's FIFO write enable, now behind the stale decision,
+       missed by 0.010 ns at the flow's ECO (an ``and4_2`` driving 178 fF)
+     - setup repaired at the ECO with 0.03 ns in hand: +0.001 ns
+   * - partition sign-off, first
+     - ``output_setup/func/slow`` failed at ``gray_b[10]`` by 0.021 ns, on a
+       path with a 0.288 ns hold delay cell that the early edge no longer
+       needed
+     - hold buffers on paths within 0.05 ns of setup taken out at the ECO
+       where hold keeps 0.05 ns (31 of them); ``--only slack`` then read
+       +0.010 ns
+   * - top, first
+     - the reset to partitions 0 and 3 missed by 0.552 and 0.298 ns: 22
+       ``sg13g2_buf_16`` from the synchronizer to partition 0's pin, and the
+       partition's setup at the pin rose from 1.244 to 1.304 ns
+     - placement's setup repair weighs area at 20 per period
+       (``set_opt_config -area_per_period``): +0.002 ns at the ECO
+
+Sign-off
+--------
+
+::
+
+    SIGNOFF PASS eoc_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    TOP_VERDICT
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition (p12)
+     - top (t10)
+   * - setup slack
+     - +0.010 ns
+     - TOP_SETUP
+   * - hold slack
+     - +0.094 ns
+     - TOP_HOLD
+   * - placed cells
+     - 32,715
+     - TOP_CELLS
+   * - utilization
+     - 58.5 % routed
+     - 
+   * - lines / branches
+     - 99.7 % / 99.6 %
+     - TOP_COV
+   * - mutants, all / control
+     - 96.7 % / 100 %
+     - TOP_MUT
+
+Flat timing on the flow's eco outputs passed 38 of 38 items before the top's
+sign-off run.
+
+Not run
+-------
+
+The strict antenna deck was not rerun on these layouts. The hand-off views
+(``make handoff``, ``make views-block``) were not rebuilt.
