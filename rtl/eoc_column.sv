@@ -223,7 +223,7 @@ module eoc_column (
     end
   end
 
-  stale_pop_alone: assert property (@(posedge gated_clk) disable iff (!rst_n) hit_pop && hit_stale |-> !hit_drop);
+  stale_pop_alone: assert property (@(posedge gated_clk) hit_pop && hit_stale |-> !hit_drop);
 
   // Gate request
   // The events need no term here: the edge that clears them was already

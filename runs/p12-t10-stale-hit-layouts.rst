@@ -71,6 +71,15 @@ Sign-off
 Flat timing on the flow's eco outputs passed 38 of 38 items before the top's
 sign-off run.
 
+The top's whole run was stopped once its ``gatesim`` check had failed all 11
+runs at both seeds: the column assertion ``stale_pop_alone`` fires at 10 ns
+in the top's gate-level bench, which simulates the partitions as RTL from a
+random state. Holding the assertion off while ``rst_n`` is low did not
+change that (``--only gatesim``, same 22 failures of 22 runs), so the
+assertion meets an unreset state before the bench's reset reaches the
+column. The top is not signed off on this RTL, and the table's top column
+stays empty.
+
 Not run
 -------
 
