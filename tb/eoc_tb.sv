@@ -1897,6 +1897,9 @@ module eoc_tb;
     periphery.period = tdc_period;
     scoreboard.period = tdc_period;
     watchdog_limit = 2.0e6;
+    // The design's assertions hold from the power-up reset on; until then
+    // every register may start from any value
+    $assertoff;
     started = 1;
 
     // Power-up: all three resets together from whatever state. The pins stay
@@ -1906,6 +1909,7 @@ module eoc_tb;
     // domain in simulation.
     #(4 * RING_PERIOD);
     reset_all(RESET_LENGTH + 50.0);
+    $asserton;
     ring.checking = 1;
     lanes.checking = 1;
     output_checks = 1;
