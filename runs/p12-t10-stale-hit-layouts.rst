@@ -41,7 +41,7 @@ Sign-off
 ::
 
     SIGNOFF PASS eoc_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    TOP_VERDICT
+    SIGNOFF PASS eoc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -51,37 +51,51 @@ Sign-off
      - top (t10)
    * - setup slack
      - +0.010 ns
-     - TOP_SETUP
+     - +0.006 ns
    * - hold slack
      - +0.094 ns
-     - TOP_HOLD
+     - +0.095 ns
    * - placed cells
      - 32,715
-     - TOP_CELLS
+     - 21,233
    * - utilization
      - 58.5 % routed
      - 
    * - lines / branches
      - 99.7 % / 99.6 %
-     - TOP_COV
+     - 99.5 % / 99.4 %
    * - mutants, all / control
      - 96.7 % / 100 %
-     - TOP_MUT
+     - 100 % / 95 %
 
 Flat timing on the flow's eco outputs passed 38 of 38 items before the top's
 sign-off run.
 
-The top's whole run was stopped once its ``gatesim`` check had failed all 11
-runs at both seeds: the column assertion ``stale_pop_alone`` fires at 10 ns
-in the top's gate-level bench, which simulates the partitions as RTL from a
-random state. Holding the assertion off while ``rst_n`` is low did not
-change that (``--only gatesim``, same 22 failures of 22 runs), so the
-assertion meets an unreset state before the bench's reset reaches the
-column. The top is not signed off on this RTL, and the table's top column
-stays empty.
+The top's first whole run was stopped once its ``gatesim`` check had failed
+all 11 runs at both seeds: the column assertion ``stale_pop_alone`` fired at
+10 ns in the top's gate-level bench, which simulates the partitions as RTL.
+The bench runs every register from an arbitrary value for four ring periods
+before the power-up reset, so that each reset synchronizer loads 1 and the
+falling pins reach every domain as an edge. Holding the assertion off while
+``rst_n`` is low did not change the result (``--only gatesim``, 22 failures
+of 22 runs), since the column's own reset is still high from its
+synchronizer's arbitrary start. The assertion states a property of reset
+logic, so the bench now holds the design's assertions off (``$assertoff``)
+until the power-up reset has been released and turns them on again
+(``$asserton``) before the first test step. ``--only gatesim`` then passed
+22 of 22, and the whole run above passed with it (36 minutes at ``-j 10``).
+
+The placed cells count every instance of the final DEF less fill and decap
+cells (21,233 at the top, 32,721 by the same count at the partition). The
+top's worst setup item is ``output_setup/func/slow`` at ``col_ack[5]`` from
+partition 0 (+0.006 ns), and its worst hold item ``hold/shift/fast`` at
+``col_req[23]`` (+0.095 ns). ``min_period/func/slow`` at the partitions'
+``clk_tdc`` pin, which the partition's timing model takes from its own
+worst register-to-register path, leaves +0.006 ns.
 
 Not run
 -------
 
-The strict antenna deck was not rerun on these layouts. The hand-off views
-(``make handoff``, ``make views-block``) were not rebuilt.
+The strict antenna deck, flat timing on sign-off's outputs and the clock
+targets were not rerun on these layouts. The hand-off views (``make
+handoff``, ``make views-block``) were not rebuilt.
