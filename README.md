@@ -79,8 +79,13 @@ What stays open:
   clone, with both levels judged by `--release`) has not been made, and the
   figures above come from runs in a working tree.
 - R3-1 of the design review (a hit that waits in its column's hit buffer for
-  over about 1000 periods is delivered as a young word) is fixed on a branch
-  that is not merged yet, so the frozen RTL still has the fault.
+  over about 1000 periods is delivered as a young word) is not fixed in this
+  RTL. The fix, its tests and its own review (R4-1 to R4-15, with the
+  collisions of R4-10 and R4-11 shown to be counted by a directed test) stand
+  on the branch `merge-r31`. There the partition passes its whole sign-off
+  (run p12, +0.010 / +0.094 ns) and the top's flow closes, but the top's
+  gate-level runs stop at 10 ns on the column assertion `stale_pop_alone`,
+  so the top is not signed off on it and the branch is not merged.
 - Mutants 8 and 91 of the partition and 105 of the top survive the sign-off
   draw. `make formal` proves that 8, 91 and 105 change no port
   (`runs/mutant-survivors.rst`).
