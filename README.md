@@ -10,19 +10,24 @@ SRAMs each) in a row on the north and a top spine (`eoc_top`) on the south.
 
 ![The block's GDS](doc/images/eoc_top_gds.png)
 
-Both levels are routed to GDS at full size on the 58 % outline. Each passes
-its whole sign-off run (**SIGNOFF PASS**: partition in run p11, top in run
-t09, layouts of `6578bb5`), and flat timing of the assembled block passes in
-both modes at the slow and the fast corner. These runs were made in a
-working tree, not yet by one `make signoff` from a clean clone, and version
-1.0 is not released (see Open items).
+Both levels are routed to GDS at full size on the 58 % outline. On the
+frozen RTL each passes its whole sign-off run (**SIGNOFF PASS**: partition
+in run p12, +0.010 / +0.094 ns, top in run t10, +0.006 / +0.095 ns, recorded
+in `runs/signoff.csv`, see `runs/p12-t10-stale-hit-layouts.rst`). These runs
+were made in a working tree, not yet by one `make signoff` from a clean
+clone, and version 1.0 is not released (see Open items).
 
 ## RTL freeze
 
-The RTL is frozen at commit `07ef508` (the last change: the two balance gates
-at the head of each partition's ungated `clk_tdc` branch, from the Gray
-output hold miss of the first partition sign-off run). Line and branch
-coverage are checked in CI from then on.
+The RTL is frozen at commit `2caf95d`. The last change to it is the
+stale-hit rule of design-review case R3-1 (`fad70d4`, with its tests): a hit
+whose age at the FIFO write is 1016 periods or more, or whose hit-buffer
+entry has seen two marks, is dropped there and counted as a drop, so that no
+word older than the 12-bit count can show is delivered. `2caf95d` changed
+only a comment. The rule had its own review (R4-1 to R4-15 in the design
+review); the collisions of R4-10 and R4-11 were found to be counted already
+and are covered by a directed unit test. Line and branch coverage are
+checked in CI.
 
 The frozen partition holds 1,098,286 um2 of cells and SRAMs after routing
 (run p11), which the floorplan script takes as 58 % of the routed core:
@@ -32,7 +37,10 @@ Utilization in this README and in the floorplan check counts routed cells.
 
 ## Targets
 
-Figures come from the sign-off runs of p11 and t09 (`runs/signoff.csv`,
+The table below still gives the figures of runs p11 and t09, on the RTL
+before the stale-hit rule; flat timing and the clock targets have not yet
+been run on the layouts of p12 and t10. Figures come from the sign-off runs
+of p11 and t09 (`runs/signoff.csv` of their commit,
 `runs/p11-t09-windows-closure.rst`) and from `make targets` on their
 outputs. Flow figures are in `runs/runs.csv`.
 
@@ -78,14 +86,6 @@ What stays open:
 - Version 1.0 is not released: the release run (`make release` from a clean
   clone, with both levels judged by `--release`) has not been made, and the
   figures above come from runs in a working tree.
-- R3-1 of the design review (a hit that waits in its column's hit buffer for
-  over about 1000 periods is delivered as a young word) is not fixed in this
-  RTL. The fix, its tests and its own review (R4-1 to R4-15, with the
-  collisions of R4-10 and R4-11 shown to be counted by a directed test) stand
-  on the branch `merge-r31`. There the partition passes its whole sign-off
-  (run p12, +0.010 / +0.094 ns) and the top's flow closes, but the top's
-  gate-level runs stop at 10 ns on the column assertion `stale_pop_alone`,
-  so the top is not signed off on it and the branch is not merged.
 - Mutants 8 and 91 of the partition and 105 of the top survive the sign-off
   draw. `make formal` proves that 8, 91 and 105 change no port
   (`runs/mutant-survivors.rst`).
