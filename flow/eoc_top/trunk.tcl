@@ -45,13 +45,16 @@ set sinks [lmap iterm [$mux_net getITerms] {expr {[$iterm isInputSignal] ? $iter
 
 # H
 # The H runs along the spine's top row from the test mux to the partitions'
-# clock pins. Each level is cut into equal segments of at most 400 um, so that
+# clock pins. Each level is cut into equal segments of at most 450 um, so that
 # the four paths from the root to the partition pins have the same cells and
-# the same wire.
+# the same wire. On Metal5 the wire of such a segment adds about 0.015 ns to
+# its stage at the slow corner, against about 0.14 ns in the buffer, so the
+# segments are as long as the outline allows for four stages to each branch
+# point and two to each partition pin.
 set partitions [macros_of eoc_partition]
 set pin_x [lmap partition $partitions {clock_pin_x [$partition findITerm clk_tdc]}]
 set trunk_y [lindex $row_ys end]
-set segment [micron 400]
+set segment [micron 450]
 set centre [expr {([lindex $pin_x 1] + [lindex $pin_x 2]) / 2}]
 set root [clock_buffer clk_tdc_trunk_root sg13g2_buf_16 $centre $trunk_y $mux_net]
 set taps {}
