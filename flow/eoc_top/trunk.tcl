@@ -57,6 +57,7 @@ set trunk_y [lindex $row_ys end]
 set segment [micron 450]
 set centre [expr {([lindex $pin_x 1] + [lindex $pin_x 2]) / 2}]
 set root [clock_buffer clk_tdc_trunk_root sg13g2_buf_16 $centre $trunk_y $mux_net]
+set wide_nets [list $root]
 set taps {}
 foreach side {west east} first {0 2} {
   set middle [expr {([lindex $pin_x $first] + [lindex $pin_x [expr {$first + 1}]]) / 2}]
@@ -66,6 +67,7 @@ foreach side {west east} first {0 2} {
     set x [expr {$centre + ($middle - $centre) * $step / $count}]
     set master [expr {$step == $count ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
     set net [clock_buffer clk_tdc_trunk_${side}_$step $master $x $trunk_y $net]
+    lappend wide_nets $net
   }
   foreach index [list $first [expr {$first + 1}]] {
     set target [lindex $pin_x $index]
@@ -74,9 +76,22 @@ foreach side {west east} first {0 2} {
     for {set step 1} {$step <= $count} {incr step} {
       set x [expr {$middle + ($target - $middle) * $step / $count}]
       set tap [clock_buffer clk_tdc_tap_${index}_$step sg13g2_buf_8 $x $trunk_y $tap]
+      if {$step < $count} {
+        lappend wide_nets $tap
+      }
     }
     lappend taps $tap
   }
+}
+
+# Wide wire on the H
+# The nets between the H's buffers take twice the width and spacing on Metal4
+# and Metal5, which halves their resistance for a few percent more
+# capacitance. The short nets from the last taps to the partition pins and
+# the lines keep the default rule.
+create_ndr -name clk_tdc_trunk -width {Metal4:Metal5 0.4} -spacing {Metal4:Metal5 0.42}
+foreach net [lsort -unique $wide_nets] {
+  assign_ndr -ndr clk_tdc_trunk -net [$net getName]
 }
 
 # Each partition pin hangs on its tap
