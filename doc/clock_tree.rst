@@ -30,20 +30,42 @@ centred between the two inner pins and runs along the spine's top row, about
    * - point
      - x (um)
    * - partition 0, 1, 2, 3 clock pin
-     - 781.44, 2367.84, 3954.24, 5540.64
+     - 813.12, 2463.36, 4113.60, 5763.84
    * - root of the H
-     - 3161.04
+     - 3288.48
    * - west and east branch points
-     - 1574.64, 4747.44
+     - 1638.24, 4938.72
 
-The first level is 1586.4 um each way and the second 793.2 um, so every path
-from the root to a partition pin has 2379.6 um of wire, plus the 95 um climb
-from the mux to the root. Each level is cut into equal segments of at most
-400 um (four and two segments of 396.6 um). The root and the two branch points
-are ``sg13g2_buf_16``, the other five buffers of a path ``sg13g2_buf_8``. All
-four paths have the same cells and the same wire, and the four pins see the
-edge within 2 ps of each other at tree synthesis. The routed arrivals are
-listed under As built.
+The first level is 1650.24 um each way and the second 825.12 um, so every
+path from the root to a partition pin has 2475.36 um of wire, plus the climb
+of about 75 um from the mux to the root. Each level is cut into equal
+segments of at most 450 um, which gives four segments on the first level and
+two on the second, all of 412.56 um. The root and the two branch points are
+``sg13g2_buf_16``, the other five buffers of a path ``sg13g2_buf_8``.
+
+The segment length is set by the stage delay. At the slow corner a buffer of
+the H takes 0.14 to 0.19 ns and the wire behind it 0.01 to 0.03 ns, so the
+time goes into the cells and a stage saved is worth far more than the extra
+wire of a longer segment. With the 400 um segments used before, the present
+outline needed five stages to each branch point and three to each partition
+pin, and the whole tree came out about 0.3 ns later than the plan at the slow
+corner. With 450 um segments the H has the stage count on which the plan was
+set, with some room for a wider outline. We also tried segments of up to
+600 um with ``sg13g2_buf_16`` throughout (three stages to each branch point,
+two to each pin). That took a further 0.2 ns off and put the top's counter
+gates more than 0.3 ns before their plan.
+
+The nets between the H's buffers are routed under the non-default rule
+``clk_tdc_trunk``, at 0.4 um width and 0.42 um spacing on Metal4 and Metal5.
+They run along Metal5 with short jogs on Metal4. The nets from the last taps
+to the partition pins and lines are a few microns long and keep the default
+rule.
+
+Detailed placement moves a few of the H's buffers by up to 22 um, where the
+second buffer of an arm lands on an inner partition pin beside that pin's tap
+and lines. All four paths still have the same cells, and the routed pins see
+the edge within 0.03 ns of each other at both corners (flat timing on the
+flow's extraction).
 
 The last buffer of each path is the partition's tap. Besides the partition
 pin it drives the two delay lines of the top's registers under that partition.
@@ -188,7 +210,7 @@ request's and ``col_ack``'s hold slacks at the fast corner now add up to
 Left alone, the top's ``clk_tdc`` registers would shift well after all
 others. The tree stage therefore puts a line in front of each partition's
 ``clk_scan`` pin, set to the trunk's delay from the mux to that partition's
-``clk_tdc`` pin (5 to 7 buffers), and one in front of the ``clk_scan`` input
+``clk_tdc`` pin (4 to 7 buffers), and one in front of the ``clk_scan`` input
 of the top's ``clk_ser`` and ``clk_ring`` muxes, set so that their registers
 shift with the top's ``clk_tdc`` registers (6 and 2 buffers). These lines are
 set at the slow corner and do nothing in functional mode.
@@ -203,7 +225,9 @@ Every latency is the latest arrival of the edge that clocks the pin, with
 the flat session's derates. The gated share counts the registers behind any
 of the 28 regional gates (the partition gates, the pair gates and the counter
 groups' gates). The ungated branch's two balance gates in each partition
-never close, so they are not counted.
+never close, so they are not counted. The tables included here still come
+from the sign-off run of the layouts with 400 um segments in the H, and are
+rewritten at the next sign-off of the top.
 
 .. include:: clock_tree_asbuilt.rst
 
