@@ -225,9 +225,8 @@ Every latency is the latest arrival of the edge that clocks the pin, with
 the flat session's derates. The gated share counts the registers behind any
 of the 28 regional gates (the partition gates, the pair gates and the counter
 groups' gates). The ungated branch's two balance gates in each partition
-never close, so they are not counted. The tables included here still come
-from the sign-off run of the layouts with 400 um segments in the H, and are
-rewritten at the next sign-off of the top.
+never close, so they are not counted. The tables included here come from
+the sign-off runs p12 (partition) and t11 (top).
 
 .. include:: clock_tree_asbuilt.rst
 

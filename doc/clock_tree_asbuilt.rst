@@ -9,24 +9,24 @@
      - fast
    * - insertion delay
      - 5.1 ns
-     - 4.033 ns
-     - 1.671 ns
+     - 3.746 ns
+     - 1.586 ns
    * - skew over the block
      - 0.8 ns
-     - 0.401 ns
-     - 0.150 ns
+     - 0.360 ns
+     - 0.183 ns
    * - skew within a partition
      - 0.5 ns
-     - 0.397 ns
-     - 0.149 ns
+     - 0.337 ns
+     - 0.155 ns
    * - worst sink off its region's plan
      - 0.3 ns
-     - 0.503 ns (``pair_masks``)
-     - 0.151 ns (``pair_masks``)
+     - 0.216 ns (``pair_stages``)
+     - 0.081 ns (``pair_gates``)
    * - registers behind regional gates
      - 80 %
-     - 85.2 % of 19687
-     - 85.2 % of 19687
+     - 85.5 % of 20007
+     - 85.5 % of 20007
 
 .. list-table:: Cells of the H, with the latest arrival at each output
    :header-rows: 1
@@ -37,100 +37,76 @@
      - fast (ns)
    * - ``u_tdc_clock_mux.u_cell``
      - ``sg13g2_mux2_2``
-     - 0.269
-     - 0.107
+     - 0.259
+     - 0.104
    * - ``clk_tdc_trunk_root``
      - ``sg13g2_buf_16``
-     - 0.466
-     - 0.181
+     - 0.448
+     - 0.176
    * - ``clk_tdc_trunk_east_1``
      - ``sg13g2_buf_8``
-     - 0.668
-     - 0.275
+     - 0.625
+     - 0.253
    * - ``clk_tdc_trunk_east_2``
      - ``sg13g2_buf_8``
-     - 0.824
-     - 0.339
+     - 0.782
+     - 0.318
    * - ``clk_tdc_trunk_east_3``
      - ``sg13g2_buf_8``
-     - 0.982
-     - 0.404
+     - 0.952
+     - 0.386
    * - ``clk_tdc_trunk_east_4``
-     - ``sg13g2_buf_8``
-     - 1.148
-     - 0.471
-   * - ``clk_tdc_trunk_east_5``
      - ``sg13g2_buf_16``
-     - 1.318
-     - 0.545
+     - 1.134
+     - 0.463
    * - ``clk_tdc_tap_2_1``
      - ``sg13g2_buf_8``
-     - 1.480
-     - 0.616
+     - 1.315
+     - 0.541
    * - ``clk_tdc_tap_2_2``
      - ``sg13g2_buf_8``
-     - 1.628
-     - 0.677
-   * - ``clk_tdc_tap_2_3``
-     - ``sg13g2_buf_8``
-     - 1.761
-     - 0.735
+     - 1.484
+     - 0.624
    * - ``clk_tdc_tap_3_1``
      - ``sg13g2_buf_8``
-     - 1.482
-     - 0.617
+     - 1.329
+     - 0.548
    * - ``clk_tdc_tap_3_2``
      - ``sg13g2_buf_8``
-     - 1.629
-     - 0.678
-   * - ``clk_tdc_tap_3_3``
-     - ``sg13g2_buf_8``
-     - 1.760
-     - 0.735
+     - 1.482
+     - 0.616
    * - ``clk_tdc_trunk_west_1``
      - ``sg13g2_buf_8``
-     - 0.668
-     - 0.274
+     - 0.628
+     - 0.255
    * - ``clk_tdc_trunk_west_2``
      - ``sg13g2_buf_8``
-     - 0.837
-     - 0.344
+     - 0.797
+     - 0.328
    * - ``clk_tdc_trunk_west_3``
      - ``sg13g2_buf_8``
-     - 1.007
-     - 0.417
+     - 0.972
+     - 0.401
    * - ``clk_tdc_trunk_west_4``
-     - ``sg13g2_buf_8``
-     - 1.166
-     - 0.483
-   * - ``clk_tdc_trunk_west_5``
      - ``sg13g2_buf_16``
-     - 1.325
-     - 0.551
+     - 1.151
+     - 0.477
    * - ``clk_tdc_tap_0_1``
      - ``sg13g2_buf_8``
-     - 1.476
-     - 0.615
+     - 1.338
+     - 0.562
    * - ``clk_tdc_tap_0_2``
      - ``sg13g2_buf_8``
-     - 1.624
-     - 0.676
-   * - ``clk_tdc_tap_0_3``
-     - ``sg13g2_buf_8``
-     - 1.761
-     - 0.736
+     - 1.505
+     - 0.644
    * - ``clk_tdc_tap_1_1``
      - ``sg13g2_buf_8``
-     - 1.478
-     - 0.616
+     - 1.325
+     - 0.551
    * - ``clk_tdc_tap_1_2``
      - ``sg13g2_buf_8``
-     - 1.624
-     - 0.677
-   * - ``clk_tdc_tap_1_3``
-     - ``sg13g2_buf_8``
-     - 1.756
-     - 0.734
+     - 1.495
+     - 0.635
 
 .. list-table:: Latency at the partitions' clock pins
    :header-rows: 1
@@ -139,20 +115,20 @@
      - slow (ns)
      - fast (ns)
    * - ``g_partition[0].u_partition/clk_tdc``
-     - 1.763
-     - 0.738
+     - 1.507
+     - 0.646
    * - ``g_partition[1].u_partition/clk_tdc``
-     - 1.758
-     - 0.736
+     - 1.497
+     - 0.636
    * - ``g_partition[2].u_partition/clk_tdc``
-     - 1.763
-     - 0.737
+     - 1.486
+     - 0.625
    * - ``g_partition[3].u_partition/clk_tdc``
-     - 1.761
-     - 0.736
+     - 1.483
+     - 0.617
    * - spread
-     - 0.005
-     - 0.002
+     - 0.024
+     - 0.029
 
 .. list-table:: Planned and as-built latency of each region (mean of its sinks, and the sink furthest from plan)
    :header-rows: 1
@@ -168,339 +144,339 @@
    * - ``pair_stages``
      - 6560
      - 3.53
-     - 3.837
-     - 0.499
+     - 3.569
+     - 0.216
      - 1.52
-     - 1.616
-     - 0.150
+     - 1.506
+     - 0.056
    * - ``pair_acknowledge``
      - 40
      - 3.53
-     - 3.837
-     - 0.350
+     - 3.570
+     - 0.076
      - 1.52
-     - 1.618
-     - 0.118
+     - 1.507
+     - 0.044
    * - ``pair_masks``
      - 2560
      - 3.53
-     - 3.857
-     - 0.503
+     - 3.585
+     - 0.112
      - 1.52
-     - 1.616
-     - 0.151
+     - 1.507
+     - 0.066
    * - ``pair_hit_buffers``
-     - 5200
+     - 5520
      - 3.53
-     - 3.847
-     - 0.368
+     - 3.577
+     - 0.095
      - 1.52
-     - 1.616
-     - 0.126
+     - 1.506
+     - 0.058
    * - ``pair_fifo_write``
      - 360
      - 3.53
-     - 3.894
-     - 0.421
+     - 3.608
+     - 0.211
      - 1.52
-     - 1.638
-     - 0.133
+     - 1.532
+     - 0.051
    * - ``pair_last_column``
      - 20
      - 3.53
-     - 3.855
-     - 0.366
+     - 3.589
+     - 0.087
      - 1.52
-     - 1.616
-     - 0.105
+     - 1.509
+     - 0.033
    * - ``pair_mask_done``
      - 20
      - 3.53
-     - 3.876
-     - 0.475
+     - 3.580
+     - 0.140
      - 1.52
-     - 1.625
-     - 0.131
+     - 1.522
+     - 0.042
    * - ``pair_fifo_rams``
      - 20
      - 3.40
-     - 3.700
-     - 0.399
+     - 3.426
+     - 0.099
      - 1.46
-     - 1.552
-     - 0.122
+     - 1.440
+     - 0.058
    * - ``partition_gates``
      - 4
      - 2.02
-     - 2.298
-     - 0.279
+     - 2.053
+     - 0.046
      - 0.86
-     - 0.973
-     - 0.114
+     - 0.867
+     - 0.022
    * - ``pair_gates``
      - 20
      - 2.57
-     - 2.830
-     - 0.310
+     - 2.594
+     - 0.128
      - 1.10
-     - 1.193
-     - 0.115
+     - 1.088
+     - 0.081
    * - ``ungated_request_sync``
      - 80
      - 3.58
-     - 3.803
-     - 0.240
+     - 3.532
+     - 0.067
      - 1.54
-     - 1.590
+     - 1.501
      - 0.058
    * - ``ungated_pending``
      - 40
      - 3.58
-     - 3.796
-     - 0.253
+     - 3.525
+     - 0.075
      - 1.54
-     - 1.588
-     - 0.073
+     - 1.503
+     - 0.059
    * - ``ungated_pair_enable``
      - 20
      - 3.58
-     - 3.800
-     - 0.238
+     - 3.546
+     - 0.049
      - 1.54
-     - 1.589
-     - 0.059
+     - 1.516
+     - 0.040
    * - ``ungated_mark_pointer``
      - 180
      - 3.58
-     - 3.822
-     - 0.273
+     - 3.572
+     - 0.035
      - 1.54
-     - 1.616
-     - 0.087
+     - 1.518
+     - 0.045
    * - ``ungated_read_sync``
      - 540
      - 3.58
-     - 3.822
-     - 0.281
+     - 3.573
+     - 0.042
      - 1.54
-     - 1.619
-     - 0.091
+     - 1.519
+     - 0.050
    * - ``ungated_stale_drops``
      - 800
      - 3.58
-     - 3.831
-     - 0.270
+     - 3.572
+     - 0.036
      - 1.54
-     - 1.621
-     - 0.088
+     - 1.512
+     - 0.049
    * - ``ungated_partition_enable``
      - 4
      - 3.58
-     - 3.831
-     - 0.253
+     - 3.544
+     - 0.046
      - 1.54
-     - 1.613
-     - 0.074
+     - 1.514
+     - 0.040
    * - ``ungated_pass_through``
      - 512
      - 3.58
-     - 3.828
-     - 0.269
+     - 3.571
+     - 0.035
      - 1.54
-     - 1.624
-     - 0.089
+     - 1.514
+     - 0.046
    * - ``ungated_hit_strobes``
      - 40
      - 3.58
-     - 3.839
-     - 0.285
+     - 3.578
+     - 0.033
      - 1.54
-     - 1.625
-     - 0.102
+     - 1.515
+     - 0.048
    * - ``ungated_drop_strobes``
      - 40
      - 3.58
-     - 3.830
-     - 0.262
+     - 3.567
+     - 0.032
      - 1.54
-     - 1.621
-     - 0.087
+     - 1.512
+     - 0.045
    * - ``ungated_ring_destination``
      - 136
      - 3.58
-     - 3.832
-     - 0.259
+     - 3.574
+     - 0.024
      - 1.54
-     - 1.620
-     - 0.095
+     - 1.527
+     - 0.045
    * - ``ungated_reset_sync``
      - 8
      - 3.58
-     - 3.849
-     - 0.271
+     - 3.580
+     - 0.014
      - 1.54
-     - 1.613
-     - 0.074
+     - 1.517
+     - 0.037
    * - ``ungated_ring_registers``
      - 80
      - 3.58
-     - 3.797
-     - 0.260
+     - 3.546
+     - 0.075
      - 1.54
-     - 1.597
-     - 0.085
+     - 1.513
+     - 0.056
    * - ``ungated_timebase``
      - 164
      - 3.58
-     - 3.838
-     - 0.360
+     - 3.553
+     - 0.067
      - 1.54
-     - 1.612
-     - 0.123
+     - 1.517
+     - 0.055
    * - ``ungated_balance_gate``
      - 4
      - 2.36
-     - 2.602
-     - 0.244
+     - 2.386
+     - 0.039
      - 1.01
-     - 1.099
-     - 0.090
+     - 0.999
+     - 0.025
    * - ``ungated_balance_pair_gate``
      - 4
      - 2.52
-     - 2.756
-     - 0.237
+     - 2.547
+     - 0.041
      - 1.08
-     - 1.166
-     - 0.087
+     - 1.069
+     - 0.025
    * - ``top_hit_counters``
      - 960
      - 3.64
-     - 3.864
-     - 0.269
+     - 3.606
+     - 0.069
      - 1.56
-     - 1.638
-     - 0.095
+     - 1.533
+     - 0.053
    * - ``top_drop_counters``
      - 960
      - 3.64
-     - 3.864
-     - 0.269
+     - 3.606
+     - 0.069
      - 1.56
-     - 1.639
-     - 0.095
+     - 1.533
+     - 0.053
    * - ``top_snapshot_copies``
      - 96
      - 3.64
-     - 3.865
-     - 0.261
+     - 3.607
+     - 0.063
      - 1.56
-     - 1.638
-     - 0.088
+     - 1.533
+     - 0.053
    * - ``top_counter_gates``
      - 4
      - 2.75
-     - 2.980
-     - 0.292
+     - 2.681
+     - 0.149
      - 1.18
-     - 1.255
-     - 0.097
+     - 1.137
+     - 0.069
    * - ``top_hit_strobes``
      - 40
      - 3.64
-     - 3.834
-     - 0.272
+     - 3.559
+     - 0.156
      - 1.56
-     - 1.612
-     - 0.072
+     - 1.512
+     - 0.061
    * - ``top_drop_strobes``
      - 40
      - 3.64
-     - 3.833
-     - 0.272
+     - 3.559
+     - 0.157
      - 1.56
-     - 1.612
-     - 0.072
+     - 1.512
+     - 0.061
    * - ``top_pass_through``
      - 128
      - 3.56
-     - 3.780
-     - 0.226
+     - 3.508
+     - 0.059
      - 1.53
-     - 1.605
-     - 0.080
+     - 1.502
+     - 0.033
    * - ``top_snapshot_armed``
      - 1
      - 3.67
-     - 3.896
-     - 0.226
+     - 3.581
+     - 0.089
      - 1.57
-     - 1.627
-     - 0.056
+     - 1.521
+     - 0.049
    * - ``top_snapshot_column``
      - 4
      - 3.67
-     - 3.900
-     - 0.230
+     - 3.583
+     - 0.087
      - 1.57
-     - 1.622
-     - 0.058
+     - 1.522
+     - 0.048
    * - ``top_snapshot_group``
      - 4
      - 3.67
-     - 3.897
-     - 0.227
+     - 3.580
+     - 0.090
      - 1.57
-     - 1.627
-     - 0.057
+     - 1.521
+     - 0.049
    * - ``top_snapshot_kind``
      - 1
      - 3.67
-     - 3.898
-     - 0.228
+     - 3.583
+     - 0.087
      - 1.57
-     - 1.627
-     - 0.057
+     - 1.522
+     - 0.048
    * - ``top_snapshot_request``
      - 4
      - 3.67
-     - 3.903
-     - 0.242
+     - 3.584
+     - 0.087
      - 1.57
-     - 1.627
-     - 0.062
+     - 1.524
+     - 0.048
    * - ``top_snapshot_done``
      - 1
      - 3.67
-     - 3.896
-     - 0.226
+     - 3.581
+     - 0.089
      - 1.57
-     - 1.627
-     - 0.056
+     - 1.521
+     - 0.049
    * - ``top_ring_snapshot``
      - 24
      - 3.67
-     - 3.899
-     - 0.230
+     - 3.590
+     - 0.083
      - 1.57
-     - 1.630
-     - 0.061
+     - 1.530
+     - 0.042
    * - ``top_ring_destination``
      - 18
      - 3.67
-     - 3.898
-     - 0.229
+     - 3.587
+     - 0.089
      - 1.57
-     - 1.628
-     - 0.060
+     - 1.527
+     - 0.049
    * - ``top_reset_sync``
      - 2
      - 3.67
-     - 3.901
-     - 0.231
+     - 3.584
+     - 0.086
      - 1.57
-     - 1.627
-     - 0.057
+     - 1.525
+     - 0.045
 
 .. list-table:: Delay lines of the top's registers
    :header-rows: 1
@@ -515,77 +491,77 @@
      - sinks slow (ns)
      - sinks fast (ns)
    * - ``clk_tdc_gated_0``
-     - ``clk_tdc_tap_0_3``
+     - ``clk_tdc_tap_0_2``
+     - 10
+     - 2
+     - 504
+     - 1.095
+     - 0.466
+     - 3.631
+     - 1.551
+   * - ``clk_tdc_gated_1``
+     - ``clk_tdc_tap_1_2``
      - 11
      - 1
      - 504
-     - 1.179
-     - 0.501
-     - 3.868
-     - 1.643
-   * - ``clk_tdc_gated_1``
-     - ``clk_tdc_tap_1_3``
-     - 11
-     - 2
-     - 504
-     - 1.175
-     - 0.503
-     - 3.852
-     - 1.633
+     - 1.165
+     - 0.498
+     - 3.602
+     - 1.536
    * - ``clk_tdc_gated_2``
-     - ``clk_tdc_tap_2_3``
-     - 12
-     - 0
+     - ``clk_tdc_tap_2_2``
+     - 11
+     - 3
      - 504
-     - 1.280
-     - 0.542
-     - 3.898
-     - 1.646
+     - 1.237
+     - 0.525
+     - 3.606
+     - 1.530
    * - ``clk_tdc_gated_3``
-     - ``clk_tdc_tap_3_3``
+     - ``clk_tdc_tap_3_2``
      - 12
-     - 0
+     - 1
      - 504
-     - 1.245
-     - 0.532
-     - 3.838
-     - 1.632
+     - 1.258
+     - 0.538
+     - 3.584
+     - 1.514
    * - ``clk_tdc_local_0``
-     - ``clk_tdc_tap_0_3``
-     - 14
-     - 0
+     - ``clk_tdc_tap_0_2``
+     - 13
+     - 3
      - 148
-     - 1.455
-     - 0.623
-     - 3.777
-     - 1.603
+     - 1.425
+     - 0.609
+     - 3.505
+     - 1.502
    * - ``clk_tdc_local_1``
-     - ``clk_tdc_tap_1_3``
+     - ``clk_tdc_tap_1_2``
      - 16
      - 2
      - 20
-     - 1.771
-     - 0.747
-     - 3.841
-     - 1.612
+     - 1.777
+     - 0.748
+     - 3.605
+     - 1.523
    * - ``clk_tdc_local_2``
-     - ``clk_tdc_tap_2_3``
-     - 13
-     - 3
+     - ``clk_tdc_tap_2_2``
+     - 15
+     - 0
      - 79
-     - 1.516
-     - 0.636
-     - 3.901
-     - 1.627
+     - 1.599
+     - 0.682
+     - 3.586
+     - 1.526
    * - ``clk_tdc_local_3``
-     - ``clk_tdc_tap_3_3``
+     - ``clk_tdc_tap_3_2``
      - 17
      - 1
      - 20
-     - 1.785
-     - 0.763
-     - 3.827
-     - 1.617
+     - 1.798
+     - 0.767
+     - 3.561
+     - 1.500
 
 .. list-table:: Insertion delay and skew of every clock (registers and SRAM clock pins)
    :header-rows: 1
@@ -601,37 +577,37 @@
      - fast skew in a partition
    * - ``clk_tdc``
      - functional
-     - 19707
-     - 4.033
-     - 0.401
-     - 0.397
-     - 1.671
-     - 0.150
-     - 0.149
+     - 20027
+     - 3.746
+     - 0.360
+     - 0.337
+     - 1.586
+     - 0.183
+     - 0.155
    * - ``clk_ser``
      - functional
      - 3880
-     - 2.699
-     - 0.565
-     - 0.207
+     - 2.661
+     - 0.720
+     - 0.176
      - 1.224
-     - 0.290
-     - 0.085
+     - 0.336
+     - 0.098
    * - ``clk_ring``
      - functional
      - 573
-     - 2.946
-     - 0.385
-     - 0.017
-     - 1.333
-     - 0.174
+     - 2.894
+     - 0.455
+     - 0.024
+     - 1.394
+     - 0.249
      - 0.013
    * - ``clk_scan``
      - shift
-     - 24160
-     - 4.138
-     - 0.488
-     - 0.397
-     - 1.804
-     - 0.247
-     - 0.149
+     - 24480
+     - 3.968
+     - 0.583
+     - 0.337
+     - 1.880
+     - 0.443
+     - 0.155

@@ -16,16 +16,16 @@ eoc_partition,timed_endpoints,33909
 eoc_partition,wire_length_um,1.90465e+06
 eoc_top,bench_cycles,12695
 eoc_top,bench_hotspot_words_per_kcycle,2000
-eoc_top,cell_area_um2,342947
+eoc_top,cell_area_um2,338565
 eoc_top,core_area_um2,8.6516e+06
 eoc_top,die_area_um2,8.6516e+06
 eoc_top,excepted_endpoints,4962
 eoc_top,exceptions,25
-eoc_top,hold_slack_ns,0.094964
+eoc_top,hold_slack_ns,0.04817
 eoc_top,max_delays_ns,82.55
 eoc_top,period_ns,6.45
-eoc_top,power_mw,74.8874
-eoc_top,setup_slack_ns,0.006207
+eoc_top,power_mw,74.3361
+eoc_top,setup_slack_ns,0.006217
 eoc_top,synth_cells,9867
 eoc_top,timed_endpoints,26815
-eoc_top,wire_length_um,1.60624e+06
+eoc_top,wire_length_um,1.60689e+06

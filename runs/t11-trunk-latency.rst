@@ -188,30 +188,49 @@ From ``make clock-targets`` on attempt 3::
     FAIL clocks/slow/region/pair_stages: 3.570 .. 3.833 ns, mean 3.640, over 6560 sinks; plan 3.530 ns, worst 0.303 off (limit 0.3)
     107 passed, 1 failed
 
-What is open
-------------
+Sign-off of attempt 3
+---------------------
 
-Attempt 3 leaves one slow-corner region 0.003 ns over its limit, at one
-register of partition 0 (``pair_stages``, 3.833 ns against 3.530). The
-routed H is unbalanced by 0.028 ns at the slow corner, now with the west
-pins later, and partition 0's pin lies 0.015 ns after the mean of the four.
-Its arms are no longer equal: detailed placement moves the second buffer of
-each arm by 15 to 22 um (it lands at an inner partition pin, beside that
-pin's tap and lines), and the arms' nets take different jogs on Metal4
-(113 um on the east branch point's net). A balanced H would bring that
-register within its plan. Sign-off's extraction read the slow
-corner about 0.03 ns later than the flow's on t10, so the region is expected
-to stay over its limit there too.
+The layout of attempt 3 was rebuilt from the committed scripts on the main
+line (``da24f04``, DEF identical to the attempt's) and signed off with
+``--record`` in 38 minutes at ``-j 12``::
 
-The top's ECO slack moves by tenths of a nanosecond between trees that
-differ little (attempt 1 ended 0.18 ns short on a ring snapshot path whose
-logic the trunk does not touch), and three trees are too few to tell trend
-from scatter. Flow setup
-stayed at +0.002 ns in attempts 2 and 3. The hold margin fell from 0.084 to
-0.040 ns.
+    SIGNOFF PASS eoc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    setup_slack_ns=0.006217 hold_slack_ns=0.04817 power_mw=74.336
 
-Not run: sign-off of the top, ``make clock-tables`` (the as-built tables in
-the clock tree document still show the H of t10), the gate-level and scan
-checks, equivalence and the stricter antenna deck. The router reported no
-violations, no unrouted nets and no antenna nets in any attempt, and the
-top's electrical report (slew, capacitance, fanout) was empty in each.
+``make targets`` on the outputs of this run and of the partition's p12 run
+then passed every item: flat timing 38 of 38 (worst setup +0.030 ns at
+``bm_out[13]``, worst hold +0.030 ns at a request synchronizer in shift mode
+at the fast corner) and the clock targets 108 of 108.
+
+.. list-table:: Sign-off's extraction against the flow's, attempt 3
+   :header-rows: 1
+
+   * - figure
+     - flow (``5_3_eco``)
+     - sign-off (t11)
+   * - ``pair_stages``, slow
+     - 3.570 .. 3.833 ns, 0.303 off
+     - 3.386 .. 3.746 ns, 0.216 off
+   * - worst region offset, fast
+     - 0.079 ns
+     - 0.081 ns (``pair_gates``)
+   * - insertion delay, slow / fast
+     - 3.833 / 1.599 ns
+     - 3.746 / 1.586 ns
+   * - skew, slow / fast
+     - 0.384 / 0.189 ns
+     - 0.360 / 0.183 ns
+   * - gated share
+     - 85.5 %
+     - 85.5 %
+
+Sign-off's extraction puts the slow-corner tree about 0.09 ns earlier than
+the flow's here (0.03 ns earlier on the t10 layouts), so the region that the
+flow read 0.003 ns over its limit lies 0.084 ns inside it at sign-off. The
+row ``targets/clocks/slow/region`` leaves ``signoff/pending``.
+
+Still open: the routed H is unbalanced by about 0.03 ns at the slow corner
+(the west pins later), because detailed placement moves the second buffer of
+each arm by 15 to 22 um. The stricter antenna deck passed both final GDS
+files with no entry (partition 484 s, top 1091 s).
