@@ -183,7 +183,7 @@ abstract: finish
 include scripts/views.mk
 
 # Both levels from a clean checkout to GDS, their full sign-off runs, the standalone constraints checked
-# against them, and the project's own target scripts
+# against them, and the project's own target scripts and gate-level checks
 # SIGNOFF_FLAGS=--release judges both levels by the release bars (make release)
 SIGNOFF_FLAGS ?=
 .PHONY: signoff release
@@ -196,6 +196,8 @@ signoff:
 	$(MAKE) handoff LEVEL=eoc_top
 	$(MAKE) views-block
 	$(MAKE) targets
+	$(MAKE) scan-check
+	$(MAKE) reset-check
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
