@@ -176,3 +176,21 @@ top) while the decks ran, not at four. With no flow change there was no
 rerun after a fix. Sign-off was not run. The strict deck is not part of
 ``make ci``, where the top alone would take about a quarter of an hour. The
 kit's unedited deck was run only on the small case layout.
+
+Final layouts
+-------------
+
+The deck was run again on the GDS files that were signed off last: the
+partition of p12 (stale-hit RTL) and the top of t11 (450 um H with wide
+wire), with ``make antenna-strict-partition ANTENNA_THREADS=2`` and ``make
+antenna-strict-top ANTENNA_THREADS=3``:
+
+.. code-block:: text
+
+   antenna: eoc_partition took 484 s, klayout exit 0
+   PASS antenna: eoc_partition.lyrdb: 0 entries at 0 gates, 0 over the allowance at 0 gates
+   antenna: eoc_top took 1091 s, klayout exit 0
+   PASS antenna: eoc_top.lyrdb: 0 entries at 0 gates, 0 over the allowance at 0 gates
+
+Neither level has an entry, so there was nothing to fix. The margin run
+with lowered limits was not repeated on these layouts.
