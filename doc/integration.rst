@@ -9,8 +9,9 @@ to east. This document gives what the chip needs to place the block, connect it
 and time it. The ports' behaviour is in the Elazig-EOC interface document and
 the design behind it in the Elazig-EOC specification.
 
-Figures marked t07 come from the present top run and those marked p09 from the
-present partition run. They are refreshed from the release run.
+Figures marked t11 come from the present top run and those marked p12 from the
+present partition run. Both runs are signed off (SIGNOFF PASS). The figures are
+refreshed from the release run.
 
 Views
 -----
@@ -43,22 +44,24 @@ The same views of each level alone are in ``build/views/eoc_top`` and
 Outline and placement
 ---------------------
 
-The block is 6321.60 x 1270.08 um (8.029 mm2, t07) and is placed unrotated,
-with the north edge towards the matrix. The four partitions, 1562.40 x 1160.46
-um each (p09), stand in a row at y = 105.84 um and x = 0, 1586.40, 3172.80 and
-4759.20 um, with 24 um channels. The spine under them holds the top's logic,
-and a row of 3.78 um above them carries the top's column pins.
+The block is 6576.96 x 1315.44 um (8.652 mm2, t11) and is placed unrotated,
+with the north edge towards the matrix. The four partitions, 1626.24 x 1186.92
+um each (p12), stand in a row at y = 105.84 um and x = 0, 1650.24, 3300.48 and
+4950.72 um, with 24 um channels. The spine under them holds the top's logic.
+A band of 22.68 um above them holds the top's column pins and a port buffer
+for each of its 4,896 north ports.
 
 Signals are routed on Metal2 to Metal5 and the supply grid ends on TopMetal1.
 The abstract obstructs Metal1 to TopMetal1 over the whole outline, so the chip
-may cross the block on TopMetal2 only. The obstructions reach 0.63 um below the
-south edge (t07), a margin the chip should keep clear.
+may cross the block on TopMetal2 only. The obstructions reach 0.63 um beyond
+the south and the north edge, and so do most VSS straps of the spine at the
+south edge (t11). The chip should keep that margin clear.
 
 Pins
 ----
 
 ``scripts/pin_table.py build/views/eoc_top/eoc_top.lef`` lists every group. The
-positions below are pin centres along the edge (t07).
+positions below are pin centres along the edge (t11).
 
 .. list-table::
    :header-rows: 1
@@ -74,37 +77,37 @@ positions below are pin centres along the edge (t07).
      - north
      - Metal2
      - 5.28
-     - 6316.32
+     - 6571.68
    * - ``gray_a``, ``gray_b`` (outputs)
      - 96
      - north
      - Metal2
-     - 767.04
-     - 5554.56
+     - 798.72
+     - 5778.24
    * - ``lane_data``, ``lane_valid`` (outputs), ``lane_ready``
      - 84
      - south
      - Metal2
-     - 3039.84
-     - 3159.36
+     - 3167.52
+     - 3287.04
    * - ``clk_tdc``, ``clk_ser``, ``clk_scan``
      - 3
      - south
      - Metal2
-     - 3160.80
-     - 3163.68
+     - 3288.48
+     - 3291.36
    * - ``rst_tdc_n``, ``rst_ser_n``, ``rst_ring_n``, ``test_mode``, ``scan_en``
      - 5
      - south
      - Metal2
-     - 3165.12
-     - 3170.88
+     - 3292.80
+     - 3298.56
    * - ``scan_in``, ``scan_out``
      - 72
      - south
      - Metal2
-     - 3172.32
-     - 3274.56
+     - 3300.00
+     - 3402.24
    * - ``clk_ring``, ``ring_in_valid``, ``ring_in_data``
      - 10
      - west
@@ -130,8 +133,8 @@ positions below are pin centres along the edge (t07).
      - 9.24
      - 103.32
 
-Each partition's column pins lie in the 1562.40 um above it, in the order of
-the partition's own pins, so the periphery of column ``g`` meets the block over
+Each partition's column pins lie in the 1626.24 um above it, each right above
+the partition's own pin, so the periphery of column ``g`` meets the block over
 partition ``g / 10``.
 
 Power
