@@ -142,36 +142,39 @@ Power
 
 Each level's grid is the Metal1 rails, joined by via stacks to upright
 TopMetal1 straps, and the top continues the partitions' straps on the same
-pitch. The straps are 2.2 um wide at a pitch of 66.1 um, with VDD at
-x = 69.8 + 66.1 k um and VSS at x = 36.75 + 66.1 k um (t07). Over the partitions
-they run from y = 105.84 to 1266.30 um and in the spine from 0 to 102.56 um,
-joined across the gap by short TopMetal1 pieces. The LEF's VDD and VSS pins are
-all of these shapes (466 and 468, t07). The chip connects the block from its own
-TopMetal2 straps, which cross the block's TopMetal1 straps at right angles, with
-TopVia2 at each crossing. The block has no TopMetal2 of its own.
+pitch. One partition and its channel make 24 pitches. The straps are 2.2 um
+wide at a pitch of 68.76 um, with VDD at x = 73.56 + 68.76 k um and VSS at
+x = 39.18 + 68.76 k um (t11), 95 and 96 of them across the block and 23 and 24
+over each partition. Over the partitions they run from y = 105.84 to
+1292.76 um, in the spine from 0 to 102.56 um and in the north band from
+1296.04 to 1315.44 um, joined across the gaps by short TopMetal1 pieces. The
+LEF's VDD and VSS pins are all of these shapes, with a short piece at each end
+of every strap (656 and 673 rectangles, t11). The chip connects the block from
+its own TopMetal2 straps, which cross the block's TopMetal1 straps at right
+angles, with TopVia2 at each crossing. The block has no TopMetal2 of its own.
 
 Sign-off finds the static drop with every TopMetal1 pin held at the supply, at
-the typical corner and the testbench's workload, where the block takes 71.5 mW
-(t07):
+the typical corner and the testbench's workload, where the block takes 74.3 mW
+(t11):
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - partition (p09)
-     - top (t07)
+     - partition (p12)
+     - top (t11)
      - block
      - left of 3%
    * - VDD
-     - 0.206%
-     - 0.291%
-     - 0.496%
-     - 2.504%
+     - 0.151%
+     - 0.276%
+     - 0.428%
+     - 2.572%
    * - VSS
-     - 0.152%
-     - 0.150%
-     - 0.301%
-     - 2.699%
+     - 0.115%
+     - 0.869%
+     - 0.985%
+     - 2.015%
 
 The specification allows 3% per rail, split 1.5% to each level, and each level
 passes its own 1.5%. If the chip holds the block to the same 3% per rail, the
