@@ -192,7 +192,8 @@ partitions (see the ``clk_tdc`` clock tree document).
 
 The block's port budgets count from the clock's arrival at its registers, not
 from the pin. The standalone SDC gives that arrival at the start of each file,
-early and late, for the register nearest the mean:
+early and late, for the register nearest the mean. The table gives the rising
+edge:
 
 .. list-table::
    :header-rows: 1
@@ -204,26 +205,26 @@ early and late, for the register nearest the mean:
      - fast (ns)
    * - ``clk_tdc``
      - 6.45 ns
-     - 3.297 to 3.647
-     - 2.067 to 2.286
-     - 1.390 to 1.537
+     - 3.219 to 3.558
+     - 2.020 to 2.234
+     - 1.360 to 1.504
    * - ``clk_ser``
      - 10 ns
-     - 2.237 to 2.476
-     - 1.444 to 1.598
-     - 0.993 to 1.098
+     - 2.359 to 2.607
+     - 1.549 to 1.714
+     - 1.077 to 1.191
    * - ``clk_ring``
      - 50 ns
-     - 2.237 to 2.478
-     - 1.497 to 1.658
-     - 1.065 to 1.179
+     - 2.510 to 2.779
+     - 1.660 to 1.838
+     - 1.169 to 1.294
    * - ``clk_scan`` (shift)
      - 40 ns
-     - 3.443 to 3.807
-     - 2.160 to 2.390
-     - 1.458 to 1.612
+     - 3.353 to 3.706
+     - 2.108 to 2.332
+     - 1.426 to 1.577
 
-These are t07 figures. Note that the periphery's phase code counts from the
+These are t11 figures. Note that the periphery's phase code counts from the
 ``clk_tdc`` edge at the block's flops (Elazig-EOC interface, Phase code), which
 is the arrival above and not the edge at the pin, so the DLL's taps must count
 from that edge.
