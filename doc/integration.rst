@@ -338,13 +338,13 @@ four. Lockup latches stand where a chain changes clock root.
      - registers per chain
      - lockup latches
    * - ``8p``
-     - 673
+     - 683
      - 1
    * - ``8p+1``
-     - 674
+     - 684
      - 1
    * - ``8p+2`` to ``8p+7``
-     - 674
+     - 684
      - 0
    * - 32
      - 638
@@ -353,10 +353,10 @@ four. Lockup latches stand where a chain changes clock root.
      - 638
      - 0
 
-The lengths are from the chain reports of p09 and t07
+The lengths are from the chain reports of p12 and t11
 (``reports/scan_chains.tsv`` in each level's build). The tester drives and
 strobes every pin on ``clk_scan`` with 10 ns each way, which is what the shift
-SDC states. A load of the longest chain takes 674 cycles, 27 us at 40 ns.
+SDC states. A load of the longest chain takes 684 cycles, 27.4 us at 40 ns.
 Capture (``test_mode`` = 1, ``scan_en`` = 0) is not one of the timed modes.
 
 Timing model and constraints
