@@ -378,7 +378,7 @@ each level's SPEF and the standalone SDC of the mode and corner. Each SDC file i
 complete on its own. It sources nothing, names no path, and has every reference
 arrival written out as a number (``scripts/handoff_sdc.tcl``). Read in a fresh
 session on sign-off's netlists and parasitics, the files give sign-off's worst
-slack within 5 ps at every mode and corner (``make handoff``, p09 and t07):
+slack within 5 ps at every mode and corner (``make handoff``, p12 and t11):
 
 .. list-table::
    :header-rows: 1
@@ -389,86 +389,98 @@ slack within 5 ps at every mode and corner (``make handoff``, p09 and t07):
      - hold, sign-off (ns)
      - hold, standalone (ns)
    * - partition, func, slow
-     - 0.0387
-     - 0.0387
-     - 0.2865
-     - 0.2864
+     - 0.0101
+     - 0.0104
+     - 0.2546
+     - 0.2547
    * - partition, func, typical
-     - 0.2494
-     - 0.2494
-     - 0.1556
-     - 0.1555
+     - 0.2580
+     - 0.2580
+     - 0.1505
+     - 0.1505
    * - partition, func, fast
-     - 0.3760
-     - 0.3760
-     - 0.0813
-     - 0.0812
+     - 0.3783
+     - 0.3783
+     - 0.0944
+     - 0.0945
    * - partition, shift, slow
-     - 5.3306
-     - 5.3341
-     - 0.1135
-     - 0.1134
+     - 5.6957
+     - 5.6985
+     - 0.2545
+     - 0.2547
    * - partition, shift, typical
-     - 6.7196
-     - 6.7216
-     - 0.0628
-     - 0.0626
+     - 6.9753
+     - 6.9771
+     - 0.1504
+     - 0.1505
    * - partition, shift, fast
-     - 7.5116
-     - 7.5125
-     - 0.0316
-     - 0.0316
+     - 7.6893
+     - 7.6905
+     - 0.0945
+     - 0.0945
    * - top, func, slow
-     - 0.1359
-     - 0.1358
-     - 0.2636
-     - 0.2677
+     - 0.0062
+     - 0.0055
+     - 0.4046
+     - 0.4091
    * - top, func, typical
-     - 0.1500
-     - 0.1500
-     - 0.1137
-     - 0.1166
+     - 0.0626
+     - 0.0623
+     - 0.2463
+     - 0.2492
    * - top, func, fast
-     - 0.1500
-     - 0.1500
-     - 0.0197
-     - 0.0210
+     - 0.0936
+     - 0.0934
+     - 0.0482
+     - 0.0495
    * - top, shift, slow
-     - 6.6251
-     - 6.6289
-     - 0.0926
-     - 0.0924
+     - 6.3949
+     - 6.3990
+     - 0.3362
+     - 0.3370
    * - top, shift, typical
-     - 7.5123
-     - 7.5150
-     - 0.0269
-     - 0.0270
+     - 7.4402
+     - 7.4427
+     - 0.1684
+     - 0.1687
    * - top, shift, fast
-     - 7.9724
-     - 7.9738
-     - 0.0058
-     - 0.0066
+     - 7.9774
+     - 7.9786
+     - 0.1054
+     - 0.1053
 
-The largest difference is 4.2 ps, per clock group as well as overall. The
-check itself is ``scripts/check_handoff.tcl`` with ``scripts/compare_handoff.py``,
-and ``tests/cases/handoff/run_cases.py`` shows it failing on a changed budget, a
+The largest difference is 4.6 ps, per clock group as well as overall, in the
+top's functional hold at the slow corner. The check itself is
+``scripts/check_handoff.tcl`` with ``scripts/compare_handoff.py``, and
+``tests/cases/handoff/run_cases.py`` shows it failing on a changed budget, a
 sourced helper, an unknown port, a broken line and a lost report.
 
-Each level passes its own sign-off timing, but flat timing across both levels
-does not yet. The Gray window misses by 0.102 ns at the slow corner and
-0.079 ns at the fast one, and shift-mode hold at the north ``col_ack`` ports by
-0.257 ns (t07, ``make flat-timing``). These misses stand open.
+Each level passes its own sign-off timing, and flat timing across both levels
+passes too. On sign-off's netlists and parasitics of p12 and t11,
+``make flat-timing`` passes 38 of 38 items, in both modes at the slow and the
+fast corner. The worst setup slack is 0.030 ns (``bm_out[13]``, functional,
+slow) and the worst hold slack 0.030 ns (a request synchronizer of partition 2
+in shift mode, fast). The Gray counts reach the pins 0.703 to 1.058 ns after
+the edge at their registers at the slow corner and 0.280 to 0.415 ns after it
+at the fast one, inside the window of 0.1 to 1.4 ns (``make gray-targets``).
+
+Note that in the functional run at the slow corner the flat timer warns that
+the minimum output delay on ``bm_out`` lies over the maximum, which may
+flatter the slacks there. The cause has not been looked into, and the worst
+setup slack of that run is on ``bm_out``.
 
 The slack figures rest on sign-off's extraction, which scales the nominal
 capacitance by 1.12 at the slow corner and 0.88 at the fast one. The views'
-own SPEF files come from the platform's single, nominal rule set, so the three
-corners' files are the same and slow and fast are not bracketed by them.
+own SPEF files are extracted with the kit's via resistance and carry the
+same scale in their capacitance unit (1.12, 1 and 0.88 pF at slow, typical
+and fast), so slow and fast are bracketed by them as in sign-off.
 
 The SRAMs enter every figure through the kit's Liberty and abstract LEF, not
 through their layout. Their fast view is at -55 °C, where the cells' is at
 -40 °C. Figures that end at an SRAM pin are therefore estimates. At present
-these are the partition's worst functional hold at all three corners (0.2865,
-0.1556 and 0.0813 ns, each into ``A_DIN`` of the walk table, p09).
+these are the partition's worst hold in both modes at all three corners
+(0.2546, 0.1505 and 0.0944 ns in functional mode, each into ``A_ADDR`` of the
+FIFO SRAM of pair 4, p12).
 
 Metal fill
 ----------
