@@ -10,8 +10,9 @@ and time it. The ports' behaviour is in the Elazig-EOC interface document and
 the design behind it in the Elazig-EOC specification.
 
 Figures marked t11 come from the present top run and those marked p12 from the
-present partition run. Both runs are signed off (SIGNOFF PASS). The figures are
-refreshed from the release run.
+present partition run, whose partitions carry the stale-hit rule (Elazig-EOC
+interface, Stale words). Both runs are signed off (SIGNOFF PASS). The figures
+are refreshed from the release run.
 
 Views
 -----
@@ -187,8 +188,9 @@ Clocks
 
 All clocks enter on the south edge near its middle, except ``clk_ring`` on the
 west edge with the ring. ``clk_tdc`` is also the DLL's reference. Its test mux
-stands next to the pin, and an H trunk along the spine carries it to the four
-partitions (see the ``clk_tdc`` clock tree document).
+stands next to the pin, and an H trunk along the spine, buffered in segments
+of at most 450 um, carries it to the four partitions (see the ``clk_tdc``
+clock tree document).
 
 The block's port budgets count from the clock's arrival at its registers, not
 from the pin. The standalone SDC gives that arrival at the start of each file,
