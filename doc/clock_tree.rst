@@ -212,8 +212,11 @@ others. The tree stage therefore puts a line in front of each partition's
 ``clk_scan`` pin, set to the trunk's delay from the mux to that partition's
 ``clk_tdc`` pin (4 to 7 buffers), and one in front of the ``clk_scan`` input
 of the top's ``clk_ser`` and ``clk_ring`` muxes, set so that their registers
-shift with the top's ``clk_tdc`` registers (6 and 2 buffers). These lines are
-set at the slow corner and do nothing in functional mode.
+shift with the top's ``clk_tdc`` registers (2 buffers and 1 in t11). The
+``clk_ring`` line is at its shortest, one buffer, and the tree stage still
+finds ``clk_scan`` at that mux about 0.45 ns later than its aim at the fast
+corner (placement estimate). These lines are set at the fast corner, where
+hold binds in shift, and do nothing in functional mode.
 
 As built
 --------
