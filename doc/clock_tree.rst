@@ -234,7 +234,12 @@ the sign-off runs p12 (partition) and t11 (top).
 .. include:: clock_tree_asbuilt.rst
 
 Sign-off's hold slack on the ports at the partitions' pins, with the lines
-set as above:
+set as above. The ``gray_b``, ``col_req`` and ``col_ack`` rows are from t11,
+where each is the worst hold item of its kind and mode in sign-off's report.
+That report names only the worst port of each item, so the ``gray_a`` and
+``ring_in_data`` rows are still those of the earlier routed top on which the
+lines were first set at the fast corner, before run t07. In t11 they can be
+no worse than the ``gray_b`` and ``col_req`` rows of their mode.
 
 .. list-table::
    :header-rows: 1
@@ -244,41 +249,49 @@ set as above:
      - slow
      - typical
      - fast
+     - run
    * - ``gray_b``
      - functional
-     - over 0.15 ns
-     - 0.111 ns
-     - 0.021 ns
+     - 0.405 ns
+     - 0.246 ns
+     - 0.048 ns
+     - t11
    * - ``gray_a``
      - functional
      - over 0.15 ns
      - 0.147 ns
      - 0.034 ns
+     - before t07
    * - ``ring_in_data``
      - shift
      - over 0.15 ns
      - over 0.15 ns
      - 0.005 ns
+     - before t07
    * - ``col_req``
      - shift
-     - 0.090 ns
-     - 0.023 ns
-     - 0.009 ns
+     - 0.336 ns
+     - 0.168 ns
+     - 0.105 ns
+     - t11
    * - ``col_ack``
      - shift
-     - 0.116 ns
-     - 0.061 ns
-     - 0.011 ns
+     - 0.404 ns
+     - 0.232 ns
+     - 0.108 ns
+     - t11
 
-The flow's own reading of the Gray counts' hold is about 0.14 ns worse
-(-0.123 ns on ``gray_b`` at the fast corner), because its timer takes the
-latest arrival of the budgets' reference register against the partition's
-earliest output, where sign-off takes the same side for both. On sign-off's
-wires the flow's timer read -0.118 ns on ``gray_b[36]`` where sign-off read
-0.037 ns. Its reading of the column request in shift (-0.034 ns) counts from
-the ``clk_tdc`` reference register instead of the mean of all registers in
-shift. The holds above are therefore judged by sign-off, not by the flow's
-stage reports.
+On that earlier top the flow's own reading of the Gray counts' hold was about
+0.14 ns worse (-0.123 ns on ``gray_b`` at the fast corner), because its timer
+takes the latest arrival of the budgets' reference register against the
+partition's earliest output, where sign-off takes the same side for both. On
+sign-off's wires the flow's timer read -0.118 ns on ``gray_b[36]`` where
+sign-off read 0.037 ns. Its reading of the column request in shift
+(-0.034 ns) counted from the ``clk_tdc`` reference register instead of the
+mean of all registers in shift. On the layout of t11 the two readings differ
+the other way, with the flow's ECO report at 0.083 ns on ``gray_b[46]`` at the
+fast corner against sign-off's 0.048 ns. The holds above are therefore judged
+by sign-off, not by the flow's stage reports.
 
 Timing across the boundary between the levels depends on the partition's
 timing views. The top sees a partition only through them, so they must carry
