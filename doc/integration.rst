@@ -9,8 +9,10 @@ to east. This document gives what the chip needs to place the block, connect it
 and time it. The ports' behaviour is in the Elazig-EOC interface document and
 the design behind it in the Elazig-EOC specification.
 
-Figures marked t07 come from the present top run and those marked p09 from the
-present partition run. They are refreshed from the release run.
+Figures marked t11 come from the present top run and those marked p12 from the
+present partition run, whose partitions carry the stale-hit rule (Elazig-EOC
+interface, Stale words). Both runs are signed off (SIGNOFF PASS). The figures
+are refreshed from the release run.
 
 Views
 -----
@@ -43,22 +45,24 @@ The same views of each level alone are in ``build/views/eoc_top`` and
 Outline and placement
 ---------------------
 
-The block is 6321.60 x 1270.08 um (8.029 mm2, t07) and is placed unrotated,
-with the north edge towards the matrix. The four partitions, 1562.40 x 1160.46
-um each (p09), stand in a row at y = 105.84 um and x = 0, 1586.40, 3172.80 and
-4759.20 um, with 24 um channels. The spine under them holds the top's logic,
-and a row of 3.78 um above them carries the top's column pins.
+The block is 6576.96 x 1315.44 um (8.652 mm2, t11) and is placed unrotated,
+with the north edge towards the matrix. The four partitions, 1626.24 x 1186.92
+um each (p12), stand in a row at y = 105.84 um and x = 0, 1650.24, 3300.48 and
+4950.72 um, with 24 um channels. The spine under them holds the top's logic.
+A band of 22.68 um above them holds the top's column pins and a port buffer
+for each of its 4,896 north ports.
 
 Signals are routed on Metal2 to Metal5 and the supply grid ends on TopMetal1.
 The abstract obstructs Metal1 to TopMetal1 over the whole outline, so the chip
-may cross the block on TopMetal2 only. The obstructions reach 0.63 um below the
-south edge (t07), a margin the chip should keep clear.
+may cross the block on TopMetal2 only. The obstructions reach 0.63 um beyond
+the south and the north edge, and so do most VSS straps of the spine at the
+south edge (t11). The chip should keep that margin clear.
 
 Pins
 ----
 
 ``scripts/pin_table.py build/views/eoc_top/eoc_top.lef`` lists every group. The
-positions below are pin centres along the edge (t07).
+positions below are pin centres along the edge (t11).
 
 .. list-table::
    :header-rows: 1
@@ -74,37 +78,37 @@ positions below are pin centres along the edge (t07).
      - north
      - Metal2
      - 5.28
-     - 6316.32
+     - 6571.68
    * - ``gray_a``, ``gray_b`` (outputs)
      - 96
      - north
      - Metal2
-     - 767.04
-     - 5554.56
+     - 798.72
+     - 5778.24
    * - ``lane_data``, ``lane_valid`` (outputs), ``lane_ready``
      - 84
      - south
      - Metal2
-     - 3039.84
-     - 3159.36
+     - 3167.52
+     - 3287.04
    * - ``clk_tdc``, ``clk_ser``, ``clk_scan``
      - 3
      - south
      - Metal2
-     - 3160.80
-     - 3163.68
+     - 3288.48
+     - 3291.36
    * - ``rst_tdc_n``, ``rst_ser_n``, ``rst_ring_n``, ``test_mode``, ``scan_en``
      - 5
      - south
      - Metal2
-     - 3165.12
-     - 3170.88
+     - 3292.80
+     - 3298.56
    * - ``scan_in``, ``scan_out``
      - 72
      - south
      - Metal2
-     - 3172.32
-     - 3274.56
+     - 3300.00
+     - 3402.24
    * - ``clk_ring``, ``ring_in_valid``, ``ring_in_data``
      - 10
      - west
@@ -130,8 +134,8 @@ positions below are pin centres along the edge (t07).
      - 9.24
      - 103.32
 
-Each partition's column pins lie in the 1562.40 um above it, in the order of
-the partition's own pins, so the periphery of column ``g`` meets the block over
+Each partition's column pins lie in the 1626.24 um above it, each right above
+the partition's own pin, so the periphery of column ``g`` meets the block over
 partition ``g / 10``.
 
 Power
@@ -139,36 +143,39 @@ Power
 
 Each level's grid is the Metal1 rails, joined by via stacks to upright
 TopMetal1 straps, and the top continues the partitions' straps on the same
-pitch. The straps are 2.2 um wide at a pitch of 66.1 um, with VDD at
-x = 69.8 + 66.1 k um and VSS at x = 36.75 + 66.1 k um (t07). Over the partitions
-they run from y = 105.84 to 1266.30 um and in the spine from 0 to 102.56 um,
-joined across the gap by short TopMetal1 pieces. The LEF's VDD and VSS pins are
-all of these shapes (466 and 468, t07). The chip connects the block from its own
-TopMetal2 straps, which cross the block's TopMetal1 straps at right angles, with
-TopVia2 at each crossing. The block has no TopMetal2 of its own.
+pitch. One partition and its channel make 24 pitches. The straps are 2.2 um
+wide at a pitch of 68.76 um, with VDD at x = 73.56 + 68.76 k um and VSS at
+x = 39.18 + 68.76 k um (t11), 95 and 96 of them across the block and 23 and 24
+over each partition. Over the partitions they run from y = 105.84 to
+1292.76 um, in the spine from 0 to 102.56 um and in the north band from
+1296.04 to 1315.44 um, joined across the gaps by short TopMetal1 pieces. The
+LEF's VDD and VSS pins are all of these shapes, with a short piece at each end
+of every strap (656 and 673 rectangles, t11). The chip connects the block from
+its own TopMetal2 straps, which cross the block's TopMetal1 straps at right
+angles, with TopVia2 at each crossing. The block has no TopMetal2 of its own.
 
 Sign-off finds the static drop with every TopMetal1 pin held at the supply, at
-the typical corner and the testbench's workload, where the block takes 71.5 mW
-(t07):
+the typical corner and the testbench's workload, where the block takes 74.3 mW
+(t11):
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - partition (p09)
-     - top (t07)
+     - partition (p12)
+     - top (t11)
      - block
      - left of 3%
    * - VDD
-     - 0.206%
-     - 0.291%
-     - 0.496%
-     - 2.504%
+     - 0.151%
+     - 0.276%
+     - 0.428%
+     - 2.572%
    * - VSS
-     - 0.152%
-     - 0.150%
-     - 0.301%
-     - 2.699%
+     - 0.115%
+     - 0.869%
+     - 0.985%
+     - 2.015%
 
 The specification allows 3% per rail, split 1.5% to each level, and each level
 passes its own 1.5%. If the chip holds the block to the same 3% per rail, the
@@ -181,12 +188,14 @@ Clocks
 
 All clocks enter on the south edge near its middle, except ``clk_ring`` on the
 west edge with the ring. ``clk_tdc`` is also the DLL's reference. Its test mux
-stands next to the pin, and an H trunk along the spine carries it to the four
-partitions (see the ``clk_tdc`` clock tree document).
+stands next to the pin, and an H trunk along the spine, buffered in segments
+of at most 450 um, carries it to the four partitions (see the ``clk_tdc``
+clock tree document).
 
 The block's port budgets count from the clock's arrival at its registers, not
 from the pin. The standalone SDC gives that arrival at the start of each file,
-early and late, for the register nearest the mean:
+early and late, for the register nearest the mean. The table gives the rising
+edge:
 
 .. list-table::
    :header-rows: 1
@@ -198,26 +207,26 @@ early and late, for the register nearest the mean:
      - fast (ns)
    * - ``clk_tdc``
      - 6.45 ns
-     - 3.297 to 3.647
-     - 2.067 to 2.286
-     - 1.390 to 1.537
+     - 3.219 to 3.558
+     - 2.020 to 2.234
+     - 1.360 to 1.504
    * - ``clk_ser``
      - 10 ns
-     - 2.237 to 2.476
-     - 1.444 to 1.598
-     - 0.993 to 1.098
+     - 2.359 to 2.607
+     - 1.549 to 1.714
+     - 1.077 to 1.191
    * - ``clk_ring``
      - 50 ns
-     - 2.237 to 2.478
-     - 1.497 to 1.658
-     - 1.065 to 1.179
+     - 2.510 to 2.779
+     - 1.660 to 1.838
+     - 1.169 to 1.294
    * - ``clk_scan`` (shift)
      - 40 ns
-     - 3.443 to 3.807
-     - 2.160 to 2.390
-     - 1.458 to 1.612
+     - 3.353 to 3.706
+     - 2.108 to 2.332
+     - 1.426 to 1.577
 
-These are t07 figures. Note that the periphery's phase code counts from the
+These are t11 figures. Note that the periphery's phase code counts from the
 ``clk_tdc`` edge at the block's flops (Elazig-EOC interface, Phase code), which
 is the arrival above and not the edge at the pin, so the DLL's taps must count
 from that edge.
@@ -331,13 +340,13 @@ four. Lockup latches stand where a chain changes clock root.
      - registers per chain
      - lockup latches
    * - ``8p``
-     - 673
+     - 683
      - 1
    * - ``8p+1``
-     - 674
+     - 684
      - 1
    * - ``8p+2`` to ``8p+7``
-     - 674
+     - 684
      - 0
    * - 32
      - 638
@@ -346,10 +355,10 @@ four. Lockup latches stand where a chain changes clock root.
      - 638
      - 0
 
-The lengths are from the chain reports of p09 and t07
+The lengths are from the chain reports of p12 and t11
 (``reports/scan_chains.tsv`` in each level's build). The tester drives and
 strobes every pin on ``clk_scan`` with 10 ns each way, which is what the shift
-SDC states. A load of the longest chain takes 674 cycles, 27 us at 40 ns.
+SDC states. A load of the longest chain takes 684 cycles, 27.4 us at 40 ns.
 Capture (``test_mode`` = 1, ``scan_en`` = 0) is not one of the timed modes.
 
 Timing model and constraints
@@ -371,7 +380,7 @@ each level's SPEF and the standalone SDC of the mode and corner. Each SDC file i
 complete on its own. It sources nothing, names no path, and has every reference
 arrival written out as a number (``scripts/handoff_sdc.tcl``). Read in a fresh
 session on sign-off's netlists and parasitics, the files give sign-off's worst
-slack within 5 ps at every mode and corner (``make handoff``, p09 and t07):
+slack within 5 ps at every mode and corner (``make handoff``, p12 and t11):
 
 .. list-table::
    :header-rows: 1
@@ -382,86 +391,98 @@ slack within 5 ps at every mode and corner (``make handoff``, p09 and t07):
      - hold, sign-off (ns)
      - hold, standalone (ns)
    * - partition, func, slow
-     - 0.0387
-     - 0.0387
-     - 0.2865
-     - 0.2864
+     - 0.0101
+     - 0.0104
+     - 0.2546
+     - 0.2547
    * - partition, func, typical
-     - 0.2494
-     - 0.2494
-     - 0.1556
-     - 0.1555
+     - 0.2580
+     - 0.2580
+     - 0.1505
+     - 0.1505
    * - partition, func, fast
-     - 0.3760
-     - 0.3760
-     - 0.0813
-     - 0.0812
+     - 0.3783
+     - 0.3783
+     - 0.0944
+     - 0.0945
    * - partition, shift, slow
-     - 5.3306
-     - 5.3341
-     - 0.1135
-     - 0.1134
+     - 5.6957
+     - 5.6985
+     - 0.2545
+     - 0.2547
    * - partition, shift, typical
-     - 6.7196
-     - 6.7216
-     - 0.0628
-     - 0.0626
+     - 6.9753
+     - 6.9771
+     - 0.1504
+     - 0.1505
    * - partition, shift, fast
-     - 7.5116
-     - 7.5125
-     - 0.0316
-     - 0.0316
+     - 7.6893
+     - 7.6905
+     - 0.0945
+     - 0.0945
    * - top, func, slow
-     - 0.1359
-     - 0.1358
-     - 0.2636
-     - 0.2677
+     - 0.0062
+     - 0.0055
+     - 0.4046
+     - 0.4091
    * - top, func, typical
-     - 0.1500
-     - 0.1500
-     - 0.1137
-     - 0.1166
+     - 0.0626
+     - 0.0623
+     - 0.2463
+     - 0.2492
    * - top, func, fast
-     - 0.1500
-     - 0.1500
-     - 0.0197
-     - 0.0210
+     - 0.0936
+     - 0.0934
+     - 0.0482
+     - 0.0495
    * - top, shift, slow
-     - 6.6251
-     - 6.6289
-     - 0.0926
-     - 0.0924
+     - 6.3949
+     - 6.3990
+     - 0.3362
+     - 0.3370
    * - top, shift, typical
-     - 7.5123
-     - 7.5150
-     - 0.0269
-     - 0.0270
+     - 7.4402
+     - 7.4427
+     - 0.1684
+     - 0.1687
    * - top, shift, fast
-     - 7.9724
-     - 7.9738
-     - 0.0058
-     - 0.0066
+     - 7.9774
+     - 7.9786
+     - 0.1054
+     - 0.1053
 
-The largest difference is 4.2 ps, per clock group as well as overall. The
-check itself is ``scripts/check_handoff.tcl`` with ``scripts/compare_handoff.py``,
-and ``tests/cases/handoff/run_cases.py`` shows it failing on a changed budget, a
+The largest difference is 4.6 ps, per clock group as well as overall, in the
+top's functional hold at the slow corner. The check itself is
+``scripts/check_handoff.tcl`` with ``scripts/compare_handoff.py``, and
+``tests/cases/handoff/run_cases.py`` shows it failing on a changed budget, a
 sourced helper, an unknown port, a broken line and a lost report.
 
-Each level passes its own sign-off timing, but flat timing across both levels
-does not yet. The Gray window misses by 0.102 ns at the slow corner and
-0.079 ns at the fast one, and shift-mode hold at the north ``col_ack`` ports by
-0.257 ns (t07, ``make flat-timing``). These misses stand open.
+Each level passes its own sign-off timing, and flat timing across both levels
+passes too. On sign-off's netlists and parasitics of p12 and t11,
+``make flat-timing`` passes 38 of 38 items, in both modes at the slow and the
+fast corner. The worst setup slack is 0.030 ns (``bm_out[13]``, functional,
+slow) and the worst hold slack 0.030 ns (a request synchronizer of partition 2
+in shift mode, fast). The Gray counts reach the pins 0.703 to 1.058 ns after
+the edge at their registers at the slow corner and 0.280 to 0.415 ns after it
+at the fast one, inside the window of 0.1 to 1.4 ns (``make gray-targets``).
+
+Note that in the functional run at the slow corner the flat timer warns that
+the minimum output delay on ``bm_out`` lies over the maximum, which may
+flatter the slacks there. The cause has not been looked into, and the worst
+setup slack of that run is on ``bm_out``.
 
 The slack figures rest on sign-off's extraction, which scales the nominal
 capacitance by 1.12 at the slow corner and 0.88 at the fast one. The views'
-own SPEF files come from the platform's single, nominal rule set, so the three
-corners' files are the same and slow and fast are not bracketed by them.
+own SPEF files are extracted with the kit's via resistance and carry the
+same scale in their capacitance unit (1.12, 1 and 0.88 pF at slow, typical
+and fast), so slow and fast are bracketed by them as in sign-off.
 
 The SRAMs enter every figure through the kit's Liberty and abstract LEF, not
 through their layout. Their fast view is at -55 °C, where the cells' is at
 -40 °C. Figures that end at an SRAM pin are therefore estimates. At present
-these are the partition's worst functional hold at all three corners (0.2865,
-0.1556 and 0.0813 ns, each into ``A_DIN`` of the walk table, p09).
+these are the partition's worst hold in both modes at all three corners
+(0.2546, 0.1505 and 0.0944 ns in functional mode, each into ``A_ADDR`` of the
+FIFO SRAM of pair 4, p12).
 
 Metal fill
 ----------
