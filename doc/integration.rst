@@ -467,9 +467,13 @@ the edge at their registers at the slow corner and 0.280 to 0.415 ns after it
 at the fast one, inside the window of 0.1 to 1.4 ns (``make gray-targets``).
 
 Note that in the functional run at the slow corner the flat timer warns that
-the minimum output delay on ``bm_out`` lies over the maximum, which may
-flatter the slacks there. The cause has not been looked into, and the worst
-setup slack of that run is on ``bm_out``.
+the minimum output delay on ``bm_out`` lies over the maximum. The flat script
+gives each output budget again against the clock's edge, with the mean
+register arrival of that corner taken in as a number, and at the slow corner
+the restated maximum (2.9 - 1.05 x 3.366 = -0.634 ns on ``bm_out[13]``, as its
+setup report shows) falls below the SDC's own minimum of 0.0 ns. The setup
+check uses the restated maximum, and a minimum of 0.0 ns can only make the
+hold check stricter, so neither slack is flattered.
 
 The slack figures rest on sign-off's extraction, which scales the nominal
 capacitance by 1.12 at the slow corner and 0.88 at the fast one. The views'
