@@ -469,11 +469,12 @@ at the fast one, inside the window of 0.1 to 1.4 ns (``make gray-targets``).
 Note that in the functional run at the slow corner the flat timer warns that
 the minimum output delay on ``bm_out`` lies over the maximum. The flat script
 gives each output budget again against the clock's edge, with the mean
-register arrival of that corner taken in as a number, and at the slow corner
-the restated maximum (2.9 - 1.05 x 3.366 = -0.634 ns on ``bm_out[13]``, as its
-setup report shows) falls below the SDC's own minimum of 0.0 ns. The setup
-check uses the restated maximum, and a minimum of 0.0 ns can only make the
-hold check stricter, so neither slack is flattered.
+register arrival of that corner taken in as a number. The maximum is given
+first (2.9 - 1.05 x 3.366 = -0.634 ns), and for that moment it lies under the
+SDC's minimum of 0.0 ns, which is then replaced in turn (0.0 - 0.95 x 3.366 =
+-3.198 ns). A report of ``bm_out[13]`` in that session shows both checks
+against the restated budgets: setup with an external delay of -0.634 ns
+(+0.030 ns) and hold with -3.198 ns (+2.692 ns). No slack is flattered.
 
 The slack figures rest on sign-off's extraction, which scales the nominal
 capacitance by 1.12 at the slow corner and 0.88 at the fast one. The views'
