@@ -124,12 +124,16 @@ a stage and leaves the falling edge where it was. The tree builder then works
 only on the nets below the lines (``clock_tree_synthesis -clk_nets``), so it
 neither rebuffers the H nor balances the branches against each other.
 
-Once the trees stand, the tree stage sets each line at the fast corner, in
-quarter steps, until the mean latency of its registers lies 0.902 ns after
-the mean of the four partitions' clock pins (placement estimate). The lines
-came out at 11 or 12 stages in front of the gates and at 14 to 17 in front of
-the ungated registers, with up to three of them ``sg13g2_buf_4`` (see the
-table of lines under As built). The slow corner follows from the cells.
+Once the trees stand, the tree stage sets each line at the slow corner, in
+quarter steps, until the mean latency of its registers lies 1.05 times the
+partition's own register mean behind the mean of the four partitions' clock
+pins (placement estimate, arrivals derated late, the mean not). The partition
+writes that mean with its views (1.9405 ns at the slow corner in p12), so the
+aim in t11 is 3.353 ns from the port. The lines came out at 10 to 12 stages in
+front of the gates and at 13 to 17 in front of the ungated registers, with up
+to three of them ``sg13g2_buf_4`` (see the table of lines under As built).
+The lines and the partitions' trees scale alike, so the fast corner follows
+within about 0.02 ns.
 
 The offset is set by the ports that lie on the partitions' own pins, where
 the top has no wire to add delay to. Their budgets count from the top's
@@ -153,7 +157,9 @@ whose delay falls less from the slow to the fast corner than that of
 ``sg13g2_buf_2`` (to 0.46 of it against 0.43, in place). Moving the slow
 corner by 0.07 ns alone took about ten pairs in place of buffers in every
 line, and the lines then settled only within 0.02 ns at the fast corner,
-outside the window. The lines are therefore set at the fast corner only.
+outside the window. The lines are therefore set at one corner only, the slow
+one, where the late edges of the windows and the reset to the partitions
+bind.
 
 Plan
 ----
