@@ -1,0 +1,117 @@
+Elazig-EOC release notes
+========================
+
+Version 1.0
+-----------
+
+Version 1.0 is the first hand-off of the block to chip integration. It
+contains the RTL frozen at ``2caf95d``, with the stale-hit rule of design
+review case R3-1, and the scripts that take it to GDS: both levels at full
+size on the 58 % outline, the top with the 450 um H of ``clk_tdc``. One
+``make release`` from a clean clone builds everything below and judges both
+levels by the sign-off command's release bars. The release run is recorded
+in ``runs/release-1.0.rst``.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` at each level, ``make handoff`` and ``make views-block`` write
+the views under ``build/views``. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - partition
+     - top and block
+   * - GDS
+     - ``eoc_partition.gds``
+     - ``eoc_top.gds``, partitions merged in
+   * - abstract
+     - ``eoc_partition.lef``
+     - ``eoc_top.lef``, supply pins on TopMetal1
+   * - timing model
+     - slow, typical and fast Liberty
+     - slow, typical and fast Liberty
+   * - routed netlist
+     - ``eoc_partition.v``
+     - ``eoc_top.v``, with the partition's netlist in the block's copy
+   * - parasitics
+     - SPEF at slow, typical and fast
+     - SPEF at slow, typical and fast
+   * - constraints
+     - standalone SDC per mode (``func``, ``shift``) and corner
+     - standalone SDC per mode and corner
+
+The standalone constraints source no file of the sign-off installation and
+give the budgets' reference arrivals as numbers. ``make handoff`` loads them
+in a fresh timer session on the routed netlist and the SPEF and compares the
+worst slack of every mode, corner, check and clock with sign-off's, within
+5 ps. The Elazig-EOC integration notes describe the views, the outline,
+pins, power, clocks, windows, reset and scan.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+The README's targets table gives every figure with the run it comes from.
+In short: sign-off slack +0.010 / +0.094 ns at the partition and +0.006 /
++0.048 ns at the top, flat timing 38 of 38 items, insertion delay 3.746 ns
+(slow) and 1.586 ns (fast), every clock region within 0.216 ns of its plan,
+85.5 % of the ``clk_tdc`` registers behind regional gates, static drop at
+most 0.985 % per rail over both levels, and 2000 lane words per 1000
+``clk_ser`` cycles in the hot-spot run.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The block is 8.65 mm2 and places 151,473 cells, against the estimates of
+  about 5.8 mm2 and 122,000 cells. The kit's SRAMs and the scan cells are
+  larger than the estimate took them (design review DR-14).
+* The timing models of the SRAMs are the kit's Liberty views at each
+  corner, and their abstracts the kit's LEF. Figures that rest on them,
+  such as hold into an SRAM pin, are as good as those views.
+* Slow and fast parasitics are the nominal extraction with its capacitance
+  scaled by 1.12 and 0.88, since the kit's extraction rules are nominal
+  only.
+* The routed H of ``clk_tdc`` is about 0.03 ns later on the west
+  partitions than on the east ones at the slow corner.
+* The top's flow reads its final hold slack with 0.040 ns in hand, and
+  sign-off 0.048 ns. A rebuild with other thread counts can move these
+  figures, so the flow's thread count is pinned.
+
+Checks skipped or not met
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - status
+     - reason
+   * - DRC density rules
+     - not run
+     - the block carries no metal fill, which is left to the chip
+   * - the kit's extra DRC rules in the release run
+     - not run there
+     - the sign-off command leaves them out of a release run of over 10,000
+       cells; the sign-off runs p12 and t11 ran them on the same layouts
+       and passed
+   * - mutants 8 (partition) and 105 (top)
+     - survive the sign-off draw
+     - ``make formal`` proves that neither can change a port under the
+       specification's input rules; the mutants check passes its bars
+   * - crossings inside the SRAMs and, at the top, inside the partitions
+     - not searched by sign-off
+     - the partition's own sign-off covers its crossings, and the SRAMs are
+       the kit's
+   * - scan shift mode in the crossings check
+     - not searched
+     - the mode only shifts the chains, which ``make scan-check`` flushes on
+       the routed netlists
+   * - equivalence with ``scan_en`` at 1
+     - not compared
+     - the chains are checked by ``make scan-check``
+   * - strict antenna deck
+     - run outside CI
+     - it takes about 25 minutes for both levels; it found no entry on the
+       released layouts

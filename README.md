@@ -10,12 +10,12 @@ SRAMs each) in a row on the north and a top spine (`eoc_top`) on the south.
 
 ![The block's GDS](doc/images/eoc_top_gds.png)
 
-Both levels are routed to GDS at full size on the 58 % outline. On the
-frozen RTL each passes its whole sign-off run (**SIGNOFF PASS**: partition
-in run p12, +0.010 / +0.094 ns, top in run t10, +0.006 / +0.095 ns, recorded
-in `runs/signoff.csv`, see `runs/p12-t10-stale-hit-layouts.rst`). These runs
-were made in a working tree, not yet by one `make signoff` from a clean
-clone, and version 1.0 is not released (see Open items).
+Both levels are routed to GDS at full size on the 58 % outline and pass
+their whole sign-off runs (**SIGNOFF PASS**: partition in run p12, top in
+run t11). Flat timing across both levels, requirement 4 at the slow and the
+fast corner, and every own target script pass on those layouts, and the
+hot-spot run sustains two words per `clk_ser` cycle. This is version 1.0;
+its release notes are in `doc/release.rst`.
 
 ## RTL freeze
 
@@ -25,71 +25,68 @@ whose age at the FIFO write is 1016 periods or more, or whose hit-buffer
 entry has seen two marks, is dropped there and counted as a drop, so that no
 word older than the 12-bit count can show is delivered. `2caf95d` changed
 only a comment. The rule had its own review (R4-1 to R4-15 in the design
-review); the collisions of R4-10 and R4-11 were found to be counted already
+review). The collisions of R4-10 and R4-11 were found to be counted already
 and are covered by a directed unit test. Line and branch coverage are
 checked in CI.
 
-The frozen partition holds 1,098,286 um2 of cells and SRAMs after routing
-(run p11), which the floorplan script takes as 58 % of the routed core:
-partitions of 1616.64 x 1179.36 um and a block of 6538.56 x 1307.88 um
-(8.55 mm2, 5.0:1), with a band of port buffers along the top's north edge.
+The partition holds 1,114,662 um2 of cells and SRAMs after routing (run
+p12), which the floorplan script takes as 58 % of the routed core:
+partitions of 1626.24 x 1186.92 um and a block of 6576.96 x 1315.44 um
+(8.65 mm2, 5.0:1), with a band of port buffers along the top's north edge.
 Utilization in this README and in the floorplan check counts routed cells.
 
 ## Targets
 
-The table below still gives the figures of runs p11 and t09, on the RTL
-before the stale-hit rule; flat timing and the clock targets have not yet
-been run on the layouts of p12 and t10. Figures come from the sign-off runs
-of p11 and t09 (`runs/signoff.csv` of their commit,
-`runs/p11-t09-windows-closure.rst`) and from `make targets` on their
-outputs. Flow figures are in `runs/runs.csv`.
+The figures come from the sign-off runs p12 (partition) and t11 (top),
+recorded in `runs/signoff.csv` and described in
+`runs/p12-t10-stale-hit-layouts.rst` and `runs/t11-trunk-latency.rst`, and
+from the own target scripts on their outputs.
 
 | requirement | target | measured | from |
 |---|---|---|---|
-| cells, block | about 122,000 as placed | 144,886 placed (4 x 31,213 + 20,034), with tree, repair, port buffers and antenna diodes | p11, t09 sign-off |
-| SRAMs | 24 | 24 (6 per partition) | p11 |
-| area, block | about 5.8 mm2 | 8.55 mm2 (6538.56 x 1307.88 um); larger SRAMs and scan cells, see DR-14 | t09 |
-| die area goals | partition 1.86 to 1.96 mm2, top 8.2 to 8.8 mm2 | 1.907 mm2, 8.552 mm2 (`goals` passes at both levels) | p11, t09 sign-off |
-| outline, channels | 5:1 strip, at most 25 um | 5.00:1 (6538.6 x 1307.9 um), channels 24.0 um, partitions 22.7 um from the north edge | `make floorplan-targets` |
-| utilization, partition | 58% | 58.3% routed | p11 sign-off |
-| setup and hold, every mode and corner | sign-off slack | partition +0.014 / +0.104 ns; top +0.019 / +0.121 ns | p11, t09 sign-off |
-| flat timing, both modes, slow and fast | no negative slack | 38 of 38 items pass, worst setup +0.014 ns (`bm_out[20]`, slow), worst hold +0.026 ns (request synchronizers in shift, fast) | `make flat-timing` |
-| insertion delay | at most 5.1 ns | 4.033 ns slow, 1.671 ns fast | `make clock-targets` |
-| skew, block / partition | at most 0.8 / 0.5 ns | 0.401 / 0.397 ns slow, 0.150 / 0.149 ns fast (each partition alike) | `make clock-targets` |
-| region latency against plan | within 0.3 ns | fast: worst 0.151 ns off; slow: 10 of 28 partition regions 0.310 to 0.503 ns off, open (see below) | `make clock-targets`, `doc/clock_tree_asbuilt.rst` |
-| clk_tdc registers behind regional gates | at least 80% | 85.2% of 19,687 at both corners | `make clock-targets` |
-| Gray count bits | within 0.5 ns | spread at most 0.135 ns (slow); 0.815 ns early to 1.097 ns late from the register's edge to the pin (window 0.1 to 1.4 ns) | `make gray-targets` |
-| clock slew | the SDC's limit | no clock-path limit in the SDC; sign-off's clock pin slew 56 ps / 58 ps against 150 ps | p11, t09 sign-off |
-| static VDD 0.194% + 0.142% = 0.336%, VSS 0.234% + 0.788% = 1.022% drop | 3% per rail over both levels | VDD 0.194% + 0.142% = 0.336%, VSS 0.234% + 0.788% = 1.022% | `make ir-sum` |
+| cells, block | about 122,000 as placed | 151,473 placed (4 x 32,715 + 20,613), with tree, repair, port buffers and antenna diodes; 101,298 without buffers and ties | p12, t11 sign-off |
+| SRAMs | 24 | 24 (6 per partition) | p12 |
+| area, block | about 5.8 mm2 | 8.65 mm2 (6576.96 x 1315.44 um); larger SRAMs and scan cells, see DR-14 | t11 |
+| die area goals | partition 1.86 to 1.96 mm2, top 8.2 to 8.8 mm2 | 1.930 mm2, 8.652 mm2 (`goals` passes at both levels) | p12, t11 sign-off |
+| outline, channels | 5:1 strip, at most 25 um | 5.00:1, channels 24.0 um, partitions 22.7 um from the north edge | `make floorplan-targets` |
+| utilization, partition | 58 % | 58.5 % routed | p12 sign-off |
+| setup and hold, every mode and corner | sign-off slack | partition +0.010 / +0.094 ns; top +0.006 / +0.048 ns | p12, t11 sign-off |
+| flat timing, both modes, slow and fast | no negative slack | 38 of 38 items pass, worst setup +0.030 ns (`bm_out[13]`, slow), worst hold +0.030 ns (a request synchronizer in shift, fast) | `make flat-timing` |
+| insertion delay | at most 5.1 ns | 3.746 ns slow, 1.586 ns fast | `make clock-targets` |
+| skew, block / partition | at most 0.8 / 0.5 ns | 0.360 / 0.337 ns slow, 0.183 / 0.155 ns fast | `make clock-targets` |
+| region latency against plan | within 0.3 ns | worst 0.216 ns off at slow (`pair_stages`), 0.081 ns at fast (`pair_gates`), 108 of 108 items | `make clock-targets`, `doc/clock_tree.rst` |
+| clk_tdc registers behind regional gates | at least 80 % | 85.5 % of 20,007 at both corners | `make clock-targets` |
+| Gray count bits | within 0.5 ns | spread at most 0.225 ns (slow); 0.703 ns early to 1.058 ns late from the register's edge to the pin (window 0.1 to 1.4 ns) | `make gray-targets` |
+| clock slew | the SDC's limit | no clock-path limit in the SDC; sign-off's clock pin slew 56 ps (partition) and 61 ps (top) against 150 ps, typical corner | p12, t11 sign-off |
+| static IR drop | 3 % per rail over both levels | VDD 0.151 % + 0.276 % = 0.428 %, VSS 0.115 % + 0.869 % = 0.985 % | `make ir-sum` |
 | request to FIFO write | at most 7 clk_tdc cycles | 7 edges, 6.99 cycles worst over 640 requests | `make latency-targets` |
 | pass-through | at most 6 cycles | 5 cycles over 64 words | `make latency-targets` |
-| hot-spot readout | 2000 lane words per 1000 clk_ser cycles | 2000 | bench `workload` |
-| coverage, lines / branches | at least 90% | partition 99.7% / 99.6%, top 99.5% / 99.4% | p11, t09 sign-off |
-| mutants, all / control | sign-off bars (85% / 70%) | partition 96.7% / 95%, top 100% / 95% | p11, t09 sign-off |
-| equivalence | routed netlist equal to RTL | proved at both levels | p11, t09 sign-off (`equiv`) |
-| port buffers | a buffer at each switching port | both levels pass, the top's 4,896 north ports with a buffer each in the band | p11, t09 sign-off |
-| antennas, strict deck | ratio at most 220 | not rerun on these layouts; 0 nets over 200 on the layouts of `d35e2ac` (`runs/antenna-strict.rst`) | `make antenna-strict` |
-| DRC, LVS | clean, no waiver | clean at both levels (density rules not run) | p11, t09 sign-off |
-| sign-off | SIGNOFF PASS | partition PASS, top PASS | p11, t09 |
+| hot-spot readout | 2000 lane words per 1000 clk_ser cycles | 2000 | bench `workload`, sign-off `goals` |
+| coverage, lines / branches | at least 90 % | partition 99.7 % / 99.6 %, top 99.5 % / 99.4 % | p12, t11 sign-off |
+| mutants, all / control | sign-off bars (85 % / 70 %) | partition 96.7 % / 100 %, top 100 % / 95 % | p12, t11 sign-off |
+| equivalence | routed netlist equal to RTL | proved at both levels (sign-off `equiv`; the equivalence checker on the top, full proof) | p12, t11 sign-off, `make equivalence` |
+| scan shift, reset from X | every chain shifts, no flop X after reset | 36 chains, 0 failed; 0 flops X after reset | `make scan-check reset-check` |
+| port buffers | a buffer at each switching port | both levels pass, the top's 4,896 north ports with a buffer each in the band | p12, t11 sign-off |
+| antennas, strict deck | ratio at most 220 | no entry at either level | `make antenna-strict`, `runs/antenna-strict.rst` |
+| DRC, LVS | clean, no waiver | clean at both levels (density rules not run) | p12, t11 sign-off |
+| sign-off | SIGNOFF PASS | partition PASS, top PASS | p12, t11 |
 
 ## Open items
 
-What stays open:
+Nothing is listed in `signoff/pending`. What the block does not cover:
 
-- Ten `clk_tdc` regions of the partitions run up to 0.503 ns later than the
-  clock plan at the slow corner, against 0.3 ns (`make clock-targets`, listed
-  in `signoff/pending`). The plan was set from the routed block on the
-  earlier, narrower outline, and the 58 % outline's trunk has one more stage
-  to each side and one more tap stage to each partition. The fast corner
-  passes everywhere.
-
-- Version 1.0 is not released: the release run (`make release` from a clean
-  clone, with both levels judged by `--release`) has not been made, and the
-  figures above come from runs in a working tree.
-- Mutants 8 and 91 of the partition and 105 of the top survive the sign-off
-  draw. `make formal` proves that 8, 91 and 105 change no port
-  (`runs/mutant-survivors.rst`).
-- The DRC deck ran without its density rules, and there is no metal fill.
+- Mutant 8 of the partition and 105 of the top survive the sign-off draw.
+  `make formal` proves that neither can change a port
+  (`runs/mutant-survivors.rst`), and the mutants check itself passes.
+- The DRC deck ran without its density rules, and the block carries no
+  metal fill. Fill is left to the chip.
+- The area is 8.65 mm2 against the requirement's estimate of about
+  5.8 mm2, and the block places 151,473 cells against about 122,000. Both
+  follow from the kit's SRAMs and scan cells (design review DR-14), and the
+  locked die-area goals pass.
+- The routed H of `clk_tdc` is unbalanced by about 0.03 ns at the slow
+  corner, with the west partitions later, because detailed placement moves
+  the second buffer of each arm (`runs/t11-trunk-latency.rst`).
 
 ## Using it
 
@@ -101,9 +98,9 @@ SG13G2 kit in `$PDK_ROOT`.
 
     make views LEVEL=eoc_partition     # synthesis to GDS, LEF, Liberty per corner, netlist, SPEF, SDC
     make views LEVEL=eoc_top           # the top on the partition's views
-    make signoff                       # both levels, their sign-off runs, hand-off checks and target scripts
+    make signoff                       # both levels, their sign-off runs, hand-off checks, target scripts, scan and reset checks
     make release                       # the same with both levels judged by the release bars
-    make targets                       # flat timing, clock, Gray, VDD 0.194% + 0.142% = 0.336%, VSS 0.234% + 0.788% = 1.022%, floorplan and latency targets
+    make targets                       # flat timing, clock, Gray, IR, floorplan and latency targets
     make antenna-strict                # the stricter antenna deck on both GDS files (slow)
     make formal                        # proofs of the surviving mutants
     make equivalence LEVEL=eoc_top
