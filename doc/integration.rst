@@ -11,8 +11,9 @@ the design behind it in the Elazig-EOC specification.
 
 Figures marked t11 come from the present top run and those marked p12 from the
 present partition run, whose partitions carry the stale-hit rule (Elazig-EOC
-interface, Stale words). Both runs are signed off (SIGNOFF PASS). The figures
-are refreshed from the release run.
+interface, Stale words). Both runs are signed off (SIGNOFF PASS), and the
+release run of version 1.0 rebuilt the same layouts and gave the same
+figures.
 
 Views
 -----

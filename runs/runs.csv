@@ -35,3 +35,5 @@ t10-area-per-period,2026-12-24,eoc_top,eco,0.002,0.000,,,0.084,,0,8651596,93.1,u
 t11-trunk-600um-buf16,2026-12-24,eoc_top,eco,-0.177,-2.192,-0.177,0.440,0.032,,0,8651596,93.2,uncommitted
 t11-trunk-450um,2026-12-24,eoc_top,eco,0.002,0.000,0.025,0.432,0.057,,0,8651596,93.2,fc081af
 t11-trunk-450um-wide,2026-12-24,eoc_top,eco,0.002,0.000,0.003,0.360,0.040,,0,8651596,93.2,6e83178
+r1.0-release,2026-12-24,eoc_partition,eco,0.003,0.000,0.006,0.624,0.050,,0,1930217,58.5,a3067ec
+r1.0-release,2026-12-24,eoc_top,eco,0.002,0.000,0.003,0.360,0.040,,0,8651596,93.2,a3067ec

@@ -14,8 +14,17 @@ Both levels are routed to GDS at full size on the 58 % outline and pass
 their whole sign-off runs (**SIGNOFF PASS**: partition in run p12, top in
 run t11). Flat timing across both levels, requirement 4 at the slow and the
 fast corner, and every own target script pass on those layouts, and the
-hot-spot run sustains two words per `clk_ser` cycle. This is version 1.0;
-its release notes are in `doc/release.rst`.
+hot-spot run sustains two words per `clk_ser` cycle.
+
+## Release
+
+Version 1.0 is commit `a3067ec` (tag `v1.0`). It is signed off by the
+release run r1.0, `make release` from a clean clone of that commit (29
+minutes 40 seconds): **SIGNOFF PASS** for `eoc_partition` and `eoc_top`,
+both judged by the release bars, with the hand-off checks, every own
+target script and the scan and reset checks passing, and layouts equal to
+those of p12 and t11 (`runs/release-1.0.rst`). The release notes, with
+the known limitations and every skipped check, are in `doc/release.rst`.
 
 ## RTL freeze
 
@@ -40,7 +49,8 @@ Utilization in this README and in the floorplan check counts routed cells.
 The figures come from the sign-off runs p12 (partition) and t11 (top),
 recorded in `runs/signoff.csv` and described in
 `runs/p12-t10-stale-hit-layouts.rst` and `runs/t11-trunk-latency.rst`, and
-from the own target scripts on their outputs.
+from the own target scripts on their outputs. The release run r1.0
+reproduced every figure.
 
 | requirement | target | measured | from |
 |---|---|---|---|
