@@ -49,8 +49,9 @@ Utilization in this README and in the floorplan check counts routed cells.
 The figures come from the sign-off runs p12 (partition) and t11 (top),
 recorded in `runs/signoff.csv` and described in
 `runs/p12-t10-stale-hit-layouts.rst` and `runs/t11-trunk-latency.rst`, and
-from the own target scripts on their outputs. The release run r1.0
-reproduced every figure.
+from the own target scripts on their outputs. The partition's layout is
+that of commit `32f79d9` and the top's that of `da24f04`; the release run
+r1.0 rebuilt both unchanged at `a3067ec` and reproduced every figure.
 
 | requirement | target | measured | from |
 |---|---|---|---|
