@@ -249,8 +249,8 @@ a later word of a column out on the other lane first; the receiver orders
 words by their time. Words of the two columns of a pair, of different pairs
 and of different partitions have no fixed order between them.
 
-Rate. Without walk-table writes, each partition delivers up to one word per
-``clk_ser`` cycle and the block up to two, when at least two partitions
+Rate. Without walk-table writes or ``WALK`` snapshots, each partition
+delivers up to one word per ``clk_ser`` cycle and the block up to two, when at least two partitions
 hold words and both lanes are ready.
 
 Lane arbitration. Each cycle the top offers each lane that has a free
@@ -395,32 +395,32 @@ Partition registers (hop ``p``)
      - description
    * - ``0x0000 + 4c + w``
      - ``MASK[c][w]``
-     - write
+     - write, snapshot
      - ``clk_tdc``
      - 0
      - pixel mask of column ``c`` (0 to ``C-1``), pixels ``16w`` to
        ``16w+15`` (``w`` = 0 to 3); data bit ``i`` = 1 masks pixel ``16w+i``
    * - ``0x1000 + e``
      - ``WALK[e]``
-     - write
+     - write, snapshot
      - ``clk_ser``
      - 0 (cleared after each ``clk_ser`` reset)
      - walk correction for ToT = ``e`` (0 to 255), 16 bits
    * - ``0x2000``
      - ``SPLIT_LOW``
-     - write
+     - write, snapshot
      - ``clk_tdc``
      - 17
      - first tap that uses count A, 0 to 32 (data bits 5:0; larger values are stored as 32)
    * - ``0x2001``
      - ``SPLIT_HIGH``
-     - write
+     - write, snapshot
      - ``clk_tdc``
      - 32
      - first tap that uses count B, 0 to 32 (as above)
    * - ``0x2002``
      - ``AGE_LIMIT``
-     - write
+     - write, snapshot
      - ``clk_ser``
      - 2048
      - age in periods at which a word is stale, 0 to 2048 (data bits 11:0; larger values are stored as 2048)
@@ -431,12 +431,71 @@ Partition registers (hop ``p``)
      - 
      - bit 0 ``clk_tdc`` in reset, bit 1 ``clk_ser`` in reset, bit 2 a
        ``clk_tdc`` transfer in flight, bit 3 a ``clk_ser`` transfer in
-       flight, bit 4 walk table being cleared; other bits 0
+       flight, bit 4 walk table being cleared, bit 5 a snapshot being
+       taken; other bits 0
+   * - ``0x2004``
+     - ``READBACK``
+     - read
+     - ``clk_ring``
+     - 0
+     - the value of the register named by the last snapshot, as stored,
+       in the low bits (16 for ``MASK`` and ``WALK``, 6 for ``SPLIT_*``,
+       12 for ``AGE_LIMIT``) with the others 0
 
-A read of any other partition address, and a write to ``STATUS``, come back
-with status error. A snapshot command to a partition comes back as error.
-``MASK``, ``WALK``, ``SPLIT_*`` and ``AGE_LIMIT`` are write-only; a read of
-them comes back as error.
+A read of any other partition address, a read of ``MASK``, ``WALK``,
+``SPLIT_*`` or ``AGE_LIMIT``, a write to ``STATUS`` or ``READBACK``, and a
+snapshot of ``STATUS``, ``READBACK`` or any other address come back with
+status error. The configuration is read back by a snapshot followed by a
+read of ``READBACK``.
+
+Partition snapshots
+~~~~~~~~~~~~~~~~~~~
+
+A snapshot frame (command ``0x03``) to a partition names one of the
+registers above. The partition copies that register's value, as its own
+clock domain holds it, into ``READBACK``. The copy goes through the
+register's domain by the same handshake as a write, so it is ordered with
+the writes to that domain, and a snapshot returns every write to that
+register whose frame came back done before the snapshot's did.
+
+The snapshot frame's status follows the rules for writes. It comes back in
+reset while the register's domain is in reset, and busy while the previous
+transfer to that domain is still in flight, while the walk table is being
+cleared (``WALK`` and ``AGE_LIMIT`` only) or while an earlier snapshot is
+still being taken. Nothing is changed by a refused snapshot, and
+``READBACK`` keeps its value.
+
+A snapshot that came back done is being taken until ``READBACK`` holds the
+copy. Meanwhile a read of ``READBACK`` comes back busy and ``STATUS`` bit 5
+is 1. A snapshot ends within 400 ns of the ``clk_ring`` edge on which its
+done status leaves ``ring_out``, so a read of ``READBACK`` sent after the
+master has seen that status comes back done. A ``WALK`` snapshot takes a
+read slot of the read side as a walk-table write does, and writes to the
+other domain go ahead while a snapshot is taken.
+
+.. list-table:: Resets and snapshots
+   :header-rows: 1
+
+   * - reset
+     - snapshot in flight
+     - ``READBACK``
+   * - ``rst_ring_n``
+     - lost; the master repeats its last snapshot after the reset
+     - cleared to 0
+   * - the copied register's domain (``rst_tdc_n`` for ``MASK`` and
+       ``SPLIT_*``, ``rst_ser_n`` for ``WALK`` and ``AGE_LIMIT``)
+     - ends without a copy
+     - 0 once the snapshot has ended. A reset that starts less than 100 ns
+       before a snapshot ends can leave a mix of the copy and the value
+       after the reset
+   * - the other domain
+     - goes on
+     - unchanged
+
+After a reset of the copied register's domain, a snapshot returns the
+value after the reset: 0 for ``MASK``, 17 and 32 for the split taps, 2048
+for ``AGE_LIMIT``, and 0 for ``WALK``, whose table is cleared before it
+takes a snapshot.
 
 Top registers (hop 4)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -504,6 +563,25 @@ Requests that meet
    * - two ring frames to one register
      - they take effect in ring order; the second can come back busy and
        must then be repeated
+   * - a snapshot and a write to the same partition register
+     - they take effect in ring order. The second is refused as busy
+       while the first's transfer is in flight, so a snapshot never meets a
+       write in the register's domain; it returns the value before a write
+       that follows it and the value after a write that came back done
+       before it
+   * - a ``MASK`` snapshot and a hit on a pixel of that word
+     - both proceed. The snapshot changes no mask, and the hit's mask
+       check uses the mask as stored, whether or not it is being copied
+   * - a ``WALK`` snapshot and the read side's walk-table reads
+     - the snapshot takes a read slot in which no word waits, or the next
+       slot after it has waited 16 ``clk_ser`` cycles, as a walk-table
+       write does. The table is never read for a word and for a snapshot in
+       the same cycle
+   * - a snapshot and a read of ``READBACK``
+     - the read comes back busy until the snapshot ends, and with the copy
+       after that
+   * - a snapshot and a write to the other clock domain
+     - both go ahead, each through its own handshake
    * - FIFOs of one partition that all hold words
      - the fullest non-empty FIFO (lowest pair index on a tie) is read,
        except that a non-empty FIFO passed over by eight reads is read next

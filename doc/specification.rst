@@ -370,6 +370,64 @@ their own toggle handshake, which holds address and data stable in
 that finds its handshake busy or its destination in reset is refused with
 that status (second review, case 6).
 
+Snapshots. A snapshot of a partition register uses the same two
+handshakes. The ring side sends the register's address with a copy flag,
+which adds one flop to each side of each handshake (on the ungated
+``clk_tdc`` branch, with the rest of the destination). The destination
+takes a copy without the three settling edges that a write waits for. A
+write must not use a payload that a ring reset cleared, but a copy changes
+nothing in its domain, and a copy flag cleared by a ring reset turns the
+transfer into a write, which then settles and is dropped as before.
+
+The copy itself needs no register in ``clk_tdc``. While a copy's
+handshake is busy no write can reach that domain, so the masks and the
+split taps hold still, and the ring side reads them through a multiplexer
+selected by the address that its own handshake source holds. The
+destination acknowledges a ``clk_tdc`` copy in its first cycle. In
+``clk_ser`` the age limit is read the same way. A ``WALK`` copy waits for
+a read slot as a table write does, reads the table, and loads the entry
+into a 16-bit copy register on the next edge, together with the done that
+returns the acknowledge.
+
+The ring side watches each destination's acknowledge through a two-flop
+synchronizer of its own, beside the three-flop one that frees the
+handshake. While a copy waits, ``READBACK`` loads the selected value on
+every ``clk_ring`` edge, and it stops on the edge on which the synchronized
+acknowledge arrives. The value has then been still for at least one
+``clk_ring`` period, since it settles before the acknowledge leaves its
+domain. Reads of ``READBACK`` are decided when the frame's fourth byte
+passes the node, so data and status agree. If the ring side sees the
+copied domain in reset while a copy waits, the copy ends and ``READBACK``
+is cleared.
+
+The 400 ns bound of the interface is set by the ``WALK`` copy. Counted from
+the ``clk_ring`` edge that toggles the request, which is the edge on which
+partition 3's done status leaves ``ring_out`` (earlier for the other
+partitions):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - worst case
+   * - three-flop request synchronizer, with one late resolution
+     - 40 ns
+   * - capture in the destination
+     - 10 ns
+   * - read side takes the copy, waits 16 cycles and stops R0 for one
+     - 180 ns
+   * - table read, copy register and done
+     - 20 ns
+   * - acknowledge toggle
+     - 10 ns
+   * - two-flop synchronizer in ``clk_ring``, whose first edge then comes
+     40 ns or more after the toggle
+     - 90 ns
+
+The acknowledge toggles at most 260 ns after the request, no ``clk_ring``
+edge can then meet it within 40 ns, and ``READBACK`` holds the copy 350 ns
+after the request at most. A ``clk_tdc`` copy ends within 150 ns.
+
 Each partition drives its own count A (rising edge) and B (falling edge)
 from registers at its north pins, on the ungated branch. The read side's
 running count is count A through a three-flop synchronizer into
@@ -440,6 +498,11 @@ Crossings
      - ``clk_ring``
      - acknowledges, snapshot data, status bits
      - toggle or level, three-flop synchronizer; held data
+   * - ``clk_tdc``, ``clk_ser``
+     - ``clk_ring``
+     - masks, split taps, age limit, walk copy into ``READBACK``
+     - held in their domain while the copy's handshake is busy; loaded
+       until a two-flop synchronizer of the acknowledge arrives
    * - every domain
      - every other domain
      - reset
