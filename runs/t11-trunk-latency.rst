@@ -14,7 +14,7 @@ Cause
 
 On the present outline the H needed five stages from the root to each
 branch point and three from there to each partition pin, with 400 um
-segments. The plan was set on an H with four and two. A laypnr session on the
+segments. The plan was set on an H with four and two. A session of the router on the
 routed top of t10 shows where the time goes at the slow corner (latest
 arrivals, flat derates):
 
