@@ -364,14 +364,19 @@ end.
    * - ``0x01``
      - done: the write or snapshot was accepted, or the read data is valid
    * - ``0x02``
-     - busy: the previous transfer to that clock domain is still in flight,
-       or the walk table is being cleared, or a snapshot is still being
-       taken; nothing was changed; send the frame again
+     - busy: the target cannot take the frame yet, for the reasons that
+       the registers' rules below give; nothing was changed; send the
+       frame again
    * - ``0x03``
-     - in reset: the destination's clock domain is in reset; nothing was
-       changed; send the frame again after the reset
+     - in reset: the destination's clock domain is in reset, or a read
+       finds a snapshot lost to a reset; nothing was changed; send the
+       frame again after the reset
    * - ``0x04``
      - error: unknown command or address; nothing was changed
+
+A target gives error before in reset, in reset before busy, and busy
+before done. The data bytes of a read that does not come back done carry
+no value.
 
 The ring master reads the status of every frame when it comes out of
 ``ring_out`` and repeats writes that came back busy or in reset. A write
@@ -411,7 +416,8 @@ Partition registers (hop ``p``)
      - write, snapshot
      - ``clk_tdc``
      - 17
-     - first tap that uses count A, 0 to 32 (data bits 5:0; larger values are stored as 32)
+     - first tap that uses count A, 0 to 32 (data bits 5:0, the others
+       ignored; values above 32 are stored as 32)
    * - ``0x2001``
      - ``SPLIT_HIGH``
      - write, snapshot
@@ -423,7 +429,8 @@ Partition registers (hop ``p``)
      - write, snapshot
      - ``clk_ser``
      - 2048
-     - age in periods at which a word is stale, 0 to 2048 (data bits 11:0; larger values are stored as 2048)
+     - age in periods at which a word is stale, 0 to 2048 (data bits
+       11:0, the others ignored; values above 2048 are stored as 2048)
    * - ``0x2003``
      - ``STATUS``
      - read
@@ -458,20 +465,44 @@ register's domain by the same handshake as a write, so it is ordered with
 the writes to that domain, and a snapshot returns every write to that
 register whose frame came back done before the snapshot's did.
 
-The snapshot frame's status follows the rules for writes. It comes back in
-reset while the register's domain is in reset, and busy while the previous
-transfer to that domain is still in flight, while the walk table is being
-cleared (``WALK`` and ``AGE_LIMIT`` only) or while an earlier snapshot is
-still being taken. Nothing is changed by a refused snapshot, and
-``READBACK`` keeps its value.
+Status rules of the partition, for each frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - in reset
+     - busy
+   * - write or snapshot of a ``clk_tdc`` register
+     - ``clk_tdc`` in reset
+     - a ``clk_tdc`` transfer in flight; for a snapshot also an earlier
+       snapshot being taken
+   * - write or snapshot of a ``clk_ser`` register
+     - ``clk_ser`` in reset
+     - a ``clk_ser`` transfer in flight, or the walk table being cleared;
+       for a snapshot also an earlier snapshot being taken
+   * - read of ``READBACK``
+     - the last snapshot was lost to a reset (see below)
+     - a snapshot being taken
+   * - read of ``STATUS``
+     - never
+     - never
+
+A transfer is in flight from the frame that starts it until the
+destination's acknowledge is back in ``clk_ring``. The walk table is
+cleared after every ``clk_ser`` reset, and ``STATUS`` bit 4 is 1 from the
+reset until the clear has ended, so no ``clk_ser`` frame is taken in
+between. Nothing is changed by a refused snapshot, and ``READBACK`` keeps
+its value.
 
 A snapshot that came back done is being taken until ``READBACK`` holds the
 copy. Meanwhile a read of ``READBACK`` comes back busy and ``STATUS`` bit 5
 is 1. A snapshot ends within 400 ns of the ``clk_ring`` edge on which its
 done status leaves ``ring_out``, so a read of ``READBACK`` sent after the
-master has seen that status comes back done. A ``WALK`` snapshot takes a
-read slot of the read side as a walk-table write does, and writes to the
-other domain go ahead while a snapshot is taken.
+master has seen that status comes back done. A read is decided in the
+cycle in which its byte 4 passes the partition's node. A ``WALK`` snapshot
+takes one read slot of the read side, as a walk-table write does, and
+writes to the other domain go ahead while a snapshot is taken.
 
 .. list-table:: Resets and snapshots
    :header-rows: 1
@@ -480,22 +511,29 @@ other domain go ahead while a snapshot is taken.
      - snapshot in flight
      - ``READBACK``
    * - ``rst_ring_n``
-     - lost; the master repeats its last snapshot after the reset
-     - cleared to 0
+     - lost
+     - cleared to 0, and reads come back done with 0; the master repeats
+       every snapshot whose ``READBACK`` it has not read yet
    * - the copied register's domain (``rst_tdc_n`` for ``MASK`` and
        ``SPLIT_*``, ``rst_ser_n`` for ``WALK`` and ``AGE_LIMIT``)
      - ends without a copy
-     - 0 once the snapshot has ended. A reset that starts less than 100 ns
-       before a snapshot ends can leave a mix of the copy and the value
-       after the reset
+     - lost: reads come back in reset until the next snapshot comes back
+       done
    * - the other domain
      - goes on
      - unchanged
 
-After a reset of the copied register's domain, a snapshot returns the
-value after the reset: 0 for ``MASK``, 17 and 32 for the split taps, 2048
-for ``AGE_LIMIT``, and 0 for ``WALK``, whose table is cleared before it
-takes a snapshot.
+A snapshot is lost when its domain is in reset on the edge on which its
+frame ends, or when the partition sees that domain in reset while the
+snapshot is taken or in the three ``clk_ring`` cycles after it ended. The
+last case covers a reset that begins just before the copy is loaded; a
+reset that begins up to 100 ns after a snapshot has ended can mark it lost
+as well, although its copy was complete. A reset with no snapshot in
+flight leaves ``READBACK`` unchanged, even where it clears the register
+that was copied. After a reset of the copied register's domain, a new
+snapshot returns the value after the reset: 0 for ``MASK``, 17 and 32 for
+the split taps, 2048 for ``AGE_LIMIT``, and 0 for ``WALK``, whose table is
+cleared before it takes a snapshot.
 
 Top registers (hop 4)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -573,10 +611,10 @@ Requests that meet
      - both proceed. The snapshot changes no mask, and the hit's mask
        check uses the mask as stored, whether or not it is being copied
    * - a ``WALK`` snapshot and the read side's walk-table reads
-     - the snapshot takes a read slot in which no word waits, or the next
-       slot after it has waited 16 ``clk_ser`` cycles, as a walk-table
-       write does. The table is never read for a word and for a snapshot in
-       the same cycle
+     - the snapshot reads the table in a cycle in which no word is in R1,
+       or, after it has waited 16 ``clk_ser`` cycles, stops R0 for one
+       cycle to make one, as a walk-table write does. The table is never
+       read for a word and for a snapshot in the same cycle
    * - a snapshot and a read of ``READBACK``
      - the read comes back busy until the snapshot ends, and with the copy
        after that

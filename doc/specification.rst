@@ -376,8 +376,11 @@ which adds one flop to each side of each handshake (on the ungated
 ``clk_tdc`` branch, with the rest of the destination). The destination
 takes a copy without the three settling edges that a write waits for. A
 write must not use a payload that a ring reset cleared, but a copy changes
-nothing in its domain, and a copy flag cleared by a ring reset turns the
-transfer into a write, which then settles and is dropped as before.
+nothing in its domain, and a copy flag cleared by a ring reset before the
+capture turns the transfer into a write, which then settles and is dropped
+as before. After the capture the destination works from its own copy of
+the payload, so a ring reset can no longer turn a copy into a write; the
+copy finishes in its domain and its acknowledge is ignored.
 
 The copy itself needs no register in ``clk_tdc``. While a copy's
 handshake is busy no write can reach that domain, so the masks and the
@@ -387,18 +390,33 @@ destination acknowledges a ``clk_tdc`` copy in its first cycle. In
 ``clk_ser`` the age limit is read the same way. A ``WALK`` copy waits for
 a read slot as a table write does, reads the table, and loads the entry
 into a 16-bit copy register on the next edge, together with the done that
-returns the acknowledge.
+returns the acknowledge. The table cannot be cleared under a copy: the
+read side raises its clearing flag while ``clk_ser`` is in reset, and the
+ring side's three-flop synchronizer shows it before the node can take a
+frame, so ``WALK`` and ``AGE_LIMIT`` frames come back busy until the clear
+ends.
 
 The ring side watches each destination's acknowledge through a two-flop
 synchronizer of its own, beside the three-flop one that frees the
 handshake. While a copy waits, ``READBACK`` loads the selected value on
 every ``clk_ring`` edge, and it stops on the edge on which the synchronized
-acknowledge arrives. The value has then been still for at least one
-``clk_ring`` period, since it settles before the acknowledge leaves its
-domain. Reads of ``READBACK`` are decided when the frame's fourth byte
-passes the node, so data and status agree. If the ring side sees the
-copied domain in reset while a copy waits, the copy ends and ``READBACK``
-is cleared.
+acknowledge arrives, that edge included. The value has then been still
+for at least one ``clk_ring`` period, since it settles before the
+acknowledge leaves its domain. The paths from the copied registers to
+``READBACK`` are timed by the constraints' maximum delays between the
+clocks (6.45 ns from ``clk_tdc``, 10 ns from ``clk_ser``), so the value
+also arrives well within that period. Reads of ``READBACK`` are decided
+when the frame's byte 4 passes the node, and their status is registered
+then, so data and status agree.
+
+A lost flag covers the resets of the copied domain. It is set when that
+domain is not ready at the end of a snapshot frame (no request is sent),
+and when the ring side's reset synchronizer shows the domain in reset
+while the copy waits or in the three cycles after it ended. That
+synchronizer is two flops, so a reset that clears the copied register just
+before ``READBACK`` stops loading is seen within three edges. While the
+flag is set a read of ``READBACK`` comes back in reset, and the next
+snapshot that comes back done clears it.
 
 The 400 ns bound of the interface is set by the ``WALK`` copy. Counted from
 the ``clk_ring`` edge that toggles the request, which is the edge on which
@@ -424,9 +442,12 @@ partitions):
      40 ns or more after the toggle
      - 90 ns
 
-The acknowledge toggles at most 260 ns after the request, no ``clk_ring``
-edge can then meet it within 40 ns, and ``READBACK`` holds the copy 350 ns
-after the request at most. A ``clk_tdc`` copy ends within 150 ns.
+In the worst case the acknowledge toggles between 250 ns and 260 ns after
+the request, so the ``clk_ring`` edge at 300 ns samples it cleanly and
+``READBACK`` holds the copy at 350 ns. An earlier acknowledge can meet a
+``clk_ring`` edge and resolve late, which costs one more edge, but it then
+toggled before 250 ns, and the copy is still held by 350 ns. A ``clk_tdc``
+copy ends within 150 ns.
 
 Each partition drives its own count A (rising edge) and B (falling edge)
 from registers at its north pins, on the ungated branch. The read side's
