@@ -500,3 +500,377 @@ routed partition of run p09 and the routed top of run t07:
    * - DR-15
      - ``make latency-targets``
      - 7 edges worst over 640 requests
+
+Review of configuration read-back
+---------------------------------
+
+The configuration read-back of version 1.1 (snapshot command ``0x03`` to a
+partition register and ``READBACK`` at ``0x2004``) was read in the same
+way, with the three functional clocks at arbitrary phases and each reset
+alone or together. The sections read were Clocks and resets, the status
+table, Partition registers, Partition snapshots and Requests that meet in
+the Elazig-EOC interface, and the snapshot paragraphs, the derivation of
+the 400 ns bound and the Crossings table in the Elazig-EOC specification.
+A row whose fix begins with "none needed" was checked and holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RB-1
+     - A ``WALK`` snapshot of ``0x1040`` goes to partition 1 while its read
+       side runs at one word per cycle. The request toggles on ring edge R,
+       and ``clk_ser`` captures the address with the copy flag about 50 ns
+       later and waits for a read slot, without the three settling edges of
+       a write. ``rst_ring_n`` falls at R + 70 ns, and the destination's
+       synchronizer of it reads low about 20 ns later. The specification
+       says that a copy flag cleared by a ring reset turns the transfer into
+       a write, and the crossing rule clears the destination's side of the
+       handshake, which now includes its copy flag flop. If that flop is
+       cleared while the copy waits, the read side takes its slot near
+       R + 210 ns and writes the captured data bytes of the snapshot frame
+       (usually 0) into ``WALK[64]``. No settling edge is left to stop it,
+       and every later word with ToT 64 carries the wrong correction.
+     - high
+     - The specification should say: "The destination captures the copy
+       flag together with the address, and a captured copy stays a copy. A
+       ring reset cancels a copy that waits for its read slot and never
+       clears its copy flag alone. Only a transfer captured as a write is
+       settled and written." Cancelling loses nothing, because the ring
+       reset clears ``READBACK`` anyway.
+     - bench ``readback``: ``rst_ring_n`` half a ring period after each
+       edge from the request of a ``WALK`` snapshot to its end, at the full
+       read rate; afterwards all 256 entries read back unchanged and every
+       word's time matches the scoreboard
+   * - RB-2
+     - ``rst_ser_n`` rises at t. The read side leaves reset at t + 20 ns and
+       clears the walk table until about t + 2.58 us. The ring side sees the
+       release through its two-flop synchronizer at about t + 100 ns, but it
+       sees the clearing flag through the three-flop synchronizer of the
+       status bits, which shows 0 while ``clk_ser`` is in reset (the reset
+       clears the flag's flop) and passes the 1 only after the release. For
+       one to three ``clk_ring`` edges STATUS bits 1 and 4 are then both 0,
+       and a ``WALK`` snapshot whose byte 6 passes the partition in that
+       window comes back done. Its copy meets the clear. Either it waits for
+       the clear to end, so a read of ``READBACK`` sent after the done
+       status comes back busy for more than 2 us, or it takes a slot after
+       16 cycles and returns an entry that the clear has not reached yet,
+       with its value from before the reset instead of the promised 0. A
+       ``WALK`` write in the same window comes back done and can be
+       overwritten by the clear.
+     - high
+     - The specification should say: "The read side's clearing flag is set
+       by the ``clk_ser`` reset and cleared after the 256th zero write. The
+       ring side's synchronizer of the flag is set while it sees ``clk_ser``
+       in reset, so STATUS bit 4 is 1 from the release until the clear has
+       ended, and ``WALK`` and ``AGE_LIMIT`` writes and snapshots come back
+       busy throughout." The interface's row for ``rst_ser_n`` should add
+       that STATUS bit 4 stays 1 until the clear has ended.
+     - bench ``readback``: ``WALK`` and ``AGE_LIMIT`` snapshots and
+       ``WALK`` writes in every ``clk_ring`` cycle from 0 to 3 us after the
+       release of ``rst_ser_n``; every snapshot that comes back done reads 0
+       (2048 for ``AGE_LIMIT``) after its status, and every done write is
+       read back
+   * - RB-3
+     - ``SPLIT_LOW`` holds 20 and a snapshot of it comes back done.
+       ``rst_tdc_n`` falls 20 ns after the request, before the destination
+       has seen it. The ring side sees the reset while the copy waits, ends
+       the snapshot and clears ``READBACK``, and a read then comes back done
+       with 0, a value the register never held. If the reset comes later,
+       it returns the taps to 17 and the acknowledge toggle to its reset
+       value. The ring side watches that toggle through two flops, no more
+       than its reset synchronizer has, so it can take the cleared toggle
+       for the acknowledge and load 17, or a bitwise mix of 20 and 17 (16 or
+       21) when the reset meets the loading edge. Status done promises valid
+       data in each outcome, and the interface's "0 once the snapshot has
+       ended" with its mix clause leaves the master no way to tell.
+     - medium
+     - The interface should say: "A snapshot that ends without a copy, or
+       whose register's domain the ring side sees in reset on the edge on
+       which it ends or on one of the next three, marks ``READBACK`` as
+       lost. A read of ``READBACK`` then comes back in reset, with bytes 4
+       and 5 unchanged, until the next snapshot comes back done, and the
+       master repeats the snapshot once the domain is out of reset." The
+       table Resets and snapshots then gives "in reset until the next
+       snapshot" in place of the 0 and the mix, and the status table adds
+       this case to ``0x03``.
+     - bench ``readback``: ``rst_tdc_n`` and ``rst_ser_n`` at every
+       ``clk_ring`` phase from the request to 200 ns after the end of a
+       snapshot of each register; every read of ``READBACK`` comes back
+       either done with the copy or in reset
+   * - RB-4
+     - A ``WALK`` snapshot to partition 2 is being taken, and a read of
+       STATUS sent right behind it passes the partition 200 ns after the
+       request. The status table of the interface gives busy "while a
+       snapshot is still being taken" for any frame, so STATUS bit 5 could
+       never be read as 1. The same row gives busy "while the walk table is
+       being cleared", so bit 4 could never be read as 1 either, and a
+       ``MASK`` write during the clear would be refused. The section
+       Partition snapshots refuses only snapshots and reads of ``READBACK``
+       during a snapshot, limits the clear to ``WALK`` and ``AGE_LIMIT``,
+       and lets writes to the other domain go ahead, as Requests that meet
+       does.
+     - medium
+     - The busy row should read: "busy: the frame is a write or snapshot
+       and the previous transfer to its register's domain is still in
+       flight, or it is a write or snapshot of ``WALK`` or ``AGE_LIMIT``
+       while the walk table is being cleared, or it is a snapshot or a read
+       of ``READBACK`` while a snapshot is being taken. Nothing was changed.
+       Send the frame again."
+     - bench ``readback``: reads of STATUS and writes to the other domain
+       during a ``WALK`` snapshot and during the clear come back done, with
+       bits 4 and 5 read as 1
+   * - RB-5
+     - ``SPLIT_LOW`` is written with data ``0x0041`` and ``AGE_LIMIT`` with
+       ``0x1005``. The register table gives "data bits 5:0; larger values
+       are stored as 32" and "data bits 11:0; larger values are stored as
+       2048". One reading takes the field (1 and 5), the other compares the
+       whole data word (32 and 2048). Before version 1.1 the difference
+       showed only in the count choice and the age check. ``READBACK`` now
+       returns the value as stored, so the testbench and the design must
+       agree on it.
+     - medium
+     - The table should give one rule, for example "data bits 5:0, bits
+       15:6 ignored; 33 to 63 are stored as 32" for the split taps and
+       "data bits 11:0, bits 15:12 ignored; 2049 to 4095 are stored as
+       2048" for ``AGE_LIMIT``, and the design must follow it.
+     - bench ``readback``: writes of 32, 33, 63, ``0x0041`` and ``0xFFFF``
+       to each split tap and of 2048, 2049, 4095, ``0x1005`` and ``0xFFFF``
+       to ``AGE_LIMIT``, each read back
+   * - RB-6
+     - A snapshot of ``SPLIT_HIGH`` reaches partition 1. Byte 6 passes on
+       ring edge a while the ring side sees ``clk_tdc`` running, so the
+       status is done. ``rst_tdc_n`` fell 30 ns before a, and the ring
+       side's synchronizer reads low on a + 1, the edge on which the run
+       ends and the request would toggle. The handshake source then holds
+       its toggle at its reset value and sends nothing. The documents do not
+       say whether the snapshot is taken from the status or from the
+       request. If from the request, STATUS bit 5 never rises, ``READBACK``
+       keeps the previous snapshot's value, and a read returns it with
+       status done as the value of ``SPLIT_HIGH``.
+     - low
+     - The specification should say: "A snapshot is being taken from the
+       edge on which its run ends at the target. If the ring side sees the
+       register's domain in reset on that edge, no request is sent and the
+       snapshot ends without a copy." With the fix of RB-3 the next read of
+       ``READBACK`` then comes back in reset.
+     - bench ``readback``: ``rst_tdc_n`` and ``rst_ser_n`` falling in each
+       of the three ``clk_ring`` cycles around the end of a snapshot frame
+       at its target
+   * - RB-7
+     - A snapshot of ``SPLIT_LOW`` has ended and ``READBACK`` holds 20.
+       ``rst_tdc_n`` falls with no snapshot in flight, and the taps return
+       to 17. The table Resets and snapshots covers only a snapshot in
+       flight. By the mechanism ``READBACK`` loads only while a copy waits,
+       so it keeps 20, but the table's row for the copied register's domain
+       can be read as clearing it. A testbench written from the interface
+       could expect either.
+     - low
+     - The interface should add under the table: "A reset of ``clk_tdc`` or
+       ``clk_ser`` while no snapshot is being taken leaves ``READBACK``
+       unchanged. It holds the value copied before the reset until the next
+       snapshot."
+     - bench ``readback``: a read of ``READBACK`` after each domain reset
+       with no snapshot in flight returns the last copy
+   * - RB-8
+     - A ``MASK`` snapshot comes back done and ``rst_ring_n`` falls 300 ns
+       later, before the master has read ``READBACK``. The interface's row
+       for ``rst_ring_n`` says that only a write or snapshot that came back
+       done less than 100 ns before the reset can be lost. The table Resets
+       and snapshots clears ``READBACK`` on every ring reset, so afterwards a
+       read returns 0 with status done however long ago the snapshot was
+       taken. A master that follows the first row reads 0 as the mask.
+     - low
+     - The row for ``rst_ring_n`` should end: "... so the master repeats
+       its last write after a ring reset. The reset also clears
+       ``READBACK``, so the master repeats a snapshot whose ``READBACK`` it
+       has not read yet, however long ago it came back done."
+     - bench ``readback``: ``rst_ring_n`` 100 ns, 400 ns and 2 us after a
+       snapshot's done status; ``READBACK`` reads 0 after the reset and the
+       repeated snapshot returns the register
+   * - RB-9
+     - A ``WALK`` snapshot goes to partition 0. Its run ends there on ring
+       edge R, where the request toggles, and its done status leaves
+       ``ring_out`` on R + 3. A master that sends a read of ``READBACK`` in
+       the next cycle has its byte 3 at partition 0 on R + 8, only 250 ns
+       after the status. The interface lets the snapshot run for 400 ns
+       after the status and still promises that this read comes back done.
+       The promise holds only because the request came 150 ns before the
+       status. For every partition the read's byte 3 arrives on R + 8 and
+       the copy is in ``READBACK`` by R + 7, one ring edge to spare. The
+       interface states neither the request edge nor which byte decides a
+       read, and the specification's "fourth byte" can be taken as byte 3
+       or byte 4.
+     - low
+     - The interface should read: "A snapshot ends within 350 ns of the
+       ``clk_ring`` edge on which its run ends at partition p, which is
+       3 - p cycles before its done status leaves ``ring_out``. A read of
+       ``READBACK`` is decided as its byte 3 passes the partition. When the
+       master sends it in a cycle after the one in which the done status is
+       on ``ring_out``, that is at least eight cycles after the run ended,
+       so it comes back done." The specification should say "byte 3" for
+       "the fourth byte".
+     - bench ``readback``: a ``WALK`` snapshot at the full read rate to
+       each partition, with ``READBACK`` read in the first cycle after the
+       status; every read comes back done, and each snapshot ends within
+       350 ns of its request
+   * - RB-10
+     - The specification's 400 ns table adds 90 ns for the two-flop
+       synchronizer because "no ``clk_ring`` edge can then meet" an
+       acknowledge that toggles at most 260 ns after the request "within
+       40 ns". That is so only for a toggle between 250 ns and 260 ns. The
+       ``clk_ser`` edges fall at any phase of ``clk_ring``, so an
+       acknowledge that toggles at 249 ns meets the edge at 250 ns, which can
+       resolve late. The bound still holds, since the edge at 300 ns then
+       takes the toggle and the second flop passes it on at 350 ns, but the
+       step as written does not show it.
+     - low
+     - The paragraph should read: "An acknowledge that toggles up to 250 ns
+       after the request is in the second flop by 350 ns, also when the edge
+       at 250 ns resolves late. One that toggles between 250 ns and 260 ns
+       is at least 40 ns ahead of the edge at 300 ns, which takes it, so
+       ``READBACK`` holds the copy at most 350 ns after the request."
+     - none: a correction of the derivation; the bound itself is checked
+       under RB-9
+   * - RB-11
+     - While a ``WALK`` copy waits, ``READBACK`` loads the copy register on
+       every ``clk_ring`` edge and "stops on the edge on which the
+       synchronized acknowledge arrives". If the load on that edge is left
+       out, the last load can come 10 ns after the copy register changed
+       (the acknowledge toggles one ``clk_ser`` edge after the load, and the
+       first flop can take it at once), not the "one ``clk_ring`` period"
+       that the specification claims. The earlier loads can sample the copy
+       register while it changes and go metastable, which is harmless only
+       if a read that is not done never carries ``READBACK``. The paths from
+       the masks, split taps, age limit and copy register to ``READBACK``
+       join asynchronous clocks, and no document gives them a constraint, so
+       a flow that declares the clocks asynchronous leaves them untimed.
+     - low
+     - The specification should read: "``READBACK`` loads on every
+       ``clk_ring`` edge up to and including the edge on which the
+       synchronized acknowledge arrives. A read that does not come back
+       done never carries ``READBACK``." The constraints should set a
+       maximum delay of 40 ns, data path only, from these registers to
+       ``READBACK``, inside the 60 ns for which the copy register is still
+       before that edge.
+     - bench ``readback``: ``WALK`` snapshots with the acknowledge swept
+       over a ``clk_ring`` period, ``READBACK`` exact every time; the
+       constraint is checked in the partition's timing reports
+   * - RB-12
+     - Both lanes stall, the skid buffer holds four words and every FIFO
+       holds words, so R0 issues no read. The specification lets a table
+       write or ``WALK`` copy take "a cycle in which no read is issued", so
+       the copy goes at once. The interface's "a read slot in which no word
+       waits" makes it wait 16 cycles, since words wait in the FIFOs. Both
+       end within the bound, but the end of the snapshot moves by 160 ns.
+       The read rate holds in either reading. A snapshot takes at most one
+       slot, only one is taken at a time, and snapshot frames come at least
+       eight ``clk_ring`` cycles apart, so a partition loses at most one
+       word in 40 cycles.
+     - low
+     - Both documents should use "a cycle in which R0 issues no read", and
+       the interface's Rate paragraph should add: "A ``WALK`` snapshot costs
+       its partition at most one read slot."
+     - bench ``readback``: ``WALK`` snapshots back to back at the full read
+       rate and during a lane stall; the words per cycle and the end of each
+       snapshot against the model
+   * - RB-13
+     - A snapshot of ``0x2003`` (STATUS) arrives while a ``MASK`` snapshot
+       is taken, and a ``WALK`` snapshot arrives while ``clk_ser`` is in
+       reset and a ``MASK`` snapshot is taken. The documents give error,
+       in reset and busy without an order between them, so the first can
+       come back error or busy and the second in reset or busy. Nor do they
+       say what bytes 4 and 5 of a read of ``READBACK`` carry when it comes
+       back busy. "A read replaces them with the register's value" suggests
+       ``READBACK`` while it is still loading.
+     - low
+     - The interface should say: "A frame comes back error if its command
+       or address is unknown, otherwise in reset if its register's domain
+       is in reset, otherwise busy if a rule above refuses it, and done
+       otherwise. A read that does not come back done passes bytes 4 and 5
+       on unchanged."
+     - bench ``readback``: each pair of refusal causes at once, with the
+       status and the data bytes checked
+   * - RB-14
+     - A snapshot of ``MASK[3][1]`` is taken while hits to pixel 20 of
+       column 3 arrive every four cycles, with the pair gate opening and
+       closing between them. The copy reads the mask flops through the ring
+       side's multiplexer and gates, writes and clocks nothing in
+       ``clk_tdc``, so every hit's check at E5 uses the stored mask. The
+       mask holds still because the busy handshake keeps writes out.
+     - none
+     - None needed: the rule holds because the copy only reads the stored
+       mask.
+     - bench ``readback``: ``MASK`` snapshots during hits to masked and
+       unmasked pixels of that word, with exact hit counts
+   * - RB-15
+     - The master writes ``WALK[7]`` and sends a snapshot of it right
+       behind. The snapshot comes back busy while the write's transfer is in
+       flight, and once repeated it is accepted only after the write's
+       acknowledge, which is toggled after the table write. A snapshot
+       followed by a write is the same case the other way round, and the
+       write cannot reach the table before the copy register is loaded.
+     - none
+     - None needed: the rule holds because both transfers use one
+       handshake, which stays busy until the earlier one's acknowledge has
+       returned.
+     - bench ``readback``: a write and a snapshot of one register back to
+       back in both orders, each repeated until done, ``READBACK`` against
+       the model
+   * - RB-16
+     - ``rst_ser_n`` alone falls 60 ns into a ``MASK`` snapshot. The
+       ``clk_tdc`` handshake is reset only from ``clk_tdc`` and
+       ``clk_ring``, so the copy goes on and ``READBACK`` holds the mask.
+       With all three resets together the ring reset clears ``READBACK``
+       and the snapshot is lost, as the table Resets and snapshots gives.
+     - none
+     - None needed: the rule holds because each handshake is cleared only
+       by the resets of its own two domains.
+     - bench ``readback``: a reset of the other domain during snapshots of
+       each register, and all three resets together
+   * - RB-17
+     - ``rst_tdc_n`` rises, and byte 6 of a ``SPLIT_LOW`` snapshot passes
+       the target on the first ``clk_ring`` edge on which the ring side's
+       synchronizer shows ``clk_tdc`` out of reset. The synchronizer needs
+       at least one ``clk_ring`` period after the pin, while the ``clk_tdc``
+       domain left reset on its second edge, 13 ns after the pin, and the
+       request still passes three flops. The destination is running and the
+       snapshot returns 17 (0 for ``MASK``, 32 for ``SPLIT_HIGH``).
+     - none
+     - None needed: the rule holds because the ring side sees the release
+       after the ``clk_tdc`` domain has left reset.
+     - bench ``readback``: snapshots of ``MASK`` and both split taps whose
+       byte 6 passes in each of the first three cycles after the release
+   * - RB-18
+     - ``rst_ring_n`` is released while the master is in the middle of a
+       snapshot frame. Every node leaves reset on the same edge and passes
+       on only what it receives after it, so each sees a run shorter than
+       seven bytes, and none starts a snapshot or sets STATUS bit 5.
+       ``READBACK`` reads 0. The first whole frame ends at its target at
+       least eight cycles after the release, long after the destinations'
+       synchronizers of the ring reset read high.
+     - none
+     - None needed: the rule holds because a run of another length has no
+       effect.
+     - bench ``readback``: ``rst_ring_n`` released at each byte of a
+       snapshot frame, then a read of ``READBACK`` and a repeated snapshot
+   * - RB-19
+     - ``rst_ring_n`` falls 10 ns after the request of an ``AGE_LIMIT``
+       snapshot toggles, before ``clk_ser`` has seen it. The destination can
+       capture the cleared payload with the copy flag at 0, which makes it a
+       write of the cleared address and data. The write waits three settling
+       edges, and the destination's synchronizer of the ring reset reads low
+       within three ``clk_ser`` edges of the clear, so the write is dropped
+       like any write whose payload the reset cleared.
+     - none
+     - None needed: the rule holds because a ring reset can only turn a
+       copy into a write, and writes keep their three settling edges. A
+       flag cleared after the capture is RB-1.
+     - bench ``readback``: ``rst_ring_n`` half a ring period after each
+       edge around the request of ``MASK`` and ``AGE_LIMIT`` snapshots,
+       after which no word is discarded and every mask is unchanged
