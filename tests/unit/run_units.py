@@ -33,6 +33,10 @@ UNITS = {
         "files": ["tests/unit/eoc_drop_collisions_tb.sv"],
         "seeds": [1, 2, 3],
     },
+    "eoc_stale_rule_tb": {
+        "files": ["tests/unit/eoc_stale_rule_tb.sv"],
+        "seeds": [1],
+    },
     "eoc_ring_chain_tb": {
         "files": ["tests/unit/eoc_ring_chain_tb.sv"],
         "seeds": [1, 2, 3],
