@@ -63,10 +63,12 @@ domains running. Its effect at the ports:
      - Gray counts restart at 0. Pixel masks return to 0 (no pixel masked)
        and the split taps to their defaults. Hit counters and drop counters
        return to 0. Every FIFO is flushed, so words not yet read are lost
-       without a drop count. ``col_ack`` keeps its level. After release the
-       block ignores ``col_req`` for three ``clk_tdc`` edges, then
-       acknowledges and drops every hit whose request it sees before the
-       Gray count reaches 1024 (the post-reset window, 6.6 us), counting
+       without a drop count. Hits that were acknowledged but not yet written
+       to a FIFO (in the hit buffers and in the front end's stages E3 to E5)
+       are lost as well, without a count. ``col_ack`` keeps its level. After
+       release the block ignores ``col_req`` for three ``clk_tdc`` edges,
+       then acknowledges and drops every hit whose request it sees before
+       the Gray count reaches 1024 (the post-reset window, 6.6 us), counting
        each as a drop of its column.
    * - ``rst_ser_n``
      - ``lane_valid`` and ``rd_valid`` fall. Lane buffers, skid buffers and
@@ -486,8 +488,9 @@ Requests that meet
    * - case
      - outcome
    * - both columns of a pair have a word for the FIFO in one cycle
-     - the column not written last goes first, the other one cycle later;
-       a single waiting column is written at once
+     - the column not written or dropped as stale last goes first, the
+       other one cycle later; a single waiting column is written or dropped
+       at once
    * - a ring mask write and a hit on the same pixel
      - the write takes effect on one ``clk_tdc`` edge. A hit whose mask
        check happens on that edge or earlier uses the old mask, a later one

@@ -73,8 +73,9 @@ crossing:
 * Each side is cleared by its own domain's reset asynchronously, and by the
   other domain's reset synchronously: the other reset is brought into the
   side's clock through a two-flop synchronizer (``eoc_sync``), and while it
-  reads low the side holds its crossing state (pointers, toggles, marks) at
-  the reset values and accepts no new transfer.
+  reads low the side holds its crossing state (pointers, toggles, mark
+  registers and mark toggles) at the reset values and accepts no new
+  transfer.
 * Data that crosses (Gray pointers, toggles, Gray counts) passes a
   three-flop synchronizer. The receiving side therefore always sees the
   other side's reset no later than the cleared values that the reset
@@ -87,6 +88,11 @@ after the synchronized ``rst_ser_n`` reads low, so the pair arbiter and the
 hit buffer see a clean change of the full flag. A FIFO is thus flushed by
 either reset, and writes and reads start again only when both sides are out
 of reset, which avoids stale words after a one-sided reset (DR-01).
+
+The hit buffers and their mark counts are no crossing state. They keep
+running through a ``clk_ser`` reset, so a hit that waits in a buffer across a
+long reset is dropped by its mark count when the FIFO takes words again,
+whatever its 12-bit age reads (design review R4-3).
 
 Minimum reset length. A reset must reach every side of every crossing. The
 slowest receiving clock is ``clk_ring`` (50 ns): two edges of its
@@ -195,8 +201,10 @@ Each buffer entry also holds a two-bit count of the marks (see Marks) that
 it has seen while waiting, cleared when the entry is written and saturating
 at two. It counts in every cycle with count A's low ten bits at zero, also
 while ``clk_ser`` is in reset, because a hit can wait in the buffer then as
-well. The pair gate stays open while the buffer holds an entry, so no mark
-is missed.
+well. An entry written on the edge that ends such a cycle starts at zero,
+because the clear wins, so an entry counts only the marks of the cycles in
+which it waited (design review R4-7). The pair gate stays open while the
+buffer holds an entry, so no mark is missed.
 
 Column pair
 -----------
@@ -225,21 +233,30 @@ below.
 The mark count keeps the 12-bit age exact however long the FIFO stays full.
 Two marks lie 1024 periods apart, so an entry that has seen two has waited
 at least 1025 periods and is past the bound in any case. An entry that has
-seen fewer has waited at most 2049 periods, and it entered the buffer at
-most 1005 periods after its leading count when the periphery keeps to the
-interface's 1000 periods, so its true age is below 3055 and the difference
-modulo 4096 is its age.
+seen fewer is checked for the last time at most 2047 cycles after the cycle
+in which it entered, and it entered at most 1007 counts after its leading
+count when the periphery keeps to the interface's 1000 periods, so its true
+age is at most 3054 and the difference modulo 4096 is its age.
 
-The rule drops only hits that waited. A hit whose request comes within 1000
-periods of its leading edge is ready for the FIFO after E5, in a cycle whose
-count A is at most 1006 past its leading count (E0 follows the toggle
-within one period). Behind the other column of its pair it waits at most
-one more cycle, so its age at the write is at most 1007. A hit that finds
-its FIFO able to take it is thus never dropped as stale, and a stale drop
-means that the hit waited at least 9 periods behind a full FIFO or a
-``clk_ser`` reset. A hit requested later than the interface allows can be
-dropped as soon as it is chosen, and one requested more than about 2000
-periods late can be written with a wrong age.
+The rule drops only hits that waited. E0 follows the toggle within one
+period plus the synchronizer's sampling window, so a hit whose request comes
+within 1000 periods of its leading edge is ready for the FIFO after E5 in a
+cycle whose count A is at most 1007 past its leading count. For example, a
+hit at tap 31 of the cycle with count n whose request reaches the pin 1000
+periods later, 0.2 ns before the edge that starts count n + 1001, is sampled
+only by the next edge and enters the buffer at count n + 1007 (design
+review R4-1). Behind the other column it is written one cycle later, at age
+1008, 8 periods below the bound. A hit waits behind at most three earlier
+entries of its column and four of the other, so a hit requested in time
+whose FIFO takes a word in every cycle is written at age 1014 at most. The
+bound is reached when the pair drains full buffers after a ``clk_ser``
+reset (design review R4-2). A hit
+that finds its FIFO able to take it is thus never dropped as stale, and a
+stale drop of a hit requested in time means that its FIFO could not take a
+word in at least two cycles while the hit waited. A hit requested later
+than the interface allows can be dropped as soon as it is chosen, and one
+requested more than about 2000 periods late can be written with a wrong
+age.
 
 The pair clock gate (``eoc_clock_gate``) is enabled by the pair enable
 register, which loads at E2 the OR of: either column's pending flag, any
@@ -251,8 +268,10 @@ the write has been made.
 
 Marks. Every 1024 periods (count A's low ten bits at zero) each FIFO's
 write pointer is copied into a mark register on the ungated clock, also
-when the FIFO is stalled, and a mark toggle crosses to ``clk_ser``. The
-read side keeps, for each FIFO, the number of words ahead of each of the
+when the FIFO is stalled, and a mark toggle crosses to ``clk_ser``. The copy
+is taken on the edge that ends the marked cycle, before that edge's write, so
+a word written on that edge is not ahead of the mark (design review R4-7).
+The read side keeps, for each FIFO, the number of words ahead of each of the
 three most recent marks, decremented by every read. A word read while the
 count for the third most recent mark is above zero was written at least
 2048 periods ago and is stale, whatever its count says (second review,
@@ -273,16 +292,22 @@ latest.
 The 12-bit comparison is exact while a word's age from its leading count is
 below 4096 when it is judged, so the age at the FIFO write must stay below
 4096 - 3076 = 1020 periods. We drop at 1016 (see Column pair), which keeps
-4 periods for the tolerance of the two clocks and leaves 9 above the latest
-write of a hit that meets the interface's request limit.
+4 periods for the tolerance of the two clocks. It leaves 8 periods above the
+write at age 1008 of a hit that meets the interface's request limit, and 2
+above the 1014 of such a hit behind a backlog of seven entries.
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - periods
-   * - leading count to the latest FIFO write of a hit requested in time
+   * - leading count to the first cycle after E5 of a hit requested in time
      - 1007
+   * - leading count to its FIFO write behind the other column
+     - 1008
+   * - leading count to its FIFO write behind three entries of its column and
+       four of the other, with a word taken in every cycle
+     - 1014
    * - stale at the FIFO write from
      - 1016
    * - longest stay in the FIFO of a word that the marks do not discard
