@@ -249,13 +249,18 @@ and holds.
        holds, since 1008 is below 1016. The mark-count paragraph's "at most
        1005 periods" does not match the 1006 of the next paragraph either.
      - low
-     - The specification should say that E0 follows the toggle within one
-       period plus the sampling window, and give 1007 for a hit ready after
-       E5, 1008 at the write and 8 periods to spare. The entry then comes at
-       most 1007 counts after the leading count and its last check with one
-       mark 2047 cycles later, so its true age is at most 3054 and the
-       conclusion stands.
-     - open
+     - The specification's section Column pair now says that E0 follows the
+       toggle within one period plus the sampling window, with this case as
+       its example, and gives 1007 for a hit ready after E5 and 1008 at the
+       write, 8 periods below the bound; the Marks section and its table say
+       the same. The mark-count paragraph now has the entry at most 1007
+       counts after the leading count and its last check with one mark 2047
+       cycles later, so its true age is at most 3054.
+     - closed. Unit test of the stale-hit rule: a request at the limit is
+       written at age 1006 or 1007 alone, by the edge that samples it, and
+       at 1008 behind the other column; an entry pushed on a mark edge keeps
+       one mark up to 2047 cycles after it entered. The same test fails on a
+       request synchronizer one flop longer.
    * - R4-2
      - After a ``clk_ser`` reset the FIFO is empty and the pair drains eight
        buffered hits, one per cycle. Two cycles in, column 1 holds three
@@ -265,13 +270,16 @@ and holds.
        "behind the other column of its pair it waits at most one more cycle"
        leaves out the entries of its own column.
      - low
-     - The Column pair section should say that a hit waits behind at most
+     - The Column pair section now says that a hit waits behind at most
        three earlier entries of its column and four of the other, so a hit
        requested in time whose FIFO takes a word every cycle is written at
-       age 1014 at most. A stale drop of such a hit then means that its FIFO
-       could not take a word in at least two cycles while it waited, not
-       nine.
-     - open
+       age 1014 at most, and that a stale drop of such a hit means that its
+       FIFO could not take a word in at least two cycles while it waited.
+       The Marks section's margin and table give 1014 as well.
+     - closed. Unit test of the stale-hit rule: this case after a
+       ``clk_ser`` reset, with X written at age 1014 (1013 when sampled at
+       once) behind three entries of its column and four of the other. The
+       same test fails with the bound lowered to 1014.
    * - R4-3
      - Column 4 holds a hit with leading count 95, entered at count 100,
        and ``rst_ser_n`` stays low for 30 us (4650 periods). After the
@@ -284,11 +292,16 @@ and holds.
        mark counts, that would keep them at zero and write a hit whose true
        age is 4655.
      - low
-     - The crossing rule's list should read "pointers, toggles, mark
-       registers and mark toggles", and the specification should say that
-       the hit buffers and their mark counts are no crossing state and keep
-       running through a ``clk_ser`` reset.
-     - open
+     - The crossing rule's list in the specification's section Resets now
+       reads "pointers, toggles, mark registers and mark toggles", and the
+       section says that the hit buffers and their mark counts are no
+       crossing state and keep running through a ``clk_ser`` reset, as the
+       RTL does.
+     - closed. Unit test of the stale-hit rule: this case with leading
+       count 93, in the buffer from count 100 and ``clk_ser`` in reset for
+       4650 periods; the entry sees its second mark at count 2049 during the
+       reset and is dropped at an age that reads 556. The same test fails on
+       a mark count gated by the running ``clk_ser``.
    * - R4-4
      - Pair 1's FIFO is full from count 100 to count 5000 while the lanes
        stall, and column 2's buffer holds four hits with leading counts near
@@ -316,10 +329,14 @@ and holds.
        leading count from after the release. The rule holds. The interface's
        row for ``rst_tdc_n`` names only the flushed FIFOs as losing words.
      - low
-     - None needed for the rule. The interface's row for ``rst_tdc_n``
-       should add that hits in the hit buffers and in stages E3 to E5 are
-       lost as well, without a count.
-     - open
+     - None needed for the rule. The interface's row for ``rst_tdc_n`` now
+       adds that hits in the hit buffers and in stages E3 to E5 are lost as
+       well, without a count.
+     - closed. Unit test of the stale-hit rule: a ``clk_tdc`` reset with
+       three and two buffered hits and hits at E3 and E4 gives no pop and no
+       event after it, and the next two hits are the first words. The same
+       test fails on a hit buffer and stages E3 and E4 that keep their hits
+       through a ``clk_tdc`` reset.
    * - R4-6
      - After a ``clk_tdc`` reset a hit seen at count 1023 is dropped at E5
        with ``ev_drop`` and no ``ev_hit``. It never enters the buffer and
@@ -341,11 +358,17 @@ and holds.
        ahead, it is discarded only after 2048 periods in the FIFO. The rule
        holds in every reading.
      - low
-     - The specification should say that the clear wins, so that an entry
-       counts only the marks of cycles in which it waited, and that the
-       FIFO's mark taken on the edge of a write does not include that word,
-       as the Marks section assumes.
-     - open
+     - The RTL already does both. The specification's section Column front
+       end now says that the clear wins, so that an entry counts only the
+       marks of cycles in which it waited, and the Marks section that the
+       FIFO's mark taken on the edge of a write does not include that word.
+     - closed. Unit test of the stale-hit rule: an entry pushed on the edge
+       that ends the marked cycle shows two marks from 2049 cycles after
+       that cycle, one pushed an edge earlier from 1025 cycles after; a word
+       written on that edge is not ahead of the mark at the read side, one
+       written an edge earlier is. The same test fails on a push that loses
+       to the mark, and on a mark register that takes its own edge's
+       write.
    * - R4-8
      - A hit with leading count 3100 enters the buffer at count 10 (4106
        modulo 4096) behind a full FIFO. At count 19 its age reads
@@ -355,7 +378,10 @@ and holds.
      - none
      - None needed: the rule holds because the mark count keeps the true
        age below 4096 at every check.
-     - open
+     - closed. Unit test of the stale-hit rule: two hits with leading count
+       3100 that enter on the edge that loads count 19, written at age 1015
+       in the cycle with count 19 and dropped at 1016 in the next. The same
+       test fails on an age that does not wrap at 4096.
    * - R4-9
      - After a long stall pair 2's FIFO frees one word per read. Column 4
        was written last, and both columns hold four stale entries. The
@@ -368,10 +394,14 @@ and holds.
        last, so column 5 would go first again, against the specification's
        "as if it had been written".
      - low
-     - The interface's row should read "the column not written or dropped
-       as stale last goes first" and "a single waiting column is written or
-       dropped at once".
-     - open
+     - The RTL already alternates on stale drops. The interface's row now
+       reads "the column not written or dropped as stale last goes first"
+       and "a single waiting column is written or dropped at once".
+     - closed. Unit test of the stale-hit rule: a lone stale hit dropped in
+       the cycle after it enters, eight stale heads after a stall dropped
+       alternately with one ``ev_drop`` each on their own column, and every
+       choice between two waiting columns checked against the last pop. The
+       same test fails when a stale drop leaves the last column unchanged.
    * - R4-10
      - Column 2's buffer holds four entries behind a full FIFO. At count
        1300 the FIFO takes a word and the arbiter drops column 2's head
@@ -448,7 +478,12 @@ and holds.
      - None needed: the rule holds because a word written at age 1015 or
        less stays at most 3076 periods and is judged at 4091 at most, below
        4096 for every ``AGE_LIMIT`` up to 2048.
-     - open
+     - closed. No test of its own: both outcomes follow from two rules
+       that are tested apart, and the hit buffers' bound does not depend on
+       ``AGE_LIMIT``. The read-side unit test checks the ``AGE_LIMIT - 8``
+       and ``AGE_LIMIT + 8`` bounds at limits of 0, 300, 2047 and 2048, and
+       the pair unit test the bound of 1016 at the FIFO write and the
+       discard of words written before the third most recent mark.
    * - R4-15
      - In the Marks derivation 4096 - 3076 = 1020 and 1020 - 1016 = 4, and a
        word written at age 1015 is judged at 4091 at most. The 3076 already
