@@ -216,8 +216,9 @@ Found during implementation
        hit-buffer entry has seen two marks, is dropped there and counted as
        a drop. The mark rule keeps a word in the FIFO at most 3076 periods,
        so every written word is judged below an age of 4096. A hit requested
-       within the interface's 1000 periods is written at an age of 1007 at
-       most and is dropped only after waiting behind a full FIFO.
+       within the interface's 1000 periods is written at an age of 1008 at
+       most on its own and 1014 behind a full backlog (R4-1, R4-2), and is
+       dropped only after waiting behind a full FIFO.
      - bench ``overload``: hits held in full hit buffers behind full FIFOs
        for about 4700 periods; pair unit test at the bound
 

@@ -217,8 +217,9 @@ The pointers are nine bits wide (eight address bits and a wrap bit) and
 cross in Gray code through three-flop synchronizers.
 
 The pair arbiter alternates when both columns hold a word: the column not
-written last goes first. A single waiting column is written at once, on
-the edge after its hit enters the buffer (E6).
+written or dropped as stale last goes first. A single waiting column is
+written or dropped at once, on the edge after its hit enters the buffer
+(E6).
 
 Stale hits. At the FIFO write the arbiter checks the hit that it has
 chosen. The hit is stale when its age, count A minus its leading count
@@ -292,7 +293,7 @@ latest.
 The 12-bit comparison is exact while a word's age from its leading count is
 below 4096 when it is judged, so the age at the FIFO write must stay below
 4096 - 3076 = 1020 periods. We drop at 1016 (see Column pair), which keeps
-4 periods for the tolerance of the two clocks. It leaves 8 periods above the
+a margin of 4 periods (design review R4-15). It leaves 8 periods above the
 write at age 1008 of a hit that meets the interface's request limit, and 2
 above the 1014 of such a hit behind a backlog of seven entries.
 

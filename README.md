@@ -35,7 +35,8 @@ entry has seen two marks, is dropped there and counted as a drop, so that no
 word older than the 12-bit count can show is delivered. `2caf95d` changed
 only a comment. The rule had its own review (R4-1 to R4-15 in the design
 review). The collisions of R4-10 and R4-11 were found to be counted already
-and are covered by a directed unit test. Line and branch coverage are
+and are covered by a directed unit test, and the bounds and corner cases of
+R4-1 to R4-9 by another (`eoc_stale_rule_tb`). Line and branch coverage are
 checked in CI.
 
 The partition holds 1,114,662 um2 of cells and SRAMs after routing (run
