@@ -67,6 +67,7 @@ function_lane() {
     --out "$out/partition-function"
   step top-function 60 signoff run signoff/eoc_top.toml --only lock,design,bench,coverage,mutants -j "$half" \
     --out "$out/top-function"
+  step units 10 python3 tests/unit/run_units.py --jobs "$half"
   step target-cases 15 python3 tests/targets/run_cases.py
   step stage-cases 5 bash tests/cases/stage/run_cases.sh
   step antenna-cases 5 bash tests/cases/antenna/run_cases.sh
