@@ -54,6 +54,10 @@ def main():
     if outputs_there and stamp.exists() and stamp.read_text().strip() == key:
         print(f"stage {args.name}: inputs unchanged, kept")
         return 0
+    # STAGE_CHECK_ONLY=1 reports a stage that would run and stops there
+    if os.environ.get("STAGE_CHECK_ONLY"):
+        print(f"stage {args.name}: inputs changed or outputs missing, would run")
+        return 1
 
     stamp.unlink(missing_ok=True)
     print(f"stage {args.name}: running, log {log}", flush=True)
