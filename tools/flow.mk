@@ -22,8 +22,9 @@ PNR_CMD       = $(PNR_TOOL) -threads $(FLOW_THREADS) -exit
 # -max_skew bounds it, and its routing reserve counts into that bound
 export CTS_SKEW_ARGS ?= -max_skew 0.3
 
-# Equivalence of the last netlist with the RTL
+# Equivalence of the last netlist with the RTL, and of an ECO's netlist with its patched synthesis
 EQUIV_CMD     = tools/eqcheck.sh
+ECO_EQUIV_CMD = tools/eco_eqcheck.sh
 
 # Hand-off constraints: each budget's reference arrival is read in OpenROAD, the timer that
 # sign-off runs. laypnr's own clock arrivals at the top's reference registers lie up to 5 ps from
