@@ -12,6 +12,7 @@ include tools/flow.mk
 include scripts/targets.mk
 include scripts/formal.mk
 include scripts/antenna.mk
+include scripts/eco.mk
 
 PYTHON ?= python3
 STAGE  := $(PYTHON) scripts/stage.py
