@@ -1,0 +1,2 @@
+r3	changed	D:proof
+patch_cells	6

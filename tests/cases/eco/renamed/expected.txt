@@ -1,0 +1,3 @@
+registers_changed	0
+registers_new	0
+solver_pairs	0

@@ -1,0 +1,2 @@
+registers_changed	0
+endpoints_proved_equal	2

@@ -1,0 +1,2 @@
+r3	changed	D:undecided
+endpoints_undecided	1
