@@ -1,0 +1,130 @@
+# Functional ECO of the routed partition: the patch's cones on the released layout
+source $::env(FLOW_DIR)/eoc_partition/setup.tcl
+source $::env(FLOW_DIR)/tree_reports.tcl
+foreach script {patch.tcl stitch.tcl figures.tcl} {
+  source $::env(FLOW_DIR)/eco/$script
+}
+set base $::env(ECO_BASE)
+set reports $::env(REPORTS_DIR)
+set ::eco_max_fanout 8
+set ::eco_clock_taps {}
+set ::eco_taps {}
+set ::eco_new_cells [dict create]
+
+load_design $base/6_final.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# released timing
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $base/5_3_eco_$corner.spef
+}
+budgets_follow_wires
+set before [corner_slacks]
+set figures [dict create]
+dict for {name value} $before {
+  dict set figures ${name}_before_ns $value
+}
+
+set start [start_cells]
+set snapshot [layout_snapshot]
+set dead_before [dead_gates $start]
+set fillers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  incr fillers [[$inst getMaster] isFiller]
+}
+remove_fillers
+global_route -start_incremental
+
+# patch
+set patch [read_patch $::env(ECO_PATCH)]
+set cells [create_patch $patch]
+foreach inst $cells {
+  dict set ::eco_new_cells [$inst getName] 1
+}
+place_patch $patch $cells
+set states [lock_start_cells $start]
+detailed_placement
+set changed [connect_patch $patch]
+set flops [lmap inst $cells {expr {[is_scan_flop $inst] ? $inst : [continue]}}]
+set stitched [stitch_new_flops $flops]
+global_connect
+
+# repair of the new cells and nets
+set new_nets [dict create]
+foreach record [dict get $patch net] {
+  dict set new_nets [lindex $record 0] 1
+}
+foreach tap $::eco_taps {
+  dict set new_nets [[[[[ord::get_db_block] findInst [lindex $tap 0]] findITerm X] getNet] getName] 1
+}
+set marked [protect_start $start $new_nets]
+estimate_parasitics -placement
+repair_design
+set repair_options {-skip_cell_moves -skip_placing_again -skip_last_gasp}
+repair_timing -setup -setup_margin 0.03 {*}$repair_options
+repair_timing -hold -hold_margin 0.05 {*}$repair_options
+detailed_placement
+check_placement -verbose -report_file_name $reports/5_3_eco.check_placement.rpt
+release_start $marked
+
+# route the touched nets
+# The start cells stay locked until the fillers are back, so that diodes of the
+# antenna repair find room without moving them.
+set touched [unroute_touched $snapshot]
+global_connect
+global_route -end_incremental -allow_congestion
+route_in_detail 5_3_eco
+repair_route_antennas 5_3_eco
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+unlock_start_cells $states
+global_connect
+
+extract_routed 5_3_eco
+report_stage 5_3_eco
+report_clock_trees 5_3_eco
+save_stage 5_3_eco
+
+# figures
+set after [corner_slacks]
+dict for {name value} $after {
+  dict set figures ${name}_after_ns $value
+}
+set changes [cell_changes $start]
+set placed_fillers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  incr placed_fillers [[$inst getMaster] isFiller]
+}
+set dead [lmap name [dead_gates $start] {expr {$name in $dead_before ? [continue] : $name}}]
+dict set figures patch_cells [llength $cells]
+dict set figures cells_added [llength [dict get $changes added]]
+dict set figures cells_removed [llength [dict get $changes removed]]
+dict set figures start_cells_moved [llength [dict get $changes moved]]
+dict set figures start_cells_resized [llength [dict get $changes resized]]
+dict set figures fillers_removed $fillers
+dict set figures fillers_placed $placed_fillers
+dict set figures nets_unrouted [llength $touched]
+dict set figures pins_reconnected [llength $changed]
+dict set figures flops_stitched [llength $stitched]
+dict set figures tap_buffers [llength $::eco_taps]
+dict set figures gates_without_loads [llength $dead]
+write_figures $reports/eco_figures.tsv $figures
+write_list $reports/eco_cells.tsv "cell\tchange" [concat \
+  [lmap name [dict get $changes added] {list $name added}] \
+  [lmap name [dict get $changes removed] {list $name removed}] \
+  [lmap name [dict get $changes moved] {list $name moved}] \
+  [lmap name [dict get $changes resized] {list $name resized}] \
+  [lmap name $dead {list $name "no load"}]]
+write_list $reports/eco_scan.tsv "flop\tafter\tbefore" $stitched
+write_list $reports/eco_clock_taps.tsv "flop\tleaf net\tdistance um" $::eco_clock_taps
+write_list $reports/eco_taps.tsv "buffer\tnet\tload handed over" $::eco_taps
+trace_chains {0 1 2 3 4 5 6 7} $reports/scan_chains.tsv
+
+check_flow_rules 5_3_eco {R0 MX}
+check_routed 5_3_eco
+foreach figure {cells_removed start_cells_moved start_cells_resized} {
+  if {[dict get $figures $figure] > 0} {
+    error "eco: $figure is [dict get $figures $figure], see $reports/eco_cells.tsv"
+  }
+}
