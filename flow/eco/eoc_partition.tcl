@@ -1,13 +1,22 @@
 # Functional ECO of the routed partition: the patch's cones on the released layout
 source $::env(FLOW_DIR)/eoc_partition/setup.tcl
 source $::env(FLOW_DIR)/tree_reports.tcl
-foreach script {patch.tcl stitch.tcl figures.tcl} {
+foreach script {patch.tcl clocks.tcl stitch.tcl figures.tcl} {
   source $::env(FLOW_DIR)/eco/$script
 }
 set base $::env(ECO_BASE)
 set reports $::env(REPORTS_DIR)
 set ::eco_max_fanout 8
+# A new flop takes an existing clock leaf only within this many microns of its driver;
+# farther ones get a new leaf driver of their own
+set ::eco_clock_reach 50
+# The same for a new pin on a signal of the layout, and the setup slack in ns that
+# such a signal must keep to take another load
+set ::eco_data_reach 100
+set ::eco_slack_margin 0.1
+set ::eco_tap_nets [dict create]
 set ::eco_clock_taps {}
+set ::eco_clock_leaves {}
 set ::eco_taps {}
 set ::eco_new_cells [dict create]
 
@@ -51,16 +60,24 @@ set flops [lmap inst $cells {expr {[is_scan_flop $inst] ? $inst : [continue]}}]
 set stitched [stitch_new_flops $flops]
 global_connect
 
-# repair of the new cells and nets
-set new_nets [dict create]
-foreach record [dict get $patch net] {
-  dict set new_nets [lindex $record 0] 1
-}
-foreach tap $::eco_taps {
-  dict set new_nets [[[[[ord::get_db_block] findInst [lindex $tap 0]] findITerm X] getNet] getName] 1
-}
-set marked [protect_start $start $new_nets]
+# design rules of the new nets
+set marked [protect_start $start [lindex $snapshot 1]]
 estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# route the touched nets
+set touched [unroute_touched $snapshot]
+global_route -end_incremental -allow_congestion
+route_in_detail 5_3_eco
+
+# timing repair on the extracted wires
+# On placement estimates the start's own paths show misses that its extraction does not,
+# and the repair, which may not touch them, then gives up on the new paths as well. So
+# timing is repaired once the new nets are routed, and the nets it touches are routed again.
+extract_routed 5_3_eco
+set routed [layout_snapshot]
+global_route -start_incremental
 repair_design
 set repair_options {-skip_cell_moves -skip_placing_again -skip_last_gasp}
 repair_timing -setup -setup_margin 0.03 {*}$repair_options
@@ -68,14 +85,13 @@ repair_timing -hold -hold_margin 0.05 {*}$repair_options
 detailed_placement
 check_placement -verbose -report_file_name $reports/5_3_eco.check_placement.rpt
 release_start $marked
-
-# route the touched nets
-# The start cells stay locked until the fillers are back, so that diodes of the
-# antenna repair find room without moving them.
-set touched [unroute_touched $snapshot]
-global_connect
+lappend touched {*}[unroute_touched $routed]
 global_route -end_incremental -allow_congestion
 route_in_detail 5_3_eco
+
+# antennas and fillers
+# The start cells stay locked until the fillers are back, so that the antenna repair's
+# diodes find room without moving them.
 repair_route_antennas 5_3_eco
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 unlock_start_cells $states
@@ -104,10 +120,11 @@ dict set figures start_cells_moved [llength [dict get $changes moved]]
 dict set figures start_cells_resized [llength [dict get $changes resized]]
 dict set figures fillers_removed $fillers
 dict set figures fillers_placed $placed_fillers
-dict set figures nets_unrouted [llength $touched]
+dict set figures nets_unrouted [llength [lsort -unique $touched]]
 dict set figures pins_reconnected [llength $changed]
 dict set figures flops_stitched [llength $stitched]
 dict set figures tap_buffers [llength $::eco_taps]
+dict set figures clock_leaf_drivers [llength $::eco_clock_leaves]
 dict set figures gates_without_loads [llength $dead]
 write_figures $reports/eco_figures.tsv $figures
 write_list $reports/eco_cells.tsv "cell\tchange" [concat \
@@ -119,6 +136,7 @@ write_list $reports/eco_cells.tsv "cell\tchange" [concat \
 write_list $reports/eco_scan.tsv "flop\tafter\tbefore" $stitched
 write_list $reports/eco_clock_taps.tsv "flop\tleaf net\tdistance um" $::eco_clock_taps
 write_list $reports/eco_taps.tsv "buffer\tnet\tload handed over" $::eco_taps
+write_list $reports/eco_clock_leaves.tsv "driver\tcell\tinput net\tcopy of\tflops" $::eco_clock_leaves
 trace_chains {0 1 2 3 4 5 6 7} $reports/scan_chains.tsv
 
 check_flow_rules 5_3_eco {R0 MX}

@@ -68,9 +68,9 @@ proc unlock_start_cells {states} {
   }
 }
 
-# Repairs may change only what the patch brought: every start cell and every net that
-# the patch did not make is set dont_touch. Returns what was marked, for release_start.
-proc protect_start {start new_nets} {
+# Repairs may change only what the patch brought: every start cell and every net of the
+# start (start_nets, a dict by name) is set dont_touch. Returns what was marked, for release_start.
+proc protect_start {start start_nets} {
   set block [ord::get_db_block]
   set marked {}
   foreach inst [$block getInsts] {
@@ -80,7 +80,7 @@ proc protect_start {start new_nets} {
     }
   }
   foreach net [$block getNets] {
-    if {![dict exists $new_nets [$net getName]] && ![$net isDoNotTouch]} {
+    if {[dict exists $start_nets [$net getName]] && ![$net isDoNotTouch]} {
       $net setDoNotTouch 1
       lappend marked $net
     }

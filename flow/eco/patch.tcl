@@ -58,14 +58,14 @@ proc load_count {net} {
 }
 
 # Nets that repeat a net through buffers and inverters, each with its parity (1 where
-# inverted); with delays 1 also through the delay cells of hold repair
+# inverted) and its depth in cells; with delays 1 also through the delay cells of hold repair
 proc repeated_nets {net {delays 0}} {
-  set found [list [list $net 0]]
+  set found [list [list $net 0 0]]
   set seen [dict create [$net getName] 1]
-  set queue [list [list $net 0]]
+  set queue [list [list $net 0 0]]
   while {[llength $queue]} {
     set queue [lassign $queue item]
-    lassign $item current parity
+    lassign $item current parity depth
     foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
@@ -83,8 +83,8 @@ proc repeated_nets {net {delays 0}} {
       }
       if {$output != "NULL" && ![dict exists $seen [$output getName]]} {
         dict set seen [$output getName] 1
-        lappend found [list $output $next]
-        lappend queue [list $output $next]
+        lappend found [list $output $next [expr {$depth + 1}]]
+        lappend queue [list $output $next [expr {$depth + 1}]]
       }
     }
   }
@@ -144,10 +144,26 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Of the given nets, the one nearest to a place that can take another load. Where some
+# Worst setup slack through a net's driver, in ns
+proc net_slack {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      return [expr {[llength $pin] ? [get_property $pin slack_max] : 1e30}]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set port [get_ports -quiet [$bterm getName]]
+    return [expr {[llength $port] ? [get_property $port slack_max] : 1e30}]
+  }
+  return 1e30
+}
+
+# Of the given nets, the nearest to a place within a reach (in database units) that can
+# take another load without slowing a path that has under the slack margin. Where some
 # already feed the given pin of registers (a reset or scan enable), only those count,
 # since their arrival already suits that pin's hold check.
-proc nearest_with_room {nets place limit {pin ""}} {
+proc nearest_with_room {nets place limit {pin ""} {reach ""}} {
   if {$pin ne ""} {
     set feeding {}
     foreach net $nets {
@@ -162,104 +178,96 @@ proc nearest_with_room {nets place limit {pin ""}} {
       set nets $feeding
     }
   }
-  set best ""
-  set best_distance ""
+  set ranked {}
   foreach net $nets {
-    if {[load_count $net] >= $limit} {
-      continue
-    }
     set from [net_place $net]
-    if {$from eq ""} {
-      continue
-    }
-    set gap [distance $from $place]
-    if {$best eq "" || $gap < $best_distance} {
-      set best $net
-      set best_distance $gap
+    if {$from ne "" && [load_count $net] < $limit} {
+      lappend ranked [list [distance $from $place] $net]
     }
   }
-  return $best
+  foreach item [lsort -real -index 0 $ranked] {
+    lassign $item gap net
+    if {$reach ne "" && $gap > $reach} {
+      break
+    }
+    if {$reach eq "" || [net_slack $net] >= $::eco_slack_margin} {
+      return $net
+    }
+  }
+  return ""
 }
 
-# The net that a pin at a place takes for a reference: new nets as they are, the
-# layout's signals from their nearest repeated copy with room for the load
+# The net that a pin at a place takes for a reference: new nets as they are, and the
+# layout's signals from their nearest repeated copy that has room and slack within the
+# reach. Beyond it the pin goes on a new buffer beside the signal's copy, which later
+# pins of that signal share, so that long new wires hang only on new nets that the
+# repairs may buffer.
 proc resolve_ref {ref place {pin ""}} {
   if {[string match net:* $ref]} {
     return [source_net $ref]
   }
   set root [source_net $ref]
-  set net [nearest_with_room [buffered_nets $root] $place $::eco_max_fanout $pin]
-  if {$net eq ""} {
-    set net [tap_net $root $place]
+  set reach [expr {$::eco_data_reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set net [nearest_with_room [buffered_nets $root] $place $::eco_max_fanout $pin $reach]
+  if {$net ne ""} {
+    return $net
   }
-  return $net
+  set key "[$root getName] $pin"
+  if {![dict exists $::eco_tap_nets $key]} {
+    dict set ::eco_tap_nets $key [tap_net $root $place $pin]
+  }
+  return [dict get $::eco_tap_nets $key]
 }
 
-# Where every copy of a signal has its full fanout, the nearest copy hands one load to a
-# new buffer, whose output then takes the new loads. The load with the most setup slack
-# is handed over (a scan input where there is one), since it pays the buffer's delay.
-proc tap_net {root place} {
+# A new buffer that repeats a signal for new loads. It takes its input from the nearest
+# copy of the signal that has room and slack, and stands beside that copy's driver.
+# Where every copy is full or late, the nearest copy hands over the load that has the most
+# setup slack (a scan input where there is one), since that load then pays the buffer's delay.
+proc tap_net {root place pin} {
   set block [ord::get_db_block]
-  set net ""
-  foreach member [buffered_nets $root] {
-    if {[string match eco_* [$member getName]]} {
-      continue
-    }
-    set from [net_place $member]
-    if {$from ne "" && ($net eq "" || [distance $from $place] < $gap)} {
-      set net $member
-      set gap [distance $from $place]
-    }
-  }
+  set members [lmap member [buffered_nets $root] {expr {[string match eco_* [$member getName]] ? [continue] : $member}}]
+  set net [nearest_with_room $members $place $::eco_max_fanout $pin 1e12]
   set moved ""
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK" || [dict exists $::eco_new_cells [$inst getName]]} {
-      continue
+  if {$net eq ""} {
+    foreach member $members {
+      set from [net_place $member]
+      if {$from ne "" && ($net eq "" || [distance $from $place] < $gap)} {
+        set net $member
+        set gap [distance $from $place]
+      }
     }
-    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-    set score [expr {[llength $pin] ? [get_property $pin slack_max] : 0.0}]
-    if {$moved eq "" || $score > $best} {
-      set moved $iterm
-      set best $score
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK" || [dict exists $::eco_new_cells [$inst getName]]} {
+        continue
+      }
+      set load_pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set score [expr {[llength $load_pin] ? [get_property $load_pin slack_max] : 0.0}]
+      if {$moved eq "" || $score > $best} {
+        set moved $iterm
+        set best $score
+      }
     }
-  }
-  if {$moved eq ""} {
-    error "eco: [$net getName] has no load to hand to a new buffer"
+    if {$moved eq ""} {
+      error "eco: [$net getName] has no load to hand to a new buffer"
+    }
   }
   set index [llength $::eco_taps]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] eco_tap_$index]
   set output [odb::dbNet_create $block eco_tap_net_$index]
-  set load [$moved getInst]
-  $buffer setLocation {*}[$load getLocation]
+  $buffer setLocation {*}[net_place $net]
   $buffer setPlacementStatus PLACED
-  $moved disconnect
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
-  $moved connect $output
-  dict set ::eco_new_cells [$buffer getName] 1
-  lappend ::eco_taps [list [$buffer getName] [$net getName] "[$load getName]/[[$moved getMTerm] getName]"]
-  return $output
-}
-
-# Leaf nets of a clock below its root (a port, mux or gate) in one polarity (rise or
-# fall at the root), those whose loads are register clock pins
-proc clock_leaves {root edge} {
-  set leaves {}
-  foreach item [repeated_nets [source_net $root]] {
-    lassign $item net parity
-    if {$parity != ($edge eq "fall")} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && [$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend leaves $net
-        break
-      }
-    }
+  set handed -
+  if {$moved ne ""} {
+    set handed "[[$moved getInst] getName]/[[$moved getMTerm] getName]"
+    $moved disconnect
+    $moved connect $output
   }
-  return $leaves
+  dict set ::eco_new_cells [$buffer getName] 1
+  lappend ::eco_taps [list [$buffer getName] [$net getName] $handed]
+  return $output
 }
 
 proc connect_pin {inst pin net} {
@@ -304,14 +312,20 @@ proc create_patch {patch} {
   return $cells
 }
 
-# Starting places: each new cell at the mean of the layout's cells and ports that it
-# joins, and of its new neighbours, found by a few rounds of averaging
+# Starting places by a star model: each net of a new cell stands at the mean of its pins,
+# and each new cell at the mean of its nets, weighted by 1/(pins - 1), so that wide nets
+# such as decoded selects pull little and a gate stays by the register bits it reads.
+# The layout's own cells and ports on these nets stay where they are.
 proc place_patch {patch cells} {
-  set anchors [dict create]
-  set neighbours [dict create]
+  set fixed [dict create]
+  set members [dict create]
   foreach record [dict get $patch pin] {
     lassign $record cell pin ref
-    if {[string match net:* $ref] || [string match clock:* $ref]} {
+    if {[string match clock:* $ref]} {
+      continue
+    }
+    if {[string match net:* $ref]} {
+      dict lappend members $ref $cell
       continue
     }
     # distribution trees such as the resets and scan_en pull no cell towards their root
@@ -321,77 +335,81 @@ proc place_patch {patch cells} {
     }
     set from [net_place $root]
     if {$from ne ""} {
-      dict lappend anchors $cell $from
+      dict set fixed $ref [list $from]
+      dict lappend members $ref $cell
     }
   }
-  set targets {}
   foreach record [dict get $patch endpoint] {
     lassign $record cell pin ref
-    lappend targets [list [[inst_of $cell] getLocation] $ref]
+    if {[string match net:* $ref]} {
+      dict lappend fixed $ref [[inst_of $cell] getLocation]
+    }
   }
   foreach record [dict get $patch port] {
     lassign $record port ref
-    lappend targets [list [net_place [[[ord::get_db_block] findBTerm $port] getNet]] $ref]
+    set place [net_place [[[ord::get_db_block] findBTerm $port] getNet]]
+    if {[string match net:* $ref] && $place ne ""} {
+      dict lappend fixed $ref $place
+    }
   }
-  foreach target $targets {
-    lassign $target place ref
-    if {![string match net:* $ref] || $place eq ""} {
+
+  set nets_of [dict create]
+  set weights [dict create]
+  dict for {net names} $members {
+    set names [lsort -unique $names]
+    dict set members $net $names
+    set pins [expr {[llength $names] + ([dict exists $fixed $net] ? [llength [dict get $fixed $net]] : 0)}]
+    if {$pins < 2} {
       continue
     }
-    foreach iterm [[source_net $ref] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict lappend anchors [[$iterm getInst] getName] $place
-      }
-    }
-  }
-  foreach inst $cells {
-    set name [$inst getName]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net == "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        if {[$other getInst] != $inst} {
-          dict lappend neighbours $name [[$other getInst] getName]
-        }
-      }
+    dict set weights $net [expr {1.0 / ($pins - 1)}]
+    foreach name $names {
+      dict lappend nets_of $name $net
     }
   }
 
   set places [dict create]
-  set all {}
-  foreach inst $cells {
-    set name [$inst getName]
-    if {[dict exists $anchors $name]} {
-      dict set places $name [mean_place [dict get $anchors $name]]
-      lappend all {*}[dict get $anchors $name]
-    }
-  }
+  set all [concat {*}[dict values $fixed]]
   if {[llength $all] == 0} {
     error "eco: no new cell joins the layout"
   }
   set centre [mean_place $all]
   foreach inst $cells {
-    if {![dict exists $places [$inst getName]]} {
-      dict set places [$inst getName] $centre
+    set name [$inst getName]
+    set points {}
+    foreach net [expr {[dict exists $nets_of $name] ? [dict get $nets_of $name] : {}}] {
+      if {[dict exists $fixed $net]} {
+        lappend points {*}[dict get $fixed $net]
+      }
     }
+    dict set places $name [expr {[llength $points] ? [mean_place $points] : $centre}]
   }
-  for {set round 0} {$round < 30} {incr round} {
-    set next [dict create]
+  for {set round 0} {$round < 50} {incr round} {
+    set centres [dict create]
+    foreach net [dict keys $weights] {
+      set points [expr {[dict exists $fixed $net] ? [dict get $fixed $net] : {}}]
+      foreach name [dict get $members $net] {
+        lappend points [dict get $places $name]
+      }
+      dict set centres $net [mean_place $points]
+    }
     foreach inst $cells {
       set name [$inst getName]
-      set points [expr {[dict exists $anchors $name] ? [dict get $anchors $name] : {}}]
-      if {[dict exists $neighbours $name]} {
-        foreach other [dict get $neighbours $name] {
-          if {[dict exists $places $other]} {
-            lappend points [dict get $places $other]
-          }
-        }
+      if {![dict exists $nets_of $name]} {
+        continue
       }
-      dict set next $name [expr {[llength $points] ? [mean_place $points] : [dict get $places $name]}]
+      set x 0.0
+      set y 0.0
+      set total 0.0
+      foreach net [dict get $nets_of $name] {
+        set weight [dict get $weights $net]
+        lassign [dict get $centres $net] net_x net_y
+        set x [expr {$x + $weight * $net_x}]
+        set y [expr {$y + $weight * $net_y}]
+        set total [expr {$total + $weight}]
+      }
+      dict set places $name [list [expr {$x / $total}] [expr {$y / $total}]]
     }
-    set places $next
   }
   foreach inst $cells {
     lassign [dict get $places [$inst getName]] x y
@@ -415,6 +433,7 @@ proc mean_place {points} {
 # nearest leaf of their tree with room. Returns the changed pins of the layout's cells.
 proc connect_patch {patch} {
   set block [ord::get_db_block]
+  set clock_pins [dict create]
   foreach record [dict get $patch pin] {
     lassign $record cell pin ref
     set inst [inst_of $cell]
@@ -424,20 +443,15 @@ proc connect_patch {patch} {
     if {[string match clock:* $ref]} {
       lassign [split $ref :] - edge
       set root [string range $ref [string length "clock:$edge:"] end]
-      if {![string match port:* $root]} {
-        set root pin:$root
-      }
-      set net [nearest_with_room [clock_leaves $root $edge] [$inst getLocation] $::eco_max_fanout]
-      if {$net eq ""} {
-        error "eco: no leaf of $root has room for [$inst getName]"
-      }
-      lappend ::eco_clock_taps [list [$inst getName] [$net getName] \
-        [expr {[distance [net_place $net] [$inst getLocation]] / double([$block getDbUnitsPerMicron])}]]
-    } else {
-      set kind [expr {[[$inst getMaster] isSequential] && $pin ne "D" ? $pin : ""}]
-      set net [resolve_ref $ref [$inst getLocation] $kind]
+      dict lappend clock_pins [list [expr {[string match port:* $root] ? $root : "pin:$root"}] $edge] $inst
+      continue
     }
+    set kind [expr {[[$inst getMaster] isSequential] && $pin ne "D" ? $pin : ""}]
+    set net [resolve_ref $ref [$inst getLocation] $kind]
     connect_pin $inst $pin $net
+  }
+  dict for {key flops} $clock_pins {
+    hang_clock_pins {*}$key $flops
   }
 
   set changed {}
