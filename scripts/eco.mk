@@ -1,12 +1,13 @@
 # Functional ECO of the routed partition, included by the Makefile:
 #   make eco-views                     patched sources to the ECO's GDS, abstract, timing views and parasitics
 #   make eco-equivalence               the ECO's netlist against the patched synthesis
-#   make eco-views ECO_PATCHES=tests/cases/eco/trial_readback.patch
+#   make eco-views eco-equivalence ECO_PATCHES=tests/cases/eco/trial_readback.patch ECO_DIR=build/eco-trial
 # The released partition in build/eoc_partition is read and never rebuilt.
 
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
-ECO_SRC := build/eco/src
-ECO_BUILD := build/eco/eoc_partition
+ECO_DIR ?= build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_BUILD = $(ECO_DIR)/eoc_partition
 ECO_BASE := build/eoc_partition
 ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
 ECO_COPIED = $(shell find rtl tb model designs tests -type f ! -name '*.pyc' | sort)
