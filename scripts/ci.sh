@@ -70,12 +70,15 @@ function_lane() {
   step target-cases 15 python3 tests/targets/run_cases.py
   step stage-cases 5 bash tests/cases/stage/run_cases.sh
   step antenna-cases 5 bash tests/cases/antenna/run_cases.sh
+  step eco-cases 5 python3 tests/cases/eco/run_cases.py
   until [ -e "$out/partition-routed" ] || [ $SECONDS -ge $deadline ]; do sleep 5; done
   step partition-early 30 signoff run signoff/eoc_partition.toml --early build/eoc_partition/3_place.def -j "$half" \
     --out "$out/partition-early"
   step partition-floorplan 5 python3 scripts/check_floorplan.py build/eoc_partition/6_final.def \
     --settings flow/lib/design.tcl --pending signoff/pending
   step partition-equivalence 45 make equivalence LEVEL=eoc_partition THREADS="$half"
+  step eco-trial 20 make eco-views eco-equivalence ECO_PATCHES=tests/cases/eco/trial_readback.patch \
+    ECO_DIR=build/ci/eco-trial THREADS="$half"
 }
 
 layout_lane() {
