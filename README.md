@@ -26,6 +26,15 @@ target script and the scan and reset checks passing, and layouts equal to
 those of p12 and t11 (`runs/release-1.0.rst`). The release notes, with
 the known limitations and every skipped check, are in `doc/release.rst`.
 
+Version 1.1 adds the configuration read-back (snapshot command `0x03` and
+READBACK at `0x2004`). It is made as a functional ECO on the routed
+partition of release 1.0, from the patch in `eco/`, by `make eco-views`
+(`doc/eco.rst`). The ECO layout passes sign-off's placement, routing,
+structure, frozen and equivalence checks against 1.0 and the patched
+synthesis, but its new wires cost released `clk_tdc` paths their setup
+slack: the slack check fails by 0.136 ns at 6 endpoints (run e01,
+`runs/e01-readback-eco.rst`).
+
 ## RTL freeze
 
 The RTL is frozen at commit `2caf95d`. The last change to it is the
@@ -115,6 +124,7 @@ SG13G2 kit in `$PDK_ROOT`.
     make antenna-strict                # the stricter antenna deck on both GDS files (slow)
     make formal                        # proofs of the surviving mutants
     make equivalence LEVEL=eoc_top
+    make eco-views eco-equivalence     # version 1.1 as an ECO on the released partition (doc/eco.rst)
     make scan-check reset-check
     python3 tests/unit/run_units.py    # unit testbenches
     make ci                            # the landing checks
