@@ -22,6 +22,11 @@ PNR_CMD       = $(PNR_TOOL) -threads $(FLOW_THREADS) -exit
 # -max_skew bounds it, and its routing reserve counts into that bound
 export CTS_SKEW_ARGS ?= -max_skew 0.3
 
+# Timing repair of a functional ECO, on its new cells alone: laypnr's repair_timing also moves
+# cells and places a crowded die again, and its last gasp changes the clock tree, none of which an
+# ECO on a released layout may do
+export ECO_REPAIR_ARGS ?= -skip_cell_moves -skip_placing_again -skip_last_gasp
+
 # Equivalence of the last netlist with the RTL, and of an ECO's netlist with its patched synthesis
 EQUIV_CMD     = tools/eqcheck.sh
 ECO_EQUIV_CMD = tools/eco_eqcheck.sh
