@@ -47,7 +47,7 @@ eco-changes: eco-synth
 
 # The patch on the released routed layout, routed, repaired and extracted
 eco-layout: eco-base eco-changes
-	@$(ECO_FLOW_ENV) $(STAGE) eco --dir $(ECO_BUILD) --env $(STAGE_ENV) --fail-on $(FAIL_ON) \
+	@$(ECO_FLOW_ENV) $(STAGE) eco --dir $(ECO_BUILD) --env $(STAGE_ENV) ECO_REPAIR_ARGS --fail-on $(FAIL_ON) \
 	  --inputs $(ECO_BASE)/6_final.odb $(ECO_BASE)/5_3_eco_slow.spef $(ECO_BASE)/5_3_eco_fast.spef $(ECO_BUILD)/patch.tsv \
 	    $(FLOW_SDCS) $(LEVEL_SCRIPTS) flow/tree_reports.tcl $(ECO_SCRIPTS) \
 	  --outputs $(ECO_BUILD)/5_3_eco.odb $(ECO_BUILD)/5_3_eco.spef -- $(PNR_CMD) flow/eco/eoc_partition.tcl

@@ -79,9 +79,8 @@ extract_routed 5_3_eco
 set routed [layout_snapshot]
 global_route -start_incremental
 repair_design
-set repair_options {-skip_cell_moves -skip_placing_again -skip_last_gasp}
-repair_timing -setup -setup_margin 0.03 {*}$repair_options
-repair_timing -hold -hold_margin 0.05 {*}$repair_options
+repair_timing -setup -setup_margin 0.03 {*}$::env(ECO_REPAIR_ARGS)
+repair_timing -hold -hold_margin 0.05 {*}$::env(ECO_REPAIR_ARGS)
 detailed_placement
 check_placement -verbose -report_file_name $reports/5_3_eco.check_placement.rpt
 release_start $marked

@@ -3,8 +3,8 @@
 proc corner_slacks {} {
   set slacks [dict create]
   foreach corner $::env(CORNERS) {
-    dict set slacks setup_$corner [format %.3f [worst_slack -max -scene $corner]]
-    dict set slacks hold_$corner [format %.3f [worst_slack -min -scene $corner]]
+    dict set slacks setup_$corner [format %.3f [sta::worst_slack -max -scene $corner]]
+    dict set slacks hold_$corner [format %.3f [sta::worst_slack -min -scene $corner]]
   }
   return $slacks
 }
