@@ -135,9 +135,22 @@ reason = "the periphery holds the column data from 1 ns before the request until
 
 [[crossing]]
 scheme = "synchroniser"
+stages = 2
+from = ["u_ring.u_tdc_destination.acknowledge", "u_ring.u_ser_destination.acknowledge"]
+to = ["u_ring.u_tdc_acknowledge_sync.stage1", "u_ring.u_ser_acknowledge_sync.stage1"]
+reason = "a two-flop synchronizer beside each handshake's own three-flop one sees a copy's acknowledge no later than the handshake frees, so READBACK holds the copy before another transfer to that domain starts"
+
+[[crossing]]
+scheme = "synchroniser"
 stages = 3
 from = ["g_pair[*].u_pair.write_gray", "g_pair[*].u_pair.read_gray", "u_timebase.mark_toggle", "u_timebase.gray_a", "u_read_side.stale_count", "u_read_side.clearing", "u_ring.u_tdc_source.request", "u_ring.u_ser_source.request", "u_ring.u_tdc_destination.acknowledge", "u_ring.u_ser_destination.acknowledge"]
 reason = "Gray pointers and counts, toggles and status levels, each through a three-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_pair[*].u_pair.g_column[*].u_column.mask", "u_tdc_registers.split_low", "u_tdc_registers.split_high", "u_read_side.age_limit", "u_read_side.walk_copy"]
+to = ["u_ring.readback"]
+reason = "a snapshot reads its register as it stands while the register's handshake is busy, when no write can reach it, and READBACK loads only until the copy's acknowledge has crossed"
 
 [[crossing]]
 scheme = "qualified"
