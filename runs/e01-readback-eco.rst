@@ -111,6 +111,7 @@ Sign-off runs on e01 (``signoff/eoc_partition_1.1.toml``):
    PASS  frozen       4 of 4 items passed, 60 s
    PASS  routing      6 of 6 items passed, 155 s
    PASS  goals        4 of 4 items passed, 0 s
+   PASS  crossings    13 of 13 items passed, 16 s
    FAIL  slack        41 of 42 items passed, 50 s
            fail setup/func/slow_1p08V_125C: -0.13566 ns (at least 0), g_pair[3].u_pair.g_column[1].u_column.u_hit_buffer.write_pointer[0]$_DFFE_PN0P_/Q to g_pair[3].u_pair.g_column[0].u_column.ev_drop$_DFF_PN0_/D; 6 of 11343 endpoints miss, by 0.564 ns in all
 
@@ -124,8 +125,9 @@ e01 misses setup on released ``clk_tdc`` paths of ``g_pair[3]`` and
 ``g_pair[2]``. The loss is the coupling of the new wires, as the document
 shows, and the repairs may not touch released cells. Spacing rules and
 upper layers for the new nets were tried and dropped. The rest of sign-off
-(bench, coverage, mutants, gate-level runs, crossings, DRC, LVS, power,
-electrical and the other timing checks) was not run on either layout, and
-the crossings of version 1.1 have no entries of their own yet. The scan
+(bench, coverage, mutants, gate-level runs, DRC, LVS, power, electrical and
+the other timing checks) was not run on either layout. The crossings check
+failed at first on the new acknowledge synchronizers and READBACK's reads,
+which the 1.1 configuration now lists. The scan
 chains were traced from port to port, but no shift was simulated, and the
 top was not built on the new views.
