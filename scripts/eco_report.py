@@ -101,7 +101,8 @@ def main():
                 if key in stage:
                     rows.append((key, stage[key], f"worst {check} slack at the {corner} corner, "
                                  + ("released layout, its own extraction" if when == "before" else "after the ECO, extracted")))
-    for key in ("patch_cells", "tap_buffers", "flops_stitched", "pins_reconnected", "gates_without_loads"):
+    for key in ("patch_cells", "tap_buffers", "clock_leaf_drivers", "flops_stitched", "pins_reconnected",
+                "gates_without_loads"):
         if key in stage:
             rows.append((key, stage[key], "from the ECO stage"))
 
