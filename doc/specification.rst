@@ -410,8 +410,11 @@ copy finishes in its domain and its acknowledge is ignored.
 
 The copy itself needs no register in ``clk_tdc``. While a copy's
 handshake is busy no write can reach that domain, so the masks and the
-split taps hold still, and the ring side reads them through a multiplexer
-selected by the address that its own handshake source holds. The
+split taps hold still, and the ring side reads them as they stand. The
+address that the ring side's handshake source holds goes to every pair, and
+each pair adds its addressed mask word to a 16-bit chain that runs through
+the pairs in order and ends at the ring node, so that no mask bit is wired
+across the partition. The
 destination acknowledges a ``clk_tdc`` copy in its first cycle. In
 ``clk_ser`` the age limit is read the same way. A ``WALK`` copy waits for
 a read slot as a table write does, reads the table, and loads the entry

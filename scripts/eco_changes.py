@@ -244,6 +244,7 @@ def main():
     cones = Cones(library)
     before_ids = cones.net_ids(before)
     after_ids = cones.net_ids(after)
+    final_ids = cones.net_ids(final)
 
     # compare every endpoint of the patched netlist with its namesake
     old_points = endpoints(before, library)
@@ -295,6 +296,11 @@ def main():
         if library.is_buffer(cell.master) or re.match(r"sg13g2_tie", cell.master):
             continue
         if final.driver.get(net) != source or library.family(final.cells[source[0]].master) != library.family(cell.master):
+            continue
+        # Repair can put inverter pairs ahead of a kept gate, so that its output
+        # keeps the name but carries the complement: the net must compute the
+        # same function in the released layout's netlist as well
+        if net not in final_ids or cones.signatures[final_ids[net]] != cones.signatures[number]:
             continue
         reusable.setdefault(number, net)
     by_signature = {}
