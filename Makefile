@@ -13,6 +13,7 @@ include scripts/targets.mk
 include scripts/formal.mk
 include scripts/antenna.mk
 include scripts/eco.mk
+include scripts/eco_top.mk
 
 PYTHON ?= python3
 STAGE  := $(PYTHON) scripts/stage.py

@@ -78,7 +78,9 @@ route_in_detail 5_3_eco
 extract_routed 5_3_eco
 set routed [layout_snapshot]
 global_route -start_incremental
-repair_design
+# Long new wires, such as the mask read-back chain's hops between the pairs, get
+# repeaters, which the timing repair does not add on these paths
+repair_design -max_wire_length 400
 repair_timing -setup -setup_margin 0.03 {*}$::env(ECO_REPAIR_ARGS)
 repair_timing -hold -hold_margin 0.05 {*}$::env(ECO_REPAIR_ARGS)
 detailed_placement

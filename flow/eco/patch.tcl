@@ -32,6 +32,11 @@ proc split_pin {text} {
 proc net_place {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
+      # an SRAM's pin, not its far corner
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
       return [[$iterm getInst] getLocation]
     }
   }
@@ -159,11 +164,21 @@ proc net_slack {net} {
   return 1e30
 }
 
+proc macro_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Of the given nets, the nearest to a place within a reach (in database units) that can
 # take another load without slowing a path that has under the slack margin. Where some
 # already feed the given pin of registers (a reset or scan enable), only those count,
-# since their arrival already suits that pin's hold check.
-proc nearest_with_room {nets place limit {pin ""} {reach ""}} {
+# since their arrival already suits that pin's hold check. An SRAM's output takes no
+# new load but a tap buffer beside its pin, since its capacitance limit is small.
+proc nearest_with_room {nets place limit {pin ""} {reach ""} {direct 1}} {
   if {$pin ne ""} {
     set feeding {}
     foreach net $nets {
@@ -181,6 +196,9 @@ proc nearest_with_room {nets place limit {pin ""} {reach ""}} {
   set ranked {}
   foreach net $nets {
     set from [net_place $net]
+    if {$direct && [macro_driven $net]} {
+      continue
+    }
     if {$from ne "" && [load_count $net] < $limit} {
       lappend ranked [list [distance $from $place] $net]
     }
@@ -226,7 +244,7 @@ proc resolve_ref {ref place {pin ""}} {
 proc tap_net {root place pin} {
   set block [ord::get_db_block]
   set members [lmap member [buffered_nets $root] {expr {[string match eco_* [$member getName]] ? [continue] : $member}}]
-  set net [nearest_with_room $members $place $::eco_max_fanout $pin 1e12]
+  set net [nearest_with_room $members $place $::eco_max_fanout $pin 1e12 0]
   set moved ""
   if {$net eq ""} {
     foreach member $members {
