@@ -184,16 +184,22 @@ abstract: finish
 
 include scripts/views.mk
 
-# Both levels from a clean checkout to GDS, their full sign-off runs, the standalone constraints checked
-# against them, and the project's own target scripts and gate-level checks
-# SIGNOFF_FLAGS=--release judges both levels by the release bars (make release)
+# Both levels of version 1.0 from a clean checkout to GDS and their full sign-off runs, the ECO of version 1.1
+# on them and its sign-off runs at both levels, then on 1.1, the delivered block: the standalone constraints
+# checked against sign-off, the project's own target scripts and the gate-level checks
+# SIGNOFF_FLAGS=--release judges every configuration by the release bars (make release)
 SIGNOFF_FLAGS ?=
 .PHONY: signoff release
 signoff:
-	$(MAKE) views LEVEL=eoc_partition
+	$(MAKE) gds abstract spef LEVEL=eoc_partition
 	signoff run signoff/eoc_partition.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/partition-full
-	$(MAKE) views LEVEL=eoc_top
+	$(MAKE) gds abstract spef LEVEL=eoc_top
 	signoff run signoff/eoc_top.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/top-full
+	$(MAKE) eco-views eco-equivalence
+	signoff run signoff/eoc_partition_1.1.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/partition-1.1
+	$(MAKE) views LEVEL=eoc_partition
+	$(MAKE) views LEVEL=eoc_top
+	signoff run signoff/eoc_top_1.1.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/top-1.1
 	$(MAKE) handoff LEVEL=eoc_partition
 	$(MAKE) handoff LEVEL=eoc_top
 	$(MAKE) views-block
@@ -242,7 +248,7 @@ ci:
 # scan shift through every chain, and reset from all-X state
 .PHONY: scan-check reset-check
 scan-check:
-	$(PYTHON) scripts/check_gates.py scan
+	$(PYTHON) scripts/check_gates.py scan --build-root $(ECO_DIR)
 
 reset-check:
-	$(PYTHON) scripts/check_gates.py reset
+	$(PYTHON) scripts/check_gates.py reset --build-root $(ECO_DIR)

@@ -1,11 +1,13 @@
 # Targets that sign-off does not measure, over both levels: make targets (or any one of them)
 
-PARTITION_SIGNOFF ?= build/signoff-runs/partition-full
-TOP_SIGNOFF ?= build/signoff-runs/top-full
+# The delivered block is version 1.1: the ECO's partition inside the released top
+PARTITION_SIGNOFF ?= build/signoff-runs/partition-1.1
+TOP_SIGNOFF ?= build/signoff-runs/top-1.1
 TARGETS_DIR ?= build/targets
 TARGET_THREADS ?= 4
 CLOCK_PLAN ?= flow/clock_plan.csv
-PARTITION_LEF ?= build/eoc_partition/eoc_partition.lef
+PARTITION_LEF ?= build/eco/eoc_partition/eoc_partition.lef
+LATENCY_DESIGN ?= build/eco/src/design.json
 
 # Views of the final layouts as sign-off writes them. A SPEF variable set to none times without those
 # wires, which the checks then fail.
@@ -94,8 +96,9 @@ floorplan-targets:
 # Pass-through and request-to-FIFO-write latency, each in clk_tdc cycles
 latency-targets:
 	@status=0; \
-	$(PYTHON) tests/latency/run_passthrough.py || status=1; \
-	$(PYTHON) tests/latency/run_latency.py || status=1; \
+	test -f $(LATENCY_DESIGN) || { echo "latency-targets: no $(LATENCY_DESIGN) (make eco-src)"; exit 1; }; \
+	LATENCY_DESIGN=$(LATENCY_DESIGN) $(PYTHON) tests/latency/run_passthrough.py || status=1; \
+	LATENCY_DESIGN=$(LATENCY_DESIGN) $(PYTHON) tests/latency/run_latency.py || status=1; \
 	exit $$status
 
 # Bad inputs that each check must fail, and good ones that it must pass

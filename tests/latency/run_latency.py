@@ -9,7 +9,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 
 
 def main():
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    # LATENCY_DESIGN names another design file, such as the patched sources' of an ECO
+    with open(os.path.join(ROOT, os.environ.get("LATENCY_DESIGN", "design.json"))) as handle:
         design = json.load(handle)
     command = [sys.executable, "tools/sim.py", "--top", "eoc_latency_tb", "--timeout", "900",
                "tests/latency/eoc_latency_tb.sv"] + design["files"] + sys.argv[1:]
