@@ -20,7 +20,8 @@ eco-top-layout: eco-top-base
 	@$(STAGE) top-layout --dir $(ECO_TOP) --inputs $(addprefix $(ECO_TOP_BASE)/,$(ECO_TOP_KEPT)) $(ECO_TOP_BASE)/reports/scan_chains.tsv \
 	  --outputs $(addprefix $(ECO_TOP)/,$(ECO_TOP_KEPT)) $(ECO_TOP)/reports/scan_chains.tsv \
 	  -- sh -c 'cp -p $(addprefix $(ECO_TOP_BASE)/,$(ECO_TOP_KEPT)) $(ECO_TOP)/ && mkdir -p $(ECO_TOP)/reports \
-	    && cp -p $(ECO_TOP_BASE)/reports/scan_chains.tsv $(ECO_TOP)/reports/'
+	    && cp -p $(ECO_TOP_BASE)/reports/scan_chains.tsv $(ECO_TOP)/reports/ \
+	    && cmp $(ECO_TOP_BASE)/6_final.def $(ECO_TOP)/6_final.def && cmp $(ECO_TOP_BASE)/6_final.v $(ECO_TOP)/6_final.v'
 
 eco-top-gds: eco-top-layout eco-views
 	@$(STAGE) gds --dir $(ECO_TOP) --inputs $(ECO_TOP)/6_final.def scripts/def_to_gds.py $(ECO_TOP_GDS) \

@@ -9,12 +9,12 @@ synth = "build/eoc_top/1_synth.v"
 def = "build/eco/eoc_top/6_final.def"
 gds = "build/eco/eoc_top/eoc_top.gds"
 
-# The whole released top is the start and stays as it was
+# The released top's netlist is the start: its ports, cells, connections, clock tree and logic stay.
+# Its DEF is the released one, copied unchanged (make eco-top-layout compares the two byte by byte),
+# so the layout kinds cannot be judged: sign-off refuses a start that is the final layout itself.
 [frozen]
-start = "build/eoc_top/6_final.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
-reason = "version 1.1 changes only the partition; its ports, pins and timing stay within the released budgets"
+start = "build/eoc_top/6_final.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
 
 # The flow builds on the kit's own technology and cell LEFs, not the platform's copies
 [platform]
