@@ -67,7 +67,11 @@ function_lane() {
     --out "$out/partition-function"
   step top-function 60 signoff run signoff/eoc_top.toml --only lock,design,bench,coverage,mutants -j "$half" \
     --out "$out/top-function"
+  step eco-sources 5 make eco-src
+  step partition-1.1-bench 30 signoff run signoff/eoc_partition_1.1.toml --only lock,design,bench -j "$half" \
+    --out "$out/partition-1.1-bench"
   step units 10 python3 tests/unit/run_units.py --jobs "$half"
+  step units-1.1 10 python3 build/eco/src/tests/unit/run_units.py --jobs "$half"
   step target-cases 15 python3 tests/targets/run_cases.py
   step stage-cases 5 bash tests/cases/stage/run_cases.sh
   step antenna-cases 5 bash tests/cases/antenna/run_cases.sh
@@ -78,8 +82,7 @@ function_lane() {
   step partition-floorplan 5 python3 scripts/check_floorplan.py build/eoc_partition/6_final.def \
     --settings flow/lib/design.tcl --pending signoff/pending
   step partition-equivalence 45 make equivalence LEVEL=eoc_partition THREADS="$half"
-  step eco-trial 20 make eco-views eco-equivalence ECO_PATCHES=tests/cases/eco/trial_readback.patch \
-    ECO_DIR=build/ci/eco-trial THREADS="$half"
+  step eco 30 make eco-views eco-equivalence THREADS="$half"
 }
 
 layout_lane() {

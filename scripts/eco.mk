@@ -10,7 +10,7 @@ ECO_SRC = $(ECO_DIR)/src
 ECO_BUILD = $(ECO_DIR)/eoc_partition
 ECO_BASE := build/eoc_partition
 ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
-ECO_COPIED = $(shell find rtl tb model designs tests -type f ! -name '*.pyc' | sort)
+ECO_COPIED = $(shell find rtl tb model designs tests tools -type f ! -name '*.pyc' | sort)
 
 .PHONY: eco-base eco-src eco-synth eco-changes eco-layout eco-finish eco-report eco-gds eco-abstract eco-spef eco-views \
   eco-equivalence

@@ -13,7 +13,7 @@ import shutil
 import subprocess
 import sys
 
-COPIED = ["rtl", "tb", "model", "designs", "tests"]
+COPIED = ["rtl", "tb", "model", "designs", "tests", "tools"]
 
 
 def touched_paths(patch):
