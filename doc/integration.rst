@@ -292,6 +292,20 @@ The reset pins are asynchronous. Each has a wire bound to its synchronizer of
 one period of its clock (6.45, 10 and 50 ns). In functional mode ``scan_in``
 carries nothing, but it is timed on ``clk_tdc`` with 0.1 ns.
 
+Configuration read-back
+-----------------------
+
+From version 1.1 the ring master can read back every partition register it
+writes. A snapshot frame (command ``0x03``) to ``MASK``, ``WALK``,
+``SPLIT_LOW``, ``SPLIT_HIGH`` or ``AGE_LIMIT`` copies the register's value
+into the partition register ``READBACK`` (``0x2004``), and a read of
+``READBACK`` returns it. A read sent once the snapshot's done status has come
+out of ``ring_out`` comes back done, since the copy ends within 400 ns. A
+``WALK`` snapshot takes one read slot from the partition's readout, as a
+walk-table write does. The rules for status, resets and frames that meet are
+in the Elazig-EOC interface, section Partition snapshots. The ports, pins and
+timing budgets are those of version 1.0.
+
 Reset
 -----
 
@@ -320,7 +334,8 @@ of one or two domains leaves ``col_ack`` alone.
        word is read before that
    * - ``rst_ring_n``
      - 200 ns
-     - the ring master repeats its last write and snapshot
+     - the ring master repeats its last write and snapshot, and every
+       partition snapshot whose ``READBACK`` it has not read yet
 
 In test mode the reset pins pass straight to the registers, so they must be
 held high while the chains shift.
@@ -341,12 +356,15 @@ four. Lockup latches stand where a chain changes clock root.
      - registers per chain
      - lockup latches
    * - ``8p``
-     - 683
+     - 712
      - 1
    * - ``8p+1``
-     - 684
+     - 701
      - 1
-   * - ``8p+2`` to ``8p+7``
+   * - ``8p+2``
+     - 685
+     - 0
+   * - ``8p+3`` to ``8p+7``
      - 684
      - 0
    * - 32
@@ -356,10 +374,13 @@ four. Lockup latches stand where a chain changes clock root.
      - 638
      - 0
 
-The lengths are from the chain reports of p12 and t11
-(``reports/scan_chains.tsv`` in each level's build). The tester drives and
-strobes every pin on ``clk_scan`` with 10 ns each way, which is what the shift
-SDC states. A load of the longest chain takes 684 cycles, 27.4 us at 40 ns.
+The lengths are from the chain reports of the version 1.1 partition and of
+t11 (``reports/scan_chains.tsv`` in each level's build). The ECO of version
+1.1 stitched its 47 new registers into chains of their own clock domain,
+which lengthened the first three chains of each partition from 683, 684 and
+684 registers. The tester drives and strobes every pin on ``clk_scan`` with
+10 ns each way, which is what the shift SDC states. A load of the longest
+chain takes 712 cycles, 28.5 us at 40 ns.
 Capture (``test_mode`` = 1, ``scan_en`` = 0) is not one of the timed modes.
 
 Timing model and constraints
