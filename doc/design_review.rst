@@ -573,16 +573,15 @@ A row whose fix begins with "none needed" was checked and holds.
        (usually 0) into ``WALK[64]``. No settling edge is left to stop it,
        and every later word with ToT 64 carries the wrong correction.
      - high
-     - The specification should say: "The destination captures the copy
-       flag together with the address, and a captured copy stays a copy. A
-       ring reset cancels a copy that waits for its read slot and never
-       clears its copy flag alone. Only a transfer captured as a write is
-       settled and written." Cancelling loses nothing, because the ring
-       reset clears ``READBACK`` anyway.
-     - bench ``readback``: ``rst_ring_n`` half a ring period after each
-       edge from the request of a ``WALK`` snapshot to its end, at the full
-       read rate; afterwards all 256 entries read back unchanged and every
-       word's time matches the scoreboard
+     - Made. The specification now says that the destination works from
+       its own copy of the payload after the capture, so a ring reset can
+       no longer turn a copy into a write; the copy finishes and its
+       acknowledge is ignored.
+     - bench ``readback``: ring resets swept from 35 ns before to 400 ns
+       after the done status of snapshots of ``SPLIT_HIGH``, ``WALK[64]``,
+       ``MASK`` and ``AGE_LIMIT`` in turn; ``READBACK`` reads 0 afterwards
+       and each register, ``WALK[64]`` included, reads back its written
+       value
    * - RB-2
      - ``rst_ser_n`` rises at t. The read side leaves reset at t + 20 ns and
        clears the walk table until about t + 2.58 us. The ring side sees the
@@ -600,18 +599,14 @@ A row whose fix begins with "none needed" was checked and holds.
        ``WALK`` write in the same window comes back done and can be
        overwritten by the clear.
      - high
-     - The specification should say: "The read side's clearing flag is set
-       by the ``clk_ser`` reset and cleared after the 256th zero write. The
-       ring side's synchronizer of the flag is set while it sees ``clk_ser``
-       in reset, so STATUS bit 4 is 1 from the release until the clear has
-       ended, and ``WALK`` and ``AGE_LIMIT`` writes and snapshots come back
-       busy throughout." The interface's row for ``rst_ser_n`` should add
-       that STATUS bit 4 stays 1 until the clear has ended.
-     - bench ``readback``: ``WALK`` and ``AGE_LIMIT`` snapshots and
-       ``WALK`` writes in every ``clk_ring`` cycle from 0 to 3 us after the
-       release of ``rst_ser_n``; every snapshot that comes back done reads 0
-       (2048 for ``AGE_LIMIT``) after its status, and every done write is
-       read back
+     - None needed in the RTL, which already sets the clearing flag during
+       the ``clk_ser`` reset (its reset value is 1), so the ring side's
+       three-flop synchronizer shows it before the node can take a frame.
+       The specification and the interface's status rules now say so.
+     - bench ``readback``: busy while the walk table is cleared after a
+       ``clk_ser`` reset, and ``WALK`` and ``AGE_LIMIT`` read 0 and 2048
+       after it; frames in every ``clk_ring`` cycle of the clear are not
+       swept
    * - RB-3
      - ``SPLIT_LOW`` holds 20 and a snapshot of it comes back done.
        ``rst_tdc_n`` falls 20 ns after the request, before the destination
@@ -626,19 +621,18 @@ A row whose fix begins with "none needed" was checked and holds.
        data in each outcome, and the interface's "0 once the snapshot has
        ended" with its mix clause leaves the master no way to tell.
      - medium
-     - The interface should say: "A snapshot that ends without a copy, or
-       whose register's domain the ring side sees in reset on the edge on
-       which it ends or on one of the next three, marks ``READBACK`` as
-       lost. A read of ``READBACK`` then comes back in reset, with bytes 4
-       and 5 unchanged, until the next snapshot comes back done, and the
-       master repeats the snapshot once the domain is out of reset." The
-       table Resets and snapshots then gives "in reset until the next
-       snapshot" in place of the 0 and the mix, and the status table adds
-       this case to ``0x03``.
-     - bench ``readback``: ``rst_tdc_n`` and ``rst_ser_n`` at every
-       ``clk_ring`` phase from the request to 200 ns after the end of a
-       snapshot of each register; every read of ``READBACK`` comes back
-       either done with the copy or in reset
+     - Made, as a lost flag. A snapshot whose domain is in reset at the
+       end of its frame, or is seen in reset while the copy waits or in
+       the three ``clk_ring`` cycles after it ended, marks ``READBACK``
+       lost, and reads of it come back in reset until the next snapshot
+       comes back done. The table Resets and snapshots gives that in place
+       of 0 and the mix.
+     - bench ``readback``: ``rst_tdc_n`` (``SPLIT_LOW``) and ``rst_ser_n``
+       (``WALK``) swept from 35 ns before to 510 ns after the done status,
+       in steps shorter than a destination cycle while the handshake is
+       there; each read is lost, or lost or the copy in the 100 ns after
+       the end, or the copy; the unit test of snapshots failed on a copy
+       of the RTL without the flag
    * - RB-4
      - A ``WALK`` snapshot to partition 2 is being taken, and a read of
        STATUS sent right behind it passes the partition 200 ns after the
@@ -652,15 +646,13 @@ A row whose fix begins with "none needed" was checked and holds.
        and lets writes to the other domain go ahead, as Requests that meet
        does.
      - medium
-     - The busy row should read: "busy: the frame is a write or snapshot
-       and the previous transfer to its register's domain is still in
-       flight, or it is a write or snapshot of ``WALK`` or ``AGE_LIMIT``
-       while the walk table is being cleared, or it is a snapshot or a read
-       of ``READBACK`` while a snapshot is being taken. Nothing was changed.
-       Send the frame again."
-     - bench ``readback``: reads of STATUS and writes to the other domain
-       during a ``WALK`` snapshot and during the clear come back done, with
-       bits 4 and 5 read as 1
+     - Made. The status table's busy and in-reset rows now refer to
+       per-frame rules, which the interface's section Partition snapshots
+       gives in a table.
+     - bench ``readback``: with ``clk_tdc`` and ``clk_ser`` 16 times
+       slower, STATUS bits 2 to 5 and a write to the other domain during a
+       snapshot; at the stated clock rates a frame behind a snapshot
+       cannot meet it
    * - RB-5
      - ``SPLIT_LOW`` is written with data ``0x0041`` and ``AGE_LIMIT`` with
        ``0x1005``. The register table gives "data bits 5:0; larger values
@@ -671,13 +663,10 @@ A row whose fix begins with "none needed" was checked and holds.
        returns the value as stored, so the testbench and the design must
        agree on it.
      - medium
-     - The table should give one rule, for example "data bits 5:0, bits
-       15:6 ignored; 33 to 63 are stored as 32" for the split taps and
-       "data bits 11:0, bits 15:12 ignored; 2049 to 4095 are stored as
-       2048" for ``AGE_LIMIT``, and the design must follow it.
-     - bench ``readback``: writes of 32, 33, 63, ``0x0041`` and ``0xFFFF``
-       to each split tap and of 2048, 2049, 4095, ``0x1005`` and ``0xFFFF``
-       to ``AGE_LIMIT``, each read back
+     - Made. The register table now says that the other data bits are
+       ignored and values above 32 and 2048 are stored as those.
+     - bench ``readback``: 63 and 33 stored as 32, ``0xfff`` and 2049 as
+       2048, upper bits ignored, each read back
    * - RB-6
      - A snapshot of ``SPLIT_HIGH`` reaches partition 1. Byte 6 passes on
        ring edge a while the ring side sees ``clk_tdc`` running, so the
@@ -690,14 +679,12 @@ A row whose fix begins with "none needed" was checked and holds.
        keeps the previous snapshot's value, and a read returns it with
        status done as the value of ``SPLIT_HIGH``.
      - low
-     - The specification should say: "A snapshot is being taken from the
-       edge on which its run ends at the target. If the ring side sees the
-       register's domain in reset on that edge, no request is sent and the
-       snapshot ends without a copy." With the fix of RB-3 the next read of
-       ``READBACK`` then comes back in reset.
-     - bench ``readback``: ``rst_tdc_n`` and ``rst_ser_n`` falling in each
-       of the three ``clk_ring`` cycles around the end of a snapshot frame
-       at its target
+     - Made, with RB-3: a snapshot whose domain is in reset at the end of
+       its frame sends no request and is lost.
+     - bench ``readback``: reset sweeps start 35 ns before the done
+       status, which covers the end of the frame at its target; the unit
+       test of snapshots checks the lost status after a reset at that
+       point
    * - RB-7
      - A snapshot of ``SPLIT_LOW`` has ended and ``READBACK`` holds 20.
        ``rst_tdc_n`` falls with no snapshot in flight, and the taps return
@@ -707,12 +694,11 @@ A row whose fix begins with "none needed" was checked and holds.
        can be read as clearing it. A testbench written from the interface
        could expect either.
      - low
-     - The interface should add under the table: "A reset of ``clk_tdc`` or
-       ``clk_ser`` while no snapshot is being taken leaves ``READBACK``
-       unchanged. It holds the value copied before the reset until the next
-       snapshot."
-     - bench ``readback``: a read of ``READBACK`` after each domain reset
-       with no snapshot in flight returns the last copy
+     - Made. The interface now says that a reset with no snapshot in
+       flight leaves ``READBACK`` unchanged.
+     - bench ``readback``: values after each domain reset; a read of
+       ``READBACK`` after such a reset without a new snapshot is not made
+       separately
    * - RB-8
      - A ``MASK`` snapshot comes back done and ``rst_ring_n`` falls 300 ns
        later, before the master has read ``READBACK``. The interface's row
@@ -722,13 +708,11 @@ A row whose fix begins with "none needed" was checked and holds.
        read returns 0 with status done however long ago the snapshot was
        taken. A master that follows the first row reads 0 as the mask.
      - low
-     - The row for ``rst_ring_n`` should end: "... so the master repeats
-       its last write after a ring reset. The reset also clears
-       ``READBACK``, so the master repeats a snapshot whose ``READBACK`` it
-       has not read yet, however long ago it came back done."
-     - bench ``readback``: ``rst_ring_n`` 100 ns, 400 ns and 2 us after a
-       snapshot's done status; ``READBACK`` reads 0 after the reset and the
-       repeated snapshot returns the register
+     - Made. The row for ``rst_ring_n`` and the table Resets and snapshots
+       now say that the master repeats every snapshot whose ``READBACK``
+       it has not read.
+     - bench ``readback``: ring-reset sweep, ``READBACK`` 0 afterwards and
+       the repeated snapshot
    * - RB-9
      - A ``WALK`` snapshot goes to partition 0. Its run ends there on ring
        edge R, where the request toggles, and its done status leaves
@@ -743,18 +727,16 @@ A row whose fix begins with "none needed" was checked and holds.
        read, and the specification's "fourth byte" can be taken as byte 3
        or byte 4.
      - low
-     - The interface should read: "A snapshot ends within 350 ns of the
-       ``clk_ring`` edge on which its run ends at partition p, which is
-       3 - p cycles before its done status leaves ``ring_out``. A read of
-       ``READBACK`` is decided as its byte 3 passes the partition. When the
-       master sends it in a cycle after the one in which the done status is
-       on ``ring_out``, that is at least eight cycles after the run ended,
-       so it comes back done." The specification should say "byte 3" for
-       "the fourth byte".
-     - bench ``readback``: a ``WALK`` snapshot at the full read rate to
-       each partition, with ``READBACK`` read in the first cycle after the
-       status; every read comes back done, and each snapshot ends within
-       350 ns of its request
+     - Made in part. The interface keeps the bound of 400 ns from the done
+       status at ``ring_out`` and adds that a read is decided as its byte
+       4 passes the node; the specification counts from the request edge,
+       which is that status edge for partition 3 and earlier for the
+       others.
+     - bench ``readback``: a read of ``READBACK`` sent once the done
+       status is seen comes back done, for every register kind in every
+       partition and for a ``WALK`` snapshot while partition 3 streams a
+       word per cycle; the copy was held 350 ns after the status at most.
+       The bench cannot tell a copy that ends at 390 ns from one at 420 ns
    * - RB-10
      - The specification's 400 ns table adds 90 ns for the two-flop
        synchronizer because "no ``clk_ring`` edge can then meet" an
@@ -766,13 +748,10 @@ A row whose fix begins with "none needed" was checked and holds.
        takes the toggle and the second flop passes it on at 350 ns, but the
        step as written does not show it.
      - low
-     - The paragraph should read: "An acknowledge that toggles up to 250 ns
-       after the request is in the second flop by 350 ns, also when the edge
-       at 250 ns resolves late. One that toggles between 250 ns and 260 ns
-       is at least 40 ns ahead of the edge at 300 ns, which takes it, so
-       ``READBACK`` holds the copy at most 350 ns after the request."
-     - none: a correction of the derivation; the bound itself is checked
-       under RB-9
+     - Made. The derivation now treats an acknowledge before 250 ns and
+       one between 250 ns and 260 ns separately.
+     - none: a correction of the derivation; the bound is checked under
+       RB-9
    * - RB-11
      - While a ``WALK`` copy waits, ``READBACK`` loads the copy register on
        every ``clk_ring`` edge and "stops on the edge on which the
@@ -787,16 +766,13 @@ A row whose fix begins with "none needed" was checked and holds.
        join asynchronous clocks, and no document gives them a constraint, so
        a flow that declares the clocks asynchronous leaves them untimed.
      - low
-     - The specification should read: "``READBACK`` loads on every
-       ``clk_ring`` edge up to and including the edge on which the
-       synchronized acknowledge arrives. A read that does not come back
-       done never carries ``READBACK``." The constraints should set a
-       maximum delay of 40 ns, data path only, from these registers to
-       ``READBACK``, inside the 60 ns for which the copy register is still
-       before that edge.
-     - bench ``readback``: ``WALK`` snapshots with the acknowledge swept
-       over a ``clk_ring`` period, ``READBACK`` exact every time; the
-       constraint is checked in the partition's timing reports
+     - Made in part. The specification now says that ``READBACK`` loads on
+       that edge too, and that the paths are timed by the constraints'
+       maximum delays between the clocks (6.45 ns from ``clk_tdc``, 10 ns
+       from ``clk_ser``), which are tighter than the 40 ns proposed. The
+       data bytes of a read that is not done carry no value.
+     - sign-off ``slack`` on the 1.1 partition, which times these paths
+       against the crossing bounds; bench ``readback`` for the values
    * - RB-12
      - Both lanes stall, the skid buffer holds four words and every FIFO
        holds words, so R0 issues no read. The specification lets a table
@@ -809,12 +785,12 @@ A row whose fix begins with "none needed" was checked and holds.
        eight ``clk_ring`` cycles apart, so a partition loses at most one
        word in 40 cycles.
      - low
-     - Both documents should use "a cycle in which R0 issues no read", and
-       the interface's Rate paragraph should add: "A ``WALK`` snapshot costs
-       its partition at most one read slot."
-     - bench ``readback``: ``WALK`` snapshots back to back at the full read
-       rate and during a lane stall; the words per cycle and the end of each
-       snapshot against the model
+     - Made in the interface's Requests that meet, which now gives the
+       same rule as the specification (a cycle with no word in R1, or R0
+       stopped after 16 cycles); a ``WALK`` snapshot takes one read slot.
+     - bench ``readback`` and ``workload``: ``WALK`` snapshots while
+       partition 3 streams, every word checked, and the workload's 2000
+       words per 1000 cycles with read-backs interleaved
    * - RB-13
      - A snapshot of ``0x2003`` (STATUS) arrives while a ``MASK`` snapshot
        is taken, and a ``WALK`` snapshot arrives while ``clk_ser`` is in
@@ -825,13 +801,12 @@ A row whose fix begins with "none needed" was checked and holds.
        back busy. "A read replaces them with the register's value" suggests
        ``READBACK`` while it is still loading.
      - low
-     - The interface should say: "A frame comes back error if its command
-       or address is unknown, otherwise in reset if its register's domain
-       is in reset, otherwise busy if a rule above refuses it, and done
-       otherwise. A read that does not come back done passes bytes 4 and 5
-       on unchanged."
-     - bench ``readback``: each pair of refusal causes at once, with the
-       status and the data bytes checked
+     - Made. The interface gives the order error, in reset, busy, done,
+       and says that the data bytes of a read that is not done carry no
+       value.
+     - bench ``readback``: error ahead of in reset and the in-reset and
+       busy checks; the ring master checks data bytes only of frames that
+       come back done
    * - RB-14
      - A snapshot of ``MASK[3][1]`` is taken while hits to pixel 20 of
        column 3 arrive every four cycles, with the pair gate opening and
@@ -842,8 +817,9 @@ A row whose fix begins with "none needed" was checked and holds.
      - none
      - None needed: the rule holds because the copy only reads the stored
        mask.
-     - bench ``readback``: ``MASK`` snapshots during hits to masked and
-       unmasked pixels of that word, with exact hit counts
+     - bench ``readback``: ``MASK`` snapshots while hits arrive on masked
+       and unmasked pixels of that word, every hit's outcome against the
+       scoreboard
    * - RB-15
      - The master writes ``WALK[7]`` and sends a snapshot of it right
        behind. The snapshot comes back busy while the write's transfer is in
@@ -855,9 +831,9 @@ A row whose fix begins with "none needed" was checked and holds.
      - None needed: the rule holds because both transfers use one
        handshake, which stays busy until the earlier one's acknowledge has
        returned.
-     - bench ``readback``: a write and a snapshot of one register back to
-       back in both orders, each repeated until done, ``READBACK`` against
-       the model
+     - bench ``readback``: a write and a snapshot of one register in both
+       orders, each repeated until done, ``READBACK`` against the written
+       value
    * - RB-16
      - ``rst_ser_n`` alone falls 60 ns into a ``MASK`` snapshot. The
        ``clk_tdc`` handshake is reset only from ``clk_tdc`` and
@@ -867,8 +843,9 @@ A row whose fix begins with "none needed" was checked and holds.
      - none
      - None needed: the rule holds because each handshake is cleared only
        by the resets of its own two domains.
-     - bench ``readback``: a reset of the other domain during snapshots of
-       each register, and all three resets together
+     - bench ``readback``: a reset of the other domain during a snapshot;
+       all three resets together are covered by the ring-reset sweep only
+       as far as ``rst_ring_n`` goes
    * - RB-17
      - ``rst_tdc_n`` rises, and byte 6 of a ``SPLIT_LOW`` snapshot passes
        the target on the first ``clk_ring`` edge on which the ring side's
@@ -880,8 +857,9 @@ A row whose fix begins with "none needed" was checked and holds.
      - none
      - None needed: the rule holds because the ring side sees the release
        after the ``clk_tdc`` domain has left reset.
-     - bench ``readback``: snapshots of ``MASK`` and both split taps whose
-       byte 6 passes in each of the first three cycles after the release
+     - bench ``readback``: a snapshot, a read of ``READBACK`` and a read
+       of STATUS in the first cycle that each reset allows after its
+       release
    * - RB-18
      - ``rst_ring_n`` is released while the master is in the middle of a
        snapshot frame. Every node leaves reset on the same edge and passes
@@ -893,8 +871,8 @@ A row whose fix begins with "none needed" was checked and holds.
      - none
      - None needed: the rule holds because a run of another length has no
        effect.
-     - bench ``readback``: ``rst_ring_n`` released at each byte of a
-       snapshot frame, then a read of ``READBACK`` and a repeated snapshot
+     - bench ``readback``: ``rst_ring_n`` released during a frame, then a
+       read of ``READBACK`` and a repeated snapshot
    * - RB-19
      - ``rst_ring_n`` falls 10 ns after the request of an ``AGE_LIMIT``
        snapshot toggles, before ``clk_ser`` has seen it. The destination can
@@ -907,6 +885,6 @@ A row whose fix begins with "none needed" was checked and holds.
      - None needed: the rule holds because a ring reset can only turn a
        copy into a write, and writes keep their three settling edges. A
        flag cleared after the capture is RB-1.
-     - bench ``readback``: ``rst_ring_n`` half a ring period after each
-       edge around the request of ``MASK`` and ``AGE_LIMIT`` snapshots,
-       after which no word is discarded and every mask is unchanged
+     - bench ``readback``: the ring-reset sweep of RB-1, whose points
+       before the capture turn the copy into a write that is dropped;
+       every register reads back its written value
