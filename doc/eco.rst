@@ -70,7 +70,7 @@ logic behind it, back to registers, macros and ports:
 3. The rest go to Z3. A pin that it does not prove equal, by a time-out or
    any other failure, counts as changed.
 
-On the readback change 3,555 pins needed the solver. Its differences (the
+On the readback change 3,394 pins needed the solver. Its differences (the
 snapshot command at one address) are out of reach of random patterns, so
 every changed register of the ring node was found by proof.
 
@@ -78,7 +78,13 @@ The patch for the layout holds the gates of the patched netlist that the
 changed pins need, from each pin back to registers, macros, ports or a net
 that the released layout already carries with the same function. Such a net
 is taken over where its driver in ``6_final.v`` is the released synthesis's
-own, found by structure or by proof, so that no gate is copied twice. A new
+own, found by structure or by proof, and where its random signature in
+``6_final.v`` is still the same. The second test is needed because repair
+puts inverter pairs ahead of kept gates: on the readback change a gate fed
+from ``u_tdc_registers.split_high[1]`` kept its name and output net but
+carried the complement, and the equivalence check found the copy of
+``SPLIT_HIGH`` inverted (INCONCLUSIVE, so the stage failed) until the test
+was added. A new
 register becomes ``sg13g2_sdfrbpq_1``, as the released scan replacement
 does. A register whose clock changes, or which changes to another kind of
 cell, stops the flow.
@@ -112,10 +118,15 @@ is locked whenever cells are legalized.
   tail, so no lockup latch is needed.
 * Old gates whose loads all moved to the patch stay in place with their
   outputs open. The structure and frozen checks accept them.
+* An SRAM output takes no new load, only a tap buffer beside its pin,
+  because its capacitance limit is 64 fF: the walk copy's flops on
+  ``A_DOUT`` took it to 91 fF.
 * Every start cell and start net is set dont_touch for the repairs. Design
   rules are repaired on placement estimates, the touched nets are routed,
-  and timing is then repaired on the extracted wires and the nets that the
-  repair touched are routed again. On placement estimates the released
+  and timing is then repaired on the extracted wires, after repeaters on
+  every new wire over 400 um (the timing repair added none on the mask
+  chain's hops between the pairs), and the nets that the repair touched are
+  routed again. On placement estimates the released
   paths show misses that their extraction does not, and the repair, which
   may not touch them, gave up on the new paths as well.
 * Antenna repair, fillers, extraction and the released checks of routing
@@ -132,7 +143,9 @@ Results
 
 The figures come from ``eco.rpt`` and the stage's reports, at six threads.
 Slack is the flow's own timer on its extraction, before on the released
-layout and after on the ECO.
+layout and after on the ECO. The readback change's column is the patch of
+``eco/readback.patch`` as released in version 1.1, with the mask read-back
+as a chain through the pairs (run e02, ``runs/e02-readback-eco.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -145,31 +158,28 @@ layout and after on the ECO.
      - 47 / 110
    * - cells of the changed cones (patched synthesis)
      - 203
-     - 1,214
+     - 1,247
    * - cells copied into the layout, nets taken over
      - 151, 33
-     - 1,088, 56
+     - 1,076, 52
    * - cells added in all (taps, clock leaf drivers, repair, diodes)
      - 192
-     - 1,866
+     - 1,401
    * - tap buffers, new clock leaf drivers
      - 30, 0
-     - 456, 6
+     - 132, 6
    * - start cells removed, moved, resized
      - 0, 0, 0
      - 0, 0, 0
    * - start nets rerouted
      - 200
-     - 1,981
+     - 1,676
    * - setup slack, slow corner, before / after
      - +0.003 / +0.003 ns
-     - +0.003 / -0.318 ns
+     - +0.003 / +0.003 ns
    * - hold slack, fast corner, before / after
      - +0.050 / +0.050 ns
-     - +0.050 / +0.050 ns
-   * - sign-off slack, setup / hold (worst over modes and corners)
-     - not run
-     - -0.136 / +0.094 ns, 6 of 11,343 endpoints miss setup
+     - +0.050 / +0.049 ns
    * - router violations, antenna violations
      - 0, 0
      - 0, 0
@@ -177,33 +187,25 @@ layout and after on the ECO.
      - equal
      - equal
 
-The longest scan chains grow from 684 to 712 flops on the readback change,
+The longest scan chain grows from 684 to 712 flops on the readback change,
 so a scan load takes 713 cycles.
 
 Known limits
 ------------
 
-The readback change adds about 270,000 um of new wire to the partition's
-1.9 million, most of it in the 640-to-16 mask multiplexer, whose trees run
-from the columns through the channel between the SRAM stacks to the ring
-node. Its coupling slows released ``clk_tdc`` paths beside it. In the flow's
-timer the worst setup slack at the slow corner falls from +0.003 to -0.318 ns
-(a hit buffer's write pointer into ``ev_drop`` and the FIFO SRAM's enables of
-``g_pair[3]``), and the ``rst_tdc_n`` recovery into ``g_pair[3].u_pair.enable``
-from +0.217 to -0.035 ns. Sign-off's timer finds 6 setup misses, the worst
--0.136 ns, and no recovery miss. One net of the worst path
-(``net3570``) went from 74 to 118 fF, 59 fF of it coupling to new nets. With
-the new nets' wires taken out of the same layout every released path meets
-again (worst ``clk_tdc`` setup +0.001 ns in the flow's timer), so the loss
-is the new wires' own. The repairs may not touch released cells, so these
-paths stay as they are. Three ways of keeping new wires off the released
-ones were tried and dropped: a non-default rule of twice the spacing on the
-new nets (on all of them, or on those over 150 um) left shorts that the
-extraction refused, and new nets kept to Metal4 and Metal5 lost more slack
-(-0.389 ns).
+A first form of the readback change read the masks through one 640-to-16
+multiplexer beside the ring node. It added about 270,000 um of new wire to
+the partition's 1.9 million, and the coupling of those wires slowed
+released ``clk_tdc`` paths beside them, by up to 0.136 ns below zero in
+sign-off's timer (run e01). The repairs may not touch released cells, so the
+RTL change was made differently: each pair adds its addressed word to a
+16-bit chain through the pairs, and released slack is kept.
 
 The router also reroutes nets that the patch did not touch, clock nets among
 them. On the readback change the mean register latency behind the clock
-pins, which the top's budgets take from the means files, rises by 47 ps for
-``clk_tdc``, 11 ps for ``clk_ser`` and 33 ps for ``clk_ring`` at the slow
-corner.
+pins, which the top's budgets take from the means files, rises by 24 ps for
+``clk_tdc``, 12 ps for ``clk_ser`` and 17 ps for ``clk_ring`` at the slow
+corner. The released top meets its budgets with those views.
+
+Old gates that lose all their loads stay in place (108 on the readback
+change), since the frozen check's placement kind counts a removed cell.

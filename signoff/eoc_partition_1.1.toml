@@ -15,11 +15,11 @@ gds = "build/eco/eoc_partition/eoc_partition.gds"
 start = "build/eoc_partition/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 
-# The changed cones hold 1,214 cells of the patched synthesis (changes.rpt of make eco-changes).
+# The changed cones hold 1,247 cells of the patched synthesis (changes.rpt of make eco-changes).
 # Tap buffers, new clock leaf drivers, repair buffers and diodes may add as many again.
 [[goal]]
 figure = "cells_added"
-max = 2428
+max = 2494
 
 [[goal]]
 figure = "cells_moved"
