@@ -14,6 +14,21 @@ eoc_partition,setup_slack_ns,0.010083
 eoc_partition,synth_cells,23895
 eoc_partition,timed_endpoints,33909
 eoc_partition,wire_length_um,1.90465e+06
+eoc_partition-1.1,bench_cycles,12695
+eoc_partition-1.1,bench_hotspot_words_per_kcycle,2000
+eoc_partition-1.1,cell_area_um2,620841
+eoc_partition-1.1,core_area_um2,1.9066e+06
+eoc_partition-1.1,die_area_um2,1.93022e+06
+eoc_partition-1.1,excepted_endpoints,1878
+eoc_partition-1.1,exceptions,20
+eoc_partition-1.1,hold_slack_ns,0.094424
+eoc_partition-1.1,max_delays_ns,50.85
+eoc_partition-1.1,period_ns,6.45
+eoc_partition-1.1,power_mw,15.4583
+eoc_partition-1.1,setup_slack_ns,0.010648
+eoc_partition-1.1,synth_cells,24615
+eoc_partition-1.1,timed_endpoints,34191
+eoc_partition-1.1,wire_length_um,2.10353e+06
 eoc_top,bench_cycles,12695
 eoc_top,bench_hotspot_words_per_kcycle,2000
 eoc_top,cell_area_um2,338565
