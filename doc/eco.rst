@@ -190,6 +190,10 @@ as a chain through the pairs (run e02, ``runs/e02-readback-eco.rst``).
 The longest scan chain grows from 684 to 712 flops on the readback change,
 so a scan load takes 713 cycles.
 
+.. figure:: images/eoc_partition_1.1_routed.png
+
+   The partition of version 1.1 as routed by the ECO (``make eco-picture``).
+
 Known limits
 ------------
 

@@ -115,3 +115,94 @@ Checks skipped or not met
      - run outside CI
      - it takes about 25 minutes for both levels; it found no entry on the
        released layouts
+
+Version 1.1
+-----------
+
+Version 1.1 adds configuration read-back. A snapshot frame (command
+``0x03``) to a partition copies ``MASK``, ``WALK``, ``SPLIT_LOW``,
+``SPLIT_HIGH`` or ``AGE_LIMIT`` into the new partition register
+``READBACK`` (``0x2004``), which a read then returns, and ``STATUS`` bit 5
+shows a snapshot being taken (Elazig-EOC interface, section Partition
+snapshots). The change had a review of its own (design review, section
+Review of configuration read-back, RB-1 to RB-19), whose fixes are in the
+specification. The ports, the pins, the outline and the top are those of
+1.0.
+
+The block is past freeze, so 1.1 is a functional ECO on the routed layout
+of 1.0, not a rebuild. The 1.0 sources, bench and scripts stay as they are,
+and the change is the patch ``eco/readback.patch``. ``make signoff`` builds
+1.0 from a clean checkout, signs it off, applies the ECO to the routed
+partition and signs off both levels of 1.1 (Elazig-EOC ECO document). The
+top's layout is the released one with the 1.1 partition inside it.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0
+     - 1.1
+   * - ring commands to a partition
+     - write, read of ``STATUS``
+     - also snapshot, read of ``READBACK``
+   * - registers added to each partition
+     - 
+     - 47 (``READBACK`` and its control, the copy flags, the walk copy and
+       the acknowledge synchronizers), all scan flops in the chains
+   * - partition cells placed
+     - 32,715
+     - 34,116 (1,401 added by the ECO, none moved or removed)
+   * - longest scan chain
+     - 684
+     - 712
+   * - mean ``clk_tdc`` latency behind the partition's pin, slow
+     - 1.9405 ns
+     - 1.9649 ns
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The views are those of 1.0 in kind and name (``make views``, ``make
+handoff``, ``make views-block``), made from the 1.1 layouts.
+
+Known limitations of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every limitation of 1.0 stands.
+* 108 gates of the released layout lost all their loads to the patch and
+  stay in place with open outputs, since no released cell is removed.
+* The router rerouted 1,676 released nets beside the new ones, clock nets
+  among them, which moved the partition's mean clock latencies by 12 to
+  24 ps. The released top meets its budgets with the new views.
+* The bench reads back 21 of the 256 walk-table entries after a full
+  configuration (each address bit set and cleared), not all of them.
+* A WALK copy that waits the full 16 cycles even when a read slot is free
+  still meets the interface's bound, so the bench cannot tell it from the
+  design.
+
+Checks skipped or not met in 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - status
+     - reason
+   * - the top's ``[frozen]`` layout kinds (pins, pin order, outline,
+       placement)
+     - not judged by sign-off
+     - sign-off refuses a start that equals the final layout, and the 1.1
+       top's DEF is the released one; the start is the released netlist
+       (ports, netlist, clock tree and logic kept), and the ECO's top step
+       compares the DEF and the netlist with 1.0 byte by byte
+   * - strict antenna deck on the 1.1 GDS
+     - not run
+     - sign-off's antenna check passes at both levels; the deck was last
+       run on 1.0
+   * - the checks skipped in 1.0
+     - as in 1.0
+     - as in 1.0

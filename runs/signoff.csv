@@ -44,3 +44,18 @@ eoc_top,setup_slack_ns,0.006217
 eoc_top,synth_cells,9867
 eoc_top,timed_endpoints,26815
 eoc_top,wire_length_um,1.60689e+06
+eoc_top-1.1,bench_cycles,12695
+eoc_top-1.1,bench_hotspot_words_per_kcycle,2000
+eoc_top-1.1,cell_area_um2,338565
+eoc_top-1.1,core_area_um2,8.6516e+06
+eoc_top-1.1,die_area_um2,8.6516e+06
+eoc_top-1.1,excepted_endpoints,4962
+eoc_top-1.1,exceptions,25
+eoc_top-1.1,hold_slack_ns,0.056065
+eoc_top-1.1,max_delays_ns,82.55
+eoc_top-1.1,period_ns,6.45
+eoc_top-1.1,power_mw,75.0262
+eoc_top-1.1,setup_slack_ns,0.006217
+eoc_top-1.1,synth_cells,9867
+eoc_top-1.1,timed_endpoints,26815
+eoc_top-1.1,wire_length_um,1.60689e+06

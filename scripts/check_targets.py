@@ -359,7 +359,9 @@ def ir_drops(path, design):
         raise Unreadable(f"cannot read {path}: {error.strerror}")
     except ValueError as error:
         raise Unreadable(f"{path} is no JSON: {error}")
-    if data.get("name") != design:
+    # a configuration of a later version names the design with a suffix (eoc_partition-1.1)
+    name = str(data.get("name"))
+    if name != design and not name.startswith(design + "-"):
         raise Unreadable(f"{path} is a report of {data.get('name')}, not {design}")
     check = data.get("checks", {}).get("ir")
     if not isinstance(check, dict) or not isinstance(check.get("items"), list):

@@ -12,7 +12,7 @@ ECO_BASE := build/eoc_partition
 ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
 ECO_COPIED = $(shell find rtl tb model designs tests tools -type f ! -name '*.pyc' | sort)
 
-.PHONY: eco-base eco-src eco-synth eco-changes eco-layout eco-finish eco-report eco-gds eco-abstract eco-spef eco-views \
+.PHONY: eco-picture eco-base eco-src eco-synth eco-changes eco-layout eco-finish eco-report eco-gds eco-abstract eco-spef eco-views \
   eco-equivalence
 
 # The released stages must be current, or the ECO would start from a layout that its sources no longer make
@@ -93,3 +93,10 @@ eco-views: eco-report eco-gds eco-abstract eco-spef
 
 eco-equivalence: eco-finish
 	$(ECO_EQUIV_CMD) $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/6_final.v $(ECO_BUILD)/eq
+
+# Picture of the ECO's routed partition for the documents, cut down to 32 colours
+eco-picture: eco-finish
+	@$(ECO_FLOW_ENV) PICTURE_DEF=$(abspath $(ECO_BUILD))/6_final.def \
+	PICTURE_PNG=$(abspath doc/images/eoc_partition_1.1_routed.png) PICTURE_WIDTH=640 PICTURE_NETS=1 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1
+	convert doc/images/eoc_partition_1.1_routed.png -colors 32 doc/images/eoc_partition_1.1_routed.png
