@@ -9,10 +9,14 @@ ECO_TOP_KEPT := 1_synth.v 6_final.odb 6_final.def 6_final.v 5_3_eco.spef 5_3_eco
   6_final_slow.spef 6_final_typ.spef 6_final_fast.spef
 ECO_TOP_GDS = $(STD_GDS) $(SRAM_GDS) $(ECO_BUILD)/eoc_partition.gds
 
-.PHONY: eco-top-base eco-top-layout eco-top-gds eco-top-abstract eco-top-abstract-stage eco-top-views
+.PHONY: eco-partition-views eco-top-base eco-top-layout eco-top-gds eco-top-abstract eco-top-abstract-stage eco-top-views
 
 eco-top-base:
 	@STAGE_CHECK_ONLY=1 $(MAKE) --no-print-directory gds abstract spef LEVEL=eoc_top
+
+# The ECO's partition, whatever LEVEL the top's targets were called with
+eco-partition-views:
+	@$(MAKE) --no-print-directory eco-views LEVEL=eoc_partition
 
 # The released layout, netlists and parasitics, copied as they are
 eco-top-layout: eco-top-base
@@ -23,7 +27,7 @@ eco-top-layout: eco-top-base
 	    && cp -p $(ECO_TOP_BASE)/reports/scan_chains.tsv $(ECO_TOP)/reports/ \
 	    && cmp $(ECO_TOP_BASE)/6_final.def $(ECO_TOP)/6_final.def && cmp $(ECO_TOP_BASE)/6_final.v $(ECO_TOP)/6_final.v'
 
-eco-top-gds: eco-top-layout eco-views
+eco-top-gds: eco-top-layout eco-partition-views
 	@$(STAGE) gds --dir $(ECO_TOP) --inputs $(ECO_TOP)/6_final.def scripts/def_to_gds.py $(ECO_TOP_GDS) \
 	  --outputs $(ECO_TOP)/eoc_top.gds -- klayout -b -r scripts/def_to_gds.py \
 	  -rd def=$(ECO_TOP)/6_final.def -rd gds=$(ECO_TOP)/eoc_top.gds -rd top=eoc_top \
@@ -32,7 +36,7 @@ eco-top-gds: eco-top-layout eco-views
 	  -rd layouts="$(ECO_TOP_GDS)"
 
 # The top's models take the ECO partition's timing views
-eco-top-abstract: eco-top-layout eco-views
+eco-top-abstract: eco-top-layout eco-partition-views
 	@$(MAKE) --no-print-directory eco-top-abstract-stage LEVEL=eoc_top PARTITION_BUILD=$(ECO_BUILD) BUILD=$(ECO_TOP)
 
 eco-top-abstract-stage:

@@ -10,11 +10,17 @@ SRAMs each) in a row on the north and a top spine (`eoc_top`) on the south.
 
 ![The block's GDS](doc/images/eoc_top_gds.png)
 
-Both levels are routed to GDS at full size on the 58 % outline and pass
-their whole sign-off runs (**SIGNOFF PASS**: partition in run p12, top in
-run t11). Flat timing across both levels, requirement 4 at the slow and the
-fast corner, and every own target script pass on those layouts, and the
-hot-spot run sustains two words per `clk_ser` cycle.
+There are two versions. Version 1.0 is the block as first released. Version
+1.1 adds a configuration read-back to the partitions (snapshot command
+`0x03` and the register `READBACK` at `0x2004`, Elazig-EOC interface,
+section Partition snapshots), made as a functional ECO on the routed
+partition of 1.0, with the top's layout unchanged. Both versions are routed
+to GDS at full size on the 58 % outline and pass their whole sign-off runs
+(**SIGNOFF PASS**: 1.0 in runs p12 and t11, 1.1 in runs partition-1.1 and
+top-1.1). Flat timing across both levels, requirement 4 at the slow and the
+fast corner, and every own target script pass on the 1.1 layouts, and the
+hot-spot run sustains two words per `clk_ser` cycle with read-backs
+interleaved.
 
 ## Release
 
@@ -23,17 +29,22 @@ release run r1.0, `make release` from a clean clone of that commit (29
 minutes 40 seconds): **SIGNOFF PASS** for `eoc_partition` and `eoc_top`,
 both judged by the release bars, with the hand-off checks, every own
 target script and the scan and reset checks passing, and layouts equal to
-those of p12 and t11 (`runs/release-1.0.rst`). The release notes, with
-the known limitations and every skipped check, are in `doc/release.rst`.
+those of p12 and t11 (`runs/release-1.0.rst`).
 
-Version 1.1 adds the configuration read-back (snapshot command `0x03` and
-READBACK at `0x2004`). It is made as a functional ECO on the routed
-partition of release 1.0, from the patch in `eco/`, by `make eco-views`
-(`doc/eco.rst`). The ECO layout passes sign-off's placement, routing,
-structure, frozen and equivalence checks against 1.0 and the patched
-synthesis, but its new wires cost released `clk_tdc` paths their setup
-slack: the slack check fails by 0.136 ns at 6 endpoints (run e01,
-`runs/e01-readback-eco.rst`).
+Version 1.1 keeps the 1.0 sources as they are, so that `make` still
+rebuilds the 1.0 databases exactly. Its RTL, bench and unit-test changes
+are the patch `eco/readback.patch`, which `make eco-src` applies to a copy
+under `build/eco/src`. `make eco-views` synthesizes the patched RTL, finds
+the changed registers, copies their cones into the routed 1.0 partition,
+places the new cells with every 1.0 cell locked, repairs, routes the
+touched nets again and writes the GDS and views (`doc/eco.rst`, run e02).
+Each level has a sign-off configuration of its own for 1.1
+(`signoff/eoc_partition_1.1.toml`, `signoff/eoc_top_1.1.toml`) with the
+same locked limits and a `[frozen]` table whose start is the 1.0 layout.
+`make signoff` signs off both versions at both levels, and the views, the
+hand-off checks and the target scripts take version 1.1, the delivered
+block. The release notes of both versions, with the known limitations and
+every skipped check, are in `doc/release.rst`.
 
 ## RTL freeze
 
@@ -56,58 +67,73 @@ Utilization in this README and in the floorplan check counts routed cells.
 
 ## Targets
 
-The figures come from the sign-off runs p12 (partition) and t11 (top),
-recorded in `runs/signoff.csv` and described in
-`runs/p12-t10-stale-hit-layouts.rst` and `runs/t11-trunk-latency.rst`, and
-from the own target scripts on their outputs. The partition's layout is
-that of commit `32f79d9` and the top's that of `da24f04`; the release run
-r1.0 rebuilt both unchanged at `a3067ec` and reproduced every figure.
+The figures are those of version 1.1, the delivered block: the sign-off
+runs partition-1.1 and top-1.1, recorded in `runs/signoff.csv` and described
+in `runs/e02-readback-eco.rst`, and the own target scripts on their outputs.
+The partition's layout is the ECO of commit `0083c2f` on the released
+layout of `32f79d9`, and the top's layout is that of `da24f04`, unchanged.
+The 1.0 figures are in `runs/release-1.0.rst`; the setup margins of 1.0
+(+0.010 ns at the partition, +0.006 ns at the top) are kept.
 
-| requirement | target | measured | from |
+| requirement | target | measured (1.1) | from |
 |---|---|---|---|
-| cells, block | about 122,000 as placed | 151,473 placed (4 x 32,715 + 20,613), with tree, repair, port buffers and antenna diodes; 101,298 without buffers and ties | p12, t11 sign-off |
-| SRAMs | 24 | 24 (6 per partition) | p12 |
-| area, block | about 5.8 mm2 | 8.65 mm2 (6576.96 x 1315.44 um); larger SRAMs and scan cells, see DR-14 | t11 |
-| die area goals | partition 1.86 to 1.96 mm2, top 8.2 to 8.8 mm2 | 1.930 mm2, 8.652 mm2 (`goals` passes at both levels) | p12, t11 sign-off |
+| cells, block | about 122,000 as placed | 157,077 placed (4 x 34,116 + 20,613), with tree, repair, port buffers and antenna diodes | partition-1.1, t11 |
+| SRAMs | 24 | 24 (6 per partition) | partition-1.1 |
+| area, block | about 5.8 mm2 | 8.65 mm2 (6576.96 x 1315.44 um); larger SRAMs and scan cells, see DR-14 | top-1.1 |
+| die area goals | partition 1.86 to 1.96 mm2, top 8.2 to 8.8 mm2 | 1.930 mm2, 8.652 mm2 (`goals` passes at both levels) | partition-1.1, top-1.1 |
+| ECO goals | cells added at most 2,494 (twice the changed cones), no start cell moved | 1,401 added, 0 moved, removed or resized | partition-1.1 `goals`, `frozen` |
 | outline, channels | 5:1 strip, at most 25 um | 5.00:1, channels 24.0 um, partitions 22.7 um from the north edge | `make floorplan-targets` |
-| utilization, partition | 58 % | 58.5 % routed | p12 sign-off |
-| setup and hold, every mode and corner | sign-off slack | partition +0.010 / +0.094 ns; top +0.006 / +0.048 ns | p12, t11 sign-off |
-| flat timing, both modes, slow and fast | no negative slack | 38 of 38 items pass, worst setup +0.030 ns (`bm_out[13]`, slow), worst hold +0.030 ns (a request synchronizer in shift, fast) | `make flat-timing` |
-| insertion delay | at most 5.1 ns | 3.746 ns slow, 1.586 ns fast | `make clock-targets` |
-| skew, block / partition | at most 0.8 / 0.5 ns | 0.360 / 0.337 ns slow, 0.183 / 0.155 ns fast | `make clock-targets` |
-| region latency against plan | within 0.3 ns | worst 0.216 ns off at slow (`pair_stages`), 0.081 ns at fast (`pair_gates`), 108 of 108 items | `make clock-targets`, `doc/clock_tree.rst` |
-| clk_tdc registers behind regional gates | at least 80 % | 85.5 % of 20,007 at both corners | `make clock-targets` |
-| Gray count bits | within 0.5 ns | spread at most 0.225 ns (slow); 0.703 ns early to 1.058 ns late from the register's edge to the pin (window 0.1 to 1.4 ns) | `make gray-targets` |
-| clock slew | the SDC's limit | no clock-path limit in the SDC; sign-off's clock pin slew 56 ps (partition) and 61 ps (top) against 150 ps, typical corner | p12, t11 sign-off |
-| static IR drop | 3 % per rail over both levels | VDD 0.151 % + 0.276 % = 0.428 %, VSS 0.115 % + 0.869 % = 0.985 % | `make ir-sum` |
-| request to FIFO write | at most 7 clk_tdc cycles | 7 edges, 6.99 cycles worst over 640 requests | `make latency-targets` |
-| pass-through | at most 6 cycles | 5 cycles over 64 words | `make latency-targets` |
-| hot-spot readout | 2000 lane words per 1000 clk_ser cycles | 2000 | bench `workload`, sign-off `goals` |
-| coverage, lines / branches | at least 90 % | partition 99.7 % / 99.6 %, top 99.5 % / 99.4 % | p12, t11 sign-off |
-| mutants, all / control | sign-off bars (85 % / 70 %) | partition 96.7 % / 100 %, top 100 % / 95 % | p12, t11 sign-off |
-| equivalence | routed netlist equal to RTL | proved at both levels (sign-off `equiv`; the equivalence checker on the top, full proof) | p12, t11 sign-off, `make equivalence` |
-| scan shift, reset from X | every chain shifts, no flop X after reset | 36 chains, 0 failed; 0 flops X after reset | `make scan-check reset-check` |
-| port buffers | a buffer at each switching port | both levels pass, the top's 4,896 north ports with a buffer each in the band | p12, t11 sign-off |
-| antennas, strict deck | ratio at most 220 | no entry at either level | `make antenna-strict`, `runs/antenna-strict.rst` |
-| DRC, LVS | clean, no waiver | clean at both levels (density rules not run) | p12, t11 sign-off |
-| sign-off | SIGNOFF PASS | partition PASS, top PASS | p12, t11 |
+| utilization, partition | 58 % | 59.3 % routed | partition-1.1 |
+| setup and hold, every mode and corner | sign-off slack, 1.0 margins kept | partition +0.0106 / +0.0944 ns (1.0: +0.010 / +0.094); top +0.006 / +0.056 ns (1.0: +0.006 / +0.048) | partition-1.1, top-1.1 |
+| flat timing, both modes, slow and fast | no negative slack | 38 of 38 items pass, worst setup +0.025 ns (`bm_out[13]`, slow), worst hold +0.024 ns (a request synchronizer in shift, fast) | `make flat-timing` |
+| insertion delay | at most 5.1 ns | 3.770 ns slow, 1.607 ns fast | `make clock-targets` |
+| skew, block / partition | at most 0.8 / 0.5 ns | 0.357 / 0.333 ns slow, 0.195 / 0.166 ns fast | `make clock-targets` |
+| region latency against plan | within 0.3 ns | worst 0.240 ns off at slow (`pair_stages`), 108 of 108 items | `make clock-targets` |
+| clk_tdc registers behind regional gates | at least 80 % | 85.4 % of 20,011 | `make clock-targets` |
+| Gray count bits | within 0.5 ns | spread at most 0.225 ns (slow); 0.702 ns early to 1.058 ns late from the register's edge to the pin (window 0.1 to 1.4) | `make gray-targets` |
+| clock slew | the SDC's limit | no clock-path limit in the SDC; sign-off's clock pin slew within 150 ps | `make clock-slew`, sign-off `clocks` |
+| static IR drop | 3 % per rail over both levels | VDD 0.152 % + 0.276 % = 0.428 %, VSS 0.115 % + 0.868 % = 0.983 % | `make ir-sum` |
+| request to FIFO write | at most 7 clk_tdc cycles | 7 edges, 6.99 cycles worst over 640 requests, patched RTL | `make latency-targets` |
+| pass-through | at most 6 cycles | 5 cycles over 64 words, patched RTL | `make latency-targets` |
+| hot-spot readout | 2000 lane words per 1000 clk_ser cycles | 2000, with read-backs interleaved | bench `workload`, sign-off `goals` |
+| read-back | every row of the interface's Partition snapshots | bench `readback` passes on RTL and netlists; a read sent after the done status comes back done, copy held 350 ns after the status at most | partition-1.1 `bench`, `gatesim` |
+| coverage, lines / branches | at least 90 % | partition 99.1 % / 99.0 %, top 99.1 % / 99.0 % | partition-1.1, top-1.1 |
+| mutants, all / control | sign-off bars (85 % / 70 %) | partition 96.7 % / 100 %, top 100 % / 95 % | partition-1.1, top-1.1 |
+| equivalence | ECO netlist equal to the patched synthesis | proved (sign-off `equiv`, and the equivalence checker in `make eco-equivalence`) | partition-1.1 |
+| scan shift, reset from X | every chain shifts, no flop X after reset | 36 chains, 0 failed (partition chains 712, 701, 685 and 684); 0 flops X after reset | `make scan-check reset-check` |
+| hand-off constraints | within 5 ps of sign-off | partition and top PASS, 0 faults (limit 5 ps), on the 1.1 views | `make handoff` |
+| antennas, strict deck | ratio at most 220 | no entry on the 1.0 layouts; not rerun on 1.1 | `runs/antenna-strict.rst` |
+| DRC, LVS | clean, no waiver | clean at both levels (density rules not run) | partition-1.1, top-1.1 |
+| sign-off | SIGNOFF PASS | 1.0: p12, t11 PASS; 1.1: partition-1.1 PASS, top-1.1 PASS | `runs/signoff.csv` |
 
 ## Open items
 
 Nothing is listed in `signoff/pending`. What the block does not cover:
 
-- Mutant 8 of the partition and 105 of the top survive the sign-off draw.
-  `make formal` proves that neither can change a port
-  (`runs/mutant-survivors.rst`), and the mutants check itself passes.
+- Mutant 8 of the partition and 105 of the top survive the 1.0 sign-off
+  draw. `make formal` proves that neither can change a port
+  (`runs/mutant-survivors.rst`), and the mutants check itself passes on
+  both versions.
 - The DRC deck ran without its density rules, and the block carries no
   metal fill. Fill is left to the chip.
 - The area is 8.65 mm2 against the requirement's estimate of about
-  5.8 mm2, and the block places 151,473 cells against about 122,000. Both
+  5.8 mm2, and the block places 157,077 cells against about 122,000. Both
   follow from the kit's SRAMs and scan cells (design review DR-14), and the
   locked die-area goals pass.
 - The routed H of `clk_tdc` is unbalanced by about 0.03 ns at the slow
   corner, with the west partitions later, because detailed placement moves
   the second buffer of each arm (`runs/t11-trunk-latency.rst`).
+- The top's 1.1 sign-off keeps ports, netlist, clock tree and logic frozen
+  against the released netlist. Sign-off refuses a start that equals the
+  final layout, and the top's DEF is the released one, so its pins,
+  outline and placement are compared by the ECO's top step (byte for byte),
+  not by sign-off.
+- The ECO leaves 108 released gates without loads in place, and its router
+  moved the partition's mean clock latencies by 12 to 24 ps.
+- The read-back bench reads back 21 of the 256 walk-table entries after a
+  full configuration, and a WALK copy that always waits 16 cycles would
+  pass it, since it still meets the interface's bound.
+- The strict antenna deck was not rerun on the 1.1 GDS.
 
 ## Using it
 
@@ -117,15 +143,17 @@ listed in [tools/README.rst](tools/README.rst), OpenROAD and KLayout for the
 pictures and the GDS, Verilator, Yosys, SymbiYosys, Python 3 and the IHP
 SG13G2 kit in `$PDK_ROOT`.
 
-    make views LEVEL=eoc_partition     # synthesis to GDS, LEF, Liberty per corner, netlist, SPEF, SDC
-    make views LEVEL=eoc_top           # the top on the partition's views
-    make signoff                       # both levels, their sign-off runs, hand-off checks, target scripts, scan and reset checks
-    make release                       # the same with both levels judged by the release bars
+    make gds abstract spef LEVEL=eoc_partition   # version 1.0: synthesis to GDS, LEF, Liberty per corner, SPEF
+    make gds abstract spef LEVEL=eoc_top         # the 1.0 top on the partition's views
+    make eco-views eco-equivalence     # version 1.1 as an ECO on the released partition (doc/eco.rst)
+    make views LEVEL=eoc_partition     # the delivered 1.1 views: GDS, LEF, Liberty, netlist, SPEF
+    make views LEVEL=eoc_top           # the released top with the 1.1 partition inside it
+    make signoff                       # 1.0 and 1.1 at both levels, their sign-off runs, hand-off checks, target scripts, scan and reset checks
+    make release                       # the same with every configuration judged by the release bars
     make targets                       # flat timing, clock, Gray, IR, floorplan and latency targets
     make antenna-strict                # the stricter antenna deck on both GDS files (slow)
     make formal                        # proofs of the surviving mutants
     make equivalence LEVEL=eoc_top
-    make eco-views eco-equivalence     # version 1.1 as an ECO on the released partition (doc/eco.rst)
     make scan-check reset-check
     python3 tests/unit/run_units.py    # unit testbenches
     make ci                            # the landing checks
@@ -138,15 +166,18 @@ command's design, bench, coverage and mutant checks at both levels, the
 flow through detailed routing and GDS at both levels, the stage check of
 each level's routed figures against `signoff/pending`, the top's electrical
 checks and the early sign-off run on each placed DEF, the floorplan check on
-the final DEFs, the equivalence check, and the bad-input cases of the
-project's own checks, and ends with a `N passed, N failed` line.
+the final DEFs, the equivalence check, the unit testbenches, the bad-input
+cases of the project's own checks, and for version 1.1 the bench and unit
+tests on the patched sources and the ECO through detailed routing with its
+equivalence check, and ends with a `N passed, N failed` line.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, integration notes, design review, clock tree plan and as built |
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog of version 1.0, one module per file |
+| `eco/` | the change of version 1.1 as a patch of the sources |
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tests/` | directed cases, unit testbenches, latency tests, bad inputs of the own checks |
