@@ -9,24 +9,24 @@
      - fast
    * - insertion delay
      - 5.1 ns
-     - 3.746 ns
-     - 1.586 ns
+     - 3.770 ns
+     - 1.607 ns
    * - skew over the block
      - 0.8 ns
-     - 0.360 ns
-     - 0.183 ns
+     - 0.357 ns
+     - 0.195 ns
    * - skew within a partition
      - 0.5 ns
-     - 0.337 ns
-     - 0.155 ns
+     - 0.333 ns
+     - 0.166 ns
    * - worst sink off its region's plan
      - 0.3 ns
-     - 0.216 ns (``pair_stages``)
-     - 0.081 ns (``pair_gates``)
+     - 0.240 ns (``pair_stages``)
+     - 0.087 ns (``pair_masks``)
    * - registers behind regional gates
      - 80 %
-     - 85.5 % of 20007
-     - 85.5 % of 20007
+     - 85.4 % of 20011
+     - 85.4 % of 20011
 
 .. list-table:: Cells of the H, with the latest arrival at each output
    :header-rows: 1
@@ -144,211 +144,211 @@
    * - ``pair_stages``
      - 6560
      - 3.53
-     - 3.569
-     - 0.216
+     - 3.593
+     - 0.240
      - 1.52
-     - 1.506
-     - 0.056
+     - 1.515
+     - 0.064
    * - ``pair_acknowledge``
      - 40
      - 3.53
-     - 3.570
-     - 0.076
+     - 3.594
+     - 0.105
      - 1.52
-     - 1.507
-     - 0.044
+     - 1.516
+     - 0.046
    * - ``pair_masks``
      - 2560
      - 3.53
-     - 3.585
-     - 0.112
+     - 3.616
+     - 0.159
      - 1.52
-     - 1.507
-     - 0.066
+     - 1.518
+     - 0.087
    * - ``pair_hit_buffers``
      - 5520
      - 3.53
-     - 3.577
-     - 0.095
+     - 3.603
+     - 0.129
      - 1.52
-     - 1.506
-     - 0.058
+     - 1.515
+     - 0.050
    * - ``pair_fifo_write``
      - 360
      - 3.53
-     - 3.608
-     - 0.211
+     - 3.638
+     - 0.235
      - 1.52
-     - 1.532
-     - 0.051
+     - 1.544
+     - 0.066
    * - ``pair_last_column``
      - 20
      - 3.53
-     - 3.589
-     - 0.087
+     - 3.619
+     - 0.123
      - 1.52
-     - 1.509
-     - 0.033
+     - 1.519
+     - 0.034
    * - ``pair_mask_done``
      - 20
      - 3.53
-     - 3.580
-     - 0.140
+     - 3.613
+     - 0.164
      - 1.52
-     - 1.522
-     - 0.042
+     - 1.535
+     - 0.060
    * - ``pair_fifo_rams``
      - 20
      - 3.40
-     - 3.426
-     - 0.099
+     - 3.454
+     - 0.135
      - 1.46
-     - 1.440
-     - 0.058
+     - 1.451
+     - 0.049
    * - ``partition_gates``
      - 4
      - 2.02
-     - 2.053
-     - 0.046
+     - 2.059
+     - 0.053
      - 0.86
-     - 0.867
-     - 0.022
+     - 0.870
+     - 0.025
    * - ``pair_gates``
      - 20
      - 2.57
-     - 2.594
-     - 0.128
+     - 2.610
+     - 0.121
      - 1.10
-     - 1.088
-     - 0.081
+     - 1.094
+     - 0.076
    * - ``ungated_request_sync``
      - 80
      - 3.58
-     - 3.532
-     - 0.067
+     - 3.564
+     - 0.038
      - 1.54
-     - 1.501
-     - 0.058
+     - 1.512
+     - 0.048
    * - ``ungated_pending``
      - 40
      - 3.58
-     - 3.525
-     - 0.075
+     - 3.556
+     - 0.046
      - 1.54
-     - 1.503
-     - 0.059
+     - 1.513
+     - 0.049
    * - ``ungated_pair_enable``
      - 20
      - 3.58
-     - 3.546
-     - 0.049
+     - 3.599
+     - 0.043
      - 1.54
-     - 1.516
-     - 0.040
+     - 1.537
+     - 0.020
    * - ``ungated_mark_pointer``
      - 180
      - 3.58
-     - 3.572
-     - 0.035
-     - 1.54
-     - 1.518
+     - 3.601
      - 0.045
+     - 1.54
+     - 1.528
+     - 0.035
    * - ``ungated_read_sync``
      - 540
      - 3.58
-     - 3.573
-     - 0.042
-     - 1.54
-     - 1.519
+     - 3.603
      - 0.050
+     - 1.54
+     - 1.530
+     - 0.039
    * - ``ungated_stale_drops``
      - 800
      - 3.58
-     - 3.572
-     - 0.036
+     - 3.602
+     - 0.051
      - 1.54
-     - 1.512
-     - 0.049
+     - 1.523
+     - 0.038
    * - ``ungated_partition_enable``
      - 4
      - 3.58
-     - 3.544
-     - 0.046
+     - 3.597
+     - 0.031
      - 1.54
-     - 1.514
-     - 0.040
+     - 1.534
+     - 0.020
    * - ``ungated_pass_through``
      - 512
      - 3.58
-     - 3.571
-     - 0.035
+     - 3.601
+     - 0.049
      - 1.54
-     - 1.514
-     - 0.046
+     - 1.525
+     - 0.035
    * - ``ungated_hit_strobes``
      - 40
      - 3.58
-     - 3.578
-     - 0.033
+     - 3.610
+     - 0.062
      - 1.54
-     - 1.515
-     - 0.048
+     - 1.526
+     - 0.037
    * - ``ungated_drop_strobes``
      - 40
      - 3.58
-     - 3.567
-     - 0.032
+     - 3.598
+     - 0.051
      - 1.54
-     - 1.512
-     - 0.045
+     - 1.523
+     - 0.034
    * - ``ungated_ring_destination``
-     - 136
+     - 140
      - 3.58
-     - 3.574
-     - 0.024
+     - 3.624
+     - 0.063
      - 1.54
-     - 1.527
-     - 0.045
+     - 1.547
+     - 0.034
    * - ``ungated_reset_sync``
      - 8
      - 3.58
-     - 3.580
-     - 0.014
+     - 3.609
+     - 0.043
      - 1.54
-     - 1.517
-     - 0.037
+     - 1.527
+     - 0.027
    * - ``ungated_ring_registers``
      - 80
      - 3.58
-     - 3.546
-     - 0.075
+     - 3.587
+     - 0.062
      - 1.54
-     - 1.513
-     - 0.056
+     - 1.528
+     - 0.046
    * - ``ungated_timebase``
      - 164
      - 3.58
-     - 3.553
-     - 0.067
+     - 3.585
+     - 0.063
      - 1.54
-     - 1.517
-     - 0.055
+     - 1.528
+     - 0.045
    * - ``ungated_balance_gate``
      - 4
      - 2.36
-     - 2.386
-     - 0.039
+     - 2.397
+     - 0.050
      - 1.01
-     - 0.999
-     - 0.025
+     - 1.003
+     - 0.021
    * - ``ungated_balance_pair_gate``
      - 4
      - 2.52
-     - 2.547
-     - 0.041
+     - 2.560
+     - 0.054
      - 1.08
-     - 1.069
-     - 0.025
+     - 1.074
+     - 0.020
    * - ``top_hit_counters``
      - 960
      - 3.64
@@ -577,37 +577,37 @@
      - fast skew in a partition
    * - ``clk_tdc``
      - functional
-     - 20027
-     - 3.746
-     - 0.360
-     - 0.337
-     - 1.586
-     - 0.183
-     - 0.155
+     - 20031
+     - 3.770
+     - 0.357
+     - 0.333
+     - 1.607
+     - 0.195
+     - 0.166
    * - ``clk_ser``
      - functional
-     - 3880
+     - 3948
      - 2.661
-     - 0.720
-     - 0.176
+     - 0.714
+     - 0.239
      - 1.224
-     - 0.336
-     - 0.098
+     - 0.334
+     - 0.102
    * - ``clk_ring``
      - functional
-     - 573
+     - 689
      - 2.894
-     - 0.455
-     - 0.024
+     - 0.443
+     - 0.056
      - 1.394
-     - 0.249
-     - 0.013
+     - 0.247
+     - 0.034
    * - ``clk_scan``
      - shift
-     - 24480
+     - 24668
      - 3.968
-     - 0.583
-     - 0.337
+     - 0.556
+     - 0.333
      - 1.880
-     - 0.443
-     - 0.155
+     - 0.434
+     - 0.166
