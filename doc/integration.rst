@@ -9,11 +9,13 @@ to east. This document gives what the chip needs to place the block, connect it
 and time it. The ports' behaviour is in the Elazig-EOC interface document and
 the design behind it in the Elazig-EOC specification.
 
-Figures marked t11 come from the present top run and those marked p12 from the
-present partition run, whose partitions carry the stale-hit rule (Elazig-EOC
-interface, Stale words). Both runs are signed off (SIGNOFF PASS), and the
-release run of version 1.0 rebuilt the same layouts and gave the same
-figures.
+The block delivered is version 1.1, the released top of version 1.0 (run
+t11) with the partition of version 1.1 (run partition-1.1, an ECO on the
+partition of run p12) inside it. Figures marked t11 and p12 come from the
+1.0 runs and hold for 1.1 where the text does not give another; the
+ports, pins, outline, power and budgets did not change, and the 1.1 runs
+top-1.1 and partition-1.1 are signed off (SIGNOFF PASS) with every port
+budget met.
 
 Views
 -----
