@@ -134,7 +134,8 @@ of 1.0, not a rebuild. The 1.0 sources, bench and scripts stay as they are,
 and the change is the patch ``eco/readback.patch``. ``make signoff`` builds
 1.0 from a clean checkout, signs it off, applies the ECO to the routed
 partition and signs off both levels of 1.1 (Elazig-EOC ECO document). The
-top's layout is the released one with the 1.1 partition inside it.
+top's layout is the released one with the 1.1 partition inside it. The
+release run of version 1.1 is recorded in ``runs/release-1.1.rst``.
 
 What changed
 ~~~~~~~~~~~~

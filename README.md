@@ -31,6 +31,13 @@ both judged by the release bars, with the hand-off checks, every own
 target script and the scan and reset checks passing, and layouts equal to
 those of p12 and t11 (`runs/release-1.0.rst`).
 
+Version 1.1 is commit `3de1c2f` (tag `v1.1`), signed off by the release
+run r1.1, `make release` from a clean clone of that commit (53 minutes 28
+seconds): **SIGNOFF PASS** for the 1.0 and the 1.1 configurations at both
+levels, all judged by the release bars, with the hand-off checks, every own
+target script and the scan and reset checks passing on the 1.1 layouts
+(`runs/release-1.1.rst`).
+
 Version 1.1 keeps the 1.0 sources as they are, so that `make` still
 rebuilds the 1.0 databases exactly. Its RTL, bench and unit-test changes
 are the patch `eco/readback.patch`, which `make eco-src` applies to a copy
