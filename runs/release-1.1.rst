@@ -73,7 +73,7 @@ DEFs of both levels to those of p12 and t11.
    nets_rerouted        1676     nets_new             1401
    setup slow  +0.003 -> +0.003 ns (flow's timer)
    hold fast   +0.050 -> +0.049 ns
-   eqcheck: EQUIVALENT (exit 0)
+   equivalence: EQUIVALENT (exit 0)
 
 The ECO's sources, synthesis, change finder, layout, views and equivalence
 took 2 minutes of the run (05:37:42 to 05:39:44).
