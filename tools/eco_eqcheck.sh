@@ -19,8 +19,8 @@ cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/golden.v']
   - ['in/candidate.v']
-verilog_design1_top: 'eoc_partition'
-verilog_design2_top: 'eoc_partition'
+verilog_design1_top: '${EQUIV_TOP:-eoc_partition}'
+verilog_design2_top: '${EQUIV_TOP:-eoc_partition}'
 liberty_files: [$liberty]
 mode: replace
 clock: [clk_tdc, clk_ser, clk_ring, clk_scan]
