@@ -14,6 +14,7 @@ include scripts/formal.mk
 include scripts/antenna.mk
 include scripts/eco.mk
 include scripts/eco_top.mk
+include scripts/spare.mk
 
 PYTHON ?= python3
 STAGE  := $(PYTHON) scripts/stage.py
