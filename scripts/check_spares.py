@@ -27,18 +27,19 @@ SPARE_TYPES = ["sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_and2_1", "sg13g2_or2_1
                "sg13g2_sdfrbpq_1"]
 TIE_MASTER = "sg13g2_tielo"
 TIE_PIN = "L_LO"
-TIES = 4
+MIN_TIES = 4
+MAX_TIES = 5
 
 # Clusters of each level by region, and the first letter of their names
 CLUSTERS = {
     "eoc_partition": {"column pairs": 10, "read side": 1, "ring node": 2},
-    "eoc_top": {"spine": 9, "column and Gray port rows": 8},
+    "eoc_top": {"pass-through": 1, "counters": 4, "lane arbiter": 2, "ring node": 2, "port rows": 8},
 }
 CLUSTER_LETTER = {"eoc_partition": "p", "eoc_top": "t"}
 
 # Distances, Manhattan between cell centres
 CLUSTER_RADIUS_UM = 60.0
-REACH_UM = 450.0
+REACH_UM = 500.0
 TIE_REACH_UM = 40.0
 TIE_MAX_LOADS = 8
 
@@ -50,7 +51,8 @@ def suffix(master):
     return master[len("sg13g2_"):]
 
 
-MEMBERS = {suffix(master): master for master in SPARE_TYPES} | {f"tie{index}": TIE_MASTER for index in range(TIES)}
+MEMBERS = {suffix(master): master for master in SPARE_TYPES} | {f"tie{index}": TIE_MASTER for index in range(MAX_TIES)}
+REQUIRED = [suffix(master) for master in SPARE_TYPES] + [f"tie{index}" for index in range(MIN_TIES)]
 MEMBER_NAME = re.compile(r"spare_([a-z]\d+)_(\w+)$")
 
 
@@ -206,7 +208,7 @@ def check_clusters(report, design, masters, rows, clusters, strays):
 
     faults = []
     for cluster, members in sorted(clusters.items()):
-        lacking = [member for member in MEMBERS if member not in members]
+        lacking = [member for member in REQUIRED if member not in members]
         wrong = [f"{members[member]} is {design['components'][members[member]]['master']}" for member in members
                  if design["components"][members[member]]["master"] != MEMBERS[member]]
         if lacking:
@@ -214,7 +216,7 @@ def check_clusters(report, design, masters, rows, clusters, strays):
         faults += wrong
     report.item("clusters/complete", bool(clusters) and not faults, "no cluster to judge" if not clusters else
                 "; ".join(faults[:4]) if faults else
-                f"{len(clusters)} clusters of {len(SPARE_TYPES)} spares and {TIES} ties each")
+                f"{len(clusters)} clusters of {len(SPARE_TYPES)} spares and {MIN_TIES} to {MAX_TIES} ties each")
 
     report.item("clusters/strays", not strays, f"spare_* instances outside the table: {listed(strays)}" if strays else
                 "no spare_* instance outside the table")

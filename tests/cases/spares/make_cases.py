@@ -205,7 +205,9 @@ def partition():
 
 TOP_POINTS = {f"t{index + 1:02d}": (150 + 280 * index, 40) for index in range(9)}
 TOP_POINTS |= {f"t{index + 10:02d}": (200 + 300 * index, 480) for index in range(8)}
-TOP_REGIONS = {cluster: "spine" if int(cluster[1:]) <= 9 else "column_and_gray_port_rows" for cluster in TOP_POINTS}
+SPINE_REGIONS = ["pass-through", "counters", "lane arbiter", "counters", "lane arbiter", "counters", "ring node", "ring node",
+                 "counters"]
+TOP_REGIONS = {cluster: SPINE_REGIONS[int(cluster[1:]) - 1] if int(cluster[1:]) <= 9 else "port rows" for cluster in TOP_POINTS}
 
 PARTITION_LEF = """VERSION 5.8 ;
 BUSBITCHARS "[]" ;
