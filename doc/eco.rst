@@ -213,3 +213,54 @@ corner. The released top meets its budgets with those views.
 
 Old gates that lose all their loads stay in place (108 on the readback
 change), since the frozen check's placement kind counts a removed cell.
+
+Version 1.2
+-----------
+
+Version 1.2 adds spare cells in the layout and keeps the RTL of 1.1. Its
+verification sources are those of 1.1 with a second patch,
+``eco/v1.2/verification.patch``, applied after the readback change. The patch
+touches the bench, the reference model and the unit tests, never ``rtl/``::
+
+   python3 scripts/eco_sources.py --out build/v12/src eco/readback.patch eco/v1.2/verification.patch
+
+``make eco-src`` takes only ``eco/*.patch``, so the ECO flow and its bench
+step read the 1.1 sources as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - where it runs
+     - what fails it
+   * - every register of every partition written with its own value and read
+       back: 40 mask words, all 256 walk entries, both split taps and the age
+       limit (1,196 registers, 1,024 of them walk entries)
+     - end of the bench's ``readback`` run
+     - a register that reads back other than written
+   * - the model's latest FIFO write of a hit requested in time is 1008
+       periods after its leading count, as the specification's section Column
+       pair gives, where the model had 1007
+     - model tests, and ``model/gen_cases.py``, which writes the bound to
+       ``tests/cases/stale_bounds.txt``
+     - the model's own tests
+   * - the unit test of the stale-hit rule reads the request limit and that
+       bound from the model's file and expects the hit behind the other
+       column to be written at that age
+     - ``tests/unit/run_units.py``
+     - the RTL and the model giving different ages
+
+The full read-back costs about 1.4 ms of ring frames, because every register
+takes a write, a snapshot and a READBACK read of 400 ns each. The ``readback``
+run grows from 0.57 ms to 2.0 ms of simulated time, and its watchdog is set
+to 4 ms. In sign-off's simulator that run took 32 s instead of 8 s, and the
+bench's runs took 64 s in all, above the 40 s that sign-off advises for its
+gate-level and mutant checks. The bench already has twelve runs, the most
+that sign-off accepts, so the read-back could not become a run of its own.
+
+We checked both new checks on bad inputs. With a copy of the RTL in which a
+ring write of walk entry 0xA7 lands at 0xA6, the ``readback`` run of 1.2
+failed on ``WALK[166]`` and ``WALK[167]`` of every partition, while the 1.1
+bench passed the same copy. With the model set back to 1007, the stale-hit
+unit test failed with "R4-1 behind the other column: written at age 1008,
+expected a write at age 1007".
