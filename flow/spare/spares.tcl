@@ -96,7 +96,7 @@ proc tie_cluster {ties} {
   set nets {}
   foreach entry $ties {
     lassign $entry tie group
-    set net [odb::dbNet_create $block [$tie getName]]
+    set net [odb::dbNet_create $block [string map {_tie _low} [$tie getName]]]
     [$tie findITerm L_LO] connect $net
     foreach iterm $group {
       $iterm connect $net
