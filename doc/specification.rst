@@ -680,6 +680,167 @@ the top, stitched by location after the first global placement. No chain
 ends on a synchronizer's first stage. SRAM BIST pins are tied off and the
 SRAM delay pins tied to 1.
 
+Spare cells
+-----------
+
+From version 1.2 both levels carry clusters of unused cells, so that a fix
+after first silicon can be made by changing the metal and via masks alone.
+A fix cuts a spare's ties and joins its pins to the design by new wires and
+vias. Every cluster holds one spare of each of the types below and four or
+five tie cells, and was added by placement alone on the routed layouts of
+version 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - cell
+     - typical use in a fix
+   * - two-input inverting gates
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - an enable gated or forced, a term added to a condition
+   * - two-input non-inverting gates
+     - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - the same without changing the sense
+   * - AOI and OAI
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - a set or clear term merged into a next-state function
+   * - multiplexer
+     - ``sg13g2_mux2_1``
+     - a hold or load path of a new register, a select
+   * - exclusive OR
+     - ``sg13g2_xor2_1``
+     - a counter bit, an inverted sense, a parity
+   * - inverters
+     - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+     - an inverted enable, a constant 1 from a tie
+   * - buffers
+     - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - a repeater on a long new wire, a new clock leaf
+   * - register
+     - ``sg13g2_sdfrbpq_1``
+     - a sticky flag, a counter bit, a pipeline stage; the design's own
+       register cell (rising edge, asynchronous active-low reset)
+   * - ties
+     - ``sg13g2_tielo``, four or five
+     - hold every spare input low, at most eight inputs each
+
+The kit's tie-high cell is not needed, since every spare input is tied low
+and a constant 1 for a fix comes from the cluster's inverter. The spares
+take 185.1 um2 and the ties 29.0 or 36.3 um2 of a cluster.
+
+Area
+~~~~
+
+The floorplan check allows the partition's utilization (cells and SRAMs
+over the core) to lie within 1.5 points of 58%. Version 1.1 routes at
+59.28% of the 1.907 mm2 core (run e02), which leaves 4,127 um2 below
+59.5%. Thirteen clusters of four ties take 2,783 um2 and bring the
+partition to 59.43%, with 0.07 points kept for a fix's own wires and
+diodes, which do not count, and for rounding. The top has no utilization
+rule, and its spine and north rows have room for more clusters than its
+reach needs.
+
+The 1.1 change left 108 released gates without loads (64 of them
+``sg13g2_inv_1`` and 20 ``sg13g2_o21ai_1``). Their 194 inputs hang on 173
+live nets. Freeing them onto ties would reroute those 173 released nets and
+take about 200 um2 of ties beside them, which the partition's room does
+not allow, so they stay as they are and are not counted as spares. A fix
+can still use one by cutting its input branch, and the 1.1 change's cell
+report lists them.
+
+Clusters by region
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - region
+     - clusters
+     - where
+   * - partition
+     - column pairs
+     - 10
+     - p01 to p05 over the column front ends of pairs 0 to 4, p06 and p09
+       north of the pair 0 and pair 3 SRAMs, p07 in the central channel,
+       p08 in the west channel between pairs 1 and 2, p10 in the east
+       channel beside the walk table
+   * - partition
+     - read side
+     - 1
+     - p11 in the read band
+   * - partition
+     - ring node
+     - 2
+     - p12 and p13 at the south-west and south-east corners, where the ring
+       and the pass-through enter and leave
+   * - top
+     - pass-through
+     - 1
+     - t01 at the west end of the spine
+   * - top
+     - lane arbiter
+     - 2
+     - t03 and t05
+   * - top
+     - counters
+     - 4
+     - t02, t04, t06 and t09
+   * - top
+     - ring node
+     - 2
+     - t07 and t08
+   * - top
+     - port rows
+     - 8
+     - t10 to t17 in the rows north of the partitions, which carry the
+       column and Gray port buffers
+
+The spine clusters stand where no more than five cells with less than
+0.15 ns of setup slack at the slow corner lie within 130 um, so that their
+tie wires stay clear of the top's critical paths.
+
+Reach
+~~~~~
+
+Every standard cell of a level lies within 500 um of a spare of each type,
+measured between cell centres as the Manhattan distance, which a fix's new
+wire at least covers. Macros, fillers and the clusters themselves aside,
+that is 34,116 cells in the partition and 20,613 in the top. Inside a
+cluster every cell lies within 60 um of its aim point, and every spare input
+within 40 um of its tie.
+
+Isolation
+~~~~~~~~~
+
+A spare's inputs are held by ties of its own cluster and its outputs are
+left open. The register's ``CLK`` is tied, so it adds no sink to any clock
+tree, and its ``RESET_B`` is tied low, so it is cleared from power-up and
+the four-state reset check sees it as 0. Its ``SCE`` and ``SCD`` are tied
+low, so it is on no scan chain.
+
+Clocking a spare register
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix joins the register's ``CLK`` to a leaf net of its domain that drives
+fewer than eight sinks, the fanout limit that the tree keeps, and takes the
+leaf of the same regional gate as the logic that the register joins, so
+that it stops with that logic's clock. The new sink and its wire make that
+leaf later by the wire's delay, and the fix must rerun sign-off and the
+clock targets (insertion delay, skew in each region, regional gating).
+One register on an ungated leaf lowers the ``clk_tdc`` gated share by
+0.005 points (one of 20,011 sinks), and one on a gated leaf raises it by as
+much. In the partition 242 of the 750 register leaves have room, and the
+farthest spare register is 349 um from one. At the top 68 of 342 leaves
+have room, and a spare register may lie up to 1,607 um from one. There the
+fix splits a full leaf: the cluster's ``sg13g2_buf_4`` takes its input from
+the leaf and drives three of the leaf's sinks and the new register, which
+puts those three sinks one buffer later than the rest of the leaf.
+
+The register stays off the scan chains after the fix, so its state is not
+shifted out and stuck-at faults in the fixed logic are not covered by scan.
+
 Verification plan
 -----------------
 
