@@ -4,6 +4,7 @@
 # an undecided or timed-out task, an error) fails the target.
 
 FORMAL_DIR ?= build/formal
+FORMAL_SOURCES ?= formal
 FORMAL_PROOFS := walk_write request_sync snapshot_column
 
 .PHONY: formal
@@ -11,9 +12,9 @@ formal:
 	@mkdir -p $(FORMAL_DIR)
 	@failed=""; for proof in $(FORMAL_PROOFS); do \
 	  prefix=$(abspath $(FORMAL_DIR))/$$proof; \
-	  (cd formal && sby -f --sequential --prefix $$prefix $$proof.sby) > $(FORMAL_DIR)/$$proof.log 2>&1 \
+	  (cd $(FORMAL_SOURCES) && sby -f --sequential --prefix $$prefix $$proof.sby) > $(FORMAL_DIR)/$$proof.log 2>&1 \
 	    || failed="$$failed $$proof"; \
-	  for task in $$(cd formal && sby --dumptasks $$proof.sby); do \
+	  for task in $$(cd $(FORMAL_SOURCES) && sby --dumptasks $$proof.sby); do \
 	    case $$task in control) want=FAIL ;; *) want=PASS ;; esac; \
 	    if [ -f $$prefix\_$$task/$$want ]; then echo "$$proof $$task: $$want as expected"; \
 	    else echo "$$proof $$task: not $$want (see $(FORMAL_DIR)/$$proof.log)"; failed="$$failed $$proof/$$task"; fi; \
