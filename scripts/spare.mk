@@ -43,8 +43,10 @@ spare-layout:
 	@SPARE_BASE=$(abspath $(SPARE_BASE)) SPARE_CLUSTERS=$(abspath $(SPARE_CLUSTERS)) \
 	$(STAGE) spare --dir $(BUILD) --env $(STAGE_ENV) --fail-on $(FAIL_ON) \
 	  --inputs $(SPARE_BASE)/6_final.odb $(SPARE_BASE)/5_3_eco_slow.spef $(SPARE_BASE)/5_3_eco_fast.spef \
-	    $(SPARE_CLUSTERS) $(FLOW_SDCS) $(LEVEL_SCRIPTS) $(SPARE_SCRIPTS) $(PARTITION_VIEWS) \
-	  --outputs $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef -- $(PNR_CMD) flow/spare/stage.tcl
+	    $(SPARE_BASE)/reports/scan_chains.tsv $(SPARE_CLUSTERS) $(FLOW_SDCS) $(LEVEL_SCRIPTS) $(SPARE_SCRIPTS) \
+	    $(PARTITION_VIEWS) \
+	  --outputs $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef $(BUILD)/reports/scan_chains.tsv \
+	  -- $(PNR_CMD) flow/spare/stage.tcl
 
 spare-finish: spare-layout
 	@$(STAGE) finish --dir $(BUILD) --env $(STAGE_ENV) --fail-on $(FAIL_ON) \

@@ -131,6 +131,9 @@ foreach inst $cells {
 }
 write_list $reports/spare_cells.tsv "cell\tmaster\tx um\ty um" $rows
 
+# The chains are those of the start
+file copy -force $base/reports/scan_chains.tsv $reports/scan_chains.tsv
+
 check_flow_rules 5_3_eco {R0 MX}
 check_routed 5_3_eco
 foreach figure {cells_removed start_cells_moved start_cells_resized} {
