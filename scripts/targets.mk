@@ -1,13 +1,13 @@
 # Targets that sign-off does not measure, over both levels: make targets (or any one of them)
 
-# The delivered block is version 1.1: the ECO's partition inside the released top
-PARTITION_SIGNOFF ?= build/signoff-runs/partition-1.1
-TOP_SIGNOFF ?= build/signoff-runs/top-1.1
+# The delivered block is version 1.2: both levels with their spare clusters
+PARTITION_SIGNOFF ?= build/signoff-runs/partition-1.2
+TOP_SIGNOFF ?= build/signoff-runs/top-1.2
 TARGETS_DIR ?= build/targets
 TARGET_THREADS ?= 4
 CLOCK_PLAN ?= flow/clock_plan.csv
-PARTITION_LEF ?= build/eco/eoc_partition/eoc_partition.lef
-LATENCY_DESIGN ?= build/eco/src/design.json
+PARTITION_LEF ?= build/spare/eoc_partition/eoc_partition.lef
+LATENCY_DESIGN ?= build/spare/src/design.json
 
 # Views of the final layouts as sign-off writes them. A SPEF variable set to none times without those
 # wires, which the checks then fail.
@@ -34,10 +34,10 @@ FLAT_RUNS := func_slow func_fast shift_slow shift_fast
 FLAT_SCRIPTS := scripts/flat_timing.tcl scripts/clock_targets.tcl constraints/flow_output_budgets.tcl
 
 .PHONY: targets flat-timing clock-targets clock-plan clock-tables gray-targets ir-sum clock-slew floorplan-targets \
-  latency-targets targets-cases
+  latency-targets spare-targets targets-cases
 
 # Every target, each judged even where an earlier one fails
-TARGET_CHECKS := flat-timing clock-targets gray-targets ir-sum clock-slew floorplan-targets latency-targets
+TARGET_CHECKS := flat-timing clock-targets gray-targets ir-sum clock-slew floorplan-targets spare-targets latency-targets
 targets:
 	@failed=""; for check in $(TARGET_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
@@ -93,10 +93,18 @@ floorplan-targets:
 	  --pending signoff/pending || status=1; \
 	exit $$status
 
+# Spare clusters, their reach, ties and isolation on the final layouts
+spare-targets:
+	@status=0; \
+	$(PYTHON) scripts/check_spares.py $(PARTITION_DEF) --clusters flow/spare/eoc_partition.clusters.tsv || status=1; \
+	$(PYTHON) scripts/check_spares.py $(TOP_DEF) --clusters flow/spare/eoc_top.clusters.tsv --lef $(PARTITION_LEF) \
+	  || status=1; \
+	exit $$status
+
 # Pass-through and request-to-FIFO-write latency, each in clk_tdc cycles
 latency-targets:
 	@status=0; \
-	test -f $(LATENCY_DESIGN) || { echo "latency-targets: no $(LATENCY_DESIGN) (make eco-src)"; exit 1; }; \
+	test -f $(LATENCY_DESIGN) || { echo "latency-targets: no $(LATENCY_DESIGN) (make spare-src)"; exit 1; }; \
 	LATENCY_DESIGN=$(LATENCY_DESIGN) $(PYTHON) tests/latency/run_passthrough.py || status=1; \
 	LATENCY_DESIGN=$(LATENCY_DESIGN) $(PYTHON) tests/latency/run_latency.py || status=1; \
 	exit $$status

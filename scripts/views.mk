@@ -22,10 +22,10 @@ spef: finish
 	  -- sh -c '$(foreach corner,$(VIEW_CORNERS),EXTRACT_CORNER=$(corner) EXTRACT_RULES=$(RCX_RULES_$(corner)) \
 	    $(PNR_CMD) flow/extract.tcl || exit 1;)'
 
-# The views delivered are those of version 1.1, from the ECO's folder of the level
-VIEW_BUILD = $(ECO_DIR)/$(LEVEL)
-VIEW_MADE_BY_eoc_partition := eco-views
-VIEW_MADE_BY_eoc_top := eco-top-views
+# The views delivered are those of version 1.2, from the spare stage's folder of the level
+VIEW_BUILD = $(SPARE_DIR)/$(LEVEL)
+VIEW_MADE_BY_eoc_partition := spare-partition
+VIEW_MADE_BY_eoc_top := spare-top
 views: $(VIEW_MADE_BY_$(LEVEL))
 	@mkdir -p $(VIEWS)
 	cp $(VIEW_BUILD)/$(LEVEL).gds $(VIEW_BUILD)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_BUILD)/$(LEVEL)_$(corner).lib) $(VIEWS)/
@@ -64,10 +64,10 @@ HANDOFF_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRA
 HANDOFF_LEFS = $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS)
 # The partition's views are read but not made here: they come with the top's own build
 ifeq ($(LEVEL),eoc_top)
-  HANDOFF_LEFS += $(ECO_BUILD)/eoc_partition.lef
-  HANDOFF_PARTITION_slow = $(ECO_BUILD)/eoc_partition_slow.lib
-  HANDOFF_PARTITION_typ = $(ECO_BUILD)/eoc_partition_typ.lib
-  HANDOFF_PARTITION_fast = $(ECO_BUILD)/eoc_partition_fast.lib
+  HANDOFF_LEFS += $(SPARE_PARTITION)/eoc_partition.lef
+  HANDOFF_PARTITION_slow = $(SPARE_PARTITION)/eoc_partition_slow.lib
+  HANDOFF_PARTITION_typ = $(SPARE_PARTITION)/eoc_partition_typ.lib
+  HANDOFF_PARTITION_fast = $(SPARE_PARTITION)/eoc_partition_fast.lib
 endif
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL).$(mode).$(corner).sdc))
 HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/check/$(mode)_$(corner)/hold.rpt))
