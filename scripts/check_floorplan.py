@@ -31,6 +31,8 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 LOCKUP_LATCH = re.compile(r"^sg13g2_dll")
 PASSING = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 FIRST_STAGE = re.compile(r"\.stage1(\[\d+\])?(\$|_reg|$)")
+# Spare registers stay off the chains by specification
+SPARE = re.compile(r"^spare_")
 
 
 class Unreadable(Exception):
@@ -467,7 +469,10 @@ def check_scan(report, design, masters, level):
     if not scan_ins:
         report.item("scan/ports", False, "no scan_in port")
         return
-    flops = [name for name, component in design["components"].items() if SCAN_FLOP.match(component["master"])]
+    flops = [name for name, component in design["components"].items()
+             if SCAN_FLOP.match(component["master"]) and not SPARE.match(name)]
+    spares = sum(1 for name, component in design["components"].items()
+                 if SCAN_FLOP.match(component["master"]) and SPARE.match(name))
     port_nets = {name: pin["net"] for name, pin in design["pins"].items()}
     if not design["nets"]:
         report.item("scan/chains", False, "the DEF has no NETS section")
@@ -509,7 +514,8 @@ def check_scan(report, design, masters, level):
     ok = not faults and own == wanted and (level != "eoc_top" or through == PARTITIONS * PARTITION_CHAINS)
     report.item("scan/chains", ok, "; ".join(faults[:4]) if faults else detail + f" (want {wanted})")
     if unchained is not None:
-        report.item("scan/coverage", unchained == 0, f"{len(flops)} scan flops, {unchained} not on a chain")
+        report.item("scan/coverage", unchained == 0, f"{len(flops)} scan flops, {unchained} not on a chain"
+                    + (f", {spares} spare registers off the chains" if spares else ""))
     report.item("scan/tails", not tails, "; ".join(tails) if tails else "no chain or domain segment ends on a synchronizer's first stage")
 
 
