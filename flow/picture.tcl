@@ -24,6 +24,10 @@ set draw {
     gui::set_display_controls "Nets/Power" visible true
   }
   gui::set_display_controls "Misc/Instances/Names" visible false
+  # Cells named by PICTURE_HIGHLIGHT, such as the spare clusters, stand out in the first highlight colour
+  if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+    select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+  }
   set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
   save_image -resolution [expr {$width / $::env(PICTURE_WIDTH)}] $::env(PICTURE_PNG)
 }

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 cores=${CI_CORES:-$(( $(nproc) < 8 ? $(nproc) : 8 ))}
 half=$(( cores > 1 ? cores / 2 : 1 ))
 out=build/ci
-rm -rf "$out/logs" "$out/results" "$out/partition-routed"
+rm -rf "$out/logs" "$out/results" "$out/partition-routed" "$out/eco-done"
 mkdir -p "$out/logs"
 : > "$out/results"
 
@@ -72,6 +72,11 @@ function_lane() {
     --out "$out/partition-1.1-bench"
   step units 10 python3 tests/unit/run_units.py --jobs "$half"
   step units-1.1 10 python3 build/eco/src/tests/unit/run_units.py --jobs "$half"
+  step spare-sources 5 make spare-src
+  step partition-1.2-bench 30 signoff run signoff/eoc_partition_1.2.toml --only lock,design,bench -j "$half" \
+    --out "$out/partition-1.2-bench"
+  step units-1.2 10 python3 build/spare/src/tests/unit/run_units.py --jobs "$half"
+  step model-1.2 5 bash -c "cd build/spare/src && python3 -m unittest tests/model/test_model.py"
   step target-cases 15 python3 tests/targets/run_cases.py
   step stage-cases 5 bash tests/cases/stage/run_cases.sh
   step antenna-cases 5 bash tests/cases/antenna/run_cases.sh
@@ -84,6 +89,7 @@ function_lane() {
     --settings flow/lib/design.tcl --pending signoff/pending
   step partition-equivalence 45 make equivalence LEVEL=eoc_partition THREADS="$half"
   step eco 30 make eco-views eco-equivalence THREADS="$half"
+  touch "$out/eco-done"
 }
 
 layout_lane() {
@@ -100,6 +106,12 @@ layout_lane() {
   step top-floorplan 5 python3 scripts/check_floorplan.py build/eoc_top/6_final.def \
     --lef build/eoc_partition/eoc_partition.lef --settings flow/lib/design.tcl --pending signoff/pending
   step top-equivalence 45 make equivalence LEVEL=eoc_top THREADS="$half"
+  until [ -e "$out/eco-done" ] || [ $SECONDS -ge $deadline ]; do sleep 5; done
+  step spare 30 make spare-views spare-equivalence THREADS="$half"
+  step spare-check 5 make spare-targets PARTITION_DEF=build/spare/eoc_partition/6_final.def \
+    TOP_DEF=build/spare/eoc_top/6_final.def
+  step partition-1.2-floorplan 5 python3 scripts/check_floorplan.py build/spare/eoc_partition/6_final.def \
+    --settings flow/lib/design.tcl --pending signoff/pending
 }
 
 function_lane &

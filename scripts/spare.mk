@@ -16,7 +16,7 @@ SPARE_BASE_eoc_top = $(ECO_TOP_BASE)
 SPARE_BASE = $(SPARE_BASE_$(LEVEL))
 SPARE_CLUSTERS = flow/spare/$(LEVEL).clusters.tsv
 
-.PHONY: spare-src spare-partition spare-top spare-views spare-equivalence spare-level spare-layout spare-finish \
+.PHONY: spare-src spare-partition spare-top-base spare-top spare-views spare-equivalence spare-level spare-layout spare-finish \
   spare-gds spare-abstract spare-spef spare-report spare-partition-equivalence spare-top-equivalence spare-picture
 
 # Verification sources of 1.2: those of 1.1 with the patches of eco/v1.2
@@ -29,8 +29,12 @@ spare-src:
 spare-partition: eco-finish
 	@$(MAKE) --no-print-directory spare-level LEVEL=eoc_partition BUILD=$(SPARE_PARTITION)
 
+# The released top's routed stages must be current, as the stage starts from them
+spare-top-base:
+	@STAGE_CHECK_ONLY=1 $(MAKE) --no-print-directory finish LEVEL=eoc_top
+
 # The top takes the 1.2 partition's views
-spare-top: eco-top-base spare-partition
+spare-top: spare-top-base spare-partition
 	@$(MAKE) --no-print-directory spare-level LEVEL=eoc_top BUILD=$(SPARE_TOP) PARTITION_BUILD=$(SPARE_PARTITION)
 
 spare-views: spare-partition spare-top spare-src
@@ -98,3 +102,16 @@ spare-top-equivalence: spare-top
 .PHONY: spare-top-equivalence-run
 spare-top-equivalence-run:
 	EQUIV_TOP=eoc_top $(ECO_EQUIV_CMD) $(ECO_TOP_BASE)/1_synth.v $(SPARE_TOP)/6_final.v $(SPARE_TOP)/eq
+
+# Pictures of both levels for the documents with the spare clusters highlighted, cut down to 32 colours
+spare-picture:
+	@$(MAKE) --no-print-directory spare-picture-level LEVEL=eoc_partition BUILD=$(SPARE_PARTITION) PICTURE_WIDTH=640
+	@$(MAKE) --no-print-directory spare-picture-level LEVEL=eoc_top BUILD=$(SPARE_TOP) PARTITION_BUILD=$(SPARE_PARTITION) \
+	  PICTURE_WIDTH=1280
+
+.PHONY: spare-picture-level
+spare-picture-level:
+	@PICTURE_DEF=$(abspath $(BUILD))/6_final.def PICTURE_PNG=$(abspath doc/images/$(LEVEL)_1.2_spares.png) \
+	PICTURE_HIGHLIGHT='spare_*' QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	convert doc/images/$(LEVEL)_1.2_spares.png -colors 32 doc/images/$(LEVEL)_1.2_spares.png

@@ -30,6 +30,7 @@ views: $(VIEW_MADE_BY_$(LEVEL))
 	@mkdir -p $(VIEWS)
 	cp $(VIEW_BUILD)/$(LEVEL).gds $(VIEW_BUILD)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_BUILD)/$(LEVEL)_$(corner).lib) $(VIEWS)/
 	cp $(VIEW_BUILD)/6_final.v $(VIEWS)/$(LEVEL).v
+	cp $(VIEW_BUILD)/reports/spare_cells.tsv $(VIEWS)/$(LEVEL)_spares.tsv
 	$(foreach corner,$(VIEW_CORNERS),cp $(VIEW_BUILD)/6_final_$(corner).spef $(VIEWS)/$(LEVEL)_$(corner).spef;)
 
 # The block as delivered: the top's GDS, which already holds the four partitions, its
