@@ -888,3 +888,317 @@ A row whose fix begins with "none needed" was checked and holds.
      - bench ``readback``: the ring-reset sweep of RB-1, whose points
        before the capture turn the copy into a write that is dropped;
        every register reads back its written value
+
+Spare cells, version 1.2
+------------------------
+
+The specification's section Spare cells was read on its own, with only the
+rest of the specification beside it, and concrete metal-only fixes were
+worked through it: an inverted enable, a wrong reset value, a counter bit
+and a new sticky status flag, each in a column pair, in the read side and
+in the top spine. Distances in the cases are estimates from the
+specification's Floorplan section, not from the layouts. The fix column
+gives what the specification took from each case, or says that the case
+is open. None of the fixes was built on a layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SP-01
+     - Pair enable, inverted flush term. The active-FIFO-flush term enters
+       each pair's enable OR with the wrong sense, so every pair gate stays
+       open in ``func`` and closes during a flush. After ``rst_ser_n`` alone
+       an idle pair then keeps its write pointer (DR-01 again). The fix cuts
+       the tie of the ``sg13g2_inv_1`` in the pair's own cluster (p01 to p05,
+       next to the pair clock control), cuts the flush branch at the OR input
+       and puts the inverter between them. That is one inverter from each of
+       five clusters and no register, so counts and reach suffice. The path
+       into the enable register gains about 0.3 ns at the slow corner against
+       6.45 ns, the gated share is unchanged and the power of the open gates
+       is saved. The specification does not say whether the flush reaches the
+       pairs on one net shared with the write-pointer clear, which decides
+       between five inverters on branches and one at the source.
+     - low
+     - None needed.
+     - The spare check (run s01) finds an ``sg13g2_inv_1`` within 433 um of
+       every cell of the partition. The fix was worked on paper, not built.
+   * - SP-02
+     - ``WALK`` copy register, inverted load enable. The 16-bit copy register
+       loads on every edge but the copy's, so under traffic ``READBACK``
+       returns the entry that R1 read last, and an idle bench sees nothing
+       wrong. The enable net drives 16 hold selects, so the fix cuts it at
+       its driver and inserts p11's ``sg13g2_inv_4`` after cutting its tie.
+       If the done that returns the acknowledge shares the net, it stays on
+       the driver side. The copy keeps its edges, so the 400 ns bound and the
+       10 ns maximum delay into ``READBACK`` hold. The fix leaves p11 with
+       one inverter for every later fix in the read band.
+     - low
+     - None needed.
+     - As SP-01. Not built.
+   * - SP-03
+     - Counter group gate at the top, inverted snapshot term. Each group's
+       gate is open except while a snapshot is requested, so a snapshot of an
+       idle group copies nothing before the acknowledge returns (DR-13
+       again). The fix is one ``sg13g2_inv_1`` per group at the input of the
+       gate's enable OR, one from each counter cluster (t02, t04, t06 and
+       t09). The specification does not say which cluster serves which group,
+       and the groups lie about 1.5 mm apart, so only the layout shows that
+       each gate has its own cluster within 500 um. The enable feeds a gate
+       clocked at trunk latency, and the specification gives that slack for
+       the pair gates (3.7 ns) but not for the top's counter gates.
+     - low
+     - The Elazig-EOC integration document lists every cluster with its
+       region and aim point. The slack of the top's gate enables is not
+       stated.
+     - spare check, clusters/placement (run s01). Not built.
+   * - SP-04
+     - FIFO write pointer, wrap bit out of reset at 1. The read pointer's
+       comes out 0, so after every reset each FIFO looks full to the pair
+       arbiter and non-empty to the read side. Synthesis builds a reset-1
+       register as the reset-0 cell holding the complement. Where that
+       inversion sits in separate cells, the fix only rewires D and Q around
+       them. Where it is merged into the increment and the full compare, the
+       fix puts an inverter at D and one at Q for each pair, which takes both
+       inverters of one cluster per pair (for example p06, p08, p07, p09 and
+       p10 by the SRAMs). The Q inverter delays one bit of the Gray pointer
+       on its way to the three-flop synchronizer, and the specification gives
+       no bound on the delay between the bits of a Gray crossing to check it
+       against. The four-state reset check must be told the new value.
+     - medium
+     - Open. No bound between the bits of a Gray crossing is stated, and the
+       clusters keep the design's reset-0 register only (see SP-14).
+     - Not covered.
+   * - SP-05
+     - Walk-table clearing flag out of reset at 0. It must be 1, so the table
+       is never cleared after a ``clk_ser`` reset and ``WALK`` and
+       ``AGE_LIMIT`` frames are never refused busy. A flag that is only ever
+       cleared and starts at 0 is constant from reset. Synthesis removes such
+       a register unless told to keep it, and with it the clear's address
+       counter, the zero write, the R0 hold-off and the ring side's
+       synchronizer of the flag. The specification does not say which it
+       does. If they are gone, there is nothing to rewire, and rebuilding
+       them takes nine registers (flag and 8-bit address) against the one in
+       p11, so no metal fix exists. The only workaround is for software to
+       write all 256 entries after every ``clk_ser`` reset.
+     - high
+     - Open. Whether synthesis keeps a register that is constant from reset
+       is not stated, and 1.2 does not change the RTL.
+     - Not covered.
+   * - SP-06
+     - Top pass-through register out of reset at 1. ``bm_out`` must be 0, so
+       every ``rst_tdc_n`` gives the next chip a false marker. If the
+       inversion sits in separate cells the fix rewires around them.
+       Otherwise it takes both inverters of t01 at the west end of the spine,
+       and the Q inverter then lies between the register and the ``bm_out``
+       pin. That adds about 0.05 to 0.1 ns at the slow corner and less at the
+       fast one, which shifts and widens the output's window. The
+       specification gives no ``bm_out`` budget to check that against.
+     - medium
+     - Open. The pass-through output budget is sign-off's port budget, not
+       stated in the specification.
+     - Not covered.
+   * - SP-07
+     - FIFO pointers, carry into the wrap bit. The pointer module takes the
+       carry into bit 8 from bit 6 instead of bit 7 in both pointers, so the
+       wrap bit toggles every 128 words. A FIFO holding 256 words then looks
+       empty and is never full, so the next word overwrites the oldest. The
+       fix ANDs the old carry with bit 7, which is one ``sg13g2_and2_1`` per
+       pair and fits one per cluster, provided the carry still exists as a
+       net after synthesis. The five read pointers need five more AND
+       functions. p11 can make four (its ``and2``, its ``mux2`` with A0 left
+       on the tie, and its ``nand2`` and ``a21oi`` each followed by one of
+       its inverters). The fifth must come from p07, p10, p12 or p13, whose
+       distance from the read pointers is not given. The specification does
+       not even say whether the read pointers sit in the read band or by each
+       SRAM's port B.
+     - medium
+     - Open. Cluster positions are in the Elazig-EOC integration document;
+       the second-nearest spare of each type is not measured.
+     - Not covered.
+   * - SP-08
+     - Walk-write wait counter one bit short. It is four bits and compared
+       with 16, so the steal never comes, and under full-rate reads a table
+       write or a ``WALK`` copy waits until the read side idles. That breaks
+       DR-09 and the 400 ns read-back bound, which counts on the steal.
+       Synthesis has removed the constant-false compare, and a wrapping
+       counter has no carry-out, so the fix must decode 15 and block one read
+       issue. Six cells of p11 do it (``and2`` and ``mux2`` for the decode,
+       ``a21oi`` with B1 on its tie, ``o21ai`` and both inverters into the
+       issue enable). Stealing after 15 cycles shortens the 180 ns step to
+       170 ns. The two new cells sit on R0's issue path, whose slack the
+       specification does not give, and the fix uses half of p11.
+     - medium
+     - Open. The slack kept on the read side's issue path is not stated.
+     - Not covered.
+   * - SP-09
+     - Top hit counters, carry into bit 16 from bit 14. The counter is one
+       module with a copy per global column (40, or 80 with the drop
+       counters), and a fix needs a gate in every copy against four counter
+       clusters, so no metal fix exists. The low 16 bits still count right,
+       so the host can rebuild the count if it takes a snapshot of each
+       counter at least every 65,535 hits (about 1.7 ms at one hit every four
+       cycles). The same limit holds for any fault in ``eoc_column``, ten
+       copies per partition, where p01 to p05 give one spare of each type per
+       two columns.
+     - medium
+     - Spare cells now says that a fault in logic repeated for every column
+       cannot be fixed by metal alone. The software workaround is not stated.
+     - Not covered.
+   * - SP-10
+     - New flag per pair, FIFO full seen, set by the pair arbiter and cleared
+       by a read or ``rst_tdc_n``. The set-and-hold logic fits the pair's
+       cluster (register on a leaf of that pair's gate, ``or2``, ``and2`` and
+       an inverter, ties cut on D, ``CLK`` and ``RESET_B``). The read fails.
+       The copy path reads the register directly with no copy in ``clk_tdc``,
+       so a clear in the copy's first cycle empties the flag before
+       ``READBACK`` stops loading, and a safe read-and-clear needs a second
+       register per pair, all ten of the region. Each pair's link of the
+       16-bit chain would also need a new address decode, and the clear
+       arrives from the ring node's ungated branch while the pair gate may be
+       closed. A single partition flag near the ring node fits only if a
+       readable word has a free bit, and the specification names none.
+     - high
+     - Open. A spare status word needs an RTL change, which 1.2 leaves out.
+     - Not covered.
+   * - SP-11
+     - New read-side flag, a word discarded by the mark rule, set in R1 and
+       cleared by a read or ``rst_ser_n``. p11's register, ``or2``, ``and2``
+       and an inverter make it. A read-and-clear through the ``AGE_LIMIT``
+       path needs a copy register as in SP-10, and the second register must
+       come from p12, p13, p07 or p10 at an unstated distance. The section
+       asks for a leaf of the logic's regional gate, but the specification
+       describes regional gates only in ``clk_tdc``, and its figures (242 of
+       750 leaves with room, 349 um at most) do not separate the domains. The
+       extra register adds one ``clk_ser`` edge to the copy, far inside the
+       400 ns bound. No free status bit is named.
+     - high
+     - Open, as SP-10. The ``clk_ser`` and ``clk_ring`` trees are not
+       described further.
+     - Not covered.
+   * - SP-12
+     - New top flag, a lane held off by ``lane_ready`` with both entries
+       full, on ``clk_ser``. The event and the set-and-hold logic take about
+       six gates and both inverters from t03 and t05, and the register sits
+       in t03 on a split leaf (SP-17). The specification describes the top
+       ring node's handshake only into ``clk_tdc``, so nothing can read a
+       ``clk_ser`` register at the top. Bringing the flag to ``clk_ring`` and
+       the clear back needs two synchronizers, four to six registers from
+       clusters spread along a 6 mm spine, so no metal fix exists. The new
+       branch on ``lane_ready`` also loads an input that arrives 5 ns into
+       the cycle.
+     - high
+     - Open, as SP-10.
+     - Not covered.
+   * - SP-13
+     - Reset of a used register. Isolation ties ``RESET_B`` low and Clocking
+       a spare register covers only ``CLK``, so a fix that follows the
+       section leaves the register held at 0. Nothing says which reset net it
+       joins, where that net can be reached from each cluster, that crossing
+       state also takes the other domain's synchronized clear, or that
+       ``SCE`` and ``SCD`` stay on their ties.
+     - medium
+     - Clocking a spare register now says that ``RESET_B`` joins the
+       synchronized reset of the register's domain and that ``SCE`` and
+       ``SCD`` stay tied.
+     - Not covered by a check, since no fix was built.
+   * - SP-14
+     - Reset-1 registers and constants. The only spare register clears to 0,
+       so every reset-1 fix (SP-04 to SP-06) takes both inverters of a
+       cluster, and the section's constant 1 also comes from an inverter. A
+       fix that needs both runs out in one cluster. The section does not say
+       which inverter makes the 1, nor that every tied ``nand2``, ``nor2``,
+       ``a21oi`` and ``o21ai`` already drives one. The 108 released gates (64
+       of them ``sg13g2_inv_1``) would help, but the specification gives
+       neither their places nor their names.
+     - medium
+     - Open. The clusters keep the design's own register cell, and a constant
+       1 comes from an inverter on a tie.
+     - Not covered.
+   * - SP-15
+     - One spare of each type per cluster. Fixes that need two registers
+       (SP-10, SP-11) or five AND functions (SP-07) must use a second
+       cluster, but Reach covers only the nearest spare of each type, no
+       positions are given, and no rule says how many clusters or regions a
+       fix may draw from. The read band, about 1.5 mm wide with the state of
+       five FIFOs and ten stale-drop counters, has one cluster (p11), while
+       p10 beside the walk table counts under the column pairs. "One spare of
+       each of the types" reads as one per row of the table, whereas the
+       185.1 um2 is exactly one of each of the thirteen cells.
+     - high
+     - Spare cells now says "one of each of the thirteen cells". The second-nearest spare and more clusters in the read band are open.
+     - spare check, reach per type (run s01), nearest spare only.
+   * - SP-16
+     - Leaf for a new register. The rule asks for a leaf of the register's
+       own domain and gate, but the figures cover all leaves together, and no
+       skew limit is given in figures. The new load delays every sink of the
+       leaf, not only the new one. By the kit's tables 349 um of wire and the
+       ``CLK`` pin (about 35 fF) slow a whole leaf by about 20 ps behind
+       ``sg13g2_buf_8`` and 45 ps behind ``sg13g2_buf_4`` at the slow corner,
+       which on a leaf of Gray registers eats into the windows across the
+       levels. The gated-share figure holds only for an ungated sink, since a
+       gated one raises the share by (1 - 0.93)/20,011, about 0.0004 points.
+     - medium
+     - The share figures are corrected (about 0.004 points down for an
+       ungated sink and 0.0007 up for a gated one), and leaves of window
+       registers are barred. A table of leaves with room per cluster, domain
+       and gate is open.
+     - Not covered.
+   * - SP-17
+     - Split leaf at the top. The section does not say when to split a full
+       leaf rather than run a clock wire (up to 1,607 um), nor how far that
+       leaf may lie. With about 29 fF the ``sg13g2_buf_4`` puts the three
+       moved sinks about 0.19 ns late at the slow corner and 0.10 ns at the
+       fast one. That costs hold on every path into them and setup on every
+       path out, and only the ``buf_1`` is left to add hold delay. It also
+       takes the buffer that a long data wire would need.
+     - medium
+     - Open.
+     - Not covered.
+   * - SP-18
+     - What a fix reruns. The section asks for sign-off and the clock targets
+       only. A partition fix changes all four partitions and their timing
+       models, so top sign-off and flat timing must follow, and a fix also
+       needs the four-state reset check, an equivalence proof against the
+       fixed RTL and the scan shift check. The spare-cell check itself fails
+       after every fix, since a used spare no longer has its inputs on ties
+       and its outputs open, and its reach figures no longer hold for the
+       spares that are left.
+     - medium
+     - Spare cells now lists the reruns at both levels. The spare check takes
+       no list of used spares yet.
+     - Not covered.
+   * - SP-19
+     - Wires, diodes and reach. Area keeps 0.07 points for a fix's wires and
+       diodes and says in the same sentence that they do not count. A metal-only fix cannot add a diode and the clusters hold none, so a long new
+       wire must meet the antenna rules by layer jumps. Reach is Manhattan
+       between centres, while an inserted cell needs a wire there and back
+       and may have to pass an SRAM stack on Metal5 between the straps.
+     - low
+     - The Area paragraph now keeps the 0.07 points for rounding and says
+       that a fix adds no diode. No diode was added to the clusters, and
+       reach stays the Manhattan distance between centres.
+     - spare check, reach per type (run s01).
+   * - SP-20
+     - Finding a spare. The section names clusters but not instances, and
+       does not say whether spares and ties appear in the netlists that sign-off and equivalence read. A team cannot write the change from the
+       specification, and the cell report that lists the released gates is
+       outside it.
+     - low
+     - Spare cells now gives the names of spares, ties and tie nets, which
+       stand in each level's final DEF and netlist.
+     - spare check, clusters/names and clusters/complete (run s01).
+   * - SP-21
+     - Scan after a fix. The new register stays off the chains and captures
+       its D on every ``clk_scan`` edge in shift, which is harmless. The
+       statement that stuck-at faults in the fixed logic are not covered
+       holds only for the register and the logic that it alone drives,
+       because the rest of the fix is observed by scan flops.
+     - low
+     - The statement now covers the register's own cone only.
+     - Not covered.

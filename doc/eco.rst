@@ -217,15 +217,53 @@ change), since the frozen check's placement kind counts a removed cell.
 Version 1.2
 -----------
 
-Version 1.2 adds spare cells in the layout and keeps the RTL of 1.1. Its
-verification sources are those of 1.1 with a second patch,
-``eco/v1.2/verification.patch``, applied after the readback change. The patch
-touches the bench, the reference model and the unit tests, never ``rtl/``::
+Version 1.2 adds the spare clusters of the specification's section Spare
+cells to both levels as a change of placement on the routed layouts of 1.1,
+and keeps the RTL of 1.1. The stage starts from the 1.1 partition in
+``build/eco/eoc_partition`` and from the released top in ``build/eoc_top``,
+which 1.1 kept unchanged, and reads neither the RTL nor a patch::
 
-   python3 scripts/eco_sources.py --out build/v12/src eco/readback.patch eco/v1.2/verification.patch
+   make spare-views            # both levels: stage, final files, GDS, abstract, timing views, parasitics
+   make spare-equivalence      # each level's netlist against the synthesis of 1.1
+   make spare-picture          # doc/images/*_1.2_spares.png
 
-``make eco-src`` takes only ``eco/*.patch``, so the ECO flow and its bench
-step read the 1.1 sources as before.
+The clusters' aim points are the tables ``flow/spare/eoc_partition.clusters.tsv``
+and ``flow/spare/eoc_top.clusters.tsv``. The stage, ``flow/spare/stage.tcl``,
+does the following on each level.
+
+* The fillers are taken out and every start cell is locked. The 13 spares
+  of each cluster are set down around the aim point and legalized, with
+  placement blockages over the start's clock wires on Metal2 within 80 um,
+  so that no spare pin lies under a clock wire. Each cluster's ties are
+  then set down in the middle of the spares they serve, eight inputs at
+  most, and legalized.
+* Every start net is set ``FIXED`` while the tie nets are routed. The
+  detailed router never rips up a fixed wire, so it routes the tie nets
+  around the start's wires. Where the held wires shut a spare pin in, the
+  router stops before routing (DRT-0073), and the stage frees the signal
+  nets with Metal2 or Metal3 wire within 1 um of that pin and routes again.
+  Clock nets are never freed. After routing every start net is set
+  ``ROUTED`` again, shape for shape, so that an untouched net's DEF is
+  byte-identical to the start's.
+* Fillers go back, and the stage extracts, writes its figures and fails if
+  a start cell was removed, moved or resized. ``make spare-report`` then
+  compares the final DEF with the start's and fails if any clock net of the
+  start has other wires.
+
+The 1.1 change let the router reroute clock nets of the start. Of the 58
+clock nets whose wires differ between 1.0 and 1.1, 11 gained pins (new
+flops on leaves and new leaf drivers) and 47 kept their pins and were moved
+by the router's repair passes around the new wires, as were 587 signal nets
+with unchanged pins. Together they moved the mean latency by 12 to 24 ps;
+the two shares were not separated. Holding the start's wires ``FIXED``
+keeps the router off them in 1.2, and the stage adds no clock sink.
+
+The verification sources of 1.2 are those of 1.1 with a second patch,
+``eco/v1.2/verification.patch``, applied after the readback change by
+``make spare-src`` into ``build/spare/src``. The patch touches the bench,
+the reference model and the unit tests, never ``rtl/``. ``make eco-src``
+takes only ``eco/*.patch``, so the ECO flow and its bench step read the 1.1
+sources as before.
 
 .. list-table::
    :header-rows: 1

@@ -686,9 +686,12 @@ Spare cells
 From version 1.2 both levels carry clusters of unused cells, so that a fix
 after first silicon can be made by changing the metal and via masks alone.
 A fix cuts a spare's ties and joins its pins to the design by new wires and
-vias. Every cluster holds one spare of each of the types below and four or
-five tie cells, and was added by placement alone on the routed layouts of
-version 1.1.
+vias. Every cluster holds one of each of the thirteen cells below and four
+or five tie cells, and was added by placement alone on the routed layouts
+of version 1.1. A spare is named ``spare_<cluster>_<cell>`` after its cell
+without the kit's prefix (``spare_p07_xor2_1``), a tie
+``spare_<cluster>_tie<n>`` and a tie net ``spare_<cluster>_low<n>``. All of
+them stand in each level's final DEF and netlist.
 
 .. list-table::
    :header-rows: 1
@@ -736,8 +739,9 @@ The floorplan check allows the partition's utilization (cells and SRAMs
 over the core) to lie within 1.5 points of 58%. Version 1.1 routes at
 59.28% of the 1.907 mm2 core (run e02), which leaves 4,127 um2 below
 59.5%. Thirteen clusters of four ties take 2,783 um2 and bring the
-partition to 59.43%, with 0.07 points kept for a fix's own wires and
-diodes, which do not count, and for rounding. The top has no utilization
+partition to 59.43%, with 0.07 points kept for rounding. A fix's wires do
+not count towards utilization, and a fix adds no cell, so no antenna diode
+either: a long new wire must meet the antenna rule by its choice of layers. The top has no utilization
 rule, and its spine and north rows have room for more clusters than its
 reach needs.
 
@@ -826,12 +830,14 @@ Clocking a spare register
 A fix joins the register's ``CLK`` to a leaf net of its domain that drives
 fewer than eight sinks, the fanout limit that the tree keeps, and takes the
 leaf of the same regional gate as the logic that the register joins, so
-that it stops with that logic's clock. The new sink and its wire make that
-leaf later by the wire's delay, and the fix must rerun sign-off and the
-clock targets (insertion delay, skew in each region, regional gating).
-One register on an ungated leaf lowers the ``clk_tdc`` gated share by
-0.005 points (one of 20,011 sinks), and one on a gated leaf raises it by as
-much. In the partition 242 of the 750 register leaves have room, and the
+that it stops with that logic's clock. The new sink and its wire make every
+sink of that leaf later by the wire's delay, so a leaf that carries
+registers of the windows across the levels (Gray counts, pass-through,
+request synchronizers, ``col_ack``) is not used. ``RESET_B`` joins the
+synchronized reset of the register's domain that the logic it joins takes,
+and ``SCE`` and ``SCD`` stay on their ties. One register on an ungated leaf
+lowers the ``clk_tdc`` gated share by about 0.004 points (of 20,011 sinks),
+and one on a gated leaf raises it by about 0.0007 points. In the partition 242 of the 750 register leaves have room, and the
 farthest spare register is 349 um from one. At the top 68 of 342 leaves
 have room, and a spare register may lie up to 1,607 um from one. There the
 fix splits a full leaf: the cluster's ``sg13g2_buf_4`` takes its input from
@@ -839,7 +845,19 @@ the leaf and drives three of the leaf's sinks and the new register, which
 puts those three sinks one buffer later than the rest of the leaf.
 
 The register stays off the scan chains after the fix, so its state is not
-shifted out and stuck-at faults in the fixed logic are not covered by scan.
+shifted out and stuck-at faults in the logic that it alone drives are not
+covered by scan.
+
+A fault in logic that repeats for every column (the column front end, the
+top's counters) needs one gate in each copy, more than the clusters hold,
+and cannot be fixed by metal alone.
+
+A fix reruns, at both levels since a partition fix changes all four
+instances: sign-off, flat timing, the clock targets (insertion delay, skew
+in each region, regional gating), the equivalence proof against the fixed
+RTL, the four-state reset check and the scan shift check. The spare check
+of reach, ties and isolation fails on a used spare, and does not yet take
+a list of the spares that a fix has used.
 
 Verification plan
 -----------------
