@@ -41,6 +41,9 @@ run, and ``make views-block`` gather the views in ``build/views/block``:
        read once for each instance (``read_spef -path g_partition[N].u_partition``).
    * - ``eoc_top.MODE.CORNER.sdc``
      - standalone constraints for ``func`` and ``shift`` at each corner
+   * - ``eoc_top_spares.tsv``, ``eoc_partition_spares.tsv``
+     - every spare and tie cell of each level with its cell and its lower
+       left corner in um, in the level's own coordinates
 
 The same views of each level alone are in ``build/views/eoc_top`` and
 ``build/views/eoc_partition``. All of them are generated and none is committed.
@@ -307,6 +310,79 @@ out of ``ring_out`` comes back done, since the copy ends within 400 ns. A
 walk-table write does. The rules for status, resets and frames that meet are
 in the Elazig-EOC interface, section Partition snapshots. The ports, pins and
 timing budgets are those of version 1.0.
+
+Spare cells
+-----------
+
+From version 1.2 both levels carry clusters of spare cells for fixes in the
+metal and via masks alone (the Elazig-EOC specification, section Spare
+cells, gives the rules). Each cluster holds one each of ``sg13g2_nand2_1``,
+``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_a21oi_1``,
+``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_inv_1``,
+``sg13g2_inv_4``, ``sg13g2_buf_1``, ``sg13g2_buf_4`` and
+``sg13g2_sdfrbpq_1``, with four or five ``sg13g2_tielo`` that hold every
+input low. Outputs are open and the registers' clock, reset and scan pins
+are tied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - region
+     - clusters
+     - spares
+     - ties
+   * - ``eoc_partition`` (each of four)
+     - column pairs
+     - 10 (p01 to p10)
+     - 130
+     - 40
+   * - 
+     - read side
+     - 1 (p11)
+     - 13
+     - 4
+   * - 
+     - ring node
+     - 2 (p12, p13)
+     - 26
+     - 8
+   * - ``eoc_top``
+     - pass-through
+     - 1 (t01)
+     - 13
+     - 4
+   * - 
+     - lane arbiter
+     - 2 (t03, t05)
+     - 26
+     - 8
+   * - 
+     - counters
+     - 4 (t02, t04, t06, t09)
+     - 52
+     - 16
+   * - 
+     - ring node
+     - 2 (t07, t08)
+     - 26
+     - 8
+   * - 
+     - port rows
+     - 8 (t10 to t17)
+     - 104
+     - 35
+
+The block thus carries 4 x 169 + 221 = 897 spares. Every standard cell lies
+within 500 um (Manhattan, cell centre to cell centre) of a spare of each
+cell: at most 437.5 um in a partition and 482.4 um in the top (run
+s01). The cells' places are in ``eoc_partition_spares.tsv`` and
+``eoc_top_spares.tsv`` among the views, by instance name
+(``spare_<cluster>_<cell>``, ties ``spare_<cluster>_tie<n>``); a partition's
+are in its own coordinates, so the chip adds the instance's origin given
+under Outline and placement. The aim point of each cluster is in
+``flow/spare/eoc_partition.clusters.tsv`` and
+``flow/spare/eoc_top.clusters.tsv``.
 
 Reset
 -----

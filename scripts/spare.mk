@@ -26,7 +26,9 @@ spare-src:
 	  --outputs $(SPARE_SRC)/designs/eoc_partition.json \
 	  -- $(PYTHON) scripts/eco_sources.py --out $(SPARE_SRC) $(ECO_PATCHES) $(SPARE_PATCHES)
 
-spare-partition: eco-finish
+# The 1.1 partition, whatever LEVEL the caller gave
+spare-partition:
+	@$(MAKE) --no-print-directory eco-finish LEVEL=eoc_partition
 	@$(MAKE) --no-print-directory spare-level LEVEL=eoc_partition BUILD=$(SPARE_PARTITION)
 
 # The released top's routed stages must be current, as the stage starts from them

@@ -42,7 +42,8 @@ views-block:
 	  test -f $$file || { echo "views-block: $$file is missing (make views at both levels, then make handoff LEVEL=eoc_top)"; exit 1; }; done
 	@mkdir -p $(BLOCK_VIEWS)
 	cp build/views/eoc_top/eoc_top.gds build/views/eoc_top/eoc_top.lef build/views/eoc_top/eoc_top_*.lib \
-	  build/views/eoc_top/eoc_top_*.spef build/views/eoc_partition/eoc_partition_*.spef $(BLOCK_SDCS) $(BLOCK_VIEWS)/
+	  build/views/eoc_top/eoc_top_*.spef build/views/eoc_partition/eoc_partition_*.spef $(BLOCK_SDCS) \
+	  build/views/eoc_top/eoc_top_spares.tsv build/views/eoc_partition/eoc_partition_spares.tsv $(BLOCK_VIEWS)/
 	cat build/views/eoc_top/eoc_top.v build/views/eoc_partition/eoc_partition.v > $(BLOCK_VIEWS)/eoc_top.v
 
 # Standalone constraints for the chip, one file for each mode and corner, and their check
