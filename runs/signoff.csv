@@ -29,6 +29,21 @@ eoc_partition-1.1,setup_slack_ns,0.010648
 eoc_partition-1.1,synth_cells,24615
 eoc_partition-1.1,timed_endpoints,34191
 eoc_partition-1.1,wire_length_um,2.10353e+06
+eoc_partition-1.2,bench_cycles,12695
+eoc_partition-1.2,bench_hotspot_words_per_kcycle,2000
+eoc_partition-1.2,cell_area_um2,623624
+eoc_partition-1.2,core_area_um2,1.9066e+06
+eoc_partition-1.2,die_area_um2,1.93022e+06
+eoc_partition-1.2,excepted_endpoints,1878
+eoc_partition-1.2,exceptions,20
+eoc_partition-1.2,hold_slack_ns,0.094424
+eoc_partition-1.2,max_delays_ns,50.85
+eoc_partition-1.2,period_ns,6.45
+eoc_partition-1.2,power_mw,15.4584
+eoc_partition-1.2,setup_slack_ns,0.010648
+eoc_partition-1.2,synth_cells,24615
+eoc_partition-1.2,timed_endpoints,34191
+eoc_partition-1.2,wire_length_um,2.10492e+06
 eoc_top,bench_cycles,12695
 eoc_top,bench_hotspot_words_per_kcycle,2000
 eoc_top,cell_area_um2,338565
@@ -59,3 +74,18 @@ eoc_top-1.1,setup_slack_ns,0.006217
 eoc_top-1.1,synth_cells,9867
 eoc_top-1.1,timed_endpoints,26815
 eoc_top-1.1,wire_length_um,1.60689e+06
+eoc_top-1.2,bench_cycles,12695
+eoc_top-1.2,bench_hotspot_words_per_kcycle,2000
+eoc_top-1.2,cell_area_um2,342227
+eoc_top-1.2,core_area_um2,8.6516e+06
+eoc_top-1.2,die_area_um2,8.6516e+06
+eoc_top-1.2,excepted_endpoints,4962
+eoc_top-1.2,exceptions,25
+eoc_top-1.2,hold_slack_ns,0.056065
+eoc_top-1.2,max_delays_ns,82.55
+eoc_top-1.2,period_ns,6.45
+eoc_top-1.2,power_mw,75.0268
+eoc_top-1.2,setup_slack_ns,0.006217
+eoc_top-1.2,synth_cells,9867
+eoc_top-1.2,timed_endpoints,26815
+eoc_top-1.2,wire_length_um,1.60863e+06
