@@ -207,3 +207,92 @@ Checks skipped or not met in 1.1
    * - the checks skipped in 1.0
      - as in 1.0
      - as in 1.0
+
+Version 1.2
+-----------
+
+Version 1.2 adds spare cells to both levels, so that a fix after first
+silicon can be made in the metal and via masks alone (Elazig-EOC
+specification, section Spare cells). Each partition carries 13 clusters and
+the top 17, each of 13 spare cells with four or five ties, placed in filler
+space on the routed layouts of 1.1 with every 1.1 cell where it was. The
+RTL, the ports, the pins, the outline, the clock trees and the logic are
+those of 1.1. The bench reads back every register after a full
+configuration, and the reference model takes the specification's free-write
+limit of 1008 periods.
+
+``make signoff`` builds 1.0 and 1.1 as before, runs the spare stage on the
+1.1 layouts (Elazig-EOC ECO document, section Version 1.2) and signs off
+both levels of all three versions. The release run of version 1.2 is
+recorded in ``runs/release-1.2.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.1
+     - 1.2
+   * - spare cells, each partition
+     - none (108 released gates without loads)
+     - 13 clusters, 169 spares and 52 ties (the 108 gates stay as they are)
+   * - spare cells, top
+     - none
+     - 17 clusters, 221 spares and 71 ties
+   * - partition utilization (floorplan check)
+     - 59.3 %
+     - 59.4 %
+   * - start nets rerouted by the change, clock / signal
+     - 58 / 1,618 (partition)
+     - 0 / 42 (partition), 0 / 100 (top)
+   * - mean ``clk_tdc`` latency behind the partition's pin, slow
+     - 1.9649 ns
+     - 1.9649 ns
+   * - registers read back by the bench after a full configuration
+     - 21 of the 256 walk entries among them
+     - all 1,196 of the four partitions, 1,024 walk entries among them
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The views are those of 1.1 in kind and name, made from the 1.2 layouts,
+with each level's list of spare cells beside them (``eoc_top_spares.tsv``,
+``eoc_partition_spares.tsv``; Elazig-EOC integration, section Spare cells).
+
+Known limitations of 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every limitation of 1.0 and 1.1 stands, except the read-back of 21 walk
+  entries, which is now all of them.
+* The spare stage freed 118 signal nets in the partition and 187 at the top
+  beside spare pins that the held wires shut in, and the router moved 42
+  and 100 of them. Their slack is unchanged at sign-off.
+* The 108 released gates without loads stay on their live nets and are not
+  counted as spares. Freeing them would reroute the 173 released nets they
+  hang on.
+* The design review of the spare cells (SP-01 to SP-21) leaves 12 cases
+  open. Among them, no status word has a free bit for a new flag (SP-10 to
+  SP-12), whether synthesis keeps a register that is constant from reset is
+  not stated (SP-05), and the read side has one cluster of its own (SP-15).
+* A used spare fails the spare check, which takes no list of used spares
+  yet.
+
+Checks skipped or not met in 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - status
+     - reason
+   * - a metal-only fix through the spares
+     - not built
+     - the fixes of the design review were worked on paper only
+   * - the checks skipped in 1.0 and 1.1
+     - as before
+     - as before, except the top's frozen layout kinds, which sign-off now
+       judges against the released top, and the strict antenna deck and
+       ``make formal``, which ``make signoff`` now runs on 1.2
