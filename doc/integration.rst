@@ -9,13 +9,13 @@ to east. This document gives what the chip needs to place the block, connect it
 and time it. The ports' behaviour is in the Elazig-EOC interface document and
 the design behind it in the Elazig-EOC specification.
 
-The block delivered is version 1.1, the released top of version 1.0 (run
-t11) with the partition of version 1.1 (run partition-1.1, an ECO on the
-partition of run p12) inside it. Figures marked t11 and p12 come from the
-1.0 runs and hold for 1.1 where the text does not give another; the
-ports, pins, outline, power and budgets did not change, and the 1.1 runs
-top-1.1 and partition-1.1 are signed off (SIGNOFF PASS) with every port
-budget met.
+The block delivered is version 1.2: the released top of version 1.0 (run
+t11) and the partition of version 1.1 (run partition-1.1, an ECO on the
+partition of run p12), each with its spare clusters added (run s01, signed
+off as top-1.2 and partition-1.2). Figures marked t11 and p12 come from the
+1.0 runs and hold for 1.2 where the text does not give another; the
+ports, pins, outline, power grid and budgets did not change, and the 1.2
+runs are signed off (SIGNOFF PASS) with every port budget met.
 
 Views
 -----
