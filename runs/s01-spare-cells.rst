@@ -149,6 +149,20 @@ Checks on the 1.2 layouts
   spare input is 31.0 um and 30.9 um from its tie, against 40 um.
 * Floorplan check: 14 of 14 at the partition (59.4 %), the 13 spare
   registers counted apart from the chains.
+* ``make targets`` on the sign-off runs partition-1.2 and top-1.2: flat
+  timing 38 of 38, clock targets 108 of 108, Gray 20 of 20, IR sum 2 of 2,
+  clock slew 1 of 1, floorplan 14 and 15, spare check 24 and 24, latency
+  and pass-through passed. Every figure equals 1.1's except flat timing in
+  shift mode, which reads 3.4 ps less at the fast corner and 12.9 ps less
+  at the slow one on the paths from the ports (worst hold +0.0237 to
+  +0.0203 ns). The shift budgets count from the ``clk_scan`` register
+  nearest the mean arrival. The mean moved by 0.003 ps (1.459872 to
+  1.459875 ns at the fast corner), and the nearest register changed from
+  ``g_pair[3]...entry[1][13]`` (arrival 1.5706 ns) to
+  ``g_pair[0]...entry[2][18]`` (1.5740 ns) of partition 2.
+* ``make handoff`` at both levels: PASS, 0 faults (limit 5 ps).
+  ``make scan-check reset-check``: 36 chains, 0 failed; 0 flops X after
+  reset.
 * ``make formal`` on the patched RTL of 1.1, which 1.2 keeps: walk_write,
   request_sync and snapshot_column proved, each control failing as it must.
 * Strict antenna deck (``make antenna-strict`` on the 1.2 GDS files,
