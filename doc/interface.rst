@@ -441,7 +441,7 @@ Partition registers (hop ``p``)
      - bit 0 ``clk_tdc`` in reset, bit 1 ``clk_ser`` in reset, bit 2 a
        ``clk_tdc`` transfer in flight, bit 3 a ``clk_ser`` transfer in
        flight, bit 4 walk table being cleared, bit 5 a snapshot being
-       taken; other bits 0
+       taken, bit 6 configuration lost (from version 1.3); other bits 0
    * - ``0x2004``
      - ``READBACK``
      - read
@@ -536,6 +536,76 @@ that was copied. After a reset of the copied register's domain, a new
 snapshot returns the value after the reset: 0 for ``MASK``, 17 and 32 for
 the split taps, 2048 for ``AGE_LIMIT``, and 0 for ``WALK``, whose table is
 cleared before it takes a snapshot.
+
+Configuration lost
+~~~~~~~~~~~~~~~~~~
+
+A reset of ``clk_tdc`` or ``clk_ser`` alone returns that domain's registers
+to their reset values: the pixel masks and split taps for ``clk_tdc``, the
+walk table and the age limit for ``clk_ser``. ``STATUS`` bits 0 and 1 show
+such a reset only while it lasts, so from version 1.3 bit 6 keeps it until
+the master has read it.
+
+Bits 0 and 1 are the ring side's view of the two domains. Each rises on the
+second ``clk_ring`` edge after its domain's reset pin falls and falls on
+about the second edge after the domain leaves reset. Bit 6 is set on every
+``clk_ring`` edge at which bit 0 or bit 1 is 1, so it reads 1 from one cycle
+after either of them rises. A read of ``STATUS`` returns bit 6 as it stands
+when the frame's byte 4 passes the node, as for the other bits, and clears
+it on the edge on which the frame's status byte (byte 6) leaves with done.
+A read of ``STATUS`` always comes back done, and a run too short to carry
+byte 6 clears nothing. Where a set and a clear fall on one edge, the set
+wins, so a read made while a domain is still in reset leaves bit 6 at 1.
+Bit 6 is cleared by ``rst_ring_n``. The ring side's views of both domains
+restart in reset with it, so bits 0 and 1 read 1 for two cycles after the
+ring reset ends and bit 6 is set again.
+
+Each case below starts from bit 6 at 0, with traffic running and the resets
+at their minimum length of 200 ns, except where it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - bits 0 and 1
+     - bit 6
+   * - ``rst_tdc_n`` alone
+     - bit 0 is 1 from the second ``clk_ring`` edge after the pin falls
+       until about the second after the partition's ``clk_tdc`` leaves reset
+     - 1 from the edge after bit 0 rises; the first read after bit 0 has
+       fallen returns 1 and clears it, and the next read returns 0
+   * - ``rst_ser_n`` alone
+     - as above, with bit 1; bit 4 stays 1 while the walk table is cleared
+     - as above
+   * - ``rst_ring_n`` alone
+     - 1 while the ring reset lasts and for two cycles after it ends
+     - 0 while the reset lasts, then 1, although no configuration was
+       lost; the master repeats its writes after a ring reset in any case
+   * - all three together, released in any order (power-up)
+     - 1 until the later of the ring's two cycles and the domain's own
+       release
+     - 1 after the last release; the first read returns 1
+   * - ``rst_tdc_n`` overlapping ``rst_ring_n`` and ending first
+     - bit 0 is 1 for two cycles after the ring reset ends
+     - 1 after the ring reset ends, so the lost masks and taps are
+       reported although their reset had ended while the ring was in reset
+   * - a reset that starts while a read of ``STATUS`` passes
+     - as for the reset alone
+     - the read returns bits 0 and 6 as they stand at its byte 4; bit 0
+       rises before its byte 6 or after, and either way bit 6 is 1 after
+       that edge, so the first read after the reset returns 1
+   * - set and clear on one edge
+     - 1 at that edge
+     - stays 1
+
+A read whose byte 4 passes while bit 0 or 1 is still 1, and whose byte 6
+passes after both have fallen, returns bit 6 as 1 with bit 0 or 1 and
+clears it. The master should therefore take bit 6 at 1 in any read, not
+only in the first read after a reset, as a sign that the configuration of
+a domain has been lost, and then rewrite the masks, split taps, walk table
+and age limit of that domain. Every other register and port behaves
+as in version 1.2, and an access in the first cycle after a reset ends is
+answered as the status rules above give.
 
 Top registers (hop 4)
 ~~~~~~~~~~~~~~~~~~~~~
