@@ -15,6 +15,7 @@ include scripts/antenna.mk
 include scripts/eco.mk
 include scripts/eco_top.mk
 include scripts/spare.mk
+include scripts/metal.mk
 
 PYTHON ?= python3
 STAGE  := $(PYTHON) scripts/stage.py
