@@ -3,6 +3,13 @@
 
 The clusters table has a header line and one tab-separated row per cluster (cluster, region, x_um, y_um).
 Lines starting with # are skipped, and region names match without regard to case, spaces or underscores.
+
+After a metal fix, --used takes the fix's connection table (tab-separated instance, pin and net, # comments).
+Every pin of a spare listed there must be on its net, and every other spare pin stays on its cluster's ties or
+open as before. The reach rules still count every spare, because a metal fix moves none. The reach of the
+spares left unused is reported and never fails the check (INFO lines, and a table with --reach-out), since
+the 500 um rule is set for a level whose spares are all free.
+  make spare-targets PARTITION_DEF=build/metal/eoc_partition/6_final.def SPARES_USED=flow/metal/eoc_partition.fix.tsv
 """
 
 import argparse
@@ -12,7 +19,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_floorplan import Report, Unreadable, kit_lefs, outline, read_def, read_lef  # noqa: E402
+from check_floorplan import Report, Unreadable, kit_lefs, outline, plain, read_def, read_lef  # noqa: E402
 
 # Loading numpy starts an OpenBLAS thread per core. The check does no linear algebra, so one is enough.
 os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
@@ -83,6 +90,25 @@ def read_clusters(path):
             raise Unreadable(f"{path} line {number}: unreadable row '{line[:60]}'")
     if not rows:
         raise Unreadable(f"{path}: no cluster rows")
+    return rows
+
+
+def read_used(path):
+    """Rows of a fix's connection table as (instance, pin, net, line), names without DEF escapes."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise Unreadable(f"cannot read used-spares table {path}: {error}")
+    rows = []
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split("\t")]
+        if len(fields) != 3 or not all(fields):
+            raise Unreadable(f"{path} line {number}: not an instance, pin and net: '{line[:60]}'")
+        rows.append((plain(fields[0]), fields[1], plain(fields[2]), number))
+    if not any(instance.startswith("spare_") for instance, _, _, _ in rows):
+        raise Unreadable(f"{path}: no row for a spare_* instance")
     return rows
 
 
@@ -158,6 +184,33 @@ def worst_reach(points, spares):
             if distance > worst[0] or distance == worst[0] and index < worst[1]:
                 worst = (distance, index, spare)
     return worst
+
+
+def beyond(points, spares, limit):
+    """Indices of the points farther than limit from every spare."""
+    if numpy is not None:
+        xs = numpy.array([point[0] for point in points])
+        ys = numpy.array([point[1] for point in points])
+        nearest = numpy.full(len(points), numpy.inf)
+        for x, y in spares:
+            nearest = numpy.minimum(nearest, numpy.abs(xs - x) + numpy.abs(ys - y))
+        return [int(index) for index in numpy.nonzero(nearest > limit)[0]]
+
+    # Buckets whose farthest corner is within the limit of one spare are skipped whole
+    buckets = {}
+    for index, (x, y) in enumerate(points):
+        buckets.setdefault((int(x // BUCKET_UM), int(y // BUCKET_UM)), []).append(index)
+    far = []
+    for members in buckets.values():
+        x0 = min(points[index][0] for index in members)
+        x1 = max(points[index][0] for index in members)
+        y0 = min(points[index][1] for index in members)
+        y1 = max(points[index][1] for index in members)
+        if spares and min(max(abs(x0 - x), abs(x1 - x)) + max(abs(y0 - y), abs(y1 - y)) for x, y in spares) <= limit:
+            continue
+        far += [index for index in members
+                if all(abs(points[index][0] - x) + abs(points[index][1] - y) > limit for x, y in spares)]
+    return sorted(far)
 
 
 # Rules
@@ -239,6 +292,51 @@ def check_clusters(report, design, masters, rows, clusters, strays):
                 f"every cluster cell within {CLUSTER_RADIUS_UM:g} um of its point, farthest {farthest[0]:.1f} um ({farthest[1]})")
 
 
+def check_used(report, design, masters, clusters, rows):
+    """Judges the table's spare rows and returns the pins that they free from the isolation rules as {(spare, pin): net}."""
+    spares = {name: cluster for cluster, members in clusters.items()
+              for member, name in members.items() if not member.startswith("tie")}
+    faults, used, others = [], {}, 0
+    for instance, pin, net, line in rows:
+        if not instance.startswith("spare_"):
+            others += 1
+            continue
+        if instance not in spares:
+            faults.append(f"line {line}: {instance} is no spare of the clusters")
+            continue
+        way = masters[design["components"][instance]["master"]]["pins"].get(pin)
+        if way not in ("INPUT", "OUTPUT"):
+            faults.append(f"line {line}: {instance} has no signal pin {pin}")
+        elif (instance, pin) in used:
+            faults.append(f"line {line}: {instance}/{pin} listed twice")
+        else:
+            used[(instance, pin)] = net
+    names = sorted({instance for instance, _ in used})
+    groups = sorted({spares[name] for name in names})
+    report.item("used/table", bool(used) and not faults, "; ".join(faults[:4]) if faults else
+                f"{len(used)} pins of {len(names)} spares in {listed(groups)}"
+                + (f", {others} rows of other cells not judged here" if others else ""))
+
+    # Pins on their nets
+    found = {}
+    for net_name, net in design["nets"].items():
+        for terminal in net["terminals"]:
+            found.setdefault(terminal, net_name)
+    faults = []
+    for (instance, pin), net in sorted(used.items()):
+        actual = found.get((instance, pin))
+        if net not in design["nets"]:
+            faults.append(f"{instance}/{pin} wants {net}, which is not in the DEF")
+        elif actual != net:
+            faults.append(f"{instance}/{pin} on {actual or 'no net'}, not {net}")
+        elif len(design["nets"][net]["terminals"]) < 2:
+            faults.append(f"{instance}/{pin} alone on {net}")
+    report.item("used/pins", bool(used) and not faults, "no used spare pin to judge" if not used else
+                f"{len(faults)} of {len(used)} pins: " + "; ".join(faults[:4]) if faults else
+                f"{len(used)} used spare pins, each on its net and beside another pin")
+    return used
+
+
 def standard_cell(masters, master):
     """Kit cells of the core that do logic or buffering: fillers and decaps (CORE SPACER) are not."""
     kind = masters[master]["class"]
@@ -246,7 +344,7 @@ def standard_cell(masters, master):
         and not master.startswith("sg13g2_fill_")
 
 
-def check_reach(report, design, masters, clusters):
+def check_reach(report, design, masters, clusters, busy=None, reach_out=None):
     own = {name for members in clusters.values() for name in members.values()}
     cells = [(name, component) for name, component in design["components"].items()
              if name not in own and standard_cell(masters, component["master"])]
@@ -270,9 +368,53 @@ def check_reach(report, design, masters, clusters):
         report.item(f"reach/{suffix(master)}", distance <= REACH_UM,
                     f"worst {distance:.1f} um at {where(points[cell])} ({names[cell]}, nearest {spares[spare]}; "
                     f"at most {REACH_UM:g})")
+    if busy is None:
+        return
+
+    # Reach of the spares left unused
+    rows = []
+    for master in SPARE_TYPES:
+        every = sorted(members[suffix(master)] for members in clusters.values() if suffix(master) in members)
+        every = [name for name in every
+                 if design["components"][name]["master"] == master and design["components"][name]["at"] is not None]
+        spots = {name: centre(masters, design["components"][name]) for name in every}
+        free = [name for name in every if name not in busy]
+        row = {"type": suffix(master), "unused": len(free), "spares": len(every)}
+        if free:
+            distance, cell, spare = worst_reach(points, [spots[name] for name in free])
+            far = beyond(points, [spots[name] for name in free], REACH_UM) if distance > REACH_UM else []
+            row |= {"worst": distance, "cell": names[cell], "at": points[cell], "nearest": free[spare]}
+        else:
+            far = list(range(len(points)))
+            row |= {"worst": None, "cell": "-", "at": None, "nearest": "-"}
+
+        # Each cell out of reach is charged to the cluster of its nearest spare, if that one reached it
+        lost = {}
+        for index in far:
+            gap, closest = min((manhattan(points[index], spots[name]), name) for name in every) if every else (None, None)
+            key = MEMBER_NAME.match(closest)[1] if gap is not None and gap <= REACH_UM else "no spare"
+            lost[key] = lost.get(key, 0) + 1
+        row |= {"beyond": len(far), "lost": ", ".join(f"{key} {count}" for key, count in sorted(lost.items())) or "-"}
+        rows.append(row)
+
+        state = f"{row['unused']} of {row['spares']} unused"
+        if row["worst"] is None:
+            print(f"INFO left/{row['type']}: {state}, all {len(points)} cells out of reach ({row['lost']})")
+        else:
+            print(f"INFO left/{row['type']}: {state}, worst {row['worst']:.1f} um at {where(row['at'])} "
+                  f"({row['cell']}, nearest {row['nearest']}), "
+                  + (f"{row['beyond']} cell{'s' if len(far) > 1 else ''} beyond {REACH_UM:g} um, lost with {row['lost']}" if far else
+                     f"none beyond {REACH_UM:g} um"))
+    if reach_out:
+        lines = ["type\tunused\tspares\tworst_um\tworst_cell\tnearest_spare\tcells_beyond\treach_um\tlost_with"]
+        lines += [f"{row['type']}\t{row['unused']}\t{row['spares']}\t"
+                  + ("none" if row["worst"] is None else f"{row['worst']:.1f}")
+                  + f"\t{row['cell']}\t{row['nearest']}\t{row['beyond']}\t{REACH_UM:g}\t{row['lost']}" for row in rows]
+        Path(reach_out).parent.mkdir(parents=True, exist_ok=True)
+        Path(reach_out).write_text("\n".join(lines) + "\n")
 
 
-def check_ties(report, design, masters, clusters):
+def check_ties(report, design, masters, clusters, used=None):
     users = {}
     for net_name, net in design["nets"].items():
         for terminal in net["terminals"]:
@@ -289,9 +431,13 @@ def check_ties(report, design, masters, clusters):
         return [pin for pin, way in masters[design["components"][name]["master"]]["pins"].items() if way == direction]
 
     # Spare inputs
+    used = used or {}
+    aside = f", {sum(pin in pins(name, 'INPUT') for name, pin in used)} used inputs aside" if used else ""
     faults, count, farthest = [], 0, 0.0
     for name, cluster in sorted(spares.items()):
         for pin in pins(name, "INPUT"):
+            if (name, pin) in used:
+                continue
             count += 1
             net = users.get((name, pin))
             if net is None:
@@ -307,7 +453,8 @@ def check_ties(report, design, masters, clusters):
                 faults.append(f"{name}/{pin} {distance:.1f} um from its tie {drivers[0]}")
     report.item("ties/inputs", count > 0 and not faults, "no spare input found" if not count else
                 f"{len(faults)} of {count} spare inputs: " + "; ".join(faults[:4]) if faults else
-                f"{count} spare inputs, each on a tie of its own cluster, farthest {farthest:.1f} um (at most {TIE_REACH_UM:g})")
+                f"{count} spare inputs, each on a tie of its own cluster, farthest {farthest:.1f} um (at most {TIE_REACH_UM:g})"
+                + aside)
 
     # Tie nets
     faults, nets, most = [], 0, 0
@@ -329,16 +476,19 @@ def check_ties(report, design, masters, clusters):
                 f"{nets} tie nets of up to {most} loads (at most {TIE_MAX_LOADS}), all spare inputs of their own cluster")
 
     # Spare outputs
+    aside = f", {sum(pin in pins(name, 'OUTPUT') for name, pin in used)} used outputs aside" if used else ""
     faults, count = [], 0
     for name in sorted(spares):
         for pin in pins(name, "OUTPUT"):
+            if (name, pin) in used:
+                continue
             count += 1
             net = users.get((name, pin))
             if net is not None and len(design["nets"][net]["terminals"]) > 1:
                 others = [f"{owner}/{other}" for owner, other in design["nets"][net]["terminals"] if (owner, other) != (name, pin)]
                 faults.append(f"{name}/{pin} on {net} with {listed(others, 3)}")
     report.item("outputs/open", count > 0 and not faults, "no spare output found" if not count else
-                "; ".join(faults[:4]) if faults else f"{count} spare outputs, none on a net with another pin")
+                "; ".join(faults[:4]) if faults else f"{count} spare outputs, none on a net with another pin" + aside)
 
     # Supply and other pins. Power is in SPECIALNETS, which the reader skips, so any such pin in NETS is a
     # signal connection.
@@ -362,6 +512,8 @@ def main():
     parser.add_argument("def_file", metavar="DEF", help="final layout of eoc_partition or eoc_top")
     parser.add_argument("--clusters", required=True, help="clusters table of the level (flow/spare/LEVEL.clusters.tsv)")
     parser.add_argument("--lef", action="append", default=[], help="LEF views beside the kit's (a hardened partition)")
+    parser.add_argument("--used", metavar="TABLE", help="connection table of a metal fix, whose spare_* rows are the used spares")
+    parser.add_argument("--reach-out", metavar="FILE", help="write the reach of the unused spares of each type to FILE")
     args = parser.parse_args()
 
     report = Report()
@@ -376,11 +528,14 @@ def main():
         if level not in CLUSTERS:
             raise Unreadable(f"design {level} is neither eoc_partition nor eoc_top")
         rows = read_clusters(args.clusters)
+        fix = read_used(args.used) if args.used else None
         check_table(report, rows, level)
         clusters, strays = members_of(design, rows)
         check_clusters(report, design, masters, rows, clusters, strays)
-        check_reach(report, design, masters, clusters)
-        check_ties(report, design, masters, clusters)
+        used = check_used(report, design, masters, clusters, fix) if fix is not None else {}
+        busy = {name for name, _ in used} if args.used or args.reach_out else None
+        check_reach(report, design, masters, clusters, busy, args.reach_out)
+        check_ties(report, design, masters, clusters, used)
     except (Unreadable, OSError, ValueError, IndexError, KeyError, ZeroDivisionError) as error:
         report.item("read", False, str(error) or type(error).__name__)
     print(f"{report.passed} passed, {report.failed} failed")

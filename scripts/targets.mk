@@ -93,10 +93,15 @@ floorplan-targets:
 	  --pending signoff/pending || status=1; \
 	exit $$status
 
-# Spare clusters, their reach, ties and isolation on the final layouts
+# Spare clusters, their reach, ties and isolation on the final layouts. After a metal fix of the partition,
+# SPARES_USED names the fix's connection table and the reach of the spares left is written to SPARES_REACH.
+SPARES_USED ?=
+SPARES_REACH ?= $(TARGETS_DIR)/eoc_partition.spare_reach.tsv
+
 spare-targets:
 	@status=0; \
-	$(PYTHON) scripts/check_spares.py $(PARTITION_DEF) --clusters flow/spare/eoc_partition.clusters.tsv || status=1; \
+	$(PYTHON) scripts/check_spares.py $(PARTITION_DEF) --clusters flow/spare/eoc_partition.clusters.tsv \
+	  $(if $(SPARES_USED),--used $(SPARES_USED) --reach-out $(SPARES_REACH)) || status=1; \
 	$(PYTHON) scripts/check_spares.py $(TOP_DEF) --clusters flow/spare/eoc_top.clusters.tsv --lef $(PARTITION_LEF) \
 	  || status=1; \
 	exit $$status

@@ -308,6 +308,83 @@ def supply_pin(layout):
     layout.connect("u_mode_tied", r"u_read.u_mode_nand", "B")
 
 
+# A metal fix through the spares of p11, as rows of instance, pin and net
+
+FIX = [("spare_p11_and2_1", "A", "u_front_sync_1"), ("spare_p11_and2_1", "B", "u_front_sync_2"),
+       ("spare_p11_and2_1", "X", "fix_ready"),
+       ("spare_p11_nor2_1", "A", "u_pair_hit_1"), ("spare_p11_nor2_1", "B", "u_pair_hit_n"),
+       ("spare_p11_nor2_1", "Y", "fix_status_byte"),
+       ("spare_p11_nand2_1", "A", "fix_status_byte"), ("spare_p11_nand2_1", "B", "u_ring_mixed"),
+       ("spare_p11_nand2_1", "Y", "fix_keep"),
+       ("spare_p11_a21oi_1", "A1", "fix_config_lost"), ("spare_p11_a21oi_1", "A2", "fix_keep"),
+       ("spare_p11_a21oi_1", "Y", "fix_hold_n"),
+       ("spare_p11_o21ai_1", "A1", "fix_hold_n"), ("spare_p11_o21ai_1", "B1", "fix_ready"),
+       ("spare_p11_o21ai_1", "Y", "fix_config_lost_next"),
+       ("spare_p11_sdfrbpq_1", "D", "fix_config_lost_next"), ("spare_p11_sdfrbpq_1", "CLK", "clk_tdc"),
+       ("spare_p11_sdfrbpq_1", "RESET_B", "rst_n"), ("spare_p11_sdfrbpq_1", "Q", "fix_config_lost"),
+       ("spare_p11_inv_1", "A", "u_ring_held"), ("spare_p11_inv_1", "Y", "fix_sample"),
+       ("spare_p11_mux2_1", "S", "u_pair_hit_n"), ("spare_p11_mux2_1", "A0", "fix_config_lost"),
+       ("spare_p11_mux2_1", "A1", "u_front_sync_2"), ("spare_p11_mux2_1", "X", "fix_read_bit6"),
+       ("u_read.u_mode_nand", "B", "fix_read_bit6"), ("u_ring.u_out_buf", "A", "fix_sample")]
+
+# A repeater from p13 for a cell east of it, which no other cluster reaches
+EAST_FIX = [("spare_p13_buf_4", "A", "u_ring_mixed"), ("spare_p13_buf_4", "X", "fix_east"),
+            ("u_ring.u_east_inv", "A", "fix_east")]
+EAST_CELL = ("u_ring.u_east_inv", "sg13g2_inv_1", 1680, 30)
+
+
+def apply(layout, rows):
+    for owner, pin, net in rows:
+        layout.disconnect(owner, pin)
+        layout.connect(net, owner, pin)
+
+
+def fix_table(rows):
+    lines = [f"# {HEADER}", "# instance\tpin\tnet"] + ["\t".join(row) for row in rows]
+    return "\n".join(lines) + "\n"
+
+
+def fixed():
+    layout = partition()
+    apply(layout, FIX)
+    return layout
+
+
+def fixed_east():
+    layout = fixed()
+    layout.place(*EAST_CELL)
+    apply(layout, EAST_FIX)
+    return layout
+
+
+def used_tied(layout):
+    good = partition()
+    for pin in inputs("sg13g2_nor2_1") + outputs("sg13g2_nor2_1"):
+        layout.disconnect("spare_p11_nor2_1", pin)
+    for pin in inputs("sg13g2_nor2_1"):
+        layout.connect(good.net_of("spare_p11_nor2_1", pin), "spare_p11_nor2_1", pin)
+
+
+def unused_connected(layout):
+    layout.disconnect("spare_p11_or2_1", "A")
+    layout.disconnect("spare_p11_or2_1", "B")
+    layout.connect("u_front_sync_1", "spare_p11_or2_1", "A")
+    layout.connect("u_pair_hit_1", "spare_p11_or2_1", "B")
+    layout.connect("fix_read_bit6", "spare_p11_or2_1", "X")
+
+
+def used_input_open(layout):
+    layout.disconnect("spare_p11_a21oi_1", "B1")
+
+
+def used_wrong_net(layout):
+    layout.disconnect("spare_p11_nand2_1", "B")
+    layout.connect("u_pair_hit_1", "spare_p11_nand2_1", "B")
+
+
+USED_BAD = {"partition_used_tied": used_tied, "partition_unused_connected": unused_connected,
+            "partition_used_wrong_net": used_wrong_net, "partition_used_input_open": used_input_open}
+
 BAD = {"partition_type_missing": type_missing, "partition_far_cell": far_cell, "partition_live_input": live_input,
        "partition_tie_nine": tie_nine, "partition_output_driving": output_driving,
        "partition_cluster_missing": cluster_missing, "partition_no_spares": no_spares, "partition_tie_far": tie_far,
@@ -364,6 +441,19 @@ def main():
     start = next(index for index, line in enumerate(text) if line.startswith("NETS "))
     files["partition_truncated.def"] = "".join(text[:start + (len(text) - start) // 2])
 
+    # Layouts after a metal fix, and their tables
+    layout = fixed()
+    files["partition_fixed.def"] = layout.text()
+    files["partition_fix.used.tsv"] = fix_table(FIX)
+    for name, change in USED_BAD.items():
+        bad = copy.deepcopy(layout)
+        change(bad)
+        files[f"{name}.def"] = bad.text()
+    files["partition_fix_bad_rows.used.tsv"] = fix_table(FIX + [("spare_p11_tie0", "L_LO", "fix_zero"),
+                                                                ("spare_p11_xor2_1", "C", "fix_parity")])
+    files["partition_fixed_east.def"] = fixed_east().text()
+    files["partition_fix_east.used.tsv"] = fix_table(FIX + EAST_FIX)
+
     layout = top()
     files["top_good.def"] = layout.text()
     files["top.clusters.tsv"] = table(TOP_POINTS, TOP_REGIONS)
@@ -380,6 +470,10 @@ def main():
     assert distance(moved.centre("spare_p04_inv_1"), PARTITION_POINTS["p04"]) > 60
     assert all(distance(good.centre(name), PARTITION_POINTS[name[6:9]]) <= 40
                for name in good.components if name.startswith("spare_"))
+    east = fixed_east()
+    spot = east.centre(EAST_CELL[0])
+    assert distance(spot, east.centre("spare_p13_buf_4")) <= 500
+    assert all(distance(spot, east.centre(f"spare_{cluster}_buf_4")) > 500 for cluster in PARTITION_POINTS if cluster != "p13")
 
     for name, text in files.items():
         (folder / name).write_text(text)

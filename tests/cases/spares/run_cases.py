@@ -65,7 +65,18 @@ def judge(name, rules, status, output):
 
 
 def reach_lines(output):
-    return [line for line in output.splitlines() if re.match(r"(PASS|FAIL) reach/(?!cells:)", line)]
+    return [line for line in output.splitlines() if re.match(r"(PASS|FAIL) reach/(?!cells:)|INFO left/", line)]
+
+
+def reach_table(words, folder):
+    """The check's --reach-out rows by spare type, or None when it wrote no table."""
+    out = folder / "reach.tsv"
+    status, output = check(words + ["--reach-out", str(out)])
+    if not out.is_file():
+        return status, None
+    lines = out.read_text().splitlines()
+    header = lines[0].split("\t")
+    return status, {row[0]: dict(zip(header, row)) for row in (line.split("\t") for line in lines[1:])}
 
 
 def main():
@@ -80,7 +91,7 @@ def main():
 
     # The grid bucket search must find the same worst cells as numpy
     for name, rules, words in cases:
-        if name not in ("partition_good", "partition_far_cell", "top_good"):
+        if name not in ("partition_good", "partition_far_cell", "top_good", "partition_fixed", "partition_fixed_east"):
             continue
         _, with_numpy = check(words)
         status, without = check(words, numpy=False)
@@ -91,6 +102,18 @@ def main():
 
     with tempfile.TemporaryDirectory() as folder:
         work = Path(folder)
+
+        # The east cell is out of reach of the buf_4 spares left after p13's is used, and that alone
+        words = next(words for name, _, words in cases if name == "partition_fixed_east")
+        status, rows = reach_table(words, work)
+        types = sorted(rows or {})
+        wrong = [kind for kind in types if (rows[kind]["cells_beyond"], rows[kind]["lost_with"]) !=
+                 (("1", "p13 1") if kind == "buf_4" else ("0", "-"))]
+        ok = status == 0 and len(types) == 13 and not wrong
+        print(f"{'ok ' if ok else 'BAD'} partition_fixed_east_reach_out: " +
+              ("13 types, 1 cell beyond 500 um for buf_4 lost with p13, none for the others" if ok else
+               f"exit {status}, " + (f"{len(types)} types, wrong rows {', '.join(wrong)}" if rows is not None else "no table")))
+        good, bad = good + ok, bad + (not ok)
 
         # The committed cases are the generator's output
         status, output = run([sys.executable, str(CASES / "make_cases.py"), "--out", str(work / "cases")])
