@@ -1202,3 +1202,391 @@ is open. None of the fixes was built on a layout.
      - low
      - The statement now covers the register's own cone only.
      - Not covered.
+
+Configuration lost, version 1.3
+-------------------------------
+
+The rule of the interface's Configuration lost section and the
+specification's account of the fix (Partition ring node, Gray counts and
+pass-through, and Spare cells, Fixes made with spares) were read on their
+own, with the kit's cell and technology data beside them. Each case was
+worked through the gates of the fix, and the new wires' timing and antenna
+ratios were estimated from their lengths by layer. The fix column gives
+what the documents took from each case.
+
+Two parts of the plain rule (set while bit 0 or 1 would read 1, cleared
+by a read of STATUS that comes back done, the read returning the value
+before the clear, a set winning over a clear) changed in the metal fix. A
+read returns the flag as it stood at byte 4 and clears it at byte 6, two
+edges later, which loses no set because a reset of the minimum length keeps
+the set term for four edges. The clear is the node's byte-6 strobe with
+the read hit and an address other than ``READBACK``, so a run of eight
+bytes or more aimed at STATUS clears the flag as well (CL-11). Holding the
+clear until the run ends would need a second register, and p11 holds one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - CL-01
+     - ``rst_tdc_n`` alone for 200 ns in mid-traffic. Take e1 as the first
+       ``clk_ring`` edge after the pin falls. Bit 0 is 1 after e2 and the flag
+       is set at e3. The domain leaves reset 6.45 to 12.9 ns after the pin
+       rises, so ``stage2`` of ``u_tdc_source`` shows it ready after e6 at the
+       earliest, and the set term is active on e3 to e6 (four edges, five when
+       the release misses e5). The first read whose byte 6 passes after that
+       returns bit 6 = 1 and clears it, and a second read returns 0. Both
+       documents and the gates agree, and no event is lost.
+     - none
+     - Accepted. The set term outlasts every read frame that overlaps the
+       reset.
+     - the testbench's reset run, with STATUS reads before, during and after
+       the reset
+
+   * - CL-02
+     - ``rst_ser_n`` alone for 200 ns. Same timing with bit 1 and
+       ``u_ser_source``. Bit 4 stays 1 for the 256-cycle walk-table clear (2.56
+       us) after bit 1 falls, so the first read usually returns bit 6 = 1 with
+       bit 1 = 0 and bit 4 = 1, and clears bit 6 while the table is still being
+       cleared. The ``WALK`` and ``AGE_LIMIT`` rewrites then come back busy
+       until bit 4 falls and are repeated. The second read returns bit 6 = 0.
+       Documents and gates agree, and no event is lost.
+     - none
+     - Accepted. The busy rule of the interface's Partition snapshots section
+       already holds the rewrites back until the clear has ended.
+     - the testbench's reset run and walk run
+
+   * - CL-03
+     - ``rst_ring_n`` alone. ``net12947`` holds the flag at 0 while no frame
+       can pass. Both ``stage2`` flops restart at not ready, so the set term is
+       active on the first two edges after the ring leaves reset and bit 6
+       reads 1 although nothing was lost. The first read returns 1 and clears
+       it, the second returns 0. The same effect protects a read that cleared
+       the flag in partition p at its byte 6 and was then lost downstream
+       (partitions p+1 to 3 and the top) to a ring reset, because that reset
+       sets the flag again.
+     - none
+     - Accepted as the interface documents it. The master repeats its writes
+       after a ring reset in any case.
+     - the testbench's reset run
+
+   * - CL-04
+     - Power-up, all three pins low together for 200 ns or more and released in
+       each of the six orders. While ``rst_ring_n`` is low the flag is 0 and no
+       frame passes. If the ring leaves reset first, the set term keeps the
+       flag at 1 until both domains show ready, and a read made in between
+       returns bit 6 = 1 with bit 0 or 1 = 1 and keeps it because the set wins.
+       If the ring leaves reset last or between the two domains, its two
+       restart cycles set the flag. In every order bit 6 is 1 once all three
+       are released, the first read returns 1 and the second 0. Documents and
+       gates agree.
+     - none
+     - Accepted.
+     - the testbench's reset run (all resets together, each release order), the
+       four-state reset check
+
+   * - CL-05
+     - ``rst_tdc_n`` inside a ``rst_ring_n`` reset and released first
+       (``rst_ser_n`` alike). The flag is held at 0 for the whole ``clk_tdc``
+       reset, so the loss is recorded only because ``stage2`` restarts at not
+       ready with the ring and sets the flag on the first edge after the ring
+       release. Bit 0 reads 1 for two cycles, bit 6 is 1 afterwards and the
+       first read returns it. Documents and gates agree. The outcome rests on
+       the two ``stage2`` flops being cleared to not ready by the ring reset,
+       which both documents state for version 1.2 and the fix does not change.
+     - none
+     - Accepted.
+     - the testbench's reset run (overlapping resets), the four-state reset
+       check
+
+   * - CL-06
+     - A reset that starts during a STATUS read. Byte k of the read is
+       registered at edge Bk, and e1 is the first edge after the pin falls.
+       Before byte 4: with e1 = B1 the flag is 1 after B3, the read returns
+       bits 0 and 6 at 1, and the set at B6 beats the clear, so bit 6 stays 1.
+       With e1 = B2 the read returns bit 0 = 1 and bit 6 = 0, and the set on B4
+       to B7 covers B6. With e1 = B3 or B4 it returns 0 and 0, and the set
+       reaches the flag on B5 or B6, where it wins. Between byte 4 and byte 6
+       (e1 = B5 or B6): the clear at B6 acts on a flag at 0 and the set follows
+       on B7 or B8. On byte 6 or just after it (e1 = B7 or later): the set
+       comes on B9 or later. In every case bit 6 is 1 after the reset and the
+       first read after it returns 1. A flag already at 1 from an earlier reset
+       is returned by this read, and where the clear wins the new reset sets it
+       again. A first flop that resolves late moves each case by one edge with
+       the same outcome, and bit 0 then rises on the third edge rather than the
+       second that the interface gives.
+     - none
+     - Accepted. The argument needs the set term on B4 to B6, three edges, and
+       the 200 ns minimum gives four.
+     - the testbench's reset run, sweeping the pin fall across the seven byte
+       slots of a STATUS read in half-period steps, and the equivalence proof
+
+   * - CL-07
+     - A read whose byte 4 passes while bit 0 or 1 is still 1 and whose byte 6
+       passes after both have fallen returns bit 6 = 1 together with bit 0 or 1
+       = 1 and clears it. The ``rst_tdc_n`` row of the interface's
+       Configuration lost table says the first read after bit 0 has fallen
+       returns 1, but in this case that read returns 0. The paragraph under the
+       table covers the case, so a master that acts on bit 6 in any read loses
+       nothing.
+     - low
+     - The row now says that the first read whose byte 6 passes after bit 0
+       has fallen returns 1, with bit 0 also 1 if its byte 4 came before the
+       fall.
+     - the testbench's reset run
+
+   * - CL-08
+     - Bit 6 is one flag for both domains. The read that returns it normally
+       shows bits 0 and 1 at 0, so the master cannot tell whether the masks and
+       split taps or the walk table and age limit were lost. The interface's
+       Configuration lost section nevertheless tells it to rewrite the
+       configuration of that domain. A master that rewrites only one domain
+       leaves the other at its reset values, which loses the event in effect.
+     - medium
+     - The interface now tells the master to rewrite both domains, since bit 6
+       does not say which was reset.
+     - the interface text, and the testbench's master model, which must rewrite
+       both domains
+
+   * - CL-09
+     - Set and clear on one edge, a read whose byte 6 passes while bit 0 or 1
+       is 1. ``fix_ready`` is 0, so the ``o21ai`` output is 1 whatever the hold
+       term, and the flag stays 1. This matches both documents.
+     - none
+     - Accepted.
+     - the equivalence proof, the testbench's reset run
+
+   * - CL-10
+     - A 6-byte run aimed at ``STATUS`` has no byte 6. The byte-6 strobe
+       (``_18571_`` low) does not fire and bit 6 is kept. Its bytes 4 and 5 may
+       carry the value, which the master discards with the run. This matches
+       the interface's Frames and Configuration lost sections.
+     - none
+     - Accepted.
+     - the testbench's ring traffic with runs of 6 bytes aimed at STATUS after
+       a reset
+
+   * - CL-11
+     - A run of eight or more bytes aimed at ``STATUS`` gives the byte-6 strobe
+       on its seventh byte, because the node knows the run's length only at its
+       end. The flag is cleared there, although the interface's Frames section
+       says a run of another length has no effect and the Configuration lost
+       section names only the short run. A master that drops the answer of such
+       a run, as the Frames section allows, loses the event. Holding the clear
+       until the run ends would need a second register, and p11 holds only one.
+     - medium
+     - Kept, since p11's single register is used. The interface's
+       Configuration lost section now says that a run of eight bytes or more
+       aimed at STATUS clears bit 6, and the Frames section names that
+       exception.
+     - the testbench's ring traffic with 8-byte runs aimed at STATUS after a
+       reset, the equivalence proof against RTL written to the same rule
+
+   * - CL-12
+     - A read of ``READBACK`` sets ``eco_net_03813``, so the ``nor2`` output is
+       0 and no clear reaches the flag. The ``mux2`` passes
+       ``u_ring.readback[6]`` to ``eco_cell_23909``, which loads bit 6 of
+       ``read_low`` as in version 1.2. Writes and snapshots of ``READBACK``
+       come back error and clear nothing, as long as ``eco_net_03801`` is 0 for
+       them (CL-14). Both documents agree.
+     - none
+     - Accepted.
+     - the equivalence proof, the testbench's snapshot reads after a reset
+
+   * - CL-13
+     - A STATUS read aimed at another partition passes this node with a hop
+       count other than 0. The node gives its byte-6 strobe only for a run
+       aimed at itself, so bit 6 is kept. Frames with a hop count above 4 reach
+       no node and clear nothing. A domain reset sets the flag in all four
+       partitions, and each is cleared only by its own read. Both documents
+       agree.
+     - none
+     - Accepted.
+     - the testbench's reset run, reading STATUS of one partition twice and
+       then of the others, which must still return 1
+
+   * - CL-14
+     - The clear is the byte-6 strobe and ``eco_net_03801`` and not
+       ``eco_net_03813``. The documents name ``eco_net_03801`` only as the read
+       hit. If it is 1 for every read aimed at the node, a read of ``MASK``,
+       ``WALK``, ``SPLIT_LOW``, ``SPLIT_HIGH``, ``AGE_LIMIT`` or an unknown
+       address comes back error with no data and still clears bit 6, so the
+       master never sees the event. The interface's rule, cleared by a read of
+       ``STATUS`` that comes back done, holds only if ``eco_net_03801`` decodes
+       command 0x02 with address 0x2003 or 0x2004. The documents also do not
+       say that both nets hold their values from byte 4 to byte 6.
+     - high
+     - ``eco_net_03801`` is the read hit of version 1.2, command 0x02 with
+       address 0x2003 or 0x2004, as the 1.2 netlist's cone shows. The
+       specification's fix table now says so, and that the command and address
+       registers hold from byte 3 to the end of the frame. The equivalence
+       proof of the routed netlist against the 1.3 RTL, which clears only on a
+       read of STATUS, passed.
+     - the equivalence proof against RTL that clears only on a STATUS read, and
+       the testbench's reset run with a read of MASK between the reset and the
+       first STATUS read
+
+   * - CL-15
+     - The read returns bit 6 as it stood at byte 4 and clears it two edges
+       later, so the plain rule that a read returns the value before the clear
+       becomes a read returning the value at byte 4. A set seen only at B5
+       would be lost. With the 200 ns minimum the set term lasts four edges or
+       more, so a set first seen at B5 is still active at B6 and wins. A pin
+       pulse shorter than about 100 ns can set the flag at B5 alone, and one
+       shorter than a ``clk_ring`` period can clear a domain's configuration
+       without the ring side seeing it.
+     - low
+     - The interface now says that bit 6 records a reset only when its pin
+       meets the 200 ns minimum.
+     - the testbench's reset run at the minimum length
+
+   * - CL-16
+     - First and second STATUS read after each reset ends, bit 6 returned.
+       ``rst_tdc_n`` alone gives 1 then 0. ``rst_ser_n`` alone gives 1 then 0,
+       with bit 4 possibly still 1. ``rst_ring_n`` alone gives 1 then 0 with
+       nothing lost. Power-up gives 1 then 0 in every release order. A domain
+       reset inside a ring reset gives 1 then 0. A read that straddles the fall
+       of bit 0 or 1 returns 1 and the next read 0 (CL-07). Documents and gates
+       agree.
+     - none
+     - Accepted.
+     - the testbench's reset run
+
+   * - CL-17
+     - Next-state function of the gates. ``a21oi`` with B1 tied and ``o21ai``
+       with A2 tied act as NANDs, so the flag's D is not (``stage2`` tdc and
+       ``stage2`` ser) or (flag and not (strobe and read hit and not
+       READBACK)). This is the spec's equation and the interface's set-wins
+       rule. The eight spares, eight ``fix_`` nets and fourteen rerouted 1.2
+       nets are counted consistently, and the thirteen spares come to 185.1 um2
+       from the cell sizes.
+     - none
+     - Accepted.
+     - the equivalence proof, the spare check
+
+   * - CL-18
+     - ``eco_net_04817`` is in the routed-wire table of the spec's Fixes made
+       with spares but not in its connection table. It is presumably the
+       sample-and-READBACK term that lost the A1 pin of ``eco_cell_23909``. The
+       interface's Partition registers row for ``STATUS`` gives no reset value
+       and does not say that a read clears bit 6.
+     - low
+     - The specification names ``eco_net_04817`` as the sample-and-READBACK
+       term that loses A1 of ``eco_cell_23909``. The STATUS row now gives
+       "read; a read clears bit 6" and "bit 6 is 1 after every ring reset".
+     - the spare check against the fix table
+
+   * - CL-19
+     - Timing of the new ``clk_ring`` paths at slow_1p08V_125C. Wires are taken
+       as 0.20 um wide, 0.515 ohm/um on Metal2 to Metal5, 20 ohm per via with
+       every via in series, and 0.089 to 0.093 fF/um from the tech LEF (area
+       and two edges), doubled for coupling. The worst new path is
+       ``eco_tap_net_2`` through the ``inv_1`` and ``eco_cell_23909`` at 1.47
+       ns plus 0.35 ns setup, counted from the input of an assumed ``nand2_1``
+       driver. The flag's D paths take 1.0 to 1.6 ns with setup (``stage2``
+       1.38 ns, ``_18571_`` 1.63 ns). Wire RC adds at most 25 ps (the
+       ``clk_tdc`` ``stage2``, 342 um and 28 vias). The rerouted 1.2 nets load
+       their drivers with 50 to 64 fF instead of about 17 fF, which adds 0.22
+       to 0.44 ns to their existing paths. Against 48.5 ns (50 ns less 1.5 ns
+       uncertainty) at least 46 ns remain before any upstream logic.
+     - none
+     - Accepted.
+     - sign-off and flat timing at both levels
+
+   * - CL-20
+     - Clock leaf ``clknet_leaf_15__00344_`` goes from five sinks on about 32
+       um of Metal2 to Metal4 to six sinks on 208.7 um, adding 16 fF of wire by
+       the LEF values (31 fF with coupling) and 2.7 fF of ``CLK``. With a
+       ``sg13g2_buf_16`` to ``sg13g2_buf_4`` driver the five existing sinks get
+       5 to 44 ps later at the slow corner and 2 to 20 ps later at the fast
+       corner. Slew at the sinks rises by 5 to 48 ps, to between 45 and 110 ps,
+       and the new sink sits a further 8 to 14 ps later on its wire. This is
+       under 0.1% of the 50 ns period. Paths launched from these sinks gain
+       hold margin, and paths captured by them lose up to 20 ps at the fast
+       corner, which matters only where a hold slack was under 0.02 ns. The
+       flag's own inputs have 0.23 ns or more of data delay against a hold
+       requirement near -0.09 ns.
+     - low
+     - Accepted if sign-off shows no hold path into the five sinks below 0.02
+       ns of slack. If one exists the register must take another leaf, because
+       a metal fix cannot add a delay cell. Quote the region's skew and the
+       leaf's slew from the rerun clock targets.
+     - sign-off hold at the slow and fast corners, the clock targets, flat
+       timing where a leaf sink is a ring port register
+
+   * - CL-21
+     - Reset net ``net12947`` gains a ``RESET_B`` pin (4.8 fF) and is rerouted
+       to 227.3 um. The ring reset is released on a ``clk_ring`` edge by the
+       top's synchronizer, so recovery and removal at the flag and the other
+       sinks keep close to 50 ns of room, and the added driver delay is well
+       under 0.5 ns.
+     - none
+     - Accepted.
+     - sign-off (recovery and removal), the four-state reset check
+
+   * - CL-22
+     - Antenna, worst case. The tech LEF allows a cumulative metal area over
+       gate area of 200 on Metal1 to Metal5 without a diffusion connection. The
+       assumption is that each net's lower layers lie on one branch that
+       reaches only the new pin and meets the driver on the net's top layer.
+       Then ``u_ring.u_tdc_source.u_reset_sync.stage2`` (314.3 um of Metal2 and
+       Metal3 on the ``and2`` A input, 0.1924 um2) reaches 327, and its Metal3
+       alone 248. ``eco_tap_net_2`` (309.9 um on the ``inv_1`` A input, 0.2418
+       um2) reaches 256. ``eco_net_03813`` (237.9 um on the ``nor2`` B input)
+       reaches 197, 2% under the rule, or 73 if the branch also reaches the
+       ``mux2`` S input (0.4069 um2). The router's check found no violation, so
+       these branches must meet the driver or more gate area below Metal4, but
+       the documents do not show it and no diode can be added.
+     - medium
+     - The router's per-pin check gives a worst cumulative ratio of 54.7 of 200
+       (``eco_tap_net_2`` at ``eco_cell_38333`` A1, Metal2), 39.2 for the
+       ``clk_ser`` ``stage2`` net, 23.9 for ``eco_net_03813`` and 9.8 for the
+       ``clk_tdc`` ``stage2`` net (run m01), because every long branch meets
+       the driver or other gates below Metal4.
+     - the antenna check in sign-off, with its per-pin report
+
+   * - CL-23
+     - Antenna, the other nets under the same assumption.
+       ``u_ring.readback[6]`` reaches 163 (``mux2`` A1, 0.2262 um2),
+       ``fix_read_bit6`` 161, ``u_ring.u_ser_source.u_reset_sync.stage2`` 151,
+       ``fix_sample`` 138, ``eco_net_03801`` 115, ``_18571_`` 92,
+       ``eco_net_04817`` 71 (one ``a22oi_1`` input assumed), ``net12947`` 70
+       and the clock leaf 27 for a single ``CLK`` input. The six short ``fix_``
+       nets stay at 30 or below, and the tie nets below 30 with the tie's
+       diffusion on them. On each net's top layer the branch joins the driver's
+       diffusion, where the limit is above 3200.
+     - none
+     - Accepted, with at least 18% margin on every net.
+     - the antenna check in sign-off
+
+   * - CL-24
+     - The flag is off the scan chains and ``eco_cell_23909`` now loads bit 6
+       of ``read_low`` from the flag for every sampled read other than
+       ``READBACK``, where version 1.2 loaded 0. The flag's state in capture
+       depends on ``stage2`` values shifted in, so it is an uncontrolled state
+       element for pattern generation, and the 1.2 production patterns expect
+       the old bit 6 value in those captures. The stuck-at faults of the eight
+       spares are covered by no scan pattern.
+     - medium
+     - The specification now says that scan patterns must treat the flag as a
+       non-scan register of unknown state. No scan patterns are generated in
+       this project, so nothing was regenerated, and the production ring
+       test stays open.
+     - the scan shift check, pattern capture in the simulator, the production
+       ring test
+
+   * - CL-25
+     - Spare rules. The leaf goes from five to six sinks, under the fanout
+       limit of eight, and carries no window register. ``RESET_B`` takes the
+       ring reset that the ring node uses, and ``SCE`` and ``SCD`` stay on
+       their ties. p11 lies 150 to 250 um from the ring node, inside the 500 um
+       reach. The or2, xor2, both buffers and ``sg13g2_inv_4`` of p11 stay
+       tied.
+     - none
+     - Accepted.
+     - the spare check, the clock targets

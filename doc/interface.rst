@@ -333,7 +333,8 @@ Frames
 
 A frame is exactly seven bytes with ``ring_in_valid`` high on seven
 consecutive cycles, followed by at least one cycle with it low. A run of
-valid bytes of another length has no effect. It is still passed on with
+valid bytes of another length has no effect, apart from clearing
+``STATUS`` bit 6 (see Configuration lost). It is still passed on with
 its first byte decremented, and the node that its first byte addresses may
 overwrite its bytes 4 to 6, because a node knows a run's length only at its
 end.
@@ -435,9 +436,9 @@ Partition registers (hop ``p``)
        11:0, the others ignored; values above 2048 are stored as 2048)
    * - ``0x2003``
      - ``STATUS``
-     - read
+     - read; a read clears bit 6
      - ``clk_ring``
-     - 
+     - bit 6 is 1 after every ring reset
      - bit 0 ``clk_tdc`` in reset, bit 1 ``clk_ser`` in reset, bit 2 a
        ``clk_tdc`` transfer in flight, bit 3 a ``clk_ser`` transfer in
        flight, bit 4 walk table being cleared, bit 5 a snapshot being
@@ -572,8 +573,9 @@ at their minimum length of 200 ns, except where it says otherwise.
    * - ``rst_tdc_n`` alone
      - bit 0 is 1 from the second ``clk_ring`` edge after the pin falls
        until about the second after the partition's ``clk_tdc`` leaves reset
-     - 1 from the edge after bit 0 rises; the first read after bit 0 has
-       fallen returns 1 and clears it, and the next read returns 0
+     - 1 from the edge after bit 0 rises; the first read whose byte 6
+       passes after bit 0 has fallen returns 1 (with bit 0 also 1 if its byte
+       4 passed before the fall) and clears it, and the next read returns 0
    * - ``rst_ser_n`` alone
      - as above, with bit 1; bit 4 stays 1 while the walk table is cleared
      - as above
@@ -601,11 +603,17 @@ at their minimum length of 200 ns, except where it says otherwise.
 A read whose byte 4 passes while bit 0 or 1 is still 1, and whose byte 6
 passes after both have fallen, returns bit 6 as 1 with bit 0 or 1 and
 clears it. The master should therefore take bit 6 at 1 in any read, not
-only in the first read after a reset, as a sign that the configuration of
-a domain has been lost, and then rewrite the masks, split taps, walk table
-and age limit of that domain. Every other register and port behaves
-as in version 1.2, and an access in the first cycle after a reset ends is
-answered as the status rules above give.
+only in the first read after a reset, as a sign that configuration has
+been lost. Bit 6 does not tell which domain was reset, so the master then
+rewrites the masks, split taps, walk table and age limit of both domains.
+
+A run of eight bytes or more aimed at ``STATUS`` clears bit 6 on its
+seventh byte as a frame does, because the node knows a run's length only
+at its end, and its bytes 4 and 5 carry the value. A master that discards
+such a run loses the flag, so it sends no such run. Bit 6 records a reset
+only when the reset pin meets its 200 ns minimum. Every other register and
+port behaves as in version 1.2, and an access in the first cycle after a
+reset ends is answered as the status rules above give.
 
 Top registers (hop 4)
 ~~~~~~~~~~~~~~~~~~~~~

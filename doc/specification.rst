@@ -447,6 +447,22 @@ before ``READBACK`` stops loading is seen within three edges. While the
 flag is set a read of ``READBACK`` comes back in reset, and the next
 snapshot that comes back done clears it.
 
+Configuration lost. From version 1.3 a sticky flag, ``CONFIG_LOST``,
+keeps a reset of ``clk_tdc`` or ``clk_ser`` for the master. It is one
+``clk_ring`` register with the ring side's reset, set on every edge at which
+either handshake source's two-flop reset synchronizer shows its domain not
+ready, which are the levels behind ``STATUS`` bits 0 and 1. A read of
+``STATUS`` returns it as bit 6 when byte 4 passes, as it returns the other
+bits. The flag is cleared on the edge on which the frame's byte 6 is
+registered, which is where the node decides that the frame comes back done,
+and a set on that edge wins. The node gives that edge as a strobe (byte 6 of
+a run aimed at the node), and the clear takes it together with the read hit
+and an address other than ``READBACK``. A set between the read's byte 4
+and byte 6 is never lost: the synchronizer keeps a domain not ready for at
+least four edges after the shortest reset begins, so such a set is still
+there when byte 6 passes. The flag was added by metal alone, on spares of
+cluster p11 (see Spare cells).
+
 The 400 ns bound of the interface is set by the ``WALK`` copy. Counted from
 the ``clk_ring`` edge that toggles the request, which is the edge on which
 partition 3's done status leaves ``ring_out`` (earlier for the other
@@ -468,7 +484,7 @@ partitions):
    * - acknowledge toggle
      - 10 ns
    * - two-flop synchronizer in ``clk_ring``, whose first edge then comes
-     40 ns or more after the toggle
+       40 ns or more after the toggle
      - 90 ns
 
 In the worst case the acknowledge toggles between 250 ns and 260 ns after
@@ -856,8 +872,226 @@ A fix reruns, at both levels since a partition fix changes all four
 instances: sign-off, flat timing, the clock targets (insertion delay, skew
 in each region, regional gating), the equivalence proof against the fixed
 RTL, the four-state reset check and the scan shift check. The spare check
-of reach, ties and isolation fails on a used spare, and does not yet take
-a list of the spares that a fix has used.
+takes the fix's table of connections, checks each used spare against it
+and every other spare for its ties, and gives the reach of the spares that
+remain.
+
+Fixes made with spares
+~~~~~~~~~~~~~~~~~~~~~~
+
+Version 1.3 is the first use of the spares. It adds ``CONFIG_LOST`` (see
+Partition ring node, Gray counts and pass-through) to the routed 1.2 partition with eight
+spares of cluster p11, in the read band at (855, 151) um. The ring node's
+logic lies 150 to 250 um east of it, and p12 and p13 are over 400 um away.
+The fix table (``flow/metal/eoc_partition.fix.tsv``) lists every pin that
+changes net. The nets named below are those of the 1.2 netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - function
+     - inputs
+   * - ``spare_p11_and2_1``
+     - both domains ready
+     - ``u_ring.u_tdc_source.u_reset_sync.stage2``,
+       ``u_ring.u_ser_source.u_reset_sync.stage2``
+   * - ``spare_p11_nor2_1``
+     - byte 6 of a frame not addressed to ``READBACK``
+     - ``_18571_`` (the node's byte-6 strobe, inverted, which loads
+       ``accepted``), ``eco_net_03813`` (address is ``READBACK``)
+   * - ``spare_p11_nand2_1``
+     - clear, inverted
+     - the ``nor2``, ``eco_net_03801`` (read hit: command ``0x02`` with
+       address ``0x2003`` or ``0x2004``)
+   * - ``spare_p11_a21oi_1``
+     - flag held, inverted
+     - A1 the flag, A2 the ``nand2``, B1 on its tie
+   * - ``spare_p11_o21ai_1``
+     - next state
+     - A1 the ``a21oi``, A2 on its tie, B1 the ``and2``
+   * - ``spare_p11_sdfrbpq_1``
+     - ``CONFIG_LOST``
+     - ``CLK`` on ``clknet_leaf_15__00344_`` (five ``clk_ring`` sinks, no
+       window register), ``RESET_B`` on ``net12947`` of the ``rst_ring_n``
+       tree, ``SCE`` and ``SCD`` on their ties
+   * - ``spare_p11_inv_1``
+     - byte-4 sample strobe
+     - ``eco_tap_net_2`` (its inverse, the hold enable of ``read_low``)
+   * - ``spare_p11_mux2_1``
+     - read data bit 6
+     - S ``eco_net_03813``, A1 ``u_ring.readback[6]``, A0 the flag
+
+Bit 6 of ``read_low`` was loaded by an ``sg13g2_a22oi_1``
+(``eco_cell_23909``) from the term "sample and ``READBACK``"
+(``eco_net_04817``) and from ``READBACK`` bit 6. The fix moves its A1 pin
+to the sample strobe and its A2 pin to the multiplexer, so the sample loads
+bit 6 of either register, and ``eco_net_04817`` keeps its other loads.
+The read hit and the ``READBACK`` decode come from the node's command and
+address registers, which hold from byte 3 to the end of the frame, so they
+are steady from byte 4 to byte 6. The equivalence proof of the routed
+netlist against the 1.3 RTL confirms what each net decodes.
+The flag's next state is ``not (tdc ready and ser ready) or (flag and not
+clear)``, built as ``o21ai(a21oi(flag, nand2(nor2(...), hit), 0), 0,
+and2(...))``, since the cluster holds one of each two-input gate and a
+tied input turns the AOI and OAI into a NAND. The or2, xor2, both buffers
+and ``sg13g2_inv_4`` of p11 stay free.
+
+The eight new nets (``fix_*``) are routed whole, and the fourteen 1.2 nets
+that gained or lost a pin are routed again from their pins, with every
+other net held as it stands. The clock leaf and the reset branch are among
+them. No antenna diode can be added, so the router's layers must keep each
+gate's antenna ratio within the rule, and the router's check found no
+violation.
+
+.. list-table:: Routed wire of the fix's nets, um (run m01)
+   :header-rows: 1
+
+   * - net
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+     - vias
+   * - ``fix_ready``
+     - 2.5
+     - 10.6
+     - 0.0
+     - 0.0
+     - 4
+   * - ``fix_status_byte``
+     - 14.8
+     - 13.4
+     - 0.0
+     - 0.0
+     - 4
+   * - ``fix_keep``
+     - 7.2
+     - 7.7
+     - 0.0
+     - 0.0
+     - 4
+   * - ``fix_hold_n``
+     - 12.3
+     - 1.9
+     - 0.0
+     - 0.0
+     - 4
+   * - ``fix_config_lost_next``
+     - 0.7
+     - 2.9
+     - 0.0
+     - 0.0
+     - 4
+   * - ``fix_config_lost``
+     - 12.7
+     - 21.1
+     - 0.0
+     - 0.0
+     - 6
+   * - ``fix_sample``
+     - 8.4
+     - 158.7
+     - 37.4
+     - 0.0
+     - 6
+   * - ``fix_read_bit6``
+     - 25.6
+     - 160.7
+     - 8.4
+     - 9.6
+     - 10
+   * - ``u_ring.u_tdc_source.u_reset_sync.stage2``
+     - 75.4
+     - 238.9
+     - 27.7
+     - 0.0
+     - 28
+   * - ``u_ring.u_ser_source.u_reset_sync.stage2``
+     - 28.4
+     - 93.1
+     - 23.5
+     - 148.3
+     - 26
+   * - ``_18571_``
+     - 21.1
+     - 50.7
+     - 39.1
+     - 177.1
+     - 18
+   * - ``eco_net_03813``
+     - 35.0
+     - 202.9
+     - 27.7
+     - 0.0
+     - 22
+   * - ``eco_net_03801``
+     - 34.9
+     - 96.9
+     - 7.6
+     - 85.0
+     - 22
+   * - ``eco_tap_net_2``
+     - 79.6
+     - 230.3
+     - 37.0
+     - 0.0
+     - 20
+   * - ``u_ring.readback[6]``
+     - 127.8
+     - 56.2
+     - 83.6
+     - 0.0
+     - 13
+   * - ``eco_net_04817``
+     - 42.1
+     - 43.2
+     - 12.6
+     - 0.0
+     - 20
+   * - ``clknet_leaf_15__00344_``
+     - 4.3
+     - 0.5
+     - 27.3
+     - 176.6
+     - 26
+   * - ``net12947``
+     - 49.4
+     - 65.3
+     - 112.6
+     - 0.0
+     - 19
+   * - ``spare_p11_low0``
+     - 12.2
+     - 0.0
+     - 0.0
+     - 0.0
+     - 3
+   * - ``spare_p11_low1``
+     - 13.1
+     - 3.8
+     - 0.0
+     - 0.0
+     - 5
+   * - ``spare_p11_low2``
+     - 18.3
+     - 4.3
+     - 0.0
+     - 0.0
+     - 9
+   * - ``spare_p11_low3``
+     - 15.6
+     - 9.1
+     - 0.0
+     - 0.0
+     - 7
+
+The flag's register is off the scan chains, so the stuck-at faults of the
+eight cells are not covered by scan, and only the functional testbench
+exercises them. In capture the flag loads bit 6 of ``read_low`` for every
+sampled read other than ``READBACK``, where 1.2 loaded 0, so scan patterns
+must treat the flag as a non-scan register of unknown state.
+
 
 Verification plan
 -----------------
