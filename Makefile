@@ -187,9 +187,10 @@ abstract: finish
 include scripts/views.mk
 
 # Both levels of version 1.0 from a clean checkout to GDS and their full sign-off runs, the ECO of version 1.1
-# on them and its sign-off runs, the spare stage of version 1.2 on those and its sign-off runs, then on 1.2,
-# the delivered block: the standalone constraints checked against sign-off, the project's own target scripts,
-# the spare check, the gate-level checks, the formal proofs and the strict antenna deck
+# on them and its sign-off runs, the spare stage of version 1.2 on those and its sign-off runs, the metal fix
+# of version 1.3 on the 1.2 partition and its sign-off runs, then on 1.3, the delivered block: the standalone
+# constraints checked against sign-off, the project's own target scripts, the spare check, the gate-level
+# checks, the formal proofs and the strict antenna deck
 # SIGNOFF_FLAGS=--release judges every configuration by the release bars (make release)
 SIGNOFF_FLAGS ?=
 .PHONY: signoff release
@@ -205,6 +206,9 @@ signoff:
 	$(MAKE) spare-views spare-equivalence
 	signoff run signoff/eoc_partition_1.2.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/partition-1.2
 	signoff run signoff/eoc_top_1.2.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/top-1.2
+	$(MAKE) metal-views metal-equivalence
+	signoff run signoff/eoc_partition_1.3.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/partition-1.3
+	signoff run signoff/eoc_top_1.3.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/top-1.3
 	$(MAKE) views LEVEL=eoc_partition
 	$(MAKE) views LEVEL=eoc_top
 	$(MAKE) handoff LEVEL=eoc_partition
@@ -213,9 +217,9 @@ signoff:
 	$(MAKE) targets
 	$(MAKE) scan-check
 	$(MAKE) reset-check
-	$(MAKE) formal FORMAL_SOURCES=$(SPARE_SRC)/formal FORMAL_DIR=build/formal-1.2
-	$(MAKE) antenna-strict ANTENNA_PARTITION_GDS=$(SPARE_PARTITION)/eoc_partition.gds \
-	  ANTENNA_TOP_GDS=$(SPARE_TOP)/eoc_top.gds ANTENNA_DIR=build/antenna-1.2
+	$(MAKE) formal FORMAL_SOURCES=$(METAL_SRC)/formal FORMAL_DIR=build/formal-1.3
+	$(MAKE) antenna-strict ANTENNA_PARTITION_GDS=$(METAL_PARTITION)/eoc_partition.gds \
+	  ANTENNA_TOP_GDS=$(METAL_TOP)/eoc_top.gds ANTENNA_DIR=build/antenna-1.3
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
@@ -258,7 +262,7 @@ ci:
 # scan shift through every chain, and reset from all-X state
 .PHONY: scan-check reset-check
 scan-check:
-	$(PYTHON) scripts/check_gates.py scan --build-root $(SPARE_DIR)
+	$(PYTHON) scripts/check_gates.py scan --build-root $(METAL_DIR)
 
 reset-check:
-	$(PYTHON) scripts/check_gates.py reset --build-root $(SPARE_DIR)
+	$(PYTHON) scripts/check_gates.py reset --build-root $(METAL_DIR)

@@ -1,13 +1,13 @@
 # Targets that sign-off does not measure, over both levels: make targets (or any one of them)
 
-# The delivered block is version 1.2: both levels with their spare clusters
-PARTITION_SIGNOFF ?= build/signoff-runs/partition-1.2
-TOP_SIGNOFF ?= build/signoff-runs/top-1.2
+# The delivered block is version 1.3: the 1.2 layouts with CONFIG_LOST added by metal in the partition
+PARTITION_SIGNOFF ?= build/signoff-runs/partition-1.3
+TOP_SIGNOFF ?= build/signoff-runs/top-1.3
 TARGETS_DIR ?= build/targets
 TARGET_THREADS ?= 4
 CLOCK_PLAN ?= flow/clock_plan.csv
-PARTITION_LEF ?= build/spare/eoc_partition/eoc_partition.lef
-LATENCY_DESIGN ?= build/spare/src/design.json
+PARTITION_LEF ?= build/metal/eoc_partition/eoc_partition.lef
+LATENCY_DESIGN ?= build/metal/src/design.json
 
 # Views of the final layouts as sign-off writes them. A SPEF variable set to none times without those
 # wires, which the checks then fail.
@@ -95,7 +95,7 @@ floorplan-targets:
 
 # Spare clusters, their reach, ties and isolation on the final layouts. After a metal fix of the partition,
 # SPARES_USED names the fix's connection table and the reach of the spares left is written to SPARES_REACH.
-SPARES_USED ?=
+SPARES_USED ?= flow/metal/eoc_partition.fix.tsv
 SPARES_REACH ?= $(TARGETS_DIR)/eoc_partition.spare_reach.tsv
 
 spare-targets:
@@ -109,7 +109,7 @@ spare-targets:
 # Pass-through and request-to-FIFO-write latency, each in clk_tdc cycles
 latency-targets:
 	@status=0; \
-	test -f $(LATENCY_DESIGN) || { echo "latency-targets: no $(LATENCY_DESIGN) (make spare-src)"; exit 1; }; \
+	test -f $(LATENCY_DESIGN) || { echo "latency-targets: no $(LATENCY_DESIGN) (make metal-src)"; exit 1; }; \
 	LATENCY_DESIGN=$(LATENCY_DESIGN) $(PYTHON) tests/latency/run_passthrough.py || status=1; \
 	LATENCY_DESIGN=$(LATENCY_DESIGN) $(PYTHON) tests/latency/run_latency.py || status=1; \
 	exit $$status
