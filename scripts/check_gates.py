@@ -136,8 +136,34 @@ def simulate(bench, sources, log, seed, timeout):
     return passed, lines, result.stderr, elapsed
 
 
+# Registers of the level's own netlist against its chains. Only the spare registers may stand
+# off the chains; one whose clock pin is on a net other than its cluster's tie is in use by a fix.
+def off_chain_registers(build_root, level):
+    path = netlist(build_root, level)
+    own = [chain for chain in (PARTITION_CHAINS if level == "eoc_partition" else TOP_CHAINS)]
+    chained = sum(chain_report(build_root, level, own).values())
+    text = open(path).read()
+    registers = re.findall(r"\n\s*(sg13g2_s?df\w*)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S)
+    spares = [(name, body) for cell, name, body in registers if name.startswith("spare_")]
+    in_use = []
+    for name, body in spares:
+        clock = re.search(r"\.CLK\(([^()]*)\)", body)
+        if clock is None:
+            raise CheckError(f"{path}: {name} has no CLK connection")
+        if not re.fullmatch(r"spare_\w+_low\d+", clock.group(1).strip()):
+            in_use.append(name)
+    off = len(registers) - chained
+    line = (f"registers {len(registers)}, on chains {chained}, off chains {off}: "
+            f"{len(spares) - len(in_use)} spare registers tied, {len(in_use)} in use"
+            + (f" ({', '.join(in_use)})" if in_use else ""))
+    if off != len(spares):
+        raise CheckError(f"{line}; {off - len(spares)} registers other than spares are off the chains")
+    return line
+
+
 def scan_check(level, args):
     lengths = scan_lengths(args.build_root, level)
+    registers = off_chain_registers(args.build_root, level)
     bench = f"scan_shift_{TOPS[level]}_tb"
     sources = ["tests/scan/scan_shift_tb.sv"] + netlists(args.build_root, level)
     sources += [f"+chain_length_{chain}={length}" for chain, length in sorted(lengths.items())]
@@ -146,6 +172,7 @@ def scan_check(level, args):
     passed, lines, errors, elapsed = simulate(bench, sources, log, args.seed, args.timeout)
     shown = [line for line in lines if line.startswith(("chain ", "ERROR", "BENCH"))
              or "chains," in line]
+    shown.append(registers)
     return passed, shown, errors, elapsed, log
 
 
