@@ -200,6 +200,7 @@ signoff:
 	$(MAKE) gds abstract spef LEVEL=eoc_top
 	signoff run signoff/eoc_top.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/top-full
 	$(MAKE) eco-views eco-equivalence
+	$(PYTHON) $(ECO_SRC)/tests/unit/run_units.py --jobs 4
 	signoff run signoff/eoc_partition_1.1.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/partition-1.1
 	$(MAKE) eco-top-views
 	signoff run signoff/eoc_top_1.1.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/top-1.1

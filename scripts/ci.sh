@@ -68,15 +68,17 @@ function_lane() {
   step top-function 60 signoff run signoff/eoc_top.toml --only lock,design,bench,coverage,mutants -j "$half" \
     --out "$out/top-function"
   step eco-sources 5 make eco-src
-  step partition-1.1-bench 30 signoff run signoff/eoc_partition_1.1.toml --only lock,design,bench -j "$half" \
-    --out "$out/partition-1.1-bench"
   step units 10 python3 tests/unit/run_units.py --jobs "$half"
-  step units-1.1 10 python3 build/eco/src/tests/unit/run_units.py --jobs "$half"
   step spare-sources 5 make spare-src
   step partition-1.2-bench 30 signoff run signoff/eoc_partition_1.2.toml --only lock,design,bench -j "$half" \
     --out "$out/partition-1.2-bench"
   step units-1.2 10 python3 build/spare/src/tests/unit/run_units.py --jobs "$half"
   step model-1.2 5 bash -c "cd build/spare/src && python3 -m unittest tests/model/test_model.py"
+  step metal-sources 5 make metal-src
+  step partition-1.3-bench 30 signoff run signoff/eoc_partition_1.3.toml --only lock,design,bench -j "$half" \
+    --out "$out/partition-1.3-bench"
+  step units-1.3 10 python3 build/metal/src/tests/unit/run_units.py --jobs "$half"
+  step model-1.3 5 bash -c "cd build/metal/src && python3 -m unittest tests/model/test_model.py"
   step target-cases 15 python3 tests/targets/run_cases.py
   step stage-cases 5 bash tests/cases/stage/run_cases.sh
   step antenna-cases 5 bash tests/cases/antenna/run_cases.sh
@@ -109,8 +111,14 @@ layout_lane() {
   until [ -e "$out/eco-done" ] || [ $SECONDS -ge $deadline ]; do sleep 5; done
   step spare 30 make spare-views spare-equivalence THREADS="$half"
   step spare-check 5 make spare-targets PARTITION_DEF=build/spare/eoc_partition/6_final.def \
-    TOP_DEF=build/spare/eoc_top/6_final.def
+    TOP_DEF=build/spare/eoc_top/6_final.def PARTITION_LEF=build/spare/eoc_partition/eoc_partition.lef SPARES_USED=
   step partition-1.2-floorplan 5 python3 scripts/check_floorplan.py build/spare/eoc_partition/6_final.def \
+    --settings flow/lib/design.tcl --pending signoff/pending
+  step metal 30 make metal-prove metal-views metal-equivalence THREADS="$half"
+  step metal-spare-check 5 make spare-targets PARTITION_DEF=build/metal/eoc_partition/6_final.def \
+    TOP_DEF=build/metal/eoc_top/6_final.def PARTITION_LEF=build/metal/eoc_partition/eoc_partition.lef \
+    SPARES_USED=flow/metal/eoc_partition.fix.tsv SPARES_REACH=$out/spare_reach.tsv
+  step partition-1.3-floorplan 5 python3 scripts/check_floorplan.py build/metal/eoc_partition/6_final.def \
     --settings flow/lib/design.tcl --pending signoff/pending
 }
 
