@@ -26,9 +26,22 @@ set draw {
   gui::set_display_controls "Misc/Instances/Names" visible false
   # Cells named by PICTURE_HIGHLIGHT, such as the spare clusters, stand out in the first highlight colour
   if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
-    select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+    foreach pattern $::env(PICTURE_HIGHLIGHT) {
+      select -type Inst -name $pattern -highlight 0
+    }
   }
-  set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
-  save_image -resolution [expr {$width / $::env(PICTURE_WIDTH)}] $::env(PICTURE_PNG)
+  if {[info exists ::env(PICTURE_NET_HIGHLIGHT)]} {
+    foreach pattern $::env(PICTURE_NET_HIGHLIGHT) {
+      select -type Net -name $pattern -highlight 1
+    }
+  }
+  # PICTURE_AREA (x1 y1 x2 y2 in um) draws a window of the layout instead of all of it
+  if {[info exists ::env(PICTURE_AREA)]} {
+    lassign $::env(PICTURE_AREA) x1 y1 x2 y2
+    save_image -area [list $x1 $y1 $x2 $y2] -resolution [expr {double($x2 - $x1) / $::env(PICTURE_WIDTH)}] $::env(PICTURE_PNG)
+  } else {
+    set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
+    save_image -resolution [expr {$width / $::env(PICTURE_WIDTH)}] $::env(PICTURE_PNG)
+  }
 }
 gui::show $draw false

@@ -139,3 +139,20 @@ metal-top-abstract-stage:
 metal-top: metal-top-gds metal-top-abstract
 
 metal-views: metal-partition metal-top metal-src
+
+# The fix's corner of the partition: the used spares of p11 and the ring node's logic, with the
+# fix's new and changed nets highlighted, cut down to 32 colours
+METAL_PICTURE = doc/images/eoc_partition_1.3_fix.png
+METAL_PICTURE_NETS = fix_* eco_tap_net_2 eco_tap_net_52 eco_tap_net_10 eco_net_03813 eco_net_03801 _18571_ \
+  u_ring.readback*6* clknet_leaf_15__00344_ net12947 eco_net_04817 spare_p11_low*
+.PHONY: metal-picture
+metal-picture:
+	@$(MAKE) --no-print-directory metal-picture-level LEVEL=eoc_partition
+
+.PHONY: metal-picture-level
+metal-picture-level:
+	@PICTURE_DEF=$(abspath $(METAL_PARTITION))/6_final.def PICTURE_PNG=$(abspath $(METAL_PICTURE)) \
+	PICTURE_HIGHLIGHT='spare_p11_*' PICTURE_NET_HIGHLIGHT='$(METAL_PICTURE_NETS)' PICTURE_AREA='780 20 1160 400' \
+	PICTURE_WIDTH=760 QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit flow/picture.tcl > $(METAL_PARTITION)/logs/picture.log 2>&1
+	convert $(METAL_PICTURE) -colors 32 $(METAL_PICTURE)
