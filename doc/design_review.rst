@@ -971,9 +971,17 @@ is open. None of the fixes was built on a layout.
        no bound on the delay between the bits of a Gray crossing to check it
        against. The four-state reset check must be told the new value.
      - medium
-     - Open. No bound between the bits of a Gray crossing is stated, and the
-       clusters keep the design's reset-0 register only (see SP-14).
-     - Not covered.
+     - Crossings now gives the bound. Every path of a Gray crossing is held
+       within the faster clock's period (6.45 ns) without clock latency,
+       which bounds the spread path by path. In run partition-1.2 the bits
+       of a word differ in slack by at most 0.40 ns and keep at least
+       4.36 ns of the bound, so the Q inverter fits. Nothing bounds the
+       spread itself or the skew between the launching registers, and a
+       reset-1 fix still takes both inverters of a cluster (SP-14).
+     - Read: the crossing maximum delays of the partition's constraints
+       (no bound on the spread itself), and the slow and fast corner slacks
+       of all 152 Gray bits into their synchronizers in sign-off run
+       partition-1.2. Not built.
    * - SP-05
      - Walk-table clearing flag out of reset at 0. It must be 1, so the table
        is never cleared after a ``clk_ser`` reset and ``WALK`` and
@@ -987,9 +995,19 @@ is open. None of the fixes was built on a layout.
        p11, so no metal fix exists. The only workaround is for software to
        write all 256 entries after every ``clk_ser`` reset.
      - high
-     - Open. Whether synthesis keeps a register that is constant from reset
-       is not stated, and 1.2 does not change the RTL.
-     - Not covered.
+     - Spare cells now says that synthesis keeps every register that
+       something reads, constant from reset or not, and removes only unread
+       bits. The flag, its counter, the zero write, the R0 hold-off and the
+       synchronizer all stay, so the fault is mended as the wrong reset
+       value of SP-04, with both inverters of p11.
+     - Read: the register settings of the synthesis script, the 1.1
+       synthesis (5,518 registers, 32 unread payload bits removed) and the
+       routed 1.2 partition (5,531, the 5,518 by name and 13 spares).
+       ``u_read_side.clearing``, ``u_read_side.clear_address[7:0]`` and
+       ``u_ring.u_clearing_sync.stage1`` to ``stage3`` stand in both. A
+       per-bit induction on the 1.2 RTL found 30 constant bits, all
+       unread. A synthesis with the flag's reset value at 0 kept all twelve
+       registers (not a recorded run). Not built on a layout.
    * - SP-06
      - Top pass-through register out of reset at 1. ``bm_out`` must be 0, so
        every ``rst_tdc_n`` gives the next chip a false marker. If the
@@ -1000,9 +1018,17 @@ is open. None of the fixes was built on a layout.
        fast one, which shifts and widens the output's window. The
        specification gives no ``bm_out`` budget to check that against.
      - medium
-     - Open. The pass-through output budget is sign-off's port budget, not
-       stated in the specification.
-     - Not covered.
+     - The pass-through paragraph now gives the budgets (``bm_out`` settled
+       2.9 ns before the next edge at the block, 3.4 ns at a partition). The
+       top's register stands at the west end and feeds partition 0, not
+       ``bm_out``, so the Q inverter falls on that path, which keeps 2.38 ns
+       of setup (slow) and 0.38 ns of hold (fast) in run top-1.2. The path
+       from partition 3 to ``bm_out`` keeps only 0.048 ns (0.025 ns in flat
+       timing), so a fix there has no room.
+     - Read: the ``bm_*`` budgets of both levels' constraints and sign-off
+       limits, the slacks of all ``bm`` paths in runs partition-1.2 and
+       top-1.2, and the slow-corner report of flat timing on the 1.2
+       layouts. Not built.
    * - SP-07
      - FIFO pointers, carry into the wrap bit. The pointer module takes the
        carry into bit 8 from bit 6 instead of bit 7 in both pointers, so the
@@ -1034,8 +1060,13 @@ is open. None of the fixes was built on a layout.
        170 ns. The two new cells sit on R0's issue path, whose slack the
        specification does not give, and the fix uses half of p11.
      - medium
-     - Open. The slack kept on the read side's issue path is not stated.
-     - Not covered.
+     - Partition read side now gives the issue path's slack, 2.20 ns at the
+       slow corner in run partition-1.2 (``rd_ready`` into a FIFO SRAM's
+       ``B_MEN``), which the fix's two cells must stay within. The fix
+       still takes half of p11.
+     - Read: the setup slacks at every endpoint of the issue term (FIFO
+       read enables, pass-over counts, ``r1_valid``) at the three corners in
+       sign-off run partition-1.2. Not built.
    * - SP-09
      - Top hit counters, carry into bit 16 from bit 14. The counter is one
        module with a copy per global column (40, or 80 with the drop

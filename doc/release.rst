@@ -9,8 +9,32 @@ contains the RTL frozen at ``2caf95d``, with the stale-hit rule of design
 review case R3-1, and the scripts that take it to GDS: both levels at full
 size on the 58 % outline, the top with the 450 um H of ``clk_tdc``. One
 ``make release`` from a clean clone builds everything below and judges both
-levels by the sign-off command's release bars. The release run is recorded
-in ``runs/release-1.0.rst``.
+levels by the sign-off command's release bars.
+
+Release
+~~~~~~~
+
+Version 1.0 is commit ``a3067ec`` (tag ``v1.0``). Its release run r1.0,
+``make release`` from a clean clone of that commit, took 29 minutes 40
+seconds and gave **SIGNOFF PASS** for ``eoc_partition`` and ``eoc_top``,
+both judged by the release bars. The hand-off checks, every own target
+script and the scan and reset checks passed, and the layouts are those of
+the sign-off runs p12 and t11. Those are the layouts that ``make`` still
+builds from the 1.0 sources.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``2caf95d``, which changed only a comment. The
+last change to the logic is the stale-hit rule of design review case R3-1
+(``fad70d4``, with its tests). A hit whose age at the FIFO write is 1016
+periods or more, or whose hit-buffer entry has seen two marks, is dropped
+there and counted as a drop, so no word is delivered that is older than
+the 12-bit count can show. The rule had its own review (R4-1 to R4-15 in
+the design review). The collisions of R4-10 and R4-11 were found to be
+counted already and are covered by a directed unit test, and the bounds and
+corner cases of R4-1 to R4-9 by another (``eoc_stale_rule_tb``). Line and
+branch coverage are checked in CI.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -53,13 +77,20 @@ pins, power, clocks, windows, reset and scan.
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-The README's targets table gives every figure with the run it comes from.
+The record of release r1.0 gives every figure with the run it comes from.
 In short: sign-off slack +0.010 / +0.094 ns at the partition and +0.006 /
 +0.048 ns at the top, flat timing 38 of 38 items, insertion delay 3.746 ns
 (slow) and 1.586 ns (fast), every clock region within 0.216 ns of its plan,
 85.5 % of the ``clk_tdc`` registers behind regional gates, static drop at
 most 0.985 % per rail over both levels, and 2000 lane words per 1000
 ``clk_ser`` cycles in the hot-spot run.
+
+The partition holds 1,114,662 um2 of cells and SRAMs after routing (run
+p12), which the floorplan script takes as 58 % of the routed core. That
+gives partitions of 1626.24 x 1186.92 um and a block of 6576.96 x
+1315.44 um (8.65 mm2, 5.0:1), with a band of port buffers along the top's
+north edge. Utilization in the targets and in the floorplan check counts
+routed cells.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -131,11 +162,27 @@ specification. The ports, the pins, the outline and the top are those of
 
 The block is past freeze, so 1.1 is a functional ECO on the routed layout
 of 1.0, not a rebuild. The 1.0 sources, bench and scripts stay as they are,
-and the change is the patch ``eco/readback.patch``. ``make signoff`` builds
-1.0 from a clean checkout, signs it off, applies the ECO to the routed
-partition and signs off both levels of 1.1 (Elazig-EOC ECO document). The
-top's layout is the released one with the 1.1 partition inside it. The
-release run of version 1.1 is recorded in ``runs/release-1.1.rst``.
+so ``make`` still rebuilds the 1.0 databases exactly. The RTL, bench and
+unit-test changes are the patch ``eco/readback.patch``, which ``make
+eco-src`` applies to a copy under ``build/eco/src``. ``make eco-views``
+synthesizes the patched RTL, finds the changed registers, copies their
+cones into the routed 1.0 partition, places the new cells with every 1.0
+cell locked, repairs, routes the touched nets again and writes the GDS and
+views (Functional ECO of the partition, run e02). ``make eco-top-views``
+puts the 1.1 partition into the released top, whose layout is unchanged.
+Each level has a sign-off configuration of its own for 1.1 with the same
+locked limits and a ``[frozen]`` table whose start is the 1.0 layout.
+
+Release
+~~~~~~~
+
+Version 1.1 is commit ``3de1c2f`` (tag ``v1.1``). Its release run r1.1,
+``make release`` from a clean clone of that commit, took 53 minutes 28
+seconds and gave **SIGNOFF PASS** for the 1.0 and the 1.1 configurations at
+both levels, all judged by the release bars. The hand-off checks, every own
+target script and the scan and reset checks passed on the 1.1 layouts. The
+setup margins of 1.1 (+0.0106 ns at the partition, +0.0062 ns at the top)
+are kept in 1.2 to the last digit that sign-off writes.
 
 What changed
 ~~~~~~~~~~~~
@@ -221,10 +268,30 @@ those of 1.1. The bench reads back every register after a full
 configuration, and the reference model takes the specification's free-write
 limit of 1008 periods.
 
-``make signoff`` builds 1.0 and 1.1 as before, runs the spare stage on the
-1.1 layouts (Elazig-EOC ECO document, section Version 1.2) and signs off
-both levels of all three versions. The release run of version 1.2 is
-recorded in ``runs/release-1.2.rst``.
+Version 1.2 keeps the 1.0 and 1.1 sources and scripts as they are. Its
+bench and model changes are the patch ``eco/v1.2/verification.patch``,
+which ``make spare-src`` applies after the 1.1 patch to a copy under
+``build/spare/src``. ``make spare-views`` runs the spare stage on the routed
+1.1 partition and on the released top (Functional ECO of the partition,
+section Version 1.2, run s01). The clusters go into filler space with every
+start cell locked, the start's nets are held while the tie nets route, and
+no clock net is rerouted. The sign-off configurations of 1.2 take the 1.1
+layouts as the start of ``[frozen]``. ``make signoff`` builds 1.0 and 1.1 as
+before, runs the spare stage and signs off both levels of all three
+versions, and the views, the hand-off checks and the target scripts take
+version 1.2.
+
+Release
+~~~~~~~
+
+Version 1.2 is commit ``0280a2c`` (tag ``v1.2``). Its release run r1.2,
+``make release`` from a clean clone of that commit, took 100 minutes 24
+seconds and gave **SIGNOFF PASS** for the 1.0, 1.1 and 1.2 configurations
+at both levels, all judged by the release bars. The hand-off checks, every
+own target script, the spare check, the scan and reset checks, ``make
+formal`` and the strict antenna deck passed on the 1.2 layouts, which equal
+those of run s01 (commit ``9be7c0f``). The README's targets table gives the
+figures of 1.2 with their runs.
 
 What changed
 ~~~~~~~~~~~~
@@ -272,12 +339,21 @@ Known limitations of 1.2
 * The 108 released gates without loads stay on their live nets and are not
   counted as spares. Freeing them would reroute the 173 released nets they
   hang on.
-* The design review of the spare cells (SP-01 to SP-21) leaves 12 cases
-  open. Among them, no status word has a free bit for a new flag (SP-10 to
-  SP-12), whether synthesis keeps a register that is constant from reset is
-  not stated (SP-05), and the read side has one cluster of its own (SP-15).
+* At this release the design review of the spare cells (SP-01 to SP-21)
+  left 12 cases open. Among them, no status word had a free bit for a new
+  flag (SP-10 to SP-12), whether synthesis keeps a register that is
+  constant from reset was not stated (SP-05), and the read side has one
+  cluster of its own (SP-15). SP-04 to SP-06 and SP-08 were closed after
+  the release.
 * A used spare fails the spare check, which takes no list of used spares
   yet.
+* Flat timing in shift mode reads 3.4 ps less at the fast corner and
+  12.9 ps less at the slow one than on 1.1, on the paths from the ports
+  (worst hold +0.024 to +0.020 ns). The port budgets count from the
+  ``clk_scan`` register nearest the mean arrival. The mean moved by
+  0.003 ps, and another register, 3.4 ps later at the fast corner, became
+  the nearest. Sign-off's own shift slacks at the top are unchanged to
+  0.01 ps.
 
 Checks skipped or not met in 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,3 +372,15 @@ Checks skipped or not met in 1.2
      - as before, except the top's frozen layout kinds, which sign-off now
        judges against the released top, and the strict antenna deck and
        ``make formal``, which ``make signoff`` now runs on 1.2
+
+Version 1.3
+-----------
+
+Version 1.3 is being made. It adds ``STATUS`` bit 6, configuration lost,
+to each partition (Elazig-EOC interface, section Configuration lost), as a
+fix in the metal and via masks of the routed 1.2 partition through its
+spare cells. Its RTL is the patch ``eco/v1.3/config_lost.patch`` on the 1.2
+sources, which ``make metal-src`` applies under ``build/metal/src``, and
+``make metal-synth`` synthesizes it as the reference for the fixed
+netlist. The fix's layout, its sign-off runs, its release run and its
+figures do not exist yet.

@@ -332,6 +332,17 @@ it never issues a read that the skid buffer cannot take. The skid buffer
 holds four words, enough to stream at one word per cycle behind the top's
 registered ``rd_ready``.
 
+The issue term of R0 (``clk_tdc`` running, no table clear, no steal,
+credit and a non-empty FIFO) drives the FIFO SRAMs' read enables, the
+pass-over counts and ``r1_valid``. Its latest input is ``rd_ready``, which
+the top delivers up to 4.0 ns after the mean ``clk_ser`` arrival at the
+registers. In sign-off run
+partition-1.2 the issue path keeps 2.20 ns of setup slack at the slow
+corner (into ``B_MEN`` of a FIFO SRAM, 3.00 ns into the pass-over counts and
+4.31 ns into ``r1_valid``), and a change to the issue term must stay within
+that. The partition's worst ``clk_ser`` path (0.60 ns, an SRAM word into R2)
+does not pass through it.
+
 Stale words are discarded in R1 and reported to ``clk_tdc``. For each
 column a five-bit Gray counter of stale drops crosses through a three-flop
 synchronizer, and the ``clk_tdc`` side emits one ``ev_drop`` strobe per
@@ -468,7 +479,7 @@ partitions):
    * - acknowledge toggle
      - 10 ns
    * - two-flop synchronizer in ``clk_ring``, whose first edge then comes
-     40 ns or more after the toggle
+       40 ns or more after the toggle
      - 90 ns
 
 In the worst case the acknowledge toggles between 250 ns and 260 ns after
@@ -484,7 +495,18 @@ running count is count A through a three-flop synchronizer into
 ``clk_ser``.
 
 The pass-through register takes ``bm_in`` to ``bm_out`` on the ungated
-branch.
+branch. The top registers ``bm_in`` once more at the west end of the spine
+and feeds partition 0, so ``bm_out`` comes from partition 3's register
+through the top's port buffer. At the block's pins ``bm_in`` arrives up to
+3.2 ns after the mean ``clk_tdc`` arrival at the registers, and ``bm_out``
+must not change before that arrival and must be settled 2.9 ns before the
+next edge (the top's port budgets in sign-off). A partition keeps 3.7 ns in
+and 3.4 ns out and leaves 0.5 ns of each to the top's port buffer and wire.
+In run top-1.2 the path from partition 3 to ``bm_out`` keeps 0.048 ns of
+setup slack at the slow corner, and flat timing on the 1.2 layouts 0.025 ns,
+so no cell can be added to it. The path from the top's register into
+partition 0 keeps 2.38 ns of setup slack at the slow corner and 0.38 ns of
+hold slack at the fast one.
 
 Top
 ---
@@ -561,6 +583,20 @@ Crossings
      - their domain
      - reset
      - reset synchronizer at the top
+
+Every path of a crossing, from its launching register to the first
+synchronizer flop or to the register that takes a held word, is bounded by
+the period of the faster clock (6.45 ns where ``clk_tdc`` is one of the two,
+10 ns between ``clk_ser`` and ``clk_ring``), without clock latency. For a
+Gray word this is the bound on the spread between its bits, path by path.
+The constraints set none on the spread itself or on the clock skew between
+the launching registers. In sign-off run partition-1.2 the slacks of one
+word's bits differ by at most 0.40 ns at the slow corner (count A, and
+0.35 ns for a FIFO write pointer), the clock arrivals of its launching
+registers by at most 0.05 ns, and every Gray path keeps at least 4.36 ns of
+its bound. The spread thus stays far below the 6.45 ns between two steps
+of a ``clk_tdc`` word, and a cell of about 0.1 ns added to one bit changes
+little.
 
 Floorplan
 ---------
@@ -858,6 +894,43 @@ in each region, regional gating), the equivalence proof against the fixed
 RTL, the four-state reset check and the scan shift check. The spare check
 of reach, ties and isolation fails on a used spare, and does not yet take
 a list of the spares that a fix has used.
+
+Registers constant from reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A wrong reset value can only be mended in metal if synthesis kept the
+register. The synthesis script therefore tells synthesis to keep every
+register of the RTL, including one that is constant or equal to another
+from reset on, and synthesis then removes only register bits that nothing
+reads. We checked this on the partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist or source
+     - registers
+   * - synthesis of the 1.1 RTL, the reference of the 1.2 equivalence proof
+     - 5,518, and 32 bits removed as unread (address bits 6 to 12, 14 and 15
+       of the ``clk_tdc`` handshake's source and destination payloads, bits
+       8 to 11 and 13 to 15 of the ``clk_ser`` handshake's)
+   * - routed 1.2 partition (run s01)
+     - 5,531, the same 5,518 by name and the 13 spare registers
+   * - the 1.2 RTL, each register bit checked alone by a one-step induction
+     - 30 bits constant from reset, all among the 32 unread bits
+   * - synthesis of the 1.2 RTL with the clearing flag's reset value set
+       to 0
+     - 5,518, the same 32 bits removed
+
+The walk-table clearing flag (``u_read_side.clearing``), its address counter
+(``u_read_side.clear_address[7:0]``) and the ring side's synchronizer of the
+flag (``u_ring.u_clearing_sync.stage1`` to ``stage3``) stand in both
+netlists. The flag resets to 1, so synthesis builds it as a reset-0 cell
+that holds its complement. With its reset value set to 0, which makes the
+flag and the counter constant from reset, synthesis still keeps all twelve
+registers and the logic that reads them, so such a fault is mended like any
+other reset value, with an inverter at D and one at Q. Note that the
+induction takes each bit alone and misses bits that are constant only
+together with others.
 
 Verification plan
 -----------------
