@@ -9,13 +9,13 @@ to east. This document gives what the chip needs to place the block, connect it
 and time it. The ports' behaviour is in the Elazig-EOC interface document and
 the design behind it in the Elazig-EOC specification.
 
-The block delivered is version 1.2: the released top of version 1.0 (run
-t11) and the partition of version 1.1 (run partition-1.1, an ECO on the
-partition of run p12), each with its spare clusters added (run s01, signed
-off as top-1.2 and partition-1.2). Figures marked t11 and p12 come from the
-1.0 runs and hold for 1.2 where the text does not give another; the
-ports, pins, outline, power grid and budgets did not change, and the 1.2
-runs are signed off (SIGNOFF PASS) with every port budget met.
+The block delivered is version 1.3: the top of version 1.2 (run s01, the
+released top of run t11 with its spare clusters), unchanged, and the 1.2
+partition with ``STATUS`` bit 6 added by new metal and vias on spares of
+its own (run m01, signed off as partition-1.3 and top-1.3). Figures marked
+t11 and p12 come from the 1.0 runs and hold for 1.3 where the text does not
+give another. The ports, pins, outline, power grid, cells and budgets did
+not change, and the 1.3 runs are signed off with every port budget met.
 
 Views
 -----
@@ -44,6 +44,9 @@ run, and ``make views-block`` gather the views in ``build/views/block``:
    * - ``eoc_top_spares.tsv``, ``eoc_partition_spares.tsv``
      - every spare and tie cell of each level with its cell and its lower
        left corner in um, in the level's own coordinates
+   * - ``eoc_partition_spares_used.tsv``
+     - the 1.3 fix's connections: each pin of a used spare (and of the one
+       existing gate it rewires) with the net it joins
 
 The same views of each level alone are in ``build/views/eoc_top`` and
 ``build/views/eoc_partition``. All of them are generated and none is committed.
@@ -311,6 +314,18 @@ walk-table write does. The rules for status, resets and frames that meet are
 in the Elazig-EOC interface, section Partition snapshots. The ports, pins and
 timing budgets are those of version 1.0.
 
+Configuration lost
+------------------
+
+From version 1.3 bit 6 of each partition's ``STATUS`` (``0x2003``) is a
+sticky flag. It is set while the partition sees ``clk_tdc`` or ``clk_ser``
+in reset (bits 0 and 1) and after every ring reset, and cleared by a read
+of ``STATUS``, which still returns it as 1. A master that reads bit 6 at 1
+in any read rewrites the masks, split taps, walk table and age limit of
+that partition. The cases, including reads during a reset and runs of the
+wrong length, are in the Elazig-EOC interface, section Configuration lost.
+Ports, pins, timing budgets and every other register are those of 1.2.
+
 Spare cells
 -----------
 
@@ -383,6 +398,36 @@ are in its own coordinates, so the chip adds the instance's origin given
 under Outline and placement. The aim point of each cluster is in
 ``flow/spare/eoc_partition.clusters.tsv`` and
 ``flow/spare/eoc_top.clusters.tsv``.
+
+Version 1.3 uses eight spares of cluster p11 in each partition for
+``CONFIG_LOST`` (``sg13g2_nand2_1``, ``nor2_1``, ``and2_1``, ``a21oi_1``,
+``o21ai_1``, ``mux2_1``, ``inv_1`` and ``sdfrbpq_1``), as the views' table
+``eoc_partition_spares_used.tsv`` lists. p11's ``or2_1``, ``xor2_1``,
+``inv_4``, ``buf_1`` and ``buf_4`` and every other cluster stay free, so a
+partition now holds 161 free spares and the block 865 (4 x 161 + 221). For the eight types
+used, the partition's south edge east of its centre has lost its nearest
+spare. The spare check on the 1.3 partition (run m01) gives the reach of
+the spares that remain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - types
+     - free in each partition
+     - worst distance
+     - cells beyond 500 um
+   * - ``nand2_1``, ``nor2_1``, ``and2_1``, ``a21oi_1``, ``o21ai_1``,
+       ``mux2_1``, ``inv_1``, ``sdfrbpq_1``
+     - 12 of 13
+     - 632.6 to 650.3 um, at the port and hold buffers of the south edge
+       near x = 920 to 940 um
+     - 978 to 1,251 of 34,116 (``inv_1`` fewest, ``sdfrbpq_1`` most)
+   * - ``or2_1``, ``xor2_1``, ``inv_4``, ``buf_1``, ``buf_4``
+     - 13 of 13
+     - 424.4 to 435.2 um
+     - none
+
+The top's 17 clusters are all free, with the reach of 1.2.
 
 Reset
 -----
