@@ -302,3 +302,58 @@ failed on ``WALK[166]`` and ``WALK[167]`` of every partition, while the 1.1
 bench passed the same copy. With the model set back to 1007, the stale-hit
 unit test failed with "R4-1 behind the other column: written at age 1008,
 expected a write at age 1007".
+
+Version 1.3
+-----------
+
+Version 1.3 adds ``CONFIG_LOST`` (``STATUS`` bit 6) to the routed 1.2
+partition as a metal-only fix, the way it would be made after first
+silicon: every cell of 1.2, fillers included, stays where it is at its
+size, and only wires, vias and the connections of spare cells change. The
+top is the 1.2 top, unchanged. The RTL change is
+``eco/v1.3/config_lost.patch`` and the bench and model change
+``eco/v1.3/verification.patch``, both applied after the 1.1 and 1.2
+patches by ``make metal-src`` into ``build/metal/src``::
+
+   make metal-prove         # the fix table applied to the 1.2 netlist, proved against the 1.3 synthesis
+   make metal-views         # the fix on the 1.2 partition and the 1.2 top around it, with their views
+   make metal-equivalence   # the routed 1.3 netlist against the synthesis of the 1.3 RTL
+   make metal-picture       # doc/images/eoc_partition_1.3_fix.png
+
+The fix is written as a table, ``flow/metal/eoc_partition.fix.tsv``, of
+instance, pin and net. It was drawn up from the 1.2 netlist: the cones of
+``read_low`` bit 6, of ``replace`` and of ``accepted`` give the sample
+strobe, the read hit, the ``READBACK`` decode and the byte-6 strobe as
+existing nets, and the synchronizers' buffered copies give the two ready
+levels. The specification's section Spare cells gives the gates. ``make
+metal-prove`` applies the table to the 1.2 netlist as text
+(``scripts/metal_netlist.py``) and proves it against the synthesis of the
+1.3 RTL before any wire is drawn. The same proof of the unchanged 1.2
+netlist fails.
+
+The stage, ``flow/metal/stage.tcl``, reads the routed 1.2 database,
+moves each listed pin to its net (new nets are named ``fix_*``), and
+destroys the wires of every net that gained or lost a pin. Every other net
+is set ``FIXED`` as in 1.2, and only the touched nets are routed. The clock
+leaf that takes the new register is among them, and no other clock net is
+freed. The stage fails on any antenna violation, since no diode can be
+added, and on any cell that changed. ``make metal-report`` then compares the
+final DEF with the 1.2 DEF, counts and names the new, rerouted and freed
+nets, gives the new wire by layer, and fails on a changed cell, a clock net
+that the table does not name, or a changed net that the stage did not
+route.
+
+The first table took the ready levels from the synchronizers' second
+stages, which already drove eight pins each, and sign-off's fanout limit
+of eight failed on both. The table now takes their buffered copies
+(``eco_tap_net_52`` and ``eco_tap_net_10``), which carry the same levels.
+
+In the partition's sign-off configuration the ``[frozen]`` table keeps
+``base_layers``, placement, pins, outline and clock tree against the 1.2
+DEF, with the used register excepted from the clock tree. Sign-off holds
+the layers that ``layers`` lists, so that list names the supply layers
+above the signal metals (TopVia1 to TopMetal2), which the fix must not
+touch, and the signal metals and their vias are left free. The top's DEF
+is the 1.2 DEF, copied and compared byte by byte, and sign-off refuses a
+``[frozen]`` start that is the final layout itself, so the top is held
+against the 1.2 netlist (ports, netlist, clock tree, logic) instead.
