@@ -930,8 +930,10 @@ changes net. The nets named below are those of the 1.2 netlist.
      - inputs
    * - ``spare_p11_and2_1``
      - both domains ready
-     - ``u_ring.u_tdc_source.u_reset_sync.stage2``,
-       ``u_ring.u_ser_source.u_reset_sync.stage2``
+     - ``eco_tap_net_52`` and ``eco_tap_net_10``, the buffered copies of
+       ``u_ring.u_tdc_source.u_reset_sync.stage2`` and
+       ``u_ring.u_ser_source.u_reset_sync.stage2``, whose own outputs already
+       drive eight pins each
    * - ``spare_p11_nor2_1``
      - byte 6 of a frame not addressed to ``READBACK``
      - ``_18571_`` (the node's byte-6 strobe, inverted, which loads
@@ -1037,18 +1039,18 @@ violation.
      - 8.4
      - 9.6
      - 10
-   * - ``u_ring.u_tdc_source.u_reset_sync.stage2``
-     - 75.4
-     - 238.9
-     - 27.7
-     - 0.0
-     - 28
-   * - ``u_ring.u_ser_source.u_reset_sync.stage2``
-     - 28.4
-     - 93.1
-     - 23.5
-     - 148.3
-     - 26
+   * - ``eco_tap_net_52``
+     - 7.1
+     - 58.7
+     - 154.2
+     - 140.6
+     - 23
+   * - ``eco_tap_net_10``
+     - 11.8
+     - 73.6
+     - 153.4
+     - 148.7
+     - 27
    * - ``_18571_``
      - 21.1
      - 50.7
@@ -1074,11 +1076,11 @@ violation.
      - 0.0
      - 20
    * - ``u_ring.readback[6]``
-     - 127.8
-     - 56.2
-     - 83.6
+     - 14.8
+     - 58.6
+     - 196.1
      - 0.0
-     - 13
+     - 11
    * - ``eco_net_04817``
      - 42.1
      - 43.2
@@ -1092,9 +1094,9 @@ violation.
      - 176.6
      - 26
    * - ``net12947``
-     - 49.4
+     - 53.6
      - 65.3
-     - 112.6
+     - 108.4
      - 0.0
      - 19
    * - ``spare_p11_low0``
