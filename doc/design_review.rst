@@ -1255,6 +1255,14 @@ the read hit and an address other than ``READBACK``, so a run of eight
 bytes or more aimed at STATUS clears the flag as well (CL-11). Holding the
 clear until the run ends would need a second register, and p11 holds one.
 
+The cases were worked on the first routing of the fix, which took the two
+ready levels from the synchronizers' second stages. Sign-off then found
+those outputs at nine pins against the fanout limit of eight, and the final
+table takes the levels from their buffered copies (``eco_tap_net_52`` and
+``eco_tap_net_10``). The logic is the same, the wire figures of CL-19 to
+CL-23 for the two ``stage2`` nets no longer apply, and the final routing's
+antenna ratios are given in CL-22.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -1574,11 +1582,11 @@ clear until the run ends would need a second register, and p11 holds one.
        these branches must meet the driver or more gate area below Metal4, but
        the documents do not show it and no diode can be added.
      - medium
-     - The router's per-pin check gives a worst cumulative ratio of 54.7 of 200
-       (``eco_tap_net_2`` at ``eco_cell_38333`` A1, Metal2), 39.2 for the
-       ``clk_ser`` ``stage2`` net, 23.9 for ``eco_net_03813`` and 9.8 for the
-       ``clk_tdc`` ``stage2`` net (run m01), because every long branch meets
-       the driver or other gates below Metal4.
+     - The router's per-pin check on the final routing gives a worst
+       cumulative ratio of 60.4 of 200 (``eco_tap_net_52`` at the ``and2``
+       A input, Metal4), 54.7 for ``eco_tap_net_2``, 39.4 for
+       ``eco_tap_net_10`` and 23.9 for ``eco_net_03813`` (run m01), because
+       every long branch meets the driver or other gates below Metal4.
      - the antenna check in sign-off, with its per-pin report
 
    * - CL-23
