@@ -44,6 +44,21 @@ eoc_partition-1.2,setup_slack_ns,0.010648
 eoc_partition-1.2,synth_cells,24615
 eoc_partition-1.2,timed_endpoints,34191
 eoc_partition-1.2,wire_length_um,2.10492e+06
+eoc_partition-1.3,bench_cycles,12695
+eoc_partition-1.3,bench_hotspot_words_per_kcycle,2000
+eoc_partition-1.3,cell_area_um2,623624
+eoc_partition-1.3,core_area_um2,1.9066e+06
+eoc_partition-1.3,die_area_um2,1.93022e+06
+eoc_partition-1.3,excepted_endpoints,1878
+eoc_partition-1.3,exceptions,20
+eoc_partition-1.3,hold_slack_ns,0.094424
+eoc_partition-1.3,max_delays_ns,50.85
+eoc_partition-1.3,period_ns,6.45
+eoc_partition-1.3,power_mw,15.4611
+eoc_partition-1.3,setup_slack_ns,0.010648
+eoc_partition-1.3,synth_cells,24667
+eoc_partition-1.3,timed_endpoints,34195
+eoc_partition-1.3,wire_length_um,2.10657e+06
 eoc_top,bench_cycles,12695
 eoc_top,bench_hotspot_words_per_kcycle,2000
 eoc_top,cell_area_um2,338565
