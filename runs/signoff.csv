@@ -104,3 +104,18 @@ eoc_top-1.2,setup_slack_ns,0.006217
 eoc_top-1.2,synth_cells,9867
 eoc_top-1.2,timed_endpoints,26815
 eoc_top-1.2,wire_length_um,1.60863e+06
+eoc_top-1.3,bench_cycles,12695
+eoc_top-1.3,bench_hotspot_words_per_kcycle,2000
+eoc_top-1.3,cell_area_um2,342227
+eoc_top-1.3,core_area_um2,8.6516e+06
+eoc_top-1.3,die_area_um2,8.6516e+06
+eoc_top-1.3,excepted_endpoints,4962
+eoc_top-1.3,exceptions,25
+eoc_top-1.3,hold_slack_ns,0.056065
+eoc_top-1.3,max_delays_ns,82.55
+eoc_top-1.3,period_ns,6.45
+eoc_top-1.3,power_mw,75.0375
+eoc_top-1.3,setup_slack_ns,0.006217
+eoc_top-1.3,synth_cells,9867
+eoc_top-1.3,timed_endpoints,26815
+eoc_top-1.3,wire_length_um,1.60863e+06
