@@ -1551,10 +1551,11 @@ antenna ratios are given in CL-22.
        flag's own inputs have 0.23 ns or more of data delay against a hold
        requirement near -0.09 ns.
      - low
-     - Accepted if sign-off shows no hold path into the five sinks below 0.02
-       ns of slack. If one exists the register must take another leaf, because
-       a metal fix cannot add a delay cell. Quote the region's skew and the
-       leaf's slew from the rerun clock targets.
+     - Sign-off's hold slack is +0.094424 ns in the partition and +0.056065 ns
+       at the top, as in 1.2. In flat timing the worst ``clk_ring`` hold at the
+       fast corner is now a sink of the leaf (``u_ring.u_ser_source.payload[19]``
+       in partition 3, scan input) at +0.146 ns, 0.004 ns below the worst
+       ``clk_ring`` hold of 1.2 (+0.150 ns on another register), run m01.
      - sign-off hold at the slow and fast corners, the clock targets, flat
        timing where a leaf sink is a ring port register
 
