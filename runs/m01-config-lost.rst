@@ -44,6 +44,11 @@ byte for byte.
 Results
 -------
 
+.. image:: ../doc/images/eoc_partition_1.3_fix.png
+   :width: 380
+   :alt: the p11 spares in use and the fix's nets in the partition's south-east
+
+
 From ``metal.rpt``; slack from the flow's timer on its own extraction.
 
 .. list-table::
