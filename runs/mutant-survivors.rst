@@ -233,3 +233,25 @@ What was not run or not covered
   functions, not the kit's models.
 - The sign-off check cannot take these proofs into account, so mutants 8, 91
   and 105 stay listed as survivors in its report.
+
+Version 1.3
+-----------
+
+The 1.3 RTL gives the ring node a byte-6 strobe of its own
+(``target_status_sample``), and the top's draw (run top-1.3) took mutant 3
+there: ``byte_index == LAST_BYTE`` inverted. At the top's node the strobe
+only loads ``accepted``, so the mutant decides whether a frame executes
+from its status at byte 5 while the status byte still leaves from byte 6.
+The two differ only where the top's snapshot handshake frees between byte
+5 and byte 6 of a second snapshot frame, which no run reached, and the
+mutant survived. The ``counters`` run now sweeps a second snapshot frame
+over the first one's handshake end, one ring edge a step, with ``clk_tdc``
+at the ring's period so that the handshake frees on the same ring edge at
+every step. A frame that comes back done must take its snapshot and one
+that comes back busy must not. Under the mutant the step 14 edges behind
+the first frame comes back done with the first frame's counter in the
+register, and the run fails. Sign-off's mutants check on the new bench
+(``build/signoff-runs/top-1.3-bench``) catches mutant 3 in ``test=counters``
+and all 30 of the top's ``all`` draw, and control mutant 110
+(``accept`` inverted in ``u_counters.column``, 105 in the 1.0 draw) still
+survives as before.
