@@ -52,7 +52,7 @@ records of commit `2204cc2`.
 | read-back | every register after a full configuration | all 1,196 registers of the four partitions read back equal | partition-1.3 (`bench`, `gatesim`) | `2204cc2` |
 | model | the interface's STATUS rules | 56 model tests pass; dropping bit 6 fails 11 of them | `units-1.3`, `model-1.3` in CI | `2204cc2` |
 | coverage, lines / branches | at least 90 % | partition 99.1 % / 99.0 %, top 99.1 % / 98.96 % | partition-1.3, top-1.3 | `2204cc2` |
-| mutants, all / control | sign-off bars (85 % / 70 %) | partition 96.7 % / 100 %, top 96.7 % / 95 % | partition-1.3, top-1.3 | `2204cc2` |
+| mutants, all / control | sign-off bars (85 % / 70 %) | partition 96.7 % / 100 %, top 96.7 % / 95 %; top 100 % / 95 % once the `counters` run sweeps a second snapshot frame (mutant 3 caught) | partition-1.3, top-1.3; top-1.3-bench | `2204cc2`; `3592afa` |
 | scan shift, reset from X | every chain shifts, no flop X after reset | 36 chains, 0 failed; 5,518 of the partition's 5,531 registers on chains, 12 spare registers tied and the fix's register off them; 0 flops X after reset, `CONFIG_LOST` among them | m01 (`make scan-check reset-check`) | `2204cc2` |
 | hand-off constraints | within 5 ps of sign-off | partition and top PASS, 0 faults (limit 5 ps), on the 1.3 views | m01 (`make handoff`) | `2204cc2` |
 | antennas | router's check, strict deck (ratio at most 220) | fix's worst cumulative ratio 60.4 of 200; 0 entries at both levels on the 1.3 GDS | m01 (`make antenna-strict`) | `2204cc2` |
@@ -74,9 +74,9 @@ and cell estimates. What stays open:
   Fill is left to the chip.
 - Mutant 8 of the partition and control mutant 110 of the top (105 in the
   1.0 draw) survive the sign-off draw, and `make formal` proves that
-  neither can change a port. Mutant 3 of the top's 1.3 draw, the node's
-  byte-6 strobe inverted, also survives: it shows only where the top's
-  snapshot handshake frees between byte 5 and byte 6 of a second frame.
+  neither can change a port. Mutant 3 of the top's 1.3 draw (the node's
+  byte-6 strobe inverted) survived the bench of `2204cc2` and is caught by
+  the `counters` run from `3592afa` on.
 - The routed H of `clk_tdc` is about 0.03 ns later on the west partitions
   than on the east ones at the slow corner.
 - The design review of the spare cells leaves 8 of its 21 cases open
