@@ -376,11 +376,93 @@ Checks skipped or not met in 1.2
 Version 1.3
 -----------
 
-Version 1.3 is being made. It adds ``STATUS`` bit 6, configuration lost,
-to each partition (Elazig-EOC interface, section Configuration lost), as a
-fix in the metal and via masks of the routed 1.2 partition through its
-spare cells. Its RTL is the patch ``eco/v1.3/config_lost.patch`` on the 1.2
-sources, which ``make metal-src`` applies under ``build/metal/src``, and
-``make metal-synth`` synthesizes it as the reference for the fixed
-netlist. The fix's layout, its sign-off runs, its release run and its
-figures do not exist yet.
+Version 1.3 adds ``STATUS`` bit 6, configuration lost, to each partition
+(Elazig-EOC interface, section Configuration lost). The bit keeps a reset
+of ``clk_tdc`` or ``clk_ser`` alone, which returns that domain's
+configuration to its reset values, until a read of ``STATUS`` has reported
+it. It is made as it would be after first silicon: new metal and vias on
+the routed 1.2 partition join eight spare cells of cluster p11, and every
+cell of 1.2, fillers included, stays where it is at its size. The top is
+the 1.2 top, unchanged, with the 1.3 partition inside it.
+
+The RTL change is ``eco/v1.3/config_lost.patch`` and the bench and model
+change ``eco/v1.3/verification.patch``, which ``make metal-src`` applies
+after the 1.1 and 1.2 patches into ``build/metal/src``. The fix is the
+connection table ``flow/metal/eoc_partition.fix.tsv``, proved on the 1.2
+netlist before routing (``make metal-prove``) and routed by ``make
+metal-views`` (Functional ECO of the partition, section Version 1.3, run
+m01). The 1.0, 1.1 and 1.2 sources and scripts stay as they are, and
+``make signoff`` rebuilds and signs off all four versions at both levels.
+The views, the hand-off checks and the target scripts take 1.3.
+
+Release
+~~~~~~~
+
+Version 1.3 is commit ``2204cc2`` (tag ``v1.3``). Its release run r1.3,
+``make release`` from a clean clone of that commit, took 131 minutes 16
+seconds and gave **SIGNOFF PASS** for the 1.0, 1.1, 1.2 and 1.3
+configurations at both levels, all judged by the release bars. The
+hand-off checks, every own target script, the spare check with the fix
+table, the scan and reset checks, ``make formal`` on the 1.3 RTL and the
+strict antenna deck passed on the 1.3 layouts. The 1.0 to 1.2 DEFs are
+byte-identical to release r1.2, and the 1.3 DEFs to run m01. The README's
+targets table gives the figures of 1.3 with their runs.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.2
+     - 1.3
+   * - ``STATUS`` bit 6
+     - 0
+     - configuration lost (sticky, cleared by a read of ``STATUS``)
+   * - partition cells added, removed, moved or resized
+     - 221 added (spares and ties)
+     - none
+   * - spares in use, each partition
+     - none of 169
+     - 8 of p11 (161 free)
+   * - nets of the change, partition
+     - 52 new tie nets, 42 rerouted
+     - 8 new, 14 rerouted (1 clock leaf), 0 released nets moved
+   * - sign-off slack, partition and top
+     - +0.010648 / +0.094424 ns, +0.006217 / +0.056065 ns
+     - unchanged
+   * - flat timing, worst hold (shift, fast)
+     - +0.020 ns
+     - +0.013 ns
+   * - hand-off views
+     - GDS, LEF, Liberty, netlists, SPEF, spare lists
+     - the same, and the fix's connection table
+       (``eoc_partition_spares_used.tsv``)
+
+Known limitations of 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every limitation of 1.2 stands, except that the spare check now takes a
+  list of used spares and STATUS has its sticky flag.
+* A read returns bit 6 as it stood at byte 4 and clears it at byte 6, and
+  a run of eight bytes or more aimed at ``STATUS`` clears it as well
+  (design review CL-11). Every ring reset sets it, although a ring reset
+  loses no configuration.
+* The fix used p11, the read side's only cluster. Of the partition's
+  34,116 cells, 978 to 1,251 now lie beyond 500 um of a free spare of the
+  eight types used, worst 650.3 um, at the south edge east of the centre.
+* The flag's register is off the scan chains, so its eight cells are
+  exercised by the functional testbench alone, and scan patterns must treat
+  the flag as a register of unknown state.
+* The top's ``[frozen]`` check holds the top against the 1.2 netlist,
+  since sign-off refuses a start that is the final layout itself. ``make
+  metal-top-layout`` compares the top's DEF and netlist with 1.2 byte for
+  byte.
+* Mutant 3 of the top's sign-off draw (the node's byte-6 strobe inverted)
+  survived the bench of the release commit. The ``counters`` run catches
+  it from ``3592afa`` on, after the release.
+* The bench's twelve runs take 67 s, above the 40 s that sign-off
+  suggests.
+* CI no longer runs the 1.1 bench and unit tests, which ``make signoff``
+  runs.

@@ -23,7 +23,9 @@ the 1.2 top, unchanged. Versions 1.0, 1.1 (configuration read-back) and 1.2
 
 The figures come from the sign-off runs partition-1.3 and top-1.3 and the
 own target scripts on their outputs, all in run m01 on the layouts and
-records of commit `2204cc2`.
+records of commit `2204cc2` (tag `v1.3`). Release r1.3, `make release` from
+a clean clone of that commit, rebuilt the same layouts and passed sign-off
+and the own checks on them again.
 
 | requirement | target | measured (1.3) | run | commit |
 |---|---|---|---|---|
@@ -58,7 +60,7 @@ records of commit `2204cc2`.
 | antennas | router's check, strict deck (ratio at most 220) | fix's worst cumulative ratio 60.4 of 200; 0 entries at both levels on the 1.3 GDS | m01 (`make antenna-strict`) | `2204cc2` |
 | formal proofs | every proof passes, every control fails | walk_write, request_sync and snapshot_column on the 1.3 RTL | m01 (`make formal`) | `2204cc2` |
 | DRC, LVS | clean, no waiver | clean at both levels (density rules not run) | partition-1.3, top-1.3 | `2204cc2` |
-| sign-off | SIGNOFF PASS | partition-1.3 PASS (30 checks), top-1.3 PASS (31 checks) | partition-1.3, top-1.3 | `2204cc2` |
+| sign-off | SIGNOFF PASS | partition-1.3 PASS (30 checks), top-1.3 PASS (31 checks); every configuration of 1.0 to 1.3 PASS by the release bars in 131 min | partition-1.3, top-1.3; r1.3 | `2204cc2` |
 
 ## Closed and open
 
