@@ -42,4 +42,4 @@ e01-readback-eco,2026-12-25,eoc_partition,eco,-0.318,-5.051,-0.318,0.333,0.050,,
 e02-readback-eco,2026-12-25,eoc_partition,eco,0.003,0.000,0.004,0.501,0.049,,0,1930217,59.3,afb62be
 s01-spare-cells,2026-12-25,eoc_partition,eco,0.003,0.000,0.004,0.501,0.049,,0,1930217,59.4,9be7c0f
 s01-spare-cells,2026-12-25,eoc_top,eco,0.002,0.000,0.002,0.360,0.030,,0,8651596,93.2,9be7c0f
-m01-config-lost,2026-12-25,eoc_partition,eco,0.003,0.000,0.004,0.501,0.049,,0,1930217,59.4,ee10dbd
+m01-config-lost,2026-12-25,eoc_partition,eco,0.003,0.000,0.004,0.501,0.049,,0,1930217,59.4,2204cc2
