@@ -1168,6 +1168,193 @@ other reset value, with an inverter at D and one at Q. Note that the
 induction takes each bit alone and misses bits that are constant only
 together with others.
 
+Power
+-----
+
+Power is what sign-off's ``power`` check reads from the final netlist of a
+level with its extracted parasitics, at the typical corner (1.20 V, 25 C),
+in functional mode, with the activity of every pin taken from a gate-level
+simulation of the testbench's ``workload`` run. We use the same run, corner
+and window for every version, so the figures of two versions compare.
+
+Where the power goes in 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The groups below are sign-off's figures from runs partition-1.3 and top-1.3.
+The top's macro group is its four partitions, each measured with the
+activity that it sees in the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (mW)
+     - partition
+     - top
+   * - clock (tree buffers, gates, muxes)
+     - 4.356
+     - 3.189
+   * - sequential (flops and latches)
+     - 9.594
+     - 4.712
+   * - combinational
+     - 1.496
+     - 5.292
+   * - macro (SRAMs; at the top, the partitions)
+     - 0.015
+     - 61.844
+   * - internal / switching / leakage
+     - 11.258 / 4.194 / 0.009
+     - 6.882 / 6.307 / 0.005
+   * - total (``power_mw``)
+     - 15.461
+     - 75.037
+
+By unit, ``scripts/power_breakdown.py`` sums sign-off's
+``power/instances.tsv``. A cell goes to a unit by its hierarchical name.
+Repair and port buffers follow their loads and then their driver, and a
+cell that drives only clock pins counts as clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit (1.3)
+     - mW
+     - share
+     - of which flops
+   * - partition: clock-tree buffers and gates
+     - 4.374
+     - 28.3 %
+     - 0
+   * - partition: read side and walk table (with the stale-drop strobes)
+     - 3.167
+     - 20.5 %
+     - 3.105
+   * - partition: pass-through
+     - 3.139
+     - 20.3 %
+     - 1.869
+   * - partition: pair FIFOs and pair gates
+     - 3.080
+     - 19.9 %
+     - 3.056
+   * - partition: columns
+     - 0.739
+     - 4.8 %
+     - 0.665
+   * - partition: ring and its registers
+     - 0.630
+     - 4.1 %
+     - 0.614
+   * - partition: timebase and reset synchronizers
+     - 0.328
+     - 2.1 %
+     - 0.284
+   * - top: pass-through
+     - 6.534
+     - 8.7 % of the block
+     - 1.983
+   * - top: clock-tree buffers, trunk and gates
+     - 3.254
+     - 4.3 %
+     - 0
+   * - top: counters
+     - 1.504
+     - 2.0 %
+     - 1.484
+   * - top: lanes
+     - 1.295
+     - 1.7 %
+     - 0.901
+   * - top: ring, periphery ports and the rest
+     - 0.607
+     - 0.8 %
+     - 0.344
+
+The sequential group is mostly clock. A scan flop takes about 6.7 uW on an
+ungated ``clk_tdc`` branch and 4.3 uW on ``clk_ser``, whether its data
+moves or not, and about 0.05 uW behind a closed gate. The pair gates are
+open between 0.1 % and 2.6 % of the workload, so the 3,770 flops of the
+columns and the pairs' write sides take 0.34 mW together, while the 1,749
+flops on ungated branches (662 on ``clk_tdc``, 930 on ``clk_ser`` and 157
+on ``clk_ring``) take 9.24 mW. In 1.0 the partition's clock group
+was 4.26 mW of 15.29 mW, and in 1.3 it is 4.36 mW of 15.46 mW.
+
+The workload drives a new random word onto ``bm_in`` in every ``clk_tdc``
+cycle, so about half of the pass-through's 128 bits switch at each of its
+five registers and along the whole spine. That is 3.14 mW in each
+partition and 6.53 mW in the top, 19.1 mW or 25 % of the block. It is set
+by the function and the workload, and version 2.0 leaves it as it is.
+
+Power plan of version 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Version 2.0 has exactly the function of 1.3 and is laid out again from
+synthesis. The fixes below follow from the breakdown, largest first. The
+savings are estimates from the 1.3 figures per flop and per buffer.
+
+Bank gates below the regional gates
+   Cause: register banks with an enable that load in a few cycles of a
+   hundred sit on ungated branches. The largest are the read side's skid
+   buffer (159 flops, 0.61 mW), the pairs' mark counts (``ahead``, 135
+   flops, 0.58 mW) and read pointers and occupancy (180 flops, 0.75 mW),
+   the stale-drop counters on both sides (100 flops, 0.55 mW), the mark
+   registers (45 flops, 0.28 mW), the ring handshakes' payloads (50 flops,
+   0.25 mW), ``rd_word`` (37 flops, 0.14 mW) and the configuration
+   registers of the read side and of ``u_tdc_registers`` (70 flops,
+   0.31 mW). Each bank gets an ``eoc_clock_gate`` whose enable holds in
+   every cycle in which the 1.3 logic can change the bank, so the bank
+   keeps exactly its 1.3 value, and whose test enable is ``scan_en``.
+   Saving: about 3.2 mW of flops and 0.3 mW of leaf buffers, less about
+   0.2 mW for the gates, near 3.3 mW a partition.
+   Cost: an enable must be set up at the gate's clock pin, which is 0.3 to
+   0.6 ns ahead of the bank's flops, so enables come from registers or a
+   shallow function of them and never from an input port. A bank on the
+   ungated ``clk_tdc`` branch hangs from ``tdc_balance_clk`` beside
+   ``u_balance_pair_gate``, so it keeps two gate levels like every other
+   ``clk_tdc`` sink and the plan's latencies. On ``clk_ser`` a bank gate is
+   a new level of about 0.1 ns. The gates are not regional gates and leave
+   the gated share of requirement 4 as it is. Area: about 31 um2 a gate,
+   under 0.05 points of utilization for twenty gates.
+
+Bank gates in the top
+   Cause: the lane buffers' data (160 flops on ``clk_ser``, 0.73 mW), the
+   counter groups' ``clk_ring`` side (960 flops, 0.72 mW) and the ring's
+   snapshot register (24 flops on ``clk_tdc``, 0.15 mW). Saving: about
+   1.4 mW. Cost as above. The top's gates hang below the trunk's taps and
+   add one level to those banks only.
+
+Smaller leaf buffers
+   Cause: the partition's tree has 762 leaf buffers, mostly ``sg13g2_buf_8``
+   and ``sg13g2_buf_4`` for at most eight sinks each, which take 2.49 mW,
+   and 181 upper buffers take 1.80 mW. A leaf of eight clock pins and its
+   wire is about 50 fF, which a ``sg13g2_buf_2`` or ``sg13g2_buf_4``
+   drives within the slew limit. Saving: 0.5 to 1.0 mW a partition,
+   judged at placement. Cost: up to about 0.1 ns more insertion delay and
+   a looser skew, against 5.1 ns and 0.5 ns.
+
+Downsizing on the routed database
+   Cause: repair sizes cells for the slow corner, and many keep slack to
+   spare. Saving: 0.1 to 0.3 mW a partition, mostly buffers. Cost: none in
+   area. Slack is kept at or above 1.3's sign-off margins.
+
+The plan therefore expects about 11.5 to 12 mW a partition and about 59 mW
+for the block, against goals of 13.9 mW (aim 13.1 mW) and 67.5 mW (aim
+63.8 mW).
+
+Other candidates were weighed and left:
+
+* SRAM port enables. The SRAMs' models give 0.015 mW for all six
+  together, so nothing is there to save.
+* Holding datapath registers and decoder inputs while no hit is in flight.
+  The columns' decoders and pipeline registers are behind the pair gates
+  already and take 0.74 mW together. The read side's R2 registers
+  (40 flops, about 0.17 mW) load in every cycle, and holding them would
+  change values that 1.3 loads, so they stay.
+* A ``clk_ring`` gate in the partition. Its 157 ``clk_ring`` flops take
+  about 0.1 mW.
+* The synchronizers (about 2.5 mW a partition) and the pass-through stay
+  ungated, as requirement 4 asks.
+
 Verification plan
 -----------------
 
