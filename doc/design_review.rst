@@ -1630,3 +1630,165 @@ antenna ratios are given in CL-22.
      - none
      - Accepted.
      - the spare check, the clock targets
+
+Power recovery, version 2.0
+---------------------------
+
+The Power section of the specification, with its plan for 2.0, was read
+against the requirements and the plan by a reader who had no part in it.
+The cases asked for were an enable at a reset edge and in the first cycle
+after it, a hit that arrives while its gate closes, a shift with the gates
+closed, an enable path against the insertion delay, and each claimed
+saving against the breakdown. The fixes are in the specification's Power
+section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PW-01
+     - ``rst_tdc_n`` alone for 200 ns while a column's stale-drop Gray
+       counter on ``clk_ser`` reads 5. 1.3 clears it while ``tdc_running``
+       is low. A gate that opens only on a discard stays closed through the
+       reset, the counter keeps 5, and after the release the ``clk_tdc`` side
+       emits five ``ev_drop`` strobes that 1.3 does not. The bench's resets
+       run starts from zero counts, and a proof of the 2.0 netlist against
+       the 2.0 RTL carries the same enable.
+     - high
+     - A bank's enable is the OR of every term of its 1.3 next-state logic,
+       the clears while ``tdc_running`` or ``ser_running`` is low among them,
+       and the 1.3 hold path stays behind the gate.
+     - one formal proof per bank gate that the 1.3 logic keeps the bank in
+       every cycle with the enable low, each with a control that closes the
+       enable a cycle early; equivalence of the 2.0 RTL with the 1.3 RTL
+   * - PW-02
+     - The breakdown is the workload's average. The top's macro group is
+       exactly four times the partition's 15.461 mW, and the lane flops take
+       the clock-only figure, so the hot-spot stretch, in which the read
+       banks of two partitions load in nearly every ``clk_ser`` cycle, weighs
+       little. There those banks' gates save nothing, about 4.9 mW of the
+       block's expected saving.
+     - medium
+     - None to the measure, which is sign-off's and the same for every
+       version. The skid buffer is gated per entry and the read pointers and
+       mark counts per FIFO, so that a streaming partition still stops most
+       of them.
+     - sign-off ``power`` at both levels on 2.0
+   * - PW-03
+     - The 2.49 mW of the leaf buffers is mostly the switching of the leaf
+       nets of ungated flops (about 50 fF, 11.2 uW on ``clk_tdc`` and
+       7.2 uW on ``clk_ser`` a leaf), which no buffer size changes. After
+       the bank gates about 0.4 mW of buffer power is left, so resizing saves
+       at most 0.3 mW, while the bank gates stop about 1 mW of leaves and
+       claimed only 0.3 mW.
+     - medium
+     - The leaves are counted once: the stopped leaves go to the bank gates
+       and resizing claims at most 0.3 mW.
+     - the breakdown of the 2.0 sign-off runs
+   * - PW-04
+     - Outside the flops, the pass-through and the tree, the partition's
+       cells take 0.22 mW, so downsizing cannot save 0.1 to 0.3 mW. The
+       only larger pool is the pass-through's buffers, on a path with
+       0.025 ns of flat slack that a sizer on one level does not see.
+     - medium
+     - Downsizing claims a few tens of microwatts and leaves the
+       pass-through, Gray, ``col_ack`` and request paths alone. Flat timing is
+       rerun after it.
+     - flat timing on 2.0, sign-off ``power``
+   * - PW-05
+     - The listed savings give 10.9 to 11.6 mW a partition and 55.2 to
+       58.0 mW for the block, not the stated 11.5 to 12 mW and about 59 mW.
+     - low
+     - The plan is one account in which each milliwatt is claimed once.
+     - the 2.0 power record, claimed against measured per item
+   * - PW-06
+     - The ``clk_tdc`` bank gates on ``tdc_balance_clk`` load the net that
+       also feeds the pass-through, Gray and synchronizer registers through
+       ``u_balance_pair_gate``. A buffer there brings back the mismatch of
+       buffers against gates seen before (0.12 ns early fast, 0.33 ns late
+       slow), against 0.025 ns of flat slack on ``bm_out``.
+     - medium
+     - The bank gates hang from a third gate that never closes,
+       ``u_balance_bank_gate``, beside ``u_balance_gate``, so that
+       ``tdc_balance_clk`` keeps its 1.3 load and bank flops keep two gate
+       levels.
+     - flat timing and Gray targets at both corners, clock targets
+   * - PW-07
+     - A ``clk_ser`` bank gate adds a level to ``rd_word`` and to the lane
+       buffers that drive ``lane_data``, but not to ``rd_valid`` and
+       ``lane_valid``. Data and valid of one port then leave about 0.1 ns
+       apart and ``lane_data`` loses that much of its 4.5 ns budget.
+     - medium
+     - Port registers stay on ungated leaves: ``rd_word``, ``rd_valid`` and
+       the lane buffers' output entries.
+     - sign-off ``clocks`` and port budgets at both levels, flat timing
+   * - PW-08
+     - A ``clk_tdc`` bank gate beside the balance gates is clocked about
+       1.3 ns ahead of its flops, not 0.3 to 0.6 ns, so an enable launched
+       at a leaf has about 4.9 ns. An enable closed against the stated lead
+       with under 0.7 ns of slack would fail.
+     - low
+     - The lead is given as about 1.3 ns on ``clk_tdc`` and 0.3 to 0.6 ns on
+       ``clk_ser``. Every gate's enable is timed.
+     - sign-off ``slack`` (clock gating checks) at both corners
+   * - PW-09
+     - An exact enable for ``u_tdc_registers`` or the read side's
+       configuration decodes the address held in ``clk_ring`` registers of
+       the ring node, an unconstrained crossing into a clock gate of another
+       domain.
+     - medium
+     - Every enable is built from registers of the bank's own clock. A
+       configuration bank opens on its domain's settled write strobe and the
+       address decode stays on the data side.
+     - sign-off ``crossings`` and ``constrained`` on 2.0
+   * - PW-10
+     - The plan's 93 % of ``clk_tdc`` flops behind regional gates is 85.0 %
+       by its own counts (17,000 of 20,011), a margin of about 1,240 flops
+       over 80 %, not 3,250.
+     - low
+     - Corrected to 85 %. The clock target script counts the regional gates
+       by name, so neither the balance gates nor the bank gates count.
+     - clock targets on 2.0
+   * - PW-11
+     - 2.0 is placed afresh and the chains are stitched by location, so the
+       chain order and ``scan_out`` in shift differ from 1.3, and
+       ``CONFIG_LOST`` goes onto a chain. "The same at every port in every
+       cycle" cannot hold in shift.
+     - medium
+     - The specification states that 2.0 equals 1.3 in functional mode and
+       with ``test_mode`` at 1 and ``scan_en`` at 0, and that the chains are
+       new.
+     - the scan shift check through every chain, the bench's scan run on the
+       2.0 netlists
+   * - PW-12
+     - The top's pass-through takes 6.534 mW, of which its flops take
+       1.983 mW. The other 4.551 mW, 35.6 uW a bit, is 3.6 times a
+       partition's figure a bit over a shorter run, and the breakdown does
+       not say where it goes.
+     - low
+     - The breakdown lists the unit's cells: 413 ``sg13g2_buf_1`` on the bus
+       between the partitions' pins take 2.45 mW, nearly all the switching
+       of their nets, and 267 hold delay cells 0.50 mW.
+     - ``scripts/power_breakdown.py --list pass-through`` on top-1.3 and on
+       2.0
+   * - PW-13
+     - A request, word or mark that arrives in the cycle in which a gate
+       closes. A bank gate's latch takes its enable in the low phase and
+       passes the next edge, the one on which 1.3 loads the bank.
+     - none
+     - None needed, since every load condition is a function of registers
+       of the bank's own clock (PW-01, PW-09).
+     - the per-bank proofs, bench ``overload`` and ``resets``
+   * - PW-14
+     - A shift with every functional enable low. ``scan_en`` opens every
+       bank gate, so every bank flop shifts, and in capture a bank loads
+       only when its functional enable is high, as in 1.3.
+     - none
+     - None needed. The ``clk_ser`` bank gates add a level in shift too, so
+       chain paths into bank flops need hold repair at the fast corner.
+     - the scan shift check, hold in shift at the fast corner

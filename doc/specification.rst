@@ -665,9 +665,9 @@ than a gate does at the slow corner, and the Gray registers then came
 balance gates are no regional gates and are not counted as such. The first estimate is 1.3 ns of trunk, 0.9 ns
 to the pair gates and 1.3 ns below them, about 3.5 ns at every leaf against
 the limit of 5.1 ns. A pair enable register at 3.5 ns then drives a gate
-clocked at 2.2 ns and keeps about 3.7 ns of slack. About 93% of the
-``clk_tdc`` flops are planned behind regional gates against the target of
-80%.
+clocked at 2.2 ns and keeps about 3.7 ns of slack. About 85% of the
+``clk_tdc`` flops (17,000 of 20,011 in the block) are behind regional gates
+against the target of 80%, a margin of about 1,240 flops (PW-10).
 
 Windows across the levels
 -------------------------
@@ -1288,58 +1288,84 @@ by the function and the workload, and version 2.0 leaves it as it is.
 Power plan of version 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Version 2.0 has exactly the function of 1.3 and is laid out again from
-synthesis. The fixes below follow from the breakdown, largest first. The
-savings are estimates from the 1.3 figures per flop and per buffer.
+Version 2.0 has exactly the function of 1.3 in functional mode and is laid
+out again from synthesis. The scan chains are stitched anew by location,
+so their order, and what ``scan_out`` shows in shift, are new, and
+``CONFIG_LOST`` joins a chain like any other register. The fixes below
+follow from the breakdown, largest first, and each milliwatt of it is
+claimed once. The savings are estimates from the 1.3 figures per flop and
+per leaf. Note that the top's macro group is four times the partition's
+own figure, so a partition's saving counts four times in the block.
 
 Bank gates below the regional gates
    Cause: register banks with an enable that load in a few cycles of a
-   hundred sit on ungated branches. The largest are the read side's skid
-   buffer (159 flops, 0.61 mW), the pairs' mark counts (``ahead``, 135
-   flops, 0.58 mW) and read pointers and occupancy (180 flops, 0.75 mW),
-   the stale-drop counters on both sides (100 flops, 0.55 mW), the mark
-   registers (45 flops, 0.28 mW), the ring handshakes' payloads (50 flops,
-   0.25 mW), ``rd_word`` (37 flops, 0.14 mW) and the configuration
-   registers of the read side and of ``u_tdc_registers`` (70 flops,
-   0.31 mW). Each bank gets an ``eoc_clock_gate`` whose enable holds in
-   every cycle in which the 1.3 logic can change the bank, so the bank
-   keeps exactly its 1.3 value, and whose test enable is ``scan_en``.
-   Saving: about 3.2 mW of flops and 0.3 mW of leaf buffers, less about
-   0.2 mW for the gates, near 3.3 mW a partition.
-   Cost: an enable must be set up at the gate's clock pin, which is 0.3 to
-   0.6 ns ahead of the bank's flops, so enables come from registers or a
-   shallow function of them and never from an input port. A bank on the
-   ungated ``clk_tdc`` branch hangs from ``tdc_balance_clk`` beside
-   ``u_balance_pair_gate``, so it keeps two gate levels like every other
-   ``clk_tdc`` sink and the plan's latencies. On ``clk_ser`` a bank gate is
-   a new level of about 0.1 ns. The gates are not regional gates and leave
-   the gated share of requirement 4 as it is. Area: about 31 um2 a gate,
-   under 0.05 points of utilization for twenty gates.
+   hundred sit on ungated branches. On ``clk_ser`` these are the read
+   side's skid buffer (159 flops, 0.61 mW), the pairs' mark counts
+   (``ahead``, 135 flops, 0.58 mW), read pointers and occupancy (180
+   flops, 0.75 mW), the stale-drop counters (50 flops, 0.22 mW), the ring
+   handshake's payload (26 flops, 0.10 mW) and the read side's
+   configuration and arbiter state (61 flops, 0.25 mW). On ``clk_tdc`` they
+   are the stale-drop strobe counters (``emitted``, 50 flops, 0.33 mW), the
+   mark registers (45 flops, 0.28 mW), the ring handshake's payload (24
+   flops, 0.15 mW) and ``u_tdc_registers`` (19 flops, 0.13 mW). Together
+   that is about 750 flops and 3.4 mW.
+   Each bank gets an ``eoc_clock_gate`` whose test enable is ``scan_en``.
+   Its enable is the OR of every term of the bank's 1.3 next-state logic,
+   the clears while ``tdc_running`` or ``ser_running`` is low among them,
+   and the 1.3 hold path stays behind the gate. The bank therefore keeps
+   exactly its 1.3 value in every cycle (PW-01). Enables come from
+   registers of the bank's own clock (PW-09). A configuration bank opens
+   on the settled write strobe and keeps its address decode on the data
+   side. Port registers (``rd_word``, ``rd_valid`` and the lane buffers'
+   output entries) stay on their ungated leaves, so that data and valid
+   of a port leave from one latency (PW-07).
+   Saving: about 3.3 mW of flops and about 0.9 mW of the leaf nets and
+   buffers behind the gates (about 95 leaves at 7 to 11 uW for the net and
+   2 uW for the buffer), less under 0.1 mW for the gates themselves, near
+   4.1 mW a partition.
+   Cost: an enable must be set up at the gate's clock pin. A ``clk_tdc``
+   bank gate is clocked about 1.3 ns ahead of its flops (2.2 ns against
+   3.5 ns), which leaves an enable launched at a leaf about 4.9 ns, and a
+   ``clk_ser`` bank gate 0.3 to 0.6 ns ahead (PW-08). Sign-off times every
+   gate's enable. The ``clk_tdc`` bank gates hang from a third gate that
+   never closes, ``u_balance_bank_gate`` beside ``u_balance_gate``, so
+   that ``tdc_balance_clk`` keeps its 1.3 load and every bank flop keeps
+   two gate levels like every other ``clk_tdc`` sink (PW-06). On
+   ``clk_ser`` a bank gate is a new level of about 0.1 ns, which the tree
+   builder balances. The bank gates are not regional gates and leave the
+   gated share of requirement 4 as it is. Area: about 31 um2 a gate, under
+   0.05 points of utilization for twenty gates.
 
 Bank gates in the top
-   Cause: the lane buffers' data (160 flops on ``clk_ser``, 0.73 mW), the
-   counter groups' ``clk_ring`` side (960 flops, 0.72 mW) and the ring's
-   snapshot register (24 flops on ``clk_tdc``, 0.15 mW). Saving: about
-   1.4 mW. Cost as above. The top's gates hang below the trunk's taps and
-   add one level to those banks only.
+   Cause: the lane buffers' second entries (80 flops on ``clk_ser``,
+   0.35 mW), the counter groups' ``clk_ring`` side (960 flops, 0.72 mW)
+   and the ring's snapshot register (24 flops on ``clk_tdc``, 0.15 mW).
+   Saving: about 1.2 mW and 0.2 mW of leaves. Cost as above. The top's
+   gates hang below the trunk's taps and add one level to those banks
+   only.
 
 Smaller leaf buffers
-   Cause: the partition's tree has 762 leaf buffers, mostly ``sg13g2_buf_8``
-   and ``sg13g2_buf_4`` for at most eight sinks each, which take 2.49 mW,
-   and 181 upper buffers take 1.80 mW. A leaf of eight clock pins and its
-   wire is about 50 fF, which a ``sg13g2_buf_2`` or ``sg13g2_buf_4``
-   drives within the slew limit. Saving: 0.5 to 1.0 mW a partition,
-   judged at placement. Cost: up to about 0.1 ns more insertion delay and
-   a looser skew, against 5.1 ns and 0.5 ns.
+   Cause: most of the 2.49 mW of the partition's 762 leaf buffers is the
+   switching of the leaf nets of ungated flops, about 50 fF each, which
+   no buffer size changes. What is left after the bank gates is about
+   0.4 mW of the buffers' own power (PW-03). A leaf of eight clock pins
+   is driven within the slew limit by a ``sg13g2_buf_2`` or
+   ``sg13g2_buf_4``. Saving: at most 0.3 mW a partition. Cost: up to about
+   0.1 ns more insertion delay and a looser skew, against 5.1 ns and
+   0.5 ns.
 
 Downsizing on the routed database
-   Cause: repair sizes cells for the slow corner, and many keep slack to
-   spare. Saving: 0.1 to 0.3 mW a partition, mostly buffers. Cost: none in
-   area. Slack is kept at or above 1.3's sign-off margins.
+   Cause: repair sizes cells for the slow corner. Outside the flops, the
+   pass-through and the clock tree, the partition's cells take only
+   0.22 mW (PW-04). Saving: a few tens of microwatts. The pass-through,
+   Gray count, ``col_ack`` and request paths are left out, since flat
+   timing keeps little on them (0.025 ns on ``bm_out`` in 1.3). Slack is
+   kept at or above 1.3's sign-off margins, and flat timing is rerun.
 
-The plan therefore expects about 11.5 to 12 mW a partition and about 59 mW
-for the block, against goals of 13.9 mW (aim 13.1 mW) and 67.5 mW (aim
-63.8 mW).
+In one account the partition goes from 15.46 mW to about 11 mW
+(15.46 - 4.1 - 0.3) and the block from 75.04 mW to about 56 mW
+(4 x 11.1 + 13.19 - 1.4), against goals of 13.9 mW (aim 13.1 mW) and
+67.5 mW (aim 63.8 mW). The bank gates alone meet both goals.
 
 Other candidates were weighed and left:
 
@@ -1351,9 +1377,13 @@ Other candidates were weighed and left:
   (40 flops, about 0.17 mW) load in every cycle, and holding them would
   change values that 1.3 loads, so they stay.
 * A ``clk_ring`` gate in the partition. Its 157 ``clk_ring`` flops take
-  about 0.1 mW.
+  0.13 mW.
 * The synchronizers (about 2.5 mW a partition) and the pass-through stay
   ungated, as requirement 4 asks.
+* The pass-through. Its share is set by the workload. In the top, 413
+  ``sg13g2_buf_1`` cells on the bus between the partitions' pins take
+  2.45 mW, nearly all of it the switching of their nets, and 267 hold
+  delay cells take 0.50 mW (PW-12). They stay as the flow builds them.
 
 Verification plan
 -----------------
