@@ -23,6 +23,8 @@ def main():
     parser.add_argument("--random-start", metavar="MODULE",
                         help="start every flop of MODULE from a random two-state value")
     parser.add_argument("--timeout", type=int, default=600, help="seconds")
+    parser.add_argument("--activity", metavar="SAIF", help="write the toggles of every net under --activity-scope")
+    parser.add_argument("--activity-scope", metavar="PATH", help="instance path from the testbench, dots between levels")
     parser.add_argument("sources", nargs="+", help="source files, -f lists and +plusargs")
     args = parser.parse_args()
 
@@ -34,6 +36,10 @@ def main():
                "--timescale", "1ns/1ps", "--top", args.top, "--seed", str(args.seed)]
     if args.random_start:
         command += [f"--two-state=random:{args.seed}", "--two-state-module", args.random_start]
+    if args.activity:
+        if not args.activity_scope:
+            sys.exit("sim: --activity needs --activity-scope")
+        command += ["--activity", args.activity, "--activity-scope", args.activity_scope]
     command += KIT_MODELS + args.sources
     try:
         result = subprocess.run(command, timeout=args.timeout)
