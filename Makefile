@@ -16,6 +16,7 @@ include scripts/eco.mk
 include scripts/eco_top.mk
 include scripts/spare.mk
 include scripts/metal.mk
+include scripts/v2.mk
 
 PYTHON ?= python3
 STAGE  := $(PYTHON) scripts/stage.py
@@ -84,9 +85,10 @@ PLACE_DENSITY_eoc_partition ?= 0.62
 PLACE_DENSITY_eoc_top ?= 0.60
 export PLACE_DENSITY := $(PLACE_DENSITY_$(LEVEL))
 
-# Variables whose change reruns a stage
+# Variables whose change reruns a stage; FLOW_ENV names those of a later version's layout (scripts/v2.mk)
+FLOW_ENV ?=
 STAGE_ENV := DESIGN_NAME CORNERS TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES TYP_LIB_FILES \
-  DONT_USE_CELLS PLACE_DENSITY SYNTH_DONT_USE SYNTH_BLACKBOXES SYNTH_EFFORT
+  DONT_USE_CELLS PLACE_DENSITY SYNTH_DONT_USE SYNTH_BLACKBOXES SYNTH_EFFORT $(FLOW_ENV)
 # Failures that CI must see: a constraint that names nothing, a grid or macro fault
 FAIL_ON := "[ERROR" "not found." "does nothing"
 
@@ -109,7 +111,7 @@ floorplan: synth $(PARTITION_VIEWS)
 
 place: floorplan
 	@$(STAGE) place --dir $(BUILD) --env $(STAGE_ENV) --fail-on $(FAIL_ON) \
-	  --inputs $(BUILD)/2_floorplan.odb $(FLOW_SDCS) $(LEVEL_SCRIPTS) $(PARTITION_VIEWS) flow/$(LEVEL)/place.tcl \
+	  --inputs $(BUILD)/2_floorplan.odb $(FLOW_SDCS) $(LEVEL_SCRIPTS) $(PARTITION_VIEWS) flow/$(LEVEL)/place.tcl $(PLACE_INPUTS) \
 	  --outputs $(BUILD)/3_place.odb $(BUILD)/3_place.def -- $(PNR_CMD) flow/$(LEVEL)/place.tcl
 
 # Clock trees with timing repair, then global routing with repair on the routed wires
@@ -144,9 +146,12 @@ ifeq ($(LEVEL),eoc_top)
 else
   LEVEL_GDS := $(STD_GDS) $(SRAM_GDS)
 endif
-finish: eco
+# The routed stage that the final files come from: the ECO round, or a later stage of version 2.0
+ROUTED_TARGET ?= eco
+export ROUTED_STAGE ?= 5_3_eco
+finish: $(ROUTED_TARGET)
 	@$(STAGE) finish --dir $(BUILD) --env $(STAGE_ENV) --fail-on $(FAIL_ON) \
-	  --inputs $(BUILD)/5_3_eco.odb $(LEVEL_SCRIPTS) flow/finish.tcl \
+	  --inputs $(BUILD)/$(ROUTED_STAGE).odb $(LEVEL_SCRIPTS) flow/finish.tcl \
 	  --outputs $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v -- $(PNR_CMD) flow/finish.tcl
 
 gds: finish
@@ -178,7 +183,7 @@ abstract-partition:
 abstract: export ABSTRACT_SDC := $(abspath constraints/$(LEVEL).func.sdc)
 abstract: finish
 	@$(STAGE) abstract --dir $(BUILD) --env $(STAGE_ENV) --fail-on $(FAIL_ON) \
-	  --inputs $(BUILD)/6_final.odb $(BUILD)/5_3_eco.spef constraints/$(LEVEL).func.sdc $(LEVEL_SCRIPTS) flow/abstract.tcl \
+	  --inputs $(BUILD)/6_final.odb $(BUILD)/$(ROUTED_STAGE).spef constraints/$(LEVEL).func.sdc $(LEVEL_SCRIPTS) flow/abstract.tcl \
 	  --outputs $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL)_typ.lib $(BUILD)/$(LEVEL)_fast.lib \
     $(BUILD)/$(LEVEL)_means_slow.txt $(BUILD)/$(LEVEL)_means_typ.txt $(BUILD)/$(LEVEL)_means_fast.txt \
 	  -- sh -c 'for corner in slow typ fast; do ABSTRACT_CORNER=$$corner $(PNR_CMD) flow/abstract.tcl || exit 1; done'

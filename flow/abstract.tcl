@@ -26,10 +26,14 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 # The slow and fast corners take their scaled copies of the extraction, the
 # typical corner the extraction itself
+set routed 5_3_eco
+if {[info exists ::env(ROUTED_STAGE)]} {
+  set routed $::env(ROUTED_STAGE)
+}
 if {$corner eq "typ"} {
-  read_spef $::env(RESULTS_DIR)/5_3_eco.spef
+  read_spef $::env(RESULTS_DIR)/$routed.spef
 } else {
-  read_spef $::env(RESULTS_DIR)/5_3_eco_$corner.spef
+  read_spef $::env(RESULTS_DIR)/${routed}_$corner.spef
 }
 
 write_timing_model -library_name ${design}_$corner $::env(RESULTS_DIR)/${design}_$corner.lib

@@ -6,7 +6,7 @@ read_constraints
 # clock trees
 # The library limits every net to a fanout of 8, clock nets too, so a leaf
 # cluster takes 8 sinks at most.
-clock_tree_synthesis -sink_clustering_size 8 {*}$::env(CTS_SKEW_ARGS)
+clock_tree_synthesis -sink_clustering_size 8 {*}$::env(CTS_SKEW_ARGS) {*}[flow_setting CTS_BUFFER_ARGS]
 report_cts -out_file $::env(REPORTS_DIR)/4_cts.cts.rpt
 
 # port budgets follow the tree

@@ -26,6 +26,10 @@ set offset [expr {142.65 + 1.25 * 2 * $margin_y - 2 * $margin_x}]
 set core_height [expr {(-$offset + sqrt($offset * $offset + 5.0 * $core_area)) / 2.5}]
 set height [expr {ceil(($core_height + 2 * $margin_y) / $row_height) * $row_height}]
 set width [expr {round((1.25 * $height + 142.65) / $site_width) * $site_width}]
+# A new layout of a released function keeps the released outline, whatever its synthesis adds
+if {[flow_setting FLOORPLAN_OUTLINE] ne ""} {
+  lassign [flow_setting FLOORPLAN_OUTLINE] width height
+}
 puts [format "outline: %.0f um2 synthesized, core of %.0f um2 wanted" $synthesized $core_area]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $width $height] \

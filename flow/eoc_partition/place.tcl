@@ -7,6 +7,12 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 # chains follow the first placement; the lockup latches then find their rows
 scan_stitch {sg13g2_sdf*} {0 1 2 3 4 5 6 7} sg13g2_dllrq_1 sg13g2_tiehi $::env(REPORTS_DIR)/scan_chains.tsv
 
+# spare clusters, placed and fixed before the rest is placed again
+if {[flow_setting FLOW_SPARE_CLUSTERS] ne ""} {
+  source $::env(FLOW_DIR)/spare/spares.tcl
+  place_spare_clusters [read_clusters [flow_setting FLOW_SPARE_CLUSTERS]]
+}
+
 # a buffer at every signal port, so that the neighbours see one known pin load and drive
 buffer_ports -inputs -outputs
 global_connect

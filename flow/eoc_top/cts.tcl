@@ -48,7 +48,7 @@ foreach mux {u_ser_clock_mux.u_cell u_ring_clock_mux.u_cell} {
   lappend tree_nets [[[[[ord::get_db_block] findInst $mux] findITerm X] getNet] getName]
 }
 lappend tree_nets [$scan_tree getName]
-clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 {*}$::env(CTS_SKEW_ARGS)
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 {*}$::env(CTS_SKEW_ARGS) {*}[flow_setting CTS_BUFFER_ARGS]
 report_cts -out_file $::env(REPORTS_DIR)/4_cts.cts.rpt
 
 # lines against the partitions

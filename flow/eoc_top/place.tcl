@@ -109,6 +109,12 @@ puts "port buffers: [llength $north] in the band, [llength $others] at the other
 global_connect
 detailed_placement
 
+# spare clusters, once the port buffers stand beside their ports
+if {[flow_setting FLOW_SPARE_CLUSTERS] ne ""} {
+  source $::env(FLOW_DIR)/spare/spares.tcl
+  place_spare_clusters [read_clusters [flow_setting FLOW_SPARE_CLUSTERS]]
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

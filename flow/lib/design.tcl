@@ -64,6 +64,14 @@ proc budgets_follow_wires {} {
   }
 }
 
+# A setting that only a later version's layout gives (scripts/v2.mk), empty where the Makefile sets none
+proc flow_setting {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return ""
+}
+
 proc save_stage {name} {
   write_db $::env(RESULTS_DIR)/$name.odb
 }

@@ -288,3 +288,70 @@ proc nets_near_pin {nets inst_name pin_name reach_um} {
   }
   return $found
 }
+
+# The group of the region whose box holds a point in microns, or NULL
+proc region_group_at {x_um y_um} {
+  set block [ord::get_db_block]
+  set x [expr {round($x_um * [$block getDbUnitsPerMicron])}]
+  set y [expr {round($y_um * [$block getDbUnitsPerMicron])}]
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return [$block findGroup [$region getName]]
+      }
+    }
+  }
+  return NULL
+}
+
+# Spare clusters in a layout that is still being placed: the spares of each cluster set down at its aim
+# point and legalized with the rest, then their ties beside them. Both are fixed, so that later placement,
+# the tree and repairs go round them, and their cells and tie nets are kept from repair. A cluster whose
+# aim point lies in a fence joins the fence's group, or the legalizer would push it out.
+proc place_spare_clusters {clusters} {
+  set spares [dict create]
+  set groups [dict create]
+  foreach row $clusters {
+    lassign $row cluster region x y
+    set cells [create_cluster $cluster $x $y]
+    set group [region_group_at $x $y]
+    if {$group != "NULL"} {
+      foreach inst $cells {
+        $group addInst $inst
+      }
+    }
+    dict set spares $cluster $cells
+    dict set groups $cluster $group
+  }
+  detailed_placement
+
+  set ties [dict create]
+  dict for {cluster cells} $spares {
+    foreach inst $cells {
+      $inst setPlacementStatus FIRM
+    }
+    set cluster_ties [create_ties $cluster $cells]
+    set group [dict get $groups $cluster]
+    if {$group != "NULL"} {
+      foreach entry $cluster_ties {
+        $group addInst [lindex $entry 0]
+      }
+    }
+    dict set ties $cluster $cluster_ties
+  }
+  detailed_placement
+
+  set count 0
+  dict for {cluster cluster_ties} $ties {
+    foreach net [tie_cluster $cluster_ties] {
+      $net setDoNotTouch 1
+    }
+    foreach inst [concat [dict get $spares $cluster] [lmap entry $cluster_ties {lindex $entry 0}]] {
+      $inst setPlacementStatus FIRM
+      $inst setDoNotTouch 1
+      incr count
+    }
+  }
+  global_connect
+  puts "spares: $count cells in [dict size $spares] clusters, fixed"
+}

@@ -1,0 +1,96 @@
+# Version 2.0: the function of 1.3 laid out again from synthesis for power, included by the Makefile:
+#   make v2-partition v2-top     both levels from synthesis to the final DEF and netlist
+#   make v2-views                GDS, abstract, timing views and parasitics of both levels
+#   make v2-equivalence          each routed netlist against the 2.0 RTL
+#   make v2-power                power estimates of the partition at placement, after the tree and routed
+#   make v2-picture              pictures of both routed levels with their spare clusters
+# The targets run the main stages on build/v2.0 with V2_LAYOUT=1, which turns on the settings below.
+
+V2_DIR ?= build/v2.0
+V2_PATCHES ?= $(sort $(wildcard eco/v2.0/*.patch))
+V2_SRC = $(V2_DIR)/src
+V2_PARTITION = $(V2_DIR)/eoc_partition
+V2_TOP = $(V2_DIR)/eoc_top
+
+# Layout settings of 2.0
+ifeq ($(V2_LAYOUT),1)
+  # The released outline, as the 1.3 partition's LEF gives it; the top follows from the partition
+  FLOORPLAN_OUTLINE_eoc_partition := 1626.24 1186.92
+  export FLOORPLAN_OUTLINE := $(FLOORPLAN_OUTLINE_$(LEVEL))
+
+  # Spare clusters go in right after the first global placement
+  FLOW_SPARE_CLUSTERS_eoc_partition := flow/spare/eoc_partition_2.0.clusters.tsv
+  FLOW_SPARE_CLUSTERS_eoc_top := flow/spare/eoc_top.clusters.tsv
+  export FLOW_SPARE_CLUSTERS := $(abspath $(FLOW_SPARE_CLUSTERS_$(LEVEL)))
+  PLACE_INPUTS := flow/spare/spares.tcl $(FLOW_SPARE_CLUSTERS_$(LEVEL))
+
+  # Clock trees
+  # Leaves of sg13g2_buf_2 and no sg13g2_buf_16 above them. Most of the tree's power is in the leaves
+  # of the ungated branches, which sg13g2_buf_8 and sg13g2_buf_4 drove before.
+  export CTS_BUFFER_ARGS := -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_2
+
+  # Power recovery on the routed layout, between the ECO round and the final files
+  ROUTED_TARGET := power
+  ROUTED_STAGE := 5_4_power
+
+  FLOW_ENV := FLOORPLAN_OUTLINE FLOW_SPARE_CLUSTERS CTS_BUFFER_ARGS
+endif
+
+# The 2.0 RTL goes to the main stages as the shell lists it, since the sources are written by v2-src
+V2_STAGES = $(MAKE) --no-print-directory V2_LAYOUT=1 RTL="$$(ls $(V2_SRC)/rtl/*.sv | tr '\n' ' ')"
+
+.PHONY: v2-src v2-partition v2-top v2-views v2-equivalence v2-picture power
+
+# Sources of 2.0: those of 1.3 with the patches of eco/v2.0
+v2-src:
+	@mkdir -p $(V2_DIR)
+	@$(STAGE) v2-src --dir $(V2_DIR) \
+	  --inputs $(ECO_PATCHES) $(SPARE_PATCHES) $(METAL_PATCHES) $(V2_PATCHES) scripts/eco_sources.py $(ECO_COPIED) \
+	  --outputs $(V2_SRC)/designs/eoc_partition.json \
+	  -- $(PYTHON) scripts/eco_sources.py --out $(V2_SRC) $(ECO_PATCHES) $(SPARE_PATCHES) $(METAL_PATCHES) $(V2_PATCHES)
+
+v2-partition: v2-src
+	@$(V2_STAGES) finish LEVEL=eoc_partition BUILD=$(V2_PARTITION)
+
+v2-top: v2-partition
+	@$(V2_STAGES) finish LEVEL=eoc_top BUILD=$(V2_TOP) PARTITION_BUILD=$(V2_PARTITION)
+
+# Power recovery: cells with slack to spare go down in size on the routed layout
+power: eco
+	@$(STAGE) power --dir $(BUILD) --env $(STAGE_ENV) --fail-on $(FAIL_ON) \
+	  --inputs $(BUILD)/5_3_eco.odb $(FLOW_SDCS) $(LEVEL_SCRIPTS) flow/tree_reports.tcl flow/power.tcl \
+	  --outputs $(BUILD)/5_4_power.odb $(BUILD)/5_4_power.spef -- $(PNR_CMD) flow/power.tcl
+
+# Power estimates
+# A stage's netlist runs the testbench's workload run, and the open timer reads that run's activity with
+# the stage's parasitics at the typical corner: placement estimates up to global routing, the extraction
+# after. The place-and-route tool's own power report gives a scan flop about two thirds of the internal
+# power that sign-off's timer gives it, so the open timer reads them (TIMER_CMD). An estimate judges a
+# layout's settings before sign-off, and is never a sign-off figure.
+ESTIMATE_STAGE ?= 4_cts
+ESTIMATE_DIR = $(BUILD)/estimate
+ESTIMATE_DESIGN ?= $(V2_SRC)/designs/eoc_partition.json
+ESTIMATE_SPEF ?= $(if $(filter 5_2_route 5_3_eco 5_4_power,$(ESTIMATE_STAGE)),$(BUILD)/$(ESTIMATE_STAGE).spef)
+ESTIMATE_FILES = $(ESTIMATE_DIR)/$(ESTIMATE_STAGE)
+
+.PHONY: power-estimate
+power-estimate:
+	@test "$(LEVEL)" = eoc_partition || { echo "power-estimate: the partition only"; exit 1; }
+	@$(STAGE) estimate-files-$(ESTIMATE_STAGE) --dir $(BUILD) --inputs $(BUILD)/$(ESTIMATE_STAGE).odb flow/stage_files.tcl \
+	  $(LEVEL_SCRIPTS) --outputs $(ESTIMATE_FILES).v $(ESTIMATE_FILES).def \
+	  -- env ESTIMATE_STAGE=$(ESTIMATE_STAGE) ESTIMATE_DIR=$(abspath $(ESTIMATE_DIR)) $(PNR_CMD) flow/stage_files.tcl
+	@$(STAGE) estimate-sim-$(ESTIMATE_STAGE) --dir $(BUILD) \
+	  --inputs $(ESTIMATE_FILES).v $(ESTIMATE_DESIGN) scripts/power_sim.py tools/sim.py tools/power_sim.f \
+	    $$(find $(dir $(ESTIMATE_DESIGN)).. -name '*.sv' | sort) \
+	  --outputs $(ESTIMATE_FILES).saif \
+	  -- $(PYTHON) scripts/power_sim.py --design $(ESTIMATE_DESIGN) --netlist $(ESTIMATE_FILES).v \
+	    --saif $(ESTIMATE_FILES).saif --log $(ESTIMATE_FILES).sim.log
+	@$(STAGE) estimate-$(ESTIMATE_STAGE) --dir $(BUILD) \
+	  --inputs $(ESTIMATE_FILES).def $(ESTIMATE_FILES).saif $(ESTIMATE_SPEF) scripts/power_estimate.tcl \
+	    constraints/$(LEVEL).func.sdc \
+	  --outputs $(ESTIMATE_FILES).metrics \
+	  -- env ESTIMATE_DEF=$(ESTIMATE_FILES).def ESTIMATE_SAIF=$(ESTIMATE_FILES).saif ESTIMATE_SPEF=$(ESTIMATE_SPEF) \
+	    ESTIMATE_TREE=$(if $(filter 3_place,$(ESTIMATE_STAGE)),0,1) ESTIMATE_SDC=constraints/$(LEVEL).func.sdc \
+	    ESTIMATE_SCOPE="$$($(PYTHON) -c 'import json,sys; d=json.load(open(sys.argv[1]))["bench"]; print(d["top"] + "." + d["instance"])' $(ESTIMATE_DESIGN))" \
+	    ESTIMATE_REPORT=$(ESTIMATE_FILES) $(TIMER_CMD) scripts/power_estimate.tcl
+	@sed 's/^/$(ESTIMATE_STAGE) /' $(ESTIMATE_FILES).metrics
