@@ -3,6 +3,7 @@
 set design $::env(DESIGN_NAME)
 source $::env(FLOW_DIR)/$design/setup.tcl
 source $::env(FLOW_DIR)/tree_reports.tcl
+source $::env(FLOW_DIR)/eco/figures.tcl
 load_design $::env(RESULTS_DIR)/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints
@@ -34,18 +35,58 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_dont_touch [get_cells [lsort -unique $kept]]
 puts "power: [llength [lsort -unique $kept]] clock and spare cells kept"
 
+# paths near their margins
+# The recovery's setup margin is the slack that it leaves every end, and it gives away all above it
+# (with a margin above the worst end it repairs instead, and takes the lot back). Every cell on a net
+# of the worst paths into ends with under 0.1 ns of setup or 0.2 ns of hold slack is therefore kept as
+# it is, so that those nets keep their wires too, and so is every cell that drives an SRAM. Sign-off
+# reads the Gray outputs at the slow corner up to 0.015 ns tighter than the flow, and the hold into the
+# SRAMs at the fast corner moves by up to 0.015 ns when the wires beside them are routed again.
+set guarded {}
+foreach {delay limit} {max 0.1 min 0.2} {
+  foreach path [find_timing_paths -path_delay $delay -slack_max $limit -group_path_count 100000 -endpoint_path_count 8] {
+    foreach point [get_property $path points] {
+      set net [get_nets -quiet -of_objects [get_property $point pin]]
+      foreach pin [expr {[llength $net] ? [get_pins -quiet -of_objects $net] : {}}] {
+        lappend guarded [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+  }
+}
+foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+  foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      lappend guarded [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+}
+set guarded [lsort -unique $guarded]
+set_dont_touch [get_cells $guarded]
+puts "power: [llength $guarded] cells on paths near their margins kept"
+
 # recovery
+# Hold is repaired only where the smaller cells broke it, since the repair's own padding for coupling
+# adds buffers that the extracted wires do not need.
 set before [layout_snapshot]
+set start [start_cells]
 remove_fillers
-# Recovery spends the setup slack above the margin, which the ECO round leaves at 0.02 to 0.03 ns on
-# the worst ends. Hold is repaired only where the smaller cells broke it, since the repair's own padding
-# for coupling adds buffers that the extracted wires do not need.
 repair_timing -recover_power 100 -setup_margin 0.02
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.05 -hold_missed_only
+
+# Every cell that kept its size keeps its place, so that only the resized cells and their nets move
+set changes [cell_changes $start]
+set states [lock_start_cells [dict remove $start {*}[dict get $changes resized]]]
 detailed_placement
+unlock_start_cells $states
 check_placement -verbose -report_file_name $::env(REPORTS_DIR)/5_4_power.check_placement.rpt
 unroute_touched $before
+set figures [open $::env(REPORTS_DIR)/5_4_power.cells.rpt w]
+foreach kind {resized added removed moved} {
+  puts $figures "$kind [llength [dict get $changes $kind]]"
+  puts "power: [llength [dict get $changes $kind]] cells $kind"
+}
+close $figures
 
 # route the touched nets
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

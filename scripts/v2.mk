@@ -58,7 +58,7 @@ v2-top: v2-partition
 # Power recovery: cells with slack to spare go down in size on the routed layout
 power: eco
 	@$(STAGE) power --dir $(BUILD) --env $(STAGE_ENV) --fail-on $(FAIL_ON) \
-	  --inputs $(BUILD)/5_3_eco.odb $(FLOW_SDCS) $(LEVEL_SCRIPTS) flow/tree_reports.tcl flow/power.tcl \
+	  --inputs $(BUILD)/5_3_eco.odb $(FLOW_SDCS) $(LEVEL_SCRIPTS) flow/tree_reports.tcl flow/eco/figures.tcl flow/power.tcl \
 	  --outputs $(BUILD)/5_4_power.odb $(BUILD)/5_4_power.spef -- $(PNR_CMD) flow/power.tcl
 
 # Power estimates
