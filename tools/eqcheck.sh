@@ -1,5 +1,6 @@
 #!/bin/bash
 # Equivalence of a level's last netlist with its RTL: tools/eqcheck.sh LEVEL NETLIST
+# EQUIV_BUILD names the level's build folder if it is not build/LEVEL
 # The scan chains are held still (scan_en = 0) and scan_out is taken off both
 # sides, since the RTL ties it low and the layout stitches it.
 set -euo pipefail
@@ -7,7 +8,8 @@ set -euo pipefail
 level=$1
 netlist=$2
 # eqcheck refuses paths through links and inputs in its working folder
-work=$(realpath -m "build/$level/eq")
+build=${EQUIV_BUILD:-build/$level}
+work=$(realpath -m "$build/eq")
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -23,7 +25,7 @@ done
 gatesyn ref --top "$level" "${libs[@]}" "${boxes[@]}" --remove-port scan_out \
   -o "$work/in/ref.v" --findings "$work/findings.txt" $SYNTH_RTL
 python3 tools/remove_port.py scan_out < "$netlist" > "$work/in/net.v"
-cp -r "$(realpath -m "build/$level/stages")" "$work/in/stages"
+cp -r "$(realpath -m "$build/stages")" "$work/in/stages"
 
 # An x of the RTL (a read past an end, say) lets any value pass where the reference names one
 golden_x=free
