@@ -170,7 +170,7 @@ netlist: place
 	  --outputs $(BUILD)/3_place.v -- $(PNR_CMD) flow/write_netlist.tcl
 
 equivalence: finish
-	SYNTH_RTL="$(abspath $(RTL))" $(EQUIV_CMD) $(LEVEL) $(BUILD)/6_final.v
+	SYNTH_RTL="$(abspath $(RTL))" EQUIV_BUILD=$(BUILD) $(EQUIV_CMD) $(LEVEL) $(BUILD)/6_final.v
 
 # Views of the routed partition for the top and for sign-off: abstract LEF and one timing model per corner
 $(PARTITION_VIEWS): abstract-partition

@@ -215,8 +215,19 @@ def beyond(points, spares, limit):
 
 # Rules
 
-def check_table(report, rows, level):
-    letter, counts = CLUSTER_LETTER[level], CLUSTERS[level]
+def region_counts(text):
+    """Clusters by region from REGION=N pairs between commas."""
+    counts = {}
+    for pair in text.split(","):
+        region, equals, count = pair.partition("=")
+        if not equals or not count.strip().isdigit() or not region.strip():
+            raise Unreadable(f"--regions: cannot read '{pair}' (want REGION=N)")
+        counts[region.strip()] = int(count)
+    return counts
+
+
+def check_table(report, rows, level, counts=None):
+    letter, counts = CLUSTER_LETTER[level], counts or CLUSTERS[level]
     wanted = [f"{letter}{index:02d}" for index in range(1, sum(counts.values()) + 1)]
     names = [row["cluster"] for row in rows]
     doubled = sorted({name for name in names if names.count(name) > 1})
@@ -514,6 +525,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF views beside the kit's (a hardened partition)")
     parser.add_argument("--used", metavar="TABLE", help="connection table of a metal fix, whose spare_* rows are the used spares")
     parser.add_argument("--reach-out", metavar="FILE", help="write the reach of the unused spares of each type to FILE")
+    parser.add_argument("--regions", metavar="REGION=N,...",
+                        help="clusters by region of a later layout, in place of the specification's for the level")
     args = parser.parse_args()
 
     report = Report()
@@ -529,7 +542,7 @@ def main():
             raise Unreadable(f"design {level} is neither eoc_partition nor eoc_top")
         rows = read_clusters(args.clusters)
         fix = read_used(args.used) if args.used else None
-        check_table(report, rows, level)
+        check_table(report, rows, level, region_counts(args.regions) if args.regions else None)
         clusters, strays = members_of(design, rows)
         check_clusters(report, design, masters, rows, clusters, strays)
         used = check_used(report, design, masters, clusters, fix) if fix is not None else {}

@@ -12,6 +12,10 @@ V2_SRC = $(V2_DIR)/src
 V2_PARTITION = $(V2_DIR)/eoc_partition
 V2_TOP = $(V2_DIR)/eoc_top
 
+# Spare clusters of 2.0: those of 1.2 at the top, and a second read-side cluster in the partition
+FLOW_SPARE_CLUSTERS_eoc_partition := flow/spare/eoc_partition_2.0.clusters.tsv
+FLOW_SPARE_CLUSTERS_eoc_top := flow/spare/eoc_top.clusters.tsv
+
 # Layout settings of 2.0
 ifeq ($(V2_LAYOUT),1)
   # The released outline, as the 1.3 partition's LEF gives it; the top follows from the partition
@@ -19,8 +23,6 @@ ifeq ($(V2_LAYOUT),1)
   export FLOORPLAN_OUTLINE := $(FLOORPLAN_OUTLINE_$(LEVEL))
 
   # Spare clusters go in right after the first global placement
-  FLOW_SPARE_CLUSTERS_eoc_partition := flow/spare/eoc_partition_2.0.clusters.tsv
-  FLOW_SPARE_CLUSTERS_eoc_top := flow/spare/eoc_top.clusters.tsv
   export FLOW_SPARE_CLUSTERS := $(abspath $(FLOW_SPARE_CLUSTERS_$(LEVEL)))
   PLACE_INPUTS := flow/spare/spares.tcl $(FLOW_SPARE_CLUSTERS_$(LEVEL))
 
@@ -39,7 +41,7 @@ endif
 # The 2.0 RTL goes to the main stages as the shell lists it, since the sources are written by v2-src
 V2_STAGES = $(MAKE) --no-print-directory V2_LAYOUT=1 RTL="$$(ls $(V2_SRC)/rtl/*.sv | tr '\n' ' ')"
 
-.PHONY: v2-src v2-partition v2-top v2-views v2-equivalence v2-picture power
+.PHONY: v2-src v2-partition v2-top v2-views v2-equivalence power
 
 # Sources of 2.0: those of 1.3 with the patches of eco/v2.0
 v2-src:
@@ -54,6 +56,33 @@ v2-partition: v2-src
 
 v2-top: v2-partition
 	@$(V2_STAGES) finish LEVEL=eoc_top BUILD=$(V2_TOP) PARTITION_BUILD=$(V2_PARTITION)
+
+# Final views of both levels: GDS, abstract and timing views (one session a corner), parasitics
+v2-views: v2-top
+	@$(V2_STAGES) gds abstract spef LEVEL=eoc_partition BUILD=$(V2_PARTITION)
+	@$(V2_STAGES) gds abstract spef LEVEL=eoc_top BUILD=$(V2_TOP) PARTITION_BUILD=$(V2_PARTITION)
+
+# Each routed netlist against the 2.0 RTL, as make equivalence does for 1.0
+v2-equivalence: v2-top
+	@$(V2_STAGES) equivalence LEVEL=eoc_partition BUILD=$(V2_PARTITION)
+	@$(V2_STAGES) equivalence LEVEL=eoc_top BUILD=$(V2_TOP) PARTITION_BUILD=$(V2_PARTITION)
+
+# Floorplan and spare rules on the final layouts, and the pins and outline of 1.3 kept at both levels
+V2_REGIONS := column pairs=10,read side=2,ring node=2
+.PHONY: v2-checks
+v2-checks: v2-views
+	@status=0; \
+	$(PYTHON) scripts/check_floorplan.py $(V2_PARTITION)/6_final.def --settings flow/lib/design.tcl \
+	  --pending signoff/pending || status=1; \
+	$(PYTHON) scripts/check_floorplan.py $(V2_TOP)/6_final.def --lef $(V2_PARTITION)/eoc_partition.lef \
+	  --settings flow/lib/design.tcl --pending signoff/pending || status=1; \
+	$(PYTHON) scripts/check_spares.py $(V2_PARTITION)/6_final.def --clusters $(FLOW_SPARE_CLUSTERS_eoc_partition) \
+	  --regions "$(V2_REGIONS)" || status=1; \
+	$(PYTHON) scripts/check_spares.py $(V2_TOP)/6_final.def --clusters $(FLOW_SPARE_CLUSTERS_eoc_top) \
+	  --lef $(V2_PARTITION)/eoc_partition.lef || status=1; \
+	$(PYTHON) scripts/compare_pins.py $(METAL_PARTITION)/eoc_partition.lef $(V2_PARTITION)/eoc_partition.lef || status=1; \
+	$(PYTHON) scripts/compare_pins.py $(METAL_TOP)/eoc_top.lef $(V2_TOP)/eoc_top.lef || status=1; \
+	exit $$status
 
 # Power recovery: cells with slack to spare go down in size on the routed layout
 power: eco
@@ -94,3 +123,26 @@ power-estimate:
 	    ESTIMATE_SCOPE="$$($(PYTHON) -c 'import json,sys; d=json.load(open(sys.argv[1]))["bench"]; print(d["top"] + "." + d["instance"])' $(ESTIMATE_DESIGN))" \
 	    ESTIMATE_REPORT=$(ESTIMATE_FILES) $(TIMER_CMD) scripts/power_estimate.tcl
 	@sed 's/^/$(ESTIMATE_STAGE) /' $(ESTIMATE_FILES).metrics
+
+# Clock targets of the assembled block: insertion delay, skew, each region against the 2.0 plan, and the
+# clk_tdc registers behind regional gates, from flat timing of both levels' final netlists. They time what
+# sign-off's runs partition-2.0 and top-2.0 write, as the 1.3 targets do; V2_TARGETS_FROM=flow times the
+# flow's own netlists and extraction instead, before those runs exist.
+V2_SIGNOFF_PARTITION ?= build/signoff-runs/partition-2.0
+V2_SIGNOFF_TOP ?= build/signoff-runs/top-2.0
+V2_CLOCK_PLAN ?= flow/clock_plan_2.0.csv
+V2_TARGETS = TARGETS_DIR=$(V2_DIR)/targets CLOCK_PLAN=$(V2_CLOCK_PLAN) PARTITION_SIGNOFF=$(V2_SIGNOFF_PARTITION) \
+  TOP_SIGNOFF=$(V2_SIGNOFF_TOP) PARTITION_LEF=$(V2_PARTITION)/eoc_partition.lef
+ifeq ($(V2_TARGETS_FROM),flow)
+  V2_TARGETS += TARGETS_DIR=$(V2_DIR)/targets-flow PARTITION_NETLIST=$(V2_PARTITION)/6_final.v \
+    TOP_NETLIST=$(V2_TOP)/6_final.v $(foreach corner,slow fast,PARTITION_SPEF_$(corner)=$(V2_PARTITION)/6_final_$(corner).spef \
+    TOP_SPEF_$(corner)=$(V2_TOP)/6_final_$(corner).spef)
+endif
+
+.PHONY: v2-clock-targets v2-clock-plan
+v2-clock-targets:
+	@$(MAKE) --no-print-directory clock-targets $(V2_TARGETS)
+
+# The fast corner's figures of the 2.0 plan, from its slow ones through the cells of each region's clock path
+v2-clock-plan:
+	@$(MAKE) --no-print-directory clock-plan $(V2_TARGETS)
