@@ -84,6 +84,19 @@ v2-checks: v2-views
 	$(PYTHON) scripts/compare_pins.py $(METAL_TOP)/eoc_top.lef $(V2_TOP)/eoc_top.lef || status=1; \
 	exit $$status
 
+# Pictures of both routed levels with the spare clusters highlighted, cut down to 32 colours
+.PHONY: v2-picture v2-picture-level
+v2-picture: v2-views
+	@$(MAKE) --no-print-directory v2-picture-level LEVEL=eoc_partition BUILD=$(V2_PARTITION) PICTURE_WIDTH=640
+	@$(MAKE) --no-print-directory v2-picture-level LEVEL=eoc_top BUILD=$(V2_TOP) PARTITION_BUILD=$(V2_PARTITION) \
+	  PICTURE_WIDTH=1280
+
+v2-picture-level:
+	@PICTURE_DEF=$(abspath $(BUILD))/6_final.def PICTURE_PNG=$(abspath doc/images/$(LEVEL)_2.0_routed.png) \
+	PICTURE_HIGHLIGHT='spare_*' QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	convert doc/images/$(LEVEL)_2.0_routed.png -colors 32 doc/images/$(LEVEL)_2.0_routed.png
+
 # Power recovery: cells with slack to spare go down in size on the routed layout
 power: eco
 	@$(STAGE) power --dir $(BUILD) --env $(STAGE_ENV) --fail-on $(FAIL_ON) \
@@ -101,6 +114,23 @@ ESTIMATE_DIR = $(BUILD)/estimate
 ESTIMATE_DESIGN ?= $(V2_SRC)/designs/eoc_partition.json
 ESTIMATE_SPEF ?= $(if $(filter 5_2_route 5_3_eco 5_4_power,$(ESTIMATE_STAGE)),$(BUILD)/$(ESTIMATE_STAGE).spef)
 ESTIMATE_FILES = $(ESTIMATE_DIR)/$(ESTIMATE_STAGE)
+
+# The partition at placement, behind the tree and routed with the power recovery
+.PHONY: v2-power v2-power-reference
+v2-power: v2-partition
+	@for stage in 3_place 4_cts 5_4_power; do \
+	  $(MAKE) --no-print-directory power-estimate V2_LAYOUT=1 LEVEL=eoc_partition BUILD=$(V2_PARTITION) \
+	    ESTIMATE_STAGE=$$stage || exit 1; done
+
+# The same estimate on the routed 1.3 partition and its sources, to set against sign-off's figure of
+# run partition-1.3 (15.46 mW); V2_REFERENCE_BUILD names the 1.3 partition's build folder
+V2_REFERENCE_BUILD ?= $(METAL_PARTITION)
+V2_REFERENCE = $(V2_DIR)/reference-1.3
+v2-power-reference: metal-src
+	@mkdir -p $(V2_REFERENCE)
+	cp -p $(V2_REFERENCE_BUILD)/6_final.odb $(V2_REFERENCE_BUILD)/6_final_typ.spef $(V2_REFERENCE)/
+	@$(MAKE) --no-print-directory power-estimate LEVEL=eoc_partition BUILD=$(V2_REFERENCE) ESTIMATE_STAGE=6_final \
+	  ESTIMATE_SPEF=$(V2_REFERENCE)/6_final_typ.spef ESTIMATE_DESIGN=$(METAL_SRC)/designs/eoc_partition.json
 
 .PHONY: power-estimate
 power-estimate:
