@@ -108,13 +108,22 @@ proc clock_network {clock} {
 }
 
 # Sinks
-# The ungated branch's balance gates never close, so they are no regional gates
+# The ungated branch's balance gates never close, so they are no regional gates. FLAT_REGIONAL_GATES,
+# where given, names the regional gates by their instance names instead, and the bank gates of a later
+# version are then no regional gates either.
 set clock_mode $::env(FLAT_MODE)
 set sink_clocks [expr {$clock_mode eq "func" ? {clk_tdc clk_ser clk_ring} : {clk_scan}}]
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
+set regional_names [expr {[info exists ::env(FLAT_REGIONAL_GATES)] ? $::env(FLAT_REGIONAL_GATES) : ""}]
 set regional {}
 foreach gate $gates {
-  if {![string match *u_balance_* [get_full_name $gate]]} {
+  set name [string map {\\ {}} [get_full_name $gate]]
+  if {$regional_names eq ""} {
+    set wanted [expr {![string match *u_balance_* $name]}]
+  } else {
+    set wanted [tcl::mathop::+ {*}[lmap pattern $regional_names {string match $pattern $name}]]
+  }
+  if {$wanted} {
     lappend regional $gate
   }
 }

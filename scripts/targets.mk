@@ -6,6 +6,8 @@ TOP_SIGNOFF ?= build/signoff-runs/top-1.3
 TARGETS_DIR ?= build/targets
 TARGET_THREADS ?= 4
 CLOCK_PLAN ?= flow/clock_plan.csv
+# Instance globs of the regional clock gates; empty counts every gate but the balance gates
+REGIONAL_GATES ?=
 PARTITION_LEF ?= build/metal/eoc_partition/eoc_partition.lef
 LATENCY_DESIGN ?= build/metal/src/design.json
 
@@ -50,7 +52,7 @@ $(TARGETS_DIR)/$(1)_$(2)/timer.log: $(PARTITION_NETLIST) $(TOP_NETLIST) $(TOP_SD
     $(FLAT_SCRIPTS) $(filter-out none,$(PARTITION_SPEF_$(2)) $(TOP_SPEF_$(2)))
 	@mkdir -p $$(@D)
 	@echo "flat timing: $(1) at $(2)"
-	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$$(FLAT_LIBS_$(2))" FLAT_SDC=$(TOP_SDC_$(1)) \
+	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$$(FLAT_LIBS_$(2))" FLAT_SDC=$(TOP_SDC_$(1)) FLAT_REGIONAL_GATES="$(REGIONAL_GATES)" \
 	FLAT_PARTITION_SDC=$(PARTITION_SDC_$(1)) FLAT_PARTITION_NETLIST=$(PARTITION_NETLIST) FLAT_TOP_NETLIST=$(TOP_NETLIST) \
 	FLAT_PARTITION_SPEF=$(PARTITION_SPEF_$(2)) FLAT_TOP_SPEF=$(TOP_SPEF_$(2)) FLAT_REPORTS=$$(@D) \
 	$$(PNR_CMD) scripts/flat_timing.tcl > $$@.part 2>&1 || { tail -n 5 $$@.part; exit 1; }

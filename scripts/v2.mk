@@ -31,11 +31,15 @@ ifeq ($(V2_LAYOUT),1)
   # of the ungated branches, which sg13g2_buf_8 and sg13g2_buf_4 drove before.
   export CTS_BUFFER_ARGS := -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_2
 
+  # The regional gates are the partition and pair gates and the counter groups' gates. The top's lines
+  # put the other gates of 2.0, which gate banks, beside the ungated registers.
+  export REGIONAL_GATES := *u_clock_gate.u_cell *u_group.u_gate.u_cell
+
   # Power recovery on the routed layout, between the ECO round and the final files
   ROUTED_TARGET := power
   ROUTED_STAGE := 5_4_power
 
-  FLOW_ENV := FLOORPLAN_OUTLINE FLOW_SPARE_CLUSTERS CTS_BUFFER_ARGS
+  FLOW_ENV := FLOORPLAN_OUTLINE FLOW_SPARE_CLUSTERS CTS_BUFFER_ARGS REGIONAL_GATES
 endif
 
 # The 2.0 RTL goes to the main stages as the shell lists it, since the sources are written by v2-src
@@ -162,7 +166,8 @@ V2_SIGNOFF_PARTITION ?= build/signoff-runs/partition-2.0
 V2_SIGNOFF_TOP ?= build/signoff-runs/top-2.0
 V2_CLOCK_PLAN ?= flow/clock_plan_2.0.csv
 V2_TARGETS = TARGETS_DIR=$(V2_DIR)/targets CLOCK_PLAN=$(V2_CLOCK_PLAN) PARTITION_SIGNOFF=$(V2_SIGNOFF_PARTITION) \
-  TOP_SIGNOFF=$(V2_SIGNOFF_TOP) PARTITION_LEF=$(V2_PARTITION)/eoc_partition.lef
+  TOP_SIGNOFF=$(V2_SIGNOFF_TOP) PARTITION_LEF=$(V2_PARTITION)/eoc_partition.lef \
+  REGIONAL_GATES="*u_clock_gate.u_cell *u_group.u_gate.u_cell"
 ifeq ($(V2_TARGETS_FROM),flow)
   V2_TARGETS += TARGETS_DIR=$(V2_DIR)/targets-flow PARTITION_NETLIST=$(V2_PARTITION)/6_final.v \
     TOP_NETLIST=$(V2_TOP)/6_final.v $(foreach corner,slow fast,PARTITION_SPEF_$(corner)=$(V2_PARTITION)/6_final_$(corner).spef \

@@ -48,15 +48,21 @@ foreach mux {u_ser_clock_mux.u_cell u_ring_clock_mux.u_cell} {
   lappend tree_nets [[[[[ord::get_db_block] findInst $mux] findITerm X] getNet] getName]
 }
 lappend tree_nets [$scan_tree getName]
-# The clock gates below these nets, which the lines and muxes reach through the trees, get a tree of
-# their own as well: a gate whose output net is not listed keeps its registers on that net alone.
+# The clock gates below these nets, which the lines and muxes reach through the trees, get trees of
+# their own first: a gate whose output net is not listed keeps its registers on that net alone, and a
+# gate's tree built in the same call is not balanced against the rest (1.35 ns of clk_ser spread at the
+# top with the 2.0 lane gates). Built first, the gates' trees are sinks with a known delay behind them.
+set nested {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match *lgcp* [[$inst getMaster] getName]]} {
     set gated [[[$inst findITerm GCLK] getNet] getName]
     if {$gated ni $tree_nets} {
-      lappend tree_nets $gated
+      lappend nested $gated
     }
   }
+}
+if {[llength $nested] > 0} {
+  clock_tree_synthesis -clk_nets $nested -sink_clustering_size 8 {*}$::env(CTS_SKEW_ARGS) {*}[flow_setting CTS_BUFFER_ARGS]
 }
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 {*}$::env(CTS_SKEW_ARGS) {*}[flow_setting CTS_BUFFER_ARGS]
 report_cts -out_file $::env(REPORTS_DIR)/4_cts.cts.rpt

@@ -153,6 +153,12 @@ foreach iterm $sinks {
   set distances [lmap tap_x $pin_x {expr {abs($tap_x - $x)}}]
   set nearest [lsearch $distances [tcl::mathfunc::min {*}$distances]]
   set kind [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "gated" : "local"}]
+  # Where REGIONAL_GATES names the regional gates, a bank gate goes on the line of the ungated
+  # registers instead, and its bank comes one gate later than they do
+  if {$kind eq "gated" && [flow_setting REGIONAL_GATES] ne ""
+      && ![tcl::mathop::+ {*}[lmap pattern [flow_setting REGIONAL_GATES] {string match $pattern [$inst getName]}]]} {
+    set kind local
+  }
   set entry [lindex $tap_sinks $nearest]
   dict lappend entry $kind $iterm
   lset tap_sinks $nearest $entry
