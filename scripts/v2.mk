@@ -71,6 +71,20 @@ v2-equivalence: v2-top
 	@$(V2_STAGES) equivalence LEVEL=eoc_partition BUILD=$(V2_PARTITION)
 	@$(V2_STAGES) equivalence LEVEL=eoc_top BUILD=$(V2_TOP) PARTITION_BUILD=$(V2_PARTITION)
 
+# Worst setup and hold slack of every stage at both corners, from the flow's timer, in reports/stage_slack.tsv
+V2_SLACK_STAGES := 3_place 4_cts 5_1_grt 5_2_route 5_3_eco 5_4_power
+.PHONY: v2-slack v2-slack-level
+v2-slack: v2-top
+	@$(MAKE) --no-print-directory v2-slack-level V2_LAYOUT=1 LEVEL=eoc_partition BUILD=$(V2_PARTITION)
+	@$(MAKE) --no-print-directory v2-slack-level V2_LAYOUT=1 LEVEL=eoc_top BUILD=$(V2_TOP) PARTITION_BUILD=$(V2_PARTITION)
+
+v2-slack-level:
+	@printf 'stage\tsetup_slow_ns\tsetup_fast_ns\thold_slow_ns\thold_fast_ns\n' > $(BUILD)/reports/stage_slack.tsv
+	@for stage in $(V2_SLACK_STAGES); do \
+	  SLACK_STAGE=$$stage $(PNR_CMD) flow/stage_slack.tcl > $(BUILD)/logs/slack-$$stage.log 2>&1 \
+	    || { tail -n 5 $(BUILD)/logs/slack-$$stage.log; exit 1; }; done
+	@sed 's/^/$(LEVEL) /' $(BUILD)/reports/stage_slack.tsv
+
 # Floorplan and spare rules on the final layouts, and the pins and outline of 1.3 kept at both levels
 V2_REGIONS := column pairs=10,read side=2,ring node=2
 .PHONY: v2-checks
