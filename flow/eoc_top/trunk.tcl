@@ -113,7 +113,7 @@ foreach partition $partitions tap $taps {
 set line_master sg13g2_buf_2
 set trim_master sg13g2_buf_4
 set line_pitch [expr {[[[ord::get_db] findMaster $trim_master] getWidth] + $site_width}]
-set line_lengths {gated 9 local 11}
+set line_lengths {gated 9 local 11 bank 9}
 set delay_lines [dict create]
 
 proc delay_line {name} {
@@ -143,7 +143,16 @@ proc delay_line {name} {
   }
 }
 
-set tap_sinks [lmap tap $taps {dict create gated {} local {}}]
+# Whether a clock gate is a regional gate: every gate unless REGIONAL_GATES names them
+proc regional_gate {inst} {
+  set patterns [flow_setting REGIONAL_GATES]
+  if {$patterns eq ""} {
+    return 1
+  }
+  return [tcl::mathop::+ {*}[lmap pattern $patterns {string match $pattern [$inst getName]}]]
+}
+
+set tap_sinks [lmap tap $taps {dict create gated {} local {} bank {}}]
 foreach iterm $sinks {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
@@ -152,12 +161,10 @@ foreach iterm $sinks {
   set x [lindex [$inst getLocation] 0]
   set distances [lmap tap_x $pin_x {expr {abs($tap_x - $x)}}]
   set nearest [lsearch $distances [tcl::mathfunc::min {*}$distances]]
-  set kind [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "gated" : "local"}]
-  # Where REGIONAL_GATES names the regional gates, a bank gate goes on the line of the ungated
-  # registers instead, and its bank comes one gate later than they do
-  if {$kind eq "gated" && [flow_setting REGIONAL_GATES] ne ""
-      && ![tcl::mathop::+ {*}[lmap pattern [flow_setting REGIONAL_GATES] {string match $pattern [$inst getName]}]]} {
-    set kind local
+  # A gate that is no regional gate gates a bank, which gets a line of its own
+  set kind local
+  if {[string match *lgcp* [[$inst getMaster] getName]]} {
+    set kind [expr {[regional_gate $inst] ? "gated" : "bank"}]
   }
   set entry [lindex $tap_sinks $nearest]
   dict lappend entry $kind $iterm
@@ -168,7 +175,7 @@ foreach iterm $sinks {
 # A clock gate stands right after the end of its line.
 set index 0
 foreach tap $taps tap_x $pin_x entry $tap_sinks {
-  foreach kind {gated local} y [list [lindex $row_ys end-1] [lindex $row_ys end-2]] {
+  foreach kind {gated local bank} y [list [lindex $row_ys end-1] [lindex $row_ys end-2] [lindex $row_ys end-4]] {
     set members [dict get $entry $kind]
     if {[llength $members] == 0} {
       continue
