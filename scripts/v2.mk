@@ -31,8 +31,8 @@ ifeq ($(V2_LAYOUT),1)
   # of the ungated branches, which sg13g2_buf_8 and sg13g2_buf_4 drove before.
   export CTS_BUFFER_ARGS := -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_2
 
-  # The regional gates are the partition and pair gates and the counter groups' gates. The top's lines
-  # put the other gates of 2.0, which gate banks, beside the ungated registers.
+  # The regional gates are the partition and pair gates and the counter groups' gates. Each other gate
+  # of 2.0 gates a bank of registers, and at the top it gets a delay line of its own.
   export REGIONAL_GATES := *u_clock_gate.u_cell *u_group.u_gate.u_cell
 
   # Power recovery on the routed layout, between the ECO round and the final files
