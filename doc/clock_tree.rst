@@ -308,3 +308,97 @@ the partition's clock latency (written with the built tree propagated). A view
 timed with ideal clocks makes the top's registers appear 1.9 ns late against
 the partitions, which turns into false setup and hold misses of that size and
 over a thousand hold buffers.
+
+Version 2.0
+-----------
+
+Version 2.0 lays both levels out again from synthesis (``make v2-partition
+v2-top``), and its trees are built for power. The H, the lines and their
+balancing stay as above.
+
+In the partition, most of the tree's power goes into the leaves of the
+ungated branches, which toggle every cycle. In 1.3 the tree builder drove
+them with ``sg13g2_buf_8`` and ``sg13g2_buf_4``, although a leaf carries at
+most eight clock pins. Version 2.0 gives the builder ``sg13g2_buf_2`` for the
+leaves and ``sg13g2_buf_4`` and ``sg13g2_buf_8`` above them, with no
+``sg13g2_buf_16`` (``CTS_BUFFER_ARGS`` in ``scripts/v2.mk``). We chose the
+lists on one placement of the 1.3 RTL, each judged by the power estimate
+after the tree (``make power-estimate ESTIMATE_STAGE=4_cts``, the workload
+run at the typical corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffers given to the builder
+     - buffers built
+     - clock group (mW)
+     - partition (mW)
+     - clk_tdc registers, slow (ns)
+     - worst clock pin slew, typical (ps)
+   * - the 1.3 setting (the libraries' choice)
+     - 307 ``buf_8``, 340 ``buf_4``, 195 ``inv_4``, 40 ``buf_16`` and others
+     - 4.73
+     - 15.25
+     - 2.001 .. 2.113
+     - 78.7
+   * - ``buf_2`` to ``buf_16``
+     - 662 ``buf_4``, 137 ``buf_8``, 71 ``buf_16``, 30 ``buf_2``
+     - 4.49
+     - 14.98
+     - 1.939 .. 2.042
+     - not read
+   * - ``buf_1`` leaves, ``buf_1`` to ``buf_16``
+     - 1,278 ``buf_1``, 197 ``buf_8`` and others
+     - 4.34
+     - 14.74
+     - 2.184 .. 2.293
+     - 132.8
+   * - ``buf_2`` leaves, ``buf_2`` to ``buf_16``
+     - 806 ``buf_2``, 136 ``buf_8``, 34 ``buf_16``
+     - 3.95
+     - 14.35
+     - 1.981 .. 2.097
+     - 113.2
+   * - ``buf_2`` leaves, ``buf_2`` to ``buf_8`` (2.0)
+     - 843 ``buf_2``, 166 ``buf_8``, 14 ``buf_4``
+     - 3.74
+     - 14.16
+     - 2.106 .. 2.216
+     - 102.3
+   * - ``buf_2`` leaves, ``buf_2`` and ``buf_4``
+     - 967 ``buf_2``, 159 ``buf_4``
+     - 3.62
+     - 14.03
+     - 2.603 .. 2.755
+     - 102.1
+
+A ``buf_1`` cannot drive eight pins within the slew that the builder aims
+at, so it takes smaller clusters and more leaves, and the tree costs more.
+Leaving out ``sg13g2_buf_8`` as well saves another 0.13 mW but adds 0.5 ns
+of latency, which the top's lines and the port windows would have to follow,
+so we stopped at ``sg13g2_buf_8``. The routed 2.0 partition on the 1.3 RTL has
+its clk_tdc registers at 2.055 to 2.334 ns behind its pin at the slow corner
+and 0.834 to 0.958 ns at the fast one (2.054 to 2.291 ns and 0.858 to
+0.965 ns in 1.3, on the flow's extraction), and the partition's register
+mean that the top's lines aim at is 2.008 ns (1.965 ns in 1.3).
+
+At the top, the 2.0 RTL adds clock gates below the trunk's taps and below
+the muxes: the counter groups' column gates behind each group's gate, the
+lane buffers' gates on ``clk_ser`` and the ring's snapshot gate on
+``clk_tdc``. Each gate's output net is handed to the tree builder, and these
+trees are built in a first call, so that the trees above them, built in a
+second call, take the delay behind each gate into account. Built in one
+call, the lanes' ``clk_ser`` registers spread over 1.35 ns. A gate that is no
+regional gate (``REGIONAL_GATES`` names the partition, pair and counter group
+gates) gates a bank and gets a delay line of its own from its tap, which the
+tree stage sets like the others. On the counter group's line the ring's
+snapshot bank came 0.5 ns before the aim, and beside the ungated registers
+0.75 ns after it.
+
+The 2.0 plan is ``flow/clock_plan_2.0.csv``. Its regions are those of 1.3,
+and its slow figures are the region means of the routed 2.0 block, in flat
+timing on the flow's own extraction. ``make v2-clock-plan`` writes the fast
+figures, and ``make v2-clock-targets`` checks the block against the plan
+(``V2_TARGETS_FROM=flow`` before the sign-off runs of 2.0 exist). When the 2.0
+RTL with its bank gates is built, the slow figures must be taken again from
+that block, with rows for the new gate levels.

@@ -857,6 +857,14 @@ The spine clusters stand where no more than five cells with less than
 0.15 ns of setup slack at the slow corner lie within 130 um, so that their
 tie wires stay clear of the top's critical paths.
 
+Version 2.0 is laid out again from synthesis, and its flow sets the
+clusters down right after the first global placement, at the same aim
+points, and fixes them before the rest of the cells are placed again. The
+partition gets a second read-side cluster, p14 at (450, 150) um, where the
+read side's logic begins at the west end of the read band, about 400 um from
+p11 (``flow/spare/eoc_partition_2.0.clusters.tsv``). The top keeps its 17
+clusters.
+
 Reach
 ~~~~~
 

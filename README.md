@@ -116,8 +116,15 @@ SG13G2 PDK in `$PDK_ROOT`.
     make views LEVEL=eoc_top
     make targets                       # flat timing, clock, Gray, IR, floorplan, spare and latency targets
     make metal-views metal-equivalence # the 1.3 fix on the 1.2 layouts, and its proof
+    make v2-views v2-equivalence       # version 2.0 at both levels from synthesis, and its proof
+    make v2-checks v2-power            # 2.0's floorplan, spare and pin checks, and power estimates of its partition
     python3 tests/unit/run_units.py    # unit testbenches
     make ci                            # the landing checks
+
+Version 2.0, the function of 1.3 laid out again from synthesis for power,
+is built by its own targets on the main stages, in `build/v2.0`. Its first
+run, on the 1.3 RTL, is recorded in the run record "Both levels: version 2.0
+laid out for power (v01)".
 
 The flow keeps six threads for synthesis and place and route whatever
 `THREADS` says, since its results repeat exactly only at one count.
