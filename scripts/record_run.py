@@ -14,6 +14,7 @@ STAGES = {
     "grt": ("5_1_grt.metrics", "grt.log"),
     "route": ("5_2_route.metrics", None),
     "eco": ("5_3_eco.metrics", None),
+    "power": ("5_4_power.metrics", None),
 }
 
 COLUMNS = ["run", "date", "level", "stage", "wns_ns", "tns_ns", "wns_clk_tdc_ns", "wns_clk_ser_ns",
