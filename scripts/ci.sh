@@ -84,6 +84,7 @@ function_lane() {
   step antenna-cases 5 bash tests/cases/antenna/run_cases.sh
   step eco-cases 5 python3 tests/cases/eco/run_cases.py
   step spare-cases 5 python3 tests/cases/spares/run_cases.py
+  step pin-cases 5 python3 tests/cases/pins/run_cases.py
   until [ -e "$out/partition-routed" ] || [ $SECONDS -ge $deadline ]; do sleep 5; done
   step partition-early 30 signoff run signoff/eoc_partition.toml --early build/eoc_partition/3_place.def -j "$half" \
     --out "$out/partition-early"
