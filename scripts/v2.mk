@@ -2,7 +2,11 @@
 #   make v2-partition v2-top     both levels from synthesis to the final DEF and netlist
 #   make v2-views                GDS, abstract, timing views and parasitics of both levels
 #   make v2-equivalence          each routed netlist against the 2.0 RTL
+#   make v2-checks               floorplan and spare rules, and the pins and outline of 1.3
+#   make v2-slack                slack of every stage at both corners
 #   make v2-power                power estimates of the partition at placement, after the tree and routed
+#   make v2-power-reference      the same estimate on the routed 1.3 partition
+#   make v2-clock-targets        insertion delay, skew, regions against the 2.0 plan, gated share
 #   make v2-picture              pictures of both routed levels with their spare clusters
 # The targets run the main stages on build/v2.0 with V2_LAYOUT=1, which turns on the settings below.
 
