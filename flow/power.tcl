@@ -32,8 +32,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend kept [$inst getName]
   }
 }
-set_dont_touch [get_cells [lsort -unique $kept]]
-puts "power: [llength [lsort -unique $kept]] clock and spare cells kept"
+set kept [lsort -unique $kept]
+set marked [lmap name $kept {expr {[[[ord::get_db_block] findInst $name] isDoNotTouch] ? [continue] : $name}}]
+set_dont_touch [get_cells $kept]
+puts "power: [llength $kept] clock and spare cells kept"
 
 # paths near their margins
 # The recovery's setup margin is the slack that it leaves every end, and it gives away all above it
@@ -61,6 +63,7 @@ foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
   }
 }
 set guarded [lsort -unique $guarded]
+lappend marked {*}[lmap name $guarded {expr {[[[ord::get_db_block] findInst $name] isDoNotTouch] ? [continue] : $name}}]
 set_dont_touch [get_cells $guarded]
 puts "power: [llength $guarded] cells on paths near their margins kept"
 
@@ -74,13 +77,17 @@ repair_timing -recover_power 100 -setup_margin 0.02
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.05 -hold_missed_only
 
+# The marks go again, so that the saved layout carries only the spares' own
+unset_dont_touch [get_cells [lsort -unique $marked]]
+
 # Every cell that kept its size keeps its place, so that only the resized cells and their nets move
-set changes [cell_changes $start]
-set states [lock_start_cells [dict remove $start {*}[dict get $changes resized]]]
+set resized [dict get [cell_changes $start] resized]
+set states [lock_start_cells [dict remove $start {*}$resized]]
 detailed_placement
 unlock_start_cells $states
 check_placement -verbose -report_file_name $::env(REPORTS_DIR)/5_4_power.check_placement.rpt
 unroute_touched $before
+set changes [cell_changes $start]
 set figures [open $::env(REPORTS_DIR)/5_4_power.cells.rpt w]
 foreach kind {resized added removed moved} {
   puts $figures "$kind [llength [dict get $changes $kind]]"
