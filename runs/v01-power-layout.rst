@@ -172,6 +172,10 @@ at the slow corner. Sign-off reads both levels with more slack:
 
 Electrical passes at both levels (19 of 19 items each).
 
+A second build of 2.0 from the sources in a new folder (``make v2-views
+V2_DIR=build/v2.0-fresh``) took 4 min 33 s for both levels and gave final DEFs
+byte for byte equal to these.
+
 The shared scripts change nothing for 1.0 to 1.3: the 1.0 partition and the
 1.0 top, rebuilt from synthesis in this build with ``make finish``, have
 final DEFs byte for byte equal to those of release r1.3.
@@ -306,3 +310,9 @@ What stays open
 - The top's flow reads -0.043 ns of setup after the power stage where
   sign-off reads +0.0189 ns. The stage has no check of its own against
   sign-off's margins; ``signoff run --only slack`` stood in for it here.
+- The top's reset to the partitions is close at sign-off. Guarding the paths
+  within 0.3 ns of setup instead of 0.1 ns changed the partition (its
+  sign-off setup fell to +0.0115 ns), and the top built on its views ended
+  the ECO round at -0.068 ns in the flow and missed sign-off by 0.0141 ns from
+  ``u_tdc_reset_sync.stage2`` to ``g_partition[1].u_partition/rst_tdc_n``.
+  That setting was taken back; the figures above are those of 0.1 ns.
