@@ -199,3 +199,54 @@ v2-clock-targets:
 # The fast corner's figures of the 2.0 plan, from its slow ones through the cells of each region's clock path
 v2-clock-plan:
 	@$(MAKE) --no-print-directory clock-plan $(V2_TARGETS)
+
+# Block power: the final netlists of both levels run the workload run once, the top's own cells are
+# estimated with the top's nets, and the partition's layout once for each of its four instances with that
+# instance's nets. The partitions' views carry no power, so the top's own figure leaves them out. Sign-off
+# counts each partition as its own run's figure, that of instance 0, so the block is given both ways:
+# the top with four times partition 0, and the top with the four instances. BLOCK_TOP and BLOCK_PARTITION
+# name the levels' build folders, BLOCK_DESIGN the top's design file and BLOCK_OUT the estimate's folder.
+BLOCK_FIGURES = $(foreach name,top partition0 partition1 partition2 partition3,$(BLOCK_OUT)/$(name).metrics)
+.PHONY: power-block v2-power-block v2-power-block-reference
+power-block:
+	@mkdir -p $(BLOCK_OUT)
+	@$(STAGE) block-sim --dir $(BLOCK_OUT) \
+	  --inputs $(BLOCK_TOP)/6_final.v $(BLOCK_PARTITION)/6_final.v $(BLOCK_DESIGN) scripts/power_sim.py tools/sim.py \
+	    tools/power_sim.f $$(find $(dir $(BLOCK_DESIGN)) -name '*.sv' | sort) \
+	  --outputs $(BLOCK_OUT)/block.saif \
+	  -- $(PYTHON) scripts/power_sim.py --design $(BLOCK_DESIGN) --netlist $(BLOCK_TOP)/6_final.v \
+	    --netlist $(BLOCK_PARTITION)/6_final.v --scope dut --saif $(BLOCK_OUT)/block.saif --log $(BLOCK_OUT)/block.sim.log
+	@$(STAGE) block-top --dir $(BLOCK_OUT) \
+	  --inputs $(BLOCK_TOP)/6_final.def $(BLOCK_TOP)/6_final_typ.spef $(BLOCK_OUT)/block.saif scripts/power_estimate.tcl \
+	    constraints/eoc_top.func.sdc \
+	  --outputs $(BLOCK_OUT)/top.metrics \
+	  -- $(MAKE) --no-print-directory power-block-level LEVEL=eoc_top PARTITION_BUILD=$(BLOCK_PARTITION) \
+	    BLOCK_LEVEL_BUILD=$(BLOCK_TOP) BLOCK_SCOPE=eoc_tb.dut BLOCK_NAME=top
+	@for index in 0 1 2 3; do \
+	  $(STAGE) block-partition$$index --dir $(BLOCK_OUT) \
+	    --inputs $(BLOCK_PARTITION)/6_final.def $(BLOCK_PARTITION)/6_final_typ.spef $(BLOCK_OUT)/block.saif \
+	      scripts/power_estimate.tcl constraints/eoc_partition.func.sdc \
+	    --outputs $(BLOCK_OUT)/partition$$index.metrics \
+	    -- $(MAKE) --no-print-directory power-block-level LEVEL=eoc_partition BLOCK_LEVEL_BUILD=$(BLOCK_PARTITION) \
+	      "BLOCK_SCOPE=eoc_tb.dut.g_partition[$$index].u_partition" BLOCK_NAME=partition$$index || exit 1; done
+	@awk '$$1 ~ /_mw$$/ { all[$$1] += $$2; if (FILENAME ~ /top/) own[$$1] = $$2; if (FILENAME ~ /partition0/) first[$$1] = $$2 } \
+	  END { printf "%-24s %10s %10s %16s %16s\n", "figure (mW)", "top", "partition0", "top+4*partition0", "top+partitions"; \
+	    for (name in all) printf "%-24s %10.3f %10.3f %16.3f %16.3f\n", name, own[name], first[name], \
+	      own[name] + 4 * first[name], all[name] }' $(BLOCK_FIGURES) | sort | tee $(BLOCK_OUT)/block.metrics
+
+.PHONY: power-block-level
+power-block-level:
+	ESTIMATE_DEF=$(BLOCK_LEVEL_BUILD)/6_final.def ESTIMATE_SAIF=$(BLOCK_OUT)/block.saif \
+	ESTIMATE_SPEF=$(BLOCK_LEVEL_BUILD)/6_final_typ.spef ESTIMATE_TREE=1 ESTIMATE_SDC=constraints/$(LEVEL).func.sdc \
+	ESTIMATE_SCOPE="$(BLOCK_SCOPE)" ESTIMATE_REPORT=$(BLOCK_OUT)/$(BLOCK_NAME) $(TIMER_CMD) scripts/power_estimate.tcl
+
+v2-power-block: v2-views
+	@$(MAKE) --no-print-directory power-block BLOCK_TOP=$(V2_TOP) BLOCK_PARTITION=$(V2_PARTITION) \
+	  BLOCK_DESIGN=$(V2_SRC)/design.json BLOCK_OUT=$(V2_DIR)/block-estimate
+
+# The same on the 1.3 block, to set against sign-off's figure of run top-1.3 (75.04 mW); V2_REFERENCE_TOP
+# names the 1.3 top's build folder
+V2_REFERENCE_TOP ?= $(METAL_TOP)
+v2-power-block-reference: metal-src
+	@$(MAKE) --no-print-directory power-block BLOCK_TOP=$(V2_REFERENCE_TOP) BLOCK_PARTITION=$(V2_REFERENCE_BUILD) \
+	  BLOCK_DESIGN=$(METAL_SRC)/design.json BLOCK_OUT=$(V2_DIR)/block-estimate-1.3
