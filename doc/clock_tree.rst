@@ -337,44 +337,44 @@ run at the typical corner):
      - worst clock pin slew, typical (ps)
    * - the 1.3 setting (the libraries' choice)
      - 307 ``buf_8``, 340 ``buf_4``, 195 ``inv_4``, 40 ``buf_16`` and others
-     - 4.73
+     - 4.75
      - 15.25
      - 2.001 .. 2.113
-     - 78.7
+     - 62.6
    * - ``buf_2`` to ``buf_16``
      - 662 ``buf_4``, 137 ``buf_8``, 71 ``buf_16``, 30 ``buf_2``
-     - 4.49
+     - 4.51
      - 14.98
      - 1.939 .. 2.042
-     - not read
+     - 76.0
    * - ``buf_1`` leaves, ``buf_1`` to ``buf_16``
      - 1,278 ``buf_1``, 197 ``buf_8`` and others
-     - 4.34
+     - 4.36
      - 14.74
      - 2.184 .. 2.293
      - 132.8
    * - ``buf_2`` leaves, ``buf_2`` to ``buf_16``
      - 806 ``buf_2``, 136 ``buf_8``, 34 ``buf_16``
-     - 3.95
+     - 3.97
      - 14.35
      - 1.981 .. 2.097
      - 113.2
    * - ``buf_2`` leaves, ``buf_2`` to ``buf_8`` (2.0)
      - 843 ``buf_2``, 166 ``buf_8``, 14 ``buf_4``
-     - 3.74
+     - 3.76
      - 14.16
      - 2.106 .. 2.216
      - 102.3
    * - ``buf_2`` leaves, ``buf_2`` and ``buf_4``
      - 967 ``buf_2``, 159 ``buf_4``
-     - 3.62
-     - 14.03
+     - 3.63
+     - 14.04
      - 2.603 .. 2.755
      - 102.1
 
 A ``buf_1`` cannot drive eight pins within the slew that the builder aims
 at, so it takes smaller clusters and more leaves, and the tree costs more.
-Leaving out ``sg13g2_buf_8`` as well saves another 0.13 mW but adds 0.5 ns
+Leaving out ``sg13g2_buf_8`` as well saves another 0.12 mW but adds 0.5 ns
 of latency, which the top's lines and the port windows would have to follow,
 so we stopped at ``sg13g2_buf_8``. The routed 2.0 partition on the 1.3 RTL has
 its clk_tdc registers at 2.055 to 2.334 ns behind its pin at the slow corner

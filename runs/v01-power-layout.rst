@@ -20,37 +20,53 @@ with ``sg13g2_buf_8`` and ``sg13g2_buf_4`` for at most eight pins. We judged
 six buffer lists on one placement with the power estimate after the tree
 (table in the clock tree document, section Version 2.0) and kept
 ``sg13g2_buf_2`` leaves with ``sg13g2_buf_4`` and ``sg13g2_buf_8`` above them:
-the clock group fell from 4.73 to 3.74 mW for 0.1 ns more latency.
+the clock group fell from 4.75 to 3.76 mW for 0.1 ns more latency.
 
 The power estimate runs the testbench's workload run on the stage's netlist
 and reads the activity in OpenROAD. laypnr's own power report gave a scan
 flop 3.36 uW where sign-off gives 5.05 uW, and the simulator's activity file
 names nets, which ``read_saif`` does not match beyond the ports, so the
-estimate sets each net's rate and duty on its pins. On the routed 1.3
-partition it reads 15.63 mW against sign-off's 15.46 mW (``make
-v2-power-reference``):
+estimate sets each net's rate and duty on its pins. The timer also leaves
+the nets behind a macro's clocked outputs without activity, so the macros'
+views are read with those arcs taken as combinational. On the routed 1.3
+partition the estimate reads 15.63 mW against sign-off's 15.46 mW (``make
+v2-power-reference``), and on the 1.3 block 75.89 mW against 75.04 mW
+(``make v2-power-block-reference``, the top's own cells with four times the
+partition's figure, as sign-off counts it):
 
 .. list-table::
    :header-rows: 1
 
    * - group (mW)
-     - estimate
-     - sign-off, partition-1.3
+     - partition, estimate
+     - partition-1.3
+     - top, estimate
+     - top-1.3
    * - clock
-     - 4.540
+     - 4.517
      - 4.356
+     - 3.387
+     - 3.189
    * - sequential
      - 9.571
      - 9.594
+     - 4.716
+     - 4.712
    * - combinational
-     - 1.505
+     - 1.529
      - 1.496
+     - 5.260
+     - 5.292
    * - macro
      - 0.015
      - 0.015
+     - (partitions) 62.528
+     - (partitions) 61.844
    * - total
-     - 15.631
+     - 15.632
      - 15.461
+     - 75.891
+     - 75.037
 
 The first power recovery (``repair_timing -recover_power 100 -setup_margin
 0.02``) resized 1,286 cells, moved others to make room and rerouted 2,341
@@ -224,7 +240,8 @@ same 1,588 and 5,337 pins. ``make v2-equivalence`` found both routed netlists
 equivalent to the RTL.
 
 Power estimates of the partition, in mW at the typical corner on the
-workload run. At placement the clocks are ideal and there is no tree:
+workload run. At placement the clocks are ideal, there is no tree, and the
+clock gates and muxes count as combinational:
 
 .. list-table::
    :header-rows: 1
@@ -235,35 +252,39 @@ workload run. At placement the clocks are ideal and there is no tree:
      - combinational
      - total
    * - 3_place
-     - 0.750
+     - 0
      - 7.409
-     - 1.256
-     - 9.43
+     - 2.000
+     - 9.42
    * - 4_cts
-     - 3.744
+     - 3.755
      - 9.098
-     - 1.301
+     - 1.288
      - 14.16
    * - 5_3_eco
-     - 3.482
+     - 3.495
      - 9.135
-     - 1.721
+     - 1.708
      - 14.35
    * - 5_4_power
-     - 3.485
+     - 3.499
      - 9.129
-     - 1.696
+     - 1.683
      - 14.33
    * - 1.3, routed (reference)
-     - 4.540
+     - 4.517
      - 9.571
-     - 1.505
+     - 1.529
      - 15.63
 
 The estimate after the tree came within 1.3 % of the routed one. The power
 stage saved 0.03 mW. On the 1.3 RTL the partition is 1.3 mW under 1.3, about
 14.2 mW on sign-off's scale, above the goal of 13.9 mW, which counts on the
-RTL's bank gates.
+RTL's bank gates. The block (``make v2-power-block``) is 70.18 mW, the top's
+own cells 12.88 mW of it, about 69.4 mW on sign-off's scale against the goal
+of 67.5 mW. Counted with each partition's own activity instead, the hot-spot
+partitions 1 and 2 take about 21.7 mW each, and the block 84.90 mW (91.57 mW
+for 1.3).
 
 With the 2.0 RTL patch
 ----------------------
@@ -277,6 +298,8 @@ The trial build of the 2.0 RTL patch (35 clock gates in the partition):
      - trial
    * - partition estimate at 4_cts / 5_3_eco / final (mW)
      - 10.18 / 10.49 / 10.48
+   * - block estimate, as sign-off counts it (mW)
+     - 54.03, the top's own cells 12.09
    * - utilization, partition
      - 59.2 %
    * - partition sign-off slack, setup / hold, before the power stage
@@ -297,8 +320,7 @@ The trial build of the 2.0 RTL patch (35 clock gates in the partition):
 What stays open
 ---------------
 
-- The power of the top and the block is not estimated: the estimate covers
-  the partition only, and the 2.0 figures of both levels need sign-off's
+- The 2.0 power figures of both levels are estimates; they need sign-off's
   whole runs.
 - With the 2.0 RTL, the partition's hold at sign-off is 0.019 ns under the
   1.3 margin (the Gray outputs at the fast corner), its own timing model
