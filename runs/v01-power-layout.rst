@@ -23,7 +23,7 @@ six buffer lists on one placement with the power estimate after the tree
 the clock group fell from 4.75 to 3.76 mW for 0.1 ns more latency.
 
 The power estimate runs the testbench's workload run on the stage's netlist
-and reads the activity in OpenROAD. laypnr's own power report gave a scan
+and reads the activity in OpenROAD. The place-and-route tool's own power report gave a scan
 flop 3.36 uW where sign-off gives 5.05 uW, and the simulator's activity file
 names nets, which ``read_saif`` does not match beyond the ports, so the
 estimate sets each net's rate and duty on its pins. The timer also leaves
