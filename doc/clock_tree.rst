@@ -393,7 +393,7 @@ regional gate (``REGIONAL_GATES`` names the partition, pair and counter group
 gates) gates a bank and gets a delay line of its own from its tap, which the
 tree stage sets like the others. On the counter group's line the ring's
 snapshot bank came 0.5 ns before the aim, and beside the ungated registers
-0.75 ns after it.
+0.77 ns after it.
 
 The 2.0 plan is ``flow/clock_plan_2.0.csv``. Its regions are those of 1.3,
 and its slow figures are the region means of the routed 2.0 block, in flat
