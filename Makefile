@@ -16,6 +16,7 @@ include scripts/eco.mk
 include scripts/eco_top.mk
 include scripts/spare.mk
 include scripts/metal.mk
+include scripts/power_formal.mk
 
 PYTHON ?= python3
 STAGE  := $(PYTHON) scripts/stage.py
