@@ -312,7 +312,7 @@ diff -ruN a/rtl/eoc_pair.sv b/rtl/eoc_pair.sv
      if (!rst_n) begin
        mark_pointer <= 9'd0;
      end else if (!ser_running) begin
-@@ -290,23 +308,43 @@
+@@ -290,23 +308,45 @@
  
    always_ff @(posedge ser_clk or negedge ser_rst_n) begin
      if (!ser_rst_n) begin
@@ -326,9 +326,11 @@ diff -ruN a/rtl/eoc_pair.sv b/rtl/eoc_pair.sv
 +
 +  // Without a read these registers change only when the write pointer seen
 +  // here moves, which shows as available differing from occupancy_kept, or
-+  // just after a flush, the one time occupancy_taken equals occupancy_kept.
++  // just after a flush, when occupancy_taken is not occupancy_kept - 1. The
++  // Gray term never holds after reset; it makes the enable cover every change
++  // from any state, which the equivalence check needs.
 +  assign pointer_open = !tdc_running || read_last || available != occupancy_kept ||
-+                        occupancy_taken == occupancy_kept;
++                        occupancy_taken != occupancy_kept - 9'd1 || read_gray != binary_to_gray(read_pointer);
 +
 +  eoc_clock_gate u_pointer_gate (
 +    .clk         (ser_clk),
@@ -359,7 +361,7 @@ diff -ruN a/rtl/eoc_pair.sv b/rtl/eoc_pair.sv
      end
    end
  
-@@ -320,7 +358,16 @@
+@@ -320,7 +360,16 @@
  
    assign mark_ahead = words_ahead(mark_pointer, read_position);
  
@@ -580,14 +582,15 @@ diff -ruN a/rtl/eoc_read_side.sv b/rtl/eoc_read_side.sv
      if (!rst_n) begin
        for (int f = 0; f < PAIRS; f++) begin
          passed[f] <= 4'd0;
-@@ -339,7 +367,18 @@
+@@ -339,7 +367,19 @@
      .read_data  (walk_read_data)
    );
  
 -  always_ff @(posedge clk or negedge rst_n) begin
 +  // The walk registers and the clearing count change only while clearing,
-+  // while a ring write or copy is under way and in the cycle after it.
-+  assign write_open = clearing || ser_write_valid || state != IDLE || wait_count != 5'd0;
++  // while a ring write or copy is under way and in the cycle after it, and
++  // ser_write_done only while set.
++  assign write_open = clearing || ser_write_valid || state != IDLE || wait_count != 5'd0 || ser_write_done;
 +
 +  eoc_clock_gate u_write_gate (
 +    .clk         (clk),
@@ -600,7 +603,7 @@ diff -ruN a/rtl/eoc_read_side.sv b/rtl/eoc_read_side.sv
      if (!rst_n) begin
        clearing      <= 1'b1;
        clear_address <= 8'd0;
-@@ -360,7 +399,7 @@
+@@ -360,7 +400,7 @@
    // and loads it into walk_copy on the next edge, with the done.
    assign steal = state == WALK && wait_count == 5'(STEAL_WAIT);
  
@@ -609,7 +612,7 @@ diff -ruN a/rtl/eoc_read_side.sv b/rtl/eoc_read_side.sv
      if (!rst_n) begin
        state          <= IDLE;
        wait_count     <= 5'd0;
-@@ -411,16 +450,12 @@
+@@ -411,16 +451,12 @@
    // the word moves on into rd_word.
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -627,7 +630,7 @@ diff -ruN a/rtl/eoc_read_side.sv b/rtl/eoc_read_side.sv
        end
        if (load) begin
          skid_read <= skid_read == 2'(SKID_DEPTH - 1) ? 2'd0 : skid_read + 2'd1;
-@@ -429,6 +464,26 @@
+@@ -429,6 +465,26 @@
      end
    end
  
@@ -654,7 +657,7 @@ diff -ruN a/rtl/eoc_read_side.sv b/rtl/eoc_read_side.sv
    // Walk correction into rd_word
    assign head = skid[skid_read];
    assign corrected = head[32:16] - {1'b0, head[15:0]};
-@@ -438,17 +493,43 @@
+@@ -438,17 +494,43 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        rd_valid <= 1'b0;
@@ -916,7 +919,7 @@ diff -ruN a/rtl/eoc_tdc_registers.sv b/rtl/eoc_tdc_registers.sv
    assign split_value = write_data[5:0] > 6'd32 ? 6'd32 : write_data[5:0];
  
    // Write sequence
-+  assign active = write_valid || state != IDLE;
++  assign active = write_valid || state != IDLE || write_done;
 +
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
