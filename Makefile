@@ -17,6 +17,7 @@ include scripts/eco_top.mk
 include scripts/spare.mk
 include scripts/metal.mk
 include scripts/v2.mk
+include scripts/power_formal.mk
 
 PYTHON ?= python3
 STAGE  := $(PYTHON) scripts/stage.py
