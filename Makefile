@@ -193,10 +193,11 @@ abstract: finish
 include scripts/views.mk
 
 # Both levels of version 1.0 from a clean checkout to GDS and their full sign-off runs, the ECO of version 1.1
-# on them and its sign-off runs, the spare stage of version 1.2 on those and its sign-off runs, the metal fix
-# of version 1.3 on the 1.2 partition and its sign-off runs, then on 1.3, the delivered block: the standalone
-# constraints checked against sign-off, the project's own target scripts, the spare check, the gate-level
-# checks, the formal proofs and the strict antenna deck
+# on them and its sign-off runs, the spare stage of version 1.2 on those and its sign-off runs, and the metal
+# fix of version 1.3 on the 1.2 partition and its sign-off runs. Then version 2.0, the delivered block, from
+# synthesis: its sign-off runs, the proofs of its gates and its equivalence with 1.3, the standalone
+# constraints checked against sign-off, the project's own target scripts, the spare, pin and floorplan
+# checks, the gate-level checks, the formal proofs and the strict antenna deck.
 # SIGNOFF_FLAGS=--release judges every configuration by the release bars (make release)
 SIGNOFF_FLAGS ?=
 .PHONY: signoff release
@@ -211,22 +212,37 @@ signoff:
 	$(MAKE) eco-top-views
 	signoff run signoff/eoc_top_1.1.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/top-1.1
 	$(MAKE) spare-views spare-equivalence
+	$(PYTHON) $(SPARE_SRC)/tests/unit/run_units.py --jobs 4
+	cd $(SPARE_SRC) && $(PYTHON) -m unittest tests/model/test_model.py
+	$(MAKE) spare-targets PARTITION_DEF=$(SPARE_PARTITION)/6_final.def TOP_DEF=$(SPARE_TOP)/6_final.def \
+	  PARTITION_LEF=$(SPARE_PARTITION)/eoc_partition.lef SPARES_USED=
+	$(PYTHON) scripts/check_floorplan.py $(SPARE_PARTITION)/6_final.def --settings flow/lib/design.tcl --pending signoff/pending
 	signoff run signoff/eoc_partition_1.2.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/partition-1.2
 	signoff run signoff/eoc_top_1.2.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/top-1.2
-	$(MAKE) metal-views metal-equivalence
+	$(MAKE) metal-prove metal-views metal-equivalence
+	$(PYTHON) $(METAL_SRC)/tests/unit/run_units.py --jobs 4
+	cd $(METAL_SRC) && $(PYTHON) -m unittest tests/model/test_model.py
+	$(MAKE) spare-targets PARTITION_DEF=$(METAL_PARTITION)/6_final.def TOP_DEF=$(METAL_TOP)/6_final.def \
+	  PARTITION_LEF=$(METAL_PARTITION)/eoc_partition.lef SPARES_USED=flow/metal/eoc_partition.fix.tsv \
+	  SPARES_REACH=build/targets-1.3/eoc_partition.spare_reach.tsv
+	$(PYTHON) scripts/check_floorplan.py $(METAL_PARTITION)/6_final.def --settings flow/lib/design.tcl --pending signoff/pending
 	signoff run signoff/eoc_partition_1.3.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/partition-1.3
 	signoff run signoff/eoc_top_1.3.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/top-1.3
+	$(MAKE) v2-views v2-equivalence power-formal power-equivalence
+	signoff run signoff/eoc_partition_2.0.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/partition-2.0
+	signoff run signoff/eoc_top_2.0.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/top-2.0
+	$(MAKE) v2-checks
 	$(MAKE) views LEVEL=eoc_partition
 	$(MAKE) views LEVEL=eoc_top
-	$(MAKE) handoff LEVEL=eoc_partition
-	$(MAKE) handoff LEVEL=eoc_top
+	$(MAKE) handoff LEVEL=eoc_partition $(V2_TARGET_ARGS)
+	$(MAKE) handoff LEVEL=eoc_top $(V2_TARGET_ARGS)
 	$(MAKE) views-block
-	$(MAKE) targets
+	$(MAKE) v2-targets
 	$(MAKE) scan-check
 	$(MAKE) reset-check
-	$(MAKE) formal FORMAL_SOURCES=$(METAL_SRC)/formal FORMAL_DIR=build/formal-1.3
-	$(MAKE) antenna-strict ANTENNA_PARTITION_GDS=$(METAL_PARTITION)/eoc_partition.gds \
-	  ANTENNA_TOP_GDS=$(METAL_TOP)/eoc_top.gds ANTENNA_DIR=build/antenna-1.3
+	$(MAKE) formal FORMAL_SOURCES=$(V2_SRC)/formal FORMAL_DIR=build/formal-2.0
+	$(MAKE) antenna-strict ANTENNA_PARTITION_GDS=$(V2_PARTITION)/eoc_partition.gds \
+	  ANTENNA_TOP_GDS=$(V2_TOP)/eoc_top.gds ANTENNA_DIR=build/antenna-2.0
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
@@ -269,7 +285,7 @@ ci:
 # scan shift through every chain, and reset from all-X state
 .PHONY: scan-check reset-check
 scan-check:
-	$(PYTHON) scripts/check_gates.py scan --build-root $(METAL_DIR)
+	$(PYTHON) scripts/check_gates.py scan --build-root $(V2_DIR)
 
 reset-check:
-	$(PYTHON) scripts/check_gates.py reset --build-root $(METAL_DIR)
+	$(PYTHON) scripts/check_gates.py reset --build-root $(V2_DIR)

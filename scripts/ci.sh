@@ -59,26 +59,20 @@ floorplan_cases() {
 }
 export -f floorplan_cases
 
-# Two lanes share the cores. The first takes the function checks and then the partition's routed
-# layout, once the second has routed it; the second routes both levels and checks the top.
+# Two lanes share the cores. The first takes the function checks of version 2.0 and then its
+# partition's placed layout, once the second has routed it; the second routes both levels of 2.0
+# and checks them. Versions 1.0 to 1.3 are rebuilt by make signoff.
 function_lane() {
   step lock 5 signoff lock
-  step partition-function 60 signoff run signoff/eoc_partition.toml --only lock,design,bench,coverage,mutants -j "$half" \
-    --out "$out/partition-function"
-  step top-function 60 signoff run signoff/eoc_top.toml --only lock,design,bench,coverage,mutants -j "$half" \
+  step sources 5 make v2-src
+  step partition-function 60 signoff run signoff/eoc_partition_2.0.toml --only lock,design,bench,coverage,mutants \
+    -j "$half" --out "$out/partition-function"
+  step top-function 60 signoff run signoff/eoc_top_2.0.toml --only lock,design,bench,coverage,mutants -j "$half" \
     --out "$out/top-function"
-  step eco-sources 5 make eco-src
-  step units 10 python3 tests/unit/run_units.py --jobs "$half"
-  step spare-sources 5 make spare-src
-  step partition-1.2-bench 30 signoff run signoff/eoc_partition_1.2.toml --only lock,design,bench -j "$half" \
-    --out "$out/partition-1.2-bench"
-  step units-1.2 10 python3 build/spare/src/tests/unit/run_units.py --jobs "$half"
-  step model-1.2 5 bash -c "cd build/spare/src && python3 -m unittest tests/model/test_model.py"
-  step metal-sources 5 make metal-src
-  step partition-1.3-bench 30 signoff run signoff/eoc_partition_1.3.toml --only lock,design,bench -j "$half" \
-    --out "$out/partition-1.3-bench"
-  step units-1.3 10 python3 build/metal/src/tests/unit/run_units.py --jobs "$half"
-  step model-1.3 5 bash -c "cd build/metal/src && python3 -m unittest tests/model/test_model.py"
+  step units 10 python3 build/v2.0/src/tests/unit/run_units.py --jobs "$half"
+  step model 5 bash -c "cd build/v2.0/src && python3 -m unittest tests/model/test_model.py"
+  step power-formal 20 make power-formal
+  step power-equivalence 20 make power-equivalence
   step target-cases 15 python3 tests/targets/run_cases.py
   step stage-cases 5 bash tests/cases/stage/run_cases.sh
   step antenna-cases 5 bash tests/cases/antenna/run_cases.sh
@@ -86,41 +80,25 @@ function_lane() {
   step spare-cases 5 python3 tests/cases/spares/run_cases.py
   step pin-cases 5 python3 tests/cases/pins/run_cases.py
   until [ -e "$out/partition-routed" ] || [ $SECONDS -ge $deadline ]; do sleep 5; done
-  step partition-early 30 signoff run signoff/eoc_partition.toml --early build/eoc_partition/3_place.def -j "$half" \
-    --out "$out/partition-early"
-  step partition-floorplan 5 python3 scripts/check_floorplan.py build/eoc_partition/6_final.def \
-    --settings flow/lib/design.tcl --pending signoff/pending
-  step partition-equivalence 45 make equivalence LEVEL=eoc_partition THREADS="$half"
-  step eco 30 make eco-views eco-equivalence THREADS="$half"
-  touch "$out/eco-done"
+  step partition-early 30 signoff run signoff/eoc_partition_2.0.toml --early build/v2.0/eoc_partition/3_place.def \
+    -j "$half" --out "$out/partition-early"
 }
 
 layout_lane() {
   step floorplan-cases 5 bash -c floorplan_cases
-  step partition-route 60 make gds abstract LEVEL=eoc_partition THREADS="$half"
-  step partition-stage 5 python3 scripts/check_stage.py build/eoc_partition/reports/5_3_eco.metrics \
+  step partition-route 30 make v2-partition THREADS="$half"
+  step partition-stage 5 python3 scripts/check_stage.py build/v2.0/eoc_partition/reports/5_4_power.metrics \
     --design eoc_partition --pending signoff/pending
   touch "$out/partition-routed"
-  step top-route 60 make gds LEVEL=eoc_top THREADS="$half"
-  step top-stage 5 python3 scripts/check_stage.py build/eoc_top/reports/5_3_eco.metrics \
+  step top-route 30 make v2-top THREADS="$half"
+  step top-stage 5 python3 scripts/check_stage.py build/v2.0/eoc_top/reports/5_4_power.metrics \
     --design eoc_top --pending signoff/pending
-  step top-electrical 10 signoff run signoff/eoc_top.toml --only electrical -j "$half" --out "$out/top-electrical"
-  step top-early 30 signoff run signoff/eoc_top.toml --early build/eoc_top/3_place.def -j "$half" --out "$out/top-early"
-  step top-floorplan 5 python3 scripts/check_floorplan.py build/eoc_top/6_final.def \
-    --lef build/eoc_partition/eoc_partition.lef --settings flow/lib/design.tcl --pending signoff/pending
-  step top-equivalence 45 make equivalence LEVEL=eoc_top THREADS="$half"
-  until [ -e "$out/eco-done" ] || [ $SECONDS -ge $deadline ]; do sleep 5; done
-  step spare 30 make spare-views spare-equivalence THREADS="$half"
-  step spare-check 5 make spare-targets PARTITION_DEF=build/spare/eoc_partition/6_final.def \
-    TOP_DEF=build/spare/eoc_top/6_final.def PARTITION_LEF=build/spare/eoc_partition/eoc_partition.lef SPARES_USED=
-  step partition-1.2-floorplan 5 python3 scripts/check_floorplan.py build/spare/eoc_partition/6_final.def \
-    --settings flow/lib/design.tcl --pending signoff/pending
-  step metal 30 make metal-prove metal-views metal-equivalence THREADS="$half"
-  step metal-spare-check 5 make spare-targets PARTITION_DEF=build/metal/eoc_partition/6_final.def \
-    TOP_DEF=build/metal/eoc_top/6_final.def PARTITION_LEF=build/metal/eoc_partition/eoc_partition.lef \
-    SPARES_USED=flow/metal/eoc_partition.fix.tsv SPARES_REACH=$out/spare_reach.tsv
-  step partition-1.3-floorplan 5 python3 scripts/check_floorplan.py build/metal/eoc_partition/6_final.def \
-    --settings flow/lib/design.tcl --pending signoff/pending
+  step views 30 make v2-views THREADS="$half"
+  step top-electrical 10 signoff run signoff/eoc_top_2.0.toml --only electrical -j "$half" --out "$out/top-electrical"
+  step top-early 30 signoff run signoff/eoc_top_2.0.toml --early build/v2.0/eoc_top/3_place.def -j "$half" \
+    --out "$out/top-early"
+  step layout-checks 5 make v2-layout-checks
+  step equivalence 45 make v2-equivalence THREADS="$half"
 }
 
 function_lane &

@@ -100,9 +100,13 @@ floorplan-targets:
 SPARES_USED ?= flow/metal/eoc_partition.fix.tsv
 SPARES_REACH ?= $(TARGETS_DIR)/eoc_partition.spare_reach.tsv
 
+SPARE_CLUSTERS_PARTITION ?= flow/spare/eoc_partition.clusters.tsv
+SPARE_REGIONS ?=
+
 spare-targets:
 	@status=0; \
-	$(PYTHON) scripts/check_spares.py $(PARTITION_DEF) --clusters flow/spare/eoc_partition.clusters.tsv \
+	$(PYTHON) scripts/check_spares.py $(PARTITION_DEF) --clusters $(SPARE_CLUSTERS_PARTITION) \
+	  $(if $(SPARE_REGIONS),--regions "$(SPARE_REGIONS)") \
 	  $(if $(SPARES_USED),--used $(SPARES_USED) --reach-out $(SPARES_REACH)) || status=1; \
 	$(PYTHON) scripts/check_spares.py $(TOP_DEF) --clusters flow/spare/eoc_top.clusters.tsv --lef $(PARTITION_LEF) \
 	  || status=1; \

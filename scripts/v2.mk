@@ -91,8 +91,8 @@ v2-slack-level:
 
 # Floorplan and spare rules on the final layouts, and the pins and outline of 1.3 kept at both levels
 V2_REGIONS := column pairs=10,read side=2,ring node=2
-.PHONY: v2-checks
-v2-checks: v2-views
+.PHONY: v2-checks v2-layout-checks
+v2-layout-checks: v2-views
 	@status=0; \
 	$(PYTHON) scripts/check_floorplan.py $(V2_PARTITION)/6_final.def --settings flow/lib/design.tcl \
 	  --pending signoff/pending || status=1; \
@@ -102,6 +102,11 @@ v2-checks: v2-views
 	  --regions "$(V2_REGIONS)" || status=1; \
 	$(PYTHON) scripts/check_spares.py $(V2_TOP)/6_final.def --clusters $(FLOW_SPARE_CLUSTERS_eoc_top) \
 	  --lef $(V2_PARTITION)/eoc_partition.lef || status=1; \
+	exit $$status
+
+# The same with the pins and outline of 1.3, whose layouts make signoff builds first
+v2-checks: v2-layout-checks
+	@status=0; \
 	$(PYTHON) scripts/compare_pins.py $(METAL_PARTITION)/eoc_partition.lef $(V2_PARTITION)/eoc_partition.lef || status=1; \
 	$(PYTHON) scripts/compare_pins.py $(METAL_TOP)/eoc_top.lef $(V2_TOP)/eoc_top.lef || status=1; \
 	exit $$status
@@ -250,3 +255,10 @@ V2_REFERENCE_TOP ?= $(METAL_TOP)
 v2-power-block-reference: metal-src
 	@$(MAKE) --no-print-directory power-block BLOCK_TOP=$(V2_REFERENCE_TOP) BLOCK_PARTITION=$(V2_REFERENCE_BUILD) \
 	  BLOCK_DESIGN=$(METAL_SRC)/design.json BLOCK_OUT=$(V2_DIR)/block-estimate-1.3
+
+# Every own target of the delivered block on 2.0, from the sign-off runs partition-2.0 and top-2.0
+V2_TARGET_ARGS = $(V2_TARGETS) LATENCY_DESIGN=$(V2_SRC)/design.json SPARES_USED= \
+  SPARE_CLUSTERS_PARTITION=flow/spare/eoc_partition_2.0.clusters.tsv SPARE_REGIONS="$(V2_REGIONS)"
+.PHONY: v2-targets
+v2-targets:
+	@$(MAKE) --no-print-directory targets $(V2_TARGET_ARGS)

@@ -22,17 +22,16 @@ spef: finish
 	  -- sh -c '$(foreach corner,$(VIEW_CORNERS),EXTRACT_CORNER=$(corner) EXTRACT_RULES=$(RCX_RULES_$(corner)) \
 	    $(PNR_CMD) flow/extract.tcl || exit 1;)'
 
-# The views delivered are those of version 1.3, from the metal fix's folder of the level. The
-# spare cells stand where 1.2 put them, and the partition's fix table names those in use.
-VIEW_BUILD = $(METAL_DIR)/$(LEVEL)
-VIEW_MADE_BY_eoc_partition := metal-partition
-VIEW_MADE_BY_eoc_top := metal-top
-views: $(VIEW_MADE_BY_$(LEVEL))
+# The views delivered are those of version 2.0, from its build folder of the level. The spare list is
+# read from the final DEF: cell, master and place in um.
+VIEW_BUILD = $(V2_DIR)/$(LEVEL)
+views: v2-views
 	@mkdir -p $(VIEWS)
 	cp $(VIEW_BUILD)/$(LEVEL).gds $(VIEW_BUILD)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_BUILD)/$(LEVEL)_$(corner).lib) $(VIEWS)/
 	cp $(VIEW_BUILD)/6_final.v $(VIEWS)/$(LEVEL).v
-	cp $(SPARE_DIR)/$(LEVEL)/reports/spare_cells.tsv $(VIEWS)/$(LEVEL)_spares.tsv
-	$(if $(filter eoc_partition,$(LEVEL)),cp $(METAL_FIX) $(VIEWS)/eoc_partition_spares_used.tsv)
+	awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^ *- spare_/ {print $$2 "\t" $$3 "\t" $$7 / unit "\t" $$8 / unit}' \
+	  $(VIEW_BUILD)/6_final.def | sed '1i cell\tmaster\tx um\ty um' > $(VIEWS)/$(LEVEL)_spares.tsv
+	@test $$(wc -l < $(VIEWS)/$(LEVEL)_spares.tsv) -gt 100 || { echo "views: too few spares in $(VIEW_BUILD)/6_final.def"; exit 1; }
 	$(foreach corner,$(VIEW_CORNERS),cp $(VIEW_BUILD)/6_final_$(corner).spef $(VIEWS)/$(LEVEL)_$(corner).spef;)
 
 # The block as delivered: the top's GDS, which already holds the four partitions, its
@@ -45,8 +44,7 @@ views-block:
 	@mkdir -p $(BLOCK_VIEWS)
 	cp build/views/eoc_top/eoc_top.gds build/views/eoc_top/eoc_top.lef build/views/eoc_top/eoc_top_*.lib \
 	  build/views/eoc_top/eoc_top_*.spef build/views/eoc_partition/eoc_partition_*.spef $(BLOCK_SDCS) \
-	  build/views/eoc_top/eoc_top_spares.tsv build/views/eoc_partition/eoc_partition_spares.tsv \
-	  build/views/eoc_partition/eoc_partition_spares_used.tsv $(BLOCK_VIEWS)/
+	  build/views/eoc_top/eoc_top_spares.tsv build/views/eoc_partition/eoc_partition_spares.tsv $(BLOCK_VIEWS)/
 	cat build/views/eoc_top/eoc_top.v build/views/eoc_partition/eoc_partition.v > $(BLOCK_VIEWS)/eoc_top.v
 
 # Standalone constraints for the chip, one file for each mode and corner, and their check
@@ -69,10 +67,10 @@ HANDOFF_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRA
 HANDOFF_LEFS = $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS)
 # The partition's views are read but not made here: they come with the top's own build
 ifeq ($(LEVEL),eoc_top)
-  HANDOFF_LEFS += $(METAL_PARTITION)/eoc_partition.lef
-  HANDOFF_PARTITION_slow = $(METAL_PARTITION)/eoc_partition_slow.lib
-  HANDOFF_PARTITION_typ = $(METAL_PARTITION)/eoc_partition_typ.lib
-  HANDOFF_PARTITION_fast = $(METAL_PARTITION)/eoc_partition_fast.lib
+  HANDOFF_LEFS += $(V2_PARTITION)/eoc_partition.lef
+  HANDOFF_PARTITION_slow = $(V2_PARTITION)/eoc_partition_slow.lib
+  HANDOFF_PARTITION_typ = $(V2_PARTITION)/eoc_partition_typ.lib
+  HANDOFF_PARTITION_fast = $(V2_PARTITION)/eoc_partition_fast.lib
 endif
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL).$(mode).$(corner).sdc))
 HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/check/$(mode)_$(corner)/hold.rpt))
