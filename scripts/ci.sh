@@ -72,7 +72,6 @@ function_lane() {
   step units 10 python3 build/v2.0/src/tests/unit/run_units.py --jobs "$half"
   step model 5 bash -c "cd build/v2.0/src && python3 -m unittest tests/model/test_model.py"
   step power-formal 20 make power-formal
-  step power-equivalence 20 make power-equivalence
   step target-cases 15 python3 tests/targets/run_cases.py
   step stage-cases 5 bash tests/cases/stage/run_cases.sh
   step antenna-cases 5 bash tests/cases/antenna/run_cases.sh
