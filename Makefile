@@ -117,7 +117,7 @@ place: floorplan
 
 # Clock trees with timing repair, then global routing with repair on the routed wires
 cts: place
-	@$(STAGE) cts --dir $(BUILD) --env $(STAGE_ENV) CTS_SKEW_ARGS --fail-on $(FAIL_ON) \
+	@$(STAGE) cts --dir $(BUILD) --env $(STAGE_ENV) CTS_SKEW_ARGS $(CTS_ENV) --fail-on $(FAIL_ON) \
 	  --inputs $(BUILD)/3_place.odb $(FLOW_SDCS) $(LEVEL_SCRIPTS) flow/tree_reports.tcl flow/$(LEVEL)/cts.tcl $(CTS_INPUTS) \
 	    $(PARTITION_VIEWS) \
 	  --outputs $(BUILD)/4_cts.odb -- $(PNR_CMD) flow/$(LEVEL)/cts.tcl

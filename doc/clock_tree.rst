@@ -395,6 +395,17 @@ tree stage sets like the others. On the counter group's line the ring's
 snapshot bank came 0.5 ns before the aim, and beside the ungated registers
 0.77 ns after it.
 
+With the 2.0 RTL the top's lines aim 0.045 ns later at the slow corner than
+1.05 times the partition's mean (``LINE_AIM_LATE`` in ``scripts/v2.mk``).
+The Gray budgets count from a top register near the mean of the top's
+registers, and the partition's register mean, which the lines follow, fell
+from 1.9649 ns in 1.3 to 1.9212 ns. With the plain aim, count B missed its
+budget at sign-off by 0.045 ns at the slow corner. The fast corner's output hold (``gray_a`` in the functional mode,
+``col_ack`` in shift) gives up about half of the extra aim, and these hold
+margins were 0.107 and 0.090 ns. Note that count B is timed against the
+falling edge at the reference register, which can come up to 0.15 ns after
+its rising edge, while the register is picked by its rising edge.
+
 The 2.0 plan is ``flow/clock_plan_2.0.csv``. Its regions are those of 1.3,
 and its slow figures are the region means of the routed 2.0 block, in flat
 timing on the flow's own extraction. ``make v2-clock-plan`` writes the fast

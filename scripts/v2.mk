@@ -39,6 +39,13 @@ ifeq ($(V2_LAYOUT),1)
   # of 2.0 gates a bank of registers, and at the top it gets a delay line of its own.
   export REGIONAL_GATES := *u_clock_gate.u_cell *u_group.u_gate.u_cell
 
+  # The top's lines aim 0.045 ns (slow corner) past 1.05 times the partition's mean. With the plain
+  # aim, sign-off's Gray count B missed its budget by 0.045 ns. The fast corner's output hold of gray_a
+  # and of col_ack in shift gives up about half of what is added here.
+  LINE_AIM_LATE_eoc_top := 0.045
+  export LINE_AIM_LATE := $(LINE_AIM_LATE_$(LEVEL))
+  CTS_ENV := $(if $(LINE_AIM_LATE),LINE_AIM_LATE)
+
   # Power recovery on the routed layout, between the ECO round and the final files
   ROUTED_TARGET := power
   ROUTED_STAGE := 5_4_power

@@ -88,10 +88,16 @@ if {$partition_mean eq ""} {
   error "no clk_tdc mean in $::env(PARTITION_MEANS)"
 }
 puts "partition register mean: $partition_mean ns behind the clock pin at the slow corner"
+# LINE_AIM_LATE (ns, scripts/v2.mk) puts the top's registers later than that. The Gray budgets count
+# from one of the top's registers, and with the 2.0 partition's lower mean count B missed its budget.
+set aim_late [flow_setting LINE_AIM_LATE]
+if {$aim_late eq ""} {
+  set aim_late 0
+}
 set_propagated_clock [all_clocks]
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
-  if {[balance_delay_lines slow [expr {1.05 * $partition_mean}]] == 0} {
+  if {[balance_delay_lines slow [expr {1.05 * $partition_mean + $aim_late}]] == 0} {
     break
   }
   detailed_placement
