@@ -70,7 +70,8 @@ Two amounts were tried:
      - 0.0669 ns
      - 0.226 ns
 
-Try 2 is kept. Its count B margin is larger than that of try 1 although its
+Try 2 is kept, and the committed flow rebuilds its top with the same
+``6_final.def`` (SHA-256 ``8b9f1500...c845``). Its count B margin is larger than that of try 1 although its
 reference comes earlier, because sign-off picked a register in counter group
 3 whose falling edge comes 0.150 ns after its rising edge (0.021 ns for the
 register picked before).
