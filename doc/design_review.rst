@@ -1713,10 +1713,14 @@ section.
        buffers against gates seen before (0.12 ns early fast, 0.33 ns late
        slow), against 0.025 ns of flat slack on ``bm_out``.
      - medium
-     - The bank gates hang from a third gate that never closes,
-       ``u_balance_bank_gate``, beside ``u_balance_gate``, so that
-       ``tdc_balance_clk`` keeps its 1.3 load and bank flops keep two gate
-       levels.
+     - The ring's ``clk_tdc`` registers and payload take a gate of their
+       own that never closes, beside the payload gate. The two other
+       ``clk_tdc`` bank gates (``u_tdc_registers`` and the stale-drop
+       strobes) hang from ``tdc_balance_clk`` beside
+       ``u_balance_pair_gate``, three gates on that net in all, and the mark
+       registers sit below the partition gate. Every bank flop keeps two gate
+       levels. Flat timing on 2.0 keeps +0.013 ns on ``bm_out`` and the Gray
+       targets pass.
      - flat timing and Gray targets at both corners, clock targets
    * - PW-07
      - A ``clk_ser`` bank gate adds a level to ``rd_word`` and to the lane
@@ -1724,8 +1728,10 @@ section.
        ``lane_valid``. Data and valid of one port then leave about 0.1 ns
        apart and ``lane_data`` loses that much of its 4.5 ns budget.
      - medium
-     - Port registers stay on ungated leaves: ``rd_word``, ``rd_valid`` and
-       the lane buffers' output entries.
+     - As built, ``rd_word`` and the lane buffers' heads are gated. The tree
+       builder balances the gated leaves with the others, and sign-off's
+       ``clocks`` check and port budgets pass at both levels (run v03), so
+       the gates stay.
      - sign-off ``clocks`` and port budgets at both levels, flat timing
    * - PW-08
      - A ``clk_tdc`` bank gate beside the balance gates is clocked about

@@ -1323,10 +1323,8 @@ Bank gates below the regional gates
    and the 1.3 hold path stays behind the gate. The bank therefore keeps
    exactly its 1.3 value in every cycle (PW-01). Enables come from
    registers of the bank's own clock (PW-09). A configuration bank opens
-   on the settled write strobe and keeps its address decode on the data
-   side. Port registers (``rd_word``, ``rd_valid`` and the lane buffers'
-   output entries) stay on their ungated leaves, so that data and valid
-   of a port leave from one latency (PW-07).
+   on its domain's write strobe and keeps its address decode on the data
+   side.
    Saving: about 3.3 mW of flops and about 0.9 mW of the leaf nets and
    buffers behind the gates (about 95 leaves at 7 to 11 uW for the net and
    2 uW for the buffer), less under 0.1 mW for the gates themselves, near
@@ -1335,22 +1333,84 @@ Bank gates below the regional gates
    bank gate is clocked about 1.3 ns ahead of its flops (2.2 ns against
    3.5 ns), which leaves an enable launched at a leaf about 4.9 ns, and a
    ``clk_ser`` bank gate 0.3 to 0.6 ns ahead (PW-08). Sign-off times every
-   gate's enable. The ``clk_tdc`` bank gates hang from a third gate that
-   never closes, ``u_balance_bank_gate`` beside ``u_balance_gate``, so
-   that ``tdc_balance_clk`` keeps its 1.3 load and every bank flop keeps
-   two gate levels like every other ``clk_tdc`` sink (PW-06). On
-   ``clk_ser`` a bank gate is a new level of about 0.1 ns, which the tree
-   builder balances. The bank gates are not regional gates and leave the
-   gated share of requirement 4 as it is. Area: about 31 um2 a gate, under
-   0.05 points of utilization for twenty gates.
+   gate's enable. Every ``clk_tdc`` bank keeps two gate levels like every
+   other ``clk_tdc`` sink. On ``clk_ser`` a bank gate is a new level of
+   about 0.1 ns, which the tree builder balances. The bank gates are not
+   regional gates and leave the gated share of requirement 4 as it is.
+   Area: about 31 um2 a gate, under 0.1 points of utilization.
+
+   As built, the partition has 35 gates where 1.3 had 8:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - gate
+        - clock above it
+        - enable
+        - bank
+      * - ``u_read_side.g_skid[i].u_skid_gate`` (3)
+        - ``clk_ser``
+        - ``r2_valid`` and ``skid_write`` = i
+        - one skid entry each
+      * - ``u_read_side.u_word_gate``
+        - ``clk_ser``
+        - ``skid_count`` not 0
+        - ``rd_word``
+      * - ``u_read_side.u_stale_gate``
+        - ``clk_ser``
+        - ``!tdc_running`` or ``r2_stale``
+        - stale-drop counts
+      * - ``u_read_side.u_passed_gate``
+        - ``clk_ser``
+        - ``!tdc_running`` or an issue slot with credit
+        - arbiter pass counts
+      * - ``u_read_side.u_write_gate``
+        - ``clk_ser``
+        - clearing, a ring write or copy under way, or its done
+        - walk copy, age limit, clear address, wait count
+      * - ``g_pair[n].u_pointer_gate`` (5)
+        - ``clk_ser``
+        - ``!tdc_running``, ``read_last``, or a change of the write count
+        - read pointer, read Gray, occupancy
+      * - ``g_pair[n].u_ahead_gate`` (5)
+        - ``clk_ser``
+        - ``!tdc_running``, ``mark_event`` or ``read_last``
+        - mark counts ``ahead``
+      * - ``g_pair[n].u_mark_gate`` (5)
+        - partition gate, whose enable also takes ``mark_load`` and
+          ``!ser_running``
+        - ``mark_load`` or ``!ser_running``
+        - mark registers
+      * - ``u_register_gate``
+        - ``tdc_balance_clk``
+        - the ``clk_tdc`` register handshake active
+        - ``u_tdc_registers``
+      * - ``u_drops_gate``
+        - ``tdc_balance_clk``
+        - a stale drop pending in any column
+        - ``emitted`` counters
+      * - ``u_ring.u_tdc_payload_gate``, ``u_ring.u_ser_payload_gate``
+        - the partition's ``clk_tdc`` branch, ``clk_ser``
+        - the handshake's capture
+        - ring payloads
+
+   ``u_ring.u_tdc_balance_gate`` never closes and takes the ring's own
+   ``clk_tdc`` registers to two gate levels beside the payload gate. Note
+   that ``rd_word`` and the top's lane buffer heads, which drive ports, are
+   gated too, against the fix first given for PW-07. Sign-off's ``clocks``
+   check and the port budgets pass at both levels with them (run v03), so
+   they stay.
 
 Bank gates in the top
-   Cause: the lane buffers' second entries (80 flops on ``clk_ser``,
-   0.35 mW), the counter groups' ``clk_ring`` side (960 flops, 0.72 mW)
-   and the ring's snapshot register (24 flops on ``clk_tdc``, 0.15 mW).
-   Saving: about 1.2 mW and 0.2 mW of leaves. Cost as above. The top's
-   gates hang below the trunk's taps and add one level to those banks
-   only.
+   Cause: the lane buffers' entries (160 flops on ``clk_ser``, 0.73 mW),
+   the counter groups' ``clk_ring`` side (960 flops, 0.72 mW) and the
+   ring's snapshot register (24 flops on ``clk_tdc``, 0.15 mW). As built,
+   each lane buffer entry has its own gate, each column's hit and drop
+   counters in a counter group have one gate each below the group's
+   regional gate, the group's snapshot copy has one, and the ring's
+   snapshot register one. Saving: about 1.4 mW and 0.2 mW of leaves. Cost
+   as above. Each bank gate of the top gets a delay line of its own from
+   its tap, aimed like the others at the partitions' register mean.
 
 Smaller leaf buffers
    Cause: most of the 2.49 mW of the partition's 762 leaf buffers is the

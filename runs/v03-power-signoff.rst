@@ -1,7 +1,7 @@
-Both levels: version 2.0 with its bank gates, signed off (v02, partition-2.0, top-2.0)
+Both levels: version 2.0 with its bank gates, signed off (v03, partition-2.0, top-2.0)
 =====================================================================================
 
-Run v02 builds version 2.0 at both levels from synthesis with the 2.0 RTL
+Run v03 builds version 2.0 at both levels from synthesis with the 2.0 RTL
 (the 1.3 sources with ``eco/v2.0/power.patch``, 35 clock gates in the
 partition where 1.3 had 8) and the 2.0 flow of run v01 (``make v2-views``,
 about five minutes for both levels). Sign-off runs partition-2.0 and top-2.0
