@@ -1,15 +1,15 @@
 # Targets that sign-off does not measure, over both levels: make targets (or any one of them)
 
-# The delivered block is version 1.3: the 1.2 layouts with CONFIG_LOST added by metal in the partition
-PARTITION_SIGNOFF ?= build/signoff-runs/partition-1.3
-TOP_SIGNOFF ?= build/signoff-runs/top-1.3
+# The delivered block is version 2.0: the function of 1.3 laid out again from synthesis for power
+PARTITION_SIGNOFF ?= build/signoff-runs/partition-2.0
+TOP_SIGNOFF ?= build/signoff-runs/top-2.0
 TARGETS_DIR ?= build/targets
 TARGET_THREADS ?= 4
-CLOCK_PLAN ?= flow/clock_plan.csv
+CLOCK_PLAN ?= flow/clock_plan_2.0.csv
 # Instance globs of the regional clock gates; empty counts every gate but the balance gates
-REGIONAL_GATES ?=
-PARTITION_LEF ?= build/metal/eoc_partition/eoc_partition.lef
-LATENCY_DESIGN ?= build/metal/src/design.json
+REGIONAL_GATES ?= *u_clock_gate.u_cell *u_group.u_gate.u_cell
+PARTITION_LEF ?= build/v2.0/eoc_partition/eoc_partition.lef
+LATENCY_DESIGN ?= build/v2.0/src/design.json
 
 # Views of the final layouts as sign-off writes them. A SPEF variable set to none times without those
 # wires, which the checks then fail.
@@ -97,11 +97,11 @@ floorplan-targets:
 
 # Spare clusters, their reach, ties and isolation on the final layouts. After a metal fix of the partition,
 # SPARES_USED names the fix's connection table and the reach of the spares left is written to SPARES_REACH.
-SPARES_USED ?= flow/metal/eoc_partition.fix.tsv
+SPARES_USED ?=
 SPARES_REACH ?= $(TARGETS_DIR)/eoc_partition.spare_reach.tsv
 
-SPARE_CLUSTERS_PARTITION ?= flow/spare/eoc_partition.clusters.tsv
-SPARE_REGIONS ?=
+SPARE_CLUSTERS_PARTITION ?= flow/spare/eoc_partition_2.0.clusters.tsv
+SPARE_REGIONS ?= column pairs=10,read side=2,ring node=2
 
 spare-targets:
 	@status=0; \
@@ -115,7 +115,7 @@ spare-targets:
 # Pass-through and request-to-FIFO-write latency, each in clk_tdc cycles
 latency-targets:
 	@status=0; \
-	test -f $(LATENCY_DESIGN) || { echo "latency-targets: no $(LATENCY_DESIGN) (make metal-src)"; exit 1; }; \
+	test -f $(LATENCY_DESIGN) || { echo "latency-targets: no $(LATENCY_DESIGN) (make v2-src)"; exit 1; }; \
 	LATENCY_DESIGN=$(LATENCY_DESIGN) $(PYTHON) tests/latency/run_passthrough.py || status=1; \
 	LATENCY_DESIGN=$(LATENCY_DESIGN) $(PYTHON) tests/latency/run_latency.py || status=1; \
 	exit $$status
