@@ -466,3 +466,81 @@ Known limitations of 1.3
   suggests.
 * CI no longer runs the 1.1 bench and unit tests, which ``make signoff``
   runs.
+
+Version 2.0
+-----------
+
+Version 2.0 is a new implementation of exactly the 1.3 function, laid out
+again from synthesis for power on the same die, outline, pins and pin order
+at both levels, so that the chip's integration does not change. Its RTL is
+the 1.3 RTL with clock gates on the register banks that seldom load
+(``eco/v2.0/power.patch``, specification section Power). Every gate's
+enable covers each cycle in which the 1.3 logic can change its bank, so the
+banks hold exactly their 1.3 values and the ports are the same in every
+cycle in functional mode. The scan chains are stitched anew by location,
+so their order, and what ``scan_out`` shows in shift, are new. The flow
+(``make v2-views``) adds a second read-side spare cluster, a clock tree
+with ``sg13g2_buf_2`` leaves and a power-recovery stage on the routed
+database (run v01). The testbench is the locked 1.3 bench, unchanged.
+
+Versions 1.0 to 1.3 stay released, and ``make signoff`` rebuilds them before
+2.0.
+
+Release
+~~~~~~~
+
+The release run of 2.0 (``make release`` from a clean clone) has not been
+made yet. The figures below come from the whole sign-off runs
+partition-2.0 and top-2.0 on the layouts of the commit that the README's
+table names (run v03).
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.3
+     - 2.0
+   * - workload power, partition (sign-off ``power_mw``)
+     - 15.46 mW
+     - 10.20 mW
+   * - workload power, block (top ``power_mw``)
+     - 75.04 mW
+     - see the README's table
+   * - clock gates in a partition
+     - 8
+     - 35
+   * - spare clusters, partition and top
+     - 13 and 17
+     - 14 (p14 in the read band) and 17, none in use
+   * - partition utilization
+     - 59.43 %
+     - 59.06 %
+   * - sign-off slack, partition
+     - +0.010648 / +0.094424 ns
+     - +0.011745 / +0.098402 ns
+   * - ``CONFIG_LOST``
+     - a spare register off the chains
+     - an ordinary register on a chain
+   * - hand-off views
+     - GDS, LEF, Liberty, netlists, SPEF, spare lists, the fix's table
+     - GDS, LEF, Liberty, netlists, SPEF, spare lists
+
+Known limitations of 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The release run has not been made, so no clean clone has yet rebuilt
+  1.0 to 1.3 with 2.0 behind them and compared the DEFs with r1.3.
+* The partition's mutant score is 86.7 % against the bar of 85 %. Four
+  mutants survive the locked bench (run v03). Mutant 14 stops the clock of
+  one pair's mark-count gate, which the bench does not notice, and mutant
+  26 narrows the enable of the arbiter's pass counts. The proofs of
+  ``make power-formal`` check the enables as written, not such a mutant.
+* ``rd_word`` and the top's lane buffer heads, which drive ports, are
+  gated, against the first fix of design review PW-07. Sign-off's clock and
+  port budget checks pass with them.
+* The equivalence of the 2.0 RTL with the 1.3 RTL by the equivalence
+  checker, with the new gates taken as enables, is not part of this
+  version's checks. The per-gate proofs and the locked bench stand.

@@ -59,9 +59,9 @@ floorplan_cases() {
 }
 export -f floorplan_cases
 
-# Two lanes share the cores. The first takes the function checks of version 2.0 and then its
-# partition's placed layout, once the second has routed it; the second routes both levels of 2.0
-# and checks them. Versions 1.0 to 1.3 are rebuilt by make signoff.
+# Two lanes share the cores. The first takes sign-off's function checks of version 2.0 and then
+# its partition's placed layout, once the second has routed it; the second routes both levels of
+# 2.0, checks them, and runs the unit, model and gate proofs. Versions 1.0 to 1.3 are rebuilt by make signoff.
 function_lane() {
   step lock 5 signoff lock
   step sources 5 make v2-src
@@ -69,9 +69,6 @@ function_lane() {
     -j "$half" --out "$out/partition-function"
   step top-function 60 signoff run signoff/eoc_top_2.0.toml --only lock,design,bench,coverage,mutants -j "$half" \
     --out "$out/top-function"
-  step units 10 python3 build/v2.0/src/tests/unit/run_units.py --jobs "$half"
-  step model 5 bash -c "cd build/v2.0/src && python3 -m unittest tests/model/test_model.py"
-  step power-formal 20 make power-formal
   step target-cases 15 python3 tests/targets/run_cases.py
   step stage-cases 5 bash tests/cases/stage/run_cases.sh
   step antenna-cases 5 bash tests/cases/antenna/run_cases.sh
@@ -98,6 +95,9 @@ layout_lane() {
     --out "$out/top-early"
   step layout-checks 5 make v2-layout-checks
   step equivalence 45 make v2-equivalence THREADS="$half"
+  step units 10 python3 build/v2.0/src/tests/unit/run_units.py --jobs "$half"
+  step model 5 bash -c "cd build/v2.0/src && python3 -m unittest tests/model/test_model.py"
+  step power-formal 20 make power-formal
 }
 
 function_lane &
