@@ -255,3 +255,54 @@ register, and the run fails. Sign-off's mutants check on the new bench
 and all 30 of the top's ``all`` draw, and control mutant 110
 (``accept`` inverted in ``u_counters.column``, 105 in the 1.0 draw) still
 survives as before.
+
+Version 2.0
+-----------
+
+The 2.0 draws (runs partition-2.0 and top-2.0, run v03) leave eight
+survivors. The bench is locked for 2.0, so none of them was answered by a
+change of the bench, and no unit test or proof was added for them. Each is
+listed with what was read from the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, mutant
+     - change
+     - why it survives
+   * - partition 9
+     - ``u_ring.u_tdc_destination.u_request_sync.stage1`` never reset
+     - The first stage of a synchronizer whose source toggles only after
+       the ring has been out of reset for many cycles. Not proved.
+   * - partition 14
+     - the clock of pair 2's ``u_ahead_gate`` held at 0
+     - Pair 2's mark counts then never change. They decide stale discards
+       only after two marks, 2048 periods, with words of pair 2 still in its
+       FIFO, which no run reaches. A weakness of the bench.
+   * - partition 17, top 26
+     - ``clk_scan`` at the ``clk_ser`` test mux held or inverted
+     - The ``scan`` run uses ``clk_scan`` for the ``clk_tdc`` and ring
+       domains, and no run shifts the ``clk_ser`` registers. A weakness of
+       the bench, which the scan shift check on the netlist covers.
+   * - partition 26
+     - ``held < PLACES`` held at 0 in the enable of the pass counts
+     - The gate then opens only when the credit is at its last place, and
+       the pass counts lose increments while the buffer has room. The bench
+       sees no port change because starvation never builds up within a run.
+       The proof ``passed`` of ``make power-formal`` proves the enable as
+       written and would fail on this narrower one; it was not run on the
+       mutant.
+   * - top 1
+     - ``partition_enable`` held at 1 in the partition gate's enable
+     - The gate then never closes, which costs power and changes no port,
+       since every bank behind it holds through its own enable.
+   * - top 93 (control)
+     - ``tdc_running`` held at 1 in a pair's ``pointer_open``
+     - The pointer gate then does not open for the clears while
+       ``rst_tdc_n`` holds the read side (design review PW-01). The resets
+       run starts each reset with the pointers of partition 3's pair 3
+       already equal, so the missed clear changes nothing. A weakness of the
+       bench. The proof ``pointer`` covers the enable as written.
+   * - top 110 (control)
+     - ``accept`` inverted in ``u_counters.column``
+     - As in 1.0 to 1.3, proved unable to change a port by ``make formal``.
