@@ -261,48 +261,42 @@ Version 2.0
 
 The 2.0 draws (runs partition-2.0 and top-2.0, run v03) leave eight
 survivors. The bench is locked for 2.0, so none of them was answered by a
-change of the bench, and no unit test or proof was added for them. Each is
-listed with what was read from the RTL:
+change of the bench, and no unit test or proof was added for them yet. No
+survivor was traced in simulation; the table gives the change and what the
+RTL shows about it.
 
 .. list-table::
    :header-rows: 1
 
    * - run, mutant
      - change
-     - why it survives
+     - reading of the RTL
    * - partition 9
      - ``u_ring.u_tdc_destination.u_request_sync.stage1`` never reset
-     - The first stage of a synchronizer whose source toggles only after
-       the ring has been out of reset for many cycles. Not proved.
+     - The first stage of a synchronizer. Not proved either way.
    * - partition 14
      - the clock of pair 2's ``u_ahead_gate`` held at 0
-     - Pair 2's mark counts then never change. They decide stale discards
-       only after two marks, 2048 periods, with words of pair 2 still in its
-       FIFO, which no run reaches. A weakness of the bench.
+     - Pair 2's mark counts then never change, which can change a stale
+       discard and so a port. A weakness of the bench.
    * - partition 17, top 26
      - ``clk_scan`` at the ``clk_ser`` test mux held or inverted
-     - The ``scan`` run uses ``clk_scan`` for the ``clk_tdc`` and ring
-       domains, and no run shifts the ``clk_ser`` registers. A weakness of
-       the bench, which the scan shift check on the netlist covers.
+     - Changes only shift and test-mode clocking of the ``clk_ser``
+       registers. The scan shift check on the netlists shifts every chain.
    * - partition 26
      - ``held < PLACES`` held at 0 in the enable of the pass counts
-     - The gate then opens only when the credit is at its last place, and
-       the pass counts lose increments while the buffer has room. The bench
-       sees no port change because starvation never builds up within a run.
+     - A narrower enable, under which the pass counts can miss increments.
        The proof ``passed`` of ``make power-formal`` proves the enable as
-       written and would fail on this narrower one; it was not run on the
-       mutant.
+       written. It was not run on the mutant.
    * - top 1
      - ``partition_enable`` held at 1 in the partition gate's enable
-     - The gate then never closes, which costs power and changes no port,
-       since every bank behind it holds through its own enable.
+     - The gate then never closes. Every bank behind it still has its own
+       enable, so no port can change, only the power.
    * - top 93 (control)
      - ``tdc_running`` held at 1 in a pair's ``pointer_open``
-     - The pointer gate then does not open for the clears while
-       ``rst_tdc_n`` holds the read side (design review PW-01). The resets
-       run starts each reset with the pointers of partition 3's pair 3
-       already equal, so the missed clear changes nothing. A weakness of the
-       bench. The proof ``pointer`` covers the enable as written.
+     - The pointer gate then misses the clears while ``rst_tdc_n`` holds
+       the read side (design review PW-01), which can change a port. A
+       weakness of the bench. The proof ``pointer`` covers the enable as
+       written.
    * - top 110 (control)
      - ``accept`` inverted in ``u_counters.column``
      - As in 1.0 to 1.3, proved unable to change a port by ``make formal``.
