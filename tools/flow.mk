@@ -30,6 +30,8 @@ export ECO_REPAIR_ARGS ?= -skip_cell_moves -skip_placing_again -skip_last_gasp
 # Equivalence of the last netlist with the RTL, and of an ECO's netlist with its patched synthesis
 EQUIV_CMD     = tools/eqcheck.sh
 ECO_EQUIV_CMD = tools/eco_eqcheck.sh
+# The 2.0 netlist of a level against the 1.3 RTL, its new clock gates read as enables
+POWER_EQUIV_CMD = tools/power_eqcheck.sh
 
 # Hand-off constraints: each budget's reference arrival is read in OpenROAD, the timer that
 # sign-off runs. laypnr's own clock arrivals at the top's reference registers lie up to 5 ps from
