@@ -1,6 +1,7 @@
 # Version 2.0, the 1.3 RTL with clock gates on the banks that seldom load, included by the Makefile:
 #   make power-src          the 2.0 sources: those of 1.3 with the patches of eco/v2.0
 #   make power-formal       one proof per group of bank gates that each bank holds while its gate is closed
+#   make power-equivalence  the synthesis of 2.0 at both levels against the 1.3 RTL, gates taken as enables
 # Every proof has a control task, the gate closing one cycle early, which must fail. Every other
 # outcome (a failed proof, a control that passes, an undecided or timed-out task, an error) fails
 # the target.
@@ -14,7 +15,7 @@ POWER_PROOFS := skid word stale_count passed write_registers ahead pointer mark 
   tdc_payload ser_payload lanes snapshot counters counter_copy
 POWER_JOBS ?= 3
 
-.PHONY: power-src power-formal power-proofs
+.PHONY: power-src power-formal power-proofs power-synth power-equivalence
 
 power-src:
 	@test -n "$(POWER_PATCHES)" || { echo "power-src: no patch in eco/v2.0"; exit 1; }
@@ -49,3 +50,23 @@ $(POWER_FORMAL_DIR)/%.result:
 	  if [ -f $$prefix\_$$task/$$want ]; then echo "$* $$task: $$want as expected" >> $@; \
 	  else echo "$* $$task: not $$want (see $(POWER_FORMAL_DIR)/$*.log)" >> $@; fi; \
 	done
+
+# Both levels from the 2.0 sources, with the flow's synthesis
+POWER_RTL = $(sort $(wildcard $(POWER_SRC)/rtl/*.sv))
+
+power-synth: power-src
+	@$(MAKE) --no-print-directory synth LEVEL=eoc_partition BUILD=$(POWER_DIR)/eoc_partition RTL="$(POWER_RTL)"
+	@$(MAKE) --no-print-directory synth LEVEL=eoc_top BUILD=$(POWER_DIR)/eoc_top RTL="$(POWER_RTL)"
+
+# Each level's netlist against the 1.3 RTL, the top with the partition as a box; both run, and
+# anything but a proof at either level fails the target
+power-equivalence: power-synth metal-src
+	@mkdir -p $(POWER_DIR)/eq
+	@failed=""; for level in eoc_partition eoc_top; do \
+	  $(POWER_EQUIV_CMD) $$level $(METAL_SRC)/rtl $(POWER_DIR)/$$level $(POWER_DIR)/eq/$$level \
+	    > $(POWER_DIR)/eq/$$level.log 2>&1; status=$$?; \
+	  echo "$$level: exit $$status, $$(grep -h 'Verdict' $(POWER_DIR)/eq/$$level.log | tail -1 | sed 's/.*Verdict: //' | cut -c1-160)"; \
+	  [ $$status -eq 0 ] || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "power-equivalence: not proved:$$failed (logs in $(POWER_DIR)/eq)"; exit 1; fi; \
+	echo "power-equivalence: PASS"
