@@ -541,6 +541,10 @@ Known limitations of 2.0
 * ``rd_word`` and the top's lane buffer heads, which drive ports, are
   gated, against the first fix of design review PW-07. Sign-off's clock and
   port budget checks pass with them.
-* The equivalence of the 2.0 RTL with the 1.3 RTL by the equivalence
-  checker, with the new gates taken as enables, is not part of this
-  version's checks. The per-gate proofs and the locked bench stand.
+* The equivalence checker proves the 2.0 top equal to the 1.3 top, with
+  the new gates taken as enables, but leaves the partition undecided
+  (``make power-equivalence``). The per-gate proofs of ``make power-formal``
+  and the locked bench stand for the partition, and the item stands in the
+  pending list.
+* Flat timing of the 2.0 block misses ``bm_out``'s late edge by 0.019 ns
+  (run v03), while each level's own sign-off passes.
