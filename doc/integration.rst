@@ -9,13 +9,22 @@ to east. This document gives what the chip needs to place the block, connect it
 and time it. The ports' behaviour is in the Elazig-EOC interface document and
 the design behind it in the Elazig-EOC specification.
 
-The block delivered is version 1.3: the top of version 1.2 (run s01, the
-released top of run t11 with its spare clusters), unchanged, and the 1.2
-partition with ``STATUS`` bit 6 added by new metal and vias on spares of
-its own (run m01, signed off as partition-1.3 and top-1.3). Figures marked
-t11 and p12 come from the 1.0 runs and hold for 1.3 where the text does not
-give another. The ports, pins, outline, power grid, cells and budgets did
-not change, and the 1.3 runs are signed off with every port budget met.
+The block delivered is version 2.0: the function of 1.3, the same at every
+port in every cycle in functional mode, laid out again from synthesis for
+power (run v03, signed off as partition-2.0 and top-2.0). The die, outline,
+pins, pin order, power grid and port budgets are those of 1.3, so the
+block drops into the place of 1.3 (the 2.0 LEF pins equal 1.3's). What
+changed for the chip is the power, the clock gating inside, the spare
+clusters and the scan chain order. Figures marked t11 and p12 come from the
+1.0 runs and hold for 2.0 where the text does not give another.
+
+Version 2.0 takes 10.20 mW per partition and about 50.5 mW for the block at
+the typical corner on the testbench's workload, against 15.46 mW and
+75.04 mW for 1.3 (specification, section Power). Each partition has 35
+clock gates (``sg13g2_slgcp_1``), 27 of them new and below the
+regional gates, and the top has its lane, counter and snapshot bank gates.
+Every gate's test enable is ``scan_en``, so all gates are open in shift.
+The chains are stitched anew, so a 1.3 pattern set does not apply to 2.0.
 
 Views
 -----
@@ -329,7 +338,12 @@ Ports, pins, timing budgets and every other register are those of 1.2.
 Spare cells
 -----------
 
-From version 1.2 both levels carry clusters of spare cells for fixes in the
+From version 1.2 both levels carry clusters of spare cells. In 2.0 the
+partition has 14 clusters, p14 in the read band being new, the top 17, and
+none is in use. Every cell lies within 500 um of a spare of each type
+(worst 434.2 um in the partition and 479.6 um at the top, run v03), and
+the 1.3 fix's table does not apply to 2.0, whose ``CONFIG_LOST`` is built
+from ordinary cells. The clusters are for fixes in the
 metal and via masks alone (the Elazig-EOC specification, section Spare
 cells, gives the rules). Each cluster holds one each of ``sg13g2_nand2_1``,
 ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_a21oi_1``,
