@@ -28,17 +28,17 @@ mode. Groups in mW:
      - 4.356
      - 2.488
      - 3.189
-     - 2.664
+     - 2.651
    * - sequential
      - 9.594
      - 5.919
      - 4.712
-     - 3.546
+     - 3.536
    * - combinational
      - 1.496
      - 1.778
      - 5.292
-     - 3.610
+     - 3.498
    * - macro (top: the partitions)
      - 0.015
      - 0.015
@@ -48,12 +48,12 @@ mode. Groups in mW:
      - 11.258 / 4.194 / 0.009
      - 6.864 / 3.327 / 0.008
      - 6.882 / 6.307 / 0.005
-     - 5.416 / 4.398 / 0.005
+     - 5.434 / 4.246 / 0.005
    * - ``power_mw``
      - 15.461
      - 10.200
      - 75.037
-     - 50.619
+     - 50.485
 
 By unit (``scripts/power_breakdown.py``), in mW:
 
@@ -86,29 +86,29 @@ By unit (``scripts/power_breakdown.py``), in mW:
      - 0.323
    * - top: pass-through
      - 6.534
-     - 4.820
+     - 4.646
    * - top: clock-tree buffers, trunk and gates
      - 3.254
-     - 2.720
+     - 2.708
    * - top: lanes
      - 1.295
-     - 1.027
+     - 1.078
    * - top: counters
      - 1.504
      - 0.833
    * - top: ring, periphery ports and the rest
      - 0.607
-     - 0.419
+     - 0.420
 
-The partition comes out 5.26 mW (34 %) below 1.3 and the block 24.42 mW
-(32.5 %) below, against goals of 13.9 mW and 67.5 mW. The plan's one
+The partition comes out 5.26 mW (34 %) below 1.3 and the block 24.55 mW
+(32.7 %) below, against goals of 13.9 mW and 67.5 mW. The plan's one
 account expected about 11 mW and 56 mW. The read side, the pairs and the
 ring lost the clock power of their banks as planned. The tree lost 1.87 mW
 in the partition, more than the plan's 0.3 mW for smaller leaves and the
 stopped leaves together, because the flow's tree now has 843
 ``sg13g2_buf_2`` leaves where 1.3 had mostly ``buf_8`` and ``buf_4``
 (run v01). Combinational power rose by 0.28 mW with the enables. The top's
-pass-through fell by 1.71 mW, since the new top needed fewer hold buffers on
+pass-through fell by 1.89 mW, since the new top needed fewer hold buffers on
 the bus between the partitions.
 
 Timing and the other checks
@@ -132,7 +132,7 @@ against +0.094424. Utilization is 59.06 %. Coverage is 98.8 % of lines and
 97.5 % of branches. Mutants are 86.7 % (survivors 9, 14, 17 and 26) and
 control mutants 100 %.
 
-top-2.0 failed one slack item in its first run:
+The first whole run of top-2.0 failed one slack item:
 
 ::
 
@@ -140,20 +140,38 @@ top-2.0 failed one slack item in its first run:
             fail output_setup/func/slow_1p08V_125C: -0.045437 ns (at least 0),
             g_partition[2].u_partition/gray_b[5] to gray_b[29]; 13 of 391 endpoints miss
     figures: power_mw=50.619 setup_slack_ns=-0.045437 hold_slack_ns=0.089755
-    SIGNOFF FAIL eoc_top-2.0 (not signed off): 29 passed; failed: slack, levels, record
 
 The Gray outputs count from a reference register near the mean arrival of
-the top's ``clk_tdc`` registers, here a counter register behind the counter
-group's new hit gate, which arrives 3.45 ns after the edge. The partition's
-Gray data leaves its pin 2.96 ns after the partition's clock pin, which the
-trunk reaches at 1.58 ns. The top's lines aim at 1.05 times the partitions'
-register mean (1.9212 ns behind the pin in 2.0), judged with placement
-parasitics, and after routing the top's registers stand about 0.05 ns
-early. ``levels`` failed because that run read the partition's first report,
-which had no row in ``runs/signoff.csv`` yet. Every other check passed:
-bench, gate simulation, coverage (98.9 % / 97.0 %), mutants (93.3 %, control
-90.0 %, survivors 1, 26, 93 and 110), equivalence, crossings, clocks, DRC,
-LVS, IR and the power goal. Hold is +0.089755 ns against 1.3's +0.056065.
+the top's ``clk_tdc`` registers, and the top's lines aim at 1.05 times the
+partitions' register mean, which fell from 1.9649 ns in 1.3 to 1.9212 ns in
+2.0. Run v02 gives the cause in full and moves the aim of the 2.0 top's
+lines 0.045 ns later (``LINE_AIM_LATE``). The partition was not touched.
+The second whole run, on the top that the committed flow rebuilds, passed
+every check:
 
-The miss stands in ``signoff/pending`` with its figure until the top is
-closed.
+::
+
+    PASS  slack        49 of 49 items passed
+    PASS  power        6 of 6 items passed
+    PASS  goals        4 of 4 items passed
+    figures: power_mw=50.485 setup_slack_ns=0.018868 hold_slack_ns=0.06689
+    SIGNOFF PASS eoc_top-2.0: 31 passed
+
+Setup is +0.018868 ns against 1.3's +0.006217, and hold +0.06689 ns against
++0.056065. Coverage is 98.9 % of lines and 97.0 % of branches. Mutants are
+93.3 % (survivors 1 and 26) and control mutants 90.0 % (93 and 110).
+
+Own targets on these layouts
+----------------------------
+
+``make targets`` on the outputs of both runs: 37 of 38 flat timing items
+pass, and ``bm_out[4]`` misses its late edge at the slow corner by 0.019 ns.
+The later top registers of run v02 moved the block's mean register, from
+which the pass-through's output budget counts, and before that fix the same
+item passed with +0.013 ns. The miss stands in ``signoff/pending``. The clock
+targets pass 108 of 108 once the counter groups' gates are planned at
+2.02 ns (1.772 to 2.270 ns as built; the first 2.0 plan had 1.3's 2.86 ns).
+Gray spread, IR sum (VDD 0.381 %, VSS 0.976 %), floorplan, spare reach
+(434.2 and 479.6 um), latency, scan shift, reset, hand-off (both levels, 0
+faults) and ``make formal`` pass. The strict antenna deck finds 0 entries in
+the partition.
