@@ -1430,7 +1430,11 @@ Downsizing on the routed database
    timing keeps little on them (0.025 ns on ``bm_out`` in 1.3). Slack is
    kept at or above 1.3's sign-off margins, and flat timing is rerun.
 
-In one account the partition goes from 15.46 mW to about 11 mW
+Measured by sign-off on 2.0 (run v03), the partition takes 10.20 mW and
+the block 50.48 mW. The tree gave more than planned, 1.87 mW in the
+partition, because the flow's leaves are now mostly ``sg13g2_buf_2``.
+
+In one account the plan took the partition from 15.46 mW to about 11 mW
 (15.46 - 4.1 - 0.3) and the block from 75.04 mW to about 56 mW
 (4 x 11.1 + 13.19 - 1.4), against goals of 13.9 mW (aim 13.1 mW) and
 67.5 mW (aim 63.8 mW). The bank gates alone meet both goals.

@@ -45,3 +45,5 @@ s01-spare-cells,2026-12-25,eoc_top,eco,0.002,0.000,0.002,0.360,0.030,,0,8651596,
 m01-config-lost,2026-12-25,eoc_partition,eco,0.003,0.000,0.004,0.501,0.049,,0,1930217,59.4,2204cc2
 v01-power-layout,2026-12-25,eoc_partition,power,0.014,0.000,0.030,0.236,0.057,,0,1930217,59.0,e1b821f
 v01-power-layout,2026-12-25,eoc_top,power,-0.043,-0.043,-0.043,0.266,0.083,,0,8651596,93.1,e1b821f
+v03-power-signoff,2026-12-25,eoc_partition,power,0.015,0.000,0.015,0.397,0.044,,0,1930217,59.1,7386b08
+v03-power-signoff,2026-12-25,eoc_top,power,0.017,0.000,0.044,0.846,0.069,,0,8651596,93.5,7386b08
