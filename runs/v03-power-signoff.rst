@@ -173,5 +173,5 @@ targets pass 108 of 108 once the counter groups' gates are planned at
 2.02 ns (1.772 to 2.270 ns as built; the first 2.0 plan had 1.3's 2.86 ns).
 Gray spread, IR sum (VDD 0.381 %, VSS 0.976 %), floorplan, spare reach
 (434.2 and 479.6 um), latency, scan shift, reset, hand-off (both levels, 0
-faults) and ``make formal`` pass. The strict antenna deck finds 0 entries in
-the partition.
+faults) and ``make formal`` pass. The strict antenna deck finds 0 entries at
+both levels.

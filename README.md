@@ -53,7 +53,7 @@ the commit given. The release run of 2.0 has not been made yet.
 | mutants, all / control | sign-off bars (85 % / 70 %) | partition 86.7 % / 100 %, top 93.3 % / 90.0 % (survivors in the mutant record) | partition-2.0, top-2.0 | `7386b08` |
 | scan shift, reset from X | every chain shifts, no flop X after reset | 8 + 36 chains, 0 failed; 5,519 of the partition's 5,533 registers on chains (14 spares tied off them); 0 flops X after reset | v03 (`make scan-check reset-check`) | `7386b08` |
 | hand-off constraints | within 5 ps of sign-off | partition and top PASS, 0 faults (limit 5 ps), on the 2.0 views | v03 (`make handoff`) | `7386b08` |
-| antennas | router's check, strict deck | router's check passes at both levels; strict deck 0 entries in the partition; its run on the top had not ended when this table was written | partition-2.0, top-2.0; v03 (`make antenna-strict`) | `7386b08` |
+| antennas | router's check, strict deck | router's check passes at both levels; strict deck 0 entries at both levels | partition-2.0, top-2.0; v03 (`make antenna-strict`) | `7386b08` |
 | formal proofs | every proof passes, every control fails | `make formal` (walk_write, request_sync, snapshot_column) and `make power-formal` (16 bank-gate proofs) on the 2.0 RTL | v03 | `7386b08` |
 | DRC, LVS | clean, no waiver | clean at both levels (density rules not run) | partition-2.0, top-2.0 | `7386b08` |
 | sign-off | SIGNOFF PASS | partition-2.0 PASS (30 checks), top-2.0 PASS (31 checks) | partition-2.0, top-2.0 | `7386b08` |
