@@ -80,6 +80,44 @@ repair_timing -hold -hold_margin 0.05 -hold_missed_only
 # The marks go again, so that the saved layout carries only the spares' own
 unset_dont_touch [get_cells [lsort -unique $marked]]
 
+# hold cells before the top's output buffers
+# At the top the ECO round's buffer removal refuses a hold delay cell that feeds a port buffer.
+# Flat timing counts the pass-through outputs from the block's mean register, about 0.17 ns before
+# the top's own registers from which the top's budgets count at the slow corner, and bm_out[4] missed
+# its late edge there by 0.019 ns behind such a cell, which took 0.71 ns of it. After the recovery,
+# each such cell on a path into an output with under 0.3 ns of setup slack goes down to the smallest
+# buffer, and back again where that would leave under 0.1 ns of hold slack in either mode.
+if {$design eq "eoc_top"} {
+  set hold_cells {}
+  foreach path [find_timing_paths -path_delay max -to [all_outputs] -slack_max 0.3 -group_path_count 100000] {
+    foreach point [get_property $path points] {
+      if {[regexp {^(hold\d+)/X$} [get_full_name [get_property $point pin]] -> name]} {
+        lappend hold_cells $name
+      }
+    }
+  }
+  set swapped 0
+  foreach name [lsort -unique $hold_cells] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    if {![string match sg13g2_dlygate* $master]} {
+      continue
+    }
+    set setup [get_property [get_pins $name/X] slack_max]
+    replace_cell $cell sg13g2_buf_1
+    set hold [get_property [get_pins $name/X] slack_min]
+    if {$hold < 0.1} {
+      replace_cell $cell $master
+      puts [format "power: %s stays %s, hold slack %.3f ns as sg13g2_buf_1" $name $master $hold]
+    } else {
+      incr swapped
+      puts [format "power: %s from %s to sg13g2_buf_1: setup slack %.3f ns to %.3f ns, hold slack %.3f ns" \
+        $name $master $setup [get_property [get_pins $name/X] slack_max] $hold]
+    }
+  }
+  puts "power: $swapped hold cells before output buffers down to sg13g2_buf_1"
+}
+
 # Every cell that kept its size keeps its place, so that only the resized cells and their nets move
 set resized [dict get [cell_changes $start] resized]
 set states [lock_start_cells [dict remove $start {*}$resized]]
