@@ -47,3 +47,4 @@ v01-power-layout,2026-12-25,eoc_partition,power,0.014,0.000,0.030,0.236,0.057,,0
 v01-power-layout,2026-12-25,eoc_top,power,-0.043,-0.043,-0.043,0.266,0.083,,0,8651596,93.1,e1b821f
 v03-power-signoff,2026-12-25,eoc_partition,power,0.015,0.000,0.015,0.397,0.044,,0,1930217,59.1,7386b08
 v03-power-signoff,2026-12-25,eoc_top,power,0.017,0.000,0.044,0.846,0.069,,0,8651596,93.5,7386b08
+v04-flat-pass-through,2026-12-25,eoc_top,power,0.017,0.000,0.050,0.852,0.067,,0,8651596,93.5,1b1847b
