@@ -106,8 +106,12 @@ module partition_banks (
   // Power-up with all three resets low, functional mode throughout
   // Most banks load only after the walk table's 256 cycles of clearing, too
   // deep for a quick counterexample, so the control starts from any state.
+  // An ANY_STATE proof starts from any state as well. It holds only where the
+  // enable covers every load of the bank, reachable or not.
 `ifndef CONTROL
+`ifndef ANY_STATE
   initial assume (!rst_tdc_n && !rst_ser_n && !rst_ring_n);
+`endif
 `endif
   always @* assume (!test_mode && !scan_en);
 
