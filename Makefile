@@ -18,6 +18,7 @@ include scripts/spare.mk
 include scripts/metal.mk
 include scripts/v2.mk
 include scripts/power_formal.mk
+include scripts/power_mutants.mk
 
 PYTHON ?= python3
 STAGE  := $(PYTHON) scripts/stage.py
