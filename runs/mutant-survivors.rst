@@ -260,43 +260,213 @@ Version 2.0
 -----------
 
 The 2.0 draws (runs partition-2.0 and top-2.0, run v03) leave eight
-survivors. The bench is locked for 2.0, so none of them was answered by a
-change of the bench, and no unit test or proof was added for them yet. No
-survivor was traced in simulation; the table gives the change and what the
-RTL shows about it.
+survivors. The bench is locked for 2.0, so none of them could be answered by
+a change of the bench. Four of them are now answered by a proof that passes
+on the 2.0 sources and fails on the mutant, and ``make
+power-formal-mutants`` checks both. The sign-off check cannot take these
+proofs into account, so all eight stay listed as survivors in its report.
+No survivor was traced in simulation.
 
 .. list-table::
    :header-rows: 1
 
    * - run, mutant
      - change
-     - reading of the RTL
+     - answer
    * - partition 9
      - ``u_ring.u_tdc_destination.u_request_sync.stage1`` never reset
-     - The first stage of a synchronizer. Not proved either way.
+     - ``request_reset`` fails on it. Under the specification's reset rule
+       no port can change (``request_sync``, below).
    * - partition 14
      - the clock of pair 2's ``u_ahead_gate`` held at 0
-     - Pair 2's mark counts then never change, which can change a stale
-       discard and so a port. A weakness of the bench.
+     - ``gate_clocks`` fails on it. Pair 2's mark counts then never change,
+       which can change a stale discard and so a port.
    * - partition 17, top 26
      - ``clk_scan`` at the ``clk_ser`` test mux held or inverted
-     - Changes only shift and test-mode clocking of the ``clk_ser``
-       registers. The scan shift check on the netlists shifts every chain.
+     - Not answered. Changes only shift and test-mode clocking of the
+       ``clk_ser`` registers. The scan shift check on the netlists shifts
+       every chain.
    * - partition 26
      - ``held < PLACES`` held at 0 in the enable of the pass counts
-     - A narrower enable, under which the pass counts can miss increments.
-       The proof ``passed`` of ``make power-formal`` proves the enable as
-       written. It was not run on the mutant.
+     - ``passed_any_state`` fails on it. ``passed`` did not decide it.
    * - top 1
      - ``partition_enable`` held at 1 in the partition gate's enable
-     - The gate then never closes. Every bank behind it still has its own
-       enable, so no port can change, only the power.
+     - Not answered. The gate then never closes. Every bank behind it still
+       has its own enable, so no port can change, only the power.
    * - top 93 (control)
      - ``tdc_running`` held at 1 in a pair's ``pointer_open``
-     - The pointer gate then misses the clears while ``rst_tdc_n`` holds
-       the read side (design review PW-01), which can change a port. A
-       weakness of the bench. The proof ``pointer`` covers the enable as
-       written.
+     - ``pointer`` of ``make power-formal`` fails on it.
    * - top 110 (control)
      - ``accept`` inverted in ``u_counters.column``
-     - As in 1.0 to 1.3, proved unable to change a port by ``make formal``.
+     - Not answered. As in 1.0 to 1.3, proved unable to change a port by
+       ``make formal``.
+
+The mutants as edits
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off check mutates one cell or pin of the flattened design. We
+write each answered mutant as an edit of the 2.0 sources, one row of
+``formal/power/mutants.tsv`` with the file, the original text, the mutated
+text and the proof that must fail. Where the module cannot tell its
+instances apart, the edit sits as close to the mutated instance as the
+sources allow, and the row's comment says so:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - edit
+   * - partition 26
+     - ``held < 3'(PLACES)`` replaced by ``1'b0`` in ``credit_open``
+       (``eoc_read_side.sv``, line 250)
+   * - top 93
+     - ``!tdc_running`` replaced by ``(PAIR == 3 ? 1'b0 : !tdc_running)``
+       in ``pointer_open`` (``eoc_pair.sv``, line 324). The check mutated
+       pair 3 of the top's partition 3. The proof reads one partition,
+       which is the module of all four copies.
+   * - partition 14
+     - ``ser_clk`` replaced by ``(PAIR == 2 ? 1'b0 : ser_clk)`` at the clock
+       of ``u_ahead_gate`` (``eoc_pair.sv``), which puts the cell's ``CLK``
+       pin in pair 2 at 0 as the check did in ``eoc_clock_gate.sv``
+   * - partition 9
+     - stage 1 moved to a flop without reset in ``eoc_sync3.sv``. This
+       changes every three-flop synchronizer of the partition, and the
+       proof reads only the ring's ``clk_tdc`` request synchronizer.
+
+``make power-formal-mutants`` first runs every proof that the table names on
+the 2.0 sources, with the rule of ``make power-formal``: the proof task must
+pass and the control task must fail. For each row it then copies the 2.0
+sources to ``build/power-mutants/<run>-<number>/src``, where
+``scripts/apply_mutant.py`` replaces the original text, which must be found
+exactly once, and runs the proof task there. The row counts only if the
+proof fails with a failed assertion. A proof that passes on the mutant, an
+error, a time-out (900 s per task), an undecided result or an edit that
+cannot be applied fails the target, and each is printed on its own line.
+
+Mutant 26. With ``held < PLACES`` at 0, the pass counts' gate opens for a
+read only when all ``PLACES`` places are taken and ``rd_word`` holds a word.
+A read issued with room to spare loads the counts (the chosen pair's count
+clears, every other waiting pair counts up) behind a closed gate. The
+proof ``passed`` starts from the power-up reset, and the first read comes
+only after the walk table's 256 cycles of clearing. Run by hand on the
+mutant, it was still undecided at its 900 s limit (``DONE (TIMEOUT)``). We
+added ``passed_any_state``, the same check from any state. It passes on
+2.0 because the enable covers every load of the counts in every state,
+reachable or not, and fails on the mutant at step 2: pair 0 chosen with its
+count at 1, ``held`` at 0 and the gate closed.
+
+Mutant 93. ``pointer`` fails at pair 3's check. In the trace, pair 3's
+``tdc_running`` is high for one ``clk_ser`` edge, on which the pointer
+registers load ``occupancy_taken`` as 511 (0 less one). ``rst_tdc_n`` then
+falls, ``tdc_running`` drops, and the next edge must clear
+``occupancy_taken``. No other term of the enable holds, because 511 is
+``occupancy_kept`` less one, so the mutant's gate stays closed and the
+register keeps 511.
+
+Mutant 14. The bank proofs take every gate as always open and show that a
+bank holds on each edge on which its enable is low, so they cannot see a
+gate that passes no clock at all. ``gate_clocks`` reads the partition with
+the kit's gate cell as its function (``formal/cells.sv``). For each of the
+partition's 35 gates it takes the clock and the enable the gate should get
+and the gated clock that its bank sees from the nets of the gate's parent,
+not from the gate's pins. On every rising edge of the clock with the enable
+high in the step before, the gated clock must rise. The proof starts from
+any state with every input free, and its script asserts that the partition
+holds exactly 35 gates. Together with the bank proofs it shows
+that every edge on which a bank can change reaches the bank. The control
+asks for a pulse on every edge and fails at step 1. On the mutant the proof
+fails at step 1 at gate 26, pair 2's ahead gate.
+
+Mutant 9. ``request_reset`` shows that all three stages of the ring's
+``clk_tdc`` request synchronizer read 0 while ``rst_tdc_n`` is low, from any
+state, so the destination leaves reset with no request pending. The
+mutant's stage 1 keeps whatever it held, and the proof fails in the first
+step. The control also asks for 0 in the step before the reset falls and
+fails at step 1. This answers the mutant as a check of the reset only. It
+is mutant 8 of the frozen RTL, and under the reset rule of four ring
+periods stage 1 has loaded the cleared request before the reset ends. The
+proof ``request_sync`` of ``make formal``, run by hand on the 2.0 sources
+(``build/v2.0/src/formal``), passes in both modes with its control failing
+at step 3, so no port can change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - proof
+     - on 2.0
+     - control on 2.0
+     - on the mutant
+   * - partition 26
+     - ``passed_any_state``
+     - PASS
+     - FAIL
+     - FAIL, step 2
+   * - top 93
+     - ``pointer``
+     - PASS
+     - FAIL
+     - FAIL, step 10, pair 3
+   * - partition 14
+     - ``gate_clocks``
+     - PASS
+     - FAIL
+     - FAIL, step 1, gate 26
+   * - partition 9
+     - ``request_reset``
+     - PASS
+     - FAIL
+     - FAIL, step 0
+
+The output of ``make power-formal-mutants`` on ``cf42900``, which took 59 s
+with the default three jobs::
+
+   gate_clocks proof: PASS as expected
+   gate_clocks control: FAIL as expected
+   passed_any_state proof: PASS as expected
+   passed_any_state control: FAIL as expected
+   pointer proof: PASS as expected
+   pointer control: FAIL as expected
+   request_reset proof: PASS as expected
+   request_reset control: FAIL as expected
+   partition-26 mutant, passed_any_state: FAIL as expected (gate_check.v:30.9-30.37 step 2, flatten_u_check__assert_gate_check_v_30_2653)
+   top-93 mutant, pointer: FAIL as expected (gate_check.v:30.9-30.37 step 10, flatten_g_pointer_3__u_check__assert_gate_check_v_30_2660)
+   partition-14 mutant, gate_clocks: FAIL as expected (gate_clocks.v:61.7-61.38 step 1, flatten_g_gate_26__u_check__assert_gate_clocks_v_61_2616)
+   partition-9 mutant, request_reset: FAIL as expected (request_reset.v:33.7-33.32, assert_request_reset_v_33_2605)
+   power-formal-mutants: PASS (4 mutants, each failing its proof)
+
+The step of mutant 93 differs between runs (8 in an earlier one), with the
+same sequence of events as above. ``make power-formal`` still passes with the
+``ANY_STATE`` switch in ``partition_banks.v`` (16 proofs and their
+controls, 3 min 5 s).
+
+The target was seen to fail on a bad table, kept outside the project, with
+a row whose mutated text equals the original, a row that only adds
+parentheses, a row whose original text is not in the file and one good
+row::
+
+   partition-26 mutant: not applied, apply_mutant: partition-26: the mutated text equals the original, so the edit changes nothing
+   noop-26 mutant, passed_any_state: not FAIL but 'PASS' (see build/bad-input/run/noop-26/sby.log)
+   missing-93 mutant: not applied, apply_mutant: missing-93: the original text is found 0 times in rtl/eoc_pair.sv, not once
+   partition-14 mutant, gate_clocks: FAIL as expected (gate_clocks.v:61.7-61.38 step 1, flatten_g_gate_26__u_check__assert_gate_clocks_v_61_2616)
+   power-formal-mutants: FAIL (3 lines above)
+
+A table whose header is wrong stops the target before any proof runs.
+
+What was not run or not covered
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The sign-off's mutants check was not rerun. It cannot see these proofs,
+  and the four mutants stay survivors in its report.
+- The edits for 93, 14 and 9 are the mutated instance's change written in
+  the sources as described above, not the check's own mutated netlist.
+  Mutant 9's edit changes every ``eoc_sync3`` of the partition.
+- ``request_reset`` fails on mutant 9 only under a reset that the
+  specification forbids, such as a power-up reset without clock edges.
+- ``gate_clocks`` takes the gate cell as its function, a latch and an AND
+  gate. Glitches and the cell's timing are not covered, and neither are the
+  top's gates.
+- A time-out was not seen within the target. ``passed`` on mutant 26 ended
+  in a time-out when run by hand, outside the target.
+- Partition 17 and top 26, top 1 and top 110 have no proof that fails on
+  them, for the reasons in the first table.
