@@ -229,7 +229,7 @@ signoff:
 	$(PYTHON) scripts/check_floorplan.py $(METAL_PARTITION)/6_final.def --settings flow/lib/design.tcl --pending signoff/pending
 	signoff run signoff/eoc_partition_1.3.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/partition-1.3
 	signoff run signoff/eoc_top_1.3.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/top-1.3
-	$(MAKE) v2-views v2-equivalence power-formal
+	$(MAKE) v2-views v2-equivalence power-formal power-formal-mutants
 	$(MAKE) power-equivalence || grep -q '^power-equivalence/eoc_partition ' signoff/pending
 	signoff run signoff/eoc_partition_2.0.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/partition-2.0
 	signoff run signoff/eoc_top_2.0.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/top-2.0

@@ -98,6 +98,7 @@ layout_lane() {
   step units 10 python3 build/v2.0/src/tests/unit/run_units.py --jobs "$half"
   step model 5 bash -c "cd build/v2.0/src && python3 -m unittest tests/model/test_model.py"
   step power-formal 20 make power-formal
+  step power-mutants 10 make power-formal-mutants
 }
 
 function_lane &
