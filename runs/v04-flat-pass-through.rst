@@ -51,12 +51,18 @@ Results
    * - figure
      - v03
      - v04
-   * - flat timing (``make v2-targets`` flat items, flow parasitics)
+   * - flat timing items
      - 37 of 38
      - 38 of 38
    * - flat worst ``clk_tdc`` setup, func, slow
      - -0.019 ns at ``bm_out[4]``
-     - 0.056 ns at ``gray_b[17]``
+     - 0.0567 ns at ``gray_b[17]``
+   * - flat worst hold (``u_ring.u_node.out_valid``, shift, fast)
+     - 0.029 ns
+     - 0.0179 ns
+   * - clock targets
+     - 108 of 108
+     - 108 of 108
    * - top sign-off, ``bm_out[4]`` setup, func, slow
      - 0.094 ns
      - 0.615 ns
@@ -75,8 +81,14 @@ Results
 
 The top's figures come from a sign-off run of the timing sections alone
 (parasitics, electrical, corners, slack, clocks, exceptions, constrained and
-sdc, all passed). The whole sign-off of this layout is part of the release
-run.
+sdc, all passed), and the flat and clock targets were run on that run's
+netlist and parasitics with the partition-2.0 run's. A second run of the
+layout sections (placement, structure, antenna, equiv, frozen, routing,
+power, macros, ir, lvs, gatesim, levels) passed them all, and a run of
+the drc section alone passed in 34 minutes, with
+``power_mw`` 50.463 against 50.485 in v03; its ``goals`` check erred only
+because that run had no bench figures. The whole sign-off of this layout
+is part of the release run.
 
 Open
 ----
@@ -88,6 +100,8 @@ Open
   register in place of ``g_group[3]``'s ``hit_count[0][22]``. Its falling edge
   comes later against its rising edge. This is the weakness that run v02
   noted, and it was not addressed.
-* The flat timing figures above were taken with the flow's parasitics
-  (``V2_TARGETS_FROM=flow``). ``make v2-targets`` on sign-off's parasitics
-  needs the whole sign-off run.
+* With the flow's own parasitics (``make v2-targets V2_TARGETS_FROM=flow``)
+  the clock target ``top_counter_gates`` at the slow corner misses by 0.001
+  ns (2.321 ns against a plan of 2.020 ns, limit 0.3 ns). On sign-off's
+  parasitics the same region spans 1.771 to 2.259 ns and passes with 0.249
+  ns off. The targets count with sign-off's parasitics.
