@@ -202,6 +202,9 @@ include scripts/views.mk
 # SIGNOFF_FLAGS=--release judges every configuration by the release bars (make release)
 SIGNOFF_FLAGS ?=
 .PHONY: signoff release
+# The spare clusters of 1.2 and 1.3, which have no read-side cluster p14 and no region counts
+SPARE_TARGETS_1X = SPARE_CLUSTERS_PARTITION=flow/spare/eoc_partition.clusters.tsv SPARE_REGIONS=
+
 signoff:
 	$(MAKE) gds abstract spef LEVEL=eoc_partition
 	signoff run signoff/eoc_partition.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/partition-full
@@ -216,7 +219,7 @@ signoff:
 	$(PYTHON) $(SPARE_SRC)/tests/unit/run_units.py --jobs 4
 	cd $(SPARE_SRC) && $(PYTHON) -m unittest tests/model/test_model.py
 	$(MAKE) spare-targets PARTITION_DEF=$(SPARE_PARTITION)/6_final.def TOP_DEF=$(SPARE_TOP)/6_final.def \
-	  PARTITION_LEF=$(SPARE_PARTITION)/eoc_partition.lef SPARES_USED=
+	  PARTITION_LEF=$(SPARE_PARTITION)/eoc_partition.lef SPARES_USED= $(SPARE_TARGETS_1X)
 	$(PYTHON) scripts/check_floorplan.py $(SPARE_PARTITION)/6_final.def --settings flow/lib/design.tcl --pending signoff/pending
 	signoff run signoff/eoc_partition_1.2.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/partition-1.2
 	signoff run signoff/eoc_top_1.2.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/top-1.2
@@ -225,7 +228,7 @@ signoff:
 	cd $(METAL_SRC) && $(PYTHON) -m unittest tests/model/test_model.py
 	$(MAKE) spare-targets PARTITION_DEF=$(METAL_PARTITION)/6_final.def TOP_DEF=$(METAL_TOP)/6_final.def \
 	  PARTITION_LEF=$(METAL_PARTITION)/eoc_partition.lef SPARES_USED=flow/metal/eoc_partition.fix.tsv \
-	  SPARES_REACH=build/targets-1.3/eoc_partition.spare_reach.tsv
+	  SPARES_REACH=build/targets-1.3/eoc_partition.spare_reach.tsv $(SPARE_TARGETS_1X)
 	$(PYTHON) scripts/check_floorplan.py $(METAL_PARTITION)/6_final.def --settings flow/lib/design.tcl --pending signoff/pending
 	signoff run signoff/eoc_partition_1.3.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/partition-1.3
 	signoff run signoff/eoc_top_1.3.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/top-1.3
