@@ -136,16 +136,16 @@ eoc_top-1.3,timed_endpoints,26815
 eoc_top-1.3,wire_length_um,1.60863e+06
 eoc_top-2.0,bench_cycles,12695
 eoc_top-2.0,bench_hotspot_words_per_kcycle,2000
-eoc_top-2.0,cell_area_um2,364834
+eoc_top-2.0,cell_area_um2,364743
 eoc_top-2.0,core_area_um2,8.6516e+06
 eoc_top-2.0,die_area_um2,8.6516e+06
 eoc_top-2.0,excepted_endpoints,4962
 eoc_top-2.0,exceptions,25
-eoc_top-2.0,hold_slack_ns,0.06689
+eoc_top-2.0,hold_slack_ns,0.064589
 eoc_top-2.0,max_delays_ns,82.55
 eoc_top-2.0,period_ns,6.45
-eoc_top-2.0,power_mw,50.4845
-eoc_top-2.0,setup_slack_ns,0.018868
+eoc_top-2.0,power_mw,50.4632
+eoc_top-2.0,setup_slack_ns,0.007134
 eoc_top-2.0,synth_cells,9952
 eoc_top-2.0,timed_endpoints,26993
-eoc_top-2.0,wire_length_um,1.69954e+06
+eoc_top-2.0,wire_length_um,1.69865e+06
