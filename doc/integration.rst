@@ -11,7 +11,8 @@ the design behind it in the Elazig-EOC specification.
 
 The block delivered is version 2.0: the function of 1.3, the same at every
 port in every cycle in functional mode, laid out again from synthesis for
-power (run v03, signed off as partition-2.0 and top-2.0). The die, outline,
+power (runs v03 and v04, signed off as partition-2.0 and top-2.0 in release
+r2.0). The die, outline,
 pins, pin order, power grid and port budgets are those of 1.3, so the
 block drops into the place of 1.3 (the 2.0 LEF pins equal 1.3's). What
 changed for the chip is the power, the clock gating inside, the spare

@@ -481,7 +481,9 @@ cycle in functional mode. The scan chains are stitched anew by location,
 so their order, and what ``scan_out`` shows in shift, are new. The flow
 (``make v2-views``) adds a second read-side spare cluster, a clock tree
 with ``sg13g2_buf_2`` leaves and a power-recovery stage on the routed
-database (run v01). The testbench is the locked 1.3 bench, unchanged.
+database (run v01). At the top that stage also turns the hold delay cells
+before the pass-through's output buffers into small buffers where their
+hold allows (run v04). The testbench is the locked 1.3 bench, unchanged.
 
 Versions 1.0 to 1.3 stay released, and ``make signoff`` rebuilds them before
 2.0.
@@ -489,10 +491,11 @@ Versions 1.0 to 1.3 stay released, and ``make signoff`` rebuilds them before
 Release
 ~~~~~~~
 
-The release run of 2.0 (``make release`` from a clean clone) has not been
-made yet. The figures below come from the whole sign-off runs
-partition-2.0 and top-2.0 on the layouts of the commit that the README's
-table names (run v03).
+Version 2.0 is commit ``d44996e`` (tag ``v2.0``). Its release run
+(``make release`` on a fresh clone, record ``runs/release-2.0.rst``)
+rebuilt 1.0 to 1.3 with DEFs equal to those signed off before and then 2.0,
+and every one of the ten sign-off runs gave SIGNOFF PASS by the release
+bars. The figures below come from that run.
 
 What changed
 ~~~~~~~~~~~~
@@ -508,7 +511,7 @@ What changed
      - 10.20 mW
    * - workload power, block (top ``power_mw``)
      - 75.04 mW
-     - see the README's table
+     - 50.46 mW
    * - clock gates in a partition
      - 8
      - 35
@@ -521,6 +524,9 @@ What changed
    * - sign-off slack, partition
      - +0.010648 / +0.094424 ns
      - +0.011745 / +0.098402 ns
+   * - sign-off slack, top
+     - +0.006217 / +0.056065 ns
+     - +0.007134 / +0.064589 ns
    * - ``CONFIG_LOST``
      - a spare register off the chains
      - an ordinary register on a chain
@@ -531,13 +537,17 @@ What changed
 Known limitations of 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The release run has not been made, so no clean clone has yet rebuilt
-  1.0 to 1.3 with 2.0 behind them and compared the DEFs with r1.3.
 * The partition's mutant score is 86.7 % against the bar of 85 %. Four
-  mutants survive the locked bench (run v03). Mutant 14 stops the clock of
-  one pair's mark-count gate, which the bench does not notice, and mutant
-  26 narrows the enable of the arbiter's pass counts. The proofs of
-  ``make power-formal`` check the enables as written, not such a mutant.
+  mutants survive the locked bench. Mutant 14 stops the clock of one
+  pair's mark-count gate, which the bench does not notice, and mutant 26
+  narrows the enable of the arbiter's pass counts. Proofs that fail on
+  these two, on partition mutant 9 and on top control mutant 93 are run by
+  ``make power-formal-mutants``, but sign-off's score does not count them.
+* The top's worst setup slack, +0.007134 ns on count B (``gray_b[17]``),
+  is close to the 1.3 top's +0.006217 ns. Count B leaves on the falling
+  edge, and its budget counts from the top register that sign-off's SDC
+  helper picks near the mean arrival. After run v04 it picks a register
+  whose falling edge comes later against its rising edge (run v04, Open).
 * ``rd_word`` and the top's lane buffer heads, which drive ports, are
   gated, against the first fix of design review PW-07. Sign-off's clock and
   port budget checks pass with them.
@@ -546,5 +556,3 @@ Known limitations of 2.0
   (``make power-equivalence``). The per-gate proofs of ``make power-formal``
   and the locked bench stand for the partition, and the item stands in the
   pending list.
-* Flat timing of the 2.0 block misses ``bm_out``'s late edge by 0.019 ns
-  (run v03), while each level's own sign-off passes.
