@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 cores=${CI_CORES:-$(( $(nproc) < 8 ? $(nproc) : 8 ))}
 half=$(( cores > 1 ? cores / 2 : 1 ))
 out=build/ci
-rm -rf "$out/logs" "$out/results" "$out/partition-routed" "$out/eco-done"
+rm -rf "$out/logs" "$out/results" "$out/eco-done"
 mkdir -p "$out/logs"
 : > "$out/results"
 
@@ -59,9 +59,10 @@ floorplan_cases() {
 }
 export -f floorplan_cases
 
-# Two lanes share the cores. The first takes sign-off's function checks of version 2.0 and then
-# its partition's placed layout, once the second has routed it; the second routes both levels of
-# 2.0, checks them, and runs the unit, model and gate proofs. Versions 1.0 to 1.3 are rebuilt by make signoff.
+# Two lanes share the cores. The first takes sign-off's function checks of version 2.0 and the
+# checks' own bad-input cases; the second routes both levels of 2.0, checks them, runs the unit,
+# model and gate proofs, and ends with the early sign-off of the placed partition. Versions 1.0 to
+# 1.3 are rebuilt by make signoff.
 function_lane() {
   step lock 5 signoff lock
   step sources 5 make v2-src
@@ -75,9 +76,6 @@ function_lane() {
   step eco-cases 5 python3 tests/cases/eco/run_cases.py
   step spare-cases 5 python3 tests/cases/spares/run_cases.py
   step pin-cases 5 python3 tests/cases/pins/run_cases.py
-  until [ -e "$out/partition-routed" ] || [ $SECONDS -ge $deadline ]; do sleep 5; done
-  step partition-early 30 signoff run signoff/eoc_partition_2.0.toml --early build/v2.0/eoc_partition/3_place.def \
-    -j "$half" --out "$out/partition-early"
 }
 
 layout_lane() {
@@ -85,7 +83,6 @@ layout_lane() {
   step partition-route 30 make v2-partition THREADS="$half"
   step partition-stage 5 python3 scripts/check_stage.py build/v2.0/eoc_partition/reports/5_4_power.metrics \
     --design eoc_partition --pending signoff/pending
-  touch "$out/partition-routed"
   step top-route 30 make v2-top THREADS="$half"
   step top-stage 5 python3 scripts/check_stage.py build/v2.0/eoc_top/reports/5_4_power.metrics \
     --design eoc_top --pending signoff/pending
@@ -99,6 +96,8 @@ layout_lane() {
   step model 5 bash -c "cd build/v2.0/src && python3 -m unittest tests/model/test_model.py"
   step power-formal 20 make power-formal
   step power-mutants 10 make power-formal-mutants
+  step partition-early 30 signoff run signoff/eoc_partition_2.0.toml --early build/v2.0/eoc_partition/3_place.def \
+    -j "$half" --out "$out/partition-early"
 }
 
 function_lane &
