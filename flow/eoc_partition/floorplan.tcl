@@ -104,8 +104,8 @@ foreach sram $srams {
 scan_replace sg13g2_sdfrbpq_1 {sg13g2_dfrbpq_*} scan_en
 repair_tie_fanout -separation 2
 
-# column handshake registers under their pins: col_req has 0.6 ns into its
-# first synchronizer stage and col_ack 0.8 ns from its flop to the pin
+# column handshake registers under their pins: col_req has 0.9 ns into its
+# first synchronizer stage and col_ack 0.6 ns from its flop to the pin
 place_port_registers [ports_of col_req] 0
 place_port_registers [ports_of col_ack] 1
 
