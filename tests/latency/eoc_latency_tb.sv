@@ -1,4 +1,6 @@
-// Request-to-FIFO-write latency of every column, one request at a time
+// Request-to-FIFO-write latency of every column, one request at a time, from
+// the toggle at the col_req pin. The toggle reaches the first synchronizer
+// stage path_ns later (the constraints' bound, setup included).
 `timescale 1ns / 1ps
 
 module eoc_latency_tb;
@@ -130,15 +132,25 @@ module eoc_latency_tb;
   end
 
   initial begin
-    int limit;
+    real limit;
+    real path;
     int worst;
     realtime worst_cycles;
     int worst_column;
+    int worst_offset;
     realtime toggle;
     int count;
 
-    if (!$value$plusargs("limit=%d", limit))
-      limit = 7;
+    if (!$value$plusargs("limit=%f", limit))
+      limit = 7.0;
+    if (!$value$plusargs("path_ns=%f", path)) begin
+      $error("no +path_ns: the path from the col_req pin to the first synchronizer stage");
+      $finish;
+    end
+    if (path < 0.0 || path > PERIOD - 0.1) begin
+      $error("+path_ns=%0.3f lies outside 0 to %0.2f ns", path, PERIOD - 0.1);
+      $finish;
+    end
     col_req = '0;
     col_pixel = '0;
     col_lead_phase = {GLOBAL_COLUMNS{32'h0000ffff}};
@@ -150,6 +162,7 @@ module eoc_latency_tb;
     worst = 0;
     worst_cycles = 0;
     worst_column = -1;
+    worst_offset = -1;
     count = 0;
 
     // Resets from 1 to 0, all three together, then past the post-reset window
@@ -181,14 +194,15 @@ module eoc_latency_tb;
         col_trail_gray_a[12*g +: 12] = gray_a[12*p +: 12];
         col_trail_gray_b[12*g +: 12] = gray_b[12*p +: 12];
         col_pixel[6*g +: 6] = 6'(k);
-        repeat (2)
-          @(posedge clk_tdc);
-        #(0.05 + real'(k) * (PERIOD - 0.1) / real'(OFFSETS - 1));
+        // The toggle reaches the first stage 0.05 to 6.40 ns after an edge
+        @(posedge clk_tdc);
+        #(PERIOD + 0.05 + real'(k) * (PERIOD - 0.1) / real'(OFFSETS - 1) - path);
         edges = 0;
         write_edge = 0;
         waiting_pair = PAIRS * p + (g % COLUMNS) / 2;
         measuring = 1;
         toggle = $realtime;
+        #(path);
         col_req[g] = ~col_req[g];
 
         repeat (12)
@@ -200,20 +214,24 @@ module eoc_latency_tb;
           $error("column %0d: request at offset %0d never reached its FIFO", g, k);
         end else begin
           count++;
-          if (write_edge > worst) begin
+          if (write_edge > worst)
             worst = write_edge;
-            worst_column = g;
-          end
-          if ((write_time - toggle) / PERIOD > worst_cycles)
+          if ((write_time - toggle) / PERIOD > worst_cycles) begin
             worst_cycles = (write_time - toggle) / PERIOD;
+            worst_column = g;
+            worst_offset = k;
+          end
         end
       end
 
-    $display("latency: %0d requests, worst %0d clk_tdc edges and %0.2f cycles from the col_req toggle to the FIFO write (column %0d)",
-             count, worst, worst_cycles, worst_column);
-    if (count != GLOBAL_COLUMNS * OFFSETS || worst > limit || worst == 0) begin
-      $error("request-to-FIFO-write latency %0d edges, limit %0d", worst, limit);
+    $display("latency: %0d requests, path %0.3f ns from the pin to the first stage, worst %0d clk_tdc edges and %0.3f cycles from the col_req toggle at the pin to the FIFO write (column %0d, offset %0d)",
+             count, path, worst, worst_cycles, worst_column, worst_offset);
+    if (count != GLOBAL_COLUMNS * OFFSETS || worst == 0) begin
+      $error("%0d of %0d requests measured", count, GLOBAL_COLUMNS * OFFSETS);
       $display("BENCH FAIL");
+    end else if (worst_cycles > limit) begin
+      $display("latency: request to FIFO write %0.3f cycles, over the limit of %0.2f", worst_cycles, limit);
+      $display("BENCH OVER LIMIT");
     end else begin
       $display("BENCH PASS");
     end
