@@ -19,6 +19,7 @@ include scripts/metal.mk
 include scripts/v2.mk
 include scripts/power_formal.mk
 include scripts/power_mutants.mk
+include scripts/race.mk
 
 PYTHON ?= python3
 STAGE  := $(PYTHON) scripts/stage.py
