@@ -196,7 +196,7 @@ include scripts/views.mk
 
 # Both levels of version 1.0 from a clean checkout to GDS and their full sign-off runs, the ECO of version 1.1
 # on them and its sign-off runs, the spare stage of version 1.2 on those and its sign-off runs, and the metal
-# fix of version 1.3 on the 1.2 partition and its sign-off runs. Then version 2.0, the delivered block, from
+# fix of version 1.3 on the 1.2 partition and its sign-off runs. Then version 2.1, the delivered block, from
 # synthesis: its sign-off runs, the proofs of its gates and its equivalence with 1.3, the standalone
 # constraints checked against sign-off, the project's own target scripts, the spare, pin and floorplan
 # checks, the gate-level checks, the formal proofs and the strict antenna deck.
@@ -233,10 +233,10 @@ signoff:
 	$(PYTHON) scripts/check_floorplan.py $(METAL_PARTITION)/6_final.def --settings flow/lib/design.tcl --pending signoff/pending
 	signoff run signoff/eoc_partition_1.3.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/partition-1.3
 	signoff run signoff/eoc_top_1.3.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/top-1.3
-	$(MAKE) v2-views v2-equivalence power-formal power-formal-mutants
+	$(MAKE) v2-views v2-equivalence power-formal power-formal-mutants race-test
 	$(MAKE) power-equivalence || grep -q '^power-equivalence/eoc_partition ' signoff/pending
-	signoff run signoff/eoc_partition_2.0.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/partition-2.0
-	signoff run signoff/eoc_top_2.0.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/top-2.0
+	signoff run signoff/eoc_partition_2.1.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/partition-2.1
+	signoff run signoff/eoc_top_2.1.toml $(SIGNOFF_FLAGS) --out build/signoff-runs/top-2.1
 	$(MAKE) v2-checks
 	$(MAKE) views LEVEL=eoc_partition
 	$(MAKE) views LEVEL=eoc_top
@@ -246,9 +246,9 @@ signoff:
 	$(MAKE) v2-targets
 	$(MAKE) scan-check
 	$(MAKE) reset-check
-	$(MAKE) formal FORMAL_SOURCES=$(V2_SRC)/formal FORMAL_DIR=build/formal-2.0
+	$(MAKE) formal FORMAL_SOURCES=$(V2_SRC)/formal FORMAL_DIR=build/formal-2.1
 	$(MAKE) antenna-strict ANTENNA_PARTITION_GDS=$(V2_PARTITION)/eoc_partition.gds \
-	  ANTENNA_TOP_GDS=$(V2_TOP)/eoc_top.gds ANTENNA_DIR=build/antenna-2.0
+	  ANTENNA_TOP_GDS=$(V2_TOP)/eoc_top.gds ANTENNA_DIR=build/antenna-2.1
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release

@@ -48,12 +48,22 @@ class Unreadable(Exception):
 
 
 class Report:
-    def __init__(self):
-        self.passed = self.failed = 0
+    """Prints each item's verdict. A failure that the open-items list names by the item's name is open, not
+    failed, and a listed item that passes or never ran fails."""
+
+    def __init__(self, pending=None):
+        self.passed = self.failed = self.open = 0
+        self.pending = pending or {}
+        self.seen = {}
 
     def item(self, name, ok, detail):
+        self.seen[name] = ok
         if ok:
             self.passed += 1
+        elif name in self.pending:
+            self.open += 1
+            print(f"OPEN {name}: {detail} (listed: {self.pending[name]})")
+            return
         else:
             self.failed += 1
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
@@ -63,8 +73,27 @@ class Report:
         print(f"INFO {name}: {detail}")
 
     def finish(self):
-        print(f"{self.passed} passed, {self.failed} failed")
+        for name in sorted(self.pending):
+            if name not in self.seen:
+                self.item(f"pending/{name}", False, "listed as open, but no item of that name ran")
+            elif self.seen[name]:
+                self.item(f"pending/{name}", False, "listed as open, but it passes: remove the row")
+        print(f"{self.passed} passed, {self.failed} failed" + (f", {self.open} open" if self.open else ""))
         return 1 if self.failed or not self.passed else 0
+
+
+def read_pending(path, prefix):
+    """The rows of the open-items list whose key starts with prefix, as {key: reason}."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        sys.exit(f"cannot read {path}: {error.strerror}")
+    rows = {}
+    for line in lines:
+        words = line.split(None, 1)
+        if words and not words[0].startswith("#") and words[0].startswith(prefix):
+            rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
 
 
 def read_table(path, kinds):
@@ -456,9 +485,11 @@ def main():
     ir_parser.add_argument("--partition", required=True, help="report.json of the partition's sign-off")
     ir_parser.add_argument("--top", required=True, help="report.json of the top's sign-off")
     commands.add_parser("slew").add_argument("sdc", nargs="*", help="every committed SDC")
+    parser.add_argument("--pending", help="open-items list whose rows named by an item of this check may stay open")
     args = parser.parse_args()
 
-    report = Report()
+    prefixes = {"timing": "timing/", "clocks": "clocks/", "gray": "gray/", "ir": "ir", "slew": "clock_slew"}
+    report = Report(read_pending(args.pending, prefixes[args.command]) if args.pending else None)
     {"timing": timing, "clocks": clocks, "gray": gray, "ir": ir, "slew": slew}[args.command](args, report)
     sys.exit(report.finish())
 

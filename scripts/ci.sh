@@ -59,18 +59,19 @@ floorplan_cases() {
 }
 export -f floorplan_cases
 
-# Two lanes share the cores. The first takes sign-off's function checks of version 2.0 and the
-# checks' own bad-input cases; the second routes both levels of 2.0, checks them, runs the unit,
-# model and gate proofs, and ends with the early sign-off of the placed partition. Versions 1.0 to
-# 1.3 are rebuilt by make signoff.
+# Two lanes share the cores. The first takes sign-off's function checks of version 2.1, the reset
+# race test and the checks' own bad-input cases; the second runs the target checks' cases, routes
+# both levels of 2.1 with the clock plan's check between the top's placement and its tree, checks
+# them, runs the unit, model and gate proofs, and ends with the early sign-off of the placed
+# partition. Versions 1.0 to 1.3 are rebuilt by make signoff.
 function_lane() {
   step lock 5 signoff lock
   step sources 5 make v2-src
-  step partition-function 60 signoff run signoff/eoc_partition_2.0.toml --only lock,design,bench,coverage,mutants \
+  step partition-function 60 signoff run signoff/eoc_partition_2.1.toml --only lock,design,bench,coverage,mutants \
     -j "$half" --out "$out/partition-function"
-  step top-function 60 signoff run signoff/eoc_top_2.0.toml --only lock,design,bench,coverage,mutants -j "$half" \
+  step top-function 60 signoff run signoff/eoc_top_2.1.toml --only lock,design,bench,coverage,mutants -j "$half" \
     --out "$out/top-function"
-  step target-cases 15 python3 tests/targets/run_cases.py
+  step race-test 5 make race-test
   step stage-cases 5 bash tests/cases/stage/run_cases.sh
   step antenna-cases 5 bash tests/cases/antenna/run_cases.sh
   step eco-cases 5 python3 tests/cases/eco/run_cases.py
@@ -80,23 +81,24 @@ function_lane() {
 
 layout_lane() {
   step floorplan-cases 5 bash -c floorplan_cases
+  step target-cases 20 python3 tests/targets/run_cases.py
   step partition-route 30 make v2-partition THREADS="$half"
-  step partition-stage 5 python3 scripts/check_stage.py build/v2.0/eoc_partition/reports/5_4_power.metrics \
+  step partition-stage 5 python3 scripts/check_stage.py build/v2.1/eoc_partition/reports/5_4_power.metrics \
     --design eoc_partition --pending signoff/pending
   step top-route 30 make v2-top THREADS="$half"
-  step top-stage 5 python3 scripts/check_stage.py build/v2.0/eoc_top/reports/5_4_power.metrics \
+  step top-stage 5 python3 scripts/check_stage.py build/v2.1/eoc_top/reports/5_4_power.metrics \
     --design eoc_top --pending signoff/pending
   step views 30 make v2-views THREADS="$half"
-  step top-electrical 10 signoff run signoff/eoc_top_2.0.toml --only electrical -j "$half" --out "$out/top-electrical"
-  step top-early 30 signoff run signoff/eoc_top_2.0.toml --early build/v2.0/eoc_top/3_place.def -j "$half" \
+  step top-electrical 10 signoff run signoff/eoc_top_2.1.toml --only electrical -j "$half" --out "$out/top-electrical"
+  step top-early 30 signoff run signoff/eoc_top_2.1.toml --early build/v2.1/eoc_top/3_place.def -j "$half" \
     --out "$out/top-early"
   step layout-checks 5 make v2-layout-checks
   step equivalence 45 make v2-equivalence THREADS="$half"
-  step units 10 python3 build/v2.0/src/tests/unit/run_units.py --jobs "$half"
-  step model 5 bash -c "cd build/v2.0/src && python3 -m unittest tests/model/test_model.py"
+  step units 10 python3 build/v2.1/src/tests/unit/run_units.py --jobs "$half"
+  step model 5 bash -c "cd build/v2.1/src && python3 -m unittest tests/model/test_model.py"
   step power-formal 20 make power-formal
   step power-mutants 10 make power-formal-mutants
-  step partition-early 30 signoff run signoff/eoc_partition_2.0.toml --early build/v2.0/eoc_partition/3_place.def \
+  step partition-early 30 signoff run signoff/eoc_partition_2.1.toml --early build/v2.1/eoc_partition/3_place.def \
     -j "$half" --out "$out/partition-early"
 }
 

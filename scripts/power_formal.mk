@@ -1,13 +1,13 @@
-# Version 2.0, the 1.3 RTL with clock gates on the banks that seldom load, included by the Makefile:
-#   make power-src          the 2.0 sources: those of 1.3 with the patches of eco/v2.0
+# The clock gates of 2.0 on the banks that seldom load, on the delivered sources, included by the Makefile:
+#   make power-src          the delivered sources (those of make v2-src)
 #   make power-formal       one proof per group of bank gates that each bank holds while its gate is closed
-#   make power-equivalence  the synthesis of 2.0 at both levels against the 1.3 RTL, gates taken as enables
+#   make power-equivalence  their synthesis at both levels against the 1.3 RTL, gates taken as enables
 # Every proof has a control task, the gate closing one cycle early, which must fail. Every other
 # outcome (a failed proof, a control that passes, an undecided or timed-out task, an error) fails
 # the target.
 
-POWER_DIR ?= build/v2.0
-POWER_PATCHES ?= $(sort $(wildcard eco/v2.0/*.patch))
+POWER_DIR ?= $(V2_DIR)
+POWER_PATCHES ?= $(V2_PATCHES)
 POWER_SRC = $(POWER_DIR)/src
 POWER_COPIED = $(shell find rtl tb model designs tests tools formal -type f ! -name '*.pyc' | sort)
 POWER_FORMAL_DIR ?= build/power-formal
@@ -18,7 +18,7 @@ POWER_JOBS ?= 3
 .PHONY: power-src power-formal power-proofs power-synth power-equivalence
 
 power-src:
-	@test -n "$(POWER_PATCHES)" || { echo "power-src: no patch in eco/v2.0"; exit 1; }
+	@test -n "$(POWER_PATCHES)" || { echo "power-src: no patch in eco/v2.0 or eco/v2.1"; exit 1; }
 	@mkdir -p $(POWER_DIR)
 	@$(STAGE) power-src --dir $(POWER_DIR) \
 	  --inputs $(ECO_PATCHES) $(SPARE_PATCHES) $(METAL_PATCHES) $(POWER_PATCHES) scripts/eco_sources.py $(POWER_COPIED) \
@@ -51,7 +51,7 @@ $(POWER_FORMAL_DIR)/%.result:
 	  else echo "$* $$task: not $$want (see $(POWER_FORMAL_DIR)/$*.log)" >> $@; fi; \
 	done
 
-# Both levels from the 2.0 sources, with the flow's synthesis
+# Both levels from the delivered sources, with the flow's synthesis
 POWER_RTL = $(sort $(wildcard $(POWER_SRC)/rtl/*.sv))
 
 power-synth: power-src

@@ -1,6 +1,6 @@
-# Survivors of the sign-off's mutants check on the 2.0 RTL, included by the Makefile:
+# Survivors of the sign-off's mutants check on the 2.0 RTL, run on the delivered sources, included by the Makefile:
 #   make power-formal-mutants   every row of formal/power/mutants.tsv fails its proof
-# The proofs that the table names must first pass on the 2.0 sources, with their controls failing.
+# The proofs that the table names must first pass on those sources, with their controls failing.
 # A mutant on which its proof passes, errs, times out or stays undecided fails the target, and so
 # does a row whose edit cannot be applied.
 
@@ -10,7 +10,7 @@ POWER_MUTANT_ORIGINAL = $(POWER_MUTANTS_DIR)/original
 
 .PHONY: power-formal-mutants
 
-# The proofs on the 2.0 sources go through power-formal's rule, pointed at a folder of their own
+# The proofs on the delivered sources go through power-formal's rule, pointed at a folder of their own
 power-formal-mutants: power-src
 	@names=$$($(PYTHON) scripts/apply_mutant.py names $(POWER_MUTANT_TABLE)) && \
 	proofs=$$($(PYTHON) scripts/apply_mutant.py proofs $(POWER_MUTANT_TABLE)) || exit 1; \

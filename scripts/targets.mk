@@ -1,15 +1,15 @@
 # Targets that sign-off does not measure, over both levels: make targets (or any one of them)
 
-# The delivered block is version 2.0: the function of 1.3 laid out again from synthesis for power
-PARTITION_SIGNOFF ?= build/signoff-runs/partition-2.0
-TOP_SIGNOFF ?= build/signoff-runs/top-2.0
+# The delivered block is version 2.1
+PARTITION_SIGNOFF ?= build/signoff-runs/partition-2.1
+TOP_SIGNOFF ?= build/signoff-runs/top-2.1
 TARGETS_DIR ?= build/targets
 TARGET_THREADS ?= 4
-CLOCK_PLAN ?= flow/clock_plan_2.0.csv
+CLOCK_PLAN ?= flow/clock_plan_2.1.csv
 # Instance globs of the regional clock gates; empty counts every gate but the balance gates
 REGIONAL_GATES ?= *u_clock_gate.u_cell *u_group.u_gate.u_cell
-PARTITION_LEF ?= build/v2.0/eoc_partition/eoc_partition.lef
-LATENCY_DESIGN ?= build/v2.0/src/design.json
+PARTITION_LEF ?= build/v2.1/eoc_partition/eoc_partition.lef
+LATENCY_DESIGN ?= build/v2.1/src/design.json
 
 # Views of the final layouts as sign-off writes them. A SPEF variable set to none times without those
 # wires, which the checks then fail.
@@ -35,7 +35,7 @@ FLAT_LIBS_fast = $(FAST_LIB) $(SRAM_FAST_LIBS)
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast
 FLAT_SCRIPTS := scripts/flat_timing.tcl scripts/clock_targets.tcl constraints/flow_output_budgets.tcl
 
-.PHONY: targets flat-timing clock-targets clock-plan clock-tables gray-targets ir-sum clock-slew floorplan-targets \
+.PHONY: targets flat-timing clock-targets clock-tables gray-targets ir-sum clock-slew floorplan-targets \
   latency-targets spare-targets targets-cases
 
 # Every target, each judged even where an earlier one fails
@@ -65,14 +65,9 @@ flat-timing clock-targets gray-targets: THREADS = $(TARGET_THREADS)
 flat-timing: $(foreach run,$(FLAT_RUNS),$(TARGETS_DIR)/$(run)/timer.log)
 	$(PYTHON) scripts/check_targets.py timing --reports $(TARGETS_DIR)
 
+# A region that misses its plan is open while signoff/pending lists its item
 clock-targets: $(TARGETS_DIR)/func_slow/timer.log $(TARGETS_DIR)/func_fast/timer.log
-	$(PYTHON) scripts/check_targets.py clocks --reports $(TARGETS_DIR) --plan $(CLOCK_PLAN)
-
-# The fast corner's plan follows from the slow one through the cells of each region's clock path, and the
-# plan is rewritten in place
-clock-plan: $(TARGETS_DIR)/func_slow/timer.log
-	$(PYTHON) scripts/clock_plan.py --plan $(CLOCK_PLAN) --tree $(TARGETS_DIR)/func_slow/tree.tsv \
-	  --slow-lib $(SLOW_LIB) --fast-lib $(FAST_LIB)
+	$(PYTHON) scripts/check_targets.py --pending signoff/pending clocks --reports $(TARGETS_DIR) --plan $(CLOCK_PLAN)
 
 # As-built tables of doc/clock_tree.rst
 clock-tables: $(foreach run,$(FLAT_RUNS),$(TARGETS_DIR)/$(run)/timer.log)

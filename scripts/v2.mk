@@ -1,17 +1,19 @@
-# Version 2.0: the function of 1.3 laid out again from synthesis for power, included by the Makefile:
+# Version 2.1, the delivered block: the 2.0 sources (the function of 1.3 with the clock gates for power)
+# with the handshake mend of eco/v2.1, laid out from synthesis. Included by the Makefile:
 #   make v2-partition v2-top     both levels from synthesis to the final DEF and netlist
 #   make v2-views                GDS, abstract, timing views and parasitics of both levels
-#   make v2-equivalence          each routed netlist against the 2.0 RTL
+#   make v2-equivalence          each routed netlist against the 2.1 RTL
 #   make v2-checks               floorplan and spare rules, and the pins and outline of 1.3
 #   make v2-slack                slack of every stage at both corners
 #   make v2-power                power estimates of the partition at placement, after the tree and routed
 #   make v2-power-reference      the same estimate on the routed 1.3 partition
-#   make v2-clock-targets        insertion delay, skew, regions against the 2.0 plan, gated share
+#   make v2-clock-targets        insertion delay, skew, regions against the plan, gated share
 #   make v2-picture              pictures of both routed levels with their spare clusters
-# The targets run the main stages on build/v2.0 with V2_LAYOUT=1, which turns on the settings below.
+# The targets run the main stages on build/v2.1 with V2_LAYOUT=1, which turns on the settings below.
+# Version 2.0 itself is built by the same targets at its release commit (tag v2.0).
 
-V2_DIR ?= build/v2.0
-V2_PATCHES ?= $(sort $(wildcard eco/v2.0/*.patch))
+V2_DIR ?= build/v2.1
+V2_PATCHES ?= $(sort $(wildcard eco/v2.0/*.patch eco/v2.1/*.patch))
 V2_SRC = $(V2_DIR)/src
 V2_PARTITION = $(V2_DIR)/eoc_partition
 V2_TOP = $(V2_DIR)/eoc_top
@@ -53,12 +55,12 @@ ifeq ($(V2_LAYOUT),1)
   FLOW_ENV := FLOORPLAN_OUTLINE FLOW_SPARE_CLUSTERS CTS_BUFFER_ARGS REGIONAL_GATES
 endif
 
-# The 2.0 RTL goes to the main stages as the shell lists it, since the sources are written by v2-src
+# The 2.1 RTL goes to the main stages as the shell lists it, since the sources are written by v2-src
 V2_STAGES = $(MAKE) --no-print-directory V2_LAYOUT=1 RTL="$$(ls $(V2_SRC)/rtl/*.sv | tr '\n' ' ')"
 
 .PHONY: v2-src v2-partition v2-top v2-views v2-equivalence power
 
-# Sources of 2.0: those of 1.3 with the patches of eco/v2.0
+# Sources of 2.1: those of 1.3 with the patches of eco/v2.0 and eco/v2.1
 v2-src:
 	@mkdir -p $(V2_DIR)
 	@$(STAGE) v2-src --dir $(V2_DIR) \
@@ -70,6 +72,8 @@ v2-partition: v2-src
 	@$(V2_STAGES) finish LEVEL=eoc_partition BUILD=$(V2_PARTITION)
 
 v2-top: v2-partition
+	@$(V2_STAGES) place LEVEL=eoc_top BUILD=$(V2_TOP) PARTITION_BUILD=$(V2_PARTITION)
+	@$(MAKE) --no-print-directory v2-clock-plan
 	@$(V2_STAGES) finish LEVEL=eoc_top BUILD=$(V2_TOP) PARTITION_BUILD=$(V2_PARTITION)
 
 # Final views of both levels: GDS, abstract and timing views (one session a corner), parasitics
@@ -77,7 +81,7 @@ v2-views: v2-top
 	@$(V2_STAGES) gds abstract spef LEVEL=eoc_partition BUILD=$(V2_PARTITION)
 	@$(V2_STAGES) gds abstract spef LEVEL=eoc_top BUILD=$(V2_TOP) PARTITION_BUILD=$(V2_PARTITION)
 
-# Each routed netlist against the 2.0 RTL, as make equivalence does for 1.0
+# Each routed netlist against the 2.1 RTL, as make equivalence does for 1.0
 v2-equivalence: v2-top
 	@$(V2_STAGES) equivalence LEVEL=eoc_partition BUILD=$(V2_PARTITION)
 	@$(V2_STAGES) equivalence LEVEL=eoc_top BUILD=$(V2_TOP) PARTITION_BUILD=$(V2_PARTITION)
@@ -126,10 +130,10 @@ v2-picture: v2-views
 	  PICTURE_WIDTH=1280
 
 v2-picture-level:
-	@PICTURE_DEF=$(abspath $(BUILD))/6_final.def PICTURE_PNG=$(abspath doc/images/$(LEVEL)_2.0_routed.png) \
+	@PICTURE_DEF=$(abspath $(BUILD))/6_final.def PICTURE_PNG=$(abspath doc/images/$(LEVEL)_routed.png) \
 	PICTURE_HIGHLIGHT='spare_*' QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
-	convert doc/images/$(LEVEL)_2.0_routed.png -colors 32 doc/images/$(LEVEL)_2.0_routed.png
+	convert doc/images/$(LEVEL)_routed.png -colors 32 doc/images/$(LEVEL)_routed.png
 
 # Power recovery: cells with slack to spare go down in size on the routed layout
 power: eco
@@ -188,13 +192,13 @@ power-estimate:
 	    ESTIMATE_REPORT=$(ESTIMATE_FILES) $(TIMER_CMD) scripts/power_estimate.tcl
 	@sed 's/^/$(ESTIMATE_STAGE) /' $(ESTIMATE_FILES).metrics
 
-# Clock targets of the assembled block: insertion delay, skew, each region against the 2.0 plan, and the
+# Clock targets of the assembled block: insertion delay, skew, each region against the plan, and the
 # clk_tdc registers behind regional gates, from flat timing of both levels' final netlists. They time what
-# sign-off's runs partition-2.0 and top-2.0 write, as the 1.3 targets do; V2_TARGETS_FROM=flow times the
+# sign-off's runs partition-2.1 and top-2.1 write, as the 1.3 targets do; V2_TARGETS_FROM=flow times the
 # flow's own netlists and extraction instead, before those runs exist.
-V2_SIGNOFF_PARTITION ?= build/signoff-runs/partition-2.0
-V2_SIGNOFF_TOP ?= build/signoff-runs/top-2.0
-V2_CLOCK_PLAN ?= flow/clock_plan_2.0.csv
+V2_SIGNOFF_PARTITION ?= build/signoff-runs/partition-2.1
+V2_SIGNOFF_TOP ?= build/signoff-runs/top-2.1
+V2_CLOCK_PLAN ?= flow/clock_plan_2.1.csv
 V2_TARGETS = TARGETS_DIR=$(V2_DIR)/targets CLOCK_PLAN=$(V2_CLOCK_PLAN) PARTITION_SIGNOFF=$(V2_SIGNOFF_PARTITION) \
   TOP_SIGNOFF=$(V2_SIGNOFF_TOP) PARTITION_LEF=$(V2_PARTITION)/eoc_partition.lef \
   REGIONAL_GATES="*u_clock_gate.u_cell *u_group.u_gate.u_cell"
@@ -208,9 +212,16 @@ endif
 v2-clock-targets:
 	@$(MAKE) --no-print-directory clock-targets $(V2_TARGETS)
 
-# The fast corner's figures of the 2.0 plan, from its slow ones through the cells of each region's clock path
+# The clock plan from the clock budget, the top's placement and the kit's Liberty, written before the top's
+# tree is built and compared with the committed plan: make v2-top runs it between placement and the tree
+# stage. V2_PLAN_WRITE=1 writes the committed plan instead.
+V2_PLAN_LIBS = --slow-lib $(SLOW_LIB) $(SRAM_SLOW_LIBS) --fast-lib $(FAST_LIB) $(SRAM_FAST_LIBS)
 v2-clock-plan:
-	@$(MAKE) --no-print-directory clock-plan $(V2_TARGETS)
+	@$(PYTHON) scripts/clock_budget.py --budget flow/clock_budget.toml --top-def $(V2_TOP)/3_place.def \
+	  --partition-lef $(V2_PARTITION)/eoc_partition.lef --rc $(PLATFORM_DIR)/setRC.tcl $(V2_PLAN_LIBS) \
+	  --plan $(if $(filter 1,$(V2_PLAN_WRITE)),$(V2_CLOCK_PLAN),$(V2_DIR)/clock_plan.csv)
+	@test "$(V2_PLAN_WRITE)" = 1 || cmp $(V2_DIR)/clock_plan.csv $(V2_CLOCK_PLAN) \
+	  || { echo "v2-clock-plan: $(V2_CLOCK_PLAN) is not the plan of this budget and floorplan"; exit 1; }
 
 # Block power: the final netlists of both levels run the workload run once, the top's own cells are
 # estimated with the top's nets, and the partition's layout once for each of its four instances with that
@@ -263,7 +274,7 @@ v2-power-block-reference: metal-src
 	@$(MAKE) --no-print-directory power-block BLOCK_TOP=$(V2_REFERENCE_TOP) BLOCK_PARTITION=$(V2_REFERENCE_BUILD) \
 	  BLOCK_DESIGN=$(METAL_SRC)/design.json BLOCK_OUT=$(V2_DIR)/block-estimate-1.3
 
-# Every own target of the delivered block on 2.0, from the sign-off runs partition-2.0 and top-2.0
+# Every own target of the delivered block, from the sign-off runs partition-2.1 and top-2.1
 V2_TARGET_ARGS = $(V2_TARGETS) LATENCY_DESIGN=$(V2_SRC)/design.json SPARES_USED= \
   SPARE_CLUSTERS_PARTITION=flow/spare/eoc_partition_2.0.clusters.tsv SPARE_REGIONS="$(V2_REGIONS)"
 .PHONY: v2-targets

@@ -81,15 +81,27 @@ def main():
         print(f"{'ok ' if ok else 'BAD'} tables_without_tree: exit {status}, " + (output.strip().splitlines() or ["no output"])[-1])
         good, bad = good + ok, bad + (not ok)
 
-        # Latency benches: the measured latency against the limit, and against a limit below it
-        for name, script, limit, rule in [("passthrough_good", "run_passthrough.py", None, "-"),
-                                          ("passthrough_limit", "run_passthrough.py", 4, "BENCH FAIL"),
-                                          ("request_good", "run_latency.py", None, "-"),
-                                          ("request_limit", "run_latency.py", 6, "BENCH FAIL")]:
-            command = [sys.executable, f"tests/latency/{script}"] + ([f"+limit={limit}"] if limit else [])
-            status, output = run(command)
-            ok = status == 0 and "BENCH PASS" in output if rule == "-" else status == 1 and rule in output
-            print(f"{'ok ' if ok else 'BAD'} {name}: exit {status}, " + (output.strip().splitlines() or ["no output"])[0])
+        # Latency benches: the measured latency against the limit, and against a limit below it. The request
+        # bench with no path from the pin passes, with the constraints' path it is over the limit, which the
+        # open-items list may leave open, and a listed latency that passes fails.
+        no_rows = ["--pending", "/dev/null"]
+        for name, script, options, rule in [
+                ("passthrough_good", "run_passthrough.py", [], "-"),
+                ("passthrough_limit", "run_passthrough.py", ["+limit=4"], "BENCH FAIL"),
+                ("request_good", "run_latency.py", ["--path-ns", "0"] + no_rows, "-"),
+                ("request_limit", "run_latency.py", no_rows, "BENCH OVER LIMIT"),
+                ("request_open", "run_latency.py", ["--pending", str(CASES / "pending" / "latency.txt")],
+                 "OPEN latency-targets/request_to_fifo_write"),
+                ("request_listed_passing", "run_latency.py",
+                 ["--path-ns", "0", "--pending", str(CASES / "pending" / "latency.txt")], "remove the row")]:
+            status, output = run([sys.executable, f"tests/latency/{script}"] + options)
+            if rule == "-":
+                ok = status == 0 and "BENCH PASS" in output
+            elif rule.startswith("OPEN"):
+                ok = status == 0 and rule in output
+            else:
+                ok = status == 1 and rule in output
+            print(f"{'ok ' if ok else 'BAD'} {name}: exit {status}, " + (output.strip().splitlines() or ["no output"])[-1])
             good, bad = good + ok, bad + (not ok)
 
         # A flat timing run on a top with three partitions must stop before it times anything

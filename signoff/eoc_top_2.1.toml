@@ -1,14 +1,14 @@
 include = "signoff/eoc_top.limits.toml"
-name = "eoc_top-2.0"
-# The top's design file names the partition sources of 2.0 (make v2-src)
-design = "build/v2.0/src/design.json"
+name = "eoc_top-2.1"
+# The top's design file names the partition sources of 2.1 (make v2-src)
+design = "build/v2.1/src/design.json"
 
-# The top laid out again from the synthesis of the 2.0 RTL, with the 2.0 partition inside it
+# The top laid out from the synthesis of the 2.1 RTL, with the 2.1 partition inside it
 # (make v2-top v2-views)
 [files]
-synth = "build/v2.0/eoc_top/1_synth.v"
-def = "build/v2.0/eoc_top/6_final.def"
-gds = "build/v2.0/eoc_top/eoc_top.gds"
+synth = "build/v2.1/eoc_top/1_synth.v"
+def = "build/v2.1/eoc_top/6_final.def"
+gds = "build/v2.1/eoc_top/eoc_top.gds"
 
 # The new layout keeps the released die, core and pins
 [frozen]
@@ -40,10 +40,10 @@ sdc = ["constraints/eoc_top.shift.sdc"]
 
 [[macro]]
 name = "eoc_partition"
-lef = "build/v2.0/eoc_partition/eoc_partition.lef"
-gds = "build/v2.0/eoc_partition/eoc_partition.gds"
-lib = { slow = "build/v2.0/eoc_partition/eoc_partition_slow.lib", typical = "build/v2.0/eoc_partition/eoc_partition_typ.lib", fast = "build/v2.0/eoc_partition/eoc_partition_fast.lib" }
-report = "build/signoff-runs/partition-2.0/report.json"
+lef = "build/v2.1/eoc_partition/eoc_partition.lef"
+gds = "build/v2.1/eoc_partition/eoc_partition.gds"
+lib = { slow = "build/v2.1/eoc_partition/eoc_partition_slow.lib", typical = "build/v2.1/eoc_partition/eoc_partition_typ.lib", fast = "build/v2.1/eoc_partition/eoc_partition_fast.lib" }
+report = "build/signoff-runs/partition-2.1/report.json"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -1,14 +1,14 @@
 include = "signoff/eoc_partition.limits.toml"
-name = "eoc_partition-2.0"
-# The sources of 2.0 and their design file are made by make v2-src from eco/*.patch, eco/v1.2/*.patch,
-# eco/v1.3/*.patch and eco/v2.0/*.patch
-design = "build/v2.0/src/designs/eoc_partition.json"
+name = "eoc_partition-2.1"
+# The sources of 2.1 and their design file are made by make v2-src from eco/*.patch, eco/v1.2/*.patch,
+# eco/v1.3/*.patch, eco/v2.0/*.patch and eco/v2.1/*.patch
+design = "build/v2.1/src/designs/eoc_partition.json"
 
-# The function of 1.3 laid out again from the synthesis of the 2.0 RTL (make v2-partition v2-views)
+# Laid out from the synthesis of the 2.1 RTL (make v2-partition v2-views)
 [files]
-synth = "build/v2.0/eoc_partition/1_synth.v"
-def = "build/v2.0/eoc_partition/6_final.def"
-gds = "build/v2.0/eoc_partition/eoc_partition.gds"
+synth = "build/v2.1/eoc_partition/1_synth.v"
+def = "build/v2.1/eoc_partition/6_final.def"
+gds = "build/v2.1/eoc_partition/eoc_partition.gds"
 
 # The new layout keeps the released die, core and pins, so that it drops into the 1.3 top's place
 [frozen]
