@@ -45,3 +45,21 @@ diff -ruN a/rtl/eoc_handshake_destination.sv b/rtl/eoc_handshake_destination.sv
              state <= WRITE;
            end else begin
              settle_count <= settle_count + 2'd1;
+diff -ruN a/rtl/eoc_ring_partition.sv b/rtl/eoc_ring_partition.sv
+--- a/rtl/eoc_ring_partition.sv
++++ b/rtl/eoc_ring_partition.sv
+@@ -362,10 +362,10 @@
+   // Snapshot and READBACK
+   // copying starts on the edge on which the source toggles its request, and
+   // READBACK loads the value on every edge until the acknowledge is seen. A
+-  // snapshot is lost when its domain is in reset at the end of its frame, or
+-  // is seen in reset while the copy waits or in the three cycles after it
+-  // ended: a reset that cleared the register just before the last load shows
+-  // on the two-flop reset synchronizer by then.
++  // snapshot that came back done is lost when its domain is seen in reset on
++  // the next edge, where the request would be sent, or while the copy waits
++  // or in the three cycles after it ended: a reset that cleared the register
++  // just before the last load shows on the two-flop reset synchronizer by then.
+   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
+     if (!rst_ring_n) begin
+       copying  <= 1'b0;
