@@ -152,6 +152,9 @@ the request:
      - pair gate
      - pair arbiter writes the FIFO SRAM, or drops a stale hit; ``ev_drop``
 
+The partition registers ``ev_hit`` and ``ev_drop`` once more, so they leave
+its ports one edge after the stage named here.
+
 Request to FIFO write is six periods from E0, and up to one more passes
 between the toggle at the pin and E0, so the limit of seven cycles is met
 with no spare cycle (DR-15). A stage can be added only if another is
