@@ -171,11 +171,12 @@ then takes the count ``n`` of a hit at phase ``p`` as
 * ``A`` when ``SPLIT_LOW <= p < SPLIT_HIGH``,
 * ``B`` when ``p >= SPLIT_HIGH``,
 
-after Gray-to-binary conversion. The defaults ``SPLIT_LOW = 17`` and
-``SPLIT_HIGH = 32`` leave at least 0.2 ns between every tap and the nearest
-change of the count that it uses, for any count arrival in the window
-above. The time of the edge is ``{n[11:0], p[4:0]}`` (17 bits, units of
-T/32 = 0.2016 ns).
+after Gray-to-binary conversion. The first rule that matches applies, so
+with ``SPLIT_LOW`` above ``SPLIT_HIGH`` every phase below ``SPLIT_LOW``
+takes ``B + 1``. The defaults ``SPLIT_LOW = 17`` and ``SPLIT_HIGH = 32``
+leave at least 0.2 ns between every tap and the nearest change of the count
+that it uses, for any count arrival in the window above. The time of the
+edge is ``{n[11:0], p[4:0]}`` (17 bits, units of T/32 = 0.2016 ns).
 
 Hit results
 ~~~~~~~~~~~
