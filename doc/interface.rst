@@ -527,17 +527,17 @@ writes to the other domain go ahead while a snapshot is taken.
      - goes on
      - unchanged
 
-A snapshot is lost when its domain is in reset on the edge on which its
-frame ends, or when the partition sees that domain in reset while the
-snapshot is taken or in the three ``clk_ring`` cycles after it ended. The
-last case covers a reset that begins just before the copy is loaded; a
-reset that begins up to 100 ns after a snapshot has ended can mark it lost
-as well, although its copy was complete. A reset with no snapshot in
-flight leaves ``READBACK`` unchanged, even where it clears the register
-that was copied. After a reset of the copied register's domain, a new
-snapshot returns the value after the reset: 0 for ``MASK``, 17 and 32 for
-the split taps, 2048 for ``AGE_LIMIT``, and 0 for ``WALK``, whose table is
-cleared before it takes a snapshot.
+A snapshot that came back done is lost when the partition sees its domain
+in reset on the next ``clk_ring`` edge, on which it would send the request,
+or while the snapshot is taken or in the three ``clk_ring`` cycles after it
+ended. The last case covers a reset that begins just before the copy is
+loaded; a reset that begins up to 100 ns after a snapshot has ended can
+mark it lost as well, although its copy was complete. A reset with no
+snapshot in flight leaves ``READBACK`` unchanged, even where it clears the
+register that was copied. After a reset of the copied register's domain, a
+new snapshot returns the value after the reset: 0 for ``MASK``, 17 and 32
+for the split taps, 2048 for ``AGE_LIMIT``, and 0 for ``WALK``, whose table
+is cleared before it takes a snapshot.
 
 Configuration lost
 ~~~~~~~~~~~~~~~~~~

@@ -452,10 +452,11 @@ also arrives well within that period. Reads of ``READBACK`` are decided
 when the frame's byte 4 passes the node, and their status is registered
 then, so data and status agree.
 
-A lost flag covers the resets of the copied domain. It is set when that
-domain is not ready at the end of a snapshot frame (no request is sent),
-and when the ring side's reset synchronizer shows the domain in reset
-while the copy waits or in the three cycles after it ended. That
+A lost flag covers the resets of the copied domain. It is set when a
+snapshot has come back done and the ring side's reset synchronizer shows
+that domain not ready on the next ``clk_ring`` edge, where the request
+would be sent (no request is sent then), and when it shows the domain in
+reset while the copy waits or in the three cycles after it ended. That
 synchronizer is two flops, so a reset that clears the copied register just
 before ``READBACK`` stops loading is seen within three edges. While the
 flag is set a read of ``READBACK`` comes back in reset, and the next
