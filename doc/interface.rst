@@ -184,7 +184,8 @@ Hit results
 * Leading time ``L`` and trailing time ``R`` as above.
 * ToT = ``min(255, ((R - L) mod 2^17) >> 5)``, in whole periods.
 * A hit whose pixel is masked is acknowledged and discarded, and counted
-  nowhere.
+  nowhere, except in the post-reset window, where every hit is dropped and
+  counted as a drop.
 * An unmasked hit is written to its column's four-entry hit buffer and
   counted as a hit. If the buffer is full, or the hit falls in the
   post-reset window, it is dropped and counted as a drop.
