@@ -386,10 +386,12 @@ no value.
 The ring master reads the status of every frame when it comes out of
 ``ring_out`` and repeats writes that came back busy or in reset. A write
 that came back done takes effect in its destination domain within 400 ns.
-Two frames to one register take effect in ring order. The second write to
-a domain is refused as busy while the first is still in flight, so a
-master that sends writes back to back must expect some to come back busy
-and repeat them.
+A reset of the destination domain ends a write that has not yet taken
+effect, also one that came back done up to two ``clk_ring`` cycles after
+the reset pin fell. ``STATUS`` bit 6 reports the reset. Two frames to one
+register take effect in ring order. The second write to a domain is refused
+as busy while the first is still in flight, so a master that sends writes
+back to back must expect some to come back busy and repeat them.
 
 Partition registers (hop ``p``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
