@@ -464,8 +464,10 @@ of one or two domains leaves ``col_ack`` alone.
      - after release
    * - ``rst_tdc_n``
      - 200 ns
-     - ``col_req`` is ignored for three ``clk_tdc`` edges, then every hit seen
-       before the Gray count reaches 1024 (6.6 us) is acknowledged and dropped
+     - ``col_req`` is ignored for three ``clk_tdc`` edges, then every hit
+       whose ``col_ack`` toggles on or before the ``clk_tdc`` edge on which
+       count A (``gray_a``) becomes 1024 (6.6 us) is acknowledged and
+       dropped (see the Elazig-EOC interface, section Clocks and resets)
    * - ``rst_ser_n``
      - 200 ns
      - the walk table is cleared over 256 ``clk_ser`` cycles (2.56 us), and no

@@ -66,10 +66,13 @@ domains running. Its effect at the ports:
        without a drop count. Hits that were acknowledged but not yet written
        to a FIFO (in the hit buffers and in the front end's stages E3 to E5)
        are lost as well, without a count. ``col_ack`` keeps its level. After
-       release the block ignores ``col_req`` for three ``clk_tdc`` edges,
-       then acknowledges and drops every hit whose request it sees before
-       the Gray count reaches 1024 (the post-reset window, 6.6 us), counting
-       each as a drop of its column.
+       release the block ignores ``col_req`` for three ``clk_tdc`` edges. It
+       then acknowledges and drops every hit whose ``col_ack`` toggles on or
+       before the ``clk_tdc`` edge on which count A becomes 1024 (the
+       post-reset window, 6.6 us), and counts each as a drop of its column.
+       With R the edge on which the domain leaves reset, a request first
+       sampled on edge R + 1021 or earlier is dropped and one first sampled
+       on R + 1022 or later is kept.
    * - ``rst_ser_n``
      - ``lane_valid`` and ``rd_valid`` fall. Lane buffers, skid buffers and
        the age limit are cleared (age limit back to 2048). Every FIFO is

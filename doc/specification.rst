@@ -107,13 +107,14 @@ power-up, when the periphery is reset too. The request synchronizer
 is cleared, though, and would read 0 for two edges while ``col_ack`` may be
 1. The front end therefore ignores ``col_req`` for the first three edges
 after release, until the synchronizer has reloaded from the pin (second
-review, case 4). After that, every hit whose request is seen before count A
-reaches 1024 is acknowledged and dropped, and counted as a drop. This
-post-reset window (1024 periods, 6.6 us) covers a hit whose pulse spans the
-reset and whose leading count predates it (second review, case 5),
-provided the periphery toggles ``col_req`` within 1000 periods of the
-leading edge, as the column interface requires. A hit that was pending when
-the reset ended falls in the window too.
+review, case 4). After that, every hit whose ``col_ack`` toggles on or
+before the ``clk_tdc`` edge on which count A becomes 1024 is acknowledged
+and dropped, and counted as a drop (see the interface document, Clocks and
+resets, for the edges). This post-reset window (1024 periods, 6.6 us)
+covers a hit whose pulse spans the reset and whose leading count predates
+it (second review, case 5), provided the periphery toggles ``col_req``
+within 1000 periods of the leading edge, as the column interface requires.
+A hit that was pending when the reset ended falls in the window too.
 
 Column front end
 ----------------
