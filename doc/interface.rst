@@ -44,12 +44,13 @@ Clocks and resets
      - ``[35:0]`` at the top (bits ``8p+7:8p`` are partition ``p``'s eight
        chains, bits 35:32 the top's own four), ``[7:0]`` at the partition
 
-All clocks must run while any reset is low. A reset pin must stay low for
-at least 200 ns (four ``clk_ring`` periods), alone or together with the
-others, from any state. The resets can be asserted and released in any
-order. The top releases each domain on the second rising edge of its clock
-after the pin rises, and all four partitions leave reset on the same
-``clk_tdc`` edge.
+Whenever ``test_mode`` is 0, ``clk_tdc``, ``clk_ser`` and ``clk_ring`` must
+run at their rated periods. All clocks must run while any reset is low. A
+reset pin must stay low for at least 200 ns (four ``clk_ring`` periods),
+alone or together with the others, from any state. The resets can be
+asserted and released in any order. The top releases each domain on the
+second rising edge of its clock after the pin rises, and all four
+partitions leave reset on the same ``clk_tdc`` edge.
 
 A reset of one domain alone clears that domain's state and leaves the other
 domains running. Its effect at the ports:
