@@ -652,13 +652,16 @@ cleared by a ``clk_tdc`` reset.
      - data ``snapshot[15:0]``
 
 A snapshot is refused as busy while the previous one is still being taken,
-and as in reset while ``clk_tdc`` is in reset. A read of the snapshot
-register comes back busy while a snapshot is being taken, which ends within
-400 ns of the done status of the snapshot frame, and done with the register's
-value otherwise. A ``clk_tdc`` reset clears the snapshot register; a read
-that meets the start of that reset can return a mix of the old value and
-zero. Other
-commands or addresses come back with status error.
+and as in reset while ``clk_tdc`` is in reset. A snapshot ends within
+400 ns of the done status of its frame. A read of the snapshot register
+comes back in reset while the top sees ``clk_tdc`` in reset (from the
+second ``clk_ring`` edge after the pin falls), busy while a snapshot is
+being taken, and done with the register's value otherwise. A ``clk_tdc``
+reset clears the snapshot register; a read that meets the start of that
+reset can return a mix of the old value and zero. A ring reset leaves the
+snapshot register alone. A snapshot whose copy meets a ring reset is made
+or dropped, so the register then holds that snapshot or the one before.
+Other commands or addresses come back with status error.
 
 The snapshot copies the counter as it stands after one ``clk_tdc`` edge.
 An event strobe that reaches the counter on that edge is counted in the
