@@ -44,12 +44,13 @@ Clocks and resets
      - ``[35:0]`` at the top (bits ``8p+7:8p`` are partition ``p``'s eight
        chains, bits 35:32 the top's own four), ``[7:0]`` at the partition
 
-All clocks must run while any reset is low. A reset pin must stay low for
-at least 200 ns (four ``clk_ring`` periods), alone or together with the
-others, from any state. The resets can be asserted and released in any
-order. The top releases each domain on the second rising edge of its clock
-after the pin rises, and all four partitions leave reset on the same
-``clk_tdc`` edge.
+Whenever ``test_mode`` is 0, ``clk_tdc``, ``clk_ser`` and ``clk_ring`` must
+run at their rated periods. All clocks must run while any reset is low. A
+reset pin must stay low for at least 200 ns (four ``clk_ring`` periods),
+alone or together with the others, from any state. The resets can be
+asserted and released in any order. The top releases each domain on the
+second rising edge of its clock after the pin rises, and all four
+partitions leave reset on the same ``clk_tdc`` edge.
 
 A reset of one domain alone clears that domain's state and leaves the other
 domains running. Its effect at the ports:
@@ -66,10 +67,13 @@ domains running. Its effect at the ports:
        without a drop count. Hits that were acknowledged but not yet written
        to a FIFO (in the hit buffers and in the front end's stages E3 to E5)
        are lost as well, without a count. ``col_ack`` keeps its level. After
-       release the block ignores ``col_req`` for three ``clk_tdc`` edges,
-       then acknowledges and drops every hit whose request it sees before
-       the Gray count reaches 1024 (the post-reset window, 6.6 us), counting
-       each as a drop of its column.
+       release the block ignores ``col_req`` for three ``clk_tdc`` edges. It
+       then acknowledges and drops every hit whose ``col_ack`` toggles on or
+       before the ``clk_tdc`` edge on which count A becomes 1024 (the
+       post-reset window, 6.6 us), and counts each as a drop of its column.
+       With R the edge on which the domain leaves reset, a request first
+       sampled on edge R + 1021 or earlier is dropped and one first sampled
+       on R + 1022 or later is kept.
    * - ``rst_ser_n``
      - ``lane_valid`` and ``rd_valid`` fall. Lane buffers, skid buffers and
        the age limit are cleared (age limit back to 2048). Every FIFO is
@@ -171,11 +175,12 @@ then takes the count ``n`` of a hit at phase ``p`` as
 * ``A`` when ``SPLIT_LOW <= p < SPLIT_HIGH``,
 * ``B`` when ``p >= SPLIT_HIGH``,
 
-after Gray-to-binary conversion. The defaults ``SPLIT_LOW = 17`` and
-``SPLIT_HIGH = 32`` leave at least 0.2 ns between every tap and the nearest
-change of the count that it uses, for any count arrival in the window
-above. The time of the edge is ``{n[11:0], p[4:0]}`` (17 bits, units of
-T/32 = 0.2016 ns).
+after Gray-to-binary conversion. The first rule that matches applies, so
+with ``SPLIT_LOW`` above ``SPLIT_HIGH`` every phase below ``SPLIT_LOW``
+takes ``B + 1``. The defaults ``SPLIT_LOW = 17`` and ``SPLIT_HIGH = 32``
+leave at least 0.2 ns between every tap and the nearest change of the count
+that it uses, for any count arrival in the window above. The time of the
+edge is ``{n[11:0], p[4:0]}`` (17 bits, units of T/32 = 0.2016 ns).
 
 Hit results
 ~~~~~~~~~~~
@@ -183,7 +188,8 @@ Hit results
 * Leading time ``L`` and trailing time ``R`` as above.
 * ToT = ``min(255, ((R - L) mod 2^17) >> 5)``, in whole periods.
 * A hit whose pixel is masked is acknowledged and discarded, and counted
-  nowhere.
+  nowhere, except in the post-reset window, where every hit is dropped and
+  counted as a drop.
 * An unmasked hit is written to its column's four-entry hit buffer and
   counted as a hit. If the buffer is full, or the hit falls in the
   post-reset window, it is dropped and counted as a drop.
@@ -384,10 +390,12 @@ no value.
 The ring master reads the status of every frame when it comes out of
 ``ring_out`` and repeats writes that came back busy or in reset. A write
 that came back done takes effect in its destination domain within 400 ns.
-Two frames to one register take effect in ring order. The second write to
-a domain is refused as busy while the first is still in flight, so a
-master that sends writes back to back must expect some to come back busy
-and repeat them.
+A reset of the destination domain ends a write that has not yet taken
+effect, also one that came back done up to two ``clk_ring`` cycles after
+the reset pin fell. ``STATUS`` bit 6 reports the reset. Two frames to one
+register take effect in ring order. The second write to a domain is refused
+as busy while the first is still in flight, so a master that sends writes
+back to back must expect some to come back busy and repeat them.
 
 Partition registers (hop ``p``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -502,10 +510,12 @@ A snapshot that came back done is being taken until ``READBACK`` holds the
 copy. Meanwhile a read of ``READBACK`` comes back busy and ``STATUS`` bit 5
 is 1. A snapshot ends within 400 ns of the ``clk_ring`` edge on which its
 done status leaves ``ring_out``, so a read of ``READBACK`` sent after the
-master has seen that status comes back done. A read is decided in the
-cycle in which its byte 4 passes the partition's node. A ``WALK`` snapshot
-takes one read slot of the read side, as a walk-table write does, and
-writes to the other domain go ahead while a snapshot is taken.
+master has seen that status comes back done in the block's ring. At a
+partition alone a read comes back done when its byte 4 passes the node
+400 ns or more after that edge. A read is decided in the cycle in which its
+byte 4 passes the partition's node. A ``WALK`` snapshot takes one read slot
+of the read side, as a walk-table write does, and writes to the other
+domain go ahead while a snapshot is taken.
 
 .. list-table:: Resets and snapshots
    :header-rows: 1
@@ -526,17 +536,17 @@ writes to the other domain go ahead while a snapshot is taken.
      - goes on
      - unchanged
 
-A snapshot is lost when its domain is in reset on the edge on which its
-frame ends, or when the partition sees that domain in reset while the
-snapshot is taken or in the three ``clk_ring`` cycles after it ended. The
-last case covers a reset that begins just before the copy is loaded; a
-reset that begins up to 100 ns after a snapshot has ended can mark it lost
-as well, although its copy was complete. A reset with no snapshot in
-flight leaves ``READBACK`` unchanged, even where it clears the register
-that was copied. After a reset of the copied register's domain, a new
-snapshot returns the value after the reset: 0 for ``MASK``, 17 and 32 for
-the split taps, 2048 for ``AGE_LIMIT``, and 0 for ``WALK``, whose table is
-cleared before it takes a snapshot.
+A snapshot that came back done is lost when the partition sees its domain
+in reset on the next ``clk_ring`` edge, on which it would send the request,
+or while the snapshot is taken or in the three ``clk_ring`` cycles after it
+ended. The last case covers a reset that begins just before the copy is
+loaded; a reset that begins up to 100 ns after a snapshot has ended can
+mark it lost as well, although its copy was complete. A reset with no
+snapshot in flight leaves ``READBACK`` unchanged, even where it clears the
+register that was copied. After a reset of the copied register's domain, a
+new snapshot returns the value after the reset: 0 for ``MASK``, 17 and 32
+for the split taps, 2048 for ``AGE_LIMIT``, and 0 for ``WALK``, whose table
+is cleared before it takes a snapshot.
 
 Configuration lost
 ~~~~~~~~~~~~~~~~~~
@@ -642,13 +652,16 @@ cleared by a ``clk_tdc`` reset.
      - data ``snapshot[15:0]``
 
 A snapshot is refused as busy while the previous one is still being taken,
-and as in reset while ``clk_tdc`` is in reset. A read of the snapshot
-register comes back busy while a snapshot is being taken, which ends within
-400 ns of the done status of the snapshot frame, and done with the register's
-value otherwise. A ``clk_tdc`` reset clears the snapshot register; a read
-that meets the start of that reset can return a mix of the old value and
-zero. Other
-commands or addresses come back with status error.
+and as in reset while ``clk_tdc`` is in reset. A snapshot ends within
+400 ns of the done status of its frame. A read of the snapshot register
+comes back in reset while the top sees ``clk_tdc`` in reset (from the
+second ``clk_ring`` edge after the pin falls), busy while a snapshot is
+being taken, and done with the register's value otherwise. A ``clk_tdc``
+reset clears the snapshot register; a read that meets the start of that
+reset can return a mix of the old value and zero. A ring reset leaves the
+snapshot register alone. A snapshot whose copy meets a ring reset is made
+or dropped, so the register then holds that snapshot or the one before.
+Other commands or addresses come back with status error.
 
 The snapshot copies the counter as it stands after one ``clk_tdc`` edge.
 An event strobe that reaches the counter on that edge is counted in the

@@ -107,13 +107,14 @@ power-up, when the periphery is reset too. The request synchronizer
 is cleared, though, and would read 0 for two edges while ``col_ack`` may be
 1. The front end therefore ignores ``col_req`` for the first three edges
 after release, until the synchronizer has reloaded from the pin (second
-review, case 4). After that, every hit whose request is seen before count A
-reaches 1024 is acknowledged and dropped, and counted as a drop. This
-post-reset window (1024 periods, 6.6 us) covers a hit whose pulse spans the
-reset and whose leading count predates it (second review, case 5),
-provided the periphery toggles ``col_req`` within 1000 periods of the
-leading edge, as the column interface requires. A hit that was pending when
-the reset ended falls in the window too.
+review, case 4). After that, every hit whose ``col_ack`` toggles on or
+before the ``clk_tdc`` edge on which count A becomes 1024 is acknowledged
+and dropped, and counted as a drop (see the interface document, Clocks and
+resets, for the edges). This post-reset window (1024 periods, 6.6 us)
+covers a hit whose pulse spans the reset and whose leading count predates
+it (second review, case 5), provided the periphery toggles ``col_req``
+within 1000 periods of the leading edge, as the column interface requires.
+A hit that was pending when the reset ended falls in the window too.
 
 Column front end
 ----------------
@@ -151,6 +152,9 @@ the request:
    * - E6
      - pair gate
      - pair arbiter writes the FIFO SRAM, or drops a stale hit; ``ev_drop``
+
+The partition registers ``ev_hit`` and ``ev_drop`` once more, so they leave
+its ports one edge after the stage named here.
 
 Request to FIFO write is six periods from E0, and up to one more passes
 between the toggle at the pin and E0, so the limit of seven cycles is met
@@ -449,10 +453,11 @@ also arrives well within that period. Reads of ``READBACK`` are decided
 when the frame's byte 4 passes the node, and their status is registered
 then, so data and status agree.
 
-A lost flag covers the resets of the copied domain. It is set when that
-domain is not ready at the end of a snapshot frame (no request is sent),
-and when the ring side's reset synchronizer shows the domain in reset
-while the copy waits or in the three cycles after it ended. That
+A lost flag covers the resets of the copied domain. It is set when a
+snapshot has come back done and the ring side's reset synchronizer shows
+that domain not ready on the next ``clk_ring`` edge, where the request
+would be sent (no request is sent then), and when it shows the domain in
+reset while the copy waits or in the three cycles after it ended. That
 synchronizer is two flops, so a reset that clears the copied register just
 before ``READBACK`` stops loading is seen within three edges. While the
 flag is set a read of ``READBACK`` comes back in reset, and the next
