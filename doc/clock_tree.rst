@@ -14,8 +14,9 @@ them, where the ports on the partitions' pins meet hold in both modes.
 
 The trunk and the lines are built by ``flow/eoc_top/trunk.tcl`` in the tree
 stage of the top (``make cts LEVEL=eoc_top``). Every region of the block has a
-planned latency at the slow and the fast corner in ``flow/clock_plan.csv``,
-and ``make clock-targets`` holds the routed block to it at both corners.
+planned latency at the slow and the fast corner in ``flow/clock_plan_2.1.csv``,
+written from the clock budget before the tree is built (see Plan), and
+``make clock-targets`` holds the routed block to it at both corners.
 
 The H
 -----
@@ -164,37 +165,77 @@ bind.
 Plan
 ----
 
-A region's planned latency counts from the ``clk_tdc`` port of the top. The
-slow figures are set by hand from the routed block's flat timing with
-sign-off's extraction (maximum capacitance), and are rewritten when the tree
-changes.
+A region's planned latency counts from the ``clk_tdc`` port of the top, at
+the slow and at the fast corner. The plan is written from the clock budget
+before the top's tree is built, and nothing in it is read from a clock tree.
+``make v2-top`` runs ``make v2-clock-plan`` between the top's placement and
+its tree stage, and stops unless the plan that it writes equals the
+committed ``flow/clock_plan_2.1.csv``.
 
-The fast figures are derived from the slow ones by ``make clock-plan``
-(``scripts/clock_plan.py``), so that the fast corner is checked against a
-figure of its own rather than against its own measurement. For each sink of
-a region we take the cells on its clock path from the port, and for each cell
-its delay at fan-out of four in the kit's Liberty of either corner: the mean
-of the rising and falling delay of its clock arc, driving four times the
-capacitance of its own clock input, at the input slew that it gives itself
-there. The region's ratio is the mean over its sinks of the summed fast
-delays over the summed slow ones, and its fast figure is its slow figure
-times that ratio. Wire delay is left out of the ratio.
+The budget, ``flow/clock_budget.toml``, gives each branch of the tree as a
+row of stages, each a cell of the tree driving a number of loads over a
+length of wire. The stage counts follow from the fanout limit of 8 and the
+sinks behind each gate: about 740 registers behind a pair gate make 93
+clusters of eight, so three levels of ``sg13g2_buf_8`` stand between the
+gate and the ``sg13g2_buf_2`` leaves, and about 670 ungated registers spread
+over the partition's whole width need one level more. The wire lengths
+follow from the floorplan: the partition gate and the balance gate stand
+near the middle of the partition, about 600 um from its clock pin, and the
+pair gates lie up to 650 um to either side of the partition gate. The H
+itself follows from the partitions' clock pins in the top's placement, by
+the rule of ``flow/eoc_top/trunk.tcl`` (segments of at most 450 um).
 
-The cells of the tree come to 0.416 (``sg13g2_mux2_2``) to 0.456
-(``sg13g2_inv_16``) of their slow delay at the fast corner, and the paths to
-0.428 to 0.431. The partitions' gated leaves, for example, are planned at
-3.53 ns slow and 3.53 x 0.430 = 1.52 ns fast. The routed block comes out
-about 0.02 ns faster than this at the fast corner.
+``scripts/clock_budget.py`` times each stage with the kit's Liberty of the
+corner: the cell's delay and output slew at the stage's load and at the slew
+of the stage before, rising and falling averaged, plus the Elmore delay of
+the wire to the farthest load. Wires take the platform's clock wire RC
+(2.49 ohm and 0.145 fF per um). The H runs on Metal5 at twice the default
+width and spacing, so it takes half of Metal5's resistance (0.34 ohm per
+um) at the same capacitance.
 
-``flow/clock_plan.csv`` gives each region as a glob over flat instance names
-(brackets stand for themselves, ``*`` and ``?`` are wildcards), one glob a
-row, with no instance in two rows. Every ``clk_tdc`` register, SRAM clock pin
-and clock gate of the block falls in exactly one row. Every sink of a region
-must lie within 0.3 ns of the region's plan at each corner. The tree stage
-does not read the plan. When the partition is rebuilt with a different tree,
-the offset of the lines must be found again against the port windows, the
-slow figures rewritten from the routed block and ``make clock-plan`` run
-again.
+A partition's leaves are planned at the slower of its two branches, gated
+and ungated, since the tree builder balances them. The top's registers are
+planned where its lines put them: at the slow corner 1.05 times the
+partition's planned leaf latency plus 0.045 ns after the mean of the
+partition pins, and at the fast corner through the same number of line
+stages. A gate is planned at its clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - slow (ns)
+     - fast (ns)
+   * - partition clock pins
+     - 1.413
+     - 0.608
+   * - partition leaves behind the pin, gated / ungated branch
+     - 2.060 / 2.153
+     - 0.980 / 1.036
+   * - partition leaves
+     - 3.57
+     - 1.64
+   * - partition gates and balance gates
+     - 1.95
+     - 0.86
+   * - pair gates
+     - 2.47
+     - 1.14
+   * - top registers
+     - 3.71 to 3.73
+     - 1.63
+   * - top counter group gates
+     - 2.61
+     - 1.12
+
+``flow/clock_plan_2.1.csv`` gives each region as a glob over flat instance
+names (brackets stand for themselves, ``*`` and ``?`` are wildcards), one glob
+a row, with no instance in two rows. Every ``clk_tdc`` register, SRAM clock
+pin and clock gate of the block falls in exactly one row. Every sink of a
+region must lie within 0.3 ns of the region's plan at each corner, in the
+flat timing of the sign-off runs (``make clock-targets``). A region that
+misses its plan stays in ``signoff/pending`` with its figure. The tree stage
+does not read the plan.
 
 Shift mode
 ----------
@@ -406,10 +447,4 @@ margins were 0.107 and 0.090 ns. Note that count B is timed against the
 falling edge at the reference register, which can come up to 0.15 ns after
 its rising edge, while the register is picked by its rising edge.
 
-The 2.0 plan is ``flow/clock_plan_2.0.csv``. Its regions are those of 1.3,
-and its slow figures are the region means of the routed 2.0 block, in flat
-timing on the flow's own extraction. ``make v2-clock-plan`` writes the fast
-figures, and ``make v2-clock-targets`` checks the block against the plan
-(``V2_TARGETS_FROM=flow`` before the sign-off runs of 2.0 exist). When the 2.0
-RTL with its bank gates is built, the slow figures must be taken again from
-that block, with rows for the new gate levels.
+Version 2.1 has the trees of 2.0, and its plan is the budget's (see Plan).

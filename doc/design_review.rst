@@ -129,8 +129,10 @@ First reading
    * - DR-15
      - Request to FIFO write is exactly seven periods, with no spare cycle.
      - medium
-     - No extra stage unless another is removed.
-     - own latency test that sees the SRAM write
+     - No extra stage unless another is removed. Counted from the toggle at
+       the pin, with the path to the first synchronizer stage, the worst case
+       is 7.16 cycles, and the miss is listed as open.
+     - own latency test that sees the SRAM write, from the toggle at the pin
 
 Second reading
 --------------
@@ -535,7 +537,8 @@ routed partition of run p09 and the routed top of run t07:
      - 8.029 mm2 routed
    * - DR-15
      - ``make latency-targets``
-     - 7 edges worst over 640 requests
+     - 7 edges worst over 640 requests, from the first synchronizer stage;
+       counted from the pin, see the review row
 
 Review of configuration read-back
 ---------------------------------

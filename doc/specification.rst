@@ -156,10 +156,14 @@ the request:
 The partition registers ``ev_hit`` and ``ev_drop`` once more, so they leave
 its ports one edge after the stage named here.
 
-Request to FIFO write is six periods from E0, and up to one more passes
-between the toggle at the pin and E0, so the limit of seven cycles is met
-with no spare cycle (DR-15). A stage can be added only if another is
-removed. The request synchronizer and ``col_ack`` are clocked at the same
+Request to FIFO write is six periods from E0. Between the toggle at the pin
+and E0 pass up to one period and the path from the pin to the first
+synchronizer stage, which the constraints bound at 1.05 ns with the stage's
+setup. A toggle that reaches the pin just over 1.05 ns before an edge is
+sampled only by the next one, so the worst case is 7.16 cycles, over the
+limit of seven (DR-15), and it is listed as open. Meeting the limit takes
+one stage less, for example writing the SRAM from E5 when the hit buffer is
+empty, and no stage can be added. The request synchronizer and ``col_ack`` are clocked at the same
 latency as the gated leaves (see Clock tree), which leaves the periphery
 about 5 ns from the ``col_ack`` toggle at the pin to its next request. The
 next request is then sampled at E4, which gives one hit every four cycles
@@ -187,9 +191,10 @@ any periphery delay above about 1 ns.
 
 ToT, mask and buffer. ToT is the difference of the trailing and leading
 times in whole periods, saturated at 255. The pixel mask (64 bits per
-column, behind the pair gate) is read at E5. A masked hit is discarded
-without a count. Otherwise the hit enters the four-entry hit buffer, or is
-dropped if the buffer is full or the post-reset window is open.
+column, behind the pair gate) is read at E5. While the post-reset window is
+open every hit is dropped and counted as a drop, masked or not. Otherwise a
+masked hit is discarded without a count, and any other hit enters the
+four-entry hit buffer, or is dropped if the buffer is full.
 
 An entry that leaves the buffer on an edge, written to the FIFO or dropped as
 stale (see Column pair), frees its place for the hit at E5 on the same edge.
@@ -414,14 +419,19 @@ that status (second review, case 6).
 Snapshots. A snapshot of a partition register uses the same two
 handshakes. The ring side sends the register's address with a copy flag,
 which adds one flop to each side of each handshake (on the ungated
-``clk_tdc`` branch, with the rest of the destination). The destination
-takes a copy without the three settling edges that a write waits for. A
-write must not use a payload that a ring reset cleared, but a copy changes
-nothing in its domain, and a copy flag cleared by a ring reset before the
-capture turns the transfer into a write, which then settles and is dropped
-as before. After the capture the destination works from its own copy of
-the payload, so a ring reset can no longer turn a copy into a write; the
-copy finishes in its domain and its acknowledge is ignored.
+``clk_tdc`` branch, with the rest of the destination). A write must not use
+a payload that a ring reset cleared, so it waits three settling edges after
+the capture, but a copy changes nothing in its domain and is presented on
+the first edge after the capture. The destination tells the two apart by
+the payload that it has captured, never by the payload that the source
+holds. A ring reset just before the capture edge clears the held payload,
+and the clear can reach some of the destination's registers in time and
+others too late, so a decision taken from the held payload on that edge
+could make a write of the cleared payload. A copy flag cleared before the
+capture instead makes the transfer a write, which then settles and is
+dropped as before. After the capture the destination works from its own
+copy of the payload, so a ring reset can no longer turn a copy into a
+write; the copy finishes in its domain and its acknowledge is ignored.
 
 The copy itself needs no register in ``clk_tdc``. While a copy's
 handshake is busy no write can reach that domain, so the masks and the
@@ -430,7 +440,8 @@ address that the ring side's handshake source holds goes to every pair, and
 each pair adds its addressed mask word to a 16-bit chain that runs through
 the pairs in order and ends at the ring node, so that no mask bit is wired
 across the partition. The
-destination acknowledges a ``clk_tdc`` copy in its first cycle. In
+destination acknowledges a ``clk_tdc`` copy in the cycle in which it
+presents it. In
 ``clk_ser`` the age limit is read the same way. A ``WALK`` copy waits for
 a read slot as a table write does, reads the table, and loads the entry
 into a 16-bit copy register on the next edge, together with the done that
@@ -491,8 +502,8 @@ partitions):
      - worst case
    * - three-flop request synchronizer, with one late resolution
      - 40 ns
-   * - capture in the destination
-     - 10 ns
+   * - capture in the destination, and the copy presented on the next edge
+     - 20 ns
    * - read side takes the copy, waits 16 cycles and stops R0 for one
      - 180 ns
    * - table read, copy register and done
@@ -500,10 +511,10 @@ partitions):
    * - acknowledge toggle
      - 10 ns
    * - two-flop synchronizer in ``clk_ring``, whose first edge then comes
-       40 ns or more after the toggle
-     - 90 ns
+       30 ns or more after the toggle
+     - 80 ns
 
-In the worst case the acknowledge toggles between 250 ns and 260 ns after
+In the worst case the acknowledge toggles between 260 ns and 270 ns after
 the request, so the ``clk_ring`` edge at 300 ns samples it cleanly and
 ``READBACK`` holds the copy at 350 ns. An earlier acknowledge can meet a
 ``clk_ring`` edge and resolve late, which costs one more edge, but it then
