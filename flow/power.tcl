@@ -116,6 +116,42 @@ if {$design eq "eoc_top"} {
     }
   }
   puts "power: $swapped hold cells before output buffers down to sg13g2_buf_1"
+
+  # count A's port buffers
+  # The top's budgets for count A count from its own registers, which the lines set after the
+  # partitions' mean register, so a bit that leaves its partition early can miss its hold at the top's
+  # pin at the fast corner although the partition meets its own budget (-0.008 ns at gray_a[43]). Such
+  # a port buffer becomes sg13g2_dlygate4sd1_1, 0.05 ns slower at the fast corner and 0.12 ns at the
+  # slow one, where it has under 0.03 ns of hold slack and stays back where it would leave under
+  # 0.05 ns of setup slack.
+  set slowed 0
+  foreach port [get_ports gray_a*] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "power: [get_full_name $port] has no single driver"
+    }
+    set cell [get_cells -of_objects $driver]
+    set hold [get_property $driver slack_min]
+    if {[get_property $cell ref_name] ne "sg13g2_buf_1" || $hold >= 0.03} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set setup [get_property $driver slack_max]
+    replace_cell $cell sg13g2_dlygate4sd1_1
+    if {[get_property $driver slack_max] < 0.05} {
+      replace_cell $cell sg13g2_buf_1
+      puts [format "power: %s stays sg13g2_buf_1, hold slack %.3f ns" [get_full_name $cell] $hold]
+    } else {
+      incr slowed
+      puts [format "power: %s at %s to sg13g2_dlygate4sd1_1: hold slack %.3f ns to %.3f ns, setup slack %.3f ns to %.3f ns" \
+        [get_full_name $cell] [get_full_name $port] $hold [get_property $driver slack_min] $setup \
+        [get_property $driver slack_max]]
+    }
+    $inst setDoNotTouch $touch
+  }
+  puts "power: $slowed port buffers of count A slowed"
 }
 
 # Every cell that kept its size keeps its place, so that only the resized cells and their nets move
