@@ -12,7 +12,8 @@
 # The targets run the main stages on build/v2.1 with V2_LAYOUT=1, which turns on the settings below.
 # Version 2.0 itself is built by the same targets at its release commit (tag v2.0).
 
-V2_DIR ?= build/v2.1
+V2_VERSION := 2.1
+V2_DIR ?= build/v$(V2_VERSION)
 V2_PATCHES ?= $(sort $(wildcard eco/v2.0/*.patch eco/v2.1/*.patch))
 V2_SRC = $(V2_DIR)/src
 V2_PARTITION = $(V2_DIR)/eoc_partition
@@ -130,10 +131,10 @@ v2-picture: v2-views
 	  PICTURE_WIDTH=1280
 
 v2-picture-level:
-	@PICTURE_DEF=$(abspath $(BUILD))/6_final.def PICTURE_PNG=$(abspath doc/images/$(LEVEL)_routed.png) \
+	@PICTURE_DEF=$(abspath $(BUILD))/6_final.def PICTURE_PNG=$(abspath doc/images/$(LEVEL)_$(V2_VERSION)_routed.png) \
 	PICTURE_HIGHLIGHT='spare_*' QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
-	convert doc/images/$(LEVEL)_routed.png -colors 32 doc/images/$(LEVEL)_routed.png
+	convert doc/images/$(LEVEL)_$(V2_VERSION)_routed.png -colors 32 doc/images/$(LEVEL)_$(V2_VERSION)_routed.png
 
 # Power recovery: cells with slack to spare go down in size on the routed layout
 power: eco
