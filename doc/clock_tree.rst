@@ -276,10 +276,8 @@ the flat session's derates. The gated share counts the registers behind any
 of the 28 regional gates (the partition gates, the pair gates and the counter
 groups' gates). The ungated branch's two balance gates in each partition
 never close, so they are not counted. The tables included here come from
-the sign-off runs of version 1.1, partition-1.1 (the ECO on p12's layout)
-and top-1.1 (t11's layout with the 1.1 partition views). The ECO's new
-clock sinks and rerouted clock nets moved them by at most 0.03 ns from
-those of p12 and t11.
+the sign-off runs of version 2.1, partition-2.1 and top-2.1 (run v05), and
+their plan figures are those of ``flow/clock_plan_2.1.csv``.
 
 .. include:: clock_tree_asbuilt.rst
 

@@ -9,24 +9,24 @@
      - fast
    * - insertion delay
      - 5.1 ns
-     - 3.770 ns
-     - 1.607 ns
+     - 3.889 ns
+     - 1.644 ns
    * - skew over the block
      - 0.8 ns
-     - 0.357 ns
-     - 0.195 ns
+     - 0.546 ns
+     - 0.259 ns
    * - skew within a partition
      - 0.5 ns
-     - 0.333 ns
-     - 0.166 ns
+     - 0.349 ns
+     - 0.154 ns
    * - worst sink off its region's plan
      - 0.3 ns
-     - 0.240 ns (``pair_stages``)
-     - 0.087 ns (``pair_masks``)
+     - 0.946 ns (``top_counter_gates``)
+     - 0.410 ns (``top_counter_gates``)
    * - registers behind regional gates
      - 80 %
-     - 85.4 % of 20011
-     - 85.4 % of 20011
+     - 86.3 % of 20011
+     - 86.3 % of 20011
 
 .. list-table:: Cells of the H, with the latest arrival at each output
    :header-rows: 1
@@ -37,76 +37,76 @@
      - fast (ns)
    * - ``u_tdc_clock_mux.u_cell``
      - ``sg13g2_mux2_2``
-     - 0.259
-     - 0.104
+     - 0.249
+     - 0.101
    * - ``clk_tdc_trunk_root``
      - ``sg13g2_buf_16``
-     - 0.448
-     - 0.176
+     - 0.440
+     - 0.172
    * - ``clk_tdc_trunk_east_1``
      - ``sg13g2_buf_8``
-     - 0.625
-     - 0.253
+     - 0.652
+     - 0.270
    * - ``clk_tdc_trunk_east_2``
      - ``sg13g2_buf_8``
-     - 0.782
-     - 0.318
+     - 0.822
+     - 0.341
    * - ``clk_tdc_trunk_east_3``
      - ``sg13g2_buf_8``
-     - 0.952
-     - 0.386
+     - 0.994
+     - 0.410
    * - ``clk_tdc_trunk_east_4``
      - ``sg13g2_buf_16``
-     - 1.134
-     - 0.463
+     - 1.187
+     - 0.499
    * - ``clk_tdc_tap_2_1``
      - ``sg13g2_buf_8``
-     - 1.315
-     - 0.541
+     - 1.373
+     - 0.582
    * - ``clk_tdc_tap_2_2``
      - ``sg13g2_buf_8``
-     - 1.484
-     - 0.624
+     - 1.550
+     - 0.668
    * - ``clk_tdc_tap_3_1``
      - ``sg13g2_buf_8``
-     - 1.329
-     - 0.548
+     - 1.371
+     - 0.581
    * - ``clk_tdc_tap_3_2``
      - ``sg13g2_buf_8``
-     - 1.482
-     - 0.616
+     - 1.519
+     - 0.647
    * - ``clk_tdc_trunk_west_1``
      - ``sg13g2_buf_8``
-     - 0.628
-     - 0.255
+     - 0.654
+     - 0.272
    * - ``clk_tdc_trunk_west_2``
      - ``sg13g2_buf_8``
-     - 0.797
-     - 0.328
+     - 0.827
+     - 0.344
    * - ``clk_tdc_trunk_west_3``
      - ``sg13g2_buf_8``
-     - 0.972
-     - 0.401
+     - 1.010
+     - 0.420
    * - ``clk_tdc_trunk_west_4``
      - ``sg13g2_buf_16``
-     - 1.151
-     - 0.477
+     - 1.206
+     - 0.508
    * - ``clk_tdc_tap_0_1``
      - ``sg13g2_buf_8``
-     - 1.338
-     - 0.562
+     - 1.391
+     - 0.589
    * - ``clk_tdc_tap_0_2``
      - ``sg13g2_buf_8``
-     - 1.505
-     - 0.644
+     - 1.544
+     - 0.658
    * - ``clk_tdc_tap_1_1``
      - ``sg13g2_buf_8``
-     - 1.325
-     - 0.551
+     - 1.398
+     - 0.593
    * - ``clk_tdc_tap_1_2``
      - ``sg13g2_buf_8``
-     - 1.495
-     - 0.635
+     - 1.554
+     - 0.663
 
 .. list-table:: Latency at the partitions' clock pins
    :header-rows: 1
@@ -115,20 +115,20 @@
      - slow (ns)
      - fast (ns)
    * - ``g_partition[0].u_partition/clk_tdc``
-     - 1.507
-     - 0.646
+     - 1.545
+     - 0.660
    * - ``g_partition[1].u_partition/clk_tdc``
-     - 1.497
-     - 0.636
+     - 1.556
+     - 0.665
    * - ``g_partition[2].u_partition/clk_tdc``
-     - 1.486
-     - 0.625
+     - 1.553
+     - 0.670
    * - ``g_partition[3].u_partition/clk_tdc``
-     - 1.483
-     - 0.617
+     - 1.521
+     - 0.649
    * - spread
-     - 0.024
-     - 0.029
+     - 0.035
+     - 0.021
 
 .. list-table:: Planned and as-built latency of each region (mean of its sinks, and the sink furthest from plan)
    :header-rows: 1
@@ -143,340 +143,340 @@
      - fast worst off
    * - ``pair_stages``
      - 6560
-     - 3.53
-     - 3.593
-     - 0.240
-     - 1.52
-     - 1.515
-     - 0.064
+     - 3.57
+     - 3.559
+     - 0.137
+     - 1.64
+     - 1.480
+     - 0.189
    * - ``pair_acknowledge``
      - 40
-     - 3.53
-     - 3.594
-     - 0.105
-     - 1.52
-     - 1.516
-     - 0.046
+     - 3.57
+     - 3.559
+     - 0.078
+     - 1.64
+     - 1.481
+     - 0.183
    * - ``pair_masks``
      - 2560
-     - 3.53
-     - 3.616
-     - 0.159
-     - 1.52
-     - 1.518
-     - 0.087
+     - 3.57
+     - 3.610
+     - 0.141
+     - 1.64
+     - 1.498
+     - 0.188
    * - ``pair_hit_buffers``
      - 5520
-     - 3.53
-     - 3.603
-     - 0.129
-     - 1.52
-     - 1.515
-     - 0.050
+     - 3.57
+     - 3.571
+     - 0.079
+     - 1.64
+     - 1.481
+     - 0.188
    * - ``pair_fifo_write``
      - 360
-     - 3.53
-     - 3.638
-     - 0.235
-     - 1.52
-     - 1.544
-     - 0.066
+     - 3.57
+     - 3.644
+     - 0.158
+     - 1.64
+     - 1.518
+     - 0.157
    * - ``pair_last_column``
      - 20
-     - 3.53
-     - 3.619
-     - 0.123
-     - 1.52
-     - 1.519
-     - 0.034
+     - 3.57
+     - 3.581
+     - 0.063
+     - 1.64
+     - 1.485
+     - 0.177
    * - ``pair_mask_done``
      - 20
-     - 3.53
-     - 3.613
-     - 0.164
-     - 1.52
-     - 1.535
-     - 0.060
+     - 3.57
+     - 3.623
+     - 0.141
+     - 1.64
+     - 1.504
+     - 0.175
    * - ``pair_fifo_rams``
      - 20
-     - 3.40
-     - 3.454
-     - 0.135
-     - 1.46
-     - 1.451
-     - 0.049
+     - 3.42
+     - 3.428
+     - 0.080
+     - 1.56
+     - 1.424
+     - 0.176
    * - ``partition_gates``
      - 4
-     - 2.02
-     - 2.059
-     - 0.053
+     - 1.95
+     - 2.074
+     - 0.137
      - 0.86
-     - 0.870
-     - 0.025
+     - 0.880
+     - 0.029
    * - ``pair_gates``
      - 20
-     - 2.57
-     - 2.610
-     - 0.121
-     - 1.10
-     - 1.094
-     - 0.076
+     - 2.47
+     - 2.519
+     - 0.067
+     - 1.14
+     - 1.060
+     - 0.095
    * - ``ungated_request_sync``
      - 80
-     - 3.58
-     - 3.564
-     - 0.038
-     - 1.54
-     - 1.512
-     - 0.048
+     - 3.57
+     - 3.531
+     - 0.091
+     - 1.64
+     - 1.466
+     - 0.198
    * - ``ungated_pending``
      - 40
-     - 3.58
-     - 3.556
-     - 0.046
-     - 1.54
-     - 1.513
-     - 0.049
+     - 3.57
+     - 3.509
+     - 0.109
+     - 1.64
+     - 1.458
+     - 0.204
    * - ``ungated_pair_enable``
      - 20
-     - 3.58
-     - 3.599
-     - 0.043
-     - 1.54
-     - 1.537
-     - 0.020
+     - 3.57
+     - 3.540
+     - 0.106
+     - 1.64
+     - 1.465
+     - 0.203
    * - ``ungated_mark_pointer``
      - 180
-     - 3.58
-     - 3.601
-     - 0.045
-     - 1.54
-     - 1.528
-     - 0.035
+     - 3.57
+     - 3.571
+     - 0.048
+     - 1.64
+     - 1.467
+     - 0.191
    * - ``ungated_read_sync``
      - 540
-     - 3.58
-     - 3.603
-     - 0.050
-     - 1.54
-     - 1.530
-     - 0.039
+     - 3.57
+     - 3.546
+     - 0.072
+     - 1.64
+     - 1.471
+     - 0.191
    * - ``ungated_stale_drops``
      - 800
-     - 3.58
-     - 3.602
-     - 0.051
-     - 1.54
-     - 1.523
-     - 0.038
+     - 3.57
+     - 3.562
+     - 0.075
+     - 1.64
+     - 1.484
+     - 0.182
    * - ``ungated_partition_enable``
      - 4
-     - 3.58
-     - 3.597
-     - 0.031
-     - 1.54
-     - 1.534
-     - 0.020
+     - 3.57
+     - 3.557
+     - 0.036
+     - 1.64
+     - 1.482
+     - 0.170
    * - ``ungated_pass_through``
      - 512
-     - 3.58
-     - 3.601
-     - 0.049
-     - 1.54
-     - 1.525
-     - 0.035
+     - 3.57
+     - 3.567
+     - 0.054
+     - 1.64
+     - 1.484
+     - 0.176
    * - ``ungated_hit_strobes``
      - 40
-     - 3.58
-     - 3.610
-     - 0.062
-     - 1.54
-     - 1.526
-     - 0.037
+     - 3.57
+     - 3.564
+     - 0.071
+     - 1.64
+     - 1.474
+     - 0.193
    * - ``ungated_drop_strobes``
      - 40
-     - 3.58
-     - 3.598
-     - 0.051
-     - 1.54
-     - 1.523
-     - 0.034
+     - 3.57
+     - 3.582
+     - 0.060
+     - 1.64
+     - 1.488
+     - 0.177
    * - ``ungated_ring_destination``
      - 140
-     - 3.58
-     - 3.624
-     - 0.063
-     - 1.54
-     - 1.547
-     - 0.034
+     - 3.57
+     - 3.551
+     - 0.057
+     - 1.64
+     - 1.465
+     - 0.192
    * - ``ungated_reset_sync``
      - 8
-     - 3.58
-     - 3.609
-     - 0.043
-     - 1.54
-     - 1.527
-     - 0.027
+     - 3.57
+     - 3.576
+     - 0.033
+     - 1.64
+     - 1.477
+     - 0.177
    * - ``ungated_ring_registers``
      - 80
-     - 3.58
-     - 3.587
-     - 0.062
-     - 1.54
-     - 1.528
-     - 0.046
+     - 3.57
+     - 3.566
+     - 0.035
+     - 1.64
+     - 1.473
+     - 0.184
    * - ``ungated_timebase``
      - 164
-     - 3.58
-     - 3.585
-     - 0.063
-     - 1.54
-     - 1.528
-     - 0.045
+     - 3.57
+     - 3.573
+     - 0.091
+     - 1.64
+     - 1.491
+     - 0.192
    * - ``ungated_balance_gate``
      - 4
-     - 2.36
-     - 2.397
-     - 0.050
-     - 1.01
-     - 1.003
-     - 0.021
+     - 1.95
+     - 2.070
+     - 0.133
+     - 0.86
+     - 0.876
+     - 0.026
    * - ``ungated_balance_pair_gate``
      - 4
-     - 2.52
-     - 2.560
-     - 0.054
-     - 1.08
-     - 1.074
-     - 0.020
+     - 2.16
+     - 2.408
+     - 0.261
+     - 0.96
+     - 1.017
+     - 0.067
    * - ``top_hit_counters``
      - 960
-     - 3.64
-     - 3.606
-     - 0.069
-     - 1.56
-     - 1.533
-     - 0.053
+     - 3.71
+     - 3.702
+     - 0.170
+     - 1.63
+     - 1.578
+     - 0.100
    * - ``top_drop_counters``
      - 960
-     - 3.64
-     - 3.606
-     - 0.069
-     - 1.56
-     - 1.533
-     - 0.053
+     - 3.71
+     - 3.691
+     - 0.179
+     - 1.63
+     - 1.572
+     - 0.109
    * - ``top_snapshot_copies``
      - 96
-     - 3.64
-     - 3.607
-     - 0.063
-     - 1.56
-     - 1.533
-     - 0.053
+     - 3.71
+     - 3.704
+     - 0.152
+     - 1.63
+     - 1.574
+     - 0.081
    * - ``top_counter_gates``
      - 4
-     - 2.75
-     - 2.681
-     - 0.149
-     - 1.18
-     - 1.137
-     - 0.069
+     - 2.61
+     - 2.171
+     - 0.946
+     - 1.12
+     - 0.928
+     - 0.410
    * - ``top_hit_strobes``
      - 40
-     - 3.64
-     - 3.559
-     - 0.156
-     - 1.56
-     - 1.512
-     - 0.061
+     - 3.73
+     - 3.643
+     - 0.144
+     - 1.63
+     - 1.535
+     - 0.116
    * - ``top_drop_strobes``
      - 40
-     - 3.64
-     - 3.559
-     - 0.157
-     - 1.56
-     - 1.512
-     - 0.061
+     - 3.73
+     - 3.642
+     - 0.144
+     - 1.63
+     - 1.535
+     - 0.116
    * - ``top_pass_through``
      - 128
-     - 3.56
-     - 3.508
-     - 0.059
-     - 1.53
-     - 1.502
-     - 0.033
+     - 3.73
+     - 3.584
+     - 0.168
+     - 1.63
+     - 1.520
+     - 0.119
    * - ``top_snapshot_armed``
      - 1
-     - 3.67
-     - 3.581
-     - 0.089
-     - 1.57
-     - 1.521
-     - 0.049
+     - 3.73
+     - 3.731
+     - 0.001
+     - 1.63
+     - 1.558
+     - 0.071
    * - ``top_snapshot_column``
      - 4
-     - 3.67
-     - 3.583
-     - 0.087
-     - 1.57
-     - 1.522
-     - 0.048
+     - 3.73
+     - 3.726
+     - 0.007
+     - 1.63
+     - 1.558
+     - 0.073
    * - ``top_snapshot_group``
      - 4
-     - 3.67
-     - 3.580
-     - 0.090
-     - 1.57
-     - 1.521
-     - 0.049
+     - 3.73
+     - 3.737
+     - 0.007
+     - 1.63
+     - 1.562
+     - 0.069
    * - ``top_snapshot_kind``
      - 1
-     - 3.67
-     - 3.583
-     - 0.087
-     - 1.57
-     - 1.522
-     - 0.048
+     - 3.73
+     - 3.723
+     - 0.007
+     - 1.63
+     - 1.557
+     - 0.073
    * - ``top_snapshot_request``
      - 4
-     - 3.67
-     - 3.584
-     - 0.087
-     - 1.57
-     - 1.524
-     - 0.048
+     - 3.73
+     - 3.729
+     - 0.001
+     - 1.63
+     - 1.556
+     - 0.078
    * - ``top_snapshot_done``
      - 1
-     - 3.67
-     - 3.581
-     - 0.089
-     - 1.57
-     - 1.521
-     - 0.049
+     - 3.73
+     - 3.731
+     - 0.001
+     - 1.63
+     - 1.559
+     - 0.071
    * - ``top_ring_snapshot``
      - 24
-     - 3.67
-     - 3.590
-     - 0.083
-     - 1.57
-     - 1.530
-     - 0.042
+     - 3.73
+     - 3.630
+     - 0.104
+     - 1.63
+     - 1.551
+     - 0.082
    * - ``top_ring_destination``
      - 18
-     - 3.67
-     - 3.587
-     - 0.089
-     - 1.57
-     - 1.527
-     - 0.049
+     - 3.73
+     - 3.689
+     - 0.104
+     - 1.63
+     - 1.554
+     - 0.082
    * - ``top_reset_sync``
      - 2
-     - 3.67
-     - 3.584
-     - 0.086
-     - 1.57
-     - 1.525
-     - 0.045
+     - 3.73
+     - 3.698
+     - 0.034
+     - 1.63
+     - 1.547
+     - 0.084
 
 .. list-table:: Delay lines of the top's registers
    :header-rows: 1
@@ -492,76 +492,76 @@
      - sinks fast (ns)
    * - ``clk_tdc_gated_0``
      - ``clk_tdc_tap_0_2``
-     - 10
-     - 2
+     - 1
+     - 0
      - 504
-     - 1.095
-     - 0.466
-     - 3.631
-     - 1.551
+     - 0.119
+     - 0.051
+     - 3.827
+     - 1.611
    * - ``clk_tdc_gated_1``
      - ``clk_tdc_tap_1_2``
-     - 11
+     - 7
      - 1
      - 504
-     - 1.165
-     - 0.498
-     - 3.602
-     - 1.536
+     - 0.753
+     - 0.322
+     - 3.674
+     - 1.575
    * - ``clk_tdc_gated_2``
      - ``clk_tdc_tap_2_2``
-     - 11
+     - 7
      - 3
      - 504
-     - 1.237
-     - 0.525
-     - 3.606
-     - 1.530
+     - 0.795
+     - 0.340
+     - 3.678
+     - 1.568
    * - ``clk_tdc_gated_3``
      - ``clk_tdc_tap_3_2``
-     - 12
-     - 1
+     - 8
+     - 0
      - 504
-     - 1.258
-     - 0.538
-     - 3.584
-     - 1.514
+     - 0.848
+     - 0.360
+     - 3.607
+     - 1.544
    * - ``clk_tdc_local_0``
      - ``clk_tdc_tap_0_2``
      - 13
-     - 3
+     - 0
      - 148
-     - 1.425
-     - 0.609
-     - 3.505
-     - 1.502
+     - 1.362
+     - 0.581
+     - 3.585
+     - 1.519
    * - ``clk_tdc_local_1``
      - ``clk_tdc_tap_1_2``
      - 16
      - 2
      - 20
-     - 1.777
-     - 0.748
-     - 3.605
-     - 1.523
+     - 1.757
+     - 0.744
+     - 3.658
+     - 1.546
    * - ``clk_tdc_local_2``
      - ``clk_tdc_tap_2_2``
-     - 15
+     - 13
      - 0
-     - 79
-     - 1.599
-     - 0.682
-     - 3.586
-     - 1.526
+     - 48
+     - 1.430
+     - 0.600
+     - 3.727
+     - 1.556
    * - ``clk_tdc_local_3``
      - ``clk_tdc_tap_3_2``
      - 17
-     - 1
+     - 3
      - 20
-     - 1.798
-     - 0.767
-     - 3.561
-     - 1.500
+     - 1.892
+     - 0.802
+     - 3.592
+     - 1.523
 
 .. list-table:: Insertion delay and skew of every clock (registers and SRAM clock pins)
    :header-rows: 1
@@ -578,36 +578,36 @@
    * - ``clk_tdc``
      - functional
      - 20031
-     - 3.770
-     - 0.357
-     - 0.333
-     - 1.607
-     - 0.195
-     - 0.166
+     - 3.889
+     - 0.546
+     - 0.349
+     - 1.644
+     - 0.259
+     - 0.154
    * - ``clk_ser``
      - functional
      - 3948
-     - 2.661
-     - 0.714
-     - 0.239
-     - 1.224
-     - 0.334
-     - 0.102
+     - 3.695
+     - 0.757
+     - 0.306
+     - 1.565
+     - 0.422
+     - 0.135
    * - ``clk_ring``
      - functional
-     - 689
-     - 2.894
-     - 0.443
-     - 0.056
-     - 1.394
-     - 0.247
-     - 0.034
+     - 693
+     - 3.235
+     - 0.391
+     - 0.021
+     - 1.403
+     - 0.248
+     - 0.010
    * - ``clk_scan``
      - shift
-     - 24668
-     - 3.968
-     - 0.556
-     - 0.333
-     - 1.880
-     - 0.434
-     - 0.166
+     - 24672
+     - 4.763
+     - 1.377
+     - 0.350
+     - 1.972
+     - 0.558
+     - 0.163

@@ -556,3 +556,51 @@ Known limitations of 2.0
   (``make power-equivalence``). The per-gate proofs of ``make power-formal``
   and the locked bench stand for the partition, and the item stands in the
   pending list.
+
+Version 2.1
+-----------
+
+Version 2.1 is version 2.0 with one change of function, in the partition's
+two ring handshakes (``eco/v2.1``). A destination decided copy or write from
+the payload that the ring side held, on the edge on which it captured that
+payload, so a ring reset just before that edge could turn a snapshot of
+``AGE_LIMIT``, ``MASK`` or a split tap into a write of zero. It now decides
+from its captured payload on the next edge, and a copy is presented one
+destination edge later than before (specification, Partition ring node, Gray
+counts and pass-through). The top's handshake has no copy flag and is
+unchanged. Both levels are laid out again from synthesis with the 2.0 flow,
+on the same die, outline, pins and pin order. At the top the power stage
+also turns count A's port buffers that miss hold at the fast corner into
+delay cells (run v05).
+
+Two checks now count what they had left out. The request-to-FIFO latency
+is counted from the toggle at the ``col_req`` pin, with the constraints'
+path to the first synchronizer stage: 7.155 cycles, over the limit of 7.
+The clock plan is written from the clock budget before the top's tree is
+built (clock tree document, Plan), and the counter group gates miss it.
+
+Version 2.1 has not had a release run. Its sign-off runs are partition-2.1
+(SIGNOFF PASS) and top-2.1, which is open on one gate simulation item, a
+false match of the locked bench's scoreboard (run v05).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 2.0
+     - 2.1
+   * - workload power, partition and block
+     - 10.20 and 50.46 mW
+     - 10.35 and 51.23 mW
+   * - sign-off slack, partition
+     - +0.011745 / +0.098402 ns
+     - +0.023370 / +0.033124 ns
+   * - sign-off slack, top
+     - +0.007134 / +0.064589 ns
+     - +0.017422 / +0.035623 ns
+   * - snapshot copy in a partition's destination
+     - presented on the capture edge
+     - presented on the edge after the capture
+   * - request to FIFO write, from the pin
+     - 7.155 cycles (then reported as 6.99 cycles from the first stage)
+     - 7.155 cycles

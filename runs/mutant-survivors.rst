@@ -470,3 +470,36 @@ What was not run or not covered
   in a time-out when run by hand, outside the target.
 - Partition 17 and top 26, top 1 and top 110 have no proof that fails on
   them, for the reasons in the first table.
+
+Version 2.1
+-----------
+
+The 2.1 draws (runs partition-2.1 and top-2.1, run v05) leave nine
+survivors: the eight of 2.0 under the same numbers and changes, and top
+control mutant 90. The bench is still locked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, mutant
+     - change
+     - answer
+   * - top 90 (control)
+     - ``ser_valid && age_limit_copy`` held at 1 in the ``done`` of
+       partition 1's ``clk_ser`` destination
+     - ``ser_write_hold`` fails on it. The destination then leaves a WALK
+       or ``AGE_LIMIT`` write, and returns its acknowledge, before the read
+       side has taken the write.
+   * - the other eight
+     - as in Version 2.0
+     - as in Version 2.0
+
+``ser_write_hold`` starts from any state with ``test_mode`` and ``scan_en``
+at 0, and asks that a write or WALK copy presented to the read side on a
+``clk_ser`` edge stays presented on the next edge unless the read side's
+done was set. It passed on the 2.1 sources in 16 s, its control (the same
+rule without the done) failed at step 1, and on the mutant's edit (the
+expression replaced by ``1'b1`` in ``eoc_ring_partition.sv``, which changes
+all four partitions) it failed at step 1. The row is in
+``formal/power/mutants.tsv``. The sign-off check was not rerun, and
+mutant 90 stays a survivor in its report.

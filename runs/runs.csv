@@ -48,3 +48,5 @@ v01-power-layout,2026-12-25,eoc_top,power,-0.043,-0.043,-0.043,0.266,0.083,,0,86
 v03-power-signoff,2026-12-25,eoc_partition,power,0.015,0.000,0.015,0.397,0.044,,0,1930217,59.1,7386b08
 v03-power-signoff,2026-12-25,eoc_top,power,0.017,0.000,0.044,0.846,0.069,,0,8651596,93.5,7386b08
 v04-flat-pass-through,2026-12-25,eoc_top,power,0.017,0.000,0.050,0.852,0.067,,0,8651596,93.5,1b1847b
+v05-handshake-layout,2026-12-26,eoc_partition,power,0.013,0.000,0.013,0.264,0.016,,0,1930217,59.0,0b6f33e
+v05-handshake-layout,2026-12-26,eoc_top,power,0.016,0.000,0.044,0.511,0.032,,0,8651596,93.4,0b6f33e

@@ -59,21 +59,21 @@ eoc_partition-1.3,setup_slack_ns,0.010648
 eoc_partition-1.3,synth_cells,24667
 eoc_partition-1.3,timed_endpoints,34195
 eoc_partition-1.3,wire_length_um,2.10657e+06
-eoc_partition-2.0,bench_cycles,12695
-eoc_partition-2.0,bench_hotspot_words_per_kcycle,2000
-eoc_partition-2.0,cell_area_um2,616528
-eoc_partition-2.0,core_area_um2,1.9066e+06
-eoc_partition-2.0,die_area_um2,1.93022e+06
-eoc_partition-2.0,excepted_endpoints,1916
-eoc_partition-2.0,exceptions,20
-eoc_partition-2.0,hold_slack_ns,0.098402
-eoc_partition-2.0,max_delays_ns,50.85
-eoc_partition-2.0,period_ns,6.45
-eoc_partition-2.0,power_mw,10.1999
-eoc_partition-2.0,setup_slack_ns,0.011745
-eoc_partition-2.0,synth_cells,25093
-eoc_partition-2.0,timed_endpoints,34287
-eoc_partition-2.0,wire_length_um,1.99007e+06
+eoc_partition-2.1,bench_cycles,12695
+eoc_partition-2.1,bench_hotspot_words_per_kcycle,2000
+eoc_partition-2.1,cell_area_um2,615092
+eoc_partition-2.1,core_area_um2,1.9066e+06
+eoc_partition-2.1,die_area_um2,1.93022e+06
+eoc_partition-2.1,excepted_endpoints,1906
+eoc_partition-2.1,exceptions,20
+eoc_partition-2.1,hold_slack_ns,0.033124
+eoc_partition-2.1,max_delays_ns,50.85
+eoc_partition-2.1,period_ns,6.45
+eoc_partition-2.1,power_mw,10.3489
+eoc_partition-2.1,setup_slack_ns,0.02337
+eoc_partition-2.1,synth_cells,25133
+eoc_partition-2.1,timed_endpoints,34285
+eoc_partition-2.1,wire_length_um,2.01248e+06
 eoc_top,bench_cycles,12695
 eoc_top,bench_hotspot_words_per_kcycle,2000
 eoc_top,cell_area_um2,338565
@@ -134,18 +134,18 @@ eoc_top-1.3,setup_slack_ns,0.006217
 eoc_top-1.3,synth_cells,9867
 eoc_top-1.3,timed_endpoints,26815
 eoc_top-1.3,wire_length_um,1.60863e+06
-eoc_top-2.0,bench_cycles,12695
-eoc_top-2.0,bench_hotspot_words_per_kcycle,2000
-eoc_top-2.0,cell_area_um2,364743
-eoc_top-2.0,core_area_um2,8.6516e+06
-eoc_top-2.0,die_area_um2,8.6516e+06
-eoc_top-2.0,excepted_endpoints,4962
-eoc_top-2.0,exceptions,25
-eoc_top-2.0,hold_slack_ns,0.064589
-eoc_top-2.0,max_delays_ns,82.55
-eoc_top-2.0,period_ns,6.45
-eoc_top-2.0,power_mw,50.4632
-eoc_top-2.0,setup_slack_ns,0.007134
-eoc_top-2.0,synth_cells,9952
-eoc_top-2.0,timed_endpoints,26993
-eoc_top-2.0,wire_length_um,1.69865e+06
+eoc_top-2.1,bench_cycles,12695
+eoc_top-2.1,bench_hotspot_words_per_kcycle,2000
+eoc_top-2.1,cell_area_um2,363370
+eoc_top-2.1,core_area_um2,8.6516e+06
+eoc_top-2.1,die_area_um2,8.6516e+06
+eoc_top-2.1,excepted_endpoints,4962
+eoc_top-2.1,exceptions,25
+eoc_top-2.1,hold_slack_ns,0.035623
+eoc_top-2.1,max_delays_ns,82.55
+eoc_top-2.1,period_ns,6.45
+eoc_top-2.1,power_mw,51.2314
+eoc_top-2.1,setup_slack_ns,0.017422
+eoc_top-2.1,synth_cells,9952
+eoc_top-2.1,timed_endpoints,26993
+eoc_top-2.1,wire_length_um,1.6792e+06
