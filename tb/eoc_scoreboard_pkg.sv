@@ -378,11 +378,16 @@ package eoc_scoreboard_pkg;
       if (word[36:33] >= COLUMNS)
         return;
 
+      // The 17-bit time repeats every 4096 periods, so a hit lost from a full buffer can still wait here
+      // with the pixel, ToT and time of a later one. A word is paired with the first such hit that is
+      // younger than 4096 periods, and only where none is with the first of any age, whose age then fails.
       found = -1;
-      for (int i = 0; i < expected[g].size() && found < 0; i++)
-        if (expected[g][i].hit.pixel == word[32:27] && expected[g][i].tot == word[24:17]
-            && walk_allows(p, word[24:17], expected[g][i].lead, word[16:0]))
-          found = i;
+      for (int pass = 0; pass < 2 && found < 0; pass++)
+        for (int i = 0; i < expected[g].size() && found < 0; i++)
+          if (expected[g][i].hit.pixel == word[32:27] && expected[g][i].tot == word[24:17]
+              && walk_allows(p, word[24:17], expected[g][i].lead, word[16:0])
+              && (pass == 1 || $realtime - expected[g][i].hit.lead_moment < 4096.0 * period))
+            found = i;
       if (found < 0) begin
         if (expected[g].size() > 0)
           fail($sformatf("lane %0d word %h of column %0d matches no hit; next expected %h", taken.lane, word, g,
