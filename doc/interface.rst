@@ -512,7 +512,7 @@ is 1. A snapshot ends within 400 ns of the ``clk_ring`` edge on which its
 done status leaves ``ring_out``, so a read of ``READBACK`` sent after the
 master has seen that status comes back done in the block's ring. At a
 partition alone a read comes back done when its byte 4 passes the node
-400 ns or more after that edge. A read is decided in the cycle in which its
+more than 400 ns after that edge. A read is decided in the cycle in which its
 byte 4 passes the partition's node. A ``WALK`` snapshot takes one read slot
 of the read side, as a walk-table write does, and writes to the other
 domain go ahead while a snapshot is taken.
