@@ -159,9 +159,9 @@ its ports one edge after the stage named here.
 Request to FIFO write is six periods from E0. Between the toggle at the pin
 and E0 pass up to one period and the path from the pin to the first
 synchronizer stage, which the constraints bound at 1.05 ns with the stage's
-setup. A toggle that reaches the pin just over 1.05 ns before an edge is
-sampled only by the next one, so the worst case is 7.16 cycles, over the
-limit of seven (DR-15), and it is listed as open. Meeting the limit takes
+setup. A toggle that reaches the pin less than 1.05 ns before an edge can
+miss it and is then sampled by the next one, so the worst case is 7.16
+cycles, over the limit of seven (DR-15), and it is listed as open. Meeting the limit takes
 one stage less, for example writing the SRAM from E5 when the hit buffer is
 empty, and no stage can be added. The request synchronizer and ``col_ack`` are clocked at the same
 latency as the gated leaves (see Clock tree), which leaves the periphery
