@@ -9,23 +9,25 @@ to east. This document gives what the chip needs to place the block, connect it
 and time it. The ports' behaviour is in the Elazig-EOC interface document and
 the design behind it in the Elazig-EOC specification.
 
-The block delivered is version 2.0: the function of 1.3, the same at every
-port in every cycle in functional mode, laid out again from synthesis for
-power (runs v03 and v04, signed off as partition-2.0 and top-2.0 in release
-r2.0). The die, outline,
-pins, pin order, power grid and port budgets are those of 1.3, so the
-block drops into the place of 1.3 (the 2.0 LEF pins equal 1.3's). What
-changed for the chip is the power, the clock gating inside, the spare
-clusters and the scan chain order. Figures marked t11 and p12 come from the
-1.0 runs and hold for 2.0 where the text does not give another.
+The block delivered is version 2.1, laid out in run v05 and signed off as
+partition-2.1 and top-2.1; the Elazig-EOC release notes give its history.
+Its one change of function for the chip is a partition's snapshot copy,
+presented one destination edge later, inside the same 400 ns (Elazig-EOC
+interface, section Partition snapshots). The die, outline, pins, pin order,
+power grid and port budgets are those of 1.3, so the block drops into the
+place of 1.3 (the 2.1 LEF pins equal 1.3's). Against 1.3, the power, the
+clock gating inside, the spare clusters and the scan chains are new.
+Figures marked t11 and p12 come from the 1.0 runs: they give the die, pins
+and grid, which 2.1 keeps, and where they give timing it is 1.0's.
 
-Version 2.0 takes 10.20 mW per partition and about 50.5 mW for the block at
-the typical corner on the testbench's workload, against 15.46 mW and
-75.04 mW for 1.3 (specification, section Power). Each partition has 35
-clock gates (``sg13g2_slgcp_1``), 27 of them new and below the
-regional gates, and the top has its lane, counter and snapshot bank gates.
-Every gate's test enable is ``scan_en``, so all gates are open in shift.
-The chains are stitched anew, so a 1.3 pattern set does not apply to 2.0.
+Version 2.1 takes 10.35 mW per partition and 51.23 mW for the block at the
+typical corner on the testbench's workload (partition-2.1 and top-2.1),
+against 15.46 mW and 75.04 mW for 1.3 (specification, section Power). Each
+partition has 35 clock gates (``sg13g2_slgcp_1``), 27 of them new and below
+the regional gates, and the top has its lane, counter and snapshot bank
+gates. Every gate's test enable is ``scan_en``, so all gates are open in
+shift. The chains are stitched anew, so a pattern set of an earlier
+version does not apply to 2.1.
 
 Views
 -----
@@ -174,27 +176,27 @@ its own TopMetal2 straps, which cross the block's TopMetal1 straps at right
 angles, with TopVia2 at each crossing. The block has no TopMetal2 of its own.
 
 Sign-off finds the static drop with every TopMetal1 pin held at the supply, at
-the typical corner and the testbench's workload, where the block takes 74.3 mW
-(t11):
+the typical corner and the testbench's workload, where the block takes
+51.23 mW (partition-2.1 and top-2.1):
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - partition (p12)
-     - top (t11)
+     - partition
+     - top
      - block
      - left of 3%
    * - VDD
-     - 0.151%
-     - 0.276%
-     - 0.428%
-     - 2.572%
+     - 0.134%
+     - 0.336%
+     - 0.469%
+     - 2.531%
    * - VSS
-     - 0.115%
-     - 0.869%
-     - 0.985%
-     - 2.015%
+     - 0.102%
+     - 0.913%
+     - 1.015%
+     - 1.985%
 
 The specification allows 3% per rail, split 1.5% to each level, and each level
 passes its own 1.5%. If the chip holds the block to the same 3% per rail, the
@@ -226,26 +228,26 @@ edge:
      - fast (ns)
    * - ``clk_tdc``
      - 6.45 ns
-     - 3.219 to 3.558
-     - 2.020 to 2.234
-     - 1.360 to 1.504
+     - 3.303 to 3.651
+     - 2.082 to 2.303
+     - 1.399 to 1.547
    * - ``clk_ser``
      - 10 ns
-     - 2.359 to 2.607
-     - 1.549 to 1.714
-     - 1.077 to 1.191
+     - 3.245 to 3.587
+     - 2.015 to 2.227
+     - 1.308 to 1.447
    * - ``clk_ring``
      - 50 ns
-     - 2.510 to 2.779
-     - 1.660 to 1.838
-     - 1.169 to 1.294
+     - 2.820 to 3.127
+     - 1.805 to 2.000
+     - 1.223 to 1.354
    * - ``clk_scan`` (shift)
      - 40 ns
-     - 3.353 to 3.706
-     - 2.108 to 2.332
-     - 1.426 to 1.577
+     - 3.509 to 3.879
+     - 2.208 to 2.443
+     - 1.480 to 1.637
 
-These are t11 figures. Note that the periphery's phase code counts from the
+These are the 2.1 files' figures (``make handoff`` after top-2.1). Note that the periphery's phase code counts from the
 ``clk_tdc`` edge at the block's flops (Elazig-EOC interface, Phase code), which
 is the arrival above and not the edge at the pin, so the DLL's taps must count
 from that edge.
@@ -339,11 +341,11 @@ Ports, pins, timing budgets and every other register are those of 1.2.
 Spare cells
 -----------
 
-From version 1.2 both levels carry clusters of spare cells. In 2.0 the
-partition has 14 clusters, p14 in the read band being new, the top 17, and
-none is in use. Every cell lies within 500 um of a spare of each type
-(worst 434.2 um in the partition and 479.6 um at the top, run v03), and
-the 1.3 fix's table does not apply to 2.0, whose ``CONFIG_LOST`` is built
+From version 1.2 both levels carry clusters of spare cells. In 2.1 the
+partition has 14 clusters, p14 in the read band being new in 2.0, the top
+17, and none is in use. Every cell lies within 500 um of a spare of each
+type (worst 435.1 um in the partition and 479.6 um at the top, run v05),
+and the 1.3 fix's table does not apply to 2.1, whose ``CONFIG_LOST`` is built
 from ordinary cells. The clusters are for fixes in the
 metal and via masks alone (the Elazig-EOC specification, section Spare
 cells, gives the rules). Each cluster holds one each of ``sg13g2_nand2_1``,
@@ -496,16 +498,13 @@ four. Lockup latches stand where a chain changes clock root.
      - registers per chain
      - lockup latches
    * - ``8p``
-     - 712
+     - 689
      - 1
    * - ``8p+1``
-     - 701
+     - 690
      - 1
-   * - ``8p+2``
-     - 685
-     - 0
-   * - ``8p+3`` to ``8p+7``
-     - 684
+   * - ``8p+2`` to ``8p+7``
+     - 690
      - 0
    * - 32
      - 638
@@ -514,13 +513,11 @@ four. Lockup latches stand where a chain changes clock root.
      - 638
      - 0
 
-The lengths are from the chain reports of the version 1.1 partition and of
-t11 (``reports/scan_chains.tsv`` in each level's build). The ECO of version
-1.1 stitched its 47 new registers into chains of their own clock domain,
-which lengthened the first three chains of each partition from 683, 684 and
-684 registers. The tester drives and strobes every pin on ``clk_scan`` with
-10 ns each way, which is what the shift SDC states. A load of the longest
-chain takes 712 cycles, 28.5 us at 40 ns.
+The lengths are from the chain reports of the 2.1 layouts
+(``reports/scan_chains.tsv`` in each level's build). The tester drives and
+strobes every pin on ``clk_scan`` with 10 ns each way, which is what the
+shift SDC states. A load of the longest chain takes 690 cycles, 27.6 us at
+40 ns.
 Capture (``test_mode`` = 1, ``scan_en`` = 0) is not one of the timed modes.
 
 Timing model and constraints
