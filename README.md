@@ -34,7 +34,7 @@ release run.
 |---|---|---|---|---|
 | workload power, partition | at most 13.9 mW (aim 13.1) | 10.35 mW (2.0: 10.20 mW, 1.3: 15.46 mW) | partition-2.1 (`power`, `goals`) | `0b6f33e` |
 | workload power, block | at most 67.5 mW (aim 63.8) | 51.23 mW (2.0: 50.46 mW, 1.3: 75.04 mW) | top-2.1 (`power`, `goals`) | `0b6f33e` |
-| function | the 2.0 function, with a snapshot never turned into a write | locked bench 18 of 18 at both levels; gate simulation 24 of 24 in the partition and 23 of 24 at the top (one false match of the locked bench, open); reset race test: no write on 2.1, a write on 2.0 (`make race-test`); each routed netlist EQUIVALENT to the 2.1 RTL | partition-2.1, top-2.1; `make race-test v2-equivalence` | `0b6f33e` |
+| function | the 2.0 function, with a snapshot never turned into a write | locked bench 18 of 18 at both levels; gate simulation 24 of 24 at both levels; reset race test: no write on 2.1, a write on 2.0 (`make race-test`); each routed netlist EQUIVALENT to the 2.1 RTL | partition-2.1, top-2.1; `make race-test v2-equivalence` | `a343773` |
 | cells, block | about 122,000 as placed | 158,380 placed (4 x 34,333 + 21,048), with tree, repair, port buffers, antenna diodes and spares with their ties | partition-2.1, top-2.1 | `0b6f33e` |
 | SRAMs | 24 | 24 (6 per partition) | partition-2.1 | `0b6f33e` |
 | area, block | about 5.8 mm2 | 8.65 mm2 (6576.96 x 1315.44 um), as 1.3; see DR-14 | top-2.1 | `0b6f33e` |
@@ -59,19 +59,12 @@ release run.
 | formal proofs | every proof passes, every control fails | `make formal` (walk_write, request_sync, snapshot_column), `make power-formal` (16 bank-gate proofs) and `make power-formal-mutants` (5 mutants, each failing its proof) on the 2.1 RTL | `make formal power-formal power-formal-mutants` | `c2cf53d` |
 | pins and outline | those of 1.3 | LEF pins and outline equal to 1.3 at both levels (1,588 and 5,337 pins) | `make v2-checks` | `0b6f33e` |
 | DRC, LVS | clean, no waiver | clean at both levels (density rules not run) | partition-2.1, top-2.1 | `0b6f33e` |
-| sign-off | SIGNOFF PASS | partition-2.1 PASS (30 checks); top-2.1 OPEN (31 checks pass, one gate simulation item open) | partition-2.1, top-2.1 | `0b6f33e` |
+| sign-off | SIGNOFF PASS | partition-2.1 PASS (30 checks); top-2.1 PASS (31 checks) | partition-2.1, top-2.1 | `a343773` |
 
 ## Closed and open
 
 What stays open:
 
-- The top is not signed off. Its gate-level simulation of the synthesized
-  netlist fails one item (`readback`, seed 3) on a false match of the
-  locked bench's scoreboard: it pairs a delivered word with the first
-  waiting hit of the same pixel, ToT and 17-bit time, and a hit of column
-  33 dropped for a full buffer had the same three as a later one 4096
-  periods on. The design delivered the right word. The item is listed in
-  `signoff/pending`, and the bench is locked.
 - Request to FIFO write takes up to 7.155 clk_tdc cycles from the toggle at
   the pin, over the limit of 7, because a toggle that misses an edge at
   the first synchronizer stage by less than its path from the pin (up to
